@@ -1,0 +1,484 @@
+Track follower specification
+============================
+
+The track follower takes the hits of one detector sector from two link
+streams and follows track segments through eight detector layers with a
+linearized Kalman filter. It holds four identical engines. Each hit is
+written into the hit maps of all four engines, each seed is sent to one
+engine, and each engine steps its candidates layer by layer and emits a
+track record when a candidate passes the last layer. The records of the four
+engines are merged onto one output stream.
+
+The block is built for IHP SG13G2 at 137.5 MHz (``clk_core``, 7.27 ns). The
+same RTL is synthesized for sky130_fd_sc_hd as a reference netlist, which
+runs the same cycle counts at 80 MHz and must pass the same testbench.
+
+The formats of every stream word, the ports and the outcome of every
+contention are given in the interface description (doc/interface.rst). This
+document gives the function, the arithmetic, the timing of the step
+pipeline, the resets, and the floorplan and clocking.
+
+Levels and units
+----------------
+
+==========  ====================  =============================================
+Level       Module                Instances
+==========  ====================  =============================================
+top         ``tracker``           the die
+engine      ``engine``            ``u_engine0`` to ``u_engine3``, hardened once
+==========  ====================  =============================================
+
+The top holds the two link receivers with their clock-crossing FIFOs, the
+ingest (stream decode, binning and the write bus), event and configuration
+control, the seed path with its seed buffer and the dispatcher, and the track
+path with the merge, the track buffer and the output register. Each engine
+holds four hit map banks, the context store, the configuration store, the
+issue schedule, the step pipeline and the track builder.
+
+Every SRAM, clock gate, clock mux and synchronizer is instantiated through a
+wrapper of the kit layer (``rtl/kit/ihp`` or ``rtl/kit/sky130``). The RTL
+above that layer is identical for both kits.
+
+Normal operation
+----------------
+
+A source sends each event as hits on both links, each link closing the event
+with an end-of-event word that carries the event number. The ingest bins each
+hit by layer and position and writes it into the hit map buffer of that event
+in all four engines. When both links have closed the event, its hit map is
+handed to the dispatcher.
+
+The seed finder sends the event's seeds on the seed stream, followed by an
+end-of-event word with the same event number. The dispatcher pairs the seeds
+with the hit map of the same event number, gives each seed to the engine with
+the most free contexts, and tells every engine when the event's seeds are
+complete. Each engine follows its candidates through layers 0 to 7. A
+candidate that passes layer 7 becomes a three-word track record. When every
+engine has finished the event, the merge emits the end-of-event word of that
+event and releases its hit map buffer.
+
+Events overlap. Each engine holds candidates of two events at once, and the
+ingest fills the second buffer while the first is being followed.
+
+Arithmetic of one step
+----------------------
+
+All quantities are integers. ``sat_u16`` clamps to 0 to 65535, ``sat_s16`` to
+-32768 to 32767. ``>>`` on a signed value is an arithmetic shift (it rounds
+towards minus infinity). Products are exact before the shift.
+
+State of a candidate
+~~~~~~~~~~~~~~~~~~~~
+
+=========  ==========  ==================================================
+Field      Format      Meaning
+=========  ==========  ==================================================
+``x``      signed 16   position, in position units (512 units a bin)
+``t``      signed 16   slope: position change across a spacing of 256
+``c00``    unsigned 16 variance of ``x``, in units squared
+``c01``    signed 16   covariance of ``x`` and ``t``
+``c11``    unsigned 16 variance of ``t``
+``chi2``   unsigned 16 accumulated chi-square, in 1/256
+``layer``  3 bits      the next layer to step to
+``misses`` 2 bits      layers passed without a hit
+``mask``   8 bits      bit L set when layer L contributed a hit
+=========  ==========  ==================================================
+
+A seed word gives ``x`` (15 bits, zero-extended) and ``t``. The candidate
+starts with ``c00`` = 4096, ``c01`` = 0, ``c11`` = 256, ``chi2`` = 0,
+``layer`` = 0, ``misses`` = 0 and ``mask`` = 0.
+
+Layer constants
+~~~~~~~~~~~~~~~
+
+Each layer L has five 16-bit constants, loaded by configuration words:
+
+=====  =========  ====================================================
+Index  Name       Use
+=====  =========  ====================================================
+0      ``d``      plane spacing from the previous plane to layer L
+1      ``q``      scattering noise, added to ``c11``
+2      ``r``      hit resolution (variance), in units squared
+3      ``w``      window: largest accepted distance of a hit
+4      ``cut``    chi-square cut, in 1/256
+=====  =========  ====================================================
+
+When ``d`` is written, the engine also stores
+``d2 = min(65535, (d * d) >> 8)``, so the step needs no second multiply by
+the spacing.
+
+Prediction to layer L
+~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   xp   = sat_s16(x + ((d * t) >> 8))
+   c01p = sat_s16(c01 + ((d * c11) >> 8))
+   c00p = sat_u16(c00 + ((d * c01) >> 7) + ((d2 * c11) >> 8))
+   c11p = sat_u16(c11 + q)
+
+The sum for ``c00p`` is formed at full width before it is clamped.
+
+Window and nearest hit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The window is the four bins ``s`` to ``s + 3`` with
+``s = ((xp + 256) >> 9) - 2``, so the predicted position lies in the middle
+two bins. A bin outside 0 to 63 is empty and its bank is not read.
+
+A bin word counts as a hit when its valid bit is set and its tag equals the
+candidate's tag. Its residual is ``res = m - xp``, with ``m`` the hit
+position. The hit is accepted when ``|res| <= w``. Of the accepted hits the
+one with the smallest ``|res|`` is taken. When two accepted hits have the
+same ``|res|``, the one in the lower bin is taken.
+
+Update with a hit
+~~~~~~~~~~~~~~~~~
+
+The reciprocal of ``s_sum = c00p + r + 1`` (17 bits, never zero) is taken
+from a table and one Newton step:
+
+::
+
+   p    = position of the leading one of s_sum         (0 to 16)
+   n    = s_sum << (16 - p)                            (17 bits, 65536 to 131071)
+   i    = n[15:10]                                     (table index, 0 to 63)
+   y0   = T[i],  T[i] = (2**24 + (129 + 2*i)) / (2 * (129 + 2*i))   (integer division)
+   e    = (n * y0) >> 16
+   y1   = min(65535, (y0 * (131072 - e)) >> 16)
+
+``y1 * 2**-(16 + p)`` is then the reciprocal of ``s_sum``. The gains and the
+update are:
+
+::
+
+   k0    = min(65535, (c00p * y1) >> p)                 gain of x, 0 to 1 in 1/65536
+   k1    = sat_s16((c01p * y1) >> (p + 1))              gain of t, -1 to 1 in 1/32768
+   x'    = sat_s16(xp + ((k0 * res) >> 16))
+   t'    = sat_s16(t + ((k1 * res) >> 15))
+   c00'  = c00p - ((k0 * c00p) >> 16)
+   c01'  = sat_s16(c01p - ((k0 * c01p) >> 16))
+   c11'  = sat_u16(c11p - ((k1 * c01p) >> 15))
+   chi2' = sat_u16(chi2 + min(65535, (res * res * y1) >> (p + 8)))
+   mask' = mask with bit L set
+
+Without an accepted hit the predicted state is kept: ``x' = xp``, ``t' = t``,
+``c00' = c00p``, ``c01' = c01p``, ``c11' = c11p``, ``chi2' = chi2``, and
+``misses`` counts up by one.
+
+Prune and finish
+~~~~~~~~~~~~~~~~
+
+A candidate is pruned when ``chi2' > cut`` of layer L (a chi-square equal to
+the cut passes), or when ``misses`` reaches 3. A pruned candidate emits
+nothing. A candidate that is not pruned at layer 7 is finished and becomes a
+track record with ``x'``, ``t'``, ``chi2'``, ``mask'``, its seed index and
+the longest interval between two of its predictions.
+
+The reference model in ``tb/kft_model_pkg.sv`` computes exactly these steps
+and serves as the testbench's scoreboard.
+
+Hit maps
+--------
+
+A bin is 512 position units wide: bin = position bits 14 to 9. A hit with
+position bit 15 set lies outside the detector and is dropped at the ingest.
+
+Each engine has four two-port 256 x 32 banks. Bank ``b`` holds the bins with
+``bin mod 4 = b``. The row address is ``{buffer, layer, bin / 4}``, so each
+bank holds 2 buffers x 8 layers x 16 rows, and a window of four adjacent
+bins reads one word from each bank in one cycle. Port A is the window read,
+port B the write bus. Both ports are clocked by ``clk_core``.
+
+A bin word holds a valid bit, a 4-bit tag and the hit position. The tag of a
+buffer is the count of that buffer's uses, modulo 16, counted up each time
+the ingest starts to fill it. Event numbers are not used as tags, because
+they can jump during a link reset while the buffer use count cannot.
+
+A bin keeps one hit of an event. A hit from link 1 replaces whatever the bin
+holds. A hit from link 0 is written only if the bin does not yet hold a link
+1 hit of this event. So the bin ends with the last link 1 hit if there is
+one, and otherwise with the last link 0 hit. The ingest keeps one bit a bin
+(512 bits) for the buffer that it fills.
+
+Clearing
+~~~~~~~~
+
+After every core reset each engine writes zero to all 256 rows of every bank
+(256 cycles) before it raises ``evt_ready``. The top writes no hit until all
+four engines are ready.
+
+After each release of a buffer the engines clear the next 16 rows of that
+buffer in every bank, in rotation over its 128 rows, in the 16 cycles after
+``evt_release``. The top writes no hit in those 16 cycles. Each row of a
+buffer is so cleared at least once in 8 uses of that buffer, and a word left
+from an older use carries a tag that differs from the current one, because
+the tag repeats only after 16 uses.
+
+Events, seeds and configuration
+-------------------------------
+
+Event numbers are 16 bits and are compared serially: ``a`` is older than
+``b`` when ``(b - a) mod 65536`` lies in 1 to 32767.
+
+Ingest
+~~~~~~
+
+Each link keeps the number of the event that its next words belong to. The
+ingest fills one hit map at a time, for event ``E``. When both links have
+passed the end-of-event word of the previous map, ``E`` is the newer of the
+two links' numbers. A link whose number is older than ``E`` discards whole
+events until it reaches ``E``. The map of ``E`` is complete when both links
+have passed an end-of-event word while at ``E``. The end-of-event word sets
+the link's number to its own number plus one.
+
+After a reset, a link discards its words up to and including its next
+end-of-event word, and takes its number from that word. So after any reset
+both links resume on the same event, and the link that is behind drops the
+events that the other has already passed.
+
+A link reset alone also closes the open map, so the core never waits for an
+end-of-event word that will not come. That map is followed with the hits that
+it holds. The testbench checks events from the first one that both links
+deliver whole after the reset.
+
+Seeds and pairing
+~~~~~~~~~~~~~~~~~
+
+After a core reset the seed stream is discarded up to and including its next
+end-of-event word. The seeds that follow belong to the event whose number is
+one more than that word's. The dispatcher compares that number with the
+oldest complete hit map:
+
+* Equal: the seeds are dispatched with the map's buffer and tag.
+* Seeds older: the seeds are dropped up to and including their end-of-event
+  word.
+* Map older: the map is released without output.
+
+A seed's index is its position among its event's seeds, from 0, modulo 256.
+After the event's end-of-event word the dispatcher sends ``evt_close`` for
+the map's buffer to every engine. Each engine appends an end marker to its
+track stream once it holds no candidate of that buffer. When all four
+markers have reached the merge, it emits the event's end-of-event word and
+the buffer is released.
+
+Seeds are dispatched in order. Each goes to the engine with the most free
+contexts, the lowest engine index on a tie, and only to an engine with at
+least one free context.
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration words name a layer, a constant and a 16-bit value. The ingest
+stages them in a table of 40 entries, marking each with the link that wrote
+it. A commit word applies the entries staged by its own link. A link reset
+discards every staged entry. A configuration applies to the events that
+follow the last end-of-event word before it on its link. At the commit the
+top holds that link until every earlier event has been released, writes the
+staged constants to all four engines over the write bus, and then lets the
+link go on. The seeds of later events cannot be dispatched before their map
+is complete, and that map needs the held link, so no later seed meets an old
+constant.
+
+The table is complete once each of the 40 constants has been committed since
+the last core reset. While it is incomplete the dispatcher discards each
+event's seeds and the event's end-of-event word is still emitted, with no
+tracks. The link therefore always reaches the next configuration run.
+
+Engine
+------
+
+Contexts and slots
+~~~~~~~~~~~~~~~~~~
+
+The engine holds ``CONTEXTS`` candidate contexts. The step pipeline has eight
+issue slots, one every two cycles, and a candidate in a slot issues a step
+every 16 cycles. When a slot's candidate finishes or is pruned, the slot takes
+the oldest loaded context at its next turn. A finished candidate whose record
+cannot yet enter the track builder stays in its slot and tries again at its
+next turn.
+
+Each context stores its event buffer and tag, so the candidates of the next
+event fill free slots while the last ones of the current event finish.
+
+The engine returns a credit (``evt_free``) for each context that it frees.
+The dispatcher starts with ``CONTEXTS`` credits for each engine after a
+reset.
+
+Step pipeline
+~~~~~~~~~~~~~
+
+Every 16 x 16 multiply takes two pipeline stages, because one takes 6.8 ns at
+the slow corner against a 7.27 ns period.
+
+=======  ==============================================================
+Cycle    Work
+=======  ==============================================================
+1        read the context and the layer's constants
+2 to 3   ``d*t``, ``d*c01``, ``d2*c11``, ``d*c11``
+4        ``xp``, ``c00p``, ``c01p``, ``c11p``, ``s_sum``; window start and
+         the four bank rows
+5 to 6   bank read; data captured beside the banks
+5        leading one of ``s_sum``, normalize, table ``y0``
+6 to 7   ``n*y0``
+7        residuals, valid and tag checks, window test
+8        nearest-hit select; ``131072 - e``
+9 to 10  ``y0*(131072 - e)``, ``res*res``
+11 to 12 ``k0``, ``k1``, ``res*res*y1``
+13 to 14 ``k0*res``, ``k1*res``, ``k0*c00p``, ``k0*c01p``, ``k1*c01p``
+15       sums and clamps, chi-square, misses, prune
+16       write back, or hand the record to the track builder
+=======  ==============================================================
+
+The next prediction of the candidate reads its context in cycle 17, 16
+cycles after the last one. Because a step issues every other cycle, a
+multiplier that starts products in even cycles can serve a second product
+that starts in odd cycles.
+
+Number of contexts
+~~~~~~~~~~~~~~~~~~
+
+A slot that frees in cycle 16 issues again one cycle later, and a new seed
+takes about 7 cycles to arrive after the credit leaves: the engine's output
+register, the top's input register, the dispatcher, the top's output
+register, the engine's input register and the context load. Slots can free
+every two cycles, so covering a burst of frees needs 4 loaded contexts
+waiting, 12 in all. In the sustained workload a slot frees every 16 cycles in
+each engine, and one waiting context covers the round trip. ``CONTEXTS`` is
+set to 10, which keeps the block at 4 cycles a candidate in the sustained
+workload and costs a turn of one slot only after a burst of prunes.
+
+Seed to track latency
+~~~~~~~~~~~~~~~~~~~~~
+
+Without contention a seed's first track word leaves at most 140 cycles after
+the seed enters. Counted from the clock edge at which the seed pin register
+takes the seed (edge 0), with both buffers bypassed:
+
+=========  ==============================================================
+Edge       Register
+=========  ==============================================================
+0          seed pin register at the top
+1          dispatcher output register at the top
+2          engine seed pin register
+3          context store
+4 or 5     cycle 1 of layer 0 (the slot turn can cost one cycle)
+5 + 112    cycle 1 of layer 7, at the latest
+5 + 127    cycle 16 of layer 7: the record is formed
+133        engine track pin register
+134        top track input register
+135        merge register
+136        output register: the first track word is on ``track_data``
+=========  ==============================================================
+
+This leaves four cycles of margin. The seed buffer and the track buffer
+are bypassed when they are empty and the next stage can take the word, so
+neither adds a cycle.
+
+Throughput
+~~~~~~~~~~
+
+An engine completes one layer step every two cycles while it holds at least
+eight candidates. An 8-layer candidate then takes 16 cycles of one engine, or
+4 cycles of the block. The output carries at most 3 words a record plus one
+end-of-event word an event, which stays below 75% of its capacity at one
+record every 4 cycles.
+
+The two links together carry at most 0.91 hits a core cycle (2 x 62.5 MHz
+against 137.5 MHz), so an event of 64 seeds, which takes 256 core cycles,
+can bring up to about 230 hits without slowing the engines.
+
+Clocks and modes
+----------------
+
+==============  =========  ===========  =========  ===================================
+Clock           Period     Setup unc.   Hold unc.  Drives
+==============  =========  ===========  =========  ===================================
+``clk_core``    7.27 ns    0.22 ns      0.05 ns    engines, ingest, seeds, tracks, FIFO read sides
+``clk_link``    16.0 ns    0.48 ns      0.05 ns    link receivers, FIFO write sides
+==============  =========  ===========  =========  ===================================
+
+In ``func``, ``scan_en`` and ``test_mode`` are 0 and the two clocks are
+asynchronous. In ``shift``, both are 1 and ``clk_core`` runs at 40 ns. The
+link domain is clocked through a clock mux that selects ``clk_core`` while
+``test_mode`` is 1, so one scan clock shifts every chain.
+
+Each crossing is a Gray-coded FIFO pointer or a two-stage synchronizer, and
+is bounded by ``set_max_delay`` of 7.0 ns.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_link_n`` are active low. Each is asserted
+asynchronously and released through a synchronizer in each domain that it
+resets, so every register that a reset clears is cleared at once and released
+on its own clock. While ``test_mode`` is 1 every reset synchronizer and the
+engine's reset pin register pass the pin's reset straight through.
+
+=================  ===========================================================
+Reset              Clears
+=================  ===========================================================
+``rst_core_n``     Every register of ``clk_core``: ingest, event and
+                   configuration control with the committed table, seed path,
+                   engines, merge and track path. Both ends of both link FIFOs,
+                   the write ends through the reset's copy in ``clk_link``.
+                   The engines then clear their hit maps (256 cycles).
+``rst_link_n``     The link receivers and both ends of both link FIFOs (the
+                   read ends through the reset's copy in ``clk_core``), the
+                   ingest's state of both links, and every staged
+                   configuration entry. It closes the open hit map. Committed
+                   constants, seeds, engines and the track path are not reset.
+=================  ===========================================================
+
+Both resets must be held for at least 4 periods of ``clk_link`` (64 ns),
+which is 9 periods of ``clk_core``. That covers two synchronizer stages in
+either domain with margin. No port takes a transfer while the logic behind
+it is in reset: ``link0_ready`` and ``link1_ready`` are low until both ends of
+their FIFO are out of reset, ``seed_ready`` and ``track_valid`` are low during
+the core reset.
+
+Size
+----
+
+=================================================  =================
+Unit                                               Planned cells
+=================================================  =================
+engine: step pipeline                              9,000
+engine: context store                              3,100 at 10
+engine: configuration store                        1,200
+engine: hit map                                    1,000
+engine: issue, seed load and track build           1,800
+engine: boundary registers                         1,000
+top: link receivers and FIFOs                      1,800
+top: ingest                                        2,200
+top: event and configuration control               2,100
+top: seed path                                     1,800
+top: track path                                    1,800
+top: boundary registers, reset and clock mux       2,300
+=================================================  =================
+
+The planned sizes are about 16,500 cells an engine and 12,000 cells of the
+top's own.
+
+Test
+----
+
+Every register is a scan register. The scan registers are swapped in after
+the floorplan and stitched after a first global placement. Each engine has
+four chains and the top four of its own, with the link domain on its own
+chain, so ``scan_in`` and ``scan_out`` are 20 bits wide. No chain ends on a
+synchronizer's first stage.
+
+Verification figures
+--------------------
+
+The testbench prints these figures, which the sign-off limits hold:
+
+==================================  ===================================================  =======
+Figure                              Measured                                             Bound
+==================================  ===================================================  =======
+``candidate_interval_cycles``       workload run, cycles per completed candidate over    4.0
+                                    a whole number of 16-cycle turns in steady state
+``step_cycles``                     every run, the longest step interval in any record   16
+``seed_to_track_cycles``            latency run only, seed in to first track word        140
+==================================  ===================================================  =======
