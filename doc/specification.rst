@@ -230,7 +230,8 @@ passed the end-of-event word of the previous map, ``E`` is the newer of the
 two links' numbers. A link whose number is older than ``E`` discards whole
 events until it reaches ``E``. The map of ``E`` is complete when both links
 have passed an end-of-event word while at ``E``. The end-of-event word sets
-the link's number to its own number plus one.
+the link's number to its own number plus one. A link drops every word of an
+event that it discards, configuration words included.
 
 After a reset, a link discards its words up to and including its next
 end-of-event word, and takes its number from that word. So after any reset

@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written,
+by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across the engine boundary and the corners, the
+clock and power plans, and the design's own hazards. Each row gives the
+failing case, its severity, the fix now in the specification (or the reason
+for none), and the bench run or flow run that covers it. Rows R16 to R20 are
+cases found by a second reading of the plan, and rows R21 onwards were found
+while the RTL was written.
+
+Bench runs are named by their plusargs (``test=workload`` and so on) and are
+listed in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - serious
+     - Nothing clears the hit maps after power-up, core reset or scan shift.
+       Random valid bits give phantom hits, or no buffer is ever released.
+     - Each engine clears all 256 rows of every bank after a core reset
+       before it raises ``evt_ready``. The top writes no hit before that.
+     - ``test=resets``: random traffic, then a core reset and checked
+       events whose bins are mostly empty.
+   * - R2
+     - serious
+     - Reset synchronizers in the scan chains reset the registers behind
+       them while a chain shifts, so no chain flushes.
+     - While ``test_mode`` is 1 every reset synchronizer and the engine's
+       reset pin register pass the pin's reset through. The reset crossing
+       is listed for ``func`` only.
+     - Scan shift simulation of every chain with a 0011 flush pattern, at
+       both levels (after the chains are stitched).
+   * - R3
+     - serious
+     - A registered ``track_ready`` loses a word when ready falls and
+       repeats one when it rises. Registered engine handshakes have the same
+       fault over four register stages.
+     - ``track_ready`` drives the output register's hold enable through a
+       gate. Ready outputs come from registers with room for the word in
+       flight. The engine's seeds and tracks use credits.
+     - ``test=stalls``: ``track_ready`` toggled at random every cycle, every
+       word checked exactly once. Flat timing of the ``track_ready`` path.
+   * - R4
+     - serious
+     - A reset of one domain in mid-event makes the rest of the event look
+       like the next one, and seeds meet the hits of the event before from
+       then on.
+     - Event numbers in every end word. After a reset each stream is
+       discarded up to its next end word, and seeds and maps are paired by
+       event number.
+     - ``test=resets``: each reset alone in mid-event, then events checked
+       against the model from the next whole event on.
+   * - R5
+     - serious
+     - A link reset inside a configuration run leaves a table that no run
+       gave, or takes hit words as constants.
+     - Self-describing configuration words and a commit word. Staged
+       entries are discarded by a link reset.
+     - ``test=config``: a link reset inside a run, then events checked with
+       the previous table.
+   * - R6
+     - serious
+     - A freed context leaves its slot empty for a turn at ``CONTEXTS`` = 8,
+       since dispatch takes about 7 cycles: 4.5 cycles a candidate.
+     - Loaded contexts wait for free slots. ``CONTEXTS`` is derived in the
+       specification (10).
+     - ``test=workload``: ``candidate_interval_cycles`` at most 4.0.
+   * - R7
+     - serious
+     - Without the event buffer bit in each context, every event boundary
+       drains the engine: about 4.4 cycles a candidate with 64-seed events.
+     - Each context stores its buffer bit and tag, and events overlap.
+     - ``test=workload`` with events of 64 seeds or fewer.
+   * - R8
+     - serious
+     - Clearing a released buffer takes 128 cycles, during which hits are
+       held: 5.5 cycles a candidate.
+     - A 4-bit tag in each bin word and a rotating clear of 16 rows a bank
+       after each release.
+     - ``test=workload``; ``test=edges``: a bin left empty for 40 events
+       after a hit reads as empty.
+   * - R9
+     - serious
+     - A configuration applied when every engine is idle can land between
+       an event's hits and its late seeds.
+     - A configuration binds to the events after the last end word before
+       it on its link. That link is held until earlier events are
+       released.
+     - ``test=config``: a run between two events with the first event's
+       seeds delayed, both checked.
+   * - R10
+     - serious
+     - The covariance prediction needs two chained multiplies, which makes
+       the loop 18 cycles.
+     - The square of each layer's spacing is stored when the spacing is
+       written.
+     - Every run: ``step_cycles`` at most 16.
+   * - R11
+     - serious
+     - Seed to track counted register by register uses all 140 cycles.
+     - Zero-cycle bypasses of both buffers, no extra register on top-level
+       nets to the engines, and a budget with four cycles of margin.
+     - ``test=latency``: ``seed_to_track_cycles`` at most 140, seeds sent to
+       each of the four engines.
+   * - R12
+     - serious
+     - An engine outline sized before the scan swap reads 55.6% after it.
+     - The outline is sized from the cell area after the swap.
+     - CI floorplan check: engine utilization at 52%.
+   * - R13
+     - minor
+     - A window near bin 0 or 63 wraps into another layer or the buffer
+       being written.
+     - Bins outside 0 to 63 are empty and their banks are not read.
+     - ``test=edges``: bins 0, 1, 62 and 63 of layers 0 and 7. The wrapper's
+       same-address assertion is on in every run.
+   * - R14
+     - minor
+     - A 4-word record every 4 cycles fills the output port exactly.
+     - Records of 3 words and one end word an event.
+     - ``test=workload`` with ``track_ready`` high.
+   * - R15
+     - none
+     - The locked cell limits are twice the planned counts.
+     - No change. The planned counts are estimates and the locked figure is
+       a ceiling. The counts are measured against 16,500 and 12,000.
+     - First synthesis: counts per level in the specification.
+   * - R16
+     - serious
+     - An engine whose candidates are pruned early starts the next event and
+       sends its tracks before another engine has finished the current
+       event, so they leave ahead of the current end word.
+     - Each engine appends an end marker for a buffer after its last
+       candidate of that buffer. The merge emits an event's end word only
+       when all four markers are at its inputs, and records of the next
+       event wait behind the markers.
+     - ``test=events``: uneven engines, the next event's records after the
+       current end word.
+   * - R17
+     - serious
+     - With the table marked incomplete, events are held for constants that
+       only arrive behind those events on the link: the block hangs.
+     - While the table is incomplete each event's seeds are discarded and
+       its end word is emitted alone, so the link reaches the next run.
+     - ``test=config``: no complete table after a core reset, then a run.
+   * - R18
+     - serious
+     - After a reset the two links can resume on different events and stay
+       one event apart.
+     - Each link takes its number from the end word that it discards. The
+       map's event is the newer of the two, and the link that is behind
+       drops whole events until it reaches it.
+     - ``test=events``: links resuming on different events after a core
+       reset.
+   * - R19
+     - serious
+     - Event numbers jump during a link reset, and stale hits of an older
+       use of a buffer carry the same tag as the new event.
+     - The tag is the count of the buffer's uses, not the event number.
+     - ``test=events``: an event number jump during a link reset.
+   * - R20
+     - serious
+     - A link reset can let the core side read a stale word of an empty
+       FIFO when the new write pointer arrives before the reset copy.
+     - None needed in the plan as specified: both ends of the FIFO are
+       cleared asynchronously from the same pin, and every core-side register
+       that takes a link word is in the link reset's domain, so no word
+       moves while either end is in reset.
+     - ``test=resets``: link resets at swept phases with the FIFO empty at
+       several pointer values, events checked from the next whole event.
+   * - R21
+     - minor
+     - A link that is behind after a reset drops whole events, and a
+       configuration run inside them is lost with them.
+     - No change. The table stays as it was, or incomplete after a core
+       reset, and the next run completes it. The source sends its
+       configuration again after a reset.
+     - ``test=config``: no complete table after a core reset.
