@@ -1,0 +1,18 @@
+// Clock multiplexer, sky130
+
+module clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  // The library has no dedicated clock multiplexer, so a plain one is used
+  sky130_fd_sc_hd__mux2_1 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (select),
+    .X  (clk_out)
+  );
+
+endmodule
