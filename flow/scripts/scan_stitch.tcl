@@ -1,0 +1,186 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc ::scan_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+# Follow a net back through buffers to a tie cell
+proc ::scan_is_constant {net} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [::scan_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match *tie* [$master getName]]} {
+      return 1
+    }
+    set inputs [lmap pin [[$driver getInst] getITerms] {
+      expr {[$pin isInputSignal] ? $pin : [continue]}
+    }]
+    if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+# Find the level's own chain ports: scan inputs that drive nothing and scan
+# outputs tied low in the netlist. A hardened block's chains keep their ports.
+set scan_inputs {}
+set scan_outputs {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  set net [$port getNet]
+  if {[regexp {^scan_in\[(\d+)\]$} $name -> bit]} {
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      lappend scan_inputs [list $bit $port]
+    }
+  } elseif {[regexp {^scan_out\[(\d+)\]$} $name -> bit]} {
+    if {$net ne "NULL" && [::scan_is_constant $net]} {
+      lappend scan_outputs [list $bit $port]
+    }
+  }
+}
+set scan_inputs [lmap pair [lsort -integer -index 0 $scan_inputs] {lindex $pair 1}]
+set scan_outputs [lmap pair [lsort -integer -index 0 $scan_outputs] {lindex $pair 1}]
+set chain_count $::env(SCAN_CHAINS)
+if {[llength $scan_inputs] != $chain_count || [llength $scan_outputs] != $chain_count} {
+  utl::error FLW 931 "Found [llength $scan_inputs] free scan inputs and\
+    [llength $scan_outputs] tied scan outputs for $chain_count chains."
+}
+
+# Sort the scan registers by clock, since chains never mix clock domains
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
+  set key [lsort [lmap clock $clocks {get_name $clock}]]
+  dict lappend domains $key $inst
+}
+set order [lsort -command {apply {{a b} {
+  expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}
+}}} -decreasing [lmap {key insts} $domains {list $key $insts}]]
+if {[llength $order] > $chain_count} {
+  utl::error FLW 932 "[llength $order] clock domains for $chain_count chains."
+}
+
+# Give the largest domain all chains but one for each other domain, and cut
+# it into bands of equal register count from south to north
+set groups {}
+set share [expr {$chain_count - [llength $order] + 1}]
+foreach domain $order {
+  lassign $domain key insts
+  set located [lmap inst $insts {
+    lassign [$inst getLocation] x y
+    list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+  }]
+  set located [lsort -real -index 2 $located]
+  set size [expr {int(ceil(double([llength $located]) / $share))}]
+  for {set part 0} {$part < $share} {incr part} {
+    lappend groups [list $key [lrange $located [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]]
+  }
+  set share 1
+}
+
+# Order each chain by nearest neighbour, starting at its westmost register
+proc ::scan_tour {located} {
+  set left [lsort -real -index 1 $located]
+  set tour [list [lindex $left 0]]
+  set left [lrange $left 1 end]
+  while {[llength $left] > 0} {
+    lassign [lindex $tour end] inst x y
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach candidate $left {
+      set distance [expr {abs([lindex $candidate 1] - $x) + abs([lindex $candidate 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lappend tour [lindex $left $best]
+    set left [lreplace $left $best $best]
+  }
+  return [lmap entry $tour {lindex $entry 0}]
+}
+
+# A register whose output feeds only the data input of one other register may
+# be a synchronizer's first stage, and no chain may end on one
+proc ::scan_may_end {inst} {
+  set net [[$inst findITerm Q] getNet]
+  set loads [lmap pin [$net getITerms] {
+    expr {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "SCD" ? $pin : [continue]}
+  }]
+  if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
+    set load [lindex $loads 0]
+    if {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SCD] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Remove the tie cells and buffers that held a scan output low
+proc ::scan_remove_dead {net} {
+  set block [$net getBlock]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] <= 1} {
+    set driver [::scan_driver $net]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    set next NULL
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set next [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+set chain 0
+foreach group $groups {
+  lassign $group key located
+  set tour [::scan_tour $located]
+
+  set last [expr {[llength $tour] - 1}]
+  while {$last > 0 && ![::scan_may_end [lindex $tour $last]]} {
+    incr last -1
+  }
+  set tour [concat [lreplace $tour $last $last] [list [lindex $tour $last]]]
+
+  set previous [[lindex $scan_inputs $chain] getNet]
+  foreach inst $tour {
+    set pin [$inst findITerm SCD]
+    $pin disconnect
+    $pin connect $previous
+    set previous [[$inst findITerm Q] getNet]
+  }
+  set port [lindex $scan_outputs $chain]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $previous
+  ::scan_remove_dead $tied
+
+  puts "Scan chain $chain: [llength $tour] registers on $key,\
+    [[lindex $scan_inputs $chain] getName] to [$port getName]"
+  incr chain
+}
