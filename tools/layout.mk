@@ -1,0 +1,150 @@
+# Layout flow
+
+LAYOUT_TOOL ?= /usr/local/bin/laypnr
+LAYOUT_VIEWER ?= openroad
+LAYOUT_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_BUILD := $(abspath $(or $(BUILD),build))/flow
+
+ENGINE_NETLIST ?= $(or $(BUILD),build)/synth/engine/engine.v
+TRACKER_NETLIST ?= $(or $(BUILD),build)/synth/tracker/tracker.v
+ENGINE_SDC ?= constraints/engine_func.sdc
+TRACKER_SDC ?= constraints/tracker_func.sdc
+
+LAYOUT_LEVELS := engine tracker
+LAYOUT_STAGES := synth floorplan place cts route finish
+
+# Each stage reads its part of the level's settings, from its heading to the
+# next stage's, and the hook scripts that part names
+layout_heading.floorplan := Floorplan
+layout_heading.place := Placement
+layout_heading.cts := Clock tree
+layout_heading.route := Routing
+layout_heading.finish := Finishing
+layout_next.synth := Floorplan
+layout_next.floorplan := Placement
+layout_next.place := Clock tree
+layout_next.cts := Routing
+layout_next.route := Finishing
+layout_previous.floorplan := synth
+layout_previous.place := floorplan
+layout_previous.cts := place
+layout_previous.route := cts
+layout_previous.finish := route
+layout_target.synth := do-1_synth
+layout_target.floorplan := do-floorplan
+layout_target.place := do-place
+layout_target.cts := do-cts
+layout_target.route := do-route
+layout_target.finish := do-finish
+
+layout_results = $(LAYOUT_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+layout_stamps = $(LAYOUT_BUILD)/$(1)/stamps
+layout_netlist = $(if $(filter engine,$(1)),$(ENGINE_NETLIST),$(TRACKER_NETLIST))
+layout_sdc = $(if $(filter engine,$(1)),$(ENGINE_SDC),$(TRACKER_SDC))
+
+# Run stages of one level in the stock flow, with the router's own binary
+layout_flow = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(LAYOUT_BUILD)/$(1) \
+  OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LAYOUT_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(call layout_netlist,$(1))) \
+  SDC_FILE=$(abspath $(call layout_sdc,$(1))) $(2)
+
+# Print the settings section of a stage, then the hooks that it names
+layout_section = awk -v from='$(layout_heading.$(2))' -v to='$(layout_next.$(2))' \
+  'to != "" && $$0 == "\# " to {exit} from == "" || $$0 == "\# " from {on = 1} on' flow/$(1)/config.mk
+layout_inputs = $(call layout_section,$(1),$(2)); \
+  for hook in $$($(call layout_section,$(1),$(2)) | grep -o '[a-z_]*\.tcl' | sort -u); do \
+    cat flow/scripts/$$hook; done
+
+define layout_level
+$(call layout_stamps,$(1))/%.hash: FORCE
+	@mkdir -p $$(@D)
+	@{ $$(call layout_inputs,$(1),$$*); \
+	  $$(if $$(filter synth,$$*),cat $$(call layout_netlist,$(1)) $$(call layout_sdc,$(1)) $(LAYOUT_EXTRA.$(1));) } \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@ $$@.new; then rm $$@.new; else mv $$@.new $$@; echo "Layout: $(1) $$* inputs changed"; fi
+
+$(call layout_stamps,$(1))/synth.done: $(call layout_stamps,$(1))/synth.hash
+	mkdir -p $(call layout_results,$(1))
+	cp $(call layout_netlist,$(1)) $(call layout_results,$(1))/1_2_yosys.v
+	cp $(call layout_sdc,$(1)) $(call layout_results,$(1))/1_2_yosys.sdc
+	$$(call layout_flow,$(1),do-1_synth)
+	touch $$@
+
+$(foreach stage,$(filter-out synth,$(LAYOUT_STAGES)),
+$(call layout_stamps,$(1))/$(stage).done: $(call layout_stamps,$(1))/$(stage).hash \
+    $(call layout_stamps,$(1))/$(layout_previous.$(stage)).done
+	$$(call layout_flow,$(1),$(layout_target.$(stage)))
+	touch $$@
+)
+
+$(foreach stage,$(LAYOUT_STAGES),
+.PHONY: $(stage)-$(1)
+$(stage)-$(1): $(call layout_stamps,$(1))/$(stage).done
+)
+
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $(call layout_stamps,$(1))/place.done
+	LEVEL=$(1) CONFIG=flow/$(1)/config.mk \
+	  FLOORPLAN_DEF=$(call layout_results,$(1))/2_floorplan.def \
+	  PLACED_DEF=$(call layout_results,$(1))/3_place.def \
+	  LEFS="$(LAYOUT_LEFS.$(1))" \
+	  $(LAYOUT_VIEWER) -exit -no_splash scripts/check_floorplan.tcl
+
+.PHONY: clean-layout-$(1)
+clean-layout-$(1):
+	rm -rf $(LAYOUT_BUILD)/$(1)
+endef
+
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+LAYOUT_LEFS.engine := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_SRAM)
+LAYOUT_LEFS.tracker := $(LAYOUT_LEFS.engine) $(call layout_results,engine)/engine.lef
+
+# The top's floorplan reads the engine's abstract
+LAYOUT_EXTRA.tracker := $(call layout_results,engine)/engine.lef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+# Abstract of the engine from its latest stage, for the top
+ENGINE_ABSTRACT_STAGE ?= 3_place
+$(call layout_results,engine)/engine.lef: $(call layout_stamps,engine)/place.done
+	$(call layout_flow,engine,do-generate_abstract ABSTRACT_SOURCE=$(ENGINE_ABSTRACT_STAGE))
+
+$(call layout_stamps,tracker)/synth.done: $(call layout_results,engine)/engine.lef
+
+.PHONY: abstract-engine
+abstract-engine: $(call layout_results,engine)/engine.lef
+
+# Bad floorplan for the check: the placed engine's outline, banks and pins,
+# with bank 1 mirrored in place
+tests/cases/engine_bank_turned.def: $(call layout_stamps,engine)/place.done
+	@mkdir -p $(@D)
+	awk '/^COMPONENTS/ {print "COMPONENTS 4 ;"; skip = 1; next} \
+	  /^END COMPONENTS/ {skip = 0} \
+	  skip && /RM_IHPSG13/ {if ($$0 ~ /bank\\\[1\\\]/) sub(/ N ;$$/, " FS ;"); print; next} \
+	  /^(NETS|SPECIALNETS) / {drop = 1} /^END (NETS|SPECIALNETS)/ {drop = 0; next} \
+	  !skip && !drop' $(call layout_results,engine)/3_place.def > $@
+
+# See the check fail on the turned bank
+.PHONY: check-floorplan-fails
+check-floorplan-fails:
+	@if LEVEL=engine CONFIG=flow/engine/config.mk FLOORPLAN_DEF=tests/cases/engine_bank_turned.def \
+	  PLACED_DEF=tests/cases/engine_bank_turned.def LEFS="$(LAYOUT_LEFS.engine)" \
+	  $(LAYOUT_VIEWER) -exit -no_splash scripts/check_floorplan.tcl > $(LAYOUT_BUILD)/check_bad.log 2>&1; then \
+	  echo "check-floorplan-fails: the check passed a turned bank"; exit 1; fi
+	@grep -q 'neither R0 flush north' $(LAYOUT_BUILD)/check_bad.log
+	@grep 'check: FAIL' $(LAYOUT_BUILD)/check_bad.log
+	@echo "check-floorplan-fails: the check rejects the turned bank"
+
+# Picture of the placed engine
+runs/engine_placed.png: $(call layout_stamps,engine)/place.done
+	LEFS="$(LAYOUT_LEFS.engine)" DEF=$(call layout_results,engine)/3_place.def IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_splash flow/scripts/picture.tcl
+
+.PHONY: picture-engine
+picture-engine: runs/engine_placed.png
+
+.PHONY: FORCE
+FORCE:
