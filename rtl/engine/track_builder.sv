@@ -1,0 +1,128 @@
+// Track record builder
+
+module track_builder
+  import kft_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        offer_valid,
+  input  logic        offer_buffer,
+  input  logic [7:0]  offer_index,
+  input  logic [15:0] offer_chi2,
+  input  logic [15:0] offer_x,
+  input  logic [15:0] offer_t,
+  input  logic [7:0]  offer_mask,
+  input  logic [4:0]  offer_interval,
+  output logic        offer_accept,
+  input  logic        close_valid,
+  input  logic        close_buffer,
+  input  logic [1:0]  buffer_busy,
+  input  logic        credit_return,
+  output logic        send_valid,
+  output logic        send_end,
+  output logic [31:0] send_data
+);
+
+  localparam int CREDIT_BITS = $clog2(TRACK_CREDITS + 1);
+
+  logic [1:0]             words_left;
+  logic [CREDIT_BITS-1:0] credits;
+  logic [7:0]             held_mask;
+  logic [15:0]            held_x;
+  logic [15:0]            held_t;
+  logic [4:0]             held_interval;
+  logic [1:0]             close_pending;
+  logic                   close_first;
+  logic [1:0]             close_remaining;
+  logic                   builder_free;
+  logic                   order_ok;
+  logic                   marker_go;
+
+  // Take a record whole
+  // Records of a closed event go first, so no record of a later event can
+  // reach the merge ahead of the end marker of an earlier one.
+  assign builder_free = words_left == 2'd0;
+  assign order_ok = close_pending == 2'b00 || offer_buffer == close_first;
+  assign offer_accept = offer_valid && builder_free && credits >= CREDIT_BITS'(3) && order_ok;
+
+  // Mark the oldest closed buffer once empty
+  assign marker_go = builder_free && !offer_accept && credits != '0 && close_pending[close_first]
+    && !buffer_busy[close_first];
+
+  // Send the record and marker words
+  assign send_valid = !builder_free || offer_accept || marker_go;
+  assign send_end = marker_go;
+
+  always_comb begin
+    send_data = 32'd0;
+    if (words_left == 2'd2) begin
+      send_data = {TRACK_WORD1, held_mask, 6'd0, held_x};
+    end else if (words_left == 2'd1) begin
+      send_data = {TRACK_WORD2, 9'd0, held_interval, held_t};
+    end else if (offer_accept) begin
+      send_data = {TRACK_WORD0, 6'd0, offer_index, offer_chi2};
+    end else if (marker_go) begin
+      send_data = {31'd0, close_first};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_left <= 2'd0;
+    end else if (offer_accept) begin
+      words_left <= 2'd2;
+    end else if (!builder_free) begin
+      words_left <= words_left - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (offer_accept) begin
+      held_mask <= offer_mask;
+      held_x <= offer_x;
+      held_t <= offer_t;
+      held_interval <= offer_interval;
+    end
+  end
+
+  // Count merge buffer credits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits <= CREDIT_BITS'(TRACK_CREDITS);
+    end else begin
+      credits <= credits - CREDIT_BITS'(send_valid) + CREDIT_BITS'(credit_return);
+    end
+  end
+
+  // Order the closed buffers
+  assign close_remaining = close_pending & ~({1'b0, marker_go} << close_first);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_pending <= 2'b00;
+      close_first <= 1'b0;
+    end else begin
+      close_pending <= close_remaining | ({1'b0, close_valid} << close_buffer);
+      if (!close_remaining[close_first]) begin
+        if (close_remaining[!close_first]) begin
+          close_first <= !close_first;
+        end else if (close_valid) begin
+          close_first <= close_buffer;
+        end
+      end
+    end
+  end
+
+  // The merge never returns more credits than it holds
+  credits_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+    credits <= CREDIT_BITS'(TRACK_CREDITS));
+
+  // A buffer is closed once a use
+  close_once : assert property (@(posedge clk) disable iff (!rst_n)
+    !close_valid || !close_pending[close_buffer]);
+
+  // Two events never run open at once
+  one_open_event : assert property (@(posedge clk) disable iff (!rst_n)
+    !(offer_accept && close_pending == 2'b00 && buffer_busy[!offer_buffer]));
+
+endmodule
