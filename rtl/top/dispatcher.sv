@@ -43,6 +43,9 @@ module dispatcher
   logic                                   aligned;
   logic [15:0]                            seed_event;
   logic [15:0]                            event_distance;
+  logic                                   distance_stale;
+  logic                                   distance_positive;
+  logic                                   distance_negative;
   logic                                   paired;
   logic                                   seeds_older;
   logic                                   map_older;
@@ -88,11 +91,26 @@ module dispatcher
     end
   end
 
-  // Compare the seeds' event with the oldest map
+  // Compare the seeds' event with the oldest map. Equality is decided at
+  // once, while the serial order comes from a register and is not used in
+  // the cycle after either number changed. A drop waits a cycle for that,
+  // and the subtraction stays off the path to the seed registers.
   assign event_distance = queued_event[0] - seed_event;
-  assign paired = aligned && queued[0] && event_distance == 16'd0;
-  assign seeds_older = aligned && queued[0] && event_distance != 16'd0 && !event_distance[15];
-  assign map_older = aligned && queued[0] && event_distance[15];
+  assign paired = aligned && queued[0] && queued_event[0] == seed_event;
+  assign seeds_older = aligned && queued[0] && !distance_stale && distance_positive;
+  assign map_older = aligned && queued[0] && !distance_stale && distance_negative;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      distance_stale <= 1'b1;
+      distance_positive <= 1'b0;
+      distance_negative <= 1'b0;
+    end else begin
+      distance_stale <= align_valid || (head_take && head_end) || queue_pop || (map_valid && !queued[0]);
+      distance_positive <= event_distance != 16'd0 && !event_distance[15];
+      distance_negative <= event_distance[15];
+    end
+  end
 
   // Choose the engine with the most free contexts, the lowest on a tie
   assign pick_low = credits[1] > credits[0];

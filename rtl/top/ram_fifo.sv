@@ -20,7 +20,6 @@ module ram_fifo #(
   logic [7:0]            write_pointer;
   logic [7:0]            read_pointer;
   logic [7:0]            stored;
-  logic [7:0]            stored_next;
   logic                  read_enable;
   logic [7:0]            read_address;
   logic [31:0]           read_data;
@@ -62,7 +61,6 @@ module ram_fifo #(
   );
 
   // Show the oldest word, or the incoming one when nothing is queued
-  assign stored = write_pointer - read_pointer;
   assign queue_empty = stored == 8'd0 && reserved == '0;
   assign out_valid = ahead_valid || (queue_empty && in_valid);
   assign out_data = ahead_valid ? ahead_data : in_data;
@@ -83,12 +81,14 @@ module ram_fifo #(
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      stored <= '0;
       read_enable <= 1'b0;
       read_pending <= '0;
       reserved <= '0;
     end else begin
       write_pointer <= write_pointer + 8'(in_valid);
       read_pointer <= read_pointer + 8'(issue || bypass_take);
+      stored <= stored + 8'(in_valid && !bypass_take) - 8'(issue);
       read_enable <= issue;
       read_pending <= {read_pending[1], read_enable};
       reserved <= reserved + AHEAD_BITS'(issue) - AHEAD_BITS'(ahead_pop);
@@ -102,18 +102,17 @@ module ram_fifo #(
   end
 
   // Offer space while well below the memory size
-  assign stored_next = write_pointer + 8'(in_valid) - read_pointer - 8'(issue || bypass_take);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       space <= 1'b0;
     end else begin
-      space <= stored_next < 8'(LIMIT);
+      space <= stored < 8'(LIMIT - 1);
     end
   end
 
   // The words held stay clear of the write pointer
   stored_in_range : assert property (@(posedge clk) disable iff (!rst_n) stored < 8'd254);
+  stored_counted : assert property (@(posedge clk) disable iff (!rst_n) stored == write_pointer - read_pointer);
   take_only_shown : assert property (@(posedge clk) disable iff (!rst_n) !(out_take && !out_valid));
 
 endmodule

@@ -55,7 +55,7 @@ module seed_path (
   end
 
   // The dispatcher's take is deep logic, so the buffer reads ahead on its
-  // registered counts alone. That still gives three words in four cycles.
+  // registered counts alone. That still gives four words in five cycles.
   ram_fifo #(
     .AHEAD      (4),
     .LIMIT      (248),
