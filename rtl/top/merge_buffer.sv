@@ -15,10 +15,8 @@ module merge_buffer
 );
 
   logic        pin_valid;
-  logic        pin_end;
   logic [31:0] pin_data;
   logic        queue_valid;
-  logic        queue_end;
   logic [31:0] queue_data;
   logic        queue_full;
   logic        pin_pop;
@@ -28,22 +26,23 @@ module merge_buffer
   // it holds one word less than the credits.
   word_fifo #(
     .DEPTH (TRACK_CREDITS - 1),
-    .WIDTH (33)
+    .WIDTH (32)
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (pin_push),
-    .push_data  ({pin_end, pin_data}),
+    .push_data  (pin_data),
     .pop        (head_pop && queue_valid),
     .head_valid (queue_valid),
-    .head_data  ({queue_end, queue_data}),
+    .head_data  (queue_data),
     .full       (queue_full)
   );
 
-  // Show the oldest word, from the pin register when the queue is empty
+  // Show the oldest word, from the pin register when the queue is empty. An
+  // end marker is known by the end-word kind, which no record word has.
   assign head_valid = queue_valid || pin_valid;
-  assign head_end = queue_valid ? queue_end : pin_end;
   assign head_data = queue_valid ? queue_data : pin_data;
+  assign head_end = head_data[31:30] == TRACK_END;
 
   // Move the pin word into the queue unless it leaves at once
   assign pin_pop = head_pop && !queue_valid;
@@ -60,8 +59,7 @@ module merge_buffer
 
   always_ff @(posedge clk) begin
     if (track_valid) begin
-      pin_end <= track_end;
-      pin_data <= track_data;
+      pin_data <= {track_end ? TRACK_END : track_data[31:30], track_data[29:0]};
     end
   end
 
