@@ -162,32 +162,38 @@ foreach port [signal_ports $block] {
 }
 expect {$high == 0} "every signal pin on Metal1 to Metal5 ($high elsewhere)"
 
-# Scan chains: follow each scan input through scan registers to a scan output
-proc chain_load {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal] && [[$pin getMTerm] getName] eq "SCD"} {
-      return [$pin getInst]
-    }
-  }
-  set buffers {}
-  foreach pin [$net getITerms] {
-    set master [[$pin getInst] getMaster]
-    if {[$pin isInputSignal] && [string match *buf* [$master getName]]} {
-      lappend buffers [$pin getInst]
-    }
-  }
-  foreach buffer $buffers {
-    set next [[$buffer findITerm X] getNet]
-    if {[llength [$next getBTerms]] > 0} {
-      return $buffer
-    }
-    foreach pin [$next getITerms] {
-      if {[[$pin getMTerm] getName] eq "SCD"} {
-        return $buffer
+# Scan chains: follow each scan input through buffers, scan registers and
+# hardened blocks to a scan output
+proc chain_next {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach port [$net getBTerms] {
+        if {[regexp {^scan_out\[\d+\]$} [$port getName]] && [$port getIoType] eq "OUTPUT"} {
+          return [list port $port]
+        }
+      }
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+          continue
+        }
+        set inst [$pin getInst]
+        set term [[$pin getMTerm] getName]
+        if {$term eq "SCD"} {
+          return [list register $inst]
+        }
+        if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $term -> bit]} {
+          return [list block $inst $bit]
+        }
+        if {[string match *buf* [[$inst getMaster] getName]]} {
+          lappend further [[$inst findITerm X] getNet]
+        }
       }
     }
+    set nets $further
   }
-  return [expr {[llength $buffers] == 1 ? [lindex $buffers 0] : "NULL"}]
+  return {}
 }
 
 proc first_stage {inst} {
@@ -210,39 +216,37 @@ foreach port [$block getBTerms] {
     continue
   }
   set net [$port getNet]
-  if {$net eq "NULL"} {
-    fail "[$port getName] drives nothing"
-    continue
-  }
-  if {[llength [lmap pin [$net getITerms] {expr {[[[$pin getInst] getMaster] isBlock] ? $pin : [continue]}}]] > 0} {
-    incr passed
-    continue
-  }
   set last NULL
-  set inst [chain_load $net]
   set length 0
-  while {$inst ne "NULL" && $length <= [llength [$block getInsts]]} {
-    set output [expr {[$inst findITerm Q] ne "NULL" ? [$inst findITerm Q] : [$inst findITerm X]}]
-    if {[$inst findITerm SCD] ne "NULL"} {
+  set through {}
+  set step [expr {$net eq "NULL" ? {} : [chain_next $net]}]
+  while {[llength $step] > 0 && [lindex $step 0] ne "port" && $length <= [llength [$block getInsts]]} {
+    lassign $step kind inst bit
+    if {$kind eq "register"} {
       dict set on_chain [$inst getName] 1
       set last $inst
       incr length
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      lappend through [$inst getName]
+      set net [[$inst findITerm "scan_out\[$bit\]"] getNet]
     }
-    set net [$output getNet]
-    if {[llength [$net getBTerms]] > 0} {
-      break
-    }
-    set inst [chain_load $net]
+    set step [expr {$net eq "NULL" ? {} : [chain_next $net]}]
   }
-  set ends [expr {$net ne "NULL" ? [lmap end [$net getBTerms] {$end getName}] : {}}]
-  if {[regexp {scan_out\[\d+\]} $ends]} {
-    incr own
-    pass "[$port getName] runs through $length scan registers to $ends"
-    if {$last ne "NULL" && [first_stage $last]} {
-      incr bad_end
-    }
-  } else {
+  if {[lindex $step 0] ne "port"} {
     fail "[$port getName] reaches no scan output"
+    continue
+  }
+  set end [[lindex $step 1] getName]
+  if {[llength $through] > 0} {
+    incr passed
+    pass "[$port getName] runs through $through to $end"
+    continue
+  }
+  incr own
+  pass "[$port getName] runs through $length scan registers to $end"
+  if {$last ne "NULL" && [first_stage $last]} {
+    incr bad_end
   }
 }
 set scan_registers 0

@@ -3,16 +3,31 @@
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
-# Write the placed design for the floorplan check and the picture
+# Write the placed design for the floorplan check, the picture and the
+# equivalence check
 write_def $::env(RESULTS_DIR)/3_place.def
 
-# Stop on timing endpoints that no constraint reaches
-with_output_to_variable unconstrained {
+# Stop on timing endpoints that no constraint reaches. An endpoint that only
+# a set_max_delay from an unclocked port times is listed too, so keep those
+# that still have a timed path.
+with_output_to_variable listing {
   check_setup -verbose -unconstrained_endpoints -no_clock
 }
-puts $unconstrained
-if {[regexp -nocase {warning} $unconstrained]} {
-  utl::error FLW 941 "Unconstrained endpoints or unclocked registers after placement."
+set untimed {}
+foreach line [split $listing \n] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string match Warning* $pin]} {
+    continue
+  }
+  with_output_to_variable paths {
+    report_checks -to [get_pins $pin] -format end
+  }
+  if {[string match "*No paths found*" $paths]} {
+    lappend untimed $pin
+  }
+}
+if {[llength $untimed] > 0} {
+  utl::error FLW 941 "Untimed after placement: [lrange $untimed 0 9] ([llength $untimed] in all)."
 }
 
 # Report setup at the slow corner and hold at the fast one

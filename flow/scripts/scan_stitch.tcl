@@ -34,8 +34,58 @@ proc ::scan_is_constant {net} {
   return 0
 }
 
-# Find the level's own chain ports: scan inputs that drive nothing and scan
-# outputs tied low in the netlist. A hardened block's chains keep their ports.
+# Remove the tie cells and buffers that held a scan output low
+proc ::scan_remove_dead {net} {
+  set block [$net getBlock]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] <= 1} {
+    set driver [::scan_driver $net]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    set next NULL
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set next [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# Carry each hardened block's chains to the scan outputs numbered like the
+# scan inputs that feed them
+set hardened [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach inst $hardened {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || ![regexp {^scan_in\[(\d+)\]$} [[$pin getMTerm] getName] -> bit]} {
+      continue
+    }
+    set feeds [lmap port [$net getBTerms] {$port getName}]
+    if {![regexp {^scan_in\[(\d+)\]$} [lindex $feeds 0] -> top_bit]} {
+      continue
+    }
+    set output [$inst findITerm "scan_out\[$bit\]"]
+    set port [$block findBTerm "scan_out\[$top_bit\]"]
+    set tied [$port getNet]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan_out_$bit"]
+      $output connect $net
+    }
+    $port disconnect
+    $port connect $net
+    ::scan_remove_dead $tied
+    puts "Scan chain of [$inst getName]: [lindex $feeds 0] to [$port getName]"
+  }
+}
+
+# Find the level's own chain ports: scan inputs that still drive nothing and
+# scan outputs still tied low
 set scan_inputs {}
 set scan_outputs {}
 foreach port [$block getBTerms] {
@@ -132,28 +182,6 @@ proc ::scan_may_end {inst} {
     }
   }
   return 1
-}
-
-# Remove the tie cells and buffers that held a scan output low
-proc ::scan_remove_dead {net} {
-  set block [$net getBlock]
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] <= 1} {
-    set driver [::scan_driver $net]
-    if {$driver eq "NULL"} {
-      odb::dbNet_destroy $net
-      return
-    }
-    set inst [$driver getInst]
-    set next NULL
-    foreach pin [$inst getITerms] {
-      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-        set next [$pin getNet]
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $next
-  }
 }
 
 set chain 0

@@ -1,0 +1,18 @@
+# Engine timing view and abstract
+
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+
+# Leave the port drivers out of the view, since the model would count the
+# driver into every arc
+set ::env(ENGINE_VIEWS) 1
+read_sdc $::env(VIEW_SDC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+
+# The model includes the source latency, which the top sets itself
+set_clock_latency -source 0 [all_clocks]
+write_timing_model $::env(VIEW_DIR)/engine_$::env(VIEW_CORNER).lib
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/engine.lef

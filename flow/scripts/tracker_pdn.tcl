@@ -1,0 +1,45 @@
+# Top power grid
+
+# Tie supply pins, the memories' array supply to VDD
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell rails, TopMetal1 straps, and TopMetal2 straps as the die's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal2 -width 3.6 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Find the engine and memory masters
+set engines {}
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[string match u_engine* [$inst getName]]} {
+    lappend engines [[$inst getMaster] getName]
+  } else {
+    lappend memories [[$inst getMaster] getName]
+  }
+}
+set engines [lsort -unique $engines]
+set memories [lsort -unique $memories]
+
+# Join the engines' TopMetal1 supply pins from the TopMetal2 straps
+define_pdn_grid -name engines -macro -cells $engines -voltage_domains CORE
+add_pdn_connect -grid engines -layers {TopMetal1 TopMetal2}
+
+# Cross the memories with Metal5 to reach their Metal4 supply pins
+define_pdn_grid -name memories -macro -cells $memories -voltage_domains CORE
+add_pdn_stripe -grid memories -layer Metal5 -width 1.8 -pitch 10.08 -offset 2.0
+add_pdn_connect -grid memories -layers {Metal4 Metal5}
+add_pdn_connect -grid memories -layers {Metal5 TopMetal1}

@@ -1,0 +1,71 @@
+# Top level
+
+export DESIGN_NAME = tracker
+export DESIGN_NICKNAME = tracker
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+HOOKS := $(PROJECT_DIR)/flow/scripts
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/tracker/tracker.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/tracker_func.sdc
+
+# Engine views and buffer memories
+ENGINE_VIEWS ?= $(PROJECT_DIR)/build/flow/engine/views
+SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(ENGINE_VIEWS)/engine.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib $(ENGINE_VIEWS)/engine_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib $(ENGINE_VIEWS)/engine_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+
+# Corners
+export CORNERS = slow fast
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(HOOKS)/tracker_outline.tcl
+export OUTLINE_ASPECT = 1.5
+export OUTLINE_CHANNEL = 20
+export OUTLINE_BAND = 190
+export OUTLINE_STRIP = 250
+export OUTLINE_MARGIN = 20
+export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
+export SCAN_TIMING_TCL = $(HOOKS)/scan_timing.tcl
+export SCAN_ENABLE_DELAY = 3.6
+export MAKE_TRACKS = $(HOOKS)/tracks.tcl
+export FASTROUTE_TCL = $(HOOKS)/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MACRO_PLACEMENT_TCL = $(HOOKS)/tracker_macros.tcl
+export MACRO_KEEPOUT = 10
+export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
+export TAPCELL_TCL = $(HOOKS)/rows.tcl
+export PDN_TCL = $(HOOKS)/tracker_pdn.tcl
+export POST_PDN_TCL = $(HOOKS)/floorplan_report.tcl
+
+# Placement
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.40
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export PRE_IO_PLACEMENT_TCL = $(HOOKS)/tracker_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_enable_tree.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOKS)/cts_repair.tcl
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/routing_layers.tcl
+
+# Finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
