@@ -89,7 +89,7 @@ check-floorplan-$(1): $(call layout_stamps,$(1))/place.done
 	LEVEL=$(1) CONFIG=flow/$(1)/config.mk \
 	  FLOORPLAN_DEF=$(call layout_results,$(1))/2_floorplan.def \
 	  PLACED_DEF=$(call layout_results,$(1))/3_place.def \
-	  LEFS="$(LAYOUT_LEFS.$(1))" \
+	  LEFS="$$(LAYOUT_LEFS.$(1))" \
 	  $(LAYOUT_VIEWER) -exit -no_splash scripts/check_floorplan.tcl
 
 .PHONY: clean-layout-$(1)
@@ -98,24 +98,36 @@ clean-layout-$(1):
 endef
 
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-LAYOUT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-LAYOUT_LEFS.engine := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(LAYOUT_SRAM)
-LAYOUT_LEFS.tracker := $(LAYOUT_LEFS.engine) $(call layout_results,engine)/engine.lef
+LAYOUT_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LAYOUT_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+LAYOUT_VIEWS := $(LAYOUT_BUILD)/engine/views
+LAYOUT_LEFS.engine := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(LAYOUT_SRAM_DIR)/lef/$(LAYOUT_SRAM).lef
+LAYOUT_LEFS.tracker := $(LAYOUT_LEFS.engine) $(LAYOUT_VIEWS)/engine.lef
 
-# The top's floorplan reads the engine's abstract
-LAYOUT_EXTRA.tracker := $(call layout_results,engine)/engine.lef
+# The top's floorplan reads the engine's abstract and timing views
+LAYOUT_EXTRA.tracker := $(LAYOUT_VIEWS)/engine.lef $(LAYOUT_VIEWS)/engine_slow.lib $(LAYOUT_VIEWS)/engine_fast.lib
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-# Abstract of the engine from its latest stage, for the top
-ENGINE_ABSTRACT_STAGE ?= 3_place
-$(call layout_results,engine)/engine.lef: $(call layout_stamps,engine)/place.done
-	$(call layout_flow,engine,do-generate_abstract ABSTRACT_SOURCE=$(ENGINE_ABSTRACT_STAGE))
+# Engine abstract and timing views from its latest stage, one session a
+# corner, since a session with both gives the fast view slow clock-to-output
+ENGINE_VIEW_STAGE ?= 3_place
+layout_view_libs.slow := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(LAYOUT_SRAM_DIR)/lib/$(LAYOUT_SRAM)_slow_1p08V_125C.lib
+layout_view_libs.fast := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(LAYOUT_SRAM_DIR)/lib/$(LAYOUT_SRAM)_fast_1p32V_m55C.lib
 
-$(call layout_stamps,tracker)/synth.done: $(call layout_results,engine)/engine.lef
+$(LAYOUT_VIEWS)/engine_%.lib: $(call layout_stamps,engine)/place.done
+	@mkdir -p $(@D)
+	VIEW_LIBS="$(layout_view_libs.$*)" VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(ENGINE_SDC) \
+	  VIEW_DB=$(call layout_results,engine)/$(ENGINE_VIEW_STAGE).odb FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_TOOL) -exit flow/scripts/engine_views.tcl > $(@D)/engine_$*.log 2>&1 || { tail $(@D)/engine_$*.log; exit 1; }
 
-.PHONY: abstract-engine
-abstract-engine: $(call layout_results,engine)/engine.lef
+$(LAYOUT_VIEWS)/engine.lef: $(LAYOUT_VIEWS)/engine_slow.lib $(LAYOUT_VIEWS)/engine_fast.lib
+
+.PHONY: views-engine
+views-engine: $(LAYOUT_VIEWS)/engine.lef
 
 # Bad floorplan for the check: the placed engine's outline, banks and pins,
 # with bank 1 mirrored in place
@@ -148,3 +160,5 @@ picture-engine: runs/engine_placed.png
 
 .PHONY: FORCE
 FORCE:
+
+$(call layout_stamps,tracker)/synth.hash: $(LAYOUT_VIEWS)/engine.lef
