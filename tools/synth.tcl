@@ -69,7 +69,7 @@ if {$units eq "units"} { set_keep_hierarchy -all -across }
 
 # Read the constraints
 # The sky130 reference has no constraints of its own, so every clock gets the 80 MHz period of that part.
-set build {-effort medium}
+set build {-effort high}
 if {$level eq "sky130"} {
     lappend build -period 12.5
 } else {
