@@ -32,6 +32,8 @@ package kft_model_pkg;
     logic [31:0] word2;
   } track_record_t;
 
+  typedef track_record_t record_queue_t [$];
+
   // longest step interval field of record word 2
   parameter logic [31:0] INTERVAL_FIELD = 32'h001f_0000;
 
@@ -210,7 +212,7 @@ package kft_model_pkg;
   endfunction
 
   // One step of a candidate to its next layer
-  function automatic step_result_e step(ref candidate_t candidate, input layer_constants_t constants,
+  function automatic step_result_e step(inout candidate_t candidate, input layer_constants_t constants,
                                         input hit_map map);
     prediction_t prediction;
     reciprocal_t inverse;
@@ -333,14 +335,15 @@ package kft_model_pkg;
   endfunction
 
   // Expected records of one event; none while the table is incomplete
-  function automatic void event_records(hit_map map, logic [31:0] seeds [$], constant_table constants,
-                                        ref track_record_t records [$]);
+  function automatic record_queue_t event_records(hit_map map, logic [31:0] seeds [$],
+                                                  constant_table constants);
+    record_queue_t records;
     track_record_t record;
-    records.delete();
-    if (!constants.complete()) return;
+    if (!constants.complete()) return records;
     foreach (seeds[index]) begin
       if (follow(seeds[index], index % 256, map, constants, record)) records.push_back(record);
     end
+    return records;
   endfunction
 
 endpackage
