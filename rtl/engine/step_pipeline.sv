@@ -73,7 +73,6 @@ module step_pipeline
     logic [4:0]  lead;
     logic [15:0] normalized;
     logic [15:0] seed;
-    logic [16:0] c00_normalized;
   } stage5_t;
 
   typedef struct packed {
@@ -88,7 +87,6 @@ module step_pipeline
     logic [15:0]      window;
     logic [4:0]       lead;
     logic [15:0]      seed;
-    logic [16:0]      c00_normalized;
     logic [9:0]       correction;
     logic [3:0]       bank_found;
     logic [3:0]       bank_negative;
@@ -106,12 +104,10 @@ module step_pipeline
   typedef struct packed {
     carried_t    carried;
     logic [4:0]  lead;
-    logic [16:0] c00_normalized;
     logic [15:0] y1;
   } stage9_t;
 
   typedef struct packed {
-    logic [25:0]        residual_square;
     logic               hit;
     logic               negative;
     logic [15:0]        magnitude;
@@ -127,7 +123,6 @@ module step_pipeline
   } stage11_t;
 
   typedef struct packed {
-    logic signed [15:0] k1;
     logic [33:0]        chi_product;
     logic               chi_saturated;
     logic signed [16:0] residual;
@@ -215,19 +210,23 @@ module step_pipeline
   logic [23:0]        spacing_high;
   logic [23:0]        covariance_low;
   logic [23:0]        covariance_high;
-  logic [23:0]        gain_seed_low;
-  logic [23:0]        gain_seed_high;
+  logic [20:0]        gain_seed_low;
+  logic [20:0]        gain_seed_high;
+  logic [15:0]        seed_offset;
   logic [15:0]        newton_a;
   logic [13:0]        newton_b;
   logic [22:0]        newton_low;
   logic [22:0]        newton_high;
-  logic [16:0]        gain0_a;
+  logic [16:0]        gain0_operand;
+  logic [16:0]        gain0_operand_next;
   logic [24:0]        gain0_low;
   logic [24:0]        gain0_high;
-  logic [15:0]        gain1_a;
+  logic signed [15:0] gain1_operand;
+  logic signed [15:0] gain1_operand_next;
   logic [23:0]        gain1_low;
   logic [23:0]        gain1_high;
-  logic [16:0]        update_a;
+  logic [16:0]        update_operand;
+  logic [16:0]        update_operand_next;
   logic [24:0]        state_low;
   logic [25:0]        state_high;
   logic [24:0]        cross_low;
@@ -336,7 +335,6 @@ module step_pipeline
   // Cycle 4: finish c00p and c01p, form s_sum, address the window
   always_comb begin
     logic signed [33:0] c00_sum;
-    logic signed [33:0] c00_with_resolution;
     logic signed [26:0] c00_predicted;
     logic signed [33:0] c01_sum;
     logic signed [16:0] window_center;
@@ -344,18 +342,9 @@ module step_pipeline
     logic [7:0]         bin;
 
     c00_sum = $signed({2'd0, stage3.c00_partial, 7'd0}) + $signed({10'd0, spacing_low}) + (34'($signed(spacing_high)) <<< 8);
-    c00_with_resolution = c00_sum + $signed({11'd0, stage3.resolution, 7'd0}) + 34'sd128;
     c00_predicted = 27'(c00_sum >>> 7);
     stage4_next.c00p = saturate_unsigned(48'(c00_predicted));
-
-    // The sum is formed beside the clamp to keep the clamp out of its path
-    if (c00_predicted < 27'sd0) begin
-      stage4_next.variance_sum = {1'b0, stage3.resolution} + 17'd1;
-    end else if (c00_predicted > 27'sd65535) begin
-      stage4_next.variance_sum = {1'b1, stage3.resolution};
-    end else begin
-      stage4_next.variance_sum = 17'(c00_with_resolution >>> 7);
-    end
+    stage4_next.variance_sum = {1'b0, stage4_next.c00p} + {1'b0, stage3.resolution} + 17'd1;
 
     c01_sum = (34'(stage3.c01) <<< 8) + $signed({10'd0, covariance_low}) + $signed({2'd0, covariance_high, 8'd0});
     stage4_next.c01p = saturate_signed(48'(c01_sum >>> 8));
@@ -395,11 +384,9 @@ module step_pipeline
   // Cycle 5: leading one of s_sum, normalization and seed
   reciprocal_seed u_reciprocal_seed (
     .variance_sum        (stage4.variance_sum),
-    .variance            (stage4.c00p),
     .lead                (stage5_next.lead),
     .normalized          (stage5_next.normalized),
-    .seed                (stage5_next.seed),
-    .variance_normalized (stage5_next.c00_normalized)
+    .seed                (stage5_next.seed)
   );
 
   assign stage5_next.carried = stage3.carried;
@@ -416,11 +403,11 @@ module step_pipeline
     .q       (stage5)
   );
 
-  // Cycle 6: n*y0, of which only the bits up to 2**26 matter
+  // Cycle 6: n*y0 for the ten low bits of n; a table gives the rest
   split_multiplier #(
     .A_WIDTH   (16),
-    .B_WIDTH   (16),
-    .LOW_WIDTH (8),
+    .B_WIDTH   (10),
+    .LOW_WIDTH (5),
     .A_SIGNED  (1'b0),
     .B_SIGNED  (1'b0)
   ) u_seed_multiplier (
@@ -428,7 +415,7 @@ module step_pipeline
     .scan_en      (scan_en),
     .enable       (valid[5]),
     .a            (stage5.seed),
-    .b            (stage5.normalized),
+    .b            (stage5.normalized[9:0]),
     .low_product  (gain_seed_low),
     .high_product (gain_seed_high)
   );
@@ -444,31 +431,34 @@ module step_pipeline
   );
 
   // Cycle 7: e and the Newton correction, residuals of the four bins
+  seed_table u_offset_table (
+    .index  (stage5.normalized[15:10]),
+    .seed   (),
+    .offset (seed_offset)
+  );
+
   always_comb begin
     logic [25:0]        e_sum;
     logic signed [16:0] difference;
-    logic signed [16:0] negated;
     logic [31:0]        word;
 
     // 131072 - e lies within 65536 +- 512 for every s_sum, so only the low
     // ten bits of e are kept. The correction is 65535 - e.
-    e_sum = 26'(gain_seed_low) + {gain_seed_high[17:0], 8'd0} + {stage5.seed[9:0], 16'd0};
+    e_sum = 26'(gain_seed_low) + {gain_seed_high, 5'd0} + {seed_offset, 10'd0};
     stage7_next.correction = ~e_sum[25:16];
 
     for (int bank = 0; bank < 4; bank++) begin
       word = bank_read_data[bank];
       difference = 17'($signed(word[15:0])) - 17'(stage5.carried.xp);
-      negated = 17'(stage5.carried.xp) - 17'($signed(word[15:0]));
       stage7_next.bank_found[bank] = stage6.bank_enable[bank] && word[31] && word[30:27] == stage5.tag;
       stage7_next.bank_negative[bank] = difference[16];
-      stage7_next.bank_magnitude[bank] = difference[16] ? negated[15:0] : difference[15:0];
+      stage7_next.bank_magnitude[bank] = (difference[15:0] ^ {16{difference[16]}}) + 16'(difference[16]);
     end
 
     stage7_next.carried = stage5.carried;
     stage7_next.window = stage5.window;
     stage7_next.lead = stage5.lead;
     stage7_next.seed = stage5.seed;
-    stage7_next.c00_normalized = stage5.c00_normalized;
   end
 
   pipeline_register #(
@@ -534,7 +524,6 @@ module step_pipeline
     stage9_next.y1 = y1_sum[31:16];
     stage9_next.carried = stage7.carried;
     stage9_next.lead = stage7.lead;
-    stage9_next.c00_normalized = stage7.c00_normalized;
   end
 
   pipeline_register #(
@@ -547,9 +536,8 @@ module step_pipeline
     .q       (stage9)
   );
 
-  // Cycle 10: res*res
+  // Cycle 10: carry the hit
   always_comb begin
-    stage10_next.residual_square = 26'(newton_low) + {newton_high[18:0], 7'd0};
     stage10_next.hit = stage8.hit;
     stage10_next.negative = stage8.negative;
     stage10_next.magnitude = stage8.magnitude;
@@ -567,8 +555,35 @@ module step_pipeline
     .q       (stage10)
   );
 
+  // Cycles 9 and 10: load c00p and c01p, then the two halves of res*res
+  always_comb begin
+    logic [4:0]  shift;
+    logic [25:0] residual_square;
+
+    // Normalize c00p like s_sum, so k0 becomes a fixed slice of its product.
+    // It stays below s_sum, so it keeps 17 bits.
+    shift = 5'd16 - stage7.lead;
+    residual_square = 26'(newton_low) + {newton_high[18:0], 7'd0};
+    if (valid[8]) begin
+      gain0_operand_next = {1'b0, stage8.c00p} << shift;
+      gain1_operand_next = stage8.c01p;
+    end else begin
+      gain0_operand_next = {1'b0, residual_square[15:0]};
+      gain1_operand_next = {6'd0, residual_square[25:16]};
+    end
+  end
+
+  pipeline_register #(
+    .WIDTH (33)
+  ) u_gain_operands (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (valid[8] | valid[9]),
+    .d       ({gain0_operand_next, gain1_operand_next}),
+    .q       ({gain0_operand, gain1_operand})
+  );
+
   // Cycles 10 and 11: c00p*y1 then the low half of res*res*y1
-  assign gain0_a = valid[9] ? stage9.c00_normalized : {1'b0, stage10.residual_square[15:0]};
 
   split_multiplier #(
     .A_WIDTH   (17),
@@ -580,14 +595,13 @@ module step_pipeline
     .clk          (clk),
     .scan_en      (scan_en),
     .enable       (valid[9] | valid[10]),
-    .a            (gain0_a),
+    .a            (gain0_operand),
     .b            (stage9.y1),
     .low_product  (gain0_low),
     .high_product (gain0_high)
   );
 
   // Cycles 10 and 11: c01p*y1 then the high half of res*res*y1
-  assign gain1_a = valid[9] ? stage8.c01p : {6'd0, stage10.residual_square[25:16]};
 
   split_multiplier #(
     .A_WIDTH   (16),
@@ -599,7 +613,7 @@ module step_pipeline
     .clk          (clk),
     .scan_en      (scan_en),
     .enable       (valid[9] | valid[10]),
-    .a            (gain1_a),
+    .a            (gain1_operand),
     .b            (stage9.y1),
     .low_product  (gain1_low),
     .high_product (gain1_high)
@@ -610,8 +624,7 @@ module step_pipeline
     logic [32:0]        k0_sum;
     logic signed [31:0] k1_sum;
 
-    // c00p is normalized like s_sum, so k0 is a fixed slice of the product
-    // and never exceeds 65535
+    // k0 never exceeds 65535, so it needs no clamp
     k0_sum = 33'(gain0_low) + {gain0_high, 8'd0};
     k1_sum = 32'($signed(gain1_low)) + (32'($signed(gain1_high)) <<< 8);
     stage11_next.k0 = stage10.hit ? k0_sum[31:16] : 16'd0;
@@ -630,13 +643,9 @@ module step_pipeline
     .q       (stage11)
   );
 
-  // Cycle 12: k1, res*res*y1 and the signed residual
+  // Cycle 12: res*res*y1 and the signed residual
   always_comb begin
-    logic signed [31:0] k1_shifted;
-    logic [41:0]        chi_sum;
-
-    k1_shifted = (stage11.k1_product >>> 1) >>> stage11.lead;
-    stage12_next.k1 = saturate_signed(48'(k1_shifted));
+    logic [41:0] chi_sum;
 
     chi_sum = 42'(gain0_low) + {9'd0, gain0_high, 8'd0} + {8'd0, gain1_low[17:0], 16'd0} + {gain1_high[17:0], 24'd0};
     stage12_next.chi_product = chi_sum[41:8];
@@ -682,8 +691,29 @@ module step_pipeline
     .q       (stage13)
   );
 
+  // Cycles 12 and 13: load k0, then form k1
+  always_comb begin
+    logic signed [31:0] k1_shifted;
+
+    k1_shifted = (stage11.k1_product >>> 1) >>> stage11.lead;
+    if (valid[11]) begin
+      update_operand_next = {1'b0, stage11.k0};
+    end else begin
+      update_operand_next = 17'(saturate_signed(48'(k1_shifted)));
+    end
+  end
+
+  pipeline_register #(
+    .WIDTH (17)
+  ) u_update_operand (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (valid[11] | valid[12]),
+    .d       (update_operand_next),
+    .q       (update_operand)
+  );
+
   // Cycles 13 and 14: k0*res then k1*res, and k0*c01p then k1*c01p
-  assign update_a = valid[12] ? {1'b0, stage11.k0} : 17'(stage12.k1);
 
   split_multiplier #(
     .A_WIDTH   (17),
@@ -695,7 +725,7 @@ module step_pipeline
     .clk          (clk),
     .scan_en      (scan_en),
     .enable       (valid[12] | valid[13]),
-    .a            (update_a),
+    .a            (update_operand),
     .b            (stage12.residual),
     .low_product  (state_low),
     .high_product (state_high)
@@ -711,7 +741,7 @@ module step_pipeline
     .clk          (clk),
     .scan_en      (scan_en),
     .enable       (valid[12] | valid[13]),
-    .a            (update_a),
+    .a            (update_operand),
     .b            (stage12.c01p),
     .low_product  (cross_low),
     .high_product (cross_high)
