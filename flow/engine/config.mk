@@ -29,7 +29,7 @@ export OUTLINE_UTILIZATION = 0.52
 export OUTLINE_MARGIN = 10
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
 export SCAN_TIMING_TCL = $(HOOKS)/scan_timing.tcl
-export SCAN_ENABLE_DELAY = 4.0
+export SCAN_ENABLE_DELAY = 0.0
 export MAKE_TRACKS = $(HOOKS)/tracks.tcl
 export FASTROUTE_TCL = $(HOOKS)/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -45,10 +45,11 @@ export POST_PDN_TCL = $(HOOKS)/floorplan_report.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/scan_stitch.tcl
-export SCAN_CHAINS = 4
 export PRE_IO_PLACEMENT_TCL = $(HOOKS)/engine_pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_enable_tree.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_chains.tcl
+export SCAN_STITCH_TCL = $(HOOKS)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_ENABLE_TCL = $(HOOKS)/scan_enable_tree.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
 
 # Clock tree

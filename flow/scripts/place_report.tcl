@@ -32,11 +32,11 @@ if {[llength $untimed] > 0} {
 
 # Report setup at the slow corner and hold at the fast one
 estimate_parasitics -placement
-report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 3 > $reports/3_place_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
   -digits 3 > $reports/3_place_hold.rpt
-report_checks -path_delay max -scenes slow -format end -group_path_count 200 > $reports/3_place_ends.rpt
+report_checks -path_delay max -scenes slow -format end -group_path_count 200 -sort_by_slack > $reports/3_place_ends.rpt
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

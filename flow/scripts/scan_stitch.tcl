@@ -12,6 +12,33 @@ proc ::scan_driver {net} {
   return NULL
 }
 
+# Follow a net forward through port buffers
+proc ::scan_forward {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match *buf* [[$inst getMaster] getName]] || [$inst findITerm X] eq "NULL"} {
+      break
+    }
+    set net [[$inst findITerm X] getNet]
+  }
+  return $net
+}
+
+# Follow a net back through buffers to the port that drives it
+proc ::scan_source_port {net} {
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [lindex [$net getBTerms] 0]
+    }
+    set driver [::scan_driver $net]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      return NULL
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
 # Follow a net back through buffers to a tie cell
 proc ::scan_is_constant {net} {
   for {set depth 0} {$depth < 4} {incr depth} {
@@ -65,8 +92,8 @@ foreach inst $hardened {
     if {$net eq "NULL" || ![regexp {^scan_in\[(\d+)\]$} [[$pin getMTerm] getName] -> bit]} {
       continue
     }
-    set feeds [lmap port [$net getBTerms] {$port getName}]
-    if {![regexp {^scan_in\[(\d+)\]$} [lindex $feeds 0] -> top_bit]} {
+    set feed [::scan_source_port $net]
+    if {$feed eq "NULL" || ![regexp {^scan_in\[(\d+)\]$} [$feed getName] -> top_bit]} {
       continue
     }
     set output [$inst findITerm "scan_out\[$bit\]"]
@@ -80,7 +107,7 @@ foreach inst $hardened {
     $port disconnect
     $port connect $net
     ::scan_remove_dead $tied
-    puts "Scan chain of [$inst getName]: [lindex $feeds 0] to [$port getName]"
+    puts "Scan chain of [$inst getName]: [$feed getName] to [$port getName]"
   }
 }
 
@@ -92,8 +119,10 @@ foreach port [$block getBTerms] {
   set name [$port getName]
   set net [$port getNet]
   if {[regexp {^scan_in\[(\d+)\]$} $name -> bit]} {
-    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-      lappend scan_inputs [list $bit $port]
+    set net [::scan_forward $net]
+    set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    if {[llength $loads] == 0} {
+      lappend scan_inputs [list $bit $port $net]
     }
   } elseif {[regexp {^scan_out\[(\d+)\]$} $name -> bit]} {
     if {$net ne "NULL" && [::scan_is_constant $net]} {
@@ -101,7 +130,7 @@ foreach port [$block getBTerms] {
     }
   }
 }
-set scan_inputs [lmap pair [lsort -integer -index 0 $scan_inputs] {lindex $pair 1}]
+set scan_inputs [lsort -integer -index 0 $scan_inputs]
 set scan_outputs [lmap pair [lsort -integer -index 0 $scan_outputs] {lindex $pair 1}]
 set chain_count $::env(SCAN_CHAINS)
 if {[llength $scan_inputs] != $chain_count || [llength $scan_outputs] != $chain_count} {
@@ -144,28 +173,30 @@ foreach domain $order {
   set share 1
 }
 
-# Order each chain by nearest neighbour, starting at its westmost register
-proc ::scan_tour {located} {
-  set left [lsort -real -index 1 $located]
-  set tour [list [lindex $left 0]]
-  set left [lrange $left 1 end]
-  while {[llength $left] > 0} {
-    lassign [lindex $tour end] inst x y
-    set best 0
-    set best_distance Inf
-    set index 0
-    foreach candidate $left {
-      set distance [expr {abs([lindex $candidate 1] - $x) + abs([lindex $candidate 2] - $y)}]
-      if {$distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
-    lappend tour [lindex $left $best]
-    set left [lreplace $left $best $best]
-  }
-  return [lmap entry $tour {lindex $entry 0}]
+# Order each chain as a snake through strips across its band, so that no link
+# jumps far: east along the first strip, west along the next. The strip
+# height that balances the length along the strips against the zigzag within
+# them is sqrt(3 A / n), and an even count of strips ends the chain on the
+# west side, where its ports are.
+proc ::scan_snake {located} {
+  set xs [lmap entry $located {lindex $entry 1}]
+  set ys [lmap entry $located {lindex $entry 2}]
+  set left [tcl::mathfunc::min {*}$xs]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set width [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - $left)}]
+  set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - $bottom)}]
+  set strip [expr {sqrt(3.0 * $width * $height / [llength $located])}]
+  set strips [expr {max(2, 2 * int(round($height / $strip / 2.0)))}]
+  set strip [expr {$height / $strips}]
+  set keyed [lmap entry $located {
+    lassign $entry inst x y
+    set row [expr {min($strips - 1, int(($y - $bottom) / $strip))}]
+    set along [expr {$row % 2 == 0 ? $x - $left : $left + $width - $x}]
+    list $inst $row $along
+  }]
+  set keyed [lsort -real -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  return [lmap entry $keyed {lindex $entry 0}]
 }
 
 # A register whose output feeds only the data input of one other register may
@@ -187,7 +218,7 @@ proc ::scan_may_end {inst} {
 set chain 0
 foreach group $groups {
   lassign $group key located
-  set tour [::scan_tour $located]
+  set tour [::scan_snake $located]
 
   set last [expr {[llength $tour] - 1}]
   while {$last > 0 && ![::scan_may_end [lindex $tour $last]]} {
@@ -195,7 +226,7 @@ foreach group $groups {
   }
   set tour [concat [lreplace $tour $last $last] [list [lindex $tour $last]]]
 
-  set previous [[lindex $scan_inputs $chain] getNet]
+  lassign [lindex $scan_inputs $chain] bit input previous
   foreach inst $tour {
     set pin [$inst findITerm SCD]
     $pin disconnect
@@ -209,6 +240,6 @@ foreach group $groups {
   ::scan_remove_dead $tied
 
   puts "Scan chain $chain: [llength $tour] registers on $key,\
-    [[lindex $scan_inputs $chain] getName] to [$port getName]"
+    [$input getName] to [$port getName]"
   incr chain
 }

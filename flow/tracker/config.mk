@@ -33,7 +33,7 @@ export OUTLINE_STRIP = 250
 export OUTLINE_MARGIN = 20
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
 export SCAN_TIMING_TCL = $(HOOKS)/scan_timing.tcl
-export SCAN_ENABLE_DELAY = 3.6
+export SCAN_ENABLE_DELAY = 0.0
 export MAKE_TRACKS = $(HOOKS)/tracks.tcl
 export FASTROUTE_TCL = $(HOOKS)/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -49,10 +49,11 @@ export POST_PDN_TCL = $(HOOKS)/floorplan_report.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.40
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/scan_stitch.tcl
-export SCAN_CHAINS = 4
 export PRE_IO_PLACEMENT_TCL = $(HOOKS)/tracker_pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_enable_tree.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_chains.tcl
+export SCAN_STITCH_TCL = $(HOOKS)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_ENABLE_TCL = $(HOOKS)/scan_enable_tree.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
 
 # Clock tree
