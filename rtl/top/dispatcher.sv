@@ -154,8 +154,10 @@ module dispatcher
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         credits[e] <= CREDIT_BITS'(CONTEXTS);
-      end else begin
-        credits[e] <= credits[e] + CREDIT_BITS'(engine_free[e]) - CREDIT_BITS'(dispatch && choice == 2'(e));
+      end else if (engine_free[e] && !(dispatch && choice == 2'(e))) begin
+        credits[e] <= credits[e] + CREDIT_BITS'(1);
+      end else if (dispatch && choice == 2'(e) && !engine_free[e]) begin
+        credits[e] <= credits[e] - CREDIT_BITS'(1);
       end
     end
 

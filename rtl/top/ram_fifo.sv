@@ -86,12 +86,26 @@ module ram_fifo #(
       read_pending <= '0;
       reserved <= '0;
     end else begin
-      write_pointer <= write_pointer + 8'(in_valid);
-      read_pointer <= read_pointer + 8'(issue || bypass_take);
-      stored <= stored + 8'(in_valid && !bypass_take) - 8'(issue);
       read_enable <= issue;
       read_pending <= {read_pending[1], read_enable};
-      reserved <= reserved + AHEAD_BITS'(issue) - AHEAD_BITS'(ahead_pop);
+      if (in_valid) begin
+        write_pointer <= write_pointer + 8'd1;
+      end
+      if (issue || bypass_take) begin
+        read_pointer <= read_pointer + 8'd1;
+      end
+
+      // Count with the late take as a select, not as an adder input
+      if (in_valid && !bypass_take && !issue) begin
+        stored <= stored + 8'd1;
+      end else if (issue && !(in_valid && !bypass_take)) begin
+        stored <= stored - 8'd1;
+      end
+      if (issue && !ahead_pop) begin
+        reserved <= reserved + AHEAD_BITS'(1);
+      end else if (ahead_pop && !issue) begin
+        reserved <= reserved - AHEAD_BITS'(1);
+      end
     end
   end
 
