@@ -203,15 +203,14 @@ module step_pipeline
   stage15_t stage15;
   stage15_t stage15_next;
 
-  logic [15:0]        spacing_a;
-  logic [15:0]        spacing_b;
+  logic [15:0]        covariance_operand;
   logic signed [15:0] spacing_operand;
   logic [23:0]        spacing_low;
   logic [23:0]        spacing_high;
   logic [23:0]        covariance_low;
   logic [23:0]        covariance_high;
-  logic [20:0]        gain_seed_low;
-  logic [20:0]        gain_seed_high;
+  logic [20:0]        seed_low;
+  logic [20:0]        seed_high;
   logic [15:0]        seed_offset;
   logic [15:0]        newton_a;
   logic [13:0]        newton_b;
@@ -278,8 +277,7 @@ module step_pipeline
   );
 
   // Cycles 2 and 3: d2*c11 then d*c11
-  assign spacing_a = valid[1] ? stage1.constants.spacing_square : stage1.constants.spacing;
-  assign spacing_b = stage1.state.c11;
+  assign covariance_operand = valid[1] ? stage1.constants.spacing_square : stage1.constants.spacing;
 
   split_multiplier #(
     .A_WIDTH   (16),
@@ -291,8 +289,8 @@ module step_pipeline
     .clk          (clk),
     .scan_en      (scan_en),
     .enable       (valid[1] | valid[2]),
-    .a            (spacing_a),
-    .b            (spacing_b),
+    .a            (covariance_operand),
+    .b            (stage1.state.c11),
     .low_product  (covariance_low),
     .high_product (covariance_high)
   );
@@ -301,13 +299,15 @@ module step_pipeline
   always_comb begin
     logic signed [33:0] x_sum;
     logic [32:0]        c00_sum;
+    logic [16:0]        c11_sum;
 
     x_sum = (34'(stage1.state.x) <<< 8) + $signed({10'd0, spacing_low}) + (34'($signed(spacing_high)) <<< 8);
     c00_sum = {9'd0, stage1.state.c00, 8'd0} + 33'(covariance_low) + {1'b0, covariance_high, 8'd0};
 
     stage3_next.carried.t = stage1.state.t;
     stage3_next.carried.xp = saturate_signed(48'(x_sum >>> 8));
-    stage3_next.carried.c11p = saturate_unsigned($signed({31'd0, stage1.state.c11}) + $signed({31'd0, stage1.constants.noise}));
+    c11_sum = {1'b0, stage1.state.c11} + {1'b0, stage1.constants.noise};
+    stage3_next.carried.c11p = c11_sum[16] ? 16'hffff : c11_sum[15:0];
     stage3_next.carried.chi2 = stage1.state.chi2;
     stage3_next.carried.cut = stage1.constants.cut;
     stage3_next.carried.layer = stage1.state.layer;
@@ -337,6 +337,7 @@ module step_pipeline
     logic signed [33:0] c00_sum;
     logic signed [26:0] c00_predicted;
     logic signed [33:0] c01_sum;
+    logic signed [25:0] c01_predicted;
     logic signed [16:0] window_center;
     logic signed [7:0]  window_start;
     logic [7:0]         bin;
@@ -347,7 +348,10 @@ module step_pipeline
     stage4_next.variance_sum = {1'b0, stage4_next.c00p} + {1'b0, stage3.resolution} + 17'd1;
 
     c01_sum = (34'(stage3.c01) <<< 8) + $signed({10'd0, covariance_low}) + $signed({2'd0, covariance_high, 8'd0});
-    stage4_next.c01p = saturate_signed(48'(c01_sum >>> 8));
+
+    // d*c11 is never negative, so c01p clamps only upwards
+    c01_predicted = 26'(c01_sum >>> 8);
+    stage4_next.c01p = c01_predicted > 26'sd32767 ? 16'sh7fff : c01_predicted[15:0];
 
     window_center = 17'(stage3.carried.xp) + 17'sd256;
     window_start = 8'(window_center >>> 9) - 8'sd2;
@@ -403,7 +407,7 @@ module step_pipeline
     .q       (stage5)
   );
 
-  // Cycle 6: n*y0 for the ten low bits of n; a table gives the rest
+  // Cycle 6: y0 times the ten low bits of n, as a table holds the rest
   split_multiplier #(
     .A_WIDTH   (16),
     .B_WIDTH   (10),
@@ -416,8 +420,8 @@ module step_pipeline
     .enable       (valid[5]),
     .a            (stage5.seed),
     .b            (stage5.normalized[9:0]),
-    .low_product  (gain_seed_low),
-    .high_product (gain_seed_high)
+    .low_product  (seed_low),
+    .high_product (seed_high)
   );
 
   pipeline_register #(
@@ -444,7 +448,7 @@ module step_pipeline
 
     // 131072 - e lies within 65536 +- 512 for every s_sum, so only the low
     // ten bits of e are kept. The correction is 65535 - e.
-    e_sum = 26'(gain_seed_low) + {gain_seed_high, 5'd0} + {seed_offset, 10'd0};
+    e_sum = 26'(seed_low) + {seed_high, 5'd0} + {seed_offset, 10'd0};
     stage7_next.correction = ~e_sum[25:16];
 
     for (int bank = 0; bank < 4; bank++) begin
@@ -769,7 +773,7 @@ module step_pipeline
     logic signed [35:0] x_sum;
     logic signed [33:0] c00_sum;
     logic signed [35:0] c01_sum;
-    logic signed [17:0] chi2_sum;
+    logic [16:0]        chi2_sum;
 
     // Subtracting the product from value * 2**16 + 65535 floors the
     // product before the difference, as the step defines it. The new c01
@@ -777,12 +781,12 @@ module step_pipeline
     x_sum = (36'(stage13.carried.xp) <<< 16) + 36'($signed(state_low)) + (36'($signed(state_high)) <<< 8);
     c00_sum = $signed({2'd0, stage12.c00p, 16'hffff}) - $signed({10'd0, variance_low}) - $signed({2'd0, variance_high, 8'd0});
     c01_sum = (36'(stage12.c01p) <<< 16) + 36'sd65535 - 36'($signed(cross_low)) - (36'($signed(cross_high)) <<< 8);
-    chi2_sum = $signed({2'd0, stage13.carried.chi2}) + $signed({2'd0, stage13.chi_increment});
+    chi2_sum = {1'b0, stage13.carried.chi2} + {1'b0, stage13.chi_increment};
 
     stage14_next.x = saturate_signed(48'(x_sum >>> 16));
     stage14_next.c00 = c00_sum[31:16];
     stage14_next.c01 = c01_sum[31:16];
-    stage14_next.chi2 = saturate_unsigned(48'(chi2_sum));
+    stage14_next.chi2 = chi2_sum[16] ? 16'hffff : chi2_sum[15:0];
     stage14_next.hit = stage12.hit;
   end
 
@@ -824,6 +828,7 @@ module step_pipeline
     .q       (stage15)
   );
 
+  // Flag the prune and the finish
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_pruned <= 1'b0;

@@ -510,7 +510,7 @@ module step_pipeline_tb;
     expected_t expected;
     if (rst_n && read_cycle_queue.size() > 0 && read_cycle_queue[0] == cycle) begin
       void'(read_cycle_queue.pop_front());
-      if (bank_read_enable != enable_queue[0]) begin
+      if (bank_read_enable !== enable_queue[0]) begin
         $display("BENCH FAIL: read enables %b, expected %b", bank_read_enable, enable_queue[0]);
         failures++;
       end
@@ -522,7 +522,7 @@ module step_pipeline_tb;
       end
       void'(enable_queue.pop_front());
       void'(row_queue.pop_front());
-    end else if (rst_n && bank_read_enable != 4'd0) begin
+    end else if (rst_n && bank_read_enable !== 4'd0) begin
       $display("BENCH FAIL: read enables %b in cycle %0d without a window", bank_read_enable, cycle);
       failures++;
     end
