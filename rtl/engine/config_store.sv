@@ -10,41 +10,57 @@ module config_store
   input  logic [5:0]       write_address,
   input  logic [15:0]      write_value,
   input  logic [2:0]       read_layer,
-  output layer_constants_t read_constants
+  output layer_constants_t read_constants,
+  output layer_constants_t first_constants
 );
 
   layer_constants_t [LAYERS-1:0] layer_table;
 
+  logic        square_load;
   logic        square_valid;
+  logic [2:0]  square_load_layer;
   logic [2:0]  square_layer;
+  logic        square_load_saturate;
   logic        square_saturate;
-  logic [11:0] square_low;
-  logic [17:0] square_high;
-  logic [17:0] square_sum;
+  logic [11:0] square_input;
+  logic [11:0] square_high;
+  logic [11:0] square_cross;
+  logic [4:0]  square_low;
+  logic [15:0] square_sum;
   logic [15:0] square_value;
 
-  // Split the square of the spacing
+  // Square the spacing over three stages
   // A spacing of 4096 or more squares to 65536 or more after the shift, so
-  // only the low 12 bits are multiplied and the rest saturates.
+  // only the low 12 bits are multiplied and the rest saturates. The spacing
+  // is copied first, away from the load of the store, and its halves are
+  // multiplied in the second stage and summed in the third.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      square_load <= 1'b0;
       square_valid <= 1'b0;
     end else begin
-      square_valid <= write_valid && write_address[2:0] == CONST_SPACING;
+      square_load <= write_valid && write_address[2:0] == CONST_SPACING;
+      square_valid <= square_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    square_layer <= write_address[5:3];
-    square_saturate <= |write_value[15:12];
-    square_low <= 12'((18'(write_value[11:0]) * 18'(write_value[5:0])) >> 6);
-    square_high <= write_value[11:0] * write_value[11:6];
+    square_load_layer <= write_address[5:3];
+    square_load_saturate <= |write_value[15:12];
+    square_input <= write_value[11:0];
+    square_layer <= square_load_layer;
+    square_saturate <= square_load_saturate;
+    square_high <= square_input[11:6] * square_input[11:6];
+    square_cross <= square_input[11:6] * square_input[5:0];
+    square_low <= 5'((12'(square_input[5:0]) * 12'(square_input[5:0])) >> 7);
   end
 
-  // Add the partial products
-  // The low product is kept from bit 6, where the high one starts.
-  assign square_sum = {6'd0, square_low} + square_high;
-  assign square_value = square_saturate ? 16'hffff : square_sum[17:2];
+  // Sum the products from bit 8
+  // Below bit 8 only the cross product's bit 0 (at bit 7) and the low
+  // product's bits 7:0 remain, so their carry into bit 8 is one AND.
+  assign square_sum = {square_high, 4'd0} + 16'(square_cross[11:1]) + 16'(square_low[4:1])
+    + 16'(square_cross[0] && square_low[0]);
+  assign square_value = square_saturate ? 16'hffff : square_sum;
 
   for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
     logic [4:0]       entry_enable;
@@ -92,7 +108,8 @@ module config_store
     assign layer_table[layer].cut = entry_value[CONST_CUT];
   end
 
-  // Read the issued layer
+  // Read the stepped layer and the first layer
   assign read_constants = layer_table[read_layer];
+  assign first_constants = layer_table[0];
 
 endmodule

@@ -12,16 +12,11 @@ module context_store
   input  logic                    load_buffer,
   input  logic [3:0]              load_tag,
   output logic [CONTEXT_BITS-1:0] load_context,
-  input  logic                    issue_write,
-  input  logic [CONTEXT_BITS-1:0] issue_context,
-  input  logic [5:0]              issue_time,
-  input  logic [4:0]              issue_longest,
-  output logic                    issue_buffer,
-  output logic [3:0]              issue_tag,
-  output logic [15:0]             issue_x,
-  output logic [15:0]             issue_t,
-  output logic [5:0]              issue_last_time,
-  output logic [4:0]              issue_last_longest,
+  input  logic [CONTEXT_BITS-1:0] head_context,
+  output logic                    head_buffer,
+  output logic [3:0]              head_tag,
+  output logic [15:0]             head_x,
+  output logic [15:0]             head_t,
   input  logic                    save_valid,
   input  logic [15:0]             save_x,
   input  logic [15:0]             save_t,
@@ -29,9 +24,7 @@ module context_store
   input  logic [7:0]              save_mask,
   input  logic                    free_valid,
   input  logic [CONTEXT_BITS-1:0] record_context,
-  output logic                    record_buffer,
   output logic [7:0]              record_index,
-  output logic [4:0]              record_longest,
   output logic [15:0]             record_x,
   output logic [15:0]             record_t,
   output logic [15:0]             record_chi2,
@@ -39,18 +32,24 @@ module context_store
   output logic [1:0]              buffer_busy
 );
 
-  logic [CONTEXTS-1:0]        busy;
-  logic [CONTEXTS-1:0]        free;
-  logic [CONTEXTS-1:0]        first_free;
-  logic [CONTEXTS-1:0]        entry_buffer;
-  logic [CONTEXTS-1:0][3:0]   entry_tag;
-  logic [CONTEXTS-1:0][7:0]   entry_index;
-  logic [CONTEXTS-1:0][15:0]  entry_x;
-  logic [CONTEXTS-1:0][15:0]  entry_t;
-  logic [CONTEXTS-1:0][15:0]  entry_chi2;
-  logic [CONTEXTS-1:0][7:0]   entry_mask;
-  logic [CONTEXTS-1:0][5:0]   entry_time;
-  logic [CONTEXTS-1:0][4:0]   entry_longest;
+  typedef struct packed {
+    logic        buffer;
+    logic [3:0]  tag;
+    logic [7:0]  index;
+    logic [15:0] x;
+    logic [15:0] t;
+    logic [15:0] chi2;
+    logic [7:0]  mask;
+  } entry_t;
+
+  logic [CONTEXTS-1:0] busy;
+  logic [CONTEXTS-1:0] free;
+  logic [CONTEXTS-1:0] first_free;
+  logic [CONTEXTS-1:0] head_select;
+  logic [CONTEXTS-1:0] record_select;
+  entry_t              entries [CONTEXTS];
+  entry_t              head_entry;
+  entry_t              record_entry;
 
   // Pick the lowest free context
   assign free = ~busy;
@@ -65,29 +64,29 @@ module context_store
     end
   end
 
+  // Decode the context numbers
+  always_comb begin
+    for (int entry = 0; entry < CONTEXTS; entry++) begin
+      head_select[entry] = head_context == CONTEXT_BITS'(entry);
+      record_select[entry] = record_context == CONTEXT_BITS'(entry);
+    end
+  end
+
   // Track busy contexts
   // A free names the record context, which is never the one being loaded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= '0;
     end else begin
-      for (int entry = 0; entry < CONTEXTS; entry++) begin
-        if (load_valid && first_free[entry]) begin
-          busy[entry] <= 1'b1;
-        end else if (free_valid && record_context == CONTEXT_BITS'(entry)) begin
-          busy[entry] <= 1'b0;
-        end
-      end
+      busy <= (busy | (first_free & {CONTEXTS{load_valid}})) & ~(record_select & {CONTEXTS{free_valid}});
     end
   end
 
   for (genvar entry = 0; entry < CONTEXTS; entry++) begin : g_entry
     logic        load_here;
     logic        save_here;
-    logic        issue_here;
     logic        seed_clk;
     logic        value_clk;
-    logic        timing_clk;
     logic        buffer_value;
     logic [3:0]  tag_value;
     logic [7:0]  index_value;
@@ -95,12 +94,9 @@ module context_store
     logic [15:0] t_value;
     logic [15:0] chi2_value;
     logic [7:0]  mask_value;
-    logic [5:0]  time_value;
-    logic [4:0]  longest_value;
 
     assign load_here = load_valid && first_free[entry];
-    assign save_here = save_valid && record_context == CONTEXT_BITS'(entry);
-    assign issue_here = issue_write && issue_context == CONTEXT_BITS'(entry);
+    assign save_here = save_valid && record_select[entry];
 
     // Store the seed identity
     clock_gate u_seed_gate (
@@ -131,54 +127,44 @@ module context_store
       mask_value <= save_mask;
     end
 
-    // Store the issue time and longest interval
-    clock_gate u_timing_gate (
-      .clk         (clk),
-      .enable      (issue_here),
-      .test_enable (scan_en),
-      .gated_clk   (timing_clk)
-    );
-
-    always_ff @(posedge timing_clk) begin
-      time_value <= issue_time;
-      longest_value <= issue_longest;
-    end
-
-    assign entry_buffer[entry] = buffer_value;
-    assign entry_tag[entry] = tag_value;
-    assign entry_index[entry] = index_value;
-    assign entry_x[entry] = x_value;
-    assign entry_t[entry] = t_value;
-    assign entry_chi2[entry] = chi2_value;
-    assign entry_mask[entry] = mask_value;
-    assign entry_time[entry] = time_value;
-    assign entry_longest[entry] = longest_value;
+    assign entries[entry] = '{
+      buffer: buffer_value,
+      tag: tag_value,
+      index: index_value,
+      x: x_value,
+      t: t_value,
+      chi2: chi2_value,
+      mask: mask_value
+    };
   end
 
-  // Read for the issue
-  assign issue_buffer = entry_buffer[issue_context];
-  assign issue_tag = entry_tag[issue_context];
-  assign issue_x = entry_x[issue_context];
-  assign issue_t = entry_t[issue_context];
-  assign issue_last_time = entry_time[issue_context];
-  assign issue_last_longest = entry_longest[issue_context];
+  // Read the queue head and the record context
+  always_comb begin
+    head_entry = '0;
+    record_entry = '0;
+    for (int entry = 0; entry < CONTEXTS; entry++) begin
+      head_entry = head_entry | (entries[entry] & {$bits(entry_t){head_select[entry]}});
+      record_entry = record_entry | (entries[entry] & {$bits(entry_t){record_select[entry]}});
+    end
+  end
 
-  // Read for the record
-  assign record_buffer = entry_buffer[record_context];
-  assign record_index = entry_index[record_context];
-  assign record_longest = entry_longest[record_context];
-  assign record_x = entry_x[record_context];
-  assign record_t = entry_t[record_context];
-  assign record_chi2 = entry_chi2[record_context];
-  assign record_mask = entry_mask[record_context];
+  assign head_buffer = head_entry.buffer;
+  assign head_tag = head_entry.tag;
+  assign head_x = head_entry.x;
+  assign head_t = head_entry.t;
+
+  assign record_index = record_entry.index;
+  assign record_x = record_entry.x;
+  assign record_t = record_entry.t;
+  assign record_chi2 = record_entry.chi2;
+  assign record_mask = record_entry.mask;
 
   // Flag the buffers in use
   always_comb begin
     buffer_busy = '0;
     for (int entry = 0; entry < CONTEXTS; entry++) begin
-      if (busy[entry]) begin
-        buffer_busy[entry_buffer[entry]] = 1'b1;
-      end
+      buffer_busy[0] = buffer_busy[0] | (busy[entry] && !entries[entry].buffer);
+      buffer_busy[1] = buffer_busy[1] | (busy[entry] && entries[entry].buffer);
     end
   end
 

@@ -64,33 +64,36 @@ module engine
   logic [3:0]              issue_tag;
   logic [CONTEXT_BITS-1:0] issue_context;
   layer_constants_t        issue_constants;
-  logic [5:0]              issue_time;
-  logic [4:0]              issue_longest;
+  layer_constants_t        step_constants;
+  layer_constants_t        first_constants;
   logic [3:0]              bank_read_enable;
   logic [3:0][7:0]         bank_read_row;
   logic [3:0][31:0]        bank_read_data;
   logic                    result_valid;
   candidate_t              result_state;
+  candidate_t              return_state;
   logic [CONTEXT_BITS-1:0] result_context;
   logic                    result_pruned;
   logic                    result_finished;
 
   logic [CONTEXT_BITS-1:0] load_context;
-  logic [15:0]             stored_x;
-  logic [15:0]             stored_t;
-  logic [5:0]              stored_time;
-  logic [4:0]              stored_longest;
+  logic [CONTEXT_BITS-1:0] head_context;
+  logic                    head_buffer;
+  logic [3:0]              head_tag;
+  logic [15:0]             head_x;
+  logic [15:0]             head_t;
   logic                    save_valid;
   logic [CONTEXT_BITS-1:0] record_context;
-  logic                    record_buffer;
   logic [7:0]              record_index;
-  logic [4:0]              record_longest;
   logic [15:0]             held_x;
   logic [15:0]             held_t;
   logic [15:0]             held_chi2;
   logic [7:0]              held_mask;
   logic [1:0]              buffer_busy;
+  logic                    next_offer_buffer;
   logic                    offer_valid;
+  logic                    offer_buffer;
+  logic [4:0]              offer_interval;
   logic [15:0]             offer_x;
   logic [15:0]             offer_t;
   logic [15:0]             offer_chi2;
@@ -157,14 +160,15 @@ module engine
   assign scan_out = 4'd0;
 
   config_store u_config_store (
-    .clk            (clk_core),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .write_valid    (wbus_valid_q && wbus_op_q == WBUS_CONFIG),
-    .write_address  (wbus_addr_q[5:0]),
-    .write_value    (wbus_data_q[15:0]),
-    .read_layer     (issue_state.layer),
-    .read_constants (issue_constants)
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .write_valid     (wbus_valid_q && wbus_op_q == WBUS_CONFIG),
+    .write_address   (wbus_addr_q[5:0]),
+    .write_value     (wbus_data_q[15:0]),
+    .read_layer      (return_state.layer),
+    .read_constants  (step_constants),
+    .first_constants (first_constants)
   );
 
   hit_map u_hit_map (
@@ -183,45 +187,39 @@ module engine
   );
 
   context_store u_context_store (
-    .clk                (clk_core),
-    .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .load_valid         (seed_valid_q),
-    .load_seed          (seed_data_q),
-    .load_index         (seed_index_q),
-    .load_buffer        (seed_buffer_q),
-    .load_tag           (seed_tag_q),
-    .load_context       (load_context),
-    .issue_write        (issue_valid),
-    .issue_context      (issue_context),
-    .issue_time         (issue_time),
-    .issue_longest      (issue_longest),
-    .issue_buffer       (issue_buffer),
-    .issue_tag          (issue_tag),
-    .issue_x            (stored_x),
-    .issue_t            (stored_t),
-    .issue_last_time    (stored_time),
-    .issue_last_longest (stored_longest),
-    .save_valid         (save_valid),
-    .save_x             (result_state.x),
-    .save_t             (result_state.t),
-    .save_chi2          (result_state.chi2),
-    .save_mask          (result_state.mask),
-    .free_valid         (free_valid),
-    .record_context     (record_context),
-    .record_buffer      (record_buffer),
-    .record_index       (record_index),
-    .record_longest     (record_longest),
-    .record_x           (held_x),
-    .record_t           (held_t),
-    .record_chi2        (held_chi2),
-    .record_mask        (held_mask),
-    .buffer_busy        (buffer_busy)
+    .clk            (clk_core),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .load_valid     (seed_valid_q),
+    .load_seed      (seed_data_q),
+    .load_index     (seed_index_q),
+    .load_buffer    (seed_buffer_q),
+    .load_tag       (seed_tag_q),
+    .load_context   (load_context),
+    .head_context   (head_context),
+    .head_buffer    (head_buffer),
+    .head_tag       (head_tag),
+    .head_x         (head_x),
+    .head_t         (head_t),
+    .save_valid     (save_valid),
+    .save_x         (return_state.x),
+    .save_t         (return_state.t),
+    .save_chi2      (return_state.chi2),
+    .save_mask      (return_state.mask),
+    .free_valid     (free_valid),
+    .record_context (record_context),
+    .record_index   (record_index),
+    .record_x       (held_x),
+    .record_t       (held_t),
+    .record_chi2    (held_chi2),
+    .record_mask    (held_mask),
+    .buffer_busy    (buffer_busy)
   );
 
   issue_schedule u_issue_schedule (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .load_valid      (seed_valid_q),
     .load_context    (load_context),
     .result_valid    (result_valid),
@@ -229,21 +227,29 @@ module engine
     .result_context  (result_context),
     .result_pruned   (result_pruned),
     .result_finished (result_finished),
-    .stored_x        (stored_x),
-    .stored_t        (stored_t),
-    .stored_time     (stored_time),
-    .stored_longest  (stored_longest),
-    .issue_valid     (issue_valid),
-    .issue_state     (issue_state),
-    .issue_context   (issue_context),
-    .issue_time      (issue_time),
-    .issue_longest   (issue_longest),
+    .return_state    (return_state),
+    .head_context    (head_context),
+    .head_buffer     (head_buffer),
+    .head_tag        (head_tag),
+    .head_x          (head_x),
+    .head_t          (head_t),
+    .record_context  (record_context),
     .held_x          (held_x),
     .held_t          (held_t),
     .held_chi2       (held_chi2),
     .held_mask       (held_mask),
+    .step_constants  (step_constants),
+    .first_constants (first_constants),
+    .issue_valid     (issue_valid),
+    .issue_state     (issue_state),
+    .issue_constants (issue_constants),
+    .issue_buffer    (issue_buffer),
+    .issue_tag       (issue_tag),
+    .issue_context   (issue_context),
+    .next_offer_buffer (next_offer_buffer),
     .offer_valid     (offer_valid),
-    .record_context  (record_context),
+    .offer_buffer    (offer_buffer),
+    .offer_interval  (offer_interval),
     .offer_x         (offer_x),
     .offer_t         (offer_t),
     .offer_chi2      (offer_chi2),
@@ -276,14 +282,15 @@ module engine
   track_builder u_track_builder (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .next_buffer    (next_offer_buffer),
     .offer_valid    (offer_valid),
-    .offer_buffer   (record_buffer),
+    .offer_buffer   (offer_buffer),
     .offer_index    (record_index),
     .offer_chi2     (offer_chi2),
     .offer_x        (offer_x),
     .offer_t        (offer_t),
     .offer_mask     (offer_mask),
-    .offer_interval (record_longest),
+    .offer_interval (offer_interval),
     .offer_accept   (offer_accept),
     .close_valid    (evt_close_q),
     .close_buffer   (evt_buffer_q),

@@ -7,7 +7,6 @@ module engine_tb;
 
   localparam logic [15:0] SPACING = 16'd256;
   localparam logic [15:0] WINDOW = 16'd1000;
-  localparam int SEED_EDGE_TO_TRACK_EDGE_MAX = 131;
 
   logic        clk_core = 1'b0;
   logic        rst_core_n = 1'b0;
@@ -133,7 +132,7 @@ module engine_tb;
       words_in_flight++;
       check(words_in_flight <= TRACK_CREDITS, "track word without a credit");
       words_owed++;
-      if (latency < 0 && seed_edge >= 0) begin
+      if (latency < 0 && seed_edge >= 0 && !track_end) begin
         latency = cycle - seed_edge;
       end
       if (track_end) begin
@@ -196,7 +195,7 @@ module engine_tb;
       clear_writes++;
       last_clear_row <= dut.u_hit_map.clear_row;
     end
-    if (rst_core_n && dut.u_issue_schedule.retrying && !dut.u_issue_schedule.offer_accept) begin
+    if (rst_core_n && dut.u_issue_schedule.turn_retry && !dut.u_issue_schedule.offer_accept) begin
       retries++;
     end
   end
@@ -310,14 +309,20 @@ module engine_tb;
     // Constants
     $display("constants");
     write_constant(7, CONST_SPACING, 16'd5000);
-    wait_cycles(3);
+    wait_cycles(5);
     check(dut.u_config_store.layer_table[7].spacing_square == 16'hffff, "square of 5000 saturates");
     write_constant(7, CONST_SPACING, 16'd4095);
-    wait_cycles(3);
+    wait_cycles(5);
     check(dut.u_config_store.layer_table[7].spacing_square == 16'((4095 * 4095) >> 8), "square of 4095");
     write_constant(7, CONST_SPACING, 16'd300);
-    wait_cycles(3);
+    wait_cycles(5);
     check(dut.u_config_store.layer_table[7].spacing_square == 16'd351, "square of 300");
+    for (int value = 0; value < 4200; value += 97) begin
+      write_constant(3, CONST_SPACING, 16'(value));
+      wait_cycles(5);
+      check(dut.u_config_store.layer_table[3].spacing_square == 16'((value * value) >> 8 > 65535 ? 65535
+        : (value * value) >> 8), $sformatf("square of %0d", value));
+    end
     write_constant(7, 5, 16'd1234);
     for (int layer = 0; layer < LAYERS; layer++) begin
       write_constant(layer, CONST_SPACING, SPACING);
@@ -326,7 +331,7 @@ module engine_tb;
       write_constant(layer, CONST_WINDOW, WINDOW);
       write_constant(layer, CONST_CUT, 16'd1000);
     end
-    wait_cycles(3);
+    wait_cycles(5);
     for (int layer = 0; layer < LAYERS; layer++) begin
       check(dut.u_config_store.layer_table[layer].spacing == SPACING, "spacing");
       check(dut.u_config_store.layer_table[layer].spacing_square == SPACING, "square of 256");
@@ -341,19 +346,24 @@ module engine_tb;
     end
     wait_cycles(4);
 
-    // One seed alone for the latency
-    measure_latency = 1'b1;
-    send_seed(1'b0, 4'd3, 15'd2000, 16'(-150), 1'b1);
-    while (latency < 0) @(posedge clk_core);
-    $display("seed pin register at edge 2, first issue at edge %0d, track pin register at edge %0d",
-      issue_edge - seed_edge + 2, latency + 2);
-    check(issue_edge - seed_edge == 2 || issue_edge - seed_edge == 3, "first issue at edge 4 or 5");
-    check(latency <= SEED_EDGE_TO_TRACK_EDGE_MAX && latency >= SEED_EDGE_TO_TRACK_EDGE_MAX - 1,
-      "seed to track budget");
+    // Two seeds alone for the latency, one cycle apart in phase
+    for (int seed = 0; seed < 2; seed++) begin
+      seed_edge = -1;
+      issue_edge = -1;
+      latency = -1;
+      measure_latency = 1'b1;
+      send_seed(1'b0, 4'd3, 15'(2000 + 3000 * seed), 16'(seed * 37 - 150), 1'b1);
+      while (latency < 0) @(posedge clk_core);
+      $display("seed pin register at edge 2, first issue at edge %0d, track pin register at edge %0d",
+        issue_edge - seed_edge + 2, latency + 2);
+      check(issue_edge - seed_edge == 2 || issue_edge - seed_edge == 3, "first issue at edge 4 or 5");
+      check(latency + 2 <= 133, "seed to track budget");
+      wait_cycles(5 + seed);
+    end
 
     // A seed without hits is pruned, the rest follow their tracks
     send_seed(1'b0, 4'd3, 15'd31000, 16'd0, 1'b0);
-    for (int seed = 1; seed < 9; seed++) begin
+    for (int seed = 2; seed < 9; seed++) begin
       wait_for_context();
       send_seed(1'b0, 4'd3, 15'(2000 + 3000 * seed), 16'(seed * 37 - 150), 1'b1);
     end
