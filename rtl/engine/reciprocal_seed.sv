@@ -2,7 +2,7 @@
 
 module reciprocal_seed (
   input  logic [16:0] variance_sum,
-  output logic [4:0]  lead,
+  output logic [4:0]  leading_one,
   output logic [15:0] normalized,
   output logic [15:0] seed
 );
@@ -12,11 +12,11 @@ module reciprocal_seed (
 
   // Find the leading one
   always_comb begin
-    lead = '0;
+    leading_one = '0;
     shift = 5'd16;
     for (int position = 1; position <= 16; position++) begin
       if (variance_sum[position]) begin
-        lead = 5'(position);
+        leading_one = 5'(position);
         shift = 5'(16 - position);
       end
     end

@@ -70,7 +70,7 @@ module step_pipeline
     carried_t    carried;
     logic [3:0]  tag;
     logic [15:0] window;
-    logic [4:0]  lead;
+    logic [4:0]  leading_one;
     logic [15:0] normalized;
     logic [15:0] seed;
   } stage5_t;
@@ -85,7 +85,7 @@ module step_pipeline
   typedef struct packed {
     carried_t         carried;
     logic [15:0]      window;
-    logic [4:0]       lead;
+    logic [4:0]       leading_one;
     logic [15:0]      seed;
     logic [9:0]       correction;
     logic [3:0]       bank_found;
@@ -103,7 +103,7 @@ module step_pipeline
 
   typedef struct packed {
     carried_t    carried;
-    logic [4:0]  lead;
+    logic [4:0]  leading_one;
     logic [15:0] y1;
   } stage9_t;
 
@@ -117,7 +117,7 @@ module step_pipeline
 
   typedef struct packed {
     carried_t           carried;
-    logic [4:0]         lead;
+    logic [4:0]         leading_one;
     logic [15:0]        k0;
     logic signed [31:0] k1_product;
   } stage11_t;
@@ -388,7 +388,7 @@ module step_pipeline
   // Cycle 5: leading one of s_sum, normalization and seed
   reciprocal_seed u_reciprocal_seed (
     .variance_sum        (stage4.variance_sum),
-    .lead                (stage5_next.lead),
+    .leading_one                (stage5_next.leading_one),
     .normalized          (stage5_next.normalized),
     .seed                (stage5_next.seed)
   );
@@ -461,7 +461,7 @@ module step_pipeline
 
     stage7_next.carried = stage5.carried;
     stage7_next.window = stage5.window;
-    stage7_next.lead = stage5.lead;
+    stage7_next.leading_one = stage5.leading_one;
     stage7_next.seed = stage5.seed;
   end
 
@@ -527,7 +527,7 @@ module step_pipeline
     y1_sum = $signed({11'd0, newton_low}) + (34'($signed(newton_high)) <<< 7) + $signed({2'd0, stage7.seed, stage7.seed});
     stage9_next.y1 = y1_sum[31:16];
     stage9_next.carried = stage7.carried;
-    stage9_next.lead = stage7.lead;
+    stage9_next.leading_one = stage7.leading_one;
   end
 
   pipeline_register #(
@@ -566,7 +566,7 @@ module step_pipeline
 
     // Normalize c00p like s_sum, so k0 becomes a fixed slice of its product.
     // It stays below s_sum, so it keeps 17 bits.
-    shift = 5'd16 - stage7.lead;
+    shift = 5'd16 - stage7.leading_one;
     residual_square = 26'(newton_low) + {newton_high[18:0], 7'd0};
     if (valid[8]) begin
       gain0_operand_next = {1'b0, stage8.c00p} << shift;
@@ -634,7 +634,7 @@ module step_pipeline
     stage11_next.k0 = stage10.hit ? k0_sum[31:16] : 16'd0;
     stage11_next.k1_product = stage10.hit ? k1_sum : 32'sd0;
     stage11_next.carried = stage9.carried;
-    stage11_next.lead = stage9.lead;
+    stage11_next.leading_one = stage9.leading_one;
   end
 
   pipeline_register #(
@@ -676,7 +676,7 @@ module step_pipeline
   always_comb begin
     logic [33:0] chi_shifted;
 
-    chi_shifted = stage12.chi_product >> stage11.lead;
+    chi_shifted = stage12.chi_product >> stage11.leading_one;
     if (stage12.chi_saturated || |chi_shifted[33:16]) begin
       stage13_next.chi_increment = 16'hffff;
     end else begin
@@ -699,7 +699,7 @@ module step_pipeline
   always_comb begin
     logic signed [31:0] k1_shifted;
 
-    k1_shifted = (stage11.k1_product >>> 1) >>> stage11.lead;
+    k1_shifted = (stage11.k1_product >>> 1) >>> stage11.leading_one;
     if (valid[11]) begin
       update_operand_next = {1'b0, stage11.k0};
     end else begin
