@@ -1,0 +1,181 @@
+// Event source of the testbench
+
+import kft_pkg::*;
+import kft_model_pkg::*;
+
+class event_source;
+
+  // a straight track through the layers
+  typedef struct {
+    int x;
+    int t;
+    int position [LAYERS];
+  } track_t;
+
+  constant_table constants;
+  logic [15:0]   number;
+  hit_map        map;
+  logic [31:0]   link_words [2][$];
+  logic [31:0]   seed_words [$];
+  track_t        tracks [$];
+
+  function new(logic [15:0] first_number);
+    constants = new();
+    map = new();
+    number = first_number;
+  endfunction
+
+  function int random_range(int low, int high);
+    return low + int'($urandom_range(0, high - low));
+  endfunction
+
+  // Table words
+  function logic [31:0] config_word(int layer, int index, logic [15:0] value);
+    return {LINK_CONFIG, 8'd0, 3'(layer), 3'(index), value};
+  endfunction
+
+  function logic [31:0] commit_word();
+    return {LINK_COMMIT, 30'd0};
+  endfunction
+
+  // Draw a table on which straight tracks finish
+  function void draw_table(constant_table target);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      target.write(layer, CONST_SPACING, 16'(random_range(200, 320)));
+      target.write(layer, CONST_NOISE, 16'(random_range(1, 8)));
+      target.write(layer, CONST_RESOLUTION, 16'(random_range(64, 256)));
+      target.write(layer, CONST_WINDOW, 16'(random_range(300, 500)));
+      target.write(layer, CONST_CUT, 16'(random_range(2500, 4000)));
+    end
+  endfunction
+
+  // Begin and end an event
+  function void start_event();
+    map.clear();
+    link_words[0].delete();
+    link_words[1].delete();
+    seed_words.delete();
+    tracks.delete();
+  endfunction
+
+  function void finish_event();
+    finish_event_as(number);
+  endfunction
+
+  // Close the event with a chosen number, as a source that jumps does
+  function void finish_event_as(logic [15:0] end_number);
+    link_words[0].push_back({LINK_END, 14'd0, end_number});
+    link_words[1].push_back({LINK_END, 14'd0, end_number});
+    seed_words.push_back({2'b11, 14'd0, end_number});
+    number = end_number + 16'd1;
+  endfunction
+
+  // Hits and seeds
+  function void add_hit(int link, int layer, int position);
+    logic [31:0] word;
+    word = {LINK_HIT, 3'(layer), 11'd0, 16'(position)};
+    link_words[link].push_back(word);
+    void'(map.add_hit(link, word));
+  endfunction
+
+  function logic [31:0] seed_word(int x, int t);
+    return {1'b0, 15'(x), 16'(t)};
+  endfunction
+
+  function void add_seed(int x, int t);
+    seed_words.push_back(seed_word(x, t));
+  endfunction
+
+  // Positions of a straight track at every layer
+  function track_t make_track(int x, int t);
+    track_t track;
+    longint position;
+    track.x = x;
+    track.t = t;
+    position = x;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      position = position + ((longint'(constants.value[layer][CONST_SPACING]) * t) >>> 8);
+      track.position[layer] = int'(position);
+    end
+    return track;
+  endfunction
+
+  // Place a track's hits with some scatter; layers in skip are left out
+  function void add_track(track_t track, int scatter, logic [7:0] skip = 8'h00, int link = -1);
+    int position;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (skip[layer]) continue;
+      position = track.position[layer] + random_range(-scatter, scatter);
+      if (position < 0 || position > 32767) continue;
+      add_hit((link < 0) ? int'($urandom_range(0, 1)) : link, layer, position);
+    end
+    tracks.push_back(track);
+  endfunction
+
+  // Random hits anywhere
+  function void add_noise(int count);
+    for (int index = 0; index < count; index++) begin
+      add_hit(int'($urandom_range(0, 1)), int'($urandom_range(0, LAYERS - 1)), int'($urandom_range(0, 32767)));
+    end
+  endfunction
+
+  // Whether a seed finishes on the event built so far
+  function bit finishes(int x, int t);
+    track_record_t record;
+    return follow(seed_word(x, t), 0, map, constants, record);
+  endfunction
+
+  // Seeds near a track: good ones finish, others are drawn wider
+  function void add_seeds_near(track_t track, int count, bit good);
+    int x, t;
+    for (int index = 0; index < count; index++) begin
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        x = track.x + (good ? random_range(-40, 40) : random_range(-600, 600));
+        t = track.t + (good ? random_range(-6, 6) : random_range(-40, 40));
+        x = (x < 0) ? 0 : (x > 32767) ? 32767 : x;
+        if (!good || finishes(x, t)) break;
+      end
+      add_seed(x, t);
+    end
+  endfunction
+
+  // Event of straight tracks in separate lanes of the detector
+  function void lane_event(int track_count, int seeds_per_track, int scatter, real good_share, int noise);
+    int lane, x, t, span;
+    track_t track;
+    start_event();
+    lane = 30000 / ((track_count > 0) ? track_count : 1);
+    for (int index = 0; index < track_count; index++) begin
+      span = (lane > 1600) ? 80 : lane / 24;
+      t = random_range(-span, span);
+      x = 1200 + index * lane + random_range(lane / 4, lane / 2);
+      track = make_track(x, t);
+      add_track(track, 6);
+    end
+    add_noise(noise);
+    foreach (tracks[index]) begin
+      add_seeds_near(tracks[index], seeds_per_track, ($urandom_range(0, 999) < int'(good_share * 1000.0)));
+    end
+    finish_event();
+  endfunction
+
+  // Event of random tracks and hits, with seeds that may be pruned anywhere
+  function void random_event(int track_count, int seed_count, int noise);
+    track_t track;
+    start_event();
+    for (int index = 0; index < track_count; index++) begin
+      track = make_track(random_range(0, 32767), random_range(-300, 300));
+      add_track(track, random_range(0, 40), 8'($urandom_range(0, 3) == 0 ? $urandom_range(0, 255) : 0));
+    end
+    add_noise(noise);
+    for (int index = 0; index < seed_count; index++) begin
+      if (tracks.size() != 0 && $urandom_range(0, 3) != 0) begin
+        add_seeds_near(tracks[$urandom_range(0, tracks.size() - 1)], 1, $urandom_range(0, 1));
+      end else begin
+        add_seed(random_range(0, 32767), random_range(-400, 400));
+      end
+    end
+    finish_event();
+  endfunction
+
+endclass
