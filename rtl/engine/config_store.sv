@@ -17,30 +17,38 @@ module config_store
   layer_constants_t [LAYERS-1:0] layer_table;
 
   logic        square_load;
+  logic        square_multiply;
   logic        square_valid;
   logic [2:0]  square_load_layer;
+  logic [2:0]  square_multiply_layer;
   logic [2:0]  square_layer;
   logic        square_load_saturate;
+  logic        square_multiply_saturate;
   logic        square_saturate;
   logic [11:0] square_input;
   logic [11:0] square_high;
-  logic [11:0] square_cross;
+  logic [8:0]  square_cross_high;
+  logic [8:0]  square_cross_low;
   logic [4:0]  square_low;
-  logic [15:0] square_sum;
+  logic [15:0] square_upper;
+  logic [7:0]  square_lower;
   logic [15:0] square_value;
 
-  // Square the spacing over three stages
+  // Square the spacing over four stages
   // A spacing of 4096 or more squares to 65536 or more after the shift, so
-  // only the low 12 bits are multiplied and the rest saturates. The spacing
-  // is copied first, away from the load of the store, and its halves are
-  // multiplied in the second stage and summed in the third.
+  // only its low 12 bits are multiplied and the rest saturates. The spacing
+  // is copied away from the load of the store, split into 6-bit halves, and
+  // the cross product of the halves is split once more, so each stage is a
+  // small product or one sum.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_load <= 1'b0;
+      square_multiply <= 1'b0;
       square_valid <= 1'b0;
     end else begin
       square_load <= write_valid && write_address[2:0] == CONST_SPACING;
-      square_valid <= square_load;
+      square_multiply <= square_load;
+      square_valid <= square_multiply;
     end
   end
 
@@ -48,19 +56,22 @@ module config_store
     square_load_layer <= write_address[5:3];
     square_load_saturate <= |write_value[15:12];
     square_input <= write_value[11:0];
-    square_layer <= square_load_layer;
-    square_saturate <= square_load_saturate;
+    square_multiply_layer <= square_load_layer;
+    square_multiply_saturate <= square_load_saturate;
     square_high <= square_input[11:6] * square_input[11:6];
-    square_cross <= square_input[11:6] * square_input[5:0];
+    square_cross_high <= square_input[11:6] * square_input[5:3];
+    square_cross_low <= square_input[11:6] * square_input[2:0];
     square_low <= 5'((12'(square_input[5:0]) * 12'(square_input[5:0])) >> 7);
+    square_layer <= square_multiply_layer;
+    square_saturate <= square_multiply_saturate;
+    square_upper <= {square_high, 4'd0} + {5'd0, square_cross_high, 2'd0};
+    square_lower <= 8'(square_cross_low[8:1]) + 8'(square_low[4:1]) + 8'(square_cross_low[0] && square_low[0]);
   end
 
   // Sum the products from bit 8
   // Below bit 8 only the cross product's bit 0 (at bit 7) and the low
   // product's bits 7:0 remain, so their carry into bit 8 is one AND.
-  assign square_sum = {square_high, 4'd0} + 16'(square_cross[11:1]) + 16'(square_low[4:1])
-    + 16'(square_cross[0] && square_low[0]);
-  assign square_value = square_saturate ? 16'hffff : square_sum;
+  assign square_value = square_saturate ? 16'hffff : square_upper + 16'(square_lower);
 
   for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
     logic [4:0]       entry_enable;

@@ -12,7 +12,8 @@ module context_store
   input  logic                    load_buffer,
   input  logic [3:0]              load_tag,
   output logic [CONTEXT_BITS-1:0] load_context,
-  input  logic [CONTEXT_BITS-1:0] head_context,
+  output logic [CONTEXTS-1:0]     load_select,
+  input  logic [CONTEXTS-1:0]     head_select,
   output logic                    head_buffer,
   output logic [3:0]              head_tag,
   output logic [15:0]             head_x,
@@ -24,11 +25,15 @@ module context_store
   input  logic [7:0]              save_mask,
   input  logic                    free_valid,
   input  logic [CONTEXT_BITS-1:0] record_context,
-  output logic [7:0]              record_index,
-  output logic [15:0]             record_x,
-  output logic [15:0]             record_t,
-  output logic [15:0]             record_chi2,
-  output logic [7:0]              record_mask,
+  input  logic [CONTEXT_BITS-1:0] step_context,
+  output logic [7:0]              step_index,
+  input  logic                    held_fetch,
+  input  logic [CONTEXT_BITS-1:0] held_context,
+  output logic [7:0]              held_index,
+  output logic [15:0]             held_x,
+  output logic [15:0]             held_t,
+  output logic [15:0]             held_chi2,
+  output logic [7:0]              held_mask,
   output logic [1:0]              buffer_busy
 );
 
@@ -45,15 +50,20 @@ module context_store
   logic [CONTEXTS-1:0] busy;
   logic [CONTEXTS-1:0] free;
   logic [CONTEXTS-1:0] first_free;
-  logic [CONTEXTS-1:0] head_select;
   logic [CONTEXTS-1:0] record_select;
+  logic [CONTEXTS-1:0] step_select;
+  logic [CONTEXTS-1:0] held_select;
   entry_t              entries [CONTEXTS];
   entry_t              head_entry;
-  entry_t              record_entry;
+  entry_t              held_entry;
+  logic                held_clk;
+  entry_t              held_record;
+  logic [1:0]          buffer_used;
 
   // Pick the lowest free context
   assign free = ~busy;
   assign first_free = free & (~free + CONTEXTS'(1));
+  assign load_select = first_free & {CONTEXTS{load_valid}};
 
   always_comb begin
     load_context = '0;
@@ -67,8 +77,9 @@ module context_store
   // Decode the context numbers
   always_comb begin
     for (int entry = 0; entry < CONTEXTS; entry++) begin
-      head_select[entry] = head_context == CONTEXT_BITS'(entry);
       record_select[entry] = record_context == CONTEXT_BITS'(entry);
+      step_select[entry] = step_context == CONTEXT_BITS'(entry);
+      held_select[entry] = held_context == CONTEXT_BITS'(entry);
     end
   end
 
@@ -78,7 +89,7 @@ module context_store
     if (!rst_n) begin
       busy <= '0;
     end else begin
-      busy <= (busy | (first_free & {CONTEXTS{load_valid}})) & ~(record_select & {CONTEXTS{free_valid}});
+      busy <= (busy | load_select) & ~(record_select & {CONTEXTS{free_valid}});
     end
   end
 
@@ -95,7 +106,7 @@ module context_store
     logic [15:0] chi2_value;
     logic [7:0]  mask_value;
 
-    assign load_here = load_valid && first_free[entry];
+    assign load_here = load_select[entry];
     assign save_here = save_valid && record_select[entry];
 
     // Store the seed identity
@@ -121,8 +132,8 @@ module context_store
     );
 
     always_ff @(posedge value_clk) begin
-      x_value <= load_here ? {1'b0, load_seed[30:16]} : save_x;
-      t_value <= load_here ? load_seed[15:0] : save_t;
+      x_value <= save_here ? save_x : {1'b0, load_seed[30:16]};
+      t_value <= save_here ? save_t : load_seed[15:0];
       chi2_value <= save_chi2;
       mask_value <= save_mask;
     end
@@ -138,13 +149,15 @@ module context_store
     };
   end
 
-  // Read the queue head and the record context
+  // Read the queue head, the stepped context and the held record
   always_comb begin
     head_entry = '0;
-    record_entry = '0;
+    held_entry = '0;
+    step_index = '0;
     for (int entry = 0; entry < CONTEXTS; entry++) begin
       head_entry = head_entry | (entries[entry] & {$bits(entry_t){head_select[entry]}});
-      record_entry = record_entry | (entries[entry] & {$bits(entry_t){record_select[entry]}});
+      held_entry = held_entry | (entries[entry] & {$bits(entry_t){held_select[entry]}});
+      step_index = step_index | (entries[entry].index & {8{step_select[entry]}});
     end
   end
 
@@ -153,18 +166,40 @@ module context_store
   assign head_x = head_entry.x;
   assign head_t = head_entry.t;
 
-  assign record_index = record_entry.index;
-  assign record_x = record_entry.x;
-  assign record_t = record_entry.t;
-  assign record_chi2 = record_entry.chi2;
-  assign record_mask = record_entry.mask;
+  // Fetch a held record before its turn
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_fetch),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_record <= held_entry;
+  end
+
+  assign held_index = held_record.index;
+  assign held_x = held_record.x;
+  assign held_t = held_record.t;
+  assign held_chi2 = held_record.chi2;
+  assign held_mask = held_record.mask;
 
   // Flag the buffers in use
+  // The flags are registered with the seed being loaded, so they never miss
+  // a context, and they drop one cycle after its free.
   always_comb begin
-    buffer_busy = '0;
+    buffer_used = '0;
     for (int entry = 0; entry < CONTEXTS; entry++) begin
-      buffer_busy[0] = buffer_busy[0] | (busy[entry] && !entries[entry].buffer);
-      buffer_busy[1] = buffer_busy[1] | (busy[entry] && entries[entry].buffer);
+      buffer_used[0] = buffer_used[0] | (busy[entry] && !entries[entry].buffer);
+      buffer_used[1] = buffer_used[1] | (busy[entry] && entries[entry].buffer);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_busy <= 2'b00;
+    end else begin
+      buffer_busy <= buffer_used | ({1'b0, load_valid} << load_buffer);
     end
   end
 

@@ -77,14 +77,20 @@ module engine
   logic                    result_finished;
 
   logic [CONTEXT_BITS-1:0] load_context;
-  logic [CONTEXT_BITS-1:0] head_context;
+  logic [CONTEXTS-1:0]     load_select;
+  logic [CONTEXTS-1:0]     head_select;
+  logic                    held_fetch;
   logic                    head_buffer;
   logic [3:0]              head_tag;
   logic [15:0]             head_x;
   logic [15:0]             head_t;
   logic                    save_valid;
   logic [CONTEXT_BITS-1:0] record_context;
-  logic [7:0]              record_index;
+  logic [CONTEXT_BITS-1:0] step_context;
+  logic [7:0]              step_index;
+  logic [CONTEXT_BITS-1:0] held_context;
+  logic [7:0]              held_index;
+  logic [7:0]              offer_index;
   logic [15:0]             held_x;
   logic [15:0]             held_t;
   logic [15:0]             held_chi2;
@@ -166,7 +172,7 @@ module engine
     .write_valid     (wbus_valid_q && wbus_op_q == WBUS_CONFIG),
     .write_address   (wbus_addr_q[5:0]),
     .write_value     (wbus_data_q[15:0]),
-    .read_layer      (return_state.layer),
+    .read_layer      (result_state.layer),
     .read_constants  (step_constants),
     .first_constants (first_constants)
   );
@@ -196,7 +202,8 @@ module engine
     .load_buffer    (seed_buffer_q),
     .load_tag       (seed_tag_q),
     .load_context   (load_context),
-    .head_context   (head_context),
+    .load_select    (load_select),
+    .head_select    (head_select),
     .head_buffer    (head_buffer),
     .head_tag       (head_tag),
     .head_x         (head_x),
@@ -208,11 +215,15 @@ module engine
     .save_mask      (return_state.mask),
     .free_valid     (free_valid),
     .record_context (record_context),
-    .record_index   (record_index),
-    .record_x       (held_x),
-    .record_t       (held_t),
-    .record_chi2    (held_chi2),
-    .record_mask    (held_mask),
+    .step_context   (step_context),
+    .step_index     (step_index),
+    .held_fetch     (held_fetch),
+    .held_context   (held_context),
+    .held_index     (held_index),
+    .held_x         (held_x),
+    .held_t         (held_t),
+    .held_chi2      (held_chi2),
+    .held_mask      (held_mask),
     .buffer_busy    (buffer_busy)
   );
 
@@ -222,18 +233,24 @@ module engine
     .scan_en         (scan_en),
     .load_valid      (seed_valid_q),
     .load_context    (load_context),
+    .load_select     (load_select),
     .result_valid    (result_valid),
     .result_state    (result_state),
     .result_context  (result_context),
     .result_pruned   (result_pruned),
     .result_finished (result_finished),
     .return_state    (return_state),
-    .head_context    (head_context),
+    .head_select     (head_select),
     .head_buffer     (head_buffer),
     .head_tag        (head_tag),
     .head_x          (head_x),
     .head_t          (head_t),
     .record_context  (record_context),
+    .step_context    (step_context),
+    .step_index      (step_index),
+    .held_fetch      (held_fetch),
+    .held_context    (held_context),
+    .held_index      (held_index),
     .held_x          (held_x),
     .held_t          (held_t),
     .held_chi2       (held_chi2),
@@ -249,6 +266,7 @@ module engine
     .next_offer_buffer (next_offer_buffer),
     .offer_valid     (offer_valid),
     .offer_buffer    (offer_buffer),
+    .offer_index     (offer_index),
     .offer_interval  (offer_interval),
     .offer_x         (offer_x),
     .offer_t         (offer_t),
@@ -285,7 +303,7 @@ module engine
     .next_buffer    (next_offer_buffer),
     .offer_valid    (offer_valid),
     .offer_buffer   (offer_buffer),
-    .offer_index    (record_index),
+    .offer_index    (offer_index),
     .offer_chi2     (offer_chi2),
     .offer_x        (offer_x),
     .offer_t        (offer_t),

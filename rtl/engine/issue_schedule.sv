@@ -8,18 +8,24 @@ module issue_schedule
   input  logic                    scan_en,
   input  logic                    load_valid,
   input  logic [CONTEXT_BITS-1:0] load_context,
+  input  logic [CONTEXTS-1:0]     load_select,
   input  logic                    result_valid,
   input  candidate_t              result_state,
   input  logic [CONTEXT_BITS-1:0] result_context,
   input  logic                    result_pruned,
   input  logic                    result_finished,
   output candidate_t              return_state,
-  output logic [CONTEXT_BITS-1:0] head_context,
+  output logic [CONTEXTS-1:0]     head_select,
   input  logic                    head_buffer,
   input  logic [3:0]              head_tag,
   input  logic [15:0]             head_x,
   input  logic [15:0]             head_t,
   output logic [CONTEXT_BITS-1:0] record_context,
+  output logic [CONTEXT_BITS-1:0] step_context,
+  input  logic [7:0]              step_index,
+  output logic                    held_fetch,
+  output logic [CONTEXT_BITS-1:0] held_context,
+  input  logic [7:0]              held_index,
   input  logic [15:0]             held_x,
   input  logic [15:0]             held_t,
   input  logic [15:0]             held_chi2,
@@ -35,6 +41,7 @@ module issue_schedule
   output logic                    next_offer_buffer,
   output logic                    offer_valid,
   output logic                    offer_buffer,
+  output logic [7:0]              offer_index,
   output logic [4:0]              offer_interval,
   output logic [15:0]             offer_x,
   output logic [15:0]             offer_t,
@@ -47,40 +54,38 @@ module issue_schedule
 
   localparam int COUNT_BITS = $clog2(CONTEXTS + 1);
 
+  typedef struct packed {
+    logic [CONTEXT_BITS-1:0] retry_context;
+    logic                    buffer;
+    logic [3:0]              tag;
+    logic [5:0]              issued;
+    logic [4:0]              longest;
+  } slot_t;
+
   logic [5:0]                            cycle_count;
   logic                                  turn;
-  logic [2:0]                            slot;
-  logic [2:0]                            next_slot;
   logic [SLOTS-1:0]                      slot_retry;
-  logic [SLOTS-1:0][CONTEXT_BITS-1:0]    slot_retry_context;
-  logic [SLOTS-1:0]                      slot_buffer;
-  logic [SLOTS-1:0][3:0]                 slot_tag;
-  logic [SLOTS-1:0][5:0]                 slot_issued;
-  logic [SLOTS-1:0][4:0]                 slot_longest;
+  slot_t [SLOTS-1:0]                     slots;
+  logic                                  retry_next;
+  slot_t                                 slot_next;
   logic                                  turn_retry;
-  logic [CONTEXT_BITS-1:0]               turn_retry_context;
-  logic                                  turn_buffer;
-  logic [3:0]                            turn_tag;
-  logic [5:0]                            turn_issued;
-  logic [4:0]                            turn_longest;
+  logic [5:0]                            elapsed;
   logic [CONTEXTS-1:0][CONTEXT_BITS-1:0] waiting;
   logic [CONTEXTS-1:0][CONTEXT_BITS-1:0] waiting_next;
   logic [COUNT_BITS-1:0]                 waiting_count;
+  logic [CONTEXTS-1:0]                   second_select;
   logic                                  return_clk;
-  logic                                  return_valid;
+  logic                                  return_step;
   logic                                  return_pruned;
   logic                                  return_finished;
   logic [CONTEXT_BITS-1:0]               return_context;
-  logic                                  step_on;
+  layer_constants_t                      return_constants;
   logic                                  hold_slot;
   logic                                  issue_new;
-  logic [5:0]                            elapsed;
   logic [4:0]                            interval;
-  logic [4:0]                            issue_longest;
   candidate_t                            seed_state;
 
   // Count cycles for turns and intervals
-  // Even cycles are issue turns, and bits 3:1 name the slot whose turn it is.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= 6'd0;
@@ -90,39 +95,37 @@ module issue_schedule
   end
 
   assign turn = !cycle_count[0];
-  assign slot = cycle_count[3:1];
-  assign next_slot = slot + 3'd1;
 
-  // Fetch the next slot one cycle ahead
-  // The turn registers hold the state of the slot whose turn it is, so that
-  // the turn decides from registers alone. They are refilled in every cycle
-  // and only read in turns.
+  // Rotate the slots
+  // Even cycles are issue turns. The slots turn like a ring once a turn, so
+  // the first one is always the slot whose turn it is or comes next, and it
+  // takes its place at the end updated by its turn. A slot is therefore
+  // known a cycle before its turn.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn_retry <= 1'b0;
-    end else begin
-      turn_retry <= !turn && slot_retry[next_slot];
+      slot_retry <= '0;
+    end else if (turn) begin
+      slot_retry <= {retry_next, slot_retry[SLOTS-1:1]};
     end
   end
 
   always_ff @(posedge clk) begin
-    turn_retry_context <= slot_retry_context[next_slot];
-    turn_buffer <= next_offer_buffer;
-    turn_tag <= slot_tag[next_slot];
-    turn_issued <= slot_issued[next_slot];
-    turn_longest <= slot_longest[next_slot];
+    if (turn) begin
+      slots <= {slot_next, slots[SLOTS-1:1]};
+    end
   end
 
   // Write back the step result
   // A result is visible in the cycle before its slot's turn, and the slot
-  // issues again in its turn, 16 cycles after the last issue.
+  // issues again in its turn, 16 cycles after the last issue. The constants
+  // of its next layer are read with it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      return_valid <= 1'b0;
+      return_step <= 1'b0;
       return_pruned <= 1'b0;
       return_finished <= 1'b0;
     end else begin
-      return_valid <= result_valid;
+      return_step <= result_valid && !result_pruned && !result_finished;
       return_pruned <= result_valid && result_pruned;
       return_finished <= result_valid && result_finished;
     end
@@ -138,63 +141,62 @@ module issue_schedule
   always_ff @(posedge return_clk) begin
     return_state <= result_state;
     return_context <= result_context;
+    return_constants <= step_constants;
+  end
+
+  // Flag a held record for the coming turn
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_retry <= 1'b0;
+    end else begin
+      turn_retry <= !turn && slot_retry[0];
+    end
   end
 
   // Decide the slot turn
-  assign step_on = return_valid && !return_pruned && !return_finished;
   assign offer_valid = return_finished || turn_retry;
-  assign record_context = turn_retry ? turn_retry_context : return_context;
-  assign hold_slot = step_on || (offer_valid && !offer_accept);
+  assign record_context = turn_retry ? slots[0].retry_context : return_context;
+  assign hold_slot = return_step || (offer_valid && !offer_accept);
   assign issue_new = turn && !hold_slot && waiting_count != '0;
   assign save_valid = return_finished && !offer_accept;
   assign free_valid = return_pruned || offer_accept;
 
   // Offer the record
-  assign next_offer_buffer = slot_buffer[next_slot];
-  assign offer_buffer = turn_buffer;
-  assign offer_interval = turn_longest;
+  assign next_offer_buffer = slots[0].buffer;
+  assign offer_buffer = slots[0].buffer;
+  assign offer_interval = slots[0].longest;
+  assign step_context = return_context;
+  assign held_fetch = !turn && slot_retry[0];
+  assign held_context = slots[0].retry_context;
+  assign offer_index = turn_retry ? held_index : step_index;
   assign offer_x = turn_retry ? held_x : return_state.x;
   assign offer_t = turn_retry ? held_t : return_state.t;
   assign offer_chi2 = turn_retry ? held_chi2 : return_state.chi2;
   assign offer_mask = turn_retry ? held_mask : return_state.mask;
 
-  // Hold finished records in their slot
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_retry <= '0;
-    end else if (save_valid) begin
-      slot_retry[slot] <= 1'b1;
-    end else if (turn_retry && offer_accept) begin
-      slot_retry[slot] <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (save_valid) begin
-      slot_retry_context[slot] <= return_context;
-    end
-  end
-
   // Measure the step interval
-  assign elapsed = cycle_count - turn_issued;
+  assign elapsed = cycle_count - slots[0].issued;
   assign interval = elapsed[5] ? 5'd31 : elapsed[4:0];
 
-  always_comb begin
-    issue_longest = 5'd0;
-    if (step_on) begin
-      issue_longest = interval > turn_longest ? interval : turn_longest;
-    end
-  end
+  // Update the slot by its turn
+  // A finished record that cannot enter stays in the slot and tries again.
+  assign retry_next = save_valid || (slot_retry[0] && !offer_accept);
 
-  // Record the issue in its slot
-  always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      slot_issued[slot] <= cycle_count;
-      slot_longest[slot] <= issue_longest;
+  always_comb begin
+    slot_next = slots[0];
+    if (save_valid) begin
+      slot_next.retry_context = return_context;
     end
     if (issue_new) begin
-      slot_buffer[slot] <= head_buffer;
-      slot_tag[slot] <= head_tag;
+      slot_next.buffer = head_buffer;
+      slot_next.tag = head_tag;
+      slot_next.longest = 5'd0;
+    end
+    if (return_step && interval > slots[0].longest) begin
+      slot_next.longest = interval;
+    end
+    if (issue_valid) begin
+      slot_next.issued = cycle_count;
     end
   end
 
@@ -217,17 +219,30 @@ module issue_schedule
     end
   end
 
+  // Keep the head decoded
+  // The head is also held one-hot, so that the context store reads it with
+  // no decoder in the issue path.
+  always_comb begin
+    for (int entry = 0; entry < CONTEXTS; entry++) begin
+      second_select[entry] = waiting[1] == CONTEXT_BITS'(entry);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= '0;
       waiting_count <= '0;
+      head_select <= '0;
     end else begin
       waiting <= waiting_next;
       waiting_count <= waiting_count + COUNT_BITS'(load_valid) - COUNT_BITS'(issue_new);
+      if (issue_new) begin
+        head_select <= waiting_count == COUNT_BITS'(1) ? load_select : second_select;
+      end else if (waiting_count == '0) begin
+        head_select <= load_select;
+      end
     end
   end
-
-  assign head_context = waiting[0];
 
   // Build the first step of a seed
   always_comb begin
@@ -240,15 +255,15 @@ module issue_schedule
   end
 
   // Issue the next step
-  assign issue_valid = step_on || issue_new;
-  assign issue_state = step_on ? return_state : seed_state;
-  assign issue_constants = step_on ? step_constants : first_constants;
-  assign issue_context = step_on ? return_context : head_context;
-  assign issue_buffer = step_on ? turn_buffer : head_buffer;
-  assign issue_tag = step_on ? turn_tag : head_tag;
+  assign issue_valid = return_step || issue_new;
+  assign issue_state = return_step ? return_state : seed_state;
+  assign issue_constants = return_step ? return_constants : first_constants;
+  assign issue_context = return_step ? return_context : waiting[0];
+  assign issue_buffer = return_step ? slots[0].buffer : head_buffer;
+  assign issue_tag = return_step ? slots[0].tag : head_tag;
 
   // Results come back only before the turns of busy slots
   result_before_turn : assert property (@(posedge clk) disable iff (!rst_n)
-    !(result_valid && turn) && !(return_valid && turn_retry));
+    !(result_valid && turn) && !(return_step && turn_retry));
 
 endmodule
