@@ -139,7 +139,9 @@ class event_ledger;
     seen.delete();
   endfunction
 
-  // Reset the links: the open map closes with what it holds
+  // Reset the links: the open map closes with what it holds. The ports run ahead of the core, so
+  // every event that has not come out yet may be cut short and is not checked; checking resumes
+  // with the first event that both links deliver whole after the reset.
   function void link_reset();
     if (map_open) begin
       maps.push_back('{map_number, map, 1'b0});
@@ -215,7 +217,8 @@ class event_ledger;
           link_mode[link] = (link_number[link] == map_number) ? LINK_FILL : LINK_DISCARD;
         end
 
-        // the first map after a reset is the first whole event
+        // the first map after a reset is the first event that both links deliver whole, and
+        // output of older events is not checked
         if (first_after_reset) begin
           watermark = map_number;
           watermark_valid = 1'b1;

@@ -18,6 +18,7 @@ class event_source;
   logic [31:0]   link_words [2][$];
   logic [31:0]   seed_words [$];
   track_t        tracks [$];
+  track_t        recent_tracks [$];
 
   function new(logic [15:0] first_number);
     constants = new();
@@ -60,6 +61,12 @@ class event_source;
 
   function void finish_event();
     finish_event_as(number);
+  endfunction
+
+  // Keep the tracks of the last events, to aim seeds at bins that earlier events filled
+  function void remember_tracks();
+    foreach (tracks[index]) recent_tracks.push_back(tracks[index]);
+    while (recent_tracks.size() > 40) void'(recent_tracks.pop_front());
   endfunction
 
   // Close the event with a chosen number, as a source that jumps does
@@ -159,9 +166,12 @@ class event_source;
     finish_event();
   endfunction
 
-  // Event of random tracks and hits, with seeds that may be pruned anywhere
+  // Event of random tracks and hits, with seeds that may be pruned anywhere. Some seeds aim at
+  // tracks of earlier events, whose hits are left in the banks and must not count.
   function void random_event(int track_count, int seed_count, int noise);
     track_t track;
+    track_t earlier [$];
+    earlier = recent_tracks;
     start_event();
     for (int index = 0; index < track_count; index++) begin
       track = make_track(random_range(0, 32767), random_range(-300, 300));
@@ -169,11 +179,17 @@ class event_source;
     end
     add_noise(noise);
     for (int index = 0; index < seed_count; index++) begin
-      if (tracks.size() != 0 && $urandom_range(0, 3) != 0) begin
-        add_seeds_near(tracks[$urandom_range(0, tracks.size() - 1)], 1, $urandom_range(0, 1));
-      end else begin
-        add_seed(random_range(0, 32767), random_range(-400, 400));
-      end
+      case ($urandom_range(0, 7))
+        0: add_seed(random_range(0, 32767), random_range(-400, 400));
+        1, 2: begin
+          if (earlier.size() != 0) add_seeds_near(earlier[$urandom_range(0, earlier.size() - 1)], 1, 1'b1);
+          else add_seed(random_range(0, 32767), 0);
+        end
+        default: begin
+          if (tracks.size() != 0) add_seeds_near(tracks[$urandom_range(0, tracks.size() - 1)], 1, $urandom_range(0, 1));
+          else add_seed(random_range(0, 32767), 0);
+        end
+      endcase
     end
     finish_event();
   endfunction

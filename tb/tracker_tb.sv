@@ -103,6 +103,7 @@ module tracker_tb;
   bit          measure_latency = 1'b0;
   int          longest_latency = 0;
   int          latency_samples = 0;
+  real         first_reset_length = 0.0;
 
   // Stop the run with a verdict
   task automatic fail(string reason);
@@ -280,6 +281,7 @@ module tracker_tb;
 
   // Queue the source's event; its seeds can be held back
   task automatic push_event(bit hold_seeds = 1'b0);
+    source.remember_tracks();
     event_count++;
     for (int link = 0; link < 2; link++) begin
       for (int index = 0; index < source.link_words[link].size(); index++) begin
@@ -402,7 +404,8 @@ module tracker_tb;
     link_queue[0].delete();
     link_queue[1].delete();
     seed_queue.delete();
-    both_resets(64.0 + $urandom_range(0, 40), 64.0 + $urandom_range(0, 40), $urandom_range(0, 30));
+    if (first_reset_length > 0.0) both_resets(first_reset_length, first_reset_length, 0.0);
+    else both_resets(64.0 + $urandom_range(0, 40), 64.0 + $urandom_range(0, 40), $urandom_range(0, 30));
     ready_mode = READY_HIGH;
     push_realign_events(2);
     load_table(constants);

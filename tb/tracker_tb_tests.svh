@@ -104,6 +104,7 @@
   task automatic test_resets(constant_table constants);
     int kind;
     real offset;
+    first_reset_length = 64.0;
     start_run(constants);
     stream_events(3);
     wait_drained();
