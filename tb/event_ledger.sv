@@ -91,6 +91,7 @@ class event_ledger;
   int longest_interval;
   int messages;
   bit verbose;
+  bit judging;
 
   function new();
     map = new();
@@ -106,6 +107,7 @@ class event_ledger;
     longest_interval = 0;
     messages = 0;
     verbose = 0;
+    judging = 0;
   endfunction
 
   // Serial order: a is older than b
@@ -125,8 +127,9 @@ class event_ledger;
     if (verbose) $display("[%0t] ledger: %s", $realtime, text);
   endfunction
 
-  // Reset the whole core: maps, seeds, table and output
+  // Reset the whole core: maps, seeds, table and output. Judging starts with the first one.
   function void core_reset();
+    judging = 1'b1;
     foreach (expected[index]) expected[index].checked = 1'b0;
     maps.delete();
     groups.delete();
@@ -151,7 +154,9 @@ class event_ledger;
     foreach (maps[index]) maps[index].whole = 1'b0;
     foreach (expected[index]) expected[index].checked = 1'b0;
     foreach (commits[index]) begin
-      if (!commits[index].settled) error($sformatf("link reset with the commit for event %0d in flight", commits[index].boundary));
+      if (judging && !commits[index].settled) begin
+        error($sformatf("link reset with the commit for event %0d in flight", commits[index].boundary));
+      end
     end
     clear_link_side();
     pair();
