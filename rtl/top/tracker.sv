@@ -43,7 +43,7 @@ module tracker
   logic                     map_buffer;
   logic [3:0]               map_tag;
   logic                     release_valid;
-  logic                     release_buffer;
+  logic                     event_buffer;
   logic                     events_idle;
   logic                     table_complete;
   logic                     head_valid;
@@ -56,6 +56,7 @@ module tracker
   logic                     done_buffer;
   logic [15:0]              done_event;
   logic                     close_valid;
+  logic                     event_close;
   logic                     release_pending;
   logic                     release_next_buffer;
   logic                     release_grant;
@@ -163,7 +164,7 @@ module tracker
     .map_buffer     (map_buffer),
     .map_tag        (map_tag),
     .release_valid  (release_valid),
-    .release_buffer (release_buffer),
+    .release_buffer (event_buffer),
     .events_idle    (events_idle),
     .table_complete (table_complete)
   );
@@ -240,20 +241,28 @@ module tracker
     .track_ready (track_ready)
   );
 
-  // Close and release share the buffer line. A close goes out at once, so
-  // that it reaches the engines no later than the next event's first seed,
-  // and a release waits a cycle behind it.
+  // Close and release share the buffer line, and a release waits a cycle
+  // behind a close. Both pass one event register before the boundary
+  // registers, as the write bus passes the ingest's register. The ingest sees
+  // a release there, a cycle before the engines' pins take it, so that no hit
+  // written before the hold can reach an engine during its clear. A release
+  // also waits for the engines' clear after reset, because a map can be
+  // dropped before the engines are ready.
   assign close_valid = done_valid && !done_dropped;
-  assign release_grant = release_pending && !close_valid;
+  assign release_grant = release_pending && !close_valid && engines_ready;
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
+      event_close <= 1'b0;
       release_valid <= 1'b0;
-      release_buffer <= 1'b0;
+      event_buffer <= 1'b0;
     end else begin
+      event_close <= close_valid;
       release_valid <= release_grant;
-      if (release_grant) begin
-        release_buffer <= release_next_buffer;
+      if (close_valid) begin
+        event_buffer <= done_buffer;
+      end else if (release_grant) begin
+        event_buffer <= release_next_buffer;
       end
     end
   end
@@ -285,13 +294,9 @@ module tracker
         engine_release[e] <= 1'b0;
         engine_buffer[e] <= 1'b0;
       end else begin
-        engine_close[e] <= close_valid;
-        engine_release[e] <= release_grant;
-        if (close_valid) begin
-          engine_buffer[e] <= done_buffer;
-        end else if (release_grant) begin
-          engine_buffer[e] <= release_next_buffer;
-        end
+        engine_close[e] <= event_close;
+        engine_release[e] <= release_valid;
+        engine_buffer[e] <= event_buffer;
       end
     end
 

@@ -94,8 +94,16 @@ module engine
       end
       evt_ready <= ready_count >= 20;
 
-      // Take seeds and closes from the pin registers. The pin register loaded
-      // at edge now-1, so the record's word 0 is due at edge now-1+131.
+      // Take closes and seeds from the pin registers, a close first, because
+      // it ends an older event than a seed of the same cycle. The pin register
+      // loaded at edge now-1, so the record's word 0 is due at edge now-1+131.
+      if (close_q) begin
+        job_t job;
+        job.marker = 1'b1;
+        job.buffer = buffer_q;
+        job.due = now;
+        jobs.push_back(job);
+      end
       if (seed_valid_q) begin
         job_t job;
         job.marker = 1'b0;
@@ -109,13 +117,6 @@ module engine
         if (contexts_used > CONTEXTS) begin
           $error("%m: more seeds than contexts");
         end
-      end
-      if (close_q) begin
-        job_t job;
-        job.marker = 1'b1;
-        job.buffer = buffer_q;
-        job.due = now;
-        jobs.push_back(job);
       end
       if (credit_q) begin
         credits++;
