@@ -25,14 +25,16 @@ module hit_map (
 
   // Sequence the clears
   // A release restarts the sequence, so a second release within 16 cycles
-  // cuts the first clear short and keeps within the hold that it brings.
+  // cuts the first clear short and keeps within the hold that it brings. A
+  // release during the clear after reset is ignored, because that clear
+  // takes every row.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_all <= 1'b1;
       clear_rotating <= 1'b0;
       clear_row <= 8'd0;
       clear_pointer <= '0;
-    end else if (release_valid) begin
+    end else if (release_valid && !clear_all) begin
       clear_rotating <= 1'b1;
       clear_row <= {release_buffer, clear_pointer[release_buffer], 4'd0};
       clear_pointer[release_buffer] <= clear_pointer[release_buffer] + 3'd1;
@@ -69,9 +71,5 @@ module hit_map (
   // The top holds hits back during every clear
   no_write_in_clear : assert property (@(posedge clk) disable iff (!rst_n)
     !(clear_active && write_valid));
-
-  // No buffer is released before the first clear ends
-  no_release_in_reset_clear : assert property (@(posedge clk) disable iff (!rst_n)
-    !(clear_all && release_valid));
 
 endmodule
