@@ -118,7 +118,7 @@ module tracker
     .reset_out_n (link_read_reset_n)
   );
 
-  // Link receivers
+  // Receive both links
   link_receiver u_link0 (
     .link_clk     (link_clock),
     .link_reset_n (link_write_reset_n),
@@ -145,7 +145,7 @@ module tracker
     .read_enable  (fifo_read[1])
   );
 
-  // Hit ingest, configuration and hit map control
+  // Ingest hits and configuration
   ingest u_ingest (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
@@ -169,7 +169,7 @@ module tracker
     .table_complete (table_complete)
   );
 
-  // Seed port, seed buffer and dispatch
+  // Buffer and dispatch the seeds
   seed_path u_seed_path (
     .clk         (clk_core),
     .rst_n       (core_reset_n),
@@ -210,7 +210,7 @@ module tracker
     .seed_tag       (engine_seed_tag)
   );
 
-  // Track merge, track buffer and track port
+  // Merge, buffer and send the tracks
   merge u_merge (
     .clk             (clk_core),
     .rst_n           (core_reset_n),
@@ -267,7 +267,7 @@ module tracker
     end
   end
 
-  // Engines and their boundary registers
+  // Register the engine boundary
   assign engines_ready = &engine_ready;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
@@ -425,7 +425,7 @@ module tracker
     .scan_out         ()
   );
 
-  // The chains are stitched in the layout
+  // Tie the scan outputs low, the layout stitches the chains
   assign scan_out = '0;
 
 endmodule
