@@ -57,7 +57,11 @@ module context_store
   entry_t              head_entry;
   entry_t              held_entry;
   logic                held_clk;
-  entry_t              held_record;
+  logic [7:0]          held_record_index;
+  logic [15:0]         held_record_x;
+  logic [15:0]         held_record_t;
+  logic [15:0]         held_record_chi2;
+  logic [7:0]          held_record_mask;
   logic [1:0]          buffer_used;
 
   // Pick the lowest free context
@@ -175,14 +179,18 @@ module context_store
   );
 
   always_ff @(posedge held_clk) begin
-    held_record <= held_entry;
+    held_record_index <= held_entry.index;
+    held_record_x <= held_entry.x;
+    held_record_t <= held_entry.t;
+    held_record_chi2 <= held_entry.chi2;
+    held_record_mask <= held_entry.mask;
   end
 
-  assign held_index = held_record.index;
-  assign held_x = held_record.x;
-  assign held_t = held_record.t;
-  assign held_chi2 = held_record.chi2;
-  assign held_mask = held_record.mask;
+  assign held_index = held_record_index;
+  assign held_x = held_record_x;
+  assign held_t = held_record_t;
+  assign held_chi2 = held_record_chi2;
+  assign held_mask = held_record_mask;
 
   // Flag the buffers in use
   // The flags are registered with the seed being loaded, so they never miss

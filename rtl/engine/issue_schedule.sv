@@ -64,6 +64,7 @@ module issue_schedule
 
   logic [5:0]                            cycle_count;
   logic                                  turn;
+  logic                                  ring_clk;
   logic [SLOTS-1:0]                      slot_retry;
   slot_t [SLOTS-1:0]                     slots;
   logic                                  retry_next;
@@ -71,6 +72,7 @@ module issue_schedule
   logic                                  turn_retry;
   logic [5:0]                            elapsed;
   logic [CONTEXTS-1:0][CONTEXT_BITS-1:0] waiting;
+  logic [CONTEXTS-1:0][CONTEXT_BITS-1:0] waiting_shifted;
   logic [CONTEXTS-1:0][CONTEXT_BITS-1:0] waiting_next;
   logic [COUNT_BITS-1:0]                 waiting_count;
   logic [CONTEXTS-1:0]                   second_select;
@@ -101,18 +103,23 @@ module issue_schedule
   // the first one is always the slot whose turn it is or comes next, and it
   // takes its place at the end updated by its turn. A slot is therefore
   // known a cycle before its turn.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (turn),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_retry <= '0;
-    end else if (turn) begin
+    end else begin
       slot_retry <= {retry_next, slot_retry[SLOTS-1:1]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (turn) begin
-      slots <= {slot_next, slots[SLOTS-1:1]};
-    end
+  always_ff @(posedge ring_clk) begin
+    slots <= {slot_next, slots[SLOTS-1:1]};
   end
 
   // Write back the step result
@@ -201,20 +208,15 @@ module issue_schedule
   end
 
   // Queue loaded contexts by age
+  assign waiting_shifted = waiting >> CONTEXT_BITS;
+
   always_comb begin
     for (int entry = 0; entry < CONTEXTS; entry++) begin
       if (issue_new) begin
-        if (load_valid && waiting_count == COUNT_BITS'(entry + 1)) begin
-          waiting_next[entry] = load_context;
-        end else if (entry + 1 < CONTEXTS) begin
-          waiting_next[entry] = waiting[(entry + 1) % CONTEXTS];
-        end else begin
-          waiting_next[entry] = '0;
-        end
-      end else if (load_valid && waiting_count == COUNT_BITS'(entry)) begin
-        waiting_next[entry] = load_context;
+        waiting_next[entry] = load_valid && waiting_count == COUNT_BITS'(entry + 1) ? load_context
+          : waiting_shifted[entry];
       end else begin
-        waiting_next[entry] = waiting[entry];
+        waiting_next[entry] = load_valid && waiting_count == COUNT_BITS'(entry) ? load_context : waiting[entry];
       end
     end
   end
