@@ -1,13 +1,15 @@
 #!/bin/bash
 # Seed and track side bench: builds the top with engine and ingest stand-ins
+# (KIT=sky130 selects the other kit wrappers)
 set -e
 cd "$(dirname "$0")/../../.."
-build=${TMPDIR:-/tmp}/track_side_bench
+kit=${KIT:-ihp}
+build=${TMPDIR:-/tmp}/track_side_bench_$kit
 mkdir -p "$build"
-echo "track side: building"
+echo "track side: building with the $kit kit"
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module track_side_tb --Mdir "$build" -o track_side_tb \
-  rtl/kft_pkg.sv rtl/kit/ihp/*.sv tests/models/ihp/*.v \
+  rtl/kft_pkg.sv rtl/kit/$kit/*.sv tests/models/$kit/*.v \
   rtl/top/reset_synchronizer.sv rtl/top/link_fifo.sv rtl/top/link_receiver.sv \
   rtl/top/word_fifo.sv rtl/top/ram_fifo.sv rtl/top/seed_path.sv rtl/top/dispatcher.sv \
   rtl/top/merge_buffer.sv rtl/top/merge.sv rtl/top/track_path.sv rtl/top/tracker.sv \
