@@ -133,7 +133,8 @@ views-engine: $(LAYOUT_VIEWS)/engine.lef
 # with bank 1 mirrored in place
 tests/cases/engine_bank_turned.def: $(call layout_stamps,engine)/place.done
 	@mkdir -p $(@D)
-	awk '/^COMPONENTS/ {print "COMPONENTS 4 ;"; skip = 1; next} \
+	awk '/^\#/ {next} \
+	  /^COMPONENTS/ {print "COMPONENTS 4 ;"; skip = 1; next} \
 	  /^END COMPONENTS/ {skip = 0} \
 	  skip && /RM_IHPSG13/ {if ($$0 ~ /bank\\\[1\\\]/) sub(/ N ;$$/, " FS ;"); print; next} \
 	  /^(NETS|SPECIALNETS) / {drop = 1} /^END (NETS|SPECIALNETS)/ {drop = 0; next} \
