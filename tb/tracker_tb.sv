@@ -380,7 +380,8 @@ module tracker_tb;
     join
   endtask
 
-  // Random words on every port before any reset
+  // Random words on every port before any reset. End words carry the number before the first
+  // event, so that both links realign on it or on the first event.
   task automatic random_start(int cycles);
     logic [31:0] word;
     $display("[%0t] random traffic before the first reset", $realtime);
@@ -388,11 +389,11 @@ module tracker_tb;
     for (int index = 0; index < cycles / 4; index++) begin
       for (int link = 0; link < 2; link++) begin
         word = $urandom();
-        if (word[31:30] == LINK_END) word[15:0] = source.number - 16'($urandom_range(1, 3));
+        if (word[31:30] == LINK_END) word[15:0] = source.number - 16'd1;
         link_queue[link].push_back('{word, 0});
       end
       word = $urandom();
-      if (word[31]) word[15:0] = source.number - 16'($urandom_range(1, 3));
+      if (word[31]) word[15:0] = source.number - 16'd1;
       seed_queue.push_back(word);
     end
     wait_core(cycles);

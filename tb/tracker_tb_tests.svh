@@ -134,9 +134,9 @@
     wait_drained();
 
     // a reset in each cycle of a word's way from the link pins to the core
-    for (int step = 0; step < 15; step++) begin
-      kind = (step % 5 == 4) ? 1 + (step / 5) % 2 : 0;
-      offset = 0.37 + step * core_period * 0.6;
+    for (int step = 0; step < 28; step++) begin
+      kind = (step % 4 == 3) ? 1 + (step / 4) % 2 : 0;
+      offset = 0.37 + step * core_period * 0.33;
       $display("[%0t] resets: kind %0d at %0.2f ns after an end word", $realtime, kind, offset);
       source.random_event(1, 1, int'($urandom_range(0, 12)));
       push_event();
@@ -165,6 +165,7 @@
   // Configuration runs against events in flight, resets and both links
   task automatic test_config(constant_table constants);
     constant_table second, third, fourth, mixed;
+    int link, first;
     start_run(constants);
     stream_events(2);
     wait_drained();
@@ -173,9 +174,10 @@
     $display("[%0t] config: a run between an event and its seeds", $realtime);
     second = new();
     source.draw_table(second);
+    link = int'($urandom_range(0, 1));
     source.lane_event(6, 2, 6, 1.0, 4);
     push_event(1'b1);
-    push_table(0, second, 0, LAYERS - 1);
+    push_table(link, second, 0, LAYERS - 1);
     source.constants = second.copy();
     source.lane_event(6, 2, 6, 1.0, 4);
     push_event(1'b1);
@@ -188,12 +190,13 @@
     $display("[%0t] config: a run cut by a link reset", $realtime);
     third = new();
     source.draw_table(third);
-    push_table(1, third, 0, 3, 1'b0);
+    link = int'($urandom_range(0, 1));
+    push_table(link, third, 0, 3, 1'b0);
     wait_links_sent();
     wait_settled();
     link_reset(64.0 + $urandom_range(0, 30));
     stream_events(3);
-    push_link_word(1, source.commit_word());
+    push_link_word(link, source.commit_word());
     stream_events(2);
     wait_drained();
 
@@ -201,16 +204,17 @@
     $display("[%0t] config: both links staging", $realtime);
     fourth = new();
     source.draw_table(fourth);
-    push_table(0, fourth, 0, 3, 1'b0);
-    push_table(1, fourth, 4, LAYERS - 1, 1'b0);
-    push_link_word(0, source.commit_word());
+    first = int'($urandom_range(0, 1));
+    push_table(first, fourth, 0, 3, 1'b0);
+    push_table(1 - first, fourth, 4, LAYERS - 1, 1'b0);
+    push_link_word(first, source.commit_word());
     mixed = second.copy();
     for (int layer = 0; layer < 4; layer++) begin
       for (int index = 0; index < 5; index++) mixed.write(layer, index, fourth.value[layer][index]);
     end
     source.constants = mixed;
     stream_events(2);
-    push_link_word(1, source.commit_word());
+    push_link_word(1 - first, source.commit_word());
     source.constants = fourth.copy();
     stream_events(2);
     wait_drained();
@@ -222,11 +226,11 @@
     core_reset(64.0);
     push_realign_events(2);
     stream_events(3);
-    push_table(0, constants, 0, 3);
-    push_table(1, constants, 4, LAYERS - 1, 1'b0);
+    push_table(first, constants, 0, 3);
+    push_table(1 - first, constants, 4, LAYERS - 1, 1'b0);
     stream_events(2);
-    push_link_word(1, source.config_word(LAYERS - 1, CONST_CUT, constants.value[LAYERS - 1][CONST_CUT]));
-    push_link_word(1, source.commit_word());
+    push_link_word(1 - first, source.config_word(LAYERS - 1, CONST_CUT, constants.value[LAYERS - 1][CONST_CUT]));
+    push_link_word(1 - first, source.commit_word());
     source.constants = constants.copy();
     stream_events(3);
     wait_drained();
@@ -239,7 +243,7 @@
     link_gap_limit = '{3, 6};
     seed_gap_limit = 5;
     ready_mode = READY_TOGGLE;
-    for (int index = 0; index < 10; index++) begin
+    for (int index = 0; index < 20; index++) begin
       if (index % 3 == 0) source.lane_event(8, 3, 6, 0.8, 6);
       else source.random_event(int'($urandom_range(3, 10)), int'($urandom_range(5, 30)), int'($urandom_range(0, 20)));
       push_event();
@@ -248,12 +252,12 @@
     ready_mode = READY_BURSTS;
     link_gap_limit = '{8, 1};
     seed_gap_limit = 12;
-    for (int index = 0; index < 6; index++) begin
+    for (int index = 0; index < 12; index++) begin
       source.lane_event(12, 4, 6, 0.9, 8);
       push_event();
     end
     wait_drained();
-    finish_run(16, 100);
+    finish_run(30, 300);
   endtask
 
   // Event numbers against resets, jumps and uneven engines
