@@ -50,6 +50,27 @@ class event_source;
     end
   endfunction
 
+  // Draw a table over the whole range of every constant, with wide windows and cuts so that
+  // candidates finish with extreme values
+  function void draw_wide_table(constant_table target);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      target.write(layer, CONST_SPACING, 16'(extreme()));
+      target.write(layer, CONST_NOISE, 16'(extreme()));
+      target.write(layer, CONST_RESOLUTION, 16'(extreme()));
+      target.write(layer, CONST_WINDOW, 16'(random_range(16384, 65535)));
+      target.write(layer, CONST_CUT, 16'(random_range(49152, 65535)));
+    end
+  endfunction
+
+  // A 16-bit value, often at or near the ends of its range
+  function int extreme();
+    case ($urandom_range(0, 3))
+      0: return random_range(0, 15);
+      1: return random_range(65520, 65535);
+      default: return random_range(0, 65535);
+    endcase
+  endfunction
+
   // Begin and end an event
   function void start_event();
     map.clear();

@@ -314,15 +314,26 @@ module tracker_tb;
     if (commit) push_link_word(link, source.commit_word());
   endtask
 
-  // Load a whole table over both links and use it for new events
+  // Load a whole table, each constant over a link of its own draw, and use it for new events
   task automatic load_table(constant_table constants);
-    int split;
-    split = int'($urandom_range(0, LAYERS));
-    if (split > 0) push_table(0, constants, 0, split - 1);
-    if (split < LAYERS) push_table(1, constants, split, LAYERS - 1);
+    bit used [2];
+    int link;
+    used = '{0, 0};
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      for (int index = 0; index < 5; index++) begin
+        link = int'($urandom_range(0, 1));
+        push_link_word(link, source.config_word(layer, index, constants.value[layer][index]));
+        used[link] = 1'b1;
 
-    // a word with constant index 5 to 7 is ignored
-    push_link_word($urandom_range(0, 1), source.config_word($urandom_range(0, 7), $urandom_range(5, 7), 16'h0000));
+        // a word with constant index 5 to 7 is ignored
+        if ($urandom_range(0, 15) == 0) begin
+          push_link_word(link, source.config_word(layer, int'($urandom_range(5, 7)), 16'($urandom())));
+        end
+      end
+    end
+    for (link = 0; link < 2; link++) begin
+      if (used[link]) push_link_word(link, source.commit_word());
+    end
     source.constants = constants.copy();
   endtask
 

@@ -382,7 +382,8 @@
   task automatic test_edges(constant_table constants);
     event_source::track_t track;
     constant_table cut_table;
-    int xp, boundary, distance, chi2 [$], x_seeds [$], t_seeds [$], pair_first, pair_second;
+    constant_table wide_table;
+    int xp, boundary, distance, hit_layer, chi2 [$], x_seeds [$], t_seeds [$], pair_first, pair_second;
     logic [31:0] seed;
     track_record_t record;
     start_run(constants);
@@ -536,6 +537,51 @@
     push_link_word(1, source.commit_word());
     source.constants.write(LAYERS - 1, CONST_CUT, constants.value[LAYERS - 1][CONST_CUT]);
 
+    // hits at the window's distance are taken, one to sixteen units beyond it are not
+    $display("[%0t] edges: hits at the window's distance", $realtime);
+    for (int round = 0; round < 3; round++) begin
+      source.start_event();
+      for (int index = 0; index < 12; index++) begin
+        track = source.make_track(1500 + index * 2600 + int'($urandom_range(0, 400)), int'($urandom_range(0, 60)) - 30);
+        seed = source.seed_word(track.x + int'($urandom_range(0, 10)) - 5, track.t);
+        hit_layer = int'($urandom_range(0, LAYERS - 1));
+        for (int layer = 0; layer < LAYERS; layer++) begin
+          if (layer != hit_layer) begin
+            source.add_hit(int'($urandom_range(0, 1)), layer, track.position[layer]);
+            continue;
+          end
+          xp = predicted_position(seed, layer);
+          distance = int'(source.constants.value[layer][CONST_WINDOW]) + ((index % 2 == 0) ? 0 : int'($urandom_range(1, 16)));
+          source.add_hit(int'($urandom_range(0, 1)), layer, $urandom_range(0, 1) ? xp + distance : xp - distance);
+        end
+        source.seed_words.push_back(seed);
+      end
+      source.finish_event();
+      push_event();
+    end
+
+    // extreme constants, positions and slopes, with windows and cuts that let most candidates finish
+    $display("[%0t] edges: extreme values", $realtime);
+    wait_drained();
+    wide_table = new();
+    source.draw_wide_table(wide_table);
+    load_table(wide_table);
+    for (int round = 0; round < 4; round++) begin
+      source.start_event();
+      source.add_noise(300);
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        source.add_hit(1, layer, 0);
+        source.add_hit(1, layer, 32767);
+      end
+      for (int index = 0; index < 40; index++) begin
+        source.add_seed(source.extreme() % 32768, int'(16'(source.extreme())) - ((index % 2) ? 0 : 65536));
+      end
+      source.finish_event();
+      push_event();
+    end
+    wait_drained();
+    load_table(constants);
+
     // a bin left empty for 40 events after a hit reads as empty
     $display("[%0t] edges: a bin left empty for 40 events", $realtime);
     track = source.make_track(9000, 20);
@@ -547,7 +593,7 @@
       push_event();
     end
     wait_drained();
-    finish_run(50, 100);
+    finish_run(55, 200);
   endtask
 
   // A track that reaches a position at layer 7
