@@ -166,6 +166,7 @@
   task automatic test_config(constant_table constants);
     constant_table second, third, fourth, mixed;
     int link, first;
+    int cut_link [LAYERS][5];
     start_run(constants);
     stream_events(2);
     wait_drained();
@@ -186,19 +187,29 @@
     stream_events(2);
     wait_drained();
 
-    // a run cut by a link reset leaves the previous table; a later empty commit applies nothing
-    $display("[%0t] config: a run cut by a link reset", $realtime);
+    // runs cut by a link reset leave the previous table, and later empty commits apply nothing;
+    // the second round stages each constant on the other link
     third = new();
     source.draw_table(third);
-    link = int'($urandom_range(0, 1));
-    push_table(link, third, 0, 3, 1'b0);
-    wait_links_sent();
-    wait_settled();
-    link_reset(64.0 + $urandom_range(0, 30));
-    stream_events(3);
-    push_link_word(link, source.commit_word());
-    stream_events(2);
-    wait_drained();
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      for (int index = 0; index < 5; index++) cut_link[layer][index] = int'($urandom_range(0, 1));
+    end
+    for (int round = 0; round < 2; round++) begin
+      $display("[%0t] config: a run cut by a link reset, round %0d", $realtime, round);
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        for (int index = 0; index < 5; index++) begin
+          push_link_word(cut_link[layer][index] ^ round, source.config_word(layer, index, third.value[layer][index]));
+        end
+      end
+      wait_links_sent();
+      wait_settled();
+      link_reset(64.0 + $urandom_range(0, 30));
+      stream_events(3);
+      push_link_word(0, source.commit_word());
+      push_link_word(1, source.commit_word());
+      stream_events(2);
+      wait_drained();
+    end
 
     // both links stage at once, and each commit applies its own entries
     $display("[%0t] config: both links staging", $realtime);
@@ -383,7 +394,8 @@
     event_source::track_t track;
     constant_table cut_table;
     constant_table wide_table;
-    int xp, boundary, distance, hit_layer, chi2 [$], x_seeds [$], t_seeds [$], pair_first, pair_second;
+    int xp, boundary, distance, hit_layer, bank, beyond;
+    int chi2 [$], x_seeds [$], t_seeds [$], pair_first, pair_second;
     logic [31:0] seed;
     track_record_t record;
     start_run(constants);
@@ -537,27 +549,37 @@
     push_link_word(1, source.commit_word());
     source.constants.write(LAYERS - 1, CONST_CUT, constants.value[LAYERS - 1][CONST_CUT]);
 
-    // hits at the window's distance are taken, one to sixteen units beyond it are not
+    // hits at the window's distance are taken, one to sixteen units beyond it are not; the seeds
+    // reach the engines in turn and the hits fall in every bank
     $display("[%0t] edges: hits at the window's distance", $realtime);
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 8; round++) begin
       source.start_event();
       for (int index = 0; index < 12; index++) begin
-        track = source.make_track(1500 + index * 2600 + int'($urandom_range(0, 400)), int'($urandom_range(0, 60)) - 30);
-        seed = source.seed_word(track.x + int'($urandom_range(0, 10)) - 5, track.t);
         hit_layer = int'($urandom_range(0, LAYERS - 1));
+        bank = (index / 4 + round) % 4;
+        beyond = (round % 2 == 0) ? 0 : int'($urandom_range(1, (round % 4 == 1) ? 8 : 16));
+        track = source.make_track(1500 + index * 2500 + int'($urandom_range(0, 300)), int'($urandom_range(0, 60)) - 30);
+        for (int shift = 0; shift < 4; shift++) begin
+          seed = source.seed_word(track.x + int'($urandom_range(0, 10)) - 5, track.t);
+          xp = predicted_position(seed, hit_layer);
+          distance = int'(source.constants.value[hit_layer][CONST_WINDOW]) + beyond;
+          if (((xp + distance) / 512) % 4 == bank || ((xp - distance) / 512) % 4 == bank) break;
+          track = source.make_track(track.x + 512, track.t);
+        end
         for (int layer = 0; layer < LAYERS; layer++) begin
           if (layer != hit_layer) begin
             source.add_hit(int'($urandom_range(0, 1)), layer, track.position[layer]);
-            continue;
+          end else if (((xp + distance) / 512) % 4 == bank) begin
+            source.add_hit(int'($urandom_range(0, 1)), layer, xp + distance);
+          end else begin
+            source.add_hit(int'($urandom_range(0, 1)), layer, xp - distance);
           end
-          xp = predicted_position(seed, layer);
-          distance = int'(source.constants.value[layer][CONST_WINDOW]) + ((index % 2 == 0) ? 0 : int'($urandom_range(1, 16)));
-          source.add_hit(int'($urandom_range(0, 1)), layer, $urandom_range(0, 1) ? xp + distance : xp - distance);
         end
         source.seed_words.push_back(seed);
       end
       source.finish_event();
       push_event();
+      wait_drained();
     end
 
     // extreme constants, positions and slopes, with windows and cuts that let most candidates finish
@@ -593,7 +615,7 @@
       push_event();
     end
     wait_drained();
-    finish_run(55, 200);
+    finish_run(60, 200);
   endtask
 
   // A track that reaches a position at layer 7
