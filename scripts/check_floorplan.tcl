@@ -162,11 +162,11 @@ foreach port [signal_ports $block] {
 }
 expect {$high == 0} "every signal pin on Metal1 to Metal5 ($high elsewhere)"
 
-# Scan chains: follow each scan input through buffers, scan registers and
-# hardened blocks to a scan output
+# Scan chains: follow each scan input through buffers, inverters, scan
+# registers and hardened blocks to a scan output
 proc chain_next {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets] > 0} {incr depth} {
     set further {}
     foreach net $nets {
       foreach port [$net getBTerms] {
@@ -186,8 +186,8 @@ proc chain_next {net} {
         if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $term -> bit]} {
           return [list block $inst $bit]
         }
-        if {[string match *buf* [[$inst getMaster] getName]]} {
-          lappend further [[$inst findITerm X] getNet]
+        if {[regexp {_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+          lappend further [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
         }
       }
     }

@@ -39,6 +39,9 @@ export FASTROUTE_TCL = $(HOOKS)/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MACRO_PLACEMENT_TCL = $(HOOKS)/tracker_macros.tcl
+export POST_MACRO_PLACE_TCL = $(HOOKS)/tracker_regions.tcl
+export WEST_STRIP_UNITS = u_link* u_ingest u_dispatcher u_seed_path u_core_reset
+export EAST_STRIP_UNITS = u_merge u_track_path
 export MACRO_KEEPOUT = 10
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
 export TAPCELL_TCL = $(HOOKS)/rows.tcl
@@ -46,7 +49,7 @@ export PDN_TCL = $(HOOKS)/tracker_pdn.tcl
 export POST_PDN_TCL = $(HOOKS)/floorplan_report.tcl
 
 # Placement
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.40
 export PRE_IO_PLACEMENT_TCL = $(HOOKS)/tracker_pins.tcl
