@@ -41,7 +41,7 @@ $(SYNTH_DIR)/$(1)/inputs.sha256: synth-content
 $(SYNTH_DIR)/$(1)/$(2).v: $(SYNTH_DIR)/$(1)/inputs.sha256
 	@rm -f $$@
 	$(synth_run) $(SYNTH_TOOL) tools/synth.tcl $(1) $(SYNTH_DIR)/$(1) 2>&1 | tee $(SYNTH_DIR)/$(1)/synth.log
-	@grep -h -E 'FLOW-04[012]' $(SYNTH_DIR)/$(1)/synth.log >> $(SYNTH_DIR)/$(1)/summary.txt || true
+	@grep -h -E '\[FLOW-04[012]\]' $(SYNTH_DIR)/$(1)/synth.log >> $(SYNTH_DIR)/$(1)/summary.txt || true
 	@cat $(SYNTH_DIR)/$(1)/summary.txt
 
 synth-$(1): $(SYNTH_DIR)/$(1)/$(2).v

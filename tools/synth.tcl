@@ -125,6 +125,34 @@ if {$level ne "sky130"} {
 }
 close $summary
 
+# Count cells by unit
+# Cells of a kept module are named by their path, so the first part of the name gives the unit.
+if {$units eq "units"} {
+    set unit_cells {}
+    set unit_logic {}
+    set unit_area {}
+    foreach cell [get_cells *] {
+        set cell_area [get_property $cell area]
+        if {$cell_area eq ""} continue
+        set name [get_full_name $cell]
+        set unit [expr {[string first / $name] < 0 ? "(own)" : [lindex [split $name /] 0]}]
+        dict incr unit_cells $unit
+        set ref_name [get_property $cell ref_name]
+        if {![get_property $cell is_buffer] && ![string match "*tie*" $ref_name] && ![string match "*conb*" $ref_name]} {
+            dict incr unit_logic $unit
+        }
+        dict set unit_area $unit [expr {[dict exists $unit_area $unit] ? [dict get $unit_area $unit] + $cell_area : $cell_area}]
+    }
+    set table [open $out/units.txt w]
+    puts $table [format "%-28s %8s %12s %12s" unit cells logic_cells area_um2]
+    foreach unit [lsort [dict keys $unit_cells]] {
+        puts $table [format "%-28s %8d %12d %12.1f" $unit [dict get $unit_cells $unit] [dict get $unit_logic $unit] \
+            [dict get $unit_area $unit]]
+    }
+    close $table
+    puts "synth: cells by unit in $out/units.txt"
+}
+
 # Write the netlist
 if {$units ne "units"} {
     puts "synth: writing $out/$top.v"
