@@ -24,10 +24,9 @@ module hit_map (
   logic [31:0]     bank_word;
 
   // Sequence the clears
-  // A release restarts the sequence, so a second release within 16 cycles
-  // cuts the first clear short and keeps within the hold that it brings. A
-  // release during the clear after reset is ignored, because that clear
-  // takes every row.
+  // A release during the clear after reset is ignored, because that clear
+  // takes every row. The top spaces releases by 16 cycles, since a second
+  // release would cut a rotating clear short.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_all <= 1'b1;
@@ -50,6 +49,10 @@ module hit_map (
   end
 
   assign clear_active = clear_all || clear_rotating;
+
+  // Check release spacing
+  release_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+    !(release_valid && clear_rotating));
   assign ready = !clear_all;
 
   // Share port B between writes and clears

@@ -60,6 +60,7 @@ module tracker
   logic                     release_pending;
   logic                     release_next_buffer;
   logic                     release_grant;
+  logic [4:0]               release_spacing;
   logic                     merge_valid;
   logic [31:0]              merge_data;
   logic                     merge_space;
@@ -248,8 +249,21 @@ module tracker
   // written before the hold can reach an engine during its clear. A release
   // also waits for the engines' clear after reset, because a map can be
   // dropped before the engines are ready.
+  // Releases are spaced by at least 16 cycles, because each one starts a
+  // 16-row clear in the engines that a second release would cut short.
   assign close_valid = done_valid && !done_dropped;
-  assign release_grant = release_pending && !close_valid && engines_ready;
+  assign release_grant = release_pending && !close_valid && engines_ready && release_spacing == 5'd0;
+
+  // Count the clear of the last release
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      release_spacing <= 5'd0;
+    end else if (release_grant) begin
+      release_spacing <= 5'd16;
+    end else if (release_spacing != 5'd0) begin
+      release_spacing <= release_spacing - 5'd1;
+    end
+  end
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
