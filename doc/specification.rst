@@ -210,7 +210,10 @@ four engines are ready.
 
 After each release of a buffer the engines clear the next 16 rows of that
 buffer in every bank, in rotation over its 128 rows, in the 16 cycles after
-``evt_release``. The top writes no hit in those 16 cycles. Each row of a
+``evt_release``. The top writes no hit in the cycle of the
+release and the 16 after it, and spaces releases by at least 16 cycles so
+that no clear is cut short. After a core reset no buffer is released before
+every engine is ready. Each row of a
 buffer is so cleared at least once in 8 uses of that buffer, and a word left
 from an older use carries a tag that differs from the current one, because
 the tag repeats only after 16 uses.
@@ -231,7 +234,12 @@ two links' numbers. A link whose number is older than ``E`` discards whole
 events until it reaches ``E``. The map of ``E`` is complete when both links
 have passed an end-of-event word while at ``E``. The end-of-event word sets
 the link's number to its own number plus one. A link drops every word of an
-event that it discards, configuration words included.
+event that it discards, configuration words included. A link whose number
+passes ``E`` without being at ``E`` counts as having passed ``E``.
+
+Maps alternate between the two buffers. A map opens when both links are
+realigned and the next buffer is free, so the first map after a core reset
+uses buffer 0 with tag 1.
 
 After a reset, a link discards its words up to and including its next
 end-of-event word, and takes its number from that word. So after any reset
@@ -254,7 +262,8 @@ oldest complete hit map:
 * Equal: the seeds are dispatched with the map's buffer and tag.
 * Seeds older: the seeds are dropped up to and including their end-of-event
   word.
-* Map older: the map is released without output.
+* Map older: the map is released without output. Numbers that lie exactly
+  32768 apart count as the map being older.
 
 A seed's index is its position among its event's seeds, from 0, modulo 256.
 After the event's end-of-event word the dispatcher sends ``evt_close`` for
@@ -274,10 +283,12 @@ Configuration words name a layer, a constant and a 16-bit value. The ingest
 stages them in a table of 40 entries, marking each with the link that wrote
 it. A commit word applies the entries staged by its own link. A link reset
 discards every staged entry. A configuration applies to the events that
-follow the last end-of-event word before it on its link. At the commit the
-top holds that link until every earlier event has been released, writes the
-staged constants to all four engines over the write bus, and then lets the
-link go on. The seeds of later events cannot be dispatched before their map
+follow the last end-of-event word before it on its link. The top takes a commit
+only when its link is at the open map, every earlier event has been released
+and the engines are ready. It then writes the whole table to all four
+engines over the write bus, 40 words in 40 cycles, takes no link word
+meanwhile, and then lets the link go on. A commit whose writes have started
+finishes even if a link reset follows. The seeds of later events cannot be dispatched before their map
 is complete, and that map needs the held link, so no later seed meets an old
 constant.
 
