@@ -1,7 +1,15 @@
-# Placement views and checks
+# Placement repair, views and checks
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
+
+# Repair setup once the cells have their places, since the placement stage
+# only mends slew and load, and weak drivers on long nets lead the worst
+# paths until the clock tree stage
+estimate_parasitics -placement
+repair_timing_helper -setup -skip_last_gasp
+detailed_placement
+check_placement -verbose
 
 # Write the placed design for the floorplan check, the picture and the
 # equivalence check
