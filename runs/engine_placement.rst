@@ -4,22 +4,22 @@ Engine placement and scan stitching
 These runs placed the engine with ``make place-engine`` and the functional
 constraints (``constraints/engine_func.sdc``) at the slow corner, with scan
 registers, clock gates, 5% derates and the clock uncertainty in, and ideal
-clocks. The synthesis target had no file list yet, so both netlists are
-trial netlists that the synthesis tool made from the engine RTL in its plain
-mode, with the scan and delay cells barred as in the project's script. They
-are not committed.
+clocks. Until the synthesis target had a file list, the runs used trial
+netlists that the synthesis tool made from the engine RTL in its plain mode,
+with the scan and delay cells barred as in the project's script.
 
 ========  ====================================================  ======  =========
-netlist   RTL                                                   cells   registers
+netlist   source                                                cells   registers
 ========  ====================================================  ======  =========
-A         working tree before 89ff8bf (ring of issue slots)     22,539  4,041
-B         313314d                                               23,185  4,341
+A         trial, working tree before 89ff8bf                    22,539  4,041
+B         trial, RTL at 313314d                                 23,185  4,341
+C         ``make synth-engine``, RTL at 11f15b4                 22,387  4,361
 ========  ====================================================  ======  =========
 
-The outline hook sized netlist B at 494,981 um2 of cells after the scan swap
-and 385,067 um2 of banks, which gives a core of 1,426.08 x 1,186.92 um at
-52.0% and a band of 893 um between the bank rows (die 1,446.24 x 1,209.60
-um). The band is wider than the planned 680 um because the engine has 40%
+The outline hook sized netlist C at 488,640 um2 of cells after the scan swap
+and 385,067 um2 of banks, which gives a core of 1,426.08 x 1,179.36 um at
+51.9% and a band of 885 um between the bank rows (die 1,446.24 x 1,202.04
+um). The band is wider than the planned 680 um because the engine has 36%
 more cells than the estimate of 16,500.
 
 Scan enable as the worst path (P1)
@@ -56,6 +56,23 @@ its band (strip height from the register density, an even strip count so
 that the chain ends on the west side). The same register's next link is
 19 um long.
 
+Weak drivers on long nets (P5)
+------------------------------
+
+The synthesized netlist placed at -0.527 ns with 19 failing endpoints, all
+in the step pipeline's stages 3 and 4. The worst path was 30 cells deep, and
+one of them lost a nanosecond on a net that the placement had stretched::
+
+    0.431 v u_step_pipeline.u_covariance_multiplier.u_register.q[33]$_DFF_P_/Q
+    1.923 ^ _21042_/X (sg13g2_xor2_1)        fanout 5, 0.092 pF, slew 1.202
+    7.197 v u_step_pipeline.u_stage4.q[62]$_DFF_P_/D
+   -0.527   slack (VIOLATED)
+
+The placement stage mends only slew and load, so the placement hook now
+repairs setup after detailed placement and legalizes again. The repair
+resized 2,644 cells (828 up, 1,816 down), removed 849 buffers and inserted
+710, and the design area fell from 874,820 to 861,210 um2.
+
 Results
 -------
 
@@ -66,24 +83,28 @@ P1     A        scan_en at 4.0 ns, nearest        -0.750    -2,221    ``...newto
 P2     A        scan_en at 0.0 ns, nearest        -0.109    -0.155    ``u_stage12.q[79]/D``
 P3     A        snake after final placement       +0.143    0         ``u_stage4.q[55]/D``
 P4     B        as P3                             +0.165    0         ``u_stage15.q[41]/D``
+P5     C        as P3                             -0.527    -6.373    ``u_stage4.q[62]/D``
+P6     C        setup repair after placement      +0.493    0         ``u_state_multiplier...q[25]/D``
 =====  =======  ================================  ========  ========  ==============================
 
-In P4 the next paths after the pipeline are the read captures of bank 0
-(+0.34 ns), as expected from the banks' 5.32 ns clock to read data. Global
-placement ended at an overflow of 0.099, and the floorplan check passed
-(52.0%, four chains of 1,083 to 1,086 registers, 636 scan enable buffers in
-four levels).
+In P6 the read captures of bank 0 follow the multipliers at +0.53 ns, as
+expected from the banks' 5.32 ns clock to read data. Global placement ended
+at an overflow of 0.100, and the floorplan check passed (51.95% at the
+floorplan, four chains of 1,088 to 1,091 registers, 639 scan enable buffers
+in four levels). The picture (``engine_placed.png``) shows P6's placement
+density: the logic fills the west two thirds of the band, towards the ports.
 
-Netlist A was also taken through routing. The clock tree had 4,049 sinks,
-1,739 buffers, 8 levels, 1.43 to 1.56 ns of latency and 135 ps of skew.
-After global routing setup slack was +0.575 ns and hold +0.100 ns, routing
-used 18% of the derated tracks with no overflow, and detailed routing ended
-with no violations.
+Netlist C was also taken through routing (``make route-engine``). The
+clock tree had 4,369 sinks, 1,930 buffers, 8 levels, 1.36 to 1.50 ns of
+latency and 143 ps of skew. After the tree's repair setup slack was
++0.400 ns and hold +0.100 ns, after global routing +0.505 ns and +0.100 ns.
+Global routing used 18.6% of the derated tracks with no overflow, and
+detailed routing ended with no violations and 1,380,812 um of wire.
 
 Not checked
 -----------
 
-The synthesized netlist of ``make synth-engine`` was not placed, because it
-did not exist yet. The top level was placed only with stub netlists. The
-clock tree's buffer count and latency have not been examined, no sign-off
-check ran on these layouts, and hold was not judged at the fast corner.
+The top level was placed only with a trial netlist (``tracker_placement.rst``).
+The clock tree's buffer count and latency have not been examined, no
+sign-off check ran on these layouts, and hold was not judged at the fast
+corner.
