@@ -26,7 +26,20 @@ foreach port [$block getBTerms] {
     utl::error FLW 961 "Port $name has no edge."
   }
 }
-set_io_pin_constraint -pin_names $west -region left:0-[format %.2f $height]
-set_io_pin_constraint -pin_names $east -region right:0-[format %.2f $height]
+# Face the data ports to their units' regions in the strips
+proc ::region_span {block name height} {
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} {
+    return [list 0 $height]
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+lassign [::region_span $block west_strip $height] west_low west_high
+lassign [::region_span $block east_strip $height] east_low east_high
+set_io_pin_constraint -pin_names $west -region left:[format %.2f $west_low]-[format %.2f $west_high]
+set_io_pin_constraint -pin_names $east -region right:[format %.2f $east_low]-[format %.2f $east_high]
 set_io_pin_constraint -pin_names $south -region bottom:0-[format %.2f [expr {$width / 2}]]
-puts "Pins: [llength $west] west, [llength $east] east, [llength $south] south in the west half"
+puts "Pins: [llength $west] west from [format %.0f $west_low] to [format %.0f $west_high] um,\
+  [llength $east] east from [format %.0f $east_low] to [format %.0f $east_high] um, [llength $south] south in the west half"

@@ -15,29 +15,41 @@ foreach inst [$block getInsts] {
   }
 }
 set strips [dict create \
-  west [list [$core xMin] [$core yMin] [expr {$array_left - $keepout}] [$core yMax] $::env(WEST_STRIP_UNITS)] \
-  east [list [expr {$array_right + $keepout}] [$core yMin] [$core xMax] [$core yMax] $::env(EAST_STRIP_UNITS)]]
+  west [list [$core xMin] [expr {$array_left - $keepout}] $::env(WEST_STRIP_UNITS)] \
+  east [list [expr {$array_right + $keepout}] [$core xMax] $::env(EAST_STRIP_UNITS)]]
 
 # Keep each unit's cells in its strip: the link receivers, ingest, event
 # control and dispatcher west, where the streams arrive, and the merge and
 # track port east, where the tracks leave. Only cells with the unit's name
-# are held, and the rest of its logic follows them.
+# are held, and the rest of its logic follows them. Each region is centred
+# on the engine array's channel and only as tall as its cells need at the
+# placement density (with half as much again for repair), so that the
+# paths that meet in a unit stay short.
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 dict for {side strip} $strips {
-  lassign $strip x0 y0 x1 y1 units
-  set region [odb::dbRegion_create $block ${side}_strip]
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  $region setRegionType INCLUSIVE
-  set count 0
+  lassign $strip x0 x1 units
+  set members {}
+  set area 0.0
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     foreach unit $units {
       if {[string match $unit.* $name]} {
-        $region addInst $inst
-        incr count
+        lappend members $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
         break
       }
     }
   }
-  puts "Strips: $count cells of [join $units {, }] in the $side strip,\
-    [format %.1f [expr {double($x1 - $x0) / $dbu}]] um wide"
+  set height [expr {1.5 * $area / $::env(PLACE_DENSITY) / ($x1 - $x0)}]
+  set y0 [expr {max([$core yMin], round($middle - $height / 2))}]
+  set y1 [expr {min([$core yMax], round($middle + $height / 2))}]
+  set region [odb::dbRegion_create $block ${side}_strip]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  $region setRegionType INCLUSIVE
+  foreach inst $members {
+    $region addInst $inst
+  }
+  puts "Strips: [llength $members] cells of [join $units {, }] in the $side strip,\
+    [format %.1f [expr {double($x1 - $x0) / $dbu}]] x [format %.1f [expr {double($y1 - $y0) / $dbu}]] um"
 }
