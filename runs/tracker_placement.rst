@@ -1,17 +1,20 @@
-Top placement on a trial netlist
-================================
+Top placement
+=============
 
-These runs placed the top with ``make place-tracker`` on a trial netlist:
-the top RTL of the working tree at 313314d, which still held units not yet
-committed (ingest, map control, configuration stage, hit binning),
-synthesized with the engine as a black box (17,466 cells, 3,931 registers).
-The engine's abstract and timing views came from the engine's placement P4
-(``runs/engine_placement.rst``), and the constraints were the working
-tree's ``constraints/tracker_func.sdc``. Timing is at the slow corner with
-ideal clocks, before any timing repair.
+These runs placed the top with ``make place-tracker``. T1 to T3 used a trial
+netlist: the top RTL of the working tree at 313314d, which still held units
+not yet committed (ingest, map control, configuration stage, hit binning),
+synthesized with the engine as a black box (17,466 cells, 3,931 registers),
+with the engine views of the engine's placement P4 and the working tree's
+``constraints/tracker_func.sdc``. T4 and T5 used the netlist of
+``make synth-tracker`` at 11f15b4 (17,728 cells, 4,106 registers), the
+engine views of P6 (``engine_placement.rst``) and the committed
+constraints, and repair setup after placement as the engine does. Timing is
+at the slow corner with ideal clocks.
 
-The outline hook stacked the 1,446.24 x 1,209.60 um engines with 20.16 um
-channels between bands of 190.26 um and grew the die to 1.5:1, which gives
+For the trial netlist the outline hook stacked the 1,446.24 x 1,209.60 um
+engines with 20.16 um channels between bands of 190.26 um and grew the die
+to 1.5:1, which gives
 4,297.92 x 2,865.24 um with strips of 672.48 um. The top's own cells fill
 7.6% of the strips and bands. The floorplan check passed: outline ratio
 1.500, both channels 20.16 um, engines R0 west and MY east, the buffers in
@@ -34,8 +37,8 @@ Holding the units in their strips (regions beside the engine array) kept the
 merge east but did not shorten these paths. Timing-driven placement
 shortened them.
 
-Results
--------
+Trial results
+-------------
 
 =====  ===================================  ========  =========  ===========================================
 run    placement                            WNS (ns)  TNS (ns)   worst endpoint
@@ -59,22 +62,43 @@ The failing endpoints of T3 lie in ``u_link1`` (245), ``u_merge`` (164),
 ``u_ingest`` (155), ``u_link0`` (101), ``u_dispatcher`` (61),
 ``u_seed_path`` (39) and ``u_track_path`` (18).
 
-Cause and next work
--------------------
+Compact regions (T4, T5)
+------------------------
 
-The top's logic reaches across the die within one cycle: the engines'
-ready and free registers feed the ingest's hold-back in the west strip, and
-each merge input mixes with the others over the height of the east strip.
-About 4.3 mm of repeated wire takes 1 ns, so a path that crosses the die
-twice cannot close at 7.27 ns without a register on the way, wherever the
-cells are placed. The RTL needs a register stage on the engine status
-signals into the ingest, and merge queues that meet only at the merge's
-output.
+With the synthesized netlist and the units held anywhere in their
+full-height strips, repair left -1.934 ns (T4). The merge's logic still
+spread over the east strip, and the worst path crossed it twice::
+
+    0.787 ^ u_merge.g_input[1].u_buffer.u_queue.valid[0]$_DFF_PP0_/Q   0.254 pF
+    5.656 v rebuffer9744/Y (sg13g2_inv_4)     after a 0.441 pF net
+    7.866 v rebuffer20386/Y (sg13g2_inv_4)    after a 0.444 pF net
+    8.600 v u_merge.out_data[22]$_DFFE_PP_/D
+   -1.934   slack (VIOLATED)
+
+The regions now sit at the middle of their strips, beside the channel
+between the engine rows, and are only as tall as their cells need at the
+placement density with half as much again: 651 x 1,578 um west and
+651 x 1,124 um east. The stream ports lie beside the west region (636 to
+2,214 um) and the track ports beside the east one (863 to 1,987 um). The
+engines' ports on the array's outer edges stay within reach, since each
+engine boundary path has 4.0 ns for its wire. T5 met timing at placement,
+and its worst paths are the buffers' read captures, which belong to the
+seed and track paths but sit beside their memories in the bands (+0.24 to
++0.32 ns).
+
+=====  ===================================  ========  =========  ===========================================
+run    placement                            WNS (ns)  TNS (ns)   worst endpoint
+=====  ===================================  ========  =========  ===========================================
+T4     full-height strips, repaired         -1.934    -350.6     ``u_merge.out_data[22]/D``
+T5     centred regions and ports, repaired  +0.243    0          ``u_seed_path...read_data[6]/D``
+=====  ===================================  ========  =========  ===========================================
+
+The floorplan check passed on T5 (die 4,275.84 x 2,850.12 um, 1.500:1,
+channels 20.16 um, strips 661 um, four own chains and 16 engine chains).
 
 Not checked
 -----------
 
-These runs used a trial netlist and constraints from a working tree, not the
-synthesis target's netlist. No timing repair, clock tree or routing ran at
-the top, and the engine views were written from a placed engine without a
-clock tree.
+No clock tree or routing ran at the top, and the engine views were written
+from a placed engine without a clock tree, so the engines' clock latency is
+not in the top's timing. Flat timing across the levels was not run.
