@@ -14,9 +14,8 @@ at the slow corner with ideal clocks.
 
 For the trial netlist the outline hook stacked the 1,446.24 x 1,209.60 um
 engines with 20.16 um channels between bands of 190.26 um and grew the die
-to 1.5:1, which gives
-4,297.92 x 2,865.24 um with strips of 672.48 um. The top's own cells fill
-7.6% of the strips and bands. The floorplan check passed: outline ratio
+to 1.5:1, which gives 4,297.92 x 2,865.24 um with strips of 672.48 um. The
+top's own cells fill 7.6% of the strips and bands. The floorplan check passed: outline ratio
 1.500, both channels 20.16 um, engines R0 west and MY east, the buffers in
 their bands, ports on their edges, four own chains (three of 1,133 to 1,134
 registers on ``clk_core`` and one of 530 on ``clk_link``) and 16 engine
