@@ -39,14 +39,36 @@ class event_source;
     return {LINK_COMMIT, 30'd0};
   endfunction
 
-  // Draw a table on which straight tracks finish
-  function void draw_table(constant_table target);
+  // Draw a table on which straight tracks finish; tight cuts prune some of them at every layer
+  function void draw_table(constant_table target, bit tight = 1'b0);
     for (int layer = 0; layer < LAYERS; layer++) begin
       target.write(layer, CONST_SPACING, 16'(random_range(200, 320)));
       target.write(layer, CONST_NOISE, 16'(random_range(1, 8)));
       target.write(layer, CONST_RESOLUTION, 16'(random_range(64, 256)));
       target.write(layer, CONST_WINDOW, 16'(random_range(300, 500)));
-      target.write(layer, CONST_CUT, 16'(random_range(2500, 4000)));
+      target.write(layer, CONST_CUT, 16'(tight ? random_range(40 + 30 * layer, 120 + 50 * layer) : random_range(2500, 4000)));
+    end
+  endfunction
+
+  // Draw a table of long spacings, large noise and resolution, for products of every size
+  function void draw_broad_table(constant_table target);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      target.write(layer, CONST_SPACING, 16'(random_range(600, 4000)));
+      target.write(layer, CONST_NOISE, 16'(random_range(0, 4000)));
+      target.write(layer, CONST_RESOLUTION, 16'(random_range(500, 30000)));
+      target.write(layer, CONST_WINDOW, 16'(random_range(1500, 6000)));
+      target.write(layer, CONST_CUT, 16'(random_range(20000, 65535)));
+    end
+  endfunction
+
+  // Draw a table that changes every result, for runs that must never apply
+  function void draw_poison_table(constant_table target, constant_table current);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      target.write(layer, CONST_SPACING, 16'(int'(current.value[layer][CONST_SPACING]) + 1000));
+      target.write(layer, CONST_NOISE, 16'(60000));
+      target.write(layer, CONST_RESOLUTION, 16'(60000));
+      target.write(layer, CONST_WINDOW, 16'(2));
+      target.write(layer, CONST_CUT, 16'(0));
     end
   endfunction
 

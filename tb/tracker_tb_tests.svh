@@ -75,6 +75,14 @@
     end
   endtask
 
+  // Stream events of good tracks, whose records show any change of the table
+  task automatic stream_lanes(int count);
+    repeat (count) begin
+      source.lane_event(6, 2, 6, 1.0, 4);
+      push_event();
+    end
+  endtask
+
   // Realign after a core reset: the table is gone, so load it again
   task automatic reload_after_core_reset(constant_table constants);
     push_realign_events(2);
@@ -168,13 +176,13 @@
     int link, first;
     int cut_link [LAYERS][5];
     start_run(constants);
-    stream_events(2);
+    stream_lanes(2);
     wait_drained();
 
     // a run between an event and its delayed seeds
     $display("[%0t] config: a run between an event and its seeds", $realtime);
     second = new();
-    source.draw_table(second);
+    source.draw_table(second, $urandom_range(0, 1));
     link = int'($urandom_range(0, 1));
     source.lane_event(6, 2, 6, 1.0, 4);
     push_event(1'b1);
@@ -184,13 +192,13 @@
     push_event(1'b1);
     wait_core(400);
     release_seeds();
-    stream_events(2);
+    stream_lanes(2);
     wait_drained();
 
     // runs cut by a link reset leave the previous table, and later empty commits apply nothing;
     // the second round stages each constant on the other link
     third = new();
-    source.draw_table(third);
+    source.draw_poison_table(third, second);
     for (int layer = 0; layer < LAYERS; layer++) begin
       for (int index = 0; index < 5; index++) cut_link[layer][index] = int'($urandom_range(0, 1));
     end
@@ -204,17 +212,17 @@
       wait_links_sent();
       wait_settled();
       link_reset(64.0 + $urandom_range(0, 30));
-      stream_events(3);
+      stream_lanes(3);
       push_link_word(0, source.commit_word());
       push_link_word(1, source.commit_word());
-      stream_events(2);
+      stream_lanes(2);
       wait_drained();
     end
 
     // both links stage at once, and each commit applies its own entries
     $display("[%0t] config: both links staging", $realtime);
     fourth = new();
-    source.draw_table(fourth);
+    source.draw_table(fourth, $urandom_range(0, 1));
     first = int'($urandom_range(0, 1));
     push_table(first, fourth, 0, 3, 1'b0);
     push_table(1 - first, fourth, 4, LAYERS - 1, 1'b0);
@@ -224,26 +232,26 @@
       for (int index = 0; index < 5; index++) mixed.write(layer, index, fourth.value[layer][index]);
     end
     source.constants = mixed;
-    stream_events(2);
+    stream_lanes(2);
     push_link_word(1 - first, source.commit_word());
     source.constants = fourth.copy();
-    stream_events(2);
+    stream_lanes(2);
     wait_drained();
 
     // no complete table after a core reset: end words alone, and the links reach the next run
     $display("[%0t] config: no table after a core reset", $realtime);
-    stream_events(2);
+    stream_lanes(2);
     wait_core(int'($urandom_range(20, 200)));
     core_reset(64.0);
     push_realign_events(2);
-    stream_events(3);
+    stream_lanes(3);
     push_table(first, constants, 0, 3);
     push_table(1 - first, constants, 4, LAYERS - 1, 1'b0);
-    stream_events(2);
+    stream_lanes(2);
     push_link_word(1 - first, source.config_word(LAYERS - 1, CONST_CUT, constants.value[LAYERS - 1][CONST_CUT]));
     push_link_word(1 - first, source.commit_word());
     source.constants = constants.copy();
-    stream_events(3);
+    stream_lanes(3);
     wait_drained();
     finish_run(16, 20);
   endtask
@@ -394,7 +402,8 @@
     event_source::track_t track;
     constant_table cut_table;
     constant_table wide_table;
-    int xp, boundary, distance, hit_layer, bank, beyond;
+    int slope;
+    int xp, boundary, distance, difference, hit_layer, tie_layer, bank, beyond;
     int chi2 [$], x_seeds [$], t_seeds [$], pair_first, pair_second;
     logic [31:0] seed;
     track_record_t record;
@@ -476,29 +485,39 @@
     source.finish_event();
     push_event();
 
-    // equal distances on both sides of a bin boundary
-    $display("[%0t] edges: equal distances", $realtime);
-    source.start_event();
-    for (int index = 0; index < 6; index++) begin
-      track = source.make_track(2500 + index * 5000, int'($urandom_range(0, 60)) - 30);
-      distance = track.position[3 + index / 2] % 512;
-      track = source.make_track(track.x - distance + int'($urandom_range(0, 16)) - 8, track.t);
-      seed = source.seed_word(track.x + int'($urandom_range(0, 6)) - 3, track.t);
-      for (int layer = 0; layer < LAYERS; layer++) begin
-        if (layer != 3 + index / 2) begin
-          source.add_hit(int'($urandom_range(0, 1)), layer, track.position[layer]);
-          continue;
+    // equal distances on both sides of a bin boundary, and distances that differ by 1 to 16
+    // units with the nearer hit on either side
+    for (int round = 0; round < 4; round++) begin
+      $display("[%0t] edges: equal and near distances, round %0d", $realtime, round);
+      source.start_event();
+      for (int index = 0; index < 8; index++) begin
+        track = source.make_track(2000 + index * 3600, int'($urandom_range(0, 60)) - 30);
+        tie_layer = int'($urandom_range(1, LAYERS - 1));
+        distance = track.position[tie_layer] % 512;
+        track = source.make_track(track.x - distance + int'($urandom_range(0, 16)) - 8, track.t);
+        seed = source.seed_word(track.x + int'($urandom_range(0, 6)) - 3, track.t);
+        difference = (round == 0 || index % 4 == 0) ? 0 : int'($urandom_range(1, 16));
+        for (int layer = 0; layer < LAYERS; layer++) begin
+          if (layer != tie_layer) begin
+            source.add_hit(int'($urandom_range(0, 1)), layer, track.position[layer]);
+            continue;
+          end
+          xp = predicted_position(seed, layer);
+          boundary = ((xp % 512) < 256) ? xp - xp % 512 : xp - xp % 512 + 512;
+          distance = ((xp > boundary) ? xp - boundary : boundary - xp) + 1 + int'($urandom_range(0, 4));
+          if ($urandom_range(0, 1)) begin
+            source.add_hit(int'($urandom_range(0, 1)), layer, xp + distance + difference);
+            source.add_hit(int'($urandom_range(0, 1)), layer, xp - distance);
+          end else begin
+            source.add_hit(int'($urandom_range(0, 1)), layer, xp + distance);
+            source.add_hit(int'($urandom_range(0, 1)), layer, xp - distance - difference);
+          end
         end
-        xp = predicted_position(seed, layer);
-        boundary = ((xp % 512) < 256) ? xp - xp % 512 : xp - xp % 512 + 512;
-        distance = ((xp > boundary) ? xp - boundary : boundary - xp) + 1 + int'($urandom_range(0, 4));
-        source.add_hit(int'($urandom_range(0, 1)), layer, xp + distance);
-        source.add_hit(int'($urandom_range(0, 1)), layer, xp - distance);
+        source.seed_words.push_back(seed);
       end
-      source.seed_words.push_back(seed);
+      source.finish_event();
+      push_event();
     end
-    source.finish_event();
-    push_event();
 
     // two missed layers are kept, three are pruned
     $display("[%0t] edges: missed layers", $realtime);
@@ -599,6 +618,33 @@
         source.add_seed(source.extreme() % 32768, int'(16'(source.extreme())) - ((index % 2) ? 0 : 65536));
       end
       source.finish_event();
+      push_event();
+    end
+    wait_drained();
+
+    // long spacings and large noise and resolution
+    $display("[%0t] edges: large products", $realtime);
+    source.draw_broad_table(wide_table);
+    load_table(wide_table);
+    for (int round = 0; round < 4; round++) begin
+      source.start_event();
+      for (int index = 0; index < 10; index++) begin
+        slope = 180000 / int'(wide_table.value[0][CONST_SPACING]);
+        track = source.make_track(4000 + index * 2500, int'($urandom_range(0, 2 * slope)) - slope);
+        source.add_track(track, int'($urandom_range(20, 400)));
+        source.add_seeds_near(track, 2, 1'b0);
+      end
+      source.finish_event();
+      push_event();
+    end
+    wait_drained();
+
+    // tight cuts, which prune candidates at every layer
+    $display("[%0t] edges: tight cuts", $realtime);
+    source.draw_table(wide_table, 1'b1);
+    load_table(wide_table);
+    for (int round = 0; round < 4; round++) begin
+      source.lane_event(10, 3, 6, 0.5, 4);
       push_event();
     end
     wait_drained();
