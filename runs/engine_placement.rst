@@ -95,11 +95,15 @@ in four levels). The picture (``engine_placed.png``) shows P6's placement
 density: the logic fills the west two thirds of the band, towards the ports.
 
 Netlist C was also taken through routing (``make route-engine``). The
-clock tree had 4,369 sinks, 1,930 buffers, 8 levels, 1.36 to 1.50 ns of
-latency and 143 ps of skew. After the tree's repair setup slack was
-+0.400 ns and hold +0.100 ns, after global routing +0.505 ns and +0.100 ns.
-Global routing used 18.6% of the derated tracks with no overflow, and
-detailed routing ended with no violations and 1,380,812 um of wire.
+first clock tree had 4,369 sinks and 1,930 buffers, most of whose leaves
+drove one to three registers (fanout 1: 162, 2: 621, 3: 394), because a
+cluster could span at most 60 um while the gated registers lie apart. With
+a cluster diameter of 120 um the tree took 1,305 buffers (fanout mostly 3
+to 5), 8 levels, 1.39 to 1.53 ns of latency and 135.5 ps of skew, and setup
+slack after its repair rose from +0.400 to +0.408 ns, hold +0.100 ns. After
+global routing setup slack was +0.532 ns and hold +0.100 ns. Global routing
+used 18.6% of the derated tracks with no overflow, and detailed routing
+ended with no violations and 1,379,277 um of wire.
 
 Not checked
 -----------

@@ -61,7 +61,7 @@ export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_DIAMETER = 120
 export CTS_MAX_SKEW = 0.15
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -max_skew $(CTS_MAX_SKEW)
