@@ -403,7 +403,7 @@
     constant_table cut_table;
     constant_table wide_table;
     int slope;
-    int xp, boundary, distance, difference, hit_layer, tie_layer, bank, beyond;
+    int xp, boundary, distance, difference, hit_layer, tie_layer, bank, beyond, near_case, cut_layer;
     int chi2 [$], x_seeds [$], t_seeds [$], pair_first, pair_second;
     logic [31:0] seed;
     track_record_t record;
@@ -485,32 +485,38 @@
     source.finish_event();
     push_event();
 
-    // equal distances on both sides of a bin boundary, and distances that differ by 1 to 16
-    // units with the nearer hit on either side
-    for (int round = 0; round < 4; round++) begin
+    // equal distances on both sides of a bin boundary; then distances that differ by one bit,
+    // 1 to 16 units, with the nearer hit in the upper or the lower bin and the upper bin in
+    // every bank
+    for (int round = 0; round < 6; round++) begin
       $display("[%0t] edges: equal and near distances, round %0d", $realtime, round);
       source.start_event();
       for (int index = 0; index < 8; index++) begin
+        near_case = (round - 1) * 8 + index;
+        bank = near_case % 4;
+        difference = (round == 0) ? 0 : 1 << ((near_case / 4) % 5);
+        tie_layer = int'($urandom_range(0, LAYERS - 1));
         track = source.make_track(2000 + index * 3600, int'($urandom_range(0, 60)) - 30);
-        tie_layer = int'($urandom_range(1, LAYERS - 1));
-        distance = track.position[tie_layer] % 512;
-        track = source.make_track(track.x - distance + int'($urandom_range(0, 16)) - 8, track.t);
+        boundary = (track.position[tie_layer] + 256) / 512;
+        boundary = boundary + (bank - boundary % 4 + 4) % 4;
+        track = source.make_track(track.x + boundary * 512 - track.position[tie_layer] + int'($urandom_range(0, 16)) - 8,
+                                  track.t);
         seed = source.seed_word(track.x + int'($urandom_range(0, 6)) - 3, track.t);
-        difference = (round == 0 || index % 4 == 0) ? 0 : int'($urandom_range(1, 16));
         for (int layer = 0; layer < LAYERS; layer++) begin
           if (layer != tie_layer) begin
             source.add_hit(int'($urandom_range(0, 1)), layer, track.position[layer]);
             continue;
           end
           xp = predicted_position(seed, layer);
-          boundary = ((xp % 512) < 256) ? xp - xp % 512 : xp - xp % 512 + 512;
+          boundary = (xp + 256) / 512 * 512;
           distance = ((xp > boundary) ? xp - boundary : boundary - xp) + 1 + int'($urandom_range(0, 4));
-          if ($urandom_range(0, 1)) begin
-            source.add_hit(int'($urandom_range(0, 1)), layer, xp + distance + difference);
-            source.add_hit(int'($urandom_range(0, 1)), layer, xp - distance);
-          end else begin
+          if ((distance & difference) != 0) distance = distance + difference;
+          if (near_case < 20) begin
             source.add_hit(int'($urandom_range(0, 1)), layer, xp + distance);
             source.add_hit(int'($urandom_range(0, 1)), layer, xp - distance - difference);
+          end else begin
+            source.add_hit(int'($urandom_range(0, 1)), layer, xp + distance + difference);
+            source.add_hit(int'($urandom_range(0, 1)), layer, xp - distance);
           end
         end
         source.seed_words.push_back(seed);
@@ -531,42 +537,43 @@
     push_event();
     wait_drained();
 
-    // a chi-square equal to the cut of layer 7 passes, one above it is pruned
-    $display("[%0t] edges: chi-square at the cut", $realtime);
-    cut_table = source.constants.copy();
-    cut_table.write(LAYERS - 1, CONST_CUT, 16'hffff);
-    source.start_event();
-    track = source.make_track(12000, 10);
-    source.add_track(track, 8);
-    pair_first = -1;
-    for (int attempt = 0; attempt < 400 && pair_first < 0; attempt++) begin
-      x_seeds.push_back(track.x + int'($urandom_range(0, 240)) - 120);
-      t_seeds.push_back(track.t + int'($urandom_range(0, 24)) - 12);
-      if (follow(source.seed_word(x_seeds[attempt], t_seeds[attempt]), 0, source.map, cut_table, record)) begin
-        chi2.push_back(int'(record.word0[15:0]));
-      end else begin
-        chi2.push_back(-10);
-      end
-      foreach (chi2[other]) begin
-        if (other < attempt && chi2[other] >= 0 && chi2[attempt] == chi2[other] + 1) begin
-          pair_first = other;
-          pair_second = attempt;
+    // a chi-square equal to the cut of a layer passes, one above it is pruned there
+    for (int round = 0; round < 3; round++) begin
+      cut_layer = (round == 0) ? LAYERS - 1 : int'($urandom_range(1, LAYERS - 2));
+      $display("[%0t] edges: chi-square at the cut of layer %0d", $realtime, cut_layer);
+      cut_table = source.constants.copy();
+      cut_table.write(cut_layer, CONST_CUT, 16'hffff);
+      source.start_event();
+      track = source.make_track(12000, 10);
+      source.add_track(track, 8);
+      chi2.delete();
+      x_seeds.delete();
+      t_seeds.delete();
+      pair_first = -1;
+      for (int attempt = 0; attempt < 400 && pair_first < 0; attempt++) begin
+        x_seeds.push_back(track.x + int'($urandom_range(0, 240)) - 120);
+        t_seeds.push_back(track.t + int'($urandom_range(0, 24)) - 12);
+        chi2.push_back(chi2_at_layer(source.seed_word(x_seeds[attempt], t_seeds[attempt]), cut_layer, cut_table));
+        foreach (chi2[other]) begin
+          if (other < attempt && chi2[other] >= 0 && chi2[attempt] == chi2[other] + 1) begin
+            pair_first = other;
+            pair_second = attempt;
+          end
         end
       end
+      if (pair_first < 0) fail("no two seeds with adjacent chi-squares were found");
+      cut_table.write(cut_layer, CONST_CUT, 16'(chi2[pair_first]));
+      source.add_seed(x_seeds[pair_first], t_seeds[pair_first]);
+      source.add_seed(x_seeds[pair_second], t_seeds[pair_second]);
+      source.finish_event();
+      push_link_word(round % 2, source.config_word(cut_layer, CONST_CUT, 16'(chi2[pair_first])));
+      push_link_word(round % 2, source.commit_word());
+      push_event();
+      wait_drained();
+      push_link_word(1 - round % 2, source.config_word(cut_layer, CONST_CUT, constants.value[cut_layer][CONST_CUT]));
+      push_link_word(1 - round % 2, source.commit_word());
     end
-    if (pair_first < 0) fail("no two seeds with adjacent chi-squares were found");
-    cut_table.write(LAYERS - 1, CONST_CUT, 16'(chi2[pair_first]));
-    source.add_seed(x_seeds[pair_first], t_seeds[pair_first]);
-    source.add_seed(x_seeds[pair_second], t_seeds[pair_second]);
-    source.finish_event();
-    push_link_word(0, source.config_word(LAYERS - 1, CONST_CUT, 16'(chi2[pair_first])));
-    push_link_word(0, source.commit_word());
-    push_event();
-    source.constants = cut_table.copy();
-    wait_drained();
-    push_link_word(1, source.config_word(LAYERS - 1, CONST_CUT, constants.value[LAYERS - 1][CONST_CUT]));
-    push_link_word(1, source.commit_word());
-    source.constants.write(LAYERS - 1, CONST_CUT, constants.value[LAYERS - 1][CONST_CUT]);
+    source.constants = constants.copy();
 
     // hits at the window's distance are taken, one to sixteen units beyond it are not; the seeds
     // reach the engines in turn and the hits fall in every bank
@@ -639,15 +646,21 @@
     end
     wait_drained();
 
-    // tight cuts, which prune candidates at every layer
-    $display("[%0t] edges: tight cuts", $realtime);
-    source.draw_table(wide_table, 1'b1);
-    load_table(wide_table);
-    for (int round = 0; round < 4; round++) begin
-      source.lane_event(10, 3, 6, 0.5, 4);
-      push_event();
+    // tight cuts at a few layers, so that candidates pruned there would finish otherwise
+    for (int round = 0; round < 3; round++) begin
+      $display("[%0t] edges: tight cuts, round %0d", $realtime, round);
+      wide_table = constants.copy();
+      repeat (2) begin
+        cut_layer = int'($urandom_range(0, LAYERS - 1));
+        wide_table.write(cut_layer, CONST_CUT, 16'(source.random_range(10 + 20 * cut_layer, 60 + 30 * cut_layer)));
+      end
+      load_table(wide_table);
+      for (int index = 0; index < 3; index++) begin
+        source.lane_event(10, 3, 6, 0.3, 4);
+        push_event();
+      end
+      wait_drained();
     end
-    wait_drained();
     load_table(constants);
 
     // a bin left empty for 40 events after a hit reads as empty
@@ -677,6 +690,16 @@
       end
     end
     return best;
+  endfunction
+
+  // Chi-square of a seed after a layer, on the event built so far; -1 when it is pruned earlier
+  function automatic int chi2_at_layer(logic [31:0] seed, int layer, constant_table constants);
+    candidate_t candidate;
+    candidate = seed_candidate(seed);
+    for (int step_layer = 0; step_layer <= layer; step_layer++) begin
+      if (step(candidate, constants.constants(step_layer), source.map) == STEP_PRUNED) return -1;
+    end
+    return int'(candidate.chi2);
   endfunction
 
   // A position in the same bin, away from the given one
