@@ -176,12 +176,12 @@ class event_source;
   endfunction
 
   // Seeds near a track: good ones finish, others are drawn wider
-  function void add_seeds_near(track_t track, int count, bit good);
+  function void add_seeds_near(track_t track, int count, bit good, int x_spread = 600, int t_spread = 40);
     int x, t;
     for (int index = 0; index < count; index++) begin
       for (int attempt = 0; attempt < 20; attempt++) begin
-        x = track.x + (good ? random_range(-40, 40) : random_range(-600, 600));
-        t = track.t + (good ? random_range(-6, 6) : random_range(-40, 40));
+        x = track.x + (good ? random_range(-40, 40) : random_range(-x_spread, x_spread));
+        t = track.t + (good ? random_range(-6, 6) : random_range(-t_spread, t_spread));
         x = (x < 0) ? 0 : (x > 32767) ? 32767 : x;
         if (!good || finishes(x, t)) break;
       end

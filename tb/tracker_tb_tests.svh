@@ -646,17 +646,20 @@
     end
     wait_drained();
 
-    // tight cuts at a few layers, so that candidates pruned there would finish otherwise
-    for (int round = 0; round < 3; round++) begin
-      $display("[%0t] edges: tight cuts, round %0d", $realtime, round);
+    // a tight cut at one layer in turn, so that candidates pruned there would finish otherwise
+    for (int round = 0; round < LAYERS; round++) begin
+      $display("[%0t] edges: tight cut at layer %0d", $realtime, round);
       wide_table = constants.copy();
-      repeat (2) begin
-        cut_layer = int'($urandom_range(0, LAYERS - 1));
-        wide_table.write(cut_layer, CONST_CUT, 16'(source.random_range(10 + 20 * cut_layer, 60 + 30 * cut_layer)));
-      end
+      wide_table.write(round, CONST_CUT, 16'(source.random_range(10 + 20 * round, 60 + 30 * round)));
       load_table(wide_table);
-      for (int index = 0; index < 3; index++) begin
-        source.lane_event(10, 3, 6, 0.3, 4);
+      for (int index = 0; index < 2; index++) begin
+        source.start_event();
+        for (int lane = 0; lane < 10; lane++) begin
+          track = source.make_track(1500 + lane * 3000, int'($urandom_range(0, 60)) - 30);
+          source.add_track(track, 6);
+          source.add_seeds_near(track, 3, 1'b0, 60, 8);
+        end
+        source.finish_event();
         push_event();
       end
       wait_drained();
