@@ -85,6 +85,7 @@ P3     A        snake after final placement       +0.143    0         ``u_stage4
 P4     B        as P3                             +0.165    0         ``u_stage15.q[41]/D``
 P5     C        as P3                             -0.527    -6.373    ``u_stage4.q[62]/D``
 P6     C        setup repair after placement      +0.493    0         ``u_state_multiplier...q[25]/D``
+P7     C        pins at least 5 um apart          +0.648    0
 =====  =======  ================================  ========  ========  ==============================
 
 In P6 the read captures of bank 0 follow the multipliers at +0.53 ns, as
@@ -94,13 +95,25 @@ floorplan, four chains of 1,088 to 1,091 registers, 639 scan enable buffers
 in four levels). The picture (``engine_placed.png``) shows P6's placement
 density: the logic fills the west two thirds of the band, towards the ports.
 
+Pins spread for the top (P7)
+----------------------------
+
+The pin placer had put 112 of the 143 ports within 100 um at the north end
+of the band, beside the write bus registers. At the top that is the edge
+that the write bus, seeds and tracks must fan out from, and global routing
+there showed up to 416% of the capacity at the west engines' edges. With
+``-min_distance 5`` the ports spread over 300 to 1,050 um of the band, with
+about 20 in every 100 um, and the engine placed at +0.648 ns.
+
 Netlist C was also taken through routing (``make route-engine``). The
 first clock tree had 4,369 sinks and 1,930 buffers, most of whose leaves
 drove one to three registers (fanout 1: 162, 2: 621, 3: 394), because a
 cluster could span at most 60 um while the gated registers lie apart. With
 a cluster diameter of 120 um the tree took 1,305 buffers (fanout mostly 3
 to 5), 8 levels, 1.39 to 1.53 ns of latency and 135.5 ps of skew, and setup
-slack after its repair rose from +0.400 to +0.408 ns, hold +0.100 ns. After
+slack after its repair rose from +0.400 to +0.408 ns, hold +0.100 ns. On P7
+the tree took 1,230 buffers with 131.6 ps of skew, and setup slack after
+its repair was +0.521 ns. After
 global routing setup slack was +0.532 ns and hold +0.100 ns. Global routing
 used 18.6% of the derated tracks with no overflow, and detailed routing
 ended with no violations and 1,379,277 um of wire.

@@ -95,9 +95,30 @@ T5     centred regions and ports, repaired  +0.243    0          ``u_seed_path..
 The floorplan check passed on T5 (die 4,275.84 x 2,850.12 um, 1.500:1,
 channels 20.16 um, strips 661 um, four own chains and 16 engine chains).
 
+Routing the top (T6)
+--------------------
+
+``make route-tracker ENGINE_VIEW_STAGE=4_cts`` took the top through its
+clock tree with engine views that carry the engines' tree latency. With the
+bands at 190 um the seed buffer, 31 um wider than the west strip, left a
+gap of 27 um between itself and ``u_engine0`` as the only entrance to the
+north band, and global routing reported 2,675 nets for 2,404 tracks there.
+The bands are now 260 um, which gives the buses about 100 um beside each
+buffer memory (die 4,490.88 x 2,993.76 um). Global routing still ends
+congested: 15.1% of the tracks are used, but 2.6% of the die is over its
+capacity, worst at the west engines' pin edges (306% at 792, 2,146 um), with
+most overflow on the vertical layers (Metal2 19,005, Metal4 14,638). A
+taller west region (2.5 times the named cells' area in place of 1.5)
+raised that to 6.4% of the die, since more of the strip's logic then
+crossed the strip's east edge, so the regions keep 1.5.
+
+The top's clock tree balanced the engines' 1.4 ns of internal latency with
+1.40 to 3.65 ns at its own sinks (2.25 ns of spread), and repair left
++0.060 ns of setup and +0.100 ns of hold before routing. The spread has not
+been examined.
+
 Not checked
 -----------
 
-No clock tree or routing ran at the top, and the engine views were written
-from a placed engine without a clock tree, so the engines' clock latency is
-not in the top's timing. Flat timing across the levels was not run.
+The top does not route yet (above). T4 and T5 used engine views without
+the engines' clock tree. Flat timing across the levels was not run.

@@ -12,6 +12,12 @@ read_sdc $::env(VIEW_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 
+# Propagate the clock once the engine has its tree, so that the view carries
+# the tree's latency for the top to balance against
+if {[regexp {^[4-6]_} [file tail $::env(VIEW_DB)]]} {
+  set_propagated_clock [all_clocks]
+}
+
 # The model includes the source latency, which the top sets itself
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(VIEW_DIR)/engine_$::env(VIEW_CORNER).lib

@@ -24,9 +24,9 @@ proc ::scan_forward {net} {
   return $net
 }
 
-# Follow a net back through buffers to the port that drives it
+# Follow a net back through buffers and inverters to the port that drives it
 proc ::scan_source_port {net} {
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
       return [lindex [$net getBTerms] 0]
     }

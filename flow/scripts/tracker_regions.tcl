@@ -22,9 +22,9 @@ set strips [dict create \
 # control and dispatcher west, where the streams arrive, and the merge and
 # track port east, where the tracks leave. Only cells with the unit's name
 # are held, and the rest of its logic follows them. Each region is centred
-# on the engine array's channel and only as tall as its cells need at the
-# placement density (with half as much again for repair), so that the
-# paths that meet in a unit stay short.
+# on the engine array's channel and only as tall as the named cells need at
+# the placement density, times REGION_ROOM for the unnamed logic and repair,
+# so that the paths that meet in a unit stay short.
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 dict for {side strip} $strips {
   lassign $strip x0 x1 units
@@ -41,7 +41,7 @@ dict for {side strip} $strips {
       }
     }
   }
-  set height [expr {1.5 * $area / $::env(PLACE_DENSITY) / ($x1 - $x0)}]
+  set height [expr {$::env(REGION_ROOM) * $area / $::env(PLACE_DENSITY) / ($x1 - $x0)}]
   set y0 [expr {max([$core yMin], round($middle - $height / 2))}]
   set y1 [expr {min([$core yMax], round($middle + $height / 2))}]
   set region [odb::dbRegion_create $block ${side}_strip]
