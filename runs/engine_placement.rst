@@ -92,7 +92,7 @@ In P6 the read captures of bank 0 follow the multipliers at +0.53 ns, as
 expected from the banks' 5.32 ns clock to read data. Global placement ended
 at an overflow of 0.100, and the floorplan check passed (51.95% at the
 floorplan, four chains of 1,088 to 1,091 registers, 639 scan enable buffers
-in four levels). The picture (``engine_placed.png``) shows P6's placement
+in four levels). The picture (``engine_placed.png``) shows P7's placement
 density: the logic fills the west two thirds of the band, towards the ports.
 
 Pins spread for the top (P7)
