@@ -207,12 +207,12 @@ module context_store
     if (!rst_n) begin
       buffer_busy <= 2'b00;
     end else begin
-      buffer_busy <= buffer_used | ({1'b0, load_valid} << load_buffer);
+      buffer_busy <= buffer_used | {load_valid && load_buffer, load_valid && !load_buffer};
     end
   end
 
   // The dispatcher sends a seed only against a credit
-  load_has_room : assert property (@(posedge clk) disable iff (!rst_n)
+  load_has_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !load_valid || |free);
 
 endmodule

@@ -51,7 +51,7 @@ module hit_map (
   assign clear_active = clear_all || clear_rotating;
 
   // Check release spacing
-  release_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  release_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(release_valid && clear_rotating));
   assign ready = !clear_all;
 
@@ -72,7 +72,7 @@ module hit_map (
   end
 
   // The top holds hits back during every clear
-  no_write_in_clear : assert property (@(posedge clk) disable iff (!rst_n)
+  no_write_in_clear : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(clear_active && write_valid));
 
 endmodule

@@ -265,7 +265,7 @@ module issue_schedule
   assign issue_tag = return_step ? slots[0].tag : head_tag;
 
   // Results come back only before the turns of busy slots
-  result_before_turn : assert property (@(posedge clk) disable iff (!rst_n)
+  result_before_turn : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(result_valid && turn) && !(return_step && turn_retry));
 
 endmodule

@@ -244,7 +244,7 @@ module step_pipeline
   end
 
   // Check that no two issues are adjacent
-  issue_spacing : assert property (@(posedge clk) disable iff (!rst_n) !(valid[1] && valid[2]));
+  issue_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(valid[1] && valid[2]));
 
   // Cycle 1: take the candidate and its layer constants
   pipeline_register #(

@@ -140,15 +140,15 @@ module track_builder
   end
 
   // The merge never returns more credits than it holds
-  credits_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+  credits_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credits <= CREDIT_BITS'(TRACK_CREDITS));
 
   // A buffer is closed once a use
-  close_once : assert property (@(posedge clk) disable iff (!rst_n)
+  close_once : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !close_valid || !close_pending[close_buffer]);
 
   // Two events never run open at once
-  one_open_event : assert property (@(posedge clk) disable iff (!rst_n)
+  one_open_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(offer_accept && close_pending == 2'b00 && buffer_busy[!offer_buffer]));
 
 endmodule

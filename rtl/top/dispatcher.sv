@@ -179,7 +179,7 @@ module dispatcher
       end
     end
 
-    credits_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+    credits_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       credits[e] <= CREDIT_BITS'(CONTEXTS));
   end
 
@@ -195,7 +195,7 @@ module dispatcher
   assign events_idle = outstanding == 2'd0;
 
   // Hold at most one map of each buffer
-  map_queue_room : assert property (@(posedge clk) disable iff (!rst_n) !(map_valid && queued[1] && !queue_pop));
-  release_owed : assert property (@(posedge clk) disable iff (!rst_n) !(release_valid && outstanding == 2'd0 && !map_valid));
+  map_queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(map_valid && queued[1] && !queue_pop));
+  release_owed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(release_valid && outstanding == 2'd0 && !map_valid));
 
 endmodule

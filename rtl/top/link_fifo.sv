@@ -110,7 +110,7 @@ module link_fifo (
   end
 
   // Check both ends stay within the depth
-  assert property (@(posedge write_clk) disable iff (!read_released) !(write_enable && write_level == 4'(DEPTH)));
-  assert property (@(posedge read_clk) disable iff (!read_running) !(read_enable && !read_valid));
+  assert property (@(posedge write_clk) disable iff (read_released !== 1'b1) !(write_enable && write_level == 4'(DEPTH)));
+  assert property (@(posedge read_clk) disable iff (read_running !== 1'b1) !(read_enable && !read_valid));
 
 endmodule

@@ -100,7 +100,7 @@ module merge
     // An engine that has marked the oldest event holds its later records back
     assign eligible[e] = head_valid[e] && !head_end[e] && !(event_waiting && event_marked[e]);
 
-    marker_once : assert property (@(posedge clk) disable iff (!rst_n)
+    marker_once : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(marker_pop[e] && marked[e][head_data[e][0]]));
   end
 
@@ -180,7 +180,7 @@ module merge
   end
 
   // Records start with word 0
-  record_start : assert property (@(posedge clk) disable iff (!rst_n)
+  record_start : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(word_go && !record_open && head_data[selected][31:30] != TRACK_WORD0));
 
 endmodule

@@ -64,7 +64,7 @@ module merge_buffer
   end
 
   // The engine sends only against credits, so a held pin word gets no successor
-  credit_kept : assert property (@(posedge clk) disable iff (!rst_n)
+  credit_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(track_valid && pin_valid && !pin_pop && !pin_push));
 
 endmodule

@@ -125,8 +125,8 @@ module ram_fifo #(
   end
 
   // The words held stay clear of the write pointer
-  stored_in_range : assert property (@(posedge clk) disable iff (!rst_n) stored < 8'd254);
-  stored_counted : assert property (@(posedge clk) disable iff (!rst_n) stored == write_pointer - read_pointer);
-  take_only_shown : assert property (@(posedge clk) disable iff (!rst_n) !(out_take && !out_valid));
+  stored_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stored < 8'd254);
+  stored_counted : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stored == write_pointer - read_pointer);
+  take_only_shown : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(out_take && !out_valid));
 
 endmodule

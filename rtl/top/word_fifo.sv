@@ -58,7 +58,7 @@ module word_fifo #(
   end
 
   // Never push into a full FIFO or pop an empty one
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(push && full && !pop));
-  no_underflow : assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full && !pop));
+  no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !head_valid));
 
 endmodule
