@@ -91,7 +91,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/kft_model_pkg.sv",
   "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "engine"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -5,3 +5,55 @@ design = "designs/engine.json"
 # hit map banks
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine_shift.sdc"]
+
+# Layout results
+[files]
+synth = "build/synth/engine/engine.v"
+def = "build/flow/engine/results/ihp-sg13g2/engine/base/6_final.def"
+gds = "build/flow/engine/results/ihp-sg13g2/engine/base/6_final.gds"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan registers are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets: the top's wires take 4.0 ns of the period, the engine 3.0 ns
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Reset
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "while test_mode is 1 the pin's reset passes straight through, so that shifting cannot reset the registers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset after the top's synchronizer, asserted asynchronously and released by the engine's reset pin register"

@@ -5,3 +5,54 @@ design = "design.json"
 # hit map banks of the engines, seed buffer and track buffer
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# the hardened engine, placed four times
+[[macro]]
+name = "engine"
+lef = "build/flow/engine/views/engine.lef"
+gds = "build/flow/engine/results/ihp-sg13g2/engine/base/6_final.gds"
+lib = { slow = "build/flow/engine/views/engine_slow.lib", typical = "build/flow/engine/views/engine_typ.lib", fast = "build/flow/engine/views/engine_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tracker_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tracker_shift.sdc"]
+
+# Layout results
+[files]
+synth = "build/synth/tracker/tracker.v"
+def = "build/flow/tracker/results/ihp-sg13g2/tracker/base/6_final.def"
+gds = "build/flow/tracker/results/ihp-sg13g2/tracker/base/6_final.gds"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan registers are swapped in after the floorplan and stitched after global placement"
+
+# Test and other ports in func: scan data is timed against clk_core
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["shift"]
+reason = "while test_mode is 1 every reset synchronizer passes the pin's reset straight through"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a synchronizer in every domain that it resets"
