@@ -119,6 +119,8 @@ layout_view_libs.slow := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.l
   $(LAYOUT_SRAM_DIR)/lib/$(LAYOUT_SRAM)_slow_1p08V_125C.lib
 layout_view_libs.fast := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(LAYOUT_SRAM_DIR)/lib/$(LAYOUT_SRAM)_fast_1p32V_m55C.lib
+layout_view_libs.typ := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(LAYOUT_SRAM_DIR)/lib/$(LAYOUT_SRAM)_typ_1p20V_25C.lib
 
 $(LAYOUT_VIEWS)/engine_%.lib: $(layout_view_done)
 	@mkdir -p $(@D)
@@ -126,7 +128,7 @@ $(LAYOUT_VIEWS)/engine_%.lib: $(layout_view_done)
 	  VIEW_DB=$(call layout_results,engine)/$(ENGINE_VIEW_STAGE).odb FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYOUT_TOOL) -exit flow/scripts/engine_views.tcl > $(@D)/engine_$*.log 2>&1 || { tail $(@D)/engine_$*.log; exit 1; }
 
-$(LAYOUT_VIEWS)/engine.lef: $(LAYOUT_VIEWS)/engine_slow.lib $(LAYOUT_VIEWS)/engine_fast.lib
+$(LAYOUT_VIEWS)/engine.lef: $(LAYOUT_VIEWS)/engine_slow.lib $(LAYOUT_VIEWS)/engine_fast.lib $(LAYOUT_VIEWS)/engine_typ.lib
 
 .PHONY: views-engine
 views-engine: $(LAYOUT_VIEWS)/engine.lef
