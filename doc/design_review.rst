@@ -133,7 +133,8 @@ listed in ``design.json``.
      - The locked cell limits are twice the planned counts.
      - No change. The planned counts are estimates and the locked figure is
        a ceiling. The counts are measured against 16,500 and 12,000.
-     - First synthesis: counts per level in the specification.
+     - First synthesis: 22,387 cells an engine and 17,713 of the top's own,
+       written into the specification's size section.
    * - R16
      - serious
      - An engine whose candidates are pruned early starts the next event and
@@ -185,3 +186,31 @@ listed in ``design.json``.
        reset, and the next run completes it. The source sends its
        configuration again after a reset.
      - ``test=config``: no complete table after a core reset.
+   * - R22
+     - serious
+     - Two empty events end back to back, and the second release cuts the
+       engines' 16-row clear of the first buffer short, after its clear
+       pointer has moved on. Those rows miss a clear and a stale tag can
+       alias 16 uses later.
+     - The top spaces releases by 16 cycles. The hit map asserts that no
+       release meets a running clear.
+     - ``test=edges`` and ``test=config`` (empty events in a row), with the
+       assertion on.
+   * - R23
+     - serious
+     - In a four-state simulation from an unknown start, an engine's buffer
+       flags stayed unknown until its first seed, because they were formed
+       by shifting with the seed's buffer bit, which has no reset. Engines
+       without a seed then never sent their end marker.
+     - The flags are formed from the load and the buffer bit by AND.
+     - ``make xstate``: four-state simulation from an unknown start.
+   * - R24
+     - minor
+     - Events with many hits fill their map too late: the map of event n + 2
+       waits for the release of event n, about 130 cycles after its last
+       seed. With 64 seeds an event, more than about 64 to 100 hits slow the
+       block below one candidate every 4 cycles.
+     - No change in this version. A third map buffer would need 384 rows a
+       bank against 256. The limit is stated in the specification's
+       throughput section.
+     - ``test=workload`` runs at 64 hits for 64 seeds.

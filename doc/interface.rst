@@ -56,7 +56,8 @@ commit    ``10``                        29:0 zero
 end       ``11``                        29:16 zero, 15:0 event number
 ========  ============================  ============================================
 
-A hit with position bit 15 set is dropped. A configuration word with a
+Bits shown as zero are reserved: send zero, and the block ignores them. A
+hit with position bit 15 set is dropped. A configuration word with a
 constant index of 5 to 7 is ignored. The constants are listed in the
 specification, in the section on layer constants.
 

@@ -251,6 +251,11 @@ end-of-event word that will not come. That map is followed with the hits that
 it holds. The testbench checks events from the first one that both links
 deliver whole after the reset.
 
+An event takes the number that follows the last end word before it on its
+link. The end word's own number then only sets the next one, so a jump in the
+numbers renames one event. After a reset the events before the first one
+that both links deliver whole may come out with any subset of their records.
+
 Seeds and pairing
 ~~~~~~~~~~~~~~~~~
 
@@ -381,9 +386,12 @@ Edge       Register
 134        top track input register
 135        merge register
 136        output register: the first track word is on ``track_data``
+137        the first track word moves (``track_valid`` and ``track_ready``)
 =========  ==============================================================
 
-This leaves four cycles of margin. The seed buffer and the track buffer
+The figure ``seed_to_track_cycles`` counts from edge 0 to the edge at which
+the first track word moves, so its budget is 137 cycles, which leaves three
+cycles of margin. The seed buffer and the track buffer
 are bypassed when they are empty and the next stage can take the word, so
 neither adds a cycle.
 
@@ -397,8 +405,14 @@ end-of-event word an event, which stays below 75% of its capacity at one
 record every 4 cycles.
 
 The two links together carry at most 0.91 hits a core cycle (2 x 62.5 MHz
-against 137.5 MHz), so an event of 64 seeds, which takes 256 core cycles,
-can bring up to about 230 hits without slowing the engines.
+against 137.5 MHz). The two hit map buffers limit the hits of an event more
+than the links do. The hits of event n + 2 can be written only once event n
+is released, which is about 130 cycles after its last seed was dispatched, so
+the map of n + 2 is filled while the engines work on event n + 1. At 4 cycles
+a candidate an event of 64 seeds takes 256 cycles, of which about 120 remain
+for the hits of the next map. The sustained workload run uses 64 hits for
+64 seeds. Events with more hits than the links can deliver in that time
+slow the block below one candidate every 4 cycles.
 
 Clocks and modes
 ----------------
@@ -452,25 +466,36 @@ the core reset.
 Size
 ----
 
-=================================================  =================
-Unit                                               Planned cells
-=================================================  =================
-engine: step pipeline                              9,000
-engine: context store                              3,100 at 10
-engine: configuration store                        1,200
-engine: hit map                                    1,000
-engine: issue, seed load and track build           1,800
-engine: boundary registers                         1,000
-top: link receivers and FIFOs                      1,800
-top: ingest                                        2,200
-top: event and configuration control               2,100
-top: seed path                                     1,800
-top: track path                                    1,800
-top: boundary registers, reset and clock mux       2,300
-=================================================  =================
+The first synthesis (``make synth-engine`` and ``make synth-tracker`` at the
+RTL of commit 11f15b4, ``CONTEXTS`` = 10) put both levels well above the
+planned counts. The engine's count does not come near 16,500 for any
+``CONTEXTS`` from 10 to 12, so ``CONTEXTS`` is 10, the smallest that keeps
+the throughput, and the planned sizes are corrected to the measured ones.
 
-The planned sizes are about 16,500 cells an engine and 12,000 cells of the
-top's own.
+=================================================  ========  ==========
+Unit                                               First     Measured
+                                                   plan
+=================================================  ========  ==========
+engine: step pipeline                              9,000     16,576
+engine: context store                              3,100     2,265
+engine: configuration store                        1,200     1,377
+engine: issue schedule and track builder           1,800     1,588
+engine: hit map                                    1,000     374
+engine: boundary registers                         1,000     574
+engine, whole                                      16,500    22,387
+top: ingest with event and configuration control   4,300     7,106
+top: merge                                         (1,800)   5,463
+top, own cells, whole                              12,000    17,713
+=================================================  ========  ==========
+
+The unit figures come from a build that keeps every module
+(``make synth-units``), and the whole-level figures from the netlists that
+the layout uses. The step pipeline's nine multipliers of up to 17 x 17 bits
+take about 10,500 cells. The merge holds an input buffer of 8 words for each
+engine (1,024 registers), and the ingest holds the 512-bit bin map and the
+640 bits of staged constants. The planned sizes are now about 22,500 cells
+an engine and 17,700 cells of the top's own, about 108,000 cells in all
+before the clock tree and repair buffers.
 
 Test
 ----
