@@ -27,5 +27,5 @@ test:
 early-engine: place-engine
 	signoff run signoff/engine.toml --early $(ENGINE_PLACED_DEF) --out $(BUILD)/signoff/early-engine
 
-early-tracker: synth-tracker
+early-tracker: synth-tracker views-engine
 	signoff run signoff/tracker.toml --early $(TRACKER_SYNTH) --out $(BUILD)/signoff/early-tracker
