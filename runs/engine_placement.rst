@@ -105,6 +105,15 @@ there showed up to 416% of the capacity at the west engines' edges. With
 ``-min_distance 5`` the ports spread over 300 to 1,050 um of the band, with
 about 20 in every 100 um, and the engine placed at +0.648 ns.
 
+The reset and scan enable trees
+-------------------------------
+
+The scan enable tree grew into a builder for any large net
+(``fanout_trees.tcl``): every net that resets more than 64 registers,
+through buffers or not, has its buffers taken out and gets a tree placed by
+location like the scan enable's. On the engine that gave the core reset 25
+buffers in two levels, and placement stayed at +0.556 ns.
+
 Netlist C was also taken through routing (``make route-engine``). The
 first clock tree had 4,369 sinks and 1,930 buffers, most of whose leaves
 drove one to three registers (fanout 1: 162, 2: 621, 3: 394), because a

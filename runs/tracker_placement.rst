@@ -95,8 +95,8 @@ T5     centred regions and ports, repaired  +0.243    0          ``u_seed_path..
 The floorplan check passed on T5 (die 4,275.84 x 2,850.12 um, 1.500:1,
 channels 20.16 um, strips 661 um, four own chains and 16 engine chains).
 
-Routing the top (T6)
---------------------
+Routing the top (T6 to T8)
+--------------------------
 
 ``make route-tracker ENGINE_VIEW_STAGE=4_cts`` took the top through its
 clock tree with engine views that carry the engines' tree latency. With the
@@ -106,19 +106,54 @@ north band, and global routing reported 2,675 nets for 2,404 tracks there.
 The bands are now 260 um, which gives the buses about 100 um beside each
 buffer memory (die 4,490.88 x 2,993.76 um). Global routing still ends
 congested: 15.1% of the tracks are used, but 2.6% of the die is over its
-capacity, worst at the west engines' pin edges (306% at 792, 2,146 um), with
-most overflow on the vertical layers (Metal2 19,005, Metal4 14,638). A
-taller west region (2.5 times the named cells' area in place of 1.5)
-raised that to 6.4% of the die, since more of the strip's logic then
-crossed the strip's east edge, so the regions keep 1.5.
+capacity, with most overflow on the vertical layers (Metal2 19,005, Metal4
+14,638). The congested gcells formed a band across the whole west strip
+just below the top of the west region (y 2,000 to 2,250 um), on the nets of
+``u_ingest.u_hit_binning.link1_hits``, the link FIFOs and the seed path's
+read-ahead, and the router counted 6,263 nets that had to cross the
+region's edge. Only the registers carried the units' names, so the regions
+held them while the units' gates spread above and below, and every
+register-to-gate net crossed the region's edge (T6).
 
-The top's clock tree balanced the engines' 1.4 ns of internal latency with
-1.40 to 3.65 ns at its own sinks (2.25 ns of spread), and repair left
-+0.060 ns of setup and +0.100 ns of hold before routing. The spread has not
-been examined.
+A cell without a unit's name now joins a side when every placed neighbour
+on its small nets (16 pins or fewer) is already on that side, over four
+rounds, and cells on an engine's pins stay free. The west region then holds
+13,270 cells in 759 x 1,711 um and the east one 7,607 in 759 x 1,161 um.
+Global routing of T8 used 12.3% of the tracks with 7 overflows and no area
+above 100%, and detailed routing ended with no violations and 4,821,002 um
+of wire. A lower placement density (0.30, T7) only spread the congestion.
+
+The price is timing: with the gates held in their regions, single-cycle
+paths between units cross the die whole::
+
+    0.347 ^ u_dispatcher.queued_event[15]$_DFFE_PP_/Q
+    1.888 ^ remap15096/Y (sg13g2_a21oi_2)       event compare, west strip
+    3.573 v rebuffer7873/Y (sg13g2_inv_16)       17 repeaters later
+    8.080   u_merge.u_events.data[33]$_DFFE_PP_/D, east strip
+   -1.364   slack (VIOLATED)
+
+=====  =========================================  ========  ========  =========  =============
+run    top floorplan                              place     tree      routing    route DRC
+=====  =========================================  ========  ========  =========  =============
+T6     named cells held, 260 um bands             +0.468    +0.060    2.6% over  not routed
+T7     as T8, density 0.30                        -0.316    -0.936    5.1% over  not routed
+T8     named cells and their logic held           -1.364    -2.144    none over  0
+=====  =========================================  ========  ========  =========  =============
+
+After global routing the worst path of T8 is the core reset from
+``u_core_reset`` to the engine boundary registers (-1.013 ns, recovery):
+repair strings buf_16 repeaters along the reset net by slew, about 35 of
+them, where the engine's reset gets a placed tree (``fanout_trees.tcl``).
+At the top the timing-driven placement has already buffered both the reset
+and ``scan_en`` with inverter pairs, which that script leaves in place. The
+top's clock tree balanced the engines' 1.4 ns of internal latency with 1.36
+to 5.04 ns at its own sinks, and that spread has not been examined.
 
 Not checked
 -----------
 
-The top does not route yet (above). T4 and T5 used engine views without
-the engines' clock tree. Flat timing across the levels was not run.
+The top routes but misses timing by 1.4 ns at placement and 2.1 ns after
+its tree. The dispatcher's event compare into the merge's event queue needs
+a register on the way across the die, which is a change of the RTL. T4 and
+T5 used engine views without the engines' clock tree. Flat timing across the
+levels was not run.

@@ -38,6 +38,7 @@ export ROUTING_ADJUSTMENTS = 0.65 0.5 0.15
 export MACRO_PLACEMENT_TCL = $(HOOKS)/engine_macros.tcl
 export MACRO_KEEPOUT = 10
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
+export PLACE_DENSITY = 0.60
 export TAPCELL_TCL = $(HOOKS)/rows.tcl
 export PDN_TCL = $(HOOKS)/engine_pdn.tcl
 export POST_PDN_TCL = $(HOOKS)/floorplan_report.tcl
@@ -45,13 +46,12 @@ export POST_PDN_TCL = $(HOOKS)/floorplan_report.tcl
 # Placement
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(HOOKS)/engine_pins.tcl
 export PLACE_PINS_ARGS = -min_distance 5
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_chains.tcl
 export SCAN_STITCH_TCL = $(HOOKS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
-export SCAN_ENABLE_TCL = $(HOOKS)/scan_enable_tree.tcl
+export FANOUT_TREES_TCL = $(HOOKS)/fanout_trees.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
 
 # Clock tree

@@ -20,26 +20,75 @@ set strips [dict create \
 
 # Keep each unit's cells in its strip: the link receivers, ingest, event
 # control and dispatcher west, where the streams arrive, and the merge and
-# track port east, where the tracks leave. Only cells with the unit's name
-# are held, and the rest of its logic follows them. Each region is centred
-# on the engine array's channel and only as tall as the named cells need at
-# the placement density, times REGION_ROOM for the unnamed logic and repair,
-# so that the paths that meet in a unit stay short.
+# track port east, where the tracks leave. Cells that carry a unit's name
+# seed it.
+set side_of [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  dict for {side strip} $strips {
+    foreach unit [lindex $strip 2] {
+      if {[string match $unit.* $name]} {
+        dict set side_of $inst $side
+      }
+    }
+  }
+}
+
+# Let unnamed logic join a side when every placed neighbour on its small nets
+# belongs to that side, a few rounds deep. Cells beside an engine's pins stay
+# free, so that they can sit at the engine. Held only by their registers,
+# the units' gates spread around the regions and thousands of nets crossed
+# their edges.
+proc ::region_votes {inst side_of} {
+  set votes [dict create]
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] > 16} {
+      continue
+    }
+    foreach other $pins {
+      set neighbour [$other getInst]
+      if {[[$neighbour getMaster] isBlock]} {
+        return {}
+      }
+      if {$neighbour ne $inst && [dict exists $side_of $neighbour]} {
+        dict incr votes [dict get $side_of $neighbour]
+      }
+    }
+  }
+  return $votes
+}
+for {set round 0} {$round < 4} {incr round} {
+  set joined {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $side_of $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set votes [::region_votes $inst $side_of]
+    if {[dict size $votes] == 1} {
+      lappend joined $inst [lindex [dict keys $votes] 0]
+    }
+  }
+  foreach {inst side} $joined {
+    dict set side_of $inst $side
+  }
+}
+
+# Centre each region on the engine array's channel and make it only as tall
+# as its cells need at the placement density, times REGION_ROOM for repair,
+# so that the paths that meet in a unit stay short
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 dict for {side strip} $strips {
   lassign $strip x0 x1 units
-  set members {}
+  set members [dict keys [dict filter $side_of value $side]]
   set area 0.0
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    foreach unit $units {
-      if {[string match $unit.* $name]} {
-        lappend members $inst
-        set master [$inst getMaster]
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-        break
-      }
-    }
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set height [expr {$::env(REGION_ROOM) * $area / $::env(PLACE_DENSITY) / ($x1 - $x0)}]
   set y0 [expr {max([$core yMin], round($middle - $height / 2))}]
@@ -50,6 +99,6 @@ dict for {side strip} $strips {
   foreach inst $members {
     $region addInst $inst
   }
-  puts "Strips: [llength $members] cells of [join $units {, }] in the $side strip,\
+  puts "Strips: [llength $members] cells of [join $units {, }] and their logic in the $side strip,\
     [format %.1f [expr {double($x1 - $x0) / $dbu}]] x [format %.1f [expr {double($y1 - $y0) / $dbu}]] um"
 }

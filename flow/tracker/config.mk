@@ -46,6 +46,7 @@ export EAST_STRIP_UNITS = u_merge u_track_path
 export REGION_ROOM = 1.5
 export MACRO_KEEPOUT = 10
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
+export PLACE_DENSITY = 0.40
 export TAPCELL_TCL = $(HOOKS)/rows.tcl
 export PDN_TCL = $(HOOKS)/tracker_pdn.tcl
 export POST_PDN_TCL = $(HOOKS)/floorplan_report.tcl
@@ -53,12 +54,11 @@ export POST_PDN_TCL = $(HOOKS)/floorplan_report.tcl
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.40
 export PRE_IO_PLACEMENT_TCL = $(HOOKS)/tracker_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_chains.tcl
 export SCAN_STITCH_TCL = $(HOOKS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
-export SCAN_ENABLE_TCL = $(HOOKS)/scan_enable_tree.tcl
+export FANOUT_TREES_TCL = $(HOOKS)/fanout_trees.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
 
 # Clock tree
