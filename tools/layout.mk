@@ -6,8 +6,8 @@ LAYOUT_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_BUILD := $(abspath $(or $(BUILD),build))/flow
 
-ENGINE_NETLIST ?= $(or $(BUILD),build)/synth/engine/engine.v
-TRACKER_NETLIST ?= $(or $(BUILD),build)/synth/tracker/tracker.v
+ENGINE_NETLIST ?= $(or $(SYNTH_DIR),build/synth)/engine/engine.v
+TRACKER_NETLIST ?= $(or $(SYNTH_DIR),build/synth)/tracker/tracker.v
 ENGINE_SDC ?= constraints/engine_func.sdc
 TRACKER_SDC ?= constraints/tracker_func.sdc
 
@@ -60,7 +60,7 @@ layout_inputs = $(call layout_section,$(1),$(2)); \
 define layout_level
 $(call layout_stamps,$(1))/%.hash: FORCE
 	@mkdir -p $$(@D)
-	@{ $$(call layout_inputs,$(1),$$*); \
+	@set -o pipefail; { $$(call layout_inputs,$(1),$$*); \
 	  $$(if $$(filter synth,$$*),cat $$(call layout_netlist,$(1)) $$(call layout_sdc,$(1)) $(LAYOUT_EXTRA.$(1));) } \
 	  | sha256sum > $$@.new
 	@if cmp -s $$@ $$@.new; then rm $$@.new; else mv $$@.new $$@; echo "Layout: $(1) $$* inputs changed"; fi
