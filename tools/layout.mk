@@ -48,7 +48,7 @@ layout_flow = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FL
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(LAYOUT_BUILD)/$(1) \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(call layout_netlist,$(1))) \
-  SDC_FILE=$(abspath $(call layout_sdc,$(1))) $(2)
+  SDC_FILE=$(abspath $(call layout_sdc,$(1))) ENGINE_VIEW_DIR=$(LAYOUT_VIEWS) $(2)
 
 # Print the settings section of a stage, then the hooks that it names
 layout_section = awk -v from='$(layout_heading.$(2))' -v to='$(layout_next.$(2))' \
