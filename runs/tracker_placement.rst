@@ -145,9 +145,14 @@ After global routing the worst path of T8 is the core reset from
 repair strings buf_16 repeaters along the reset net by slew, about 35 of
 them, where the engine's reset gets a placed tree (``fanout_trees.tcl``).
 At the top the timing-driven placement has already buffered both the reset
-and ``scan_en`` with inverter pairs, which that script leaves in place. The
-top's clock tree balanced the engines' 1.4 ns of internal latency with 1.36
-to 5.04 ns at its own sinks, and that spread has not been examined.
+and ``scan_en`` with inverter pairs, which that script leaves in place.
+
+The top's clock tree spent skew on the failing paths on purpose: 1.36 to
+5.04 ns of latency on ``clk_core`` over 12 to 20 levels (2.33 ns of skew),
+and 1.54 to 2.92 ns on ``clk_link``, although ``-max_skew`` is 0.15 ns and
+the builder reported that it passed. Its slack after the tree therefore
+rests on that skew, and the bound needs a closer look once the cross-die
+paths have registers.
 
 Not checked
 -----------
