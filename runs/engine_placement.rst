@@ -86,6 +86,7 @@ P4     B        as P3                             +0.165    0         ``u_stage1
 P5     C        as P3                             -0.527    -6.373    ``u_stage4.q[62]/D``
 P6     C        setup repair after placement      +0.493    0         ``u_state_multiplier...q[25]/D``
 P7     C        pins at least 5 um apart          +0.648    0
+P8     C        placed reset tree                 +0.556    0
 =====  =======  ================================  ========  ========  ==============================
 
 In P6 the read captures of bank 0 follow the multipliers at +0.53 ns, as
@@ -112,7 +113,12 @@ The scan enable tree grew into a builder for any large net
 (``fanout_trees.tcl``): every net that resets more than 64 registers,
 through buffers or not, has its buffers taken out and gets a tree placed by
 location like the scan enable's. On the engine that gave the core reset 25
-buffers in two levels, and placement stayed at +0.556 ns.
+buffers in two levels (P8, +0.556 ns). Equivalence of P8's netlist to the
+RTL was proved (``make equiv-engine``), with the chains stitched and
+``scan_en`` held at 0.
+
+Clock tree and routing
+----------------------
 
 Netlist C was also taken through routing (``make route-engine``). The
 first clock tree had 4,369 sinks and 1,930 buffers, most of whose leaves
@@ -120,17 +126,18 @@ drove one to three registers (fanout 1: 162, 2: 621, 3: 394), because a
 cluster could span at most 60 um while the gated registers lie apart. With
 a cluster diameter of 120 um the tree took 1,305 buffers (fanout mostly 3
 to 5), 8 levels, 1.39 to 1.53 ns of latency and 135.5 ps of skew, and setup
-slack after its repair rose from +0.400 to +0.408 ns, hold +0.100 ns. On P7
-the tree took 1,230 buffers with 131.6 ps of skew, and setup slack after
-its repair was +0.521 ns. After
+slack after its repair rose from +0.400 to +0.408 ns, hold +0.100 ns. After
 global routing setup slack was +0.532 ns and hold +0.100 ns. Global routing
 used 18.6% of the derated tracks with no overflow, and detailed routing
-ended with no violations and 1,379,277 um of wire.
+ended with no violations and 1,379,277 um of wire. On P7 the tree took
+1,230 buffers with 131.6 ps of skew, and setup slack after its repair was
++0.521 ns.
 
 Not checked
 -----------
 
-The top level was placed only with a trial netlist (``tracker_placement.rst``).
-The clock tree's buffer count and latency have not been examined, no
-sign-off check ran on these layouts, and hold was not judged at the fast
-corner.
+The top's runs are in ``tracker_placement.rst``. Of the sign-off checks only
+the early run read P8 (``make early-engine``): its constrained and
+exceptions checks passed, and its failures were in the constraints' modes,
+not in the layout. Hold was judged only by the flow's own estimate, and the
+routed engine was not extracted.
