@@ -137,7 +137,6 @@ Not checked
 -----------
 
 The top's runs are in ``tracker_placement.rst``. Of the sign-off checks only
-the early run read P8 (``make early-engine``): its constrained and
-exceptions checks passed, and its failures were in the constraints' modes,
-not in the layout. Hold was judged only by the flow's own estimate, and the
-routed engine was not extracted.
+the early run read P8 (``make early-engine``), which ended SIGNOFF PARTIAL
+with lock, sdc, exceptions and constrained passed. Hold was judged only by
+the flow's own estimate, and the routed engine was not extracted.
