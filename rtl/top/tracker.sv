@@ -55,6 +55,10 @@ module tracker
   logic                     done_dropped;
   logic                     done_buffer;
   logic [15:0]              done_event;
+  logic                     done_q_valid;
+  logic                     done_q_dropped;
+  logic                     done_q_buffer;
+  logic [15:0]              done_q_event;
   logic                     close_valid;
   logic                     event_close;
   logic                     release_pending;
@@ -211,6 +215,23 @@ module tracker
     .seed_tag       (engine_seed_tag)
   );
 
+  // Carry the end of each event to the merge
+  // The dispatcher sits in the west strip and the merge in the east strip, so
+  // the event's end crosses the die through a register of its own.
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      done_q_valid <= 1'b0;
+    end else begin
+      done_q_valid <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    done_q_dropped <= done_dropped;
+    done_q_buffer <= done_buffer;
+    done_q_event <= done_event;
+  end
+
   // Merge, buffer and send the tracks
   merge u_merge (
     .clk             (clk_core),
@@ -219,10 +240,10 @@ module tracker
     .track_data      (engine_track_data),
     .track_end       (engine_track_end),
     .track_credit    (engine_credit),
-    .done_valid      (done_valid),
-    .done_dropped    (done_dropped),
-    .done_buffer     (done_buffer),
-    .done_event      (done_event),
+    .done_valid      (done_q_valid),
+    .done_dropped    (done_q_dropped),
+    .done_buffer     (done_q_buffer),
+    .done_event      (done_q_event),
     .release_pending (release_pending),
     .release_buffer  (release_next_buffer),
     .release_grant   (release_grant),
@@ -251,7 +272,7 @@ module tracker
   // dropped before the engines are ready.
   // Releases are spaced by at least 16 cycles, because each one starts a
   // 16-row clear in the engines that a second release would cut short.
-  assign close_valid = done_valid && !done_dropped;
+  assign close_valid = done_q_valid && !done_q_dropped;
   assign release_grant = release_pending && !close_valid && engines_ready && release_spacing == 5'd0;
 
   // Count the clear of the last release
@@ -274,7 +295,7 @@ module tracker
       event_close <= close_valid;
       release_valid <= release_grant;
       if (close_valid) begin
-        event_buffer <= done_buffer;
+        event_buffer <= done_q_buffer;
       end else if (release_grant) begin
         event_buffer <= release_next_buffer;
       end
