@@ -55,3 +55,11 @@ xstate:
 	@$(CHECK_SIMULATOR) sim -f rtl/ihp.f $(wildcard tests/models/ihp/*.v) tests/xstate/xstate_tb.sv \
 	  --top xstate_tb --seed 1 --threads $(CHECK_THREADS) > $(XSTATE_BUILD)/xstate.log 2>&1; status=$$?; \
 	  grep 'xstate:' $(XSTATE_BUILD)/xstate.log; grep -m 5 -A 1 '^ERROR' $(XSTATE_BUILD)/xstate.log; exit $$status
+
+# Reference model self-test in the four-state simulator
+.PHONY: sim-model
+sim-model:
+	@mkdir -p build/unit/model
+	poppy sim rtl/kft_pkg.sv tb/kft_model_pkg.sv tests/unit/model/model_test.sv --top model_test --seed 1 \
+	  | tee build/unit/model/simulator_run.log
+	@grep -q " 0 failed" build/unit/model/simulator_run.log
