@@ -30,6 +30,7 @@ check() {
 # verdict of a partial sign-off run: PARTIAL or OPEN passes, anything else fails
 signoff_partial() {
   local out="$1"
+  mkdir -p "$(dirname "$out")"
   shift
   signoff run "$@" --out "$out" | tee "$out.log"
   local code=${PIPESTATUS[0]}

@@ -12,4 +12,4 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   $engine_files tests/unit/engine/engine_tb.sv > "$build.log" 2>&1 || { cat "$build.log"; exit 1; }
 echo "running"
 "$build/engine_tb" | tee "$build.run.log"
-tail -n 1 "$build.run.log" | grep -q "BENCH PASS"
+grep -q "^BENCH PASS" "$build.run.log" && ! grep -q "BENCH FAIL" "$build.run.log"

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Reference model self-test in Verilator and in the simulator
+# Reference model self-test in Verilator and in the four-state simulator
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 build=${BUILD:-build/unit/model}
@@ -11,9 +11,7 @@ verilator --binary --timing -j 4 -Wno-fatal --top-module model_test -Mdir "$buil
 "$build/verilator/Vmodel_test" | tee "$build/verilator_run.log"
 grep -q " 0 failed" "$build/verilator_run.log"
 
-if command -v poppy > /dev/null; then
-  echo "model: running in the simulator"
-  poppy sim $sources --top model_test --seed 1 | tee "$build/simulator_run.log"
-  grep -q " 0 failed" "$build/simulator_run.log"
-fi
+echo "model: running in the four-state simulator"
+make --no-print-directory sim-model
+
 echo "model: self-test passed"
