@@ -27,6 +27,7 @@ module tracker
 
   logic                     link_clock;
   logic                     core_reset_n;
+  logic [ENGINES-1:0]       boundary_reset_n;
   logic                     link_write_reset_n;
   logic                     link_read_reset_n;
   logic [1:0]               fifo_valid;
@@ -306,9 +307,21 @@ module tracker
   assign engines_ready = &engine_ready;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    // Release each engine and its boundary registers locally
+    // The core reset's net would otherwise cross the die to every engine's
+    // boundary, so each engine has its own synchronizer on the reset pin.
+    // Its release may differ by a cycle from the core's, which is safe
+    // because nothing moves across the boundary for 256 cycles after a reset.
+    reset_synchronizer u_boundary_reset (
+      .clk         (clk_core),
+      .reset_in_n  (rst_core_n),
+      .test_mode   (test_mode),
+      .reset_out_n (boundary_reset_n[e])
+    );
+
     // Copy the write bus for each engine
-    always_ff @(posedge clk_core or negedge core_reset_n) begin
-      if (!core_reset_n) begin
+    always_ff @(posedge clk_core or negedge boundary_reset_n[e]) begin
+      if (!boundary_reset_n[e]) begin
         engine_wbus_valid[e] <= 1'b0;
       end else begin
         engine_wbus_valid[e] <= wbus_valid;
@@ -323,8 +336,8 @@ module tracker
     end
 
     // Copy the event signals for each engine
-    always_ff @(posedge clk_core or negedge core_reset_n) begin
-      if (!core_reset_n) begin
+    always_ff @(posedge clk_core or negedge boundary_reset_n[e]) begin
+      if (!boundary_reset_n[e]) begin
         engine_close[e] <= 1'b0;
         engine_release[e] <= 1'b0;
         engine_buffer[e] <= 1'b0;
@@ -336,8 +349,8 @@ module tracker
     end
 
     // Register the engine's status pins
-    always_ff @(posedge clk_core or negedge core_reset_n) begin
-      if (!core_reset_n) begin
+    always_ff @(posedge clk_core or negedge boundary_reset_n[e]) begin
+      if (!boundary_reset_n[e]) begin
         engine_ready[e] <= 1'b0;
         engine_free[e] <= 1'b0;
       end else begin
@@ -350,7 +363,7 @@ module tracker
   // Instantiate the engines
   engine u_engine0 (
     .clk_core         (clk_core),
-    .rst_core_n       (core_reset_n),
+    .rst_core_n       (boundary_reset_n[0]),
     .wbus_valid       (engine_wbus_valid[0]),
     .wbus_op          (engine_wbus_op[0]),
     .wbus_bank        (engine_wbus_bank[0]),
@@ -378,7 +391,7 @@ module tracker
 
   engine u_engine1 (
     .clk_core         (clk_core),
-    .rst_core_n       (core_reset_n),
+    .rst_core_n       (boundary_reset_n[1]),
     .wbus_valid       (engine_wbus_valid[1]),
     .wbus_op          (engine_wbus_op[1]),
     .wbus_bank        (engine_wbus_bank[1]),
@@ -406,7 +419,7 @@ module tracker
 
   engine u_engine2 (
     .clk_core         (clk_core),
-    .rst_core_n       (core_reset_n),
+    .rst_core_n       (boundary_reset_n[2]),
     .wbus_valid       (engine_wbus_valid[2]),
     .wbus_op          (engine_wbus_op[2]),
     .wbus_bank        (engine_wbus_bank[2]),
@@ -434,7 +447,7 @@ module tracker
 
   engine u_engine3 (
     .clk_core         (clk_core),
-    .rst_core_n       (core_reset_n),
+    .rst_core_n       (boundary_reset_n[3]),
     .wbus_valid       (engine_wbus_valid[3]),
     .wbus_op          (engine_wbus_op[3]),
     .wbus_bank        (engine_wbus_bank[3]),
