@@ -36,7 +36,7 @@ layout_target.floorplan := do-floorplan
 layout_target.place := do-place
 layout_target.cts := do-cts
 layout_target.route := do-route
-layout_target.finish := do-finish
+layout_target.finish := do-finish do-gds
 
 layout_results = $(LAYOUT_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 layout_stamps = $(LAYOUT_BUILD)/$(1)/stamps
