@@ -391,10 +391,15 @@ module tracker_tb;
     join
   endtask
 
-  // Random words on every port before any reset. End words carry the number before the first
-  // event, so that both links realign on it or on the first event.
+  // Random words on every port after the power-on reset. End words carry the number before the
+  // first event, so that both links realign on it or on the first event.
   task automatic random_start(int cycles);
     logic [31:0] word;
+    // Release the power-on reset, which acts on whatever state the block
+    // starts in, before the traffic that scrambles it again
+    #(64.0);
+    rst_core_n = 1'b1;
+    rst_link_n = 1'b1;
     $display("[%0t] random traffic before the first reset", $realtime);
     ready_mode = READY_TOGGLE;
     for (int index = 0; index < cycles / 4; index++) begin
@@ -450,8 +455,8 @@ module tracker_tb;
     constant_table constants;
     clk_core = 1'b0;
     clk_link = 1'b0;
-    rst_core_n = 1'b1;
-    rst_link_n = 1'b1;
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
