@@ -57,3 +57,9 @@ scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
 reason = "the core reset after the top's synchronizer, asserted asynchronously and released by the engine's reset pin register"
+
+# Seed word bit 31
+[[allow]]
+what = "unread_input"
+names = ["seed_data[31]"]
+reason = "the dispatcher sends only seed words to an engine, and bit 31 of a seed word is 0 by its format"
