@@ -243,3 +243,33 @@ foreach group $groups {
     [$input getName] to [$port getName]"
   incr chain
 }
+
+# Buffer each scan input port
+# Placement buffers only the ports that drive logic when it runs, which is
+# before stitching, so a chain head would otherwise meet its port bare.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$port getName] -> bit]} {
+    continue
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$bit"]
+  set inner [odb::dbNet_create $block "scan_in_buffered_$bit"]
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+global_connect

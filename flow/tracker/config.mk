@@ -16,10 +16,11 @@ ENGINE_VIEW_DIR ?= $(PROJECT_DIR)/build/flow/engine/views
 SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(ENGINE_VIEW_DIR)/engine.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+ENGINE_GDS ?= $(PROJECT_DIR)/build/flow/engine/results/ihp-sg13g2/engine/base/6_final.gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(ENGINE_GDS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib $(ENGINE_VIEW_DIR)/engine_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib $(ENGINE_VIEW_DIR)/engine_fast.lib
-export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib $(ENGINE_VIEW_DIR)/engine_typ.lib
 
 # Corners
 export CORNERS = slow fast
