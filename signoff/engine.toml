@@ -63,3 +63,7 @@ reason = "the core reset after the top's synchronizer, asserted asynchronously a
 what = "unread_input"
 names = ["seed_data[31]"]
 reason = "the dispatcher sends only seed words to an engine, and bit 31 of a seed word is 0 by its format"
+
+# DRC: the main rules, as at a release of a block of over 10,000 cells
+[decks]
+extra_rules = false

@@ -56,3 +56,7 @@ scheme = "reset"
 from = ["rst_core_n", "rst_link_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a synchronizer in every domain that it resets"
+
+# DRC: the main rules, as at a release of a block of over 10,000 cells
+[decks]
+extra_rules = false
