@@ -1,0 +1,44 @@
+Runs
+====
+
+Each layout run that decided something has a row here. The records beside
+this file give the failing paths, the cause and the fix:
+``engine_placement.rst`` (P runs), ``tracker_placement.rst`` (T runs) and
+``signoff_engine.rst`` (the engine's first whole sign-off). Timing is at the
+slow corner with 5% derates and the clock uncertainty, with ideal clocks up
+to placement and the built tree after it. Hold is the worst hold slack at the
+stage reached. Overflow is that of global routing, DRC the router's count
+after detailed routing. Area is the flow's design area, macros included.
+
+=====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
+Run    Level    Netlist                    Stage reached   WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)
+=====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
+P1     engine   trial A                    placement       -0.750    -2,221    n/a       n/a       n/a    n/a
+P2     engine   trial A                    placement       -0.109    -0.155    n/a       n/a       n/a    n/a
+P3     engine   trial A                    route           +0.575    0         +0.100    0         0      n/a
+P4     engine   trial B (313314d)          placement       +0.165    0         n/a       n/a       n/a    n/a
+P5     engine   11f15b4                    placement       -0.527    -6.373    n/a       n/a       n/a    n/a
+P6     engine   11f15b4                    placement       +0.493    0         n/a       n/a       n/a    861,210
+P7     engine   11f15b4                    route           +0.532    0         +0.100    0         0      n/a
+P8     engine   11f15b4                    placement       +0.556    0         n/a       n/a       n/a    n/a
+P9     engine   cf18fe7                    GDS             +0.64     0         +0.04     1         0      884,774
+T1     tracker  trial (313314d)            placement       -12.649   -3,695    n/a       n/a       n/a    n/a
+T2     tracker  trial (313314d)            placement       -16.047   -7,273    n/a       n/a       n/a    n/a
+T3     tracker  trial (313314d)            placement       -8.617    -3,198    n/a       n/a       n/a    n/a
+T4     tracker  11f15b4                    placement       -1.934    -350.6    n/a       n/a       n/a    n/a
+T5     tracker  11f15b4                    placement       +0.243    0         n/a       n/a       n/a    n/a
+T6     tracker  11f15b4                    clock tree      +0.060    n/a       n/a       2.6%      n/a    n/a
+T7     tracker  11f15b4                    clock tree      -0.936    n/a       n/a       5.1%      n/a    n/a
+T8     tracker  11f15b4                    route           -2.144    n/a       n/a       0         0      n/a
+T9     tracker  55bbdf5                    placement       +0.336    0         -0.191    n/a       n/a    7,578,571
+=====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
+
+P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,
+taken to GDS with the figures of the flow's final report. T9 is the top of
+``make place-tracker`` after two RTL changes that the T8 paths called for:
+the end of each event now reaches the merge through a register of its own,
+and each engine and its boundary registers are released by a reset
+synchronizer of their own. Its worst path before repair was the scan enable
+of the configuration stage (-2.841 ns), which repair took to +0.336 ns; the
+hold miss is at the seed buffer's write data before the clock tree, which
+hold repair after the tree is to mend.

@@ -1,0 +1,71 @@
+# MARCASITE-KFT track follower
+
+The track follower is the core of a fiber-tracker trigger processor. It takes
+the hits of one detector sector from two 32-bit link streams, bins them into
+the hit maps of four identical engines, and follows seeded track segments
+through eight detector layers with a linearized Kalman filter. Track records
+leave on one 32-bit stream. The block is built for IHP SG13G2 at 137.5 MHz,
+with about 108,000 cells before the clock tree and 18 two-port SRAMs, and the
+same RTL is synthesized for sky130 as a reference.
+
+![Placed engine](runs/engine_placed.png)
+
+The design is **not signed off**. Every open item is listed in
+`signoff/pending` with its figure. The function checks pass at both levels,
+the engine has been taken to GDS and through a whole sign-off run, and the
+top has been placed at the real clock.
+
+## Targets and results
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Clock `clk_core`, engine | 7.27 ns | +0.64 ns worst setup slack after routing, flow's report | run P9, `runs/README.rst` |
+| Clock `clk_core`, top | 7.27 ns | +0.336 ns worst slack after placement | run T9, `runs/README.rst` |
+| Block throughput | at most 4.0 cycles a candidate | 4.000 | bench `test=workload` |
+| Per-layer step | at most 16 cycles | 16 | every bench run |
+| Seed to track | at most 140 cycles | 137 | bench `test=latency` |
+| Engine size | about 16,500 cells (first plan) | 22,342 cells at `CONTEXTS` = 10 | `make synth-engine` |
+| Top's own size | about 12,000 cells (first plan) | 17,713 cells | `make synth-tracker` |
+| Engine utilization | 52% at the floorplan | 51.95% | `make check-floorplan-engine` |
+| Top outline | 1.5:1, channels at most 25 um | 1.500, channels 20.16 um | `make check-floorplan-tracker` |
+| sky130 netlist | passes the same testbench | 12 of 12 runs, same figures | `bash tests/gates/sky130/run.sh` |
+| Static IR drop | 1.0% top plus 1.5% engine | engine within its limit; top not run | `runs/signoff_engine.rst` |
+| Sign-off | SIGNOFF PASS at both levels | engine: see `runs/signoff_engine.rst`; top: function only | `signoff run` |
+
+## Using the repository
+
+You need the `signoff` command, which is the project's sign-off, together
+with OpenROAD and the OpenROAD flow scripts, Yosys, Verilator, KLayout, the
+IHP SG13G2 and sky130 kits, and the team's synthesis, place-and-route,
+simulation and equivalence tools. `tools/README.rst` names those tools,
+their versions and the step that each one runs.
+
+    make test            # the checks that run on every landing
+    make synth-engine    # synthesis of one level (also synth-tracker, synth-sky130)
+    make place-engine    # the engine through global placement (also place-tracker)
+    make finish-engine   # the engine to GDS (also finish-tracker)
+    make scan-engine     # scan shift through every chain (also scan-tracker)
+    make xstate          # four-state simulation from an unknown start
+
+`make test` runs the unit benches, the sign-off command's function checks
+with coverage and mutants at both levels, the engine through global
+placement with its equivalence check and floorplan check, and the early
+sign-off of both levels. It ends with a line `N passed, M failed`. Every
+result goes into `build/`.
+
+`bash tests/gates/sky130/run.sh` runs the testbench on the sky130 netlist
+and compares its figures with the RTL's.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL: `engine/`, `top/`, and the kit layer `kit/ihp/` and `kit/sky130/` |
+| `tb/` | the reference model and the self-checking top-level testbench |
+| `tests/` | unit benches, simulation models of kit cells, test cases and the check scripts |
+| `constraints/` | IHP constraints of both levels, by mode |
+| `flow/` | layout settings by level and the flow's hook scripts |
+| `tools/` | everything that names the team's tools |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | run records, the runs table and the layout picture |
