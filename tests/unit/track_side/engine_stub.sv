@@ -99,10 +99,19 @@ module engine
       // loaded at edge now-1, so the record's word 0 is due at edge now-1+131.
       if (close_q) begin
         job_t job;
+        int place;
         job.marker = 1'b1;
         job.buffer = buffer_q;
         job.due = now;
-        jobs.push_back(job);
+
+        // Put the marker ahead of seeds of the next event, which can reach
+        // the pins a cycle before the close, as the engine ends an event once
+        // its own candidates are done
+        place = jobs.size();
+        while (place > 0 && !jobs[place - 1].marker && jobs[place - 1].buffer != buffer_q) begin
+          place--;
+        end
+        jobs.insert(place, job);
       end
       if (seed_valid_q) begin
         job_t job;
