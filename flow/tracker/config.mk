@@ -33,7 +33,8 @@ export OUTLINE_BAND = 260
 export OUTLINE_STRIP = 250
 export OUTLINE_MARGIN = 20
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
-export SCAN_TIMING_TCL = $(HOOKS)/scan_timing.tcl
+export SCAN_TIMING_TCL = $(HOOKS)/tracker_scan_timing.tcl
+export SCAN_ENABLE_TCL = $(HOOKS)/scan_timing.tcl
 export SCAN_ENABLE_DELAY = 0.0
 export MAKE_TRACKS = $(HOOKS)/tracks.tcl
 export FASTROUTE_TCL = $(HOOKS)/routing_layers.tcl
@@ -59,7 +60,7 @@ export PRE_IO_PLACEMENT_TCL = $(HOOKS)/tracker_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_chains.tcl
 export SCAN_STITCH_TCL = $(HOOKS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
-export FANOUT_TREES_TCL = $(HOOKS)/fanout_trees.tcl
+export FANOUT_TREES_TCL = $(HOOKS)/tracker_trees.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
 
 # Clock tree
@@ -67,7 +68,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 120
 export CTS_MAX_SKEW = 0.15
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-  -max_skew $(CTS_MAX_SKEW)
+  -max_skew $(CTS_MAX_SKEW) -no_timing
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/cts_repair.tcl
 export FLOW_SDC = $(SDC_FILE)
