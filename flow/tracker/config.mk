@@ -67,12 +67,16 @@ export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 120
 export CTS_MAX_SKEW = 0.15
+# Build the tree by geometry alone. With timing it spent 4.7 ns of skew on
+# purpose and needed three times the hold buffers.
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -max_skew $(CTS_MAX_SKEW) -no_timing
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/cts_repair.tcl
 export FLOW_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.1
+# Routing and extraction take about 0.2 ns of hold at the input ports from
+# what repair leaves
+export HOLD_SLACK_MARGIN = 0.25
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/routing_layers.tcl
