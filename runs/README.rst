@@ -31,6 +31,9 @@ T6     tracker  11f15b4                    clock tree      +0.060    n/a       n
 T7     tracker  11f15b4                    clock tree      -0.936    n/a       n/a       5.1%      n/a    n/a
 T8     tracker  11f15b4                    route           -2.144    n/a       n/a       0         0      n/a
 T9     tracker  55bbdf5                    placement       +0.336    0         -0.191    n/a       n/a    7,578,571
+T10    tracker  55bbdf5                    clock tree      -0.005    -0.005    +0.100    n/a       n/a    n/a
+T11    tracker  55bbdf5                    route           +0.41     0         -0.10     0         0      n/a
+T12    tracker  55bbdf5                    GDS             +0.12     0         +0.11     0         0      7,649,588
 =====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,
@@ -41,4 +44,7 @@ and each engine and its boundary registers are released by a reset
 synchronizer of their own. Its worst path before repair was the scan enable
 of the configuration stage (-2.841 ns), which repair took to +0.336 ns; the
 hold miss is at the seed buffer's write data before the clock tree, which
-hold repair after the tree is to mend.
+hold repair after the tree is to mend. T10 to T12 build the top's reset and
+scan enable trees by region, build the clock tree without timing and raise
+the hold margin to 0.25 ns. T12 is taken to GDS by ``make finish-tracker``
+with the figures of the flow's final report.

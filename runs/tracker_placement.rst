@@ -154,11 +154,80 @@ the builder reported that it passed. Its slack after the tree therefore
 rests on that skew, and the bound needs a closer look once the cross-die
 paths have registers.
 
+Reset trees, clock tree and hold (T10 to T12)
+---------------------------------------------
+
+The first full run at the RTL of 55bbdf5 placed at +0.336 ns (T9) but ended
+at -1.11 ns after routing. Its worst path was the release of the core reset
+from ``u_core_reset`` to ``event_close`` in the east region, through about
+50 repeaters in series::
+
+    3.13 ^ u_core_reset.u_release.u_second/Q (sg13g2_sdfrbp_1)
+    4.20 ^ load_slew17569/X (sg13g2_buf_16)
+    7.19 ^ rebuffer7207/X (sg13g2_buf_8)
+   10.39 ^ event_close$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
+   -1.11   slack (VIOLATED)
+
+Timing-driven placement had buffered the core reset (350 registers) and the
+scan enable (4,133 scan enable pins) with inverter pairs, with buffers in
+between. The tree script follows buffers alone, so it found neither net and
+built no reset tree, and the placement and repair left 275 repeaters on the
+core reset and 927 on the scan enable. ``tracker_trees.tcl`` now takes
+every buffer and inverter behind such a net out, where all its loads see
+the same polarity, and builds the tree itself. Its groups are split at the
+widest gap along the longer side (the engine array between the regions)
+when that gap is over 400 um, and only nets that span 400 um or less are
+kept from repair. The engine's own tree script stays as it was. A first
+version that kept every tree net from repair placed at -4.68 ns, with
+1.5 pF leaf nets on the scan enable that straddled the die.
+
+The scan enable is now free of hold checks in the top's flow
+(``tracker_scan_timing.tcl``). It changes only between shift and capture,
+and sign-off holds it by case analysis in both modes. With a port delay of
+0 against 3 ns of clock latency, hold repair had strung delay cells on it.
+
+The clock tree built with timing spent skew on purpose: 1.47 to 6.12 ns of
+latency on ``clk_core`` over 12 to 20 levels (4.65 ns of skew), and 2,178
+hold buffers after it. ``-useful_skew 0`` built the same tree.
+``-no_timing`` builds it by geometry alone: 1.58 to 4.44 ns, and 678 hold
+buffers at a margin of 0.1 ns. Most registers now sit at 3.0 to 3.5 ns,
+which is what the engines' clock pins (1.7 to 2.1 ns) plus their internal
+latency of 1.4 ns ask for. About 270 registers of the ingest and the
+dispatcher at the top of the west region still arrive near 4 ns.
+
+With this tree the top routed with setup met (T11), but 21 input ports
+(``seed_data`` and the links) missed hold at the slow corner by up to
+0.10 ns. Routing and extraction took about 0.2 ns of hold from what repair
+at global routing had left. A hold margin of 0.25 ns (T12) closes them, at
+the cost of 4,010 hold buffers after the tree. The worst path of T12 is
+still the core reset's release, now into the track path's buffer::
+
+    3.08 ^ u_core_reset.u_release.u_second/Q (sg13g2_sdfrbp_1)
+    8.39 ^ reset_tree0_1_511780/X (sg13g2_buf_4)
+    9.15 ^ u_track_path.u_buffer.write_pointer[0]$_DFFE_PP0P_/RESET_B
+    0.12   slack (MET)
+
+=====  =========================================  ========  ========  ========  ========  =====
+run    change                                     place     tree      route     hold      DRC
+=====  =========================================  ========  ========  ========  ========  =====
+T9     as committed at 55bbdf5                    +0.336    +0.010    -1.11     +0.05     0
+T10    reset and scan enable trees by region      -0.044    -0.005    n/a       +0.100    n/a
+T11    as T10, clock tree without timing          -0.044    +0.030    +0.41     -0.10     0
+T12    as T11, hold margin 0.25 ns                -0.044    -0.029    +0.12     +0.11     0
+=====  =========================================  ========  ========  ========  ========  =====
+
+The tree column is the worst slack after repair in ``cts_repair.tcl``, with
+placement parasitics. Route is the worst setup slack of the flow's final
+report, hold the worst hold slack there. T12 used 10.9% of the routing
+tracks, with no area above 100%.
+
 Not checked
 -----------
 
-The top routes but misses timing by 1.4 ns at placement and 2.1 ns after
-its tree. The dispatcher's event compare into the merge's event queue needs
-a register on the way across the die, which is a change of the RTL. T4 and
-T5 used engine views without the engines' clock tree. Flat timing across the
-levels was not run.
+T12 meets setup and hold after routing, but with little to spare: 0.12 ns
+on the core reset, whose long net across the die is still buffered by
+repair in series (about 30 repeaters, 5 ns). A reset synchronizer of its
+own in the east region would take that net off the die. The hold margin of
+0.25 ns costs 4,010 buffers, and the clock tree still runs 11 to 20 levels
+deep. T4 and T5 used engine views without the engines' clock tree. Flat
+timing across the levels was not run, and sign-off was not run on T12.
