@@ -60,3 +60,32 @@ reason = "each reset is asserted asynchronously and released through a synchroni
 # DRC: the main rules, as at a release of a block of over 10,000 cells
 [decks]
 extra_rules = false
+
+# Link FIFOs between clk_link and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link0.u_fifo.read_gray", "u_link0.u_fifo.write_gray", "u_link1.u_fifo.read_gray", "u_link1.u_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link0.u_fifo.storage", "u_link1.u_fifo.storage"]
+reason = "FIFO words, read only at slots that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_link0.u_fifo.read_running", "u_link1.u_fifo.read_running"]
+reason = "the read side's release, synchronized into clk_link, holds the link's ready low until both ends are out of reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_link_write_reset.u_release.u_second"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the link domain's scan chain ends at a scan output, which carries data only in shift, where clk_core clocks every chain"
+
+# Reserved bits of link words
+[[allow]]
+what = "unread_input"
+names = ["link0_data[22]", "link0_data[23]", "link0_data[24]", "link0_data[25]", "link0_data[26]", "link1_data[22]", "link1_data[23]", "link1_data[24]", "link1_data[25]", "link1_data[26]"]
+reason = "bits 26 to 22 of a link word are reserved in every word kind and the block ignores them"
