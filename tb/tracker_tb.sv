@@ -97,6 +97,7 @@ module tracker_tb;
 
   // cycle counts and figures
   longint      core_cycle = 0;
+  longint      link_edges = 0;
   longint      last_output_cycle = 0;
   longint      record_cycles [$];
   longint      seed_cycles [$];
@@ -124,12 +125,16 @@ module tracker_tb;
   endtask
 
   // Link drivers: a word stays on the pins until it moves
+  // A reset that is already low at time zero has no falling edge, so a
+  // simulation applies it at the first clock edge. The ready and valid checks
+  // during a reset therefore start at the second edge of each clock.
   always @(posedge clk_link) begin
+    link_edges++;
     for (int link = 0; link < 2; link++) begin
       logic ready;
       link_item_t item;
       ready = (link == 0) ? link0_ready : link1_ready;
-      if (!rst_link_n || !rst_core_n) begin
+      if ((!rst_link_n || !rst_core_n) && link_edges > 1) begin
         if (ready !== 1'b0) begin
           ledger.error($sformatf("link %0d ready is %b during a reset", link, ready));
         end
@@ -166,7 +171,7 @@ module tracker_tb;
   always @(posedge clk_core) begin
     logic [31:0] word;
     core_cycle++;
-    if (!rst_core_n) begin
+    if (!rst_core_n && core_cycle > 1) begin
       if (seed_ready !== 1'b0 || track_valid !== 1'b0) begin
         ledger.error($sformatf("seed_ready %b and track_valid %b during the core reset", seed_ready, track_valid));
       end
