@@ -70,19 +70,19 @@ towards minus infinity). Products are exact before the shift.
 State of a candidate
 ~~~~~~~~~~~~~~~~~~~~
 
-=========  ==========  ==================================================
-Field      Format      Meaning
-=========  ==========  ==================================================
-``x``      signed 16   position, in position units (512 units a bin)
-``t``      signed 16   slope: position change across a spacing of 256
-``c00``    unsigned 16 variance of ``x``, in units squared
-``c01``    signed 16   covariance of ``x`` and ``t``
-``c11``    unsigned 16 variance of ``t``
-``chi2``   unsigned 16 accumulated chi-square, in 1/256
-``layer``  3 bits      the next layer to step to
-``misses`` 2 bits      layers passed without a hit
-``mask``   8 bits      bit L set when layer L contributed a hit
-=========  ==========  ==================================================
+==========  ===========  ==================================================
+Field       Format       Meaning
+==========  ===========  ==================================================
+``x``       signed 16    position, in position units (512 units a bin)
+``t``       signed 16    slope: position change across a spacing of 256
+``c00``     unsigned 16  variance of ``x``, in units squared
+``c01``     signed 16    covariance of ``x`` and ``t``
+``c11``     unsigned 16  variance of ``t``
+``chi2``    unsigned 16  accumulated chi-square, in 1/256
+``layer``   3 bits       the next layer to step to
+``misses``  2 bits       layers passed without a hit
+``mask``    8 bits       bit L set when layer L contributed a hit
+==========  ===========  ==================================================
 
 A seed word gives ``x`` (15 bits, zero-extended) and ``t``. The candidate
 starts with ``c00`` = 4096, ``c01`` = 0, ``c11`` = 256, ``chi2`` = 0,
@@ -328,29 +328,44 @@ Step pipeline
 Every 16 x 16 multiply takes two pipeline stages, because one takes 6.8 ns at
 the slow corner against a 7.27 ns period.
 
-=======  ==============================================================
-Cycle    Work
-=======  ==============================================================
-1        read the context and the layer's constants
-2 to 3   ``d*t``, ``d*c01``, ``d2*c11``, ``d*c11``
-4        ``xp``, ``c00p``, ``c01p``, ``c11p``, ``s_sum``; window start and
-         the four bank rows
-5 to 6   bank read; data captured beside the banks
-5        leading one of ``s_sum``, normalize, table ``y0``
-6 to 7   ``n*y0``
-7        residuals, valid and tag checks, window test
-8        nearest-hit select; ``131072 - e``
-9 to 10  ``y0*(131072 - e)``, ``res*res``
-11 to 12 ``k0``, ``k1``, ``res*res*y1``
-13 to 14 ``k0*res``, ``k1*res``, ``k0*c00p``, ``k0*c01p``, ``k1*c01p``
-15       sums and clamps, chi-square, misses, prune
-16       write back, or hand the record to the track builder
-=======  ==============================================================
+Each multiply of up to 17 x 17 bits takes two cycles: partial products in
+registers, then their sum in the stage that uses the product. Because a
+candidate issues at most every other cycle, a register holds its step for
+two cycles, so each multiplier serves two products in adjacent cycles. The
+step pipeline has nine multipliers.
+
+========  ==============================================================
+Cycle     Work
+========  ==============================================================
+1         read the context and the layer's constants
+2         ``d*t`` and ``d2*c11`` start
+3         ``d*c01`` and ``d*c11`` start; ``xp``, ``c11p``
+4         ``c00p``, ``c01p``, ``s_sum``; window start and the four bank
+          rows, registered for the banks
+5         leading one of ``s_sum``, normalize, table ``y0``
+6         ``n*y0`` starts; the banks read
+7         ``e``; residuals, valid and tag checks, window test on the
+          captured bin words
+8         nearest-hit select; ``y0*(131072 - e)`` starts
+9         ``y1``; ``res*res`` starts
+10        ``c00p*y1`` and ``c01p*y1`` start
+11        ``k0``; ``res*res*y1`` starts
+12        ``res*res*y1`` and the signed residual
+13        ``k1`` and the chi-square increment; ``k0*res``, ``k0*c00p``
+          and ``k0*c01p`` start
+14        ``k1*res`` and ``k1*c01p`` start; ``x'``, ``c00'``, ``c01'``,
+          ``chi2'``
+15        ``t'``, ``c11'``, misses, mask and prune into the result
+          registers
+16        the result returns to the issue slot, or forms the track record
+========  ==============================================================
+
+Because ``131072 - e`` always lies within 65536 plus or minus 512, the
+Newton product uses only the low ten bits of ``e``. The result is the same
+as the formula's.
 
 The next prediction of the candidate reads its context in cycle 17, 16
-cycles after the last one. Because a step issues every other cycle, a
-multiplier that starts products in even cycles can serve a second product
-that starts in odd cycles.
+cycles after the last one.
 
 Number of contexts
 ~~~~~~~~~~~~~~~~~~
@@ -496,6 +511,75 @@ engine (1,024 registers), and the ingest holds the 512-bit bin map and the
 640 bits of staged constants. The planned sizes are now about 22,500 cells
 an engine and 17,700 cells of the top's own, about 108,000 cells in all
 before the clock tree and repair buffers.
+
+Floorplan and clocking
+----------------------
+
+Data flows west to east at both levels. The outlines below are derived from
+the first synthesis and are held as targets by the floorplan check
+(``make check-floorplan-engine`` and ``make check-floorplan-tracker``).
+
+Engine
+~~~~~~
+
+The engine is sized from its cell area after the scan swap, because scan
+registers are swapped in after the floorplan:
+
+====================================================  ================
+Quantity                                              Value
+====================================================  ================
+Standard cells after the scan swap (4,361 registers)  488,640 um2
+Four banks of 702.83 x 136.97 um                      385,067 um2
+Core at 52% utilization                               1,680,206 um2
+Core width: two banks side by side with a 20 um gap   1,426.08 um
+Core height: area over width, on the row grid         1,179.36 um
+Core outline (51.95% at the floorplan)                1,426.08 x 1,179.36 um
+Die outline, 10 um beyond the core on each side       1,446.24 x 1,202.04 um
+====================================================  ================
+
+Banks 0 and 1 lie flush with the north edge of the core in R0, their pins
+facing south. Banks 2 and 3 lie flush with the south edge in MX, their pins
+facing north. The step pipeline fills the band of about 885 um between the
+bank rows, which is wider than the first estimate of 680 um because the
+engine has 36% more cells. The ports lie on the west edge of that band, at
+least 5 um apart, so that the top can fan out the write bus, seeds and
+tracks. Signals use Metal2 to Metal5. The grid has Metal1 rails, Metal5
+straps across the banks to reach their Metal4 supply pins, and TopMetal1
+straps that are the engine's supply pins.
+
+Top level
+~~~~~~~~~
+
+The four engines form a 2 x 2 array with channels of 20.16 um, below the
+limit of 25 um. ``u_engine0`` (north-west) and ``u_engine1`` (south-west)
+are placed R0, ``u_engine2`` and ``u_engine3`` MY. Bands of 260 um along the
+north and south edges hold the seed buffer (north, west end) and the track
+buffer (south, east end) and carry the write bus, seeds and tracks between
+the strips. The west strip holds the link receivers, ingest, dispatcher and
+seed path, the east strip the merge and track path. The die is then grown to
+1.5:1:
+
+=============================================  ======================
+Quantity                                       Value
+=============================================  ======================
+Engine array, two engines and a channel each   2,912.64 x 2,424.24 um
+Die outline, 1.500:1                           4,490.88 x 2,993.76 um
+Core outline                                   4,450.56 x 2,948.40 um
+=============================================  ======================
+
+The top adds TopMetal2 straps, joined to the engines' TopMetal1 by a macro
+grid, and Metal5 straps across its own two memories. Signals use Metal2 to
+Metal5 and no top-level signal crosses an engine.
+
+Clocks and static drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` enters at the west edge. The engine's tree reaches its
+registers 1.49 ns after its clock pin at the slow corner, with 0.17 ns of
+skew (sign-off run S2 in ``runs/signoff_engine.rst``). The top's tree is
+balanced against that latency from the engine's timing views. The static
+drop limit of 2.5% a rail is shared as 1.0% at the top and 1.5% in the
+engine. The engine drops 0.065% at 30.9 mW on the workload (run S2).
 
 Test
 ----
