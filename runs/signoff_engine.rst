@@ -53,9 +53,44 @@ are disabled while the reset is not known to be high.
 
 ``record``: the first run with ``--record`` writes ``runs/signoff.csv``.
 
+Second and third runs
+---------------------
+
+S2 ran with ``-j 4 --record`` on the engine of ``make finish-engine`` after
+the stitching fix, with the main DRC rules only (``[decks] extra_rules =
+false``, as a release of a block of this size runs them). Structure and
+electrical passed, DRC took 14 minutes instead of 28, and only gatesim
+failed, in the runs from two of the three random starts::
+
+    [3.63 ns] ERROR seed_ready 0 and track_valid 1 during the core reset
+
+A reset that is already low at time zero has no falling edge, so the
+simulation applied it at the first clock edge, where the bench saw the
+random value of ``track_valid``. The bench now checks ready and valid during
+a reset from the second clock edge on. S2 also wrote ``runs/signoff.csv``.
+
+S3 ran with ``-j 8`` on the same layout and the corrected bench, into
+``build/signoff/engine``, where the top's check of its levels finds it. It
+took 9 minutes and ended **SIGNOFF PASS** with 29 checks passed.
+
+==================  ==============  ==============
+Figure              S1              S3
+==================  ==============  ==============
+setup slack         +0.581 ns       +0.596 ns
+hold slack          +0.008 ns       +0.012 ns
+clock latency       1.494 ns        1.422 ns
+clock skew          0.171 ns        0.130 ns
+power               30.8 mW         30.9 mW
+static drop         0.065%          0.066%
+wire length         1,361,068 um    1,363,846 um
+checks failed       4               0
+==================  ==============  ==============
+
 Not run
 -------
 
-The engine's own flat timing under the top, scan shift through the routed
-netlist, and the clocking of the banks ahead of their read capture
-registers, which the plan allows, were not done.
+Flat timing of the engine under the top and scan shift through the routed
+netlist were not run. The banks are clocked with the other registers; the
+plan allows them to run up to 0.4 ns ahead of their read capture registers,
+which was not needed. The hold slack of +0.012 ns at the fast corner leaves
+little margin for the top's flat timing.
