@@ -4,7 +4,7 @@ Runs
 Each layout run that decided something has a row here. The records beside
 this file give the failing paths, the cause and the fix:
 ``engine_placement.rst`` (P runs), ``tracker_placement.rst`` (T runs) and
-``signoff_engine.rst`` (the engine's first whole sign-off). Timing is at the
+``signoff_engine.rst`` (S runs, the engine's whole sign-off). Timing is at the
 slow corner with 5% derates and the clock uncertainty, with ideal clocks up
 to placement and the built tree after it. Hold is the worst hold slack at the
 stage reached. Overflow is that of global routing, DRC the router's count
@@ -22,6 +22,10 @@ P6     engine   11f15b4                    placement       +0.493    0         n
 P7     engine   11f15b4                    route           +0.532    0         +0.100    0         0      n/a
 P8     engine   11f15b4                    placement       +0.556    0         n/a       n/a       n/a    n/a
 P9     engine   cf18fe7                    GDS             +0.64     0         +0.04     1         0      884,774
+P10    engine   cf18fe7 (flow f927bac)     GDS             +0.64     0         +0.05     0         0      n/a
+S1     engine   P9                         sign-off        +0.581    0         +0.008    n/a       0      n/a
+S2     engine   P10                        sign-off        +0.596    0         +0.012    n/a       0      n/a
+S3     engine   P10                        sign-off PASS   +0.596    0         +0.012    n/a       0      n/a
 T1     tracker  trial (313314d)            placement       -12.649   -3,695    n/a       n/a       n/a    n/a
 T2     tracker  trial (313314d)            placement       -16.047   -7,273    n/a       n/a       n/a    n/a
 T3     tracker  trial (313314d)            placement       -8.617    -3,198    n/a       n/a       n/a    n/a
