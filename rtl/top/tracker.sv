@@ -28,6 +28,7 @@ module tracker
   logic                     link_clock;
   logic                     core_reset_n;
   logic [ENGINES-1:0]       boundary_reset_n;
+  logic                     east_reset_n;
   logic                     link_write_reset_n;
   logic                     link_read_reset_n;
   logic [1:0]               fifo_valid;
@@ -233,10 +234,22 @@ module tracker
     done_q_event <= done_event;
   end
 
+  // Release the east strip on its own synchronizer
+  // The merge and the track path lie in the east strip, across the die from
+  // the core reset's synchronizer, and the reset's release missed recovery
+  // there. Nothing moves through them for 256 cycles after a reset, so their
+  // release may differ from the core's by a cycle.
+  reset_synchronizer u_east_reset (
+    .clk         (clk_core),
+    .reset_in_n  (rst_core_n),
+    .test_mode   (test_mode),
+    .reset_out_n (east_reset_n)
+  );
+
   // Merge, buffer and send the tracks
   merge u_merge (
     .clk             (clk_core),
-    .rst_n           (core_reset_n),
+    .rst_n           (east_reset_n),
     .track_valid     (engine_track_valid),
     .track_data      (engine_track_data),
     .track_end       (engine_track_end),
@@ -255,7 +268,7 @@ module tracker
 
   track_path u_track_path (
     .clk         (clk_core),
-    .rst_n       (core_reset_n),
+    .rst_n       (east_reset_n),
     .merge_valid (merge_valid),
     .merge_data  (merge_data),
     .merge_space (merge_space),
