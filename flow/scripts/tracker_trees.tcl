@@ -191,3 +191,15 @@ foreach {net controls} $roots {
   ::top_tree $net $prefix 8 sg13g2_buf_4 400 400
   incr index
 }
+
+# Delay the scan inputs
+# In shift the link chain's first register is clocked through the clock mux
+# and its tree, and the port's data reached it 0.18 ns inside the hold
+# window at the slow corner. Each scan input buffer becomes a delay cell,
+# which the 40 ns shift cycle has ample room for.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+foreach inst [$block getInsts] {
+  if {[string match scan_in_buffer_* [$inst getName]]} {
+    $inst swapMaster $delay_master
+  }
+}

@@ -44,7 +44,7 @@ export ROUTING_ADJUSTMENTS = 0.3 0.3 0.15
 export MACRO_PLACEMENT_TCL = $(HOOKS)/tracker_macros.tcl
 export POST_MACRO_PLACE_TCL = $(HOOKS)/tracker_regions.tcl
 export WEST_STRIP_UNITS = u_link* u_ingest u_dispatcher u_seed_path u_core_reset
-export EAST_STRIP_UNITS = u_merge u_track_path
+export EAST_STRIP_UNITS = u_merge u_track_path u_east_reset
 export REGION_ROOM = 1.5
 export MACRO_KEEPOUT = 10
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
@@ -80,6 +80,7 @@ export HOLD_SLACK_MARGIN = 0.25
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/routing_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/antenna_margin.tcl
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
