@@ -1,0 +1,93 @@
+Top-level sign-off
+==================
+
+U1 ran ``signoff run signoff/tracker.toml -j 10`` on the top of run T12
+(RTL at commit 55bbdf5 with the end-of-event register, routed and streamed
+by ``make finish-tracker ENGINE_VIEW_STAGE=6_final``), with the engine of
+run P10 and its sign-off S3. It took 26 minutes and ended SIGNOFF FAIL with
+27 checks passed and four failed.
+
+=============  ==========================================================
+Check          U1
+=============  ==========================================================
+slack          FAIL: recovery -0.041 ns (func, slow); hold -0.180 ns
+               (shift, slow), -0.120 ns (typical), -0.091 ns (fast)
+antenna        FAIL: 6 nets into the engines' pins, ratios up to 600
+levels         FAIL: the engine's run is older than ``rtl/top/tracker.sv``
+record         ERROR: no row for ``tracker`` in ``runs/signoff.csv``
+drc, lvs       0 markers; LVS clean, engines and memories as black boxes
+ir, power      0.924% drop (limit 1.0%) at 167.5 mW on the workload
+clocks         latency 2.94 ns, skew 0.75 ns
+gatesim        24 of 24 runs pass on both netlists from every start
+mutants        passed, with the survivors listed below
+crossings      8 of 8, with the schemes listed in ``signoff/tracker.toml``
+goals          4.0 cycles a candidate, 16 cycles a step, 137 cycles seed to
+               track
+=============  ==========================================================
+
+Causes and fixes
+----------------
+
+``slack``, recovery::
+
+    fail recovery/func/slow_1p08V_125C: -0.040639 ns (at least 0),
+      u_core_reset.u_release.u_second/Q to u_track_path.u_buffer.read_pointer[0]/RESET_B;
+      23 of 469 endpoints miss, by 0.5547 ns in all
+
+The core reset's synchronizer lies in the west strip and the track path in
+the east strip, and the flow's final report had this path at only +0.12 ns.
+The merge and the track path now have a reset synchronizer of their own,
+placed in the east region. Nothing moves through them for 256 cycles after a
+reset, so their release may differ from the core's by a cycle, and the bench
+passes.
+
+``slack``, hold in shift::
+
+    fail hold/shift/slow_1p08V_125C: -0.18005 ns (at least 0),
+      scan_in[19] to u_link1.pin_data[20]$_DFF_P_/SCD
+
+In shift the link chain's first register is clocked by ``clk_core`` through
+the clock mux and its tree. The flow repairs hold in ``func`` only, so the
+scan input's own buffer was too fast. The top's scan input buffers are now
+delay cells.
+
+``antenna``: the router's own antenna check passed these nets, and
+sign-off's check reads the engines' abstract with gate areas on their input
+pins. The top now repairs antennas again after global routing with a margin
+of 30%.
+
+``levels``: the engine's bench files include the top's RTL, which changed
+after S3, so the engine is signed off again on the same layout.
+
+Surviving mutants
+-----------------
+
+Both levels pass the mutant bars, and these survivors remain. None was
+killed by a new test in this round.
+
+=====================================================  ========================================================
+Survivor                                               Why no bench run sees it
+=====================================================  ========================================================
+``evt_close_q`` and ``evt_release_q`` of an engine     The pin registers have no reset, but the top's copies
+lose no reset they have                                are reset, so they load 0 in the 9 cycles of a minimum
+                                                       reset. A release right after reset also meets the hit
+                                                       map's full clear, which ignores it.
+``clear_pointer[0]`` inverted                          The rotating clear then visits the 8 groups of rows in
+                                                       another order, still once in 8 uses of a buffer, so no
+                                                       stale tag can match.
+Clock mux input for ``test_mode`` stuck at 0           Seen only in shift, where the scan shift simulation
+                                                       covers it, and the bench holds ``test_mode`` at 0.
+Clock gate test enable stuck at 1 (engine)             The clock then runs always; it costs power only.
+A bit of the reciprocal table's offsets (engine)       The Newton step absorbs the error for the inputs that
+                                                       reach that entry; not shown to be equivalent.
+Bit 3 of one magnitude comparison's equality (engine)  The equality only breaks ties that the comparison of
+                                                       magnitudes has already decided; not shown to be
+                                                       equivalent.
+``load_valid`` in the waiting count (engine)           Not analysed.
+=====================================================  ========================================================
+
+Not run
+-------
+
+Flat timing across the two levels, and the scan shift through the routed
+top, were not part of this run.
