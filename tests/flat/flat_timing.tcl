@@ -76,7 +76,7 @@ if {[catch {
   }
   set unlinked 0
   foreach cell [get_cells -hierarchical *] {
-    if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] eq ""} { incr unlinked }
+    if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {"" NULL}} { incr unlinked }
   }
   if {$unlinked} { problem "$unlinked instances have no Liberty cell" }
   if {[llength $problems]} { verdict }
