@@ -26,6 +26,7 @@ P10    engine   cf18fe7 (flow f927bac)     GDS             +0.64     0         +
 S1     engine   P9                         sign-off        +0.581    0         +0.008    n/a       0      n/a
 S2     engine   P10                        sign-off        +0.596    0         +0.012    n/a       0      n/a
 S3     engine   P10                        sign-off PASS   +0.596    0         +0.012    n/a       0      n/a
+S5     engine   P10                        sign-off PASS   +0.596    0         +0.012    n/a       0      n/a
 T1     tracker  trial (313314d)            placement       -12.649   -3,695    n/a       n/a       n/a    n/a
 T2     tracker  trial (313314d)            placement       -16.047   -7,273    n/a       n/a       n/a    n/a
 T3     tracker  trial (313314d)            placement       -8.617    -3,198    n/a       n/a       n/a    n/a

@@ -86,6 +86,17 @@ wire length         1,361,068 um    1,363,846 um
 checks failed       4               0
 ==================  ==============  ==============
 
+Fourth and fifth runs
+---------------------
+
+The engine's bench is the top's bench, so its sign-off reads the top's RTL
+too, and the top's check of its levels found S3 older than a change of
+``rtl/top/tracker.sv``. S4 ran again on the same layout, but the top's flow
+synthesized the engine anew at the same time (its inputs list every RTL
+file), and S4 found no synthesized netlist for size, equiv and gatesim. The
+new netlist equals the old one. S5 ran alone on the same layout and ended
+**SIGNOFF PASS** with 29 checks passed, in 9 minutes.
+
 Not run
 -------
 
