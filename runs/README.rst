@@ -3,8 +3,9 @@ Runs
 
 Each layout run that decided something has a row here. The records beside
 this file give the failing paths, the cause and the fix:
-``engine_placement.rst`` (P runs), ``tracker_placement.rst`` (T runs) and
-``signoff_engine.rst`` (S runs, the engine's whole sign-off). Timing is at the
+``engine_placement.rst`` (P runs), ``tracker_placement.rst`` (T runs),
+``signoff_engine.rst`` (S runs, the engine's whole sign-off) and
+``signoff_tracker.rst`` (U runs, the top's). Timing is at the
 slow corner with 5% derates and the clock uncertainty, with ideal clocks up
 to placement and the built tree after it. Hold is the worst hold slack at the
 stage reached. Overflow is that of global routing, DRC the router's count
@@ -39,6 +40,8 @@ T9     tracker  55bbdf5                    placement       +0.336    0         -
 T10    tracker  55bbdf5                    clock tree      -0.005    -0.005    +0.100    n/a       n/a    n/a
 T11    tracker  55bbdf5                    route           +0.41     0         -0.10     0         0      n/a
 T12    tracker  55bbdf5                    GDS             +0.12     0         +0.11     0         0      7,649,588
+U1     tracker  T12                        sign-off        -0.041    -0.555    -0.180    n/a       0      n/a
+T13    tracker  adfc11f                    GDS             +0.33     0         +0.14     1         0      7,645,978
 =====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,
@@ -53,3 +56,8 @@ hold repair after the tree is to mend. T10 to T12 build the top's reset and
 scan enable trees by region, build the clock tree without timing and raise
 the hold margin to 0.25 ns. T12 is taken to GDS by ``make finish-tracker``
 with the figures of the flow's final report.
+
+T13 is the top after the fixes that U1 called for: a reset synchronizer for
+the east strip, a second antenna repair with a margin of 30% after global
+routing, which added 5 diodes, and delay cells on the scan inputs. The
+flow's final report gives +0.33 ns of setup slack and +0.14 ns of hold.
