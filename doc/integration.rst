@@ -10,20 +10,27 @@ Views
 -----
 
 ``make views`` builds the hand-off views of both levels into
-``build/views/``:
+``build/views/``, where LEVEL is ``tracker`` or ``engine`` and CORNER is
+``slow``, ``typ`` or ``fast``. Run it after both levels have been signed
+off, because the SPEF files are sign-off's extraction.
 
 =====================  ==============================================
-View                   Contents
+View                   Files
 =====================  ==============================================
 GDS                    ``tracker.gds``, ``engine.gds``
-LEF                    abstracts of both levels
-Liberty                timing views of both levels at the slow, typical
-                       and fast corners, each written in a session of
-                       its own
-Netlist                the routed Verilog netlists
-SPEF                   extracted parasitics for each corner
-SDC                    the constraints of each level by mode
+LEF                    ``LEVEL.lef``, abstracts of both levels
+Liberty                ``LEVEL_CORNER.lib``, each corner written in a
+                       session of its own, from the functional
+                       constraints without the input drivers
+Netlist                ``LEVEL.v``, the routed Verilog netlists
+SPEF                   ``LEVEL_CORNER.spef``, extracted parasitics
+SDC                    ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
 =====================  ==============================================
+
+The engine's views are the ones that the top was built and signed off
+with. The SDC files source ``/opt/signoff/sdc.tcl``, which places the port
+budgets at the clock tree's mean arrival, so a tool that reads them needs
+that file.
 
 Constraints by mode live in ``constraints/``: ``tracker_func.sdc`` and
 ``tracker_shift.sdc`` for the block, and ``engine_func.sdc`` and

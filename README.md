@@ -46,6 +46,9 @@ their versions and the step that each one runs.
     make finish-engine   # the engine to GDS (also finish-tracker)
     make scan-engine     # scan shift through every chain (also scan-tracker)
     make xstate          # four-state simulation from an unknown start
+    make flat-timing     # the top and its four engines timed flat
+    make views           # hand-off views of both levels in build/views/
+    make signoff         # both levels from RTL to sign-off, with every check
 
 `make test` runs the unit benches, the sign-off command's function checks
 with coverage and mutants at both levels, the engine through global
