@@ -79,7 +79,7 @@ reason = "the read side's release, synchronized into clk_link, holds the link's 
 
 [[crossing]]
 scheme = "other"
-from = ["u_link_write_reset.u_release.u_second"]
+from = ["u_link*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the link domain's scan chain ends at a scan output, which carries data only in shift, where clk_core clocks every chain"

@@ -79,7 +79,8 @@ export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.25
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/routing_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/tracker_route_prep.tcl
+export ROUTING_LAYERS_TCL = $(HOOKS)/routing_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/antenna_margin.tcl
 
 # Finishing
