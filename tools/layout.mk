@@ -167,3 +167,11 @@ picture-engine: runs/engine_placed.png
 FORCE:
 
 $(call layout_stamps,tracker)/synth.hash: $(LAYOUT_VIEWS)/engine.lef
+
+# Picture of the routed top
+runs/tracker_routed.png: $(call layout_stamps,tracker)/finish.done
+	LEFS="$(LAYOUT_LEFS.tracker)" DEF=$(call layout_results,tracker)/6_final.def IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_splash flow/scripts/picture.tcl
+
+.PHONY: picture-tracker
+picture-tracker: runs/tracker_routed.png
