@@ -42,6 +42,8 @@ T11    tracker  55bbdf5                    route           +0.41     0         -
 T12    tracker  55bbdf5                    GDS             +0.12     0         +0.11     0         0      7,649,588
 U1     tracker  T12                        sign-off        -0.041    -0.555    -0.180    n/a       0      n/a
 T13    tracker  adfc11f                    GDS             +0.33     0         +0.14     1         0      7,645,978
+U2     tracker  T13                        sign-off        n/a       n/a       -0.429    n/a       n/a    n/a
+T14    tracker  adfc11f (flow 68a1beb)     GDS             +0.36     0         +0.09     4         0      7,658,724
 =====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,
@@ -61,3 +63,9 @@ T13 is the top after the fixes that U1 called for: a reset synchronizer for
 the east strip, a second antenna repair with a margin of 30% after global
 routing, which added 5 diodes, and delay cells on the scan inputs. The
 flow's final report gives +0.33 ns of setup slack and +0.14 ns of hold.
+
+U2 was stopped once its timing, antenna and crossing checks had failed,
+so that the flow could run again; ``runs/signoff_tracker.rst`` gives its
+findings. T14 adds a diode beside each of the 1,020 engine inputs before
+routing, and hold margins in the flow that stand for shift mode at the link
+and scan inputs.

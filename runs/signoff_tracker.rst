@@ -59,6 +59,35 @@ of 30%.
 ``levels``: the engine's bench files include the top's RTL, which changed
 after S3, so the engine is signed off again on the same layout.
 
+Second run
+----------
+
+U2 ran on the top of T13, with the engine signed off again (S5). Levels and
+the recovery path passed. It was stopped after its timing, antenna and
+crossing checks had reported, so that the flow could run again::
+
+    fail nets: 11 nets break an antenna rule: engine_wbus_data[32] on Metal4
+      at u_engine1/wbus_data[0] (ratio 407.22, at most 200.00) ...
+    fail hold/shift/slow_1p08V_125C: -0.42917 ns (at least 0),
+      scan_in[19] to u_link1.pin_data[17]$_DFF_P_/SCD; 23 of 8742 endpoints miss
+    fail unlisted/func: u_link0.pin_data[14] (clk_link) to scan_out[19] (clk_core)
+
+The antenna repair after global routing helped, but detailed routing made
+new long runs into the engines' pins. A diode now sits beside each engine
+input before routing (1,020 of them).
+
+Repair had replaced the delay cell at ``scan_in[19]`` with two inverters,
+and the link inputs missed hold in shift by up to 0.09 ns. The flow repairs
+hold in func only, where the link registers are clocked by ``clk_link``; in
+shift they are clocked by ``clk_core`` through the clock mux, about 0.8 ns
+after the core's mean arrival. The flow now gives the link inputs a min
+input delay of -0.4 ns and the scan inputs one of -1.0 ns against
+``clk_link``, so that hold repair adds that much delay. Sign-off still
+times each mode with the committed constraints.
+
+The stitching put another register at the end of the link chain, so the
+crossing entry for the chain's end now names the link registers by prefix.
+
 Surviving mutants
 -----------------
 
