@@ -7,8 +7,10 @@ floorplan, timing budgets across the engine boundary and the corners, the
 clock and power plans, and the design's own hazards. Each row gives the
 failing case, its severity, the fix now in the specification (or the reason
 for none), and the bench run or flow run that covers it. Rows R16 to R20 are
-cases found by a second reading of the plan, and rows R21 onwards were found
-while the RTL was written.
+cases found by a second reading of the plan, rows R21 to R24 were found
+while the RTL was written, and rows R25 and R26 came from the layout runs
+and changed the reset and event paths; they were worked through the same
+way.
 
 Bench runs are named by their plusargs (``test=workload`` and so on) and are
 listed in ``design.json``.
@@ -214,3 +216,23 @@ listed in ``design.json``.
        bank against 256. The limit is stated in the specification's
        throughput section.
      - ``test=workload`` runs at 64 hits for 64 seeds.
+   * - R25
+     - serious
+     - The end of an event went from the dispatcher in the west strip to the
+       merge in the east strip in one cycle, and placement could not close
+       it across the die (-1.364 ns at the top's placement).
+     - The end of each event reaches the merge and the engines' close
+       through a register of its own. The close can then follow the next
+       event's first seed to an engine by a cycle, which the engine allows.
+     - ``test=events`` and ``test=workload``; top placement, run T9.
+   * - R26
+     - serious
+     - One core reset synchronizer released every register of the top and
+       the engines across a die of 4.5 x 3.0 mm, and missed recovery by up
+       to 1 ns after routing.
+     - Each engine, with its boundary registers, and the east strip have a
+       reset synchronizer of their own on the reset pin. Their releases may
+       differ by a cycle, and nothing crosses between them for 256 cycles
+       after a reset.
+     - ``test=resets``; the top's sign-off runs U1 to U3 (recovery met from
+       U2 on).

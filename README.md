@@ -8,29 +8,31 @@ leave on one 32-bit stream. The block is built for IHP SG13G2 at 137.5 MHz,
 with about 108,000 cells before the clock tree and 18 two-port SRAMs, and the
 same RTL is synthesized for sky130 as a reference.
 
-![Placed engine](runs/engine_placed.png)
+![Routed top with its four engines](runs/tracker_routed.png)
 
-The design is **not signed off**. Every open item is listed in
-`signoff/pending` with its figure. The function checks pass at both levels,
-the engine has been taken to GDS and through a whole sign-off run, and the
-top has been placed at the real clock.
+The design is **not signed off**. The engine passes its whole sign-off run
+(SIGNOFF PASS). The top's latest whole run still fails its antenna,
+electrical and slack checks, and every open item is listed in
+`signoff/pending` with its figure. The RTL is not frozen yet.
 
 ## Targets and results
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core`, engine | 7.27 ns | +0.64 ns worst setup slack after routing, flow's report | run P9, `runs/README.rst` |
-| Clock `clk_core`, top | 7.27 ns | +0.336 ns worst slack after placement | run T9, `runs/README.rst` |
+| Clock `clk_core`, engine | 7.27 ns | setup +0.596 ns, hold +0.012 ns at sign-off | S5 |
+| Clock `clk_core`, top | 7.27 ns | setup met in func; hold in shift -0.151 ns at `scan_in[19]` | U3 |
 | Block throughput | at most 4.0 cycles a candidate | 4.000 | bench `test=workload` |
 | Per-layer step | at most 16 cycles | 16 | every bench run |
 | Seed to track | at most 140 cycles | 137 | bench `test=latency` |
-| Engine size | about 16,500 cells (first plan) | 22,342 cells at `CONTEXTS` = 10 | `make synth-engine` |
-| Top's own size | about 12,000 cells (first plan) | 17,713 cells | `make synth-tracker` |
-| Engine utilization | 52% at the floorplan | 51.95% | `make check-floorplan-engine` |
-| Top outline | 1.5:1, channels at most 25 um | 1.500, channels 20.16 um | `make check-floorplan-tracker` |
-| sky130 netlist | passes the same testbench | 12 of 12 runs, same figures | `bash tests/gates/sky130/run.sh` |
-| Static IR drop | 1.0% top plus 1.5% engine | engine within its limit; top not run | `runs/signoff_engine.rst` |
-| Sign-off | SIGNOFF PASS at both levels | engine: see `runs/signoff_engine.rst`; top: function only | `signoff run` |
+| Engine size | about 16,500 cells (first plan) | 22,338 cells at `CONTEXTS` = 10 | S5 |
+| Top's own size | about 12,000 cells (first plan) | 17,851 cells | U3 |
+| Engine utilization | 52% at the floorplan | 51.95% | P10 |
+| Top outline | 1.5:1, channels at most 25 um | 1.500, channels 20.16 um | T14 |
+| Static IR drop | 1.5% engine plus 1.0% top | 0.066% engine, 0.92% top | S5, U3 |
+| sky130 netlist | passes the same testbench | 12 of 12 runs, same figures | `tests/gates/sky130` |
+| Sign-off | SIGNOFF PASS at both levels | engine PASS; top FAIL (antenna, electrical, slack) | S5, U3 |
+
+Runs are listed in `runs/README.rst`, with a record of each in `runs/`.
 
 ## Using the repository
 
