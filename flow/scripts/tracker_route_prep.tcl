@@ -28,5 +28,10 @@ foreach inst [$block getInsts] {
 }
 puts "Antenna diodes at the engines' inputs: $count"
 global_connect
+
+# Repair the loads that the diodes add
+# One repeater drove 380 fF against the limit of 300 once its diodes were in.
+repair_design
+global_connect
 detailed_placement
 check_placement

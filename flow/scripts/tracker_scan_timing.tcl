@@ -16,4 +16,4 @@ set_false_path -hold -from [get_ports scan_en]
 source /opt/signoff/sdc.tcl
 set link_hold [at_mean_arrival clk_link]
 set_input_delay {*}$link_hold -min -0.4 [get_ports {link0_data* link0_valid link1_data* link1_valid}]
-set_input_delay {*}$link_hold -min -1.0 -add_delay [get_ports scan_in*]
+set_input_delay {*}$link_hold -min -1.6 -add_delay [get_ports scan_in*]
