@@ -81,12 +81,38 @@ and the link inputs missed hold in shift by up to 0.09 ns. The flow repairs
 hold in func only, where the link registers are clocked by ``clk_link``; in
 shift they are clocked by ``clk_core`` through the clock mux, about 0.8 ns
 after the core's mean arrival. The flow now gives the link inputs a min
-input delay of -0.4 ns and the scan inputs one of -1.0 ns against
-``clk_link``, so that hold repair adds that much delay. Sign-off still
+input delay of -0.4 ns and the scan inputs one of -1.0 ns (later -1.6 ns)
+against ``clk_link``, so that hold repair adds that much delay. Sign-off still
 times each mode with the committed constraints.
 
 The stitching put another register at the end of the link chain, so the
 crossing entry for the chain's end now names the link registers by prefix.
+
+Third run
+---------
+
+U3 ran whole with ``--record`` on the top of T14 and ended SIGNOFF FAIL with
+27 checks passed and three failed. Levels, DRC, LVS, crossings and the
+recovery paths passed; setup slack was +0.238 ns, the drop 0.873% at
+168.6 mW.
+
+=============  ==========================================================
+Check          U3
+=============  ==========================================================
+antenna        FAIL: 8 nets into the engines' pins, ratios up to 400
+electrical     FAIL: one repeater at 380 fF against 300 (slow corner)
+slack          FAIL: hold in shift -0.151 ns (fast) at ``scan_in[19]``;
+               removal in shift -0.012 ns (fast) at the core reset's
+               synchronizer
+=============  ==========================================================
+
+The diodes protect the nets that reach an engine pin from below, but some
+routes still come down to the pins on Metal4 from Metal5, and that Metal4
+piece sees no diode while it is etched. The repeater at 380 fF drives nets
+whose diodes were added after repair. The margin of -1.0 ns at the scan
+inputs was not enough for ``scan_in[19]``. T15 widens that margin to
+-1.6 ns and repairs the loads after the diodes go in; the antenna and
+removal misses have no fix yet.
 
 Surviving mutants
 -----------------
