@@ -46,6 +46,7 @@ U2     tracker  T13                        sign-off        n/a       n/a       -
 T14    tracker  adfc11f (flow 68a1beb)     GDS             +0.36     0         +0.09     4         0      7,658,724
 U3     tracker  T14                        sign-off        +0.238    0         -0.151    n/a       0      n/a
 T15    tracker  adfc11f (flow 8abbf00)     GDS             +0.63     0         +0.15     2         0      7,656,545
+U4     tracker  T15                        sign-off        +0.559    0         -0.188    n/a       0      n/a
 =====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,

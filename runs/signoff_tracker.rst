@@ -114,6 +114,23 @@ inputs was not enough for ``scan_in[19]``. T15 widens that margin to
 -1.6 ns and repairs the loads after the diodes go in; the antenna and
 removal misses have no fix yet.
 
+Fourth run
+----------
+
+U4 ran whole with ``--record`` on the top of T15 and ended SIGNOFF FAIL in
+27 minutes. The repair after the diodes cleared the capacitance miss, and
+the shift removal miss at the core reset's synchronizer was gone too. Setup
+slack was +0.559 ns and the drop 0.793% at 168.6 mW. Two items stay open:
+
+* antenna: 5 nets into the engines' pins, ratios up to 264 against 200.
+* slack: hold in shift -0.188 ns (slow corner) from ``scan_in[19]`` to the
+  link chain's first register. The wider margin did not reach this path:
+  the flow's hold repair left it at two inverters, and why it did so was not
+  found in this round.
+
+Its two other failures were pending rows for the capacitance and removal
+misses that it no longer found; those rows are removed.
+
 Surviving mutants
 -----------------
 

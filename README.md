@@ -11,26 +11,26 @@ same RTL is synthesized for sky130 as a reference.
 ![Routed top with its four engines](runs/tracker_routed.png)
 
 The design is **not signed off**. The engine passes its whole sign-off run
-(SIGNOFF PASS). The top's latest whole run still fails its antenna,
-electrical and slack checks, and every open item is listed in
-`signoff/pending` with its figure. The RTL is not frozen yet.
+(SIGNOFF PASS). The top's latest whole run still fails its antenna and slack
+checks, and every open item is listed in `signoff/pending` with its figure.
+The RTL is not frozen yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock `clk_core`, engine | 7.27 ns | setup +0.596 ns, hold +0.012 ns at sign-off | S5 |
-| Clock `clk_core`, top | 7.27 ns | setup met in func; hold in shift -0.151 ns at `scan_in[19]` | U3 |
+| Clock `clk_core`, top | 7.27 ns | setup met; hold in shift -0.188 ns at `scan_in[19]` | U4 |
 | Block throughput | at most 4.0 cycles a candidate | 4.000 | bench `test=workload` |
 | Per-layer step | at most 16 cycles | 16 | every bench run |
 | Seed to track | at most 140 cycles | 137 | bench `test=latency` |
 | Engine size | about 16,500 cells (first plan) | 22,338 cells at `CONTEXTS` = 10 | S5 |
-| Top's own size | about 12,000 cells (first plan) | 17,851 cells | U3 |
+| Top's own size | about 12,000 cells (first plan) | 17,864 cells | U3 |
 | Engine utilization | 52% at the floorplan | 51.95% | P10 |
 | Top outline | 1.5:1, channels at most 25 um | 1.500, channels 20.16 um | T14 |
-| Static IR drop | 1.5% engine plus 1.0% top | 0.066% engine, 0.92% top | S5, U3 |
+| Static IR drop | 1.5% engine plus 1.0% top | 0.066% engine, 0.79% top | S5, U4 |
 | sky130 netlist | passes the same testbench | 12 of 12 runs, same figures | `tests/gates/sky130` |
-| Sign-off | SIGNOFF PASS at both levels | engine PASS; top FAIL (antenna, electrical, slack) | S5, U3 |
+| Sign-off | SIGNOFF PASS at both levels | engine PASS; top FAIL (antenna, slack) | S5, U4 |
 
 Runs are listed in `runs/README.rst`, with a record of each in `runs/`.
 
