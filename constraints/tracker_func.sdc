@@ -53,11 +53,13 @@ set_output_delay {*}$outside -max 2.9 $track_out
 set_output_delay {*}$outside -min 0.0 $track_out
 
 # Scan data, south edge (clk_core)
-# The scan ports carry nothing in operation, but the chain ends are still timed. A budget of 2.0 ns leaves
-# the top's wires time to reach the far engines.
+# The scan ports carry nothing in operation, but the chain ends are still timed. The inputs are held still in
+# operation, so their budget is only 0.5 ns. That leaves the head of the link domain's chain room, within the
+# crossing bound below, for the hold delay that it needs in shift, where it is clocked through the clock mux.
+# The outputs keep 2.0 ns, which leaves the top's wires time from the far engines.
 set scan_in [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
-set_input_delay {*}$outside -max 2.0 $scan_in
+set_input_delay {*}$outside -max 0.5 $scan_in
 set_input_delay {*}$outside -min 0.0 $scan_in
 set_output_delay {*}$outside -max 2.0 $scan_out
 set_output_delay {*}$outside -min 0.0 $scan_out

@@ -35,11 +35,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan registers are swapped in after the floorplan and stitched after global placement"
 
-# Test and other ports in func: scan data is timed against clk_core
+# Test and other ports in func: scan data is timed against clk_core, and the
+# scan inputs are held still in operation
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 0.5]
 output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 20

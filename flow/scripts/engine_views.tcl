@@ -9,8 +9,15 @@ read_db $::env(VIEW_DB)
 # driver into every arc
 set ::env(ENGINE_VIEWS) 1
 read_sdc $::env(VIEW_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+
+# Read the extracted parasitics of a routed engine, else estimate them
+set spef [file rootname $::env(VIEW_DB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Propagate the clock once the engine has its tree, so that the view carries
 # the tree's latency for the top to balance against

@@ -2,15 +2,14 @@
 
 source $::env(ROUTING_LAYERS_TCL)
 
-# Protect the engines' inputs
-# Sign-off's antenna check reads the gate area of the engines' input pins
-# from their abstract and failed nets that the router's own check passed.
-# A diode beside each engine input, placed before routing, protects them.
+# Protect the memories' inputs
+# A diode beside each memory input, placed before routing, protects it. The
+# engines' inputs have buffers beside them from placement on.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $::env(ENGINE_MASTER)} {
     continue
   }
   foreach pin [$inst getITerms] {
@@ -18,7 +17,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || ![$pin isInputSignal] || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set diode [odb::dbInst_create $block $diode_master "engine_diode_$count"]
+    set diode [odb::dbInst_create $block $diode_master "memory_diode_$count"]
     [$diode findITerm A] connect $net
     set box [$pin getBBox]
     $diode setLocation [$box xMin] [$box yMin]
@@ -26,8 +25,40 @@ foreach inst [$block getInsts] {
     incr count
   }
 }
-puts "Antenna diodes at the engines' inputs: $count"
+puts "Antenna diodes at the memories' inputs: $count"
 global_connect
+
+# Take the buffers off the reset pins' nets
+# Each round of repair added buffers to the nets from the two reset pins to
+# the synchronizers across the die. rst_core_n reached the east strip's
+# synchronizer through 53 of them, in clumps of up to 11 small buffers at
+# one place, and missed its bound of 7.0 ns. The repair below then buffers
+# each of these nets once, from its pin.
+set reset_buffers {}
+foreach port [get_ports {rst_core_n rst_link_n}] {
+  set nets [list [[$block findBTerm [get_full_name $port]] getNet]]
+  while {[llength $nets] > 0} {
+    set further {}
+    foreach net $nets {
+      foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isInputSignal] && [regexp {_buf_\d+$} [[$inst getMaster] getName]]} {
+          lappend reset_buffers [$inst getName]
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend further [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $further
+  }
+}
+puts "Buffers taken off the reset pins' nets: [llength $reset_buffers]"
+if {[llength $reset_buffers] > 0} {
+  remove_buffers {*}$reset_buffers
+}
 
 # Repair the loads that the diodes add
 # One repeater drove 380 fF against the limit of 300 once its diodes were in.

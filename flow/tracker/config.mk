@@ -57,7 +57,10 @@ export POST_PDN_TCL = $(HOOKS)/floorplan_report.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(HOOKS)/tracker_pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_chains.tcl
+# tracker_global_place.tcl runs scan_chains.tcl, then buffers the engines' inputs
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/tracker_global_place.tcl
+export ENGINE_MASTER = engine
+export ENGINE_INPUT_BUFFER = sg13g2_buf_4
 export SCAN_STITCH_TCL = $(HOOKS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export FANOUT_TREES_TCL = $(HOOKS)/tracker_trees.tcl
