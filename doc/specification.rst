@@ -14,7 +14,7 @@ same RTL is synthesized for sky130_fd_sc_hd as a reference netlist, which
 runs the same cycle counts at 80 MHz and must pass the same testbench.
 
 The formats of every stream word, the ports and the outcome of every
-contention are given in the interface description (doc/interface.rst). This
+contention are given in the interface description. This
 document gives the function, the arithmetic, the timing of the step
 pipeline, the resets, and the floorplan and clocking.
 
@@ -603,3 +603,13 @@ Figure                              Measured                                    
 ``step_cycles``                     every run, the longest step interval in any record   16
 ``seed_to_track_cycles``            latency run only, seed in to first track word        140
 ==================================  ===================================================  =======
+
+RTL freeze
+----------
+
+The RTL and the testbench are frozen at commit adfc11f. Both levels sign off
+on that RTL (engine run S5, top run U5), the review table has no open item
+that calls for an RTL change, and coverage stands at 100% of lines and 99.4%
+of branches. From this point on, an RTL change needs a reason from a report,
+a review or a failing test, and its commit must state that reason. Changes
+to the layout scripts, constraints and documents are not affected.

@@ -47,6 +47,11 @@ T14    tracker  adfc11f (flow 68a1beb)     GDS             +0.36     0         +
 U3     tracker  T14                        sign-off        +0.238    0         -0.151    n/a       0      n/a
 T15    tracker  adfc11f (flow 8abbf00)     GDS             +0.63     0         +0.15     2         0      7,656,545
 U4     tracker  T15                        sign-off        +0.559    0         -0.188    n/a       0      n/a
+T16    tracker  adfc11f (flow draft)       GDS             -0.22     -6.85     n/a       n/a       n/a    7,665,239
+T17    tracker  adfc11f (flow draft)       GDS             +0.07     0         n/a       n/a       n/a    n/a
+T18    tracker  adfc11f (flow draft)       GDS             +0.74     0         n/a       n/a       n/a    n/a
+T19    tracker  adfc11f (flow 0eff52a)     GDS             +0.59     0         +0.10     0         0      7,645,176
+U5     tracker  T19                        sign-off PASS   +0.282    0         +0.122    n/a       0      n/a
 =====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,
@@ -72,3 +77,14 @@ so that the flow could run again; ``runs/signoff_tracker.rst`` gives its
 findings. T14 adds a diode beside each of the 1,020 engine inputs before
 routing, and hold margins in the flow that stand for shift mode at the link
 and scan inputs.
+
+T16 to T19 take the top from U4 to a clean sign-off. The engine inputs get
+a buffer beside each pin in place of a diode, the strip regions are released
+once global placement is done, the reset pins' nets are rebuilt before
+global routing, and the scan inputs' func budget drops to 0.5 ns, so that
+the hold delay that shift needs at the link chain's head fits the crossing
+bound. T16 to T18 ran with drafts of the flow scripts that commit 0eff52a
+holds in their final form, as T19 does; ``runs/tracker_placement.rst`` gives
+what each of them found. U5 is the whole sign-off of T19, run with
+``--record``: SIGNOFF PASS in 28 minutes.
+

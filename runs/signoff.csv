@@ -18,16 +18,16 @@ engine,wire_length_um,1.36385e+06
 tracker,bench_candidate_interval_cycles,4
 tracker,bench_seed_to_track_cycles,137
 tracker,bench_step_cycles,16
-tracker,cell_area_um2,510258
+tracker,cell_area_um2,498889
 tracker,core_area_um2,1.3122e+07
 tracker,die_area_um2,1.34446e+07
 tracker,excepted_endpoints,248
 tracker,exceptions,10
-tracker,hold_slack_ns,-0.187639
+tracker,hold_slack_ns,0.121702
 tracker,max_delays_ns,7
 tracker,period_ns,7.27
-tracker,power_mw,168.57
-tracker,setup_slack_ns,0.558833
+tracker,power_mw,162.89
+tracker,setup_slack_ns,0.28163
 tracker,synth_cells,17864
 tracker,timed_endpoints,18554
-tracker,wire_length_um,4.03918e+06
+tracker,wire_length_um,3.52079e+06

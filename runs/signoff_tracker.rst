@@ -131,6 +131,38 @@ slack was +0.559 ns and the drop 0.793% at 168.6 mW. Two items stay open:
 Its two other failures were pending rows for the capacitance and removal
 misses that it no longer found; those rows are removed.
 
+Fifth run
+---------
+
+U5 ran whole with ``--record`` on the top of T19 and ended SIGNOFF PASS in
+28 minutes, 30 checks passed and none failed::
+
+    PASS  antenna      1 of 1 items passed, 186 s
+    PASS  slack        48 of 48 items passed, 267 s
+    PASS  clocks       13 of 13 items passed, 354 s
+    PASS  lvs          11 of 11 items passed, 1365 s
+    PASS  drc          3 of 3 items passed, 1640 s
+    SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=====================  ===============  ===============
+Figure                 U4               U5
+=====================  ===============  ===============
+Setup slack            +0.559 ns        +0.282 ns
+Hold slack             -0.188 ns        +0.122 ns
+Antenna                5 nets           0
+Port skew              within limit     0.113 ns
+Static drop            0.793%           0.094%
+Power                  168.6 mW         162.9 mW
+=====================  ===============  ===============
+
+The antenna misses went with a buffer beside each engine input, which
+leaves a short driven net at the pin. Shift hold at ``scan_in[19]`` is met
+since the scan inputs' func budget fell to 0.5 ns, which left room within
+the 7.0 ns crossing bound for the delay that shift needs. The worst setup
+path is now the core reset's bound into the east strip. The drop was read
+by the same check as in U4, with the same sources; why it fell from 0.793%
+to 0.094% was not analysed.
+
 Surviving mutants
 -----------------
 
@@ -161,5 +193,6 @@ Bit 3 of one magnitude comparison's equality (engine)  The equality only breaks 
 Not run
 -------
 
-Flat timing across the two levels, and the scan shift through the routed
-top, were not part of this run.
+Flat timing across the two levels and the scan shift through the top are
+the project's own scripts and ran outside U5: both passed on T19 (flat
+setup +0.358 ns, hold +0.024 ns; 21 of 21 shift runs).

@@ -231,3 +231,67 @@ own in the east region would take that net off the die. The hold margin of
 0.25 ns costs 4,010 buffers, and the clock tree still runs 11 to 20 levels
 deep. T4 and T5 used engine views without the engines' clock tree. Flat
 timing across the levels was not run, and sign-off was not run on T12.
+
+Engine input buffers, free regions and the reset pins (T16 to T19)
+-------------------------------------------------------------------
+
+U4 left two items open: antenna ratios up to 264 on Metal4 pieces that ran
+into engine input pins, and hold in shift at ``scan_in[19]``. Each of T16
+to T19 was taken to GDS by ``make finish-tracker ENGINE_VIEW_STAGE=6_final``
+and checked by ``signoff run --only antenna,slack`` (with ``electrical`` and
+``clocks`` from T18 on) in a folder of its own. The engine views now read the
+routed engine's SPEF in place of placement estimates.
+
+T16 replaced the diodes at the engine inputs by a ``sg13g2_buf_4`` beside
+each pin, kept from repair, so that the net at the pin is short and driven.
+Detailed placement then moved 260 of the 407 buffers more than 50 um, up to
+784 um, because legalization keeps cells that do not belong to a region out
+of it, and the strip regions reach the engines' keep-outs. One net still
+failed the antenna check (``u_engine3/wbus_data[17]``, ratio 247). The
+wider flow margin at the scan inputs gave ``scan_in[19]`` 4.5 ns of delay
+cells, and sign-off's func mode then failed that path's crossing bound of
+7.0 ns by 2.887 ns. Hold repair had also put two ``dlygate4sd3`` on
+``track_ready`` for a shortfall of 0.014 ns at the fast corner, and setup
+there missed by 0.24 ns::
+
+    2.79   u_ingest.stage_word[19]$_DFFE_PP_/CLK (reference)
+    5.73 v track_ready (in)
+    6.99 v hold14762/X (sg13g2_dlygate4sd3_1)
+    9.60   data arrival time
+   -0.22   slack (VIOLATED)
+
+T17 put the buffers into the region that they stand in, lowered the scan
+inputs' func budget from 2.0 to 0.5 ns (they are held still in operation),
+set the flow's hold margin for them to -0.5 ns against ``clk_link``, and
+asks 0.2 ns less hold of ``track_ready`` in the flow only. Antenna and shift
+hold passed. The core reset's recovery at the east strip's synchronizer
+then failed by 0.113 ns: its net from the pin had collected 53 repeaters,
+in clumps of up to 11 ``buf_1`` at one place, from the successive repairs.
+
+T18 takes every buffer off the two reset pins' nets before global routing,
+so that the repair after it buffers each net once (48 removed). The flow's
+final slack rose to +0.74 ns and slack passed, but the clocks check failed
+port skew: ``u_ingest.stage_word[6]``, the register at ``scan_out[17]``,
+arrived 0.71 ns after the mean against a limit of 0.5 ns. Its clock tree
+leaf stood 790 um away, just outside the west strip region, where
+legalization had pushed it.
+
+T19 releases both strip regions once global placement is done, after they
+have placed the units. Clock leaves and repair buffers now stay where they
+are put, the engine input buffers lie within 41 um of their pins, and the
+tree's repair reached +0.543 ns with 3,828 hold buffers. All four checks
+passed.
+
+=====  ===========================================  ========  ========  ========  ===========================
+run    change                                       tree      route     hold      sign-off checks run
+=====  ===========================================  ========  ========  ========  ===========================
+T16    buffers at engine inputs, SPEF engine views  n/a       -0.22     n/a       antenna 1 net, setup -2.887
+T17    buffers in regions, scan budget 0.5 ns       +0.010    +0.07     n/a       recovery -0.113
+T18    reset pins' nets rebuilt                     n/a       +0.74     n/a       port skew 0.713 ns
+T19    regions released after global placement      +0.543    +0.59     +0.10     all four pass
+=====  ===========================================  ========  ========  ========  ===========================
+
+Tree is the worst setup slack after ``cts_repair.tcl`` where its log was
+read, route and hold the flow's final report. The partial sign-off runs
+of T16 to T19 are not in the runs table, since each ran only the checks
+named here.

@@ -10,29 +10,56 @@ same RTL is synthesized for sky130 as a reference.
 
 ![Routed top with its four engines](runs/tracker_routed.png)
 
-The design is **not signed off**. The engine passes its whole sign-off run
-(SIGNOFF PASS). The top's latest whole run still fails its antenna and slack
-checks, and every open item is listed in `signoff/pending` with its figure.
-The RTL is not frozen yet.
+Both levels pass their whole sign-off runs (SIGNOFF PASS: engine run S5,
+top run U5), and the project's own checks pass on that layout: scan shift
+through every chain, the four-state run, flat timing across the levels, the
+static drop budget and the sky130 netlist on the testbench. The pending list
+in `signoff/pending` is empty. The RTL is frozen at commit adfc11f (see the
+specification, section RTL freeze).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock `clk_core`, engine | 7.27 ns | setup +0.596 ns, hold +0.012 ns at sign-off | S5 |
-| Clock `clk_core`, top | 7.27 ns | setup met; hold in shift -0.188 ns at `scan_in[19]` | U4 |
+| Clock `clk_core`, top | 7.27 ns | setup +0.282 ns, hold +0.122 ns at sign-off | U5 |
 | Block throughput | at most 4.0 cycles a candidate | 4.000 | bench `test=workload` |
 | Per-layer step | at most 16 cycles | 16 | every bench run |
 | Seed to track | at most 140 cycles | 137 | bench `test=latency` |
 | Engine size | about 16,500 cells (first plan) | 22,338 cells at `CONTEXTS` = 10 | S5 |
-| Top's own size | about 12,000 cells (first plan) | 17,864 cells | U3 |
+| Top's own size | about 12,000 cells (first plan) | 17,864 cells | U5 |
 | Engine utilization | 52% at the floorplan | 51.95% | P10 |
 | Top outline | 1.5:1, channels at most 25 um | 1.500, channels 20.16 um | T14 |
-| Static IR drop | 1.5% engine plus 1.0% top | 0.066% engine, 0.79% top | S5, U4 |
+| Static IR drop | 1.5% engine plus 1.0% top | 0.066% engine, 0.094% top | S5, U5 |
 | sky130 netlist | passes the same testbench | 12 of 12 runs, same figures | `tests/gates/sky130` |
-| Sign-off | SIGNOFF PASS at both levels | engine PASS; top FAIL (antenna, slack) | S5, U4 |
+| Flat timing | both levels flat, both modes, slow and fast | setup +0.358 ns, hold +0.024 ns | `make flat-timing` on T19 |
+| Sign-off | SIGNOFF PASS at both levels | engine PASS, top PASS | S5, U5 |
 
 Runs are listed in `runs/README.rst`, with a record of each in `runs/`.
+The smallest margins are the engine's own hold at the fast corner (+0.012 ns
+alone, +0.024 ns in flat timing) and the top's setup on the core reset's
+bound into the east strip (+0.282 ns).
+
+## Kit port
+
+The wrappers in `rtl/kit/` are the only files that differ between the kits.
+
+| Wrapper | sky130 reference | IHP SG13G2 |
+|---|---|---|
+| `sram_2port_256x32` | `sky130_sram_1kbyte_1rw1r_32x256_8` | `RM_IHPSG13_2P_256x32_c2_bm_bist` |
+| `clock_gate` | `sky130_fd_sc_hd__sdlclkp_1` | `sg13g2_slgcp_1` |
+| `clock_mux` | `sky130_fd_sc_hd__mux2_1` | `sg13g2_mux2_1` |
+| `synchronizer` | two `sky130_fd_sc_hd__dfrtp_1` | two `sg13g2_dfrbp_1` |
+
+| Netlist | Cells |
+|---|---|
+| sky130, whole block synthesized flat | 74,331 (21,573 registers) |
+| IHP, engine (each of four) | 22,338 |
+| IHP, top's own | 17,864 |
+
+The sky130 count is of one flat netlist, so synthesis shares logic that the
+IHP levels keep apart, and the two counts are not a like-for-like
+comparison.
 
 ## Using the repository
 
