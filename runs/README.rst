@@ -88,3 +88,11 @@ holds in their final form, as T19 does; ``runs/tracker_placement.rst`` gives
 what each of them found. U5 is the whole sign-off of T19, run with
 ``--record``: SIGNOFF PASS in 28 minutes.
 
+``make signoff`` then ran whole twice at commit 984b45f. On the kept build
+it reused the layouts and ran both sign-offs and every own script in 52
+minutes. From a clean clone, with an empty build folder, it rebuilt both
+levels from RTL to GDS and took 54 minutes. Both ended with ``engine:
+SIGNOFF PASS``, ``tracker: SIGNOFF PASS`` and ``SIGNED OFF: every step
+passed``, and in the clean run the sign-off check ``record`` found every
+main figure of both levels within 2% of ``runs/signoff.csv``.
+

@@ -14,8 +14,10 @@ Both levels pass their whole sign-off runs (SIGNOFF PASS: engine run S5,
 top run U5), and the project's own checks pass on that layout: scan shift
 through every chain, the four-state run, flat timing across the levels, the
 static drop budget and the sky130 netlist on the testbench. The pending list
-in `signoff/pending` is empty. The RTL is frozen at commit adfc11f (see the
-specification, section RTL freeze).
+in `signoff/pending` is empty. `make signoff` from a clean clone rebuilt
+both levels to GDS and ended with every step passed, so the block is signed
+off. The RTL is frozen at commit adfc11f (see the specification, section RTL
+freeze).
 
 ## Targets and results
 
