@@ -23,3 +23,9 @@ ir_drop_pct = 1.5                    # the engine's share of 2.5% per rail; the 
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline at RTL freeze: a rectangle at 52% starting utilization with its four
+# banks (1,446.24 x 1,202.04 um from the first synthesis after the scan swap)
+[[goal]]
+figure = "die_area_um2"
+max = 1740000

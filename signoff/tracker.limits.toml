@@ -83,3 +83,10 @@ max = 16
 [[goal]]
 figure = "bench_max_seed_to_track_cycles"
 max = 140
+
+# Outline at RTL freeze: a 1.5:1 rectangle around the 2 x 2 engine array
+# (2,912.64 x 2,424.24 um with its channels) and routing bands of about
+# 120 um; the top's own cells and both buffer memories fit the strips
+[[goal]]
+figure = "die_area_um2"
+max = 11000000
