@@ -24,11 +24,13 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
 # Floorplan
+export LAYER_PARASITICS_FILE = $(HOOKS)/layer_rc.tcl
 export PRE_FLOORPLAN_TCL = $(HOOKS)/engine_outline.tcl
 export OUTLINE_UTILIZATION = 0.52
 export OUTLINE_MARGIN = 10
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
-export SCAN_TIMING_TCL = $(HOOKS)/scan_timing.tcl
+export SCAN_TIMING_TCL = $(HOOKS)/engine_scan_timing.tcl
+export SCAN_ENABLE_TCL = $(HOOKS)/scan_timing.tcl
 export SCAN_ENABLE_DELAY = 0.0
 export MAKE_TRACKS = $(HOOKS)/tracks.tcl
 export FASTROUTE_TCL = $(HOOKS)/routing_layers.tcl
@@ -67,6 +69,11 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/routing_layers.tcl
+# Sign-off times the slow corner at maximum and the fast corner at minimum
+# capacitance, 12% either side of the nominal extraction on this kit
+export POST_DETAIL_ROUTE_TCL = $(HOOKS)/route_repair.tcl
+export ROUTE_RC_SCALES = slow 1.12 fast 0.88
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
