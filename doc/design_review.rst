@@ -10,7 +10,10 @@ for none), and the bench run or flow run that covers it. Rows R16 to R20 are
 cases found by a second reading of the plan, rows R21 to R24 were found
 while the RTL was written, and rows R25 and R26 came from the layout runs
 and changed the reset and event paths; they were worked through the same
-way.
+way. Rows R27 to R33 come from a review of the top level's second outline,
+which sizes the bands from the nets that cross them and stands the buffer
+memories upright in the strips, read against the requirements alone by a
+reviewer who had no part in it.
 
 Bench runs are named by their plusargs (``test=workload`` and so on) and are
 listed in ``design.json``.
@@ -236,3 +239,55 @@ listed in ``design.json``.
        after a reset.
      - ``test=resets``; the top's sign-off runs U1 to U3 (recovery met from
        U2 on).
+   * - R27
+     - serious
+     - Upright, the buffer memories' Metal2 pin squares lie under the
+       memory's Metal3 blockage, so every one of the 372 pins must leave on
+       Metal2 running east to west. No run had shown that, and the area goal
+       leaves no room for a memory lying flat.
+     - No change. The layout run of the new outline routes every memory pin.
+       The specification's floorplan section says how the pins are reached.
+     - Top run T20: detailed routing with no violation; sign-off run U6
+       (routing, DRC and LVS).
+   * - R28
+     - minor
+     - The section named R90 or R270 for both memories, and the other choice
+       turns 372 pins against the die's edge.
+     - Seed buffer R90, track buffer R270, named in the specification.
+     - Floorplan check ``make check-floorplan-tracker``, and its bad case
+       with the seed buffer turned (``make check-floorplan-fails``).
+   * - R29
+     - minor
+     - The count of nets across a band left out the far engine's clock and
+       the east strip's own clock, reset, test controls and scan chain:
+       148 nets, not 142.
+     - Table corrected. 148 nets need 80 um at half fill, within the
+       93 um of a band of 103.32 um less the keep-out.
+     - Top run T20, global routing.
+   * - R30
+     - minor
+     - The platform's own tracks on Metal3 and Metal5 are 0.48 um apart,
+       which gives 3.23 tracks a micrometre and leaves little room in the
+       band.
+     - No change. The flow's own track script sets 0.42 um, and the
+       specification says so.
+     - ``flow/scripts/tracks.tcl``; top run T20.
+   * - R31
+     - minor
+     - The fill of the strips counted the empty channels: 11.5% against
+       11.9% of the strips and bands outside the memories.
+     - Figure corrected.
+     - None needed.
+   * - R32
+     - minor
+     - The width of logic beside a memory left out the engine's keep-out:
+       383.91 um against 373.91 um.
+     - Figure corrected.
+     - None needed.
+   * - R33
+     - minor
+     - The band's nets were called 4 mm long. From the far corner of the
+       west strip to ``u_engine3`` they reach about 7 mm (1.7 ns).
+     - Longest route and its delay stated. It stays within the top's
+       4.0 ns.
+     - Top run T20 and sign-off run U6 (setup).

@@ -552,24 +552,79 @@ Top level
 
 The four engines form a 2 x 2 array with channels of 20.16 um, below the
 limit of 25 um. ``u_engine0`` (north-west) and ``u_engine1`` (south-west)
-are placed R0, ``u_engine2`` and ``u_engine3`` MY. Bands of 260 um along the
-north and south edges hold the seed buffer (north, west end) and the track
-buffer (south, east end) and carry the write bus, seeds and tracks between
-the strips. The west strip holds the link receivers, ingest, dispatcher and
-seed path, the east strip the merge and track path. The die is then grown to
-1.5:1:
+are placed R0, so their ports face the west strip. ``u_engine2`` and
+``u_engine3`` are placed MY, so their ports face the east strip. The west
+strip holds the link receivers, ingest, event control, dispatcher and seed
+path, and the east strip the merge and track path. No top-level signal
+crosses an engine, and the channels stay empty.
 
-=============================================  ======================
-Quantity                                       Value
-=============================================  ======================
-Engine array, two engines and a channel each   2,912.64 x 2,424.24 um
-Die outline, 1.500:1                           4,490.88 x 2,993.76 um
-Core outline                                   4,450.56 x 2,948.40 um
-=============================================  ======================
+The bands along the north and south edges hold no logic of their own. Each
+carries the nets between the west strip and the engine on the far side, the
+tracks of its west engine, and the east strip's clock, reset and test nets,
+so its height is set by those nets. The counts of the north band below come
+from the engine's 143 signal pins. The south band carries the same for
+``u_engine3`` and ``u_engine1``.
 
-The top adds TopMetal2 straps, joined to the engines' TopMetal1 by a macro
-grid, and Metal5 straps across its own two memories. Signals use Metal2 to
-Metal5 and no top-level signal crosses an engine.
+==================================================  ====
+Nets across the north band                          Nets
+==================================================  ====
+Write bus, west strip to ``u_engine2``                45
+Seeds, west strip to ``u_engine2``                    46
+Event controls, west strip to ``u_engine2``            3
+Ready and free contexts, ``u_engine2`` to the west     2
+Tracks, ``u_engine0`` to the merge                    34
+Track credit, the merge to ``u_engine0``               1
+Reset, test controls and scan of ``u_engine2``        11
+Clock of ``u_engine2``                                 1
+Clock, reset and test controls of the east strip       4
+Scan chain through the east strip, in and out          2
+Total                                                148
+==================================================  ====
+
+Metal3 and Metal5 run east to west on the 0.42 um pitch of the cells' rows,
+which the flow's own track script sets in place of the platform's 0.48 um.
+Global routing keeps 70% of Metal3 and 85% of Metal5, which gives 3.69
+tracks a micrometre. Filled to half, so that nets can turn into the strips
+and pass the grid's via stacks, the nets need 80 um. The engines' keep-out
+of 10 um and rows for the repeaters bring the least band to 100 um
+(``OUTLINE_BAND``). The longest of these nets, from the far corner of the
+west strip to the pins of ``u_engine3``, is about 7 mm, or 1.7 ns of
+repeated wire against the top's 4.0 ns. The strips then take up the rest of
+the 1.5:1 outline.
+
+A band of 100 um cannot hold a buffer memory, which is 136.97 um deep
+before its keep-outs. Each memory therefore stands upright on the outer
+edge of its own strip, beside its own path. The seed buffer lies at the
+north end of the west strip in R90, so that its pins face east, and the
+track buffer at the south end of the east strip in R270, so that its pins
+face west. The memory's signal pins are Metal2 squares under a Metal3
+blockage, so upright they are reached by Metal2 running east to west. Run
+T20 routed every pin of both memories with no violation. The ports of each
+edge lie beside the logic of their strip and off the stretch of edge behind
+a memory, which blocks Metal1 to Metal4.
+
+===============================================  ======================
+Quantity                                         Value
+===============================================  ======================
+Engine array, two engines and a channel each     2,912.64 x 2,424.24 um
+Least height, bands of 100 um, margins 22.68 um  2,669.60 um
+Die outline on the row grid, 1.500:1             4,014.72 x 2,676.24 um
+Die area (goal at most 11,000,000 um2)           10,744,354 um2
+Core outline                                     3,974.40 x 2,630.88 um
+Bands                                            103.32 um
+Strips                                           530.88 um
+Logic beside a memory in a strip                 373.91 um
+===============================================  ======================
+
+The top's own cells take 381,300 um2 after the scan swap, 11.9% of the
+strips and bands outside the memories. Global placement packs them to 55%, so that the paths
+that meet in a unit stay short in the narrower strips.
+
+The top adds TopMetal2 straps, which are its supply pins, joined to the
+engines' TopMetal1 by a macro grid. The memories' Metal4 supply bars run
+east to west once the memories stand upright, so Metal5 cannot cross them.
+TopMetal1 straps at a pitch of 15.12 um cross each memory instead, with via
+stacks down to the bars. Signals use Metal2 to Metal5.
 
 Clocks and static drop
 ~~~~~~~~~~~~~~~~~~~~~~

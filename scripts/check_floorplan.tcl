@@ -186,8 +186,8 @@ proc chain_next {net} {
         if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $term -> bit]} {
           return [list block $inst $bit]
         }
-        if {[regexp {_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
-          lappend further [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        if {[regexp {_(buf|inv|dlygate\w+)_\d+$} [[$inst getMaster] getName] -> kind]} {
+          lappend further [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
         }
       }
     }
@@ -326,15 +326,18 @@ if {$level eq "tracker"} {
     expect {$across > 0 && $across <= 25.0} "channel between west and east engines [format %.2f $across] um, at most 25"
     expect {$between > 0 && $between <= 25.0} "channel between north and south engines [format %.2f $between] um, at most 25"
 
-    set middle_x [expr {($die_left + $die_right) / 2}]
+    set middle_y [expr {($die_bottom + $die_top) / 2}]
     set memories [lmap macro [macros $block] {expr {[string match u_engine* [$macro getName]] ? [continue] : $macro}}]
     foreach memory $memories {
       lassign [box_of $memory] x0 y0 x1 y1
       set name [string map {\\ {}} [$memory getName]]
+      set orient [$memory getOrient]
       if {[string match -nocase *seed* $name]} {
-        expect {$y0 >= $b1 && $x0 < $middle_x} "seed buffer $name in the north band, west end"
+        expect {$orient eq "R90" && [near $x0 $core_left] && $x1 + $keepout <= $a0 && $y0 > $middle_y} \
+          "seed buffer $name $orient on the west edge of the west strip, north half, pins facing east"
       } elseif {[string match -nocase *track* $name]} {
-        expect {$y1 <= $d0 && $x1 > $middle_x} "track buffer $name in the south band, east end"
+        expect {$orient eq "R270" && $x1 <= $core_right && $core_right - $x1 < 0.48 && $x0 - $keepout >= $e1 && $y1 < $middle_y} \
+          "track buffer $name $orient on the east edge of the east strip, south half, pins facing west"
       } else {
         fail "memory $name belongs to no buffer"
       }

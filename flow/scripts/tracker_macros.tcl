@@ -41,19 +41,21 @@ dict for {name place} $places {
   puts "Engine $name at ([format %.2f $x], [format %.2f $y]) $orientation"
 }
 
-# Put the seed buffer at the west end of the north band, pins facing south,
-# and the track buffer at the east end of the south band, pins facing north
+# Stand the seed buffer upright on the west edge of the west strip, at its
+# north end, with its pins facing east into the strip (R90), and the track
+# buffer on the east edge of the east strip, at its south end, with its pins
+# facing west (R270). Each then sits beside its own path and off the bands.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [string match u_engine* [$inst getName]]} {
     continue
   }
   set name [$inst getName]
-  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set length [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set depth [expr {double([[$inst getMaster] getHeight]) / $dbu}]
   if {[string match -nocase *seed* $name]} {
-    set place [list $core_left [expr {$core_top - $height}] R0]
+    set place [list $core_left [expr {floor(($core_top - $length) / $row_height) * $row_height}] R90]
   } elseif {[string match -nocase *track* $name]} {
-    set place [list [expr {$core_right - $width}] $core_bottom MX]
+    set place [list [expr {floor(($core_right - $depth) / $site_width) * $site_width}] $core_bottom R270]
   } else {
     utl::error FLW 953 "Memory $name belongs to neither buffer."
   }

@@ -42,7 +42,9 @@ set memory_height [expr {double([$memory getHeight]) / $dbu}]
 
 # Stack the engine array between the bands and beside the strips at their
 # least sizes, then grow the short side to the aspect ratio: the bands when
-# the die is too low, the strips when it is too narrow
+# the die is too low, the strips when it is too narrow. The bands carry
+# only the nets between a strip and the far engines, and each strip holds
+# its buffer memory turned upright along its outer edge.
 set channel [::snap $::env(OUTLINE_CHANNEL) $site_width]
 set margin_x [::snap $::env(OUTLINE_MARGIN) $site_width]
 set margin_y [::snap $::env(OUTLINE_MARGIN) $row_height]
@@ -56,8 +58,8 @@ set core_width [::snap [expr {$aspect * $die_height - 2 * $margin_x}] [expr {2 *
 set die_width [expr {$core_width + 2 * $margin_x}]
 set strip [expr {($core_width - 2 * $engine_width - $channel) / 2}]
 set band [expr {($core_height - 2 * $engine_height - $channel) / 2}]
-if {$band < $memory_height + 2 * $::env(MACRO_KEEPOUT)} {
-  utl::error FLW 952 "A band of $band um cannot hold a buffer memory with its keep-out."
+if {$strip < $memory_height + 2 * $::env(MACRO_KEEPOUT) + $::env(OUTLINE_STRIP)} {
+  utl::error FLW 952 "A strip of $strip um cannot hold a buffer memory on its side and the logic beside it."
 }
 
 # Report how full the strips and bands are with the top's own cells

@@ -38,8 +38,10 @@ set memories [lsort -unique $memories]
 define_pdn_grid -name engines -macro -cells $engines -voltage_domains CORE
 add_pdn_connect -grid engines -layers {TopMetal1 TopMetal2}
 
-# Cross the memories with Metal5 to reach their Metal4 supply pins
+# Cross the memories with TopMetal1 straps, stacked down to their Metal4
+# supply bars. The memories stand upright in the strips, so the bars run
+# east to west and Metal5, which also runs east to west, cannot cross them.
 define_pdn_grid -name memories -macro -cells $memories -voltage_domains CORE
-add_pdn_stripe -grid memories -layer Metal5 -width 1.8 -pitch 10.08 -offset 2.0
-add_pdn_connect -grid memories -layers {Metal4 Metal5}
-add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+add_pdn_stripe -grid memories -layer TopMetal1 -width 2.2 -pitch 15.12 -offset 5.0
+add_pdn_connect -grid memories -layers {Metal4 TopMetal1}
+add_pdn_connect -grid memories -layers {TopMetal1 TopMetal2}

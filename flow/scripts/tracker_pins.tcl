@@ -36,8 +36,38 @@ proc ::region_span {block name height} {
   set dbu [$block getDbUnitsPerMicron]
   return [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
-lassign [::region_span $block west_strip $height] west_low west_high
-lassign [::region_span $block east_strip $height] east_low east_high
+
+# Keep the pins off the stretch of edge behind a buffer memory, which blocks
+# Metal1 to Metal4 there, and take the longer part of the span that is left
+proc ::clear_of_memories {block span side} {
+  lassign $span low high
+  set dbu [$block getDbUnitsPerMicron]
+  set keepout $::env(MACRO_KEEPOUT)
+  set middle [expr {double([[$block getDieArea] xMax]) / $dbu / 2}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match u_engine* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set west [expr {double([$box xMax]) / $dbu < $middle}]
+    if {$west != ($side eq "west")} {
+      continue
+    }
+    set bottom [expr {double([$box yMin]) / $dbu - $keepout}]
+    set top [expr {double([$box yMax]) / $dbu + $keepout}]
+    if {$top <= $low || $bottom >= $high} {
+      continue
+    }
+    if {$bottom - $low >= $high - $top} {
+      set high $bottom
+    } else {
+      set low $top
+    }
+  }
+  return [list $low $high]
+}
+lassign [::clear_of_memories $block [::region_span $block west_strip $height] west] west_low west_high
+lassign [::clear_of_memories $block [::region_span $block east_strip $height] east] east_low east_high
 set_io_pin_constraint -pin_names $west -region left:[format %.2f $west_low]-[format %.2f $west_high]
 set_io_pin_constraint -pin_names $east -region right:[format %.2f $east_low]-[format %.2f $east_high]
 set_io_pin_constraint -pin_names $south -region bottom:0-[format %.2f [expr {$width / 2}]]

@@ -26,10 +26,11 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib $(EN
 export CORNERS = slow fast
 
 # Floorplan
+export LAYER_PARASITICS_FILE = $(HOOKS)/layer_rc.tcl
 export PRE_FLOORPLAN_TCL = $(HOOKS)/tracker_outline.tcl
 export OUTLINE_ASPECT = 1.5
 export OUTLINE_CHANNEL = 20
-export OUTLINE_BAND = 260
+export OUTLINE_BAND = 100
 export OUTLINE_STRIP = 250
 export OUTLINE_MARGIN = 20
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
@@ -48,7 +49,7 @@ export EAST_STRIP_UNITS = u_merge u_track_path u_east_reset
 export REGION_ROOM = 1.5
 export MACRO_KEEPOUT = 10
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
-export PLACE_DENSITY = 0.40
+export PLACE_DENSITY = 0.55
 export TAPCELL_TCL = $(HOOKS)/rows.tcl
 export PDN_TCL = $(HOOKS)/tracker_pdn.tcl
 export POST_PDN_TCL = $(HOOKS)/floorplan_report.tcl
