@@ -491,6 +491,7 @@ module tracker_tb;
     source.draw_table(constants);
     case (test_name)
       "workload": test_workload(constants);
+      "noise": test_noise(constants);
       "latency": test_latency(constants);
       "resets": test_resets(constants);
       "config": test_config(constants);

@@ -34,6 +34,69 @@
     finish_run(events, events * seeds);
   endtask
 
+  // Sustained load with noise hits, by default as many as the links carry at 4 cycles a candidate
+  task automatic test_noise(constant_table constants);
+    int events, seeds, tracks, noise, first, last, window, count;
+    longint start;
+    real interval;
+    events = 40;
+    tracks = 8;
+    seeds = 64;
+    noise = 166;
+    void'($value$plusargs("noise=%d", noise));
+    $display("[%0t] noise: %0d seeds, %0d track hits and %0d noise hits an event", $realtime, seeds, tracks * LAYERS,
+             noise);
+    start_run(constants);
+    for (int index = 0; index < events; index++) begin
+      noise_event(tracks, seeds / tracks, noise);
+      push_event();
+    end
+    wait_drained();
+
+    // count whole 16-cycle turns between the second and the last event
+    first = seeds;
+    last = (events - 1) * seeds;
+    if (record_cycles.size() < last + 1) fail($sformatf("only %0d records came out", record_cycles.size()));
+    start = record_cycles[first];
+    window = int'((record_cycles[last] - start) / STEP_CYCLES) * STEP_CYCLES;
+    count = 0;
+    foreach (record_cycles[index]) begin
+      if (record_cycles[index] >= start && record_cycles[index] < start + window) count++;
+    end
+    interval = real'(window) / real'(count);
+    $display("[%0t] %0d records in %0d cycles", $realtime, count, window);
+    $display("FIGURE noise_candidate_interval_cycles %0.3f", interval);
+    finish_run(events, events * seeds);
+  endtask
+
+  // An event of the sustained load plus noise hits
+  // Noise is kept two bins away from every track on its layer, so that it never shares a bin with a
+  // track's hit nor falls in a window, and every seed still finishes.
+  task automatic noise_event(int track_count, int seeds_per_track, int noise);
+    int lane, layer, position;
+    bit clear;
+    source.start_event();
+    lane = 30000 / track_count;
+    for (int index = 0; index < track_count; index++) begin
+      source.add_track(source.make_track(1200 + index * lane + source.random_range(lane / 4, lane / 2),
+                                         source.random_range(-80, 80)), 6);
+    end
+    for (int index = 0; index < noise; index++) begin
+      do begin
+        layer = int'($urandom_range(0, LAYERS - 1));
+        position = int'($urandom_range(0, 32767));
+        clear = 1'b1;
+        foreach (source.tracks[track]) begin
+          if (position > source.tracks[track].position[layer] - 1024
+              && position < source.tracks[track].position[layer] + 1024) clear = 1'b0;
+        end
+      end while (!clear);
+      source.add_hit(int'($urandom_range(0, 1)), layer, position);
+    end
+    foreach (source.tracks[track]) source.add_seeds_near(source.tracks[track], seeds_per_track, 1'b1);
+    source.finish_event();
+  endtask
+
   // No contention: a complete map, then single seeds that reach each engine
   task automatic test_latency(constant_table constants);
     int rounds, seeds;
