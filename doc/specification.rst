@@ -376,9 +376,26 @@ register, the top's input register, the dispatcher, the top's output
 register, the engine's input register and the context load. Slots can free
 every two cycles, so covering a burst of frees needs 4 loaded contexts
 waiting, 12 in all. In the sustained workload a slot frees every 16 cycles in
-each engine, and one waiting context covers the round trip. ``CONTEXTS`` is
-set to 10, which keeps the block at 4 cycles a candidate in the sustained
-workload and costs a turn of one slot only after a burst of prunes.
+each engine, so by this count one waiting context, 9 in all, would cover the
+round trip. The runs show that it does not. ``make bench-contexts`` ran the
+sustained workload with ``CONTEXTS`` set to 8, 9 and 10 in a copy of the
+package, over eight seeds in each of two simulators (run record *Hit
+budget*, section Context count):
+
+==========  ==================================  ===============  ============================
+Contexts    ``candidate_interval_cycles``       ``step_cycles``  Runs with ``one_open_event``
+                                                                 failed
+==========  ==================================  ===============  ============================
+8           4.388 to 4.436                      16               16 of 16
+9           4.000 to 4.193 (4.000 in 1 of 16)   16               13 of 16
+10          4.000 in all 16                     16               none
+==========  ==================================  ===============  ============================
+
+``CONTEXTS`` is set to 10, the smallest count at which the sustained workload
+held 4 cycles a candidate in every run, and which costs a turn of one slot
+only after a burst of prunes. Below 10 the track builder also takes records
+while the engine holds candidates of both map buffers and no close is
+pending, which its assertion ``one_open_event`` forbids.
 
 Seed to track latency
 ~~~~~~~~~~~~~~~~~~~~~
@@ -420,14 +437,33 @@ end-of-event word an event, which stays below 75% of its capacity at one
 record every 4 cycles.
 
 The two links together carry at most 0.91 hits a core cycle (2 x 62.5 MHz
-against 137.5 MHz). The two hit map buffers limit the hits of an event more
-than the links do. The hits of event n + 2 can be written only once event n
-is released, which is about 130 cycles after its last seed was dispatched, so
-the map of n + 2 is filled while the engines work on event n + 1. At 4 cycles
-a candidate an event of 64 seeds takes 256 cycles, of which about 120 remain
-for the hits of the next map. The sustained workload run uses 64 hits for
-64 seeds. Events with more hits than the links can deliver in that time
-slow the block below one candidate every 4 cycles.
+against 137.5 MHz), or 230 hits and the two end words in the 256 cycles that
+an event of 64 seeds takes at 4 cycles a candidate. The two hit map buffers
+limit the hits of an event far more than the links do. The hits of event
+n + 2 can be written only once event n is released, which is about 130
+cycles after its last seed was dispatched, so the map of n + 2 must be filled
+while the engines work on event n + 1.
+
+The noise run (``test=noise``, ``make bench-noise``) adds noise hits on
+random links, away from the tracks, to the 64 track hits of each event of
+the sustained workload, and prints ``noise_candidate_interval_cycles``. Over
+eight seeds in each of two simulators (run record *Hit budget*):
+
+=============  ==============  ======================================
+Hits an event  Runs at 4.000   ``noise_candidate_interval_cycles``
+=============  ==============  ======================================
+64             16 of 16        4.000
+72             15 of 16        4.000 to 4.002
+80 to 96       6 to 11 of 16   4.000 to 4.099
+104            none            4.013 to 4.145
+128            none            4.250 to 4.350
+230            none            5.105 to 5.211
+=============  ==============  ======================================
+
+An event of 64 seeds can therefore carry about 72 hits (36 a link) at 4
+cycles a candidate. Events with more hits slow the block below one candidate
+every 4 cycles, by up to 2.5% at 96 hits and by about 29% when the hits fill
+both links.
 
 Clocks and modes
 ----------------
@@ -484,8 +520,9 @@ Size
 The first synthesis (``make synth-engine`` and ``make synth-tracker`` at the
 RTL of commit 11f15b4, ``CONTEXTS`` = 10) put both levels well above the
 planned counts. The engine's count does not come near 16,500 for any
-``CONTEXTS`` from 10 to 12, so ``CONTEXTS`` is 10, the smallest that keeps
-the throughput, and the planned sizes are corrected to the measured ones.
+``CONTEXTS`` from 10 to 12, so ``CONTEXTS`` stays at 10, the smallest count
+that held the throughput in the runs of section Number of contexts, and the
+planned sizes are corrected to the measured ones.
 
 =================================================  ========  ==========
 Unit                                               First     Measured
