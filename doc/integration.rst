@@ -49,6 +49,17 @@ Hold ``scan_en`` and ``test_mode`` low in normal operation. For scan, set
 both high and clock ``clk_core`` at 25 MHz or slower. ``clk_link`` is then
 not used.
 
+Hit budget
+----------
+
+An event of 64 seeds can carry about 72 hits, 36 on each link, while the
+block follows one candidate every 4 cycles. With more hits the engines wait
+for their hit maps. At 96 hits an event the block loses up to 2.5%, and with
+hits at the full rate of both links (230 an event) it takes 5.1 to 5.2 cycles
+a candidate. These figures come from the noise run of the specification's
+throughput section, with the hits spread at random over the two links.
+Events of other sizes were not run.
+
 Port of the kit layer
 ---------------------
 
