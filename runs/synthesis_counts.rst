@@ -15,10 +15,12 @@ Runs
 ``make synth-counts`` synthesizes each run below into
 ``build/h2/synth/RUN/`` with the settings of ``make synth-engine``,
 ``synth-tracker`` and ``synth-sky130`` (same barred cells, registers kept as
-written, same polarity, high effort), on 4 threads, and tabulates the cells
-of each netlist by kind in ``build/h2/synth/table.txt``. The netlists are not
-written, and the signed-off netlists in ``build/synth/`` are left as they
-are. A sky130 top is built with the engine as a black box, as the IHP top is.
+written, same polarity, high effort) on 4 threads (``COUNTS_THREADS``), and
+tabulates the cells of each netlist by kind in ``build/h2/synth/table.txt``.
+The IHP engine gave the same counts on 3, 4 and 8 threads. The netlists are
+not written, and the signed-off netlists in ``build/synth/`` are left as
+they are. A sky130 top is built with the engine as a black box, as the IHP
+top is.
 
 =================================  ======  ========  ==================  ================================
 Run                                Kit     Level     Clock               Cells allowed
@@ -111,10 +113,10 @@ levels come to 106,406 cells, 0.8% below their own constraints at 7.27 ns.
 The cell library explains it. Without full and half adders, majority gates
 and enable flip-flops, the sky130 block grows by 17,094 cells to 91,561. In
 the engine each adder cell becomes XOR gates and AND-OR logic (1,187 adder
-cells against 3,461 more cells). In the top, where 2,742 of the 4,135 registers
-load with an enable, each enable flip-flop becomes a plain one with a
-multiplexer in gates (3,250 more cells). Restricted
-further to the gate functions that IHP SG13G2 has (no ``a22o``, ``o22ai``,
+cells against 3,461 more cells). In the top, where 2,742 of the 4,135
+registers load with an enable, each enable flip-flop becomes a plain one
+with a multiplexer in gates (3,250 more cells). Restricted further to the
+gate functions that IHP SG13G2 has (no ``a22o``, ``o22ai``,
 ``a2bb2oi``, ``o221ai``, ``a211oi`` and the like), sky130 grows to 104,217
 cells, 2.8% below the IHP levels. The remaining 2,189 cells to the IHP
 levels at 12.5 ns differ in kind more than in number: the IHP netlists hold
