@@ -110,9 +110,10 @@ LAYOUT_EXTRA.tracker := $(LAYOUT_VIEWS)/engine.lef $(LAYOUT_VIEWS)/engine_slow.l
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-# Engine abstract and timing views from its latest stage, one session a
-# corner, since a session with both gives the fast view slow clock-to-output
-ENGINE_VIEW_STAGE ?= 3_place
+# Engine abstract and timing views from its final stage once there is one,
+# else from placement, one session a corner, since a session with both gives
+# the fast view slow clock-to-output
+ENGINE_VIEW_STAGE ?= $(if $(wildcard $(call layout_results,engine)/6_final.odb),6_final,3_place)
 layout_view_done := $(call layout_stamps,engine)/$(if $(filter 3_%,$(ENGINE_VIEW_STAGE)),place,$(if \
   $(filter 4_%,$(ENGINE_VIEW_STAGE)),cts,$(if $(filter 5_%,$(ENGINE_VIEW_STAGE)),route,finish))).done
 layout_view_libs.slow := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -122,7 +123,13 @@ layout_view_libs.fast := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.l
 layout_view_libs.typ := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(LAYOUT_SRAM_DIR)/lib/$(LAYOUT_SRAM)_typ_1p20V_25C.lib
 
-$(LAYOUT_VIEWS)/engine_%.lib: $(layout_view_done) flow/scripts/engine_views.tcl
+# Note the stage that the views come from, so that they are written again
+# when another stage is asked for
+$(LAYOUT_VIEWS)/stage: FORCE
+	@mkdir -p $(@D)
+	@echo $(ENGINE_VIEW_STAGE) | cmp -s - $@ || { echo $(ENGINE_VIEW_STAGE) > $@; echo "Layout: engine views from $(ENGINE_VIEW_STAGE)"; }
+
+$(LAYOUT_VIEWS)/engine_%.lib: $(layout_view_done) flow/scripts/engine_views.tcl $(LAYOUT_VIEWS)/stage
 	@mkdir -p $(@D)
 	VIEW_LIBS="$(layout_view_libs.$*)" VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(ENGINE_SDC) \
 	  VIEW_DB=$(call layout_results,engine)/$(ENGINE_VIEW_STAGE).odb FLOW_HOME=$(FLOW_HOME) \
