@@ -78,12 +78,17 @@ fi
 
 # Run the project's own checks
 if [ "$layout_failed" -eq 0 ]; then
+  step floorplan_engine "$MAKE" BUILD="$BUILD" check-floorplan-engine
+  step floorplan_tracker "$MAKE" BUILD="$BUILD" check-floorplan-tracker
   step scan_engine "$MAKE" BUILD="$BUILD" scan-engine
   step scan_tracker "$MAKE" BUILD="$BUILD" scan-tracker
 else
+  skip floorplan_engine
+  skip floorplan_tracker
   skip scan_engine
   skip scan_tracker
 fi
+step floorplan_fails "$MAKE" BUILD="$BUILD" check-floorplan-fails
 step xstate "$MAKE" BUILD="$BUILD" xstate
 step gates_sky130 env GATES_BUILD="$BUILD/gates/sky130" bash tests/gates/sky130/run.sh
 if [ "$layout_failed" -eq 0 ]; then
