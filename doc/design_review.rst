@@ -213,12 +213,14 @@ listed in ``design.json``.
      - minor
      - Events with many hits fill their map too late: the map of event n + 2
        waits for the release of event n, about 130 cycles after its last
-       seed. With 64 seeds an event, more than about 64 to 100 hits slow the
-       block below one candidate every 4 cycles.
+       seed. With 64 seeds an event, more than about 72 hits slow the block
+       below one candidate every 4 cycles.
      - No change in this version. A third map buffer would need 384 rows a
        bank against 256. The limit is stated in the specification's
-       throughput section.
-     - ``test=workload`` runs at 64 hits for 64 seeds.
+       throughput section and in the integration notes.
+     - ``test=workload`` runs at 64 hits for 64 seeds. ``test=noise``
+       (``make bench-noise``) measures 64 to 230 hits an event: 4.000 at
+       64, 15 of 16 runs at 4.000 at 72, 5.1 to 5.2 with both links full.
    * - R25
      - serious
      - The end of an event went from the dispatcher in the west strip to the
