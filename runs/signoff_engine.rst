@@ -97,11 +97,77 @@ file), and S4 found no synthesized netlist for size, equiv and gatesim. The
 new netlist equals the old one. S5 ran alone on the same layout and ended
 **SIGNOFF PASS** with 29 checks passed, in 9 minutes.
 
+Sixth run: hold margin
+----------------------
+
+The flow repairs hold to a margin of 0.1 ns, but S5 found +0.012 ns at the
+fast corner. Its worst paths were of two kinds:
+
+::
+
+    shift fast  +0.0116  rst_core_n -> u_reset_sync.u_first (removal)
+    func  fast  +0.0237  u_step_pipeline.u_stage4.q[27] -> u_hit_map.g_bank[3].u_bank.u_macro/A_ADDR[3]
+
+The removal check from ``rst_core_n`` exists only in shift, where the tester
+drives the reset against the scan clock. The flow times func alone, in which
+the reset has a false hold path, so it repaired nothing there.
+
+The bank address path was timed again on the routed engine in three ways:
+
+=======================================================  ============
+Parasitics                                               Hold (fast)
+=======================================================  ============
+Global routing's estimate, after the flow's last repair  +0.100 ns
+The flow's own extraction of the routed engine           +0.045 ns
+The same, capacitance times 0.88                         +0.026 ns
+Sign-off's extraction at the fast corner                 +0.024 ns
+=======================================================  ============
+
+Two causes remain. First, the flow repairs hold for the last time on global
+routing's estimates, and detailed routing takes 0.055 ns of it. Second,
+sign-off times the fast corner at minimum RC, the nominal capacitance times
+0.88 on this kit (its ``corners`` check says so), while the flow used the
+nominal values at both corners, which took 0.019 ns more. The platform's
+parasitics file also sets every via to a tenth of the technology LEF's
+resistance, in the flow's estimates and, through the database, in its own
+extraction, where sign-off takes the LEF's.
+
+The engine's flow now:
+
+* keeps the platform's wire values but sets each via back to the technology
+  LEF's resistance (``flow/scripts/layer_rc.tcl``, both levels),
+* repairs hold once more after detailed routing, on the routed extraction
+  with sign-off's capacitance scale at each corner (1.12 slow, 0.88 fast),
+  then places and routes the new cells (``flow/scripts/route_repair.tcl``),
+* times the core reset's release at both synchronizer stages in the flow, as
+  shift does (``flow/scripts/engine_scan_timing.tcl``).
+
+The repair after routing found the fast corner at +0.049 ns, added 647 hold
+buffers (0.5% of the cell area, mostly on scan paths between neighbouring
+registers) and left +0.130 ns; setup stayed at +0.481 ns on its slow-corner
+extraction. Detailed routing ended with no violation.
+
+S6 signed off this layout in 8 minutes with **SIGNOFF PASS**, 30 checks
+passed. Hold at the fast corner is now +0.130 ns in both modes, and the
+reset's removal at the synchronizer +0.147 ns.
+
+==================  ==============  ==============
+Figure              S5              S6
+==================  ==============  ==============
+setup slack         +0.596 ns       +0.585 ns
+hold slack          +0.012 ns       +0.130 ns
+clock latency       n/a             1.443 ns
+clock skew          n/a             0.127 ns
+power               30.9 mW         30.9 mW
+static drop         0.066%          0.066%
+die area            1,738,440 um2   1,738,440 um2
+checks failed       0               0
+==================  ==============  ==============
+
 Not run
 -------
 
-Flat timing of the engine under the top and scan shift through the routed
-netlist were not run. The banks are clocked with the other registers; the
-plan allows them to run up to 0.4 ns ahead of their read capture registers,
-which was not needed. The hold slack of +0.012 ns at the fast corner leaves
-little margin for the top's flat timing.
+Flat timing of the engine under the top ran on the top's layout (see the
+top's runs). The banks are clocked with the other registers; the plan allows
+them to run up to 0.4 ns ahead of their read capture registers, which was
+not needed.

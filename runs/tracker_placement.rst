@@ -295,3 +295,42 @@ Tree is the worst setup slack after ``cts_repair.tcl`` where its log was
 read, route and hold the flow's final report. The partial sign-off runs
 of T16 to T19 are not in the runs table, since each ran only the checks
 named here.
+
+Second outline (T20 and T21)
+----------------------------
+
+The outline goal of 11,000,000 um2 at the RTL freeze is missed by the die of
+T19 (4,490.88 x 2,993.76 um, 13,444,600 um2), whose bands of 260 um were set
+only to open a way past the seed buffer. The specification's floorplan
+section now sizes the bands from the 148 nets that cross each of them
+(100 um), and stands the two buffer memories upright on the outer edges of
+the strips. The die is 4,014.72 x 2,676.24 um, 10,744,354 um2.
+
+T20 placed the strips' logic at the old density of 0.40. In the narrower
+strips the west unit region then grew to 2,496 um, nearly the core's
+height, and placement ended with a worst path of -6.72 ns from
+``engine_ready[3]`` to ``event_buffer``, through a string of repair
+buffers across the smeared logic. At a density of 0.55 the region is
+1,815 um high, close to T19's 1,713 um, and the flow's final report gave
++0.61 ns. Flat timing on that layout then failed setup by 0.797 ns from
+``u_engine1/track_data[26]`` to the merge: the engine's views had been
+written from its placement, which has no clock tree, so the top read the
+engines' outputs about 1 ns early and buffered those nets with ``buf_1``
+and ``inv_1`` cells over 0.2 to 0.4 pF. The sign-off run on T20 was stopped.
+The views are now written from the engine's final stage whenever it exists.
+
+T21 is the same floorplan on the engine's final views (run S6). Global
+routing ended with no overflow (its tightest gcell at 98% beside the east
+strip's track buffer) and detailed routing with no violation.
+
+=====  ===========================================  ========  ========  ========  ========  ====
+run    change                                       place     tree      route     hold      DRC
+=====  ===========================================  ========  ========  ========  ========  ====
+T20    second outline, density 0.55                 +0.805    +0.051    +0.61     +0.09     0
+T21    the same on the engine's final views         +0.503    +0.179    +0.71     +0.01     0
+=====  ===========================================  ========  ========  ========  ========  ====
+
+Place is the worst setup slack that the placement step logs, tree the one
+after ``cts_repair.tcl``, route and hold the flow's final report. T21 has
+7,700 repair buffers and 3,813 hold buffers.
+
