@@ -12,13 +12,17 @@ view_corner.typ := typ_1p20V_25C
 view_corner.fast := fast_1p32V_m40C
 view_results = $(or $(VIEWS_FROM.$(1)),$(call layout_results,$(1)))
 
-VIEW_FILES := $(foreach level,$(VIEW_LEVELS),$(level).gds $(level).lef $(level).v \
+VIEWS_TIMER ?= openroad
+VIEW_SCENES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+
+VIEW_FILES := $(foreach level,$(VIEW_LEVELS),$(level).gds $(level).lef $(level).v $(level).def $(level).odb \
   $(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(level)_$(mode).sdc))
+  $(foreach scene,$(VIEW_SCENES),$(level)_$(scene).sdc))
+VIEW_CHECKS := $(foreach level,$(VIEW_LEVELS),$(foreach scene,$(VIEW_SCENES),work/$(level)_$(scene).match))
 
 .PHONY: views
-views: $(addprefix $(VIEWS_BUILD)/,$(VIEW_FILES))
-	@echo "views: $(words $^) files in $(VIEWS_BUILD)"
+views: $(addprefix $(VIEWS_BUILD)/,$(VIEW_FILES) $(VIEW_CHECKS))
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_BUILD), and the hand-off SDC gives the committed slacks in $(words $(VIEW_CHECKS)) runs"
 
 # Copy a level's layout, netlist, constraints and sign-off's extraction. A SPEF
 # older than the layout belongs to an earlier one, so it stops the copy.
@@ -31,11 +35,13 @@ $(VIEWS_BUILD)/$(1).v: $(call view_results,$(1))/6_final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(foreach mode,$(VIEW_MODES),
-$(VIEWS_BUILD)/$(1)_$(mode).sdc: constraints/$(1)_$(mode).sdc
+$(VIEWS_BUILD)/$(1).def: $(call view_results,$(1))/6_final.def
 	@mkdir -p $$(@D)
 	cp $$< $$@
-)
+
+$(VIEWS_BUILD)/$(1).odb: $(call view_results,$(1))/6_final.odb
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 $(foreach corner,$(VIEW_CORNERS),
 $(VIEWS_BUILD)/$(1)_$(corner).spef: $(SIGNOFF_BUILD)/$(1)/parasitics/$(view_corner.$(corner)).spef \
@@ -47,6 +53,56 @@ $(VIEWS_BUILD)/$(1)_$(corner).spef: $(SIGNOFF_BUILD)/$(1)/parasitics/$(view_corn
 endef
 
 $(foreach level,$(VIEW_LEVELS),$(eval $(call view_level,$(level))))
+
+# Time a level at one corner from its routed DEF and sign-off's extraction,
+# with an SDC, and write its slacks (arguments: level, corner, SDC, slacks,
+# further settings)
+view_timing = LEFS="$(LAYOUT_LEFS.engine) $(if $(filter tracker,$(1)),$(VIEWS_BUILD)/engine.lef)" \
+  LIBS="$(layout_view_libs.$(2)) $(if $(filter tracker,$(1)),$(VIEWS_BUILD)/engine_$(2).lib)" \
+  DEF=$(call view_results,$(1))/6_final.def SPEF=$(VIEWS_BUILD)/$(1)_$(2).spef LEVEL=$(1) CORNER=$(2) \
+  SDC=$(3) SLACKS=$(4) $(5) $(VIEWS_TIMER) -no_splash -threads 1 -exit scripts/plain_sdc.tcl \
+  > $(4).log 2>&1 || { tail $(4).log; exit 1; }
+
+# Write the plain SDC of a level, mode and corner, time the level with it as
+# with the committed SDC, and stop where a slack moves by more than 1 ps
+define view_sdc
+$(VIEWS_BUILD)/$(1)_$(2)_$(3).sdc $(VIEWS_BUILD)/work/$(1)_$(2)_$(3).committed &: constraints/$(1)_$(2).sdc \
+    scripts/plain_sdc.tcl $(call view_results,$(1))/6_final.def $(VIEWS_BUILD)/$(1)_$(3).spef \
+    $(if $(filter tracker,$(1)),$(VIEWS_BUILD)/engine.lef $(VIEWS_BUILD)/engine_$(3).lib)
+	@mkdir -p $(VIEWS_BUILD)/work
+	$(call view_timing,$(1),$(3),constraints/$(1)_$(2).sdc,$(VIEWS_BUILD)/work/$(1)_$(2)_$(3).committed,PLAIN=$(VIEWS_BUILD)/$(1)_$(2)_$(3).sdc)
+
+$(VIEWS_BUILD)/work/$(1)_$(2)_$(3).handoff: $(VIEWS_BUILD)/$(1)_$(2)_$(3).sdc
+	$(call view_timing,$(1),$(3),$$<,$$@)
+
+$(VIEWS_BUILD)/work/$(1)_$(2)_$(3).match: $(VIEWS_BUILD)/work/$(1)_$(2)_$(3).committed \
+    $(VIEWS_BUILD)/work/$(1)_$(2)_$(3).handoff scripts/compare_slacks.py
+	python3 scripts/compare_slacks.py --label "views: $(1) $(2) $(3)" $$(wordlist 1,2,$$^) > $$@.new \
+	  || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@cat $$@
+endef
+
+$(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call view_sdc,$(level),$(mode),$(corner))))))
+
+# See the comparison fail on the engine's slow functional SDC with one input
+# budget 50 ps late
+.PHONY: views-sdc-fails
+views-sdc-fails: $(VIEWS_BUILD)/work/engine_func_slow.committed
+	@mkdir -p $(VIEWS_BUILD)/bad
+	awk '!done && /^set_input_delay / && match($$0, /-max [-0-9.]+/) { \
+	  value = substr($$0, RSTART + 5, RLENGTH - 5); \
+	  $$0 = substr($$0, 1, RSTART + 4) sprintf("%.6f", value + 0.05) substr($$0, RSTART + RLENGTH); done = 1 } 1' \
+	  $(VIEWS_BUILD)/engine_func_slow.sdc > $(VIEWS_BUILD)/bad/engine_func_slow.sdc
+	@diff $(VIEWS_BUILD)/engine_func_slow.sdc $(VIEWS_BUILD)/bad/engine_func_slow.sdc || true
+	$(call view_timing,engine,slow,$(VIEWS_BUILD)/bad/engine_func_slow.sdc,$(VIEWS_BUILD)/bad/engine_func_slow.handoff)
+	@if python3 scripts/compare_slacks.py --label views-sdc-fails $(VIEWS_BUILD)/work/engine_func_slow.committed \
+	    $(VIEWS_BUILD)/bad/engine_func_slow.handoff > $(VIEWS_BUILD)/bad/compare.log; then \
+	  cat $(VIEWS_BUILD)/bad/compare.log; echo "views-sdc-fails: the check passed a budget 50 ps late"; exit 1; fi
+	@grep -m 3 'setup .* 50.0 ps apart' $(VIEWS_BUILD)/bad/compare.log
+	@tail -1 $(VIEWS_BUILD)/bad/compare.log
+	@echo "views-sdc-fails: the check rejects the late budget"
 
 # Stop where a level has no sign-off run
 $(SIGNOFF_BUILD)/%.spef:
