@@ -194,10 +194,11 @@ FORCE:
 
 $(call layout_stamps,tracker)/synth.hash: $(LAYOUT_VIEWS)/engine.lef
 
-# Picture of the routed top
-runs/tracker_routed.png: $(call layout_stamps,tracker)/finish.done
-	LEFS="$(LAYOUT_LEFS.tracker)" DEF=$(call layout_results,tracker)/6_final.def IMAGE=$@ \
-	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_splash flow/scripts/picture.tcl
+# Picture of the routed top as drawn, from its final DEF. It does not ask for
+# the finish stage, so that drawing never starts the layout flow.
+runs/tracker_routed.png: $(call layout_results,tracker)/6_final.def flow/scripts/routed_picture.tcl
+	LEFS="$(LAYOUT_LEFS.tracker)" DEF=$< IMAGE=$@ WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_splash flow/scripts/routed_picture.tcl
 
 .PHONY: picture-tracker
 picture-tracker: runs/tracker_routed.png
