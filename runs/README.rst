@@ -52,6 +52,10 @@ T17    tracker  adfc11f (flow draft)       GDS             +0.07     0         n
 T18    tracker  adfc11f (flow draft)       GDS             +0.74     0         n/a       n/a       n/a    n/a
 T19    tracker  adfc11f (flow 0eff52a)     GDS             +0.59     0         +0.10     0         0      7,645,176
 U5     tracker  T19                        sign-off PASS   +0.282    0         +0.122    n/a       0      n/a
+S6     engine   adfc11f (flow 09783a2)     sign-off PASS   +0.585    0         +0.130    0         0      1,738,440
+T20    tracker  adfc11f (flow 22a1310)     GDS             +0.61     0         +0.09     0         0      n/a      
+T21    tracker  adfc11f (flow 016eb0b)     GDS             +0.71     0         +0.01     0         0      7,641,386
+U6     tracker  T21                        sign-off PASS   +0.492    0         +0.040    n/a       0      10,744,354
 =====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,
@@ -95,4 +99,15 @@ levels from RTL to GDS and took 54 minutes. Both ended with ``engine:
 SIGNOFF PASS``, ``tracker: SIGNOFF PASS`` and ``SIGNED OFF: every step
 passed``, and in the clean run the sign-off check ``record`` found every
 main figure of both levels within 2% of ``runs/signoff.csv``.
+
+S6 is the engine after the flow's hold margin was carried to sign-off: vias
+at the technology LEF's resistance and a hold repair after detailed routing
+on the routed extraction at sign-off's RC corners
+(``runs/signoff_engine.rst``). T20 and T21 are the top on its second
+outline, with bands sized from the nets that cross them and the buffer
+memories upright in the strips. T20 was built on engine views from
+placement and failed flat timing; T21 is built on the views of S6, and U6
+signs it off, with ``--record`` (``runs/tracker_placement.rst`` and
+``runs/signoff_tracker.rst``). For these rows the area column of the
+sign-off runs is the die area.
 

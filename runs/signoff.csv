@@ -18,16 +18,16 @@ engine,wire_length_um,1.36385e+06
 tracker,bench_candidate_interval_cycles,4
 tracker,bench_seed_to_track_cycles,137
 tracker,bench_step_cycles,16
-tracker,cell_area_um2,498889
-tracker,core_area_um2,1.3122e+07
-tracker,die_area_um2,1.34446e+07
+tracker,cell_area_um2,495099
+tracker,core_area_um2,1.04562e+07
+tracker,die_area_um2,1.07444e+07
 tracker,excepted_endpoints,248
 tracker,exceptions,10
-tracker,hold_slack_ns,0.121702
+tracker,hold_slack_ns,0.040235
 tracker,max_delays_ns,7
 tracker,period_ns,7.27
-tracker,power_mw,162.89
-tracker,setup_slack_ns,0.28163
+tracker,power_mw,162.228
+tracker,setup_slack_ns,0.492165
 tracker,synth_cells,17864
 tracker,timed_endpoints,18554
-tracker,wire_length_um,3.52079e+06
+tracker,wire_length_um,3.39046e+06

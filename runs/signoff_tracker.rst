@@ -163,6 +163,45 @@ path is now the core reset's bound into the east strip. The drop was read
 by the same check as in U4, with the same sources; why it fell from 0.793%
 to 0.094% was not analysed.
 
+Sixth run
+---------
+
+U6 signs off the top of run T21: the second outline of 4,014.72 x
+2,676.24 um (10,744,354 um2 against the goal of 11,000,000 um2) with the
+buffer memories upright in the strips, on the engine views of run S6. It ran
+with ``--record``, took 19 minutes and ended **SIGNOFF PASS** with 30 checks
+passed, the die area goal among them. A run on T20 had been stopped after
+its slack and electrical checks failed on views written from the engine's
+placement (``runs/tracker_placement.rst``).
+
+::
+
+    PASS  slack        48 of 48 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=====================  ===============  ===============
+Figure                 U5               U6
+=====================  ===============  ===============
+Die area               13,444,600 um2   10,744,354 um2
+Setup slack            +0.282 ns        +0.492 ns
+Hold slack             +0.122 ns        +0.040 ns
+Port skew              0.113 ns         0.146 ns
+Clock latency          n/a              2.742 ns
+Static drop            0.094%           0.098%
+Power                  162.9 mW         162.2 mW
+Wire length            n/a              3,390,460 um
+=====================  ===============  ===============
+
+The worst hold is in shift at the fast corner (+0.040 ns), func has
++0.133 ns. The project's own scripts passed on this layout: flat timing
+across both levels (setup +0.492 ns, hold +0.070 ns, against +0.358 ns and
++0.024 ns on T19), the scan shift of the top (21 of 21 runs), the floorplan
+check and its two bad cases, and the drop budget (0.164% on VDD, engine and
+top together).
+
 Surviving mutants
 -----------------
 
@@ -193,6 +232,6 @@ Bit 3 of one magnitude comparison's equality (engine)  The equality only breaks 
 Not run
 -------
 
-Flat timing across the two levels and the scan shift through the top are
-the project's own scripts and ran outside U5: both passed on T19 (flat
-setup +0.358 ns, hold +0.024 ns; 21 of 21 shift runs).
+The scan shift of the engine ran on its placed netlist of S6 (4 chains and
+the flush, passed); its routed netlist differs only by hold buffers after
+routing.
