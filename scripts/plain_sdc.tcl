@@ -401,3 +401,55 @@ set out [open $plain_file w]
 puts $out [join $plain \n]
 close $out
 puts "plain sdc: wrote $plain_file"
+
+if {![info exists ::env(LATENCY)]} {
+  exit
+}
+
+# Write each clock's insertion delay: the earliest and latest arrival of its
+# rising edge at the registers, memories and engines that it clocks, and the
+# registers' mean
+proc plain::span {kind pins clock} {
+  set early {}
+  set late {}
+  foreach pin $pins {
+    # Registers that the case analysis moves to another clock have no arrival of this one
+    if {[catch {list [arrival $pin $clock min] [arrival $pin $clock max]} times]} {
+      continue
+    }
+    lappend early [lindex $times 0]
+    lappend late [lindex $times 1]
+  }
+  if {![llength $early]} {
+    return ""
+  }
+  set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $early])}]
+  format "clock %s %s %d early %.4f late %.4f mean %.4f" $clock $kind [llength $early] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] $mean
+}
+
+set out [open $::env(LATENCY) w]
+puts $out "corner $::env(CORNER)"
+foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+  set registers {}
+  set memories {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set master [get_property [$pin instance] ref_name]
+    if {$master eq "engine"} {
+      continue
+    } elseif {[string match RM_IHPSG13* $master]} {
+      lappend memories $pin
+    } else {
+      lappend registers $pin
+    }
+  }
+  set engines [get_pins -quiet u_engine*/$clock]
+  foreach {kind pins} [list registers $registers memories $memories engines $engines] {
+    set line [plain::span $kind $pins $clock]
+    if {$line ne ""} {
+      puts $out $line
+      puts "plain sdc: $line"
+    }
+  }
+}
+close $out
