@@ -66,11 +66,13 @@ view_timing = LEFS="$(LAYOUT_LEFS.engine) $(if $(filter tracker,$(1)),$(VIEWS_BU
 # Write the plain SDC of a level, mode and corner, time the level with it as
 # with the committed SDC, and stop where a slack moves by more than 1 ps
 define view_sdc
-$(VIEWS_BUILD)/$(1)_$(2)_$(3).sdc $(VIEWS_BUILD)/work/$(1)_$(2)_$(3).committed &: constraints/$(1)_$(2).sdc \
+$(VIEWS_BUILD)/$(1)_$(2)_$(3).sdc $(VIEWS_BUILD)/work/$(1)_$(2)_$(3).committed \
+    $(if $(filter func,$(2)),$(VIEWS_BUILD)/work/$(1)_$(2)_$(3).latency) &: constraints/$(1)_$(2).sdc \
     scripts/plain_sdc.tcl $(call view_results,$(1))/6_final.def $(VIEWS_BUILD)/$(1)_$(3).spef \
     $(if $(filter tracker,$(1)),$(VIEWS_BUILD)/engine.lef $(VIEWS_BUILD)/engine_$(3).lib)
 	@mkdir -p $(VIEWS_BUILD)/work
-	$(call view_timing,$(1),$(3),constraints/$(1)_$(2).sdc,$(VIEWS_BUILD)/work/$(1)_$(2)_$(3).committed,PLAIN=$(VIEWS_BUILD)/$(1)_$(2)_$(3).sdc)
+	$(call view_timing,$(1),$(3),constraints/$(1)_$(2).sdc,$(VIEWS_BUILD)/work/$(1)_$(2)_$(3).committed,PLAIN=$(VIEWS_BUILD)/$(1)_$(2)_$(3).sdc \
+	  $(if $(filter func,$(2)),LATENCY=$(VIEWS_BUILD)/work/$(1)_$(2)_$(3).latency))
 
 $(VIEWS_BUILD)/work/$(1)_$(2)_$(3).handoff: $(VIEWS_BUILD)/$(1)_$(2)_$(3).sdc
 	$(call view_timing,$(1),$(3),$$<,$$@)
@@ -85,6 +87,18 @@ endef
 
 $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
   $(eval $(call view_sdc,$(level),$(mode),$(corner))))))
+
+# Write the integration notes' pin, supply and clock tables from the top's
+# abstract and the functional timing runs
+.PHONY: views-tables
+views-tables: $(VIEWS_BUILD)/tracker.lef \
+    $(foreach level,$(VIEW_LEVELS),$(foreach corner,slow typ fast,$(VIEWS_BUILD)/work/$(level)_func_$(corner).latency))
+	python3 scripts/pin_table.py $(VIEWS_BUILD)/tracker.lef --source "the top's routed abstract, tracker.lef" \
+	  > doc/tracker_pins.rst.new && mv doc/tracker_pins.rst.new doc/tracker_pins.rst
+	python3 scripts/latency_table.py --source "the views' functional timing runs at each corner" \
+	  --top $(foreach corner,slow typ fast,$(VIEWS_BUILD)/work/tracker_func_$(corner).latency) \
+	  --engine $(foreach corner,slow typ fast,$(VIEWS_BUILD)/work/engine_func_$(corner).latency) \
+	  > doc/tracker_clocks.rst.new && mv doc/tracker_clocks.rst.new doc/tracker_clocks.rst
 
 # See the comparison fail on the engine's slow functional SDC with one input
 # budget 50 ps late
