@@ -10,44 +10,156 @@ Views
 -----
 
 ``make views`` builds the hand-off views of both levels into
-``build/views/``, where LEVEL is ``tracker`` or ``engine`` and CORNER is
-``slow``, ``typ`` or ``fast``. Run it after both levels have been signed
-off, because the SPEF files are sign-off's extraction.
+``build/views/``, where LEVEL is ``tracker`` or ``engine``, MODE is
+``func`` or ``shift`` and CORNER is ``slow``, ``typ`` or ``fast``. Run it
+after both levels have been signed off, because the SPEF files are
+sign-off's extraction. It stops where a SPEF is older than its layout.
 
 =====================  ==============================================
 View                   Files
 =====================  ==============================================
-GDS                    ``tracker.gds``, ``engine.gds``
+GDS                    ``LEVEL.gds``
 LEF                    ``LEVEL.lef``, abstracts of both levels
 Liberty                ``LEVEL_CORNER.lib``, each corner written in a
                        session of its own, from the functional
                        constraints without the input drivers
 Netlist                ``LEVEL.v``, the routed Verilog netlists
+DEF                    ``LEVEL.def``, the routed layouts
+Database               ``LEVEL.odb``, the router's own databases
 SPEF                   ``LEVEL_CORNER.spef``, extracted parasitics
-SDC                    ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+SDC                    ``LEVEL_MODE_CORNER.sdc``, plain constraints
 =====================  ==============================================
 
 The engine's views are the ones that the top was built and signed off
-with. The SDC files source ``/opt/signoff/sdc.tcl``, which places the port
-budgets at the clock tree's mean arrival, so a tool that reads them needs
-that file.
+with. The ``.odb`` files are written by the router, and OpenROAD of the
+version on the build machine cannot read them, so read the DEF with the
+LEF files there.
 
-Constraints by mode live in ``constraints/``: ``tracker_func.sdc`` and
-``tracker_shift.sdc`` for the block, and ``engine_func.sdc`` and
-``engine_shift.sdc`` for the partition.
+Constraints
+-----------
+
+The committed constraints by mode live in ``constraints/`` (``tracker_func.sdc``
+and ``tracker_shift.sdc`` for the block, ``engine_func.sdc`` and
+``engine_shift.sdc`` for the partition). They place every port budget at the
+mean arrival of the clock tree, through a helper on the build machine, so
+you should take the hand-off SDC files instead. ``scripts/plain_sdc.tcl``
+writes them from the routed DEF, sign-off's extraction and the committed
+constraints, and the first line of each file names it.
+
+Every port delay in a hand-off file is a number that counts from the clock's
+edge at its port. It is the committed budget with the tree's arrival at the
+register that the budget counts from added at an input and taken off at an
+output, late for ``-max`` and early for ``-min``. The header of each file
+gives these arrivals. Because they differ by corner, each corner has a file
+of its own, so read the file of the corner that you time. The files
+propagate the clocks and keep the committed clocks, uncertainties, case
+analysis, derates, drivers, loads, bounds and false paths with their comments.
+A bound with ``-ignore_clock_latency`` leaves the tree out of an output's
+budget, so where such a bound reaches an output, the file adds a bound on that
+output that is lowered by the same arrival (``scan_out[19]`` in the top's
+functional mode).
+
+``make views`` also times each level in each mode at every corner with the
+hand-off file and with the committed constraints, and stops if the worst
+setup or hold slack, or the worst slack through any port, differs by more
+than 1 ps. ``make views-sdc-fails`` sets one input budget of the engine
+50 ps late and sees that comparison fail. On the current layout (top run
+T21, engine run S6) every run agreed with the committed constraints to
+within 0.1 ps, and the worst slacks were the ones that sign-off reported:
+
+=======  =====  ======  ==============  =============
+Level    Mode   Corner  Setup (ns)      Hold (ns)
+=======  =====  ======  ==============  =============
+tracker  func   slow    +0.492          +0.451
+tracker  func   fast    +2.693          +0.133
+tracker  shift  slow    +14.059         +0.236
+tracker  shift  fast    +19.873         +0.040
+engine   func   slow    +0.585          +0.373
+engine   func   fast    +2.532          +0.130
+engine   shift  slow    +19.964         +0.373
+engine   shift  fast    +22.291         +0.130
+=======  =====  ======  ==============  =============
+
+The typical corner agreed as well. These figures, the pins, the supply straps
+and the clock arrivals below come from the current layout and will change
+when it is redone. ``make views-tables`` writes the pin, supply and clock
+tables again from the views (``scripts/pin_table.py`` and
+``scripts/latency_table.py``).
+
+Pins
+----
+
+Every signal pin is on Metal2 or Metal3 at the block's edge. The positions
+come from the top's routed abstract of run T21.
+
+.. include:: tracker_pins.rst
+
+Power grid
+----------
+
+The block's supply pins are the horizontal TopMetal2 straps in the second
+table above: 3.6 um wide, VDD and VSS alternating 37.8 um apart, each
+running from 20.16 um inside the west edge to 20.16 um inside the east edge.
+The block has no ring. Your grid must reach every strap of both nets. As
+TopMetal2 is the top metal, join the straps at their ends or lay your own
+TopMetal2 straps on the same tracks, and keep other TopMetal2 wiring off the
+block.
+
+Below the straps, the block's own grid has vertical TopMetal1 straps of
+2.2 um at a pitch of 75.6 um and Metal1 rails along the cell rows. The
+engines' TopMetal1 supply pins are joined straight to the TopMetal2 straps,
+and Metal5 straps cross the top's two memories to reach their Metal4 supply
+pins. The static drop limit of 2.5% a rail is shared as 1.0% at the top and
+1.5% in the engine, counted from the TopMetal2 straps, so your grid's own
+drop up to the straps comes on top of it.
 
 Clocks and resets
 -----------------
 
 Drive ``clk_core`` at 137.5 MHz and ``clk_link`` at 62.5 MHz from
 independent sources. The two clocks are asynchronous to each other. Both
-resets are active low and can be asserted at any time, but must be held for
-at least 64 ns. After a core reset the block needs 256 cycles of ``clk_core``
-to clear its hit maps before it takes hits; the link ports stall meanwhile.
+resets are active low and can be asserted at any time, without a clock, but
+must be held for at least 64 ns, which is 4 periods of ``clk_link`` and 9 of
+``clk_core``. The block releases each reset through a synchronizer in every
+domain that it clears, so you can release them at any time too.
 
-Hold ``scan_en`` and ``test_mode`` low in normal operation. For scan, set
-both high and clock ``clk_core`` at 25 MHz or slower. ``clk_link`` is then
-not used.
+The table gives the insertion delay of each clock from its port, at the
+registers, memories and engine clock pins of the top, from the earliest
+arrival to the latest, with the mean in brackets. The arrivals include the
+5% derates. The engine's registers are the arrival at the engine's clock pin
+plus the engine's own tree, from the engine's timing run at the same corner,
+so their earliest and latest are bounds. If you balance your tree against the
+block, use the mean at the top's registers, which is the arrival that the
+port budgets count from (2.742 ns for ``clk_core`` at the slow corner in
+run T21).
+
+.. include:: tracker_clocks.rst
+
+Hold ``scan_en`` and ``test_mode`` low in normal operation.
+
+Latency and flow control
+------------------------
+
+Each stream moves one word at a rising edge of its clock at which both
+``valid`` and ``ready`` are high. You must hold a word and its ``valid``
+until it moves. The block's ``ready`` outputs come from registers and can
+fall in the same cycle in which a word is taken. ``track_ready`` is the one
+input that is not registered at the pin, so it must meet its 2.9 ns budget.
+
+Without contention, the first track word of a seed moves at most 140 cycles
+of ``clk_core`` after the seed enters. A track record is three words, back
+to back, and the end word of an event follows its last record. The block
+follows one candidate every 4 cycles in the sustained workload.
+
+After ``rst_core_n`` is released, the engines clear their hit maps for 256
+cycles of ``clk_core`` before the block takes hits, and the link ports stall
+meanwhile. ``link0_ready`` and ``link1_ready`` stay low until both ends of
+their FIFO are out of reset, and ``seed_ready`` and ``track_valid`` are low
+during the core reset. Until all 40 layer constants have been committed after
+a core reset, every event comes out as its end word alone, so load the table
+first. ``rst_link_n`` clears the link receivers, both link FIFOs and every
+staged configuration entry, and leaves the committed constants, the seeds,
+the engines and the track path as they are.
 
 Hit budget
 ----------
@@ -59,6 +171,34 @@ hits at the full rate of both links (230 an event) it takes 5.1 to 5.2 cycles
 a candidate. These figures come from the noise run of the specification's
 throughput section, with the hits spread at random over the two links.
 Events of other sizes were not run.
+
+Scan
+----
+
+Every register is a scan register on one of 20 chains. For shift, hold
+``scan_en`` and ``test_mode`` high and both resets high, and clock
+``clk_core`` at 25 MHz or slower. The link domain then takes ``clk_core``
+through its clock mux, so ``clk_link`` is not used. Drive ``scan_in`` and
+sample ``scan_out`` against ``clk_core``, with the 16 ns budgets of the
+``shift`` constraints.
+
+=======================  ===========================  =======================  ======================
+Chains                   Registers                    Clock in shift           Length (registers)
+=======================  ===========================  =======================  ======================
+``scan_in[4e+i]`` to     chain i of engine e          ``clk_core``             1091, 1091, 1091 and
+``scan_out[4e+i]``       (``u_engine0`` to                                     1088 for i = 0 to 3
+                         ``u_engine3``)
+``scan_in[18:16]`` to    the top's ``clk_core``       ``clk_core``             1202, 1202, 1201
+``scan_out[18:16]``      registers
+``scan_in[19]`` to       the top's ``clk_link``       ``clk_core``, through    530
+``scan_out[19]``         registers                    the clock mux
+=======================  ===========================  =======================  ======================
+
+The top's own chains pass no register of an engine. The lengths are those that the stitching step
+printed in the layout logs of runs T21 and S6. The scan shift check of the
+test folder traced and shifted every chain of an earlier placement of both
+levels, and has not been run on these layouts. Capture with ``scan_en`` low
+and ``test_mode`` high is not checked.
 
 Port of the kit layer
 ---------------------
