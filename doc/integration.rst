@@ -64,8 +64,9 @@ hand-off file and with the committed constraints, and stops if the worst
 setup or hold slack, or the worst slack through any port, differs by more
 than 1 ps. ``make views-sdc-fails`` sets one input budget of the engine
 50 ps late and sees that comparison fail. On the current layout (top run
-T21, engine run S6) every run agreed with the committed constraints to
-within 0.1 ps, and the worst slacks were the ones that sign-off reported:
+T21, signed off in run U6, and engine run S6) every run agreed with the
+committed constraints to within 0.1 ps, and the worst slacks were the ones
+that sign-off reported:
 
 =======  =====  ======  ==============  =============
 Level    Mode   Corner  Setup (ns)      Hold (ns)
