@@ -24,7 +24,7 @@ VIEW_CHECKS := $(foreach level,$(VIEW_LEVELS),$(foreach scene,$(VIEW_SCENES),wor
 views: $(addprefix $(VIEWS_BUILD)/,$(VIEW_FILES) $(VIEW_CHECKS))
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_BUILD), and the hand-off SDC gives the committed slacks in $(words $(VIEW_CHECKS)) runs"
 
-# Copy a level's layout, netlist, constraints and sign-off's extraction. A SPEF
+# Copy a level's layout, netlist, DEF, database and sign-off's extraction. A SPEF
 # older than the layout belongs to an earlier one, so it stops the copy.
 define view_level
 $(VIEWS_BUILD)/$(1).gds: $(call view_results,$(1))/6_final.gds
