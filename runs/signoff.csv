@@ -2,19 +2,19 @@ name,figure,value
 engine,bench_candidate_interval_cycles,4
 engine,bench_seed_to_track_cycles,137
 engine,bench_step_cycles,16
-engine,cell_area_um2,500319
+engine,cell_area_um2,504902
 engine,core_area_um2,1.2614e+06
 engine,die_area_um2,1.73844e+06
 engine,excepted_endpoints,6
 engine,exceptions,6
-engine,hold_slack_ns,0.01157
+engine,hold_slack_ns,0.130077
 engine,max_delays_ns,7
 engine,period_ns,7.27
-engine,power_mw,30.8766
-engine,setup_slack_ns,0.595875
+engine,power_mw,30.86
+engine,setup_slack_ns,0.585307
 engine,synth_cells,22338
 engine,timed_endpoints,18477
-engine,wire_length_um,1.36385e+06
+engine,wire_length_um,1.36937e+06
 tracker,bench_candidate_interval_cycles,4
 tracker,bench_seed_to_track_cycles,137
 tracker,bench_step_cycles,16
