@@ -408,6 +408,12 @@ module engine_tb;
     write_track(1'b0, 4'd4, 15'd9000, 16'd45);
     send_seed(1'b0, 4'd4, 15'd9000, 16'd45, 1'b1);
     send_seed(1'b0, 4'd4, 15'd5000, 16'(-113), 1'b0);
+
+    // Fill every context, with seeds that find no hits
+    for (int seed = 0; seed < CONTEXTS; seed++) begin
+      wait_for_context();
+      send_seed(1'b0, 4'd4, 15'(20000 + 500 * seed), 16'd0, 1'b0);
+    end
     close_buffer(1'b0);
     while (markers_seen[0] < 2) @(posedge clk_core);
     wait_cycles(20);
@@ -418,6 +424,17 @@ module engine_tb;
     check(markers_seen[0] == 2 && markers_seen[1] == 1, "one marker for each close");
     check(records_seen[1] == 8, "records of buffer 1");
     check(scan_out == 4'd0, "scan outputs tied low");
+
+    // Every clock gate stopped while disabled and ran while enabled
+    gate_monitor_pkg::report = 1'b1;
+    wait_cycles(2);
+    $display("clock gates: %0d gates, %0d seen stopped, %0d seen running, %0d wrong phases",
+      gate_monitor_pkg::gates, gate_monitor_pkg::gates_stopped, gate_monitor_pkg::gates_running,
+      gate_monitor_pkg::violations);
+    check(gate_monitor_pkg::gates > 0, "clock gates monitored");
+    check(gate_monitor_pkg::violations == 0, "gated clocks follow their enables");
+    check(gate_monitor_pkg::gates_stopped == gate_monitor_pkg::gates, "every clock gate seen stopped");
+    check(gate_monitor_pkg::gates_running == gate_monitor_pkg::gates, "every clock gate seen running");
 
     if (errors == 0) begin
       $display("BENCH PASS");
