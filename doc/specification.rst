@@ -667,11 +667,14 @@ Clocks and static drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``clk_core`` enters at the west edge. The engine's tree reaches its
-registers 1.49 ns after its clock pin at the slow corner, with 0.17 ns of
-skew (sign-off run S2 in ``runs/signoff_engine.rst``). The top's tree is
-balanced against that latency from the engine's timing views. The static
+registers 1.44 ns after its clock pin at the slow corner, with 0.13 ns of
+skew (sign-off run S7 in ``runs/signoff_engine.rst``). The top's tree is
+balanced against that latency from the engine's timing views, which must
+therefore be written from the routed engine. The top's registers are
+reached 2.74 ns after ``clk_core`` at the slow corner (run U6). The static
 drop limit of 2.5% a rail is shared as 1.0% at the top and 1.5% in the
-engine. The engine drops 0.065% at 30.9 mW on the workload (run S2).
+engine. The engine drops 0.066% at 30.9 mW on the workload (run S7) and the
+top 0.098% at 162.2 mW (run U6).
 
 Test
 ----
