@@ -205,11 +205,16 @@ top together).
 Surviving mutants
 -----------------
 
-Both levels pass the mutant bars, and these survivors remain. None was
-killed by a new test in this round.
+Both levels pass the mutant bars, and these survivors remain in the
+sign-off's own runs, which use the top-level bench alone. Three of the
+engine's survivors are now killed by unit benches (numbers from the
+engine's latest ``mutants.csv``). Each such bench was run on the RTL, where
+it passes, and by a script beside it (``mutant.sh``, or ``gate_mutant.sh``
+for the engine) on a mutated copy of the file, where it fails. The unit benches are not part of the sign-off's
+mutant check, so its own count is unchanged.
 
 =====================================================  ========================================================
-Survivor                                               Why no bench run sees it
+Survivor                                               What sees it, or why nothing does
 =====================================================  ========================================================
 ``evt_close_q`` and ``evt_release_q`` of an engine     The pin registers have no reset, but the top's copies
 lose no reset they have                                are reset, so they load 0 in the 9 cycles of a minimum
@@ -220,13 +225,36 @@ lose no reset they have                                are reset, so they load 0
                                                        stale tag can match.
 Clock mux input for ``test_mode`` stuck at 0           Seen only in shift, where the scan shift simulation
                                                        covers it, and the bench holds ``test_mode`` at 0.
-Clock gate test enable stuck at 1 (engine)             The clock then runs always; it costs power only.
-A bit of the reciprocal table's offsets (engine)       The Newton step absorbs the error for the inputs that
-                                                       reach that entry; not shown to be equivalent.
-Bit 3 of one magnitude comparison's equality (engine)  The equality only breaks ties that the comparison of
-                                                       magnitudes has already decided; not shown to be
-                                                       equivalent.
-``load_valid`` in the waiting count (engine)           Not analysed.
+Clock gate test enable stuck at 1 (engine, 10)         Killed by the engine unit bench, which counts the edges
+                                                       of all 96 gated clocks in functional mode: none in a
+                                                       cycle with the enable low, one with it high. Each gate
+                                                       was seen both ways. With ``SCE`` tied high in a copy of
+                                                       ``clock_gate.sv`` (``gate_mutant.sh``, every gate at
+                                                       once) the check reports edges of disabled gates from
+                                                       the first cycle, and the bench fails.
+A bit of the reciprocal table's offsets (engine, 5)    Bit 2 of entry 11 (``9396`` becomes ``9392``). Not
+                                                       equivalent, because y1 comes out one too high for 93
+                                                       of the 131,071 values of s_sum. Killed by the
+                                                       reciprocal unit bench, which checks the 64 seeds and
+                                                       offsets and sends every s_sum through the step
+                                                       pipeline against the model's y1 and p.
+Bit 3 of one magnitude comparison's equality           Bit 3 of bank 0 in its equality with bank 2. Not
+(engine, 25)                                           equivalent. On a tie of the two with bit 3 of the
+                                                       distance clear, bank 2 wins where bank 0 holds the
+                                                       lower bin, so the residual takes the other sign. Killed
+                                                       by the nearest hit unit bench, whose 594,597 ties
+                                                       cover every pair of bins that can tie at every window
+                                                       offset, against the model's choice.
+``load_valid`` in the waiting count (engine, 101)      Entry 9 without an issue. Equivalent at the engine's
+                                                       pins by argument, not proved. It writes entry 9 only
+                                                       while the count is 9, so the entry is empty, and an
+                                                       entry at or above the count is written before it is
+                                                       issued. ``issue_context`` then differs only outside an
+                                                       issue, and the step pipeline's first register ignores
+                                                       it there. ``make mutant-proof-waiting`` ends with no
+                                                       answer (exit 2, no relation between the registers
+                                                       found in its 600 s). A whole-engine attempt also ended
+                                                       with no answer after 27 minutes.
 =====================================================  ========================================================
 
 Not run
