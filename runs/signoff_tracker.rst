@@ -210,8 +210,9 @@ sign-off's own runs, which use the top-level bench alone. Three of the
 engine's survivors are now killed by unit benches (numbers from the
 engine's latest ``mutants.csv``). Each such bench was run on the RTL, where
 it passes, and by a script beside it (``mutant.sh``, or ``gate_mutant.sh``
-for the engine) on a mutated copy of the file, where it fails. The unit benches are not part of the sign-off's
-mutant check, so its own count is unchanged.
+for the engine) on a mutated copy of the file, where it fails. The unit
+benches are not part of the sign-off's mutant check, so its own count is
+unchanged.
 
 =====================================================  ========================================================
 Survivor                                               What sees it, or why nothing does
