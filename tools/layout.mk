@@ -166,7 +166,7 @@ tests/cases/tracker_seed_buffer_turned.def: $(call layout_stamps,tracker)/place.
 
 # See the check fail on the turned bank
 .PHONY: check-floorplan-fails
-check-floorplan-fails:
+check-floorplan-fails: $(LAYOUT_VIEWS)/engine.lef
 	@if LEVEL=engine CONFIG=flow/engine/config.mk FLOORPLAN_DEF=tests/cases/engine_bank_turned.def \
 	  PLACED_DEF=tests/cases/engine_bank_turned.def LEFS="$(LAYOUT_LEFS.engine)" \
 	  $(LAYOUT_VIEWER) -exit -no_splash scripts/check_floorplan.tcl > $(LAYOUT_BUILD)/check_bad.log 2>&1; then \
