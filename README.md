@@ -27,8 +27,9 @@ sign-off runs S6 and S7 and the top's run U6, on layouts built by the flow
 scripts of commit 016eb0b from the RTL frozen at adfc11f. Both levels also
 pass `signoff run signoff/NAME.toml --release` (runs R1 for the engine and
 R2 for the top), and `make signoff` was run whole from a clean clone of the
-release commit. `runs/release.rst` records those runs, their times and
-verdicts.
+release commit, where it rebuilt both levels to GDS in 45 minutes and
+ended with every step passed and both levels at SIGNOFF PASS.
+`runs/release.rst` records those runs, their times and verdicts.
 
 ## Targets and results
 
