@@ -56,6 +56,9 @@ S6     engine   adfc11f (flow 09783a2)     sign-off PASS   +0.585    0         +
 T20    tracker  adfc11f (flow 22a1310)     GDS             +0.61     0         +0.09     0         0      n/a      
 T21    tracker  adfc11f (flow 016eb0b)     GDS             +0.71     0         +0.01     0         0      7,641,386
 U6     tracker  T21                        sign-off PASS   +0.492    0         +0.040    n/a       0      10,744,354
+S7     engine   S6 layout                  sign-off PASS   +0.585    0         +0.130    n/a       0      1,738,440
+R1     engine   S6 layout                  release PASS    +0.585    0         +0.130    n/a       0      1,738,440
+R2     tracker  T21                        release PASS    +0.492    0         +0.040    n/a       0      10,744,354
 =====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,
@@ -110,4 +113,10 @@ placement and failed flat timing; T21 is built on the views of S6, and U6
 signs it off, with ``--record`` (``runs/tracker_placement.rst`` and
 ``runs/signoff_tracker.rst``). For these rows the area column of the
 sign-off runs is the die area.
+
+S7 signs off the layout of S6 again with ``--record``, so that
+``runs/signoff.csv`` holds its figures. R1 and R2 run both levels against
+the release bars (``--release``), and ``make signoff`` then ran once from a
+clean clone of the release commit ``v1.0`` and signed off in 45 minutes
+(``runs/release.rst``).
 
