@@ -6,8 +6,8 @@ LAYOUT_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_BUILD := $(abspath $(or $(BUILD),build))/flow
 
-ENGINE_NETLIST ?= $(or $(SYNTH_DIR),build/synth)/engine/engine.v
-TRACKER_NETLIST ?= $(or $(SYNTH_DIR),build/synth)/tracker/tracker.v
+ENGINE_NETLIST ?= $(or $(BUILD),build)/synth/engine/engine.v
+TRACKER_NETLIST ?= $(or $(BUILD),build)/synth/tracker/tracker.v
 ENGINE_SDC ?= constraints/engine_func.sdc
 TRACKER_SDC ?= constraints/tracker_func.sdc
 
@@ -105,8 +105,11 @@ LAYOUT_LEFS.engine := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/
   $(LAYOUT_SRAM_DIR)/lef/$(LAYOUT_SRAM).lef
 LAYOUT_LEFS.tracker := $(LAYOUT_LEFS.engine) $(LAYOUT_VIEWS)/engine.lef
 
-# The top's floorplan reads the engine's abstract and timing views
-LAYOUT_EXTRA.tracker := $(LAYOUT_VIEWS)/engine.lef $(LAYOUT_VIEWS)/engine_slow.lib $(LAYOUT_VIEWS)/engine_fast.lib
+# Both levels' constraints read the grade's core clock, and the top's
+# floorplan reads the engine's abstract and timing views
+LAYOUT_EXTRA.engine := constraints/core_clock.tcl
+LAYOUT_EXTRA.tracker := constraints/core_clock.tcl $(LAYOUT_VIEWS)/engine.lef $(LAYOUT_VIEWS)/engine_slow.lib \
+  $(LAYOUT_VIEWS)/engine_fast.lib
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
@@ -129,7 +132,8 @@ $(LAYOUT_VIEWS)/stage: FORCE
 	@mkdir -p $(@D)
 	@echo $(ENGINE_VIEW_STAGE) | cmp -s - $@ || { echo $(ENGINE_VIEW_STAGE) > $@; echo "Layout: engine views from $(ENGINE_VIEW_STAGE)"; }
 
-$(LAYOUT_VIEWS)/engine_%.lib: $(layout_view_done) flow/scripts/engine_views.tcl $(LAYOUT_VIEWS)/stage
+$(LAYOUT_VIEWS)/engine_%.lib: $(layout_view_done) flow/scripts/engine_views.tcl constraints/core_clock.tcl \
+    $(LAYOUT_VIEWS)/stage
 	@mkdir -p $(@D)
 	VIEW_LIBS="$(layout_view_libs.$*)" VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(ENGINE_SDC) \
 	  VIEW_DB=$(call layout_results,engine)/$(ENGINE_VIEW_STAGE).odb FLOW_HOME=$(FLOW_HOME) \
@@ -202,3 +206,20 @@ runs/tracker_routed.png: $(call layout_results,tracker)/6_final.def flow/scripts
 
 .PHONY: picture-tracker
 picture-tracker: runs/tracker_routed.png
+
+# Pin positions of the top, from a routed top's DEF (the first release's
+# for flow/tracker/pins.tcl: build commit a2e4e48 and give its 6_final.def)
+.PHONY: pin-positions
+pin-positions:
+	@test -n "$(PIN_SOURCE_DEF)" || { echo "pin-positions: give PIN_SOURCE_DEF, the routed top's DEF"; exit 1; }
+	LEFS="$(LAYOUT_LEFS.tracker)" DEF=$(PIN_SOURCE_DEF) PINS=flow/tracker/pins.tcl \
+	  SOURCE="$(or $(PIN_SOURCE),$(PIN_SOURCE_DEF))" $(LAYOUT_VIEWER) -exit -no_splash scripts/pin_positions.tcl
+
+# Hold cells of a routed level by the pins that they delay
+define layout_census
+.PHONY: hold-census-$(1)
+hold-census-$(1):
+	set -o pipefail; DB=$(call layout_results,$(1))/6_final.odb $(LAYOUT_TOOL) -exit scripts/hold_census.tcl 2>&1 \
+	  | grep 'hold census'
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_census,$(level))))

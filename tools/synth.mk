@@ -1,6 +1,6 @@
 # Synthesis and equivalence
 
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(or $(BUILD),build)/synth
 SYNTH_TOOL ?= gatesyn
 EQUIV_TOOL ?= eqcheck
 NETLIST_WRITER ?= laypnr
@@ -18,8 +18,8 @@ synth_sky130_libs := \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
-synth_inputs.engine = constraints/engine_func.sdc rtl/ihp.f $(call synth_list,rtl/ihp.f) $(synth_ihp_libs)
-synth_inputs.tracker = constraints/tracker_func.sdc rtl/ihp.f $(call synth_list,rtl/ihp.f) $(synth_ihp_libs)
+synth_inputs.engine = constraints/core_clock.tcl constraints/engine_func.sdc rtl/ihp.f $(call synth_list,rtl/ihp.f) $(synth_ihp_libs)
+synth_inputs.tracker = constraints/core_clock.tcl constraints/tracker_func.sdc rtl/ihp.f $(call synth_list,rtl/ihp.f) $(synth_ihp_libs)
 synth_inputs.sky130 = rtl/sky130.f $(call synth_list,rtl/sky130.f) $(synth_sky130_libs)
 
 .PHONY: synth-engine synth-tracker synth-sky130 synth-units equiv-engine synth-content
@@ -29,7 +29,7 @@ synth-content: ;
 # The stamp is rewritten only when the hash changes, so that a stage is redone for new content and never for a new date.
 define synth_stamp
 	@mkdir -p $(dir $(1))
-	@{ $(SYNTH_TOOL) --version; sha256sum $(2); } > $(1).new
+	@{ $(SYNTH_TOOL) --version; echo "grade $(CORE_GRADE)"; sha256sum $(2); } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "synth: inputs of $(dir $(1)) changed"; fi
 endef
 
@@ -65,7 +65,7 @@ synth-units: $(SYNTH_DIR)/engine/inputs.sha256 $(SYNTH_DIR)/tracker/inputs.sha25
 
 # Prove the engine's last netlist equal to its RTL
 # That is the placed DEF of the layout flow once there is one, else the synthesized netlist.
-ENGINE_PLACED_DEF ?= build/flow/engine/results/ihp-sg13g2/engine/base/3_place.def
+ENGINE_PLACED_DEF ?= $(or $(BUILD),build)/flow/engine/results/ihp-sg13g2/engine/base/3_place.def
 EQUIV_DIR := $(SYNTH_DIR)/equiv/engine
 equiv_source = $(firstword $(wildcard $(ENGINE_PLACED_DEF)) $(SYNTH_DIR)/engine/engine.v)
 

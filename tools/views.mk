@@ -44,7 +44,7 @@ $(VIEWS_BUILD)/$(1).odb: $(call view_results,$(1))/6_final.odb
 	cp $$< $$@
 
 $(foreach corner,$(VIEW_CORNERS),
-$(VIEWS_BUILD)/$(1)_$(corner).spef: $(SIGNOFF_BUILD)/$(1)/parasitics/$(view_corner.$(corner)).spef \
+$(VIEWS_BUILD)/$(1)_$(corner).spef: $(SIGNOFF_BUILD)/$(1)$(GRADE_NAME)/parasitics/$(view_corner.$(corner)).spef \
     $(call view_results,$(1))/6_final.v
 	@mkdir -p $$(@D)
 	@if [ $$< -ot $$(word 2,$$^) ]; then echo "views: $$< is older than the layout; run sign-off of $(1) first"; exit 1; fi
@@ -98,7 +98,7 @@ views-tables: $(VIEWS_BUILD)/tracker.lef \
 	python3 scripts/latency_table.py --source "the views' functional timing runs at each corner" \
 	  --top $(foreach corner,slow typ fast,$(VIEWS_BUILD)/work/tracker_func_$(corner).latency) \
 	  --engine $(foreach corner,slow typ fast,$(VIEWS_BUILD)/work/engine_func_$(corner).latency) \
-	  > doc/tracker_clocks.rst.new && mv doc/tracker_clocks.rst.new doc/tracker_clocks.rst
+	  > doc/tracker_clocks$(GRADE_NAME).rst.new && mv doc/tracker_clocks$(GRADE_NAME).rst.new doc/tracker_clocks$(GRADE_NAME).rst
 
 # See the comparison fail on the engine's slow functional SDC with one input
 # budget 50 ps late
