@@ -3,7 +3,12 @@
 .DEFAULT_GOAL := help
 SHELL := /bin/bash
 
-BUILD := build
+# Grade of the block, by its core clock in MHz: 137.5 (the first release) or 150.
+# Each grade builds in a folder of its own.
+GRADE ?= 137.5
+export CORE_GRADE := $(GRADE)
+GRADE_NAME := $(filter-out 137.5,$(GRADE))
+BUILD := build$(if $(GRADE_NAME),/grade$(GRADE_NAME))
 THREADS ?= 8
 
 ENGINE_PLACED_DEF := $(BUILD)/flow/engine/results/ihp-sg13g2/engine/base/3_place.def
@@ -25,7 +30,7 @@ test:
 
 # Early sign-off: constraints and taps before routing
 early-engine: place-engine
-	signoff run signoff/engine.toml --early $(ENGINE_PLACED_DEF) --out $(BUILD)/signoff/early-engine
+	signoff run signoff/engine$(GRADE_NAME).toml --early $(ENGINE_PLACED_DEF) --out $(BUILD)/signoff/early-engine
 
 early-tracker: synth-tracker views-engine
-	signoff run signoff/tracker.toml --early $(TRACKER_SYNTH) --out $(BUILD)/signoff/early-tracker
+	signoff run signoff/tracker$(GRADE_NAME).toml --early $(TRACKER_SYNTH) --out $(BUILD)/signoff/early-tracker

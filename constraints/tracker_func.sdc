@@ -1,12 +1,13 @@
 # Track follower top, functional mode
 
 source /opt/signoff/sdc.tcl
+source constraints/core_clock.tcl
 
 # Clocks
 create_clock -name clk_link -period 16.0 [get_ports clk_link]
 set_clock_uncertainty -setup 0.48 [get_clocks clk_link]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_link]
-create_clock -name clk_core -period 7.27 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.22 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
@@ -67,8 +68,8 @@ set_output_delay {*}$outside -min 0.0 $scan_out
 # Crossings between clk_link and clk_core
 # Every crossing is a Gray-coded FIFO pointer or a two-stage synchronizer, so its wire needs only a bound
 # below one core period, whatever the latencies of the two trees.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
 # The two clocks have no fixed phase, so a hold check between them has no meaning and the first synchronizer
 # stage takes any arrival.
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
@@ -77,7 +78,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_link]
 # Resets
 # Both resets assert without a clock and are released by synchronizers in each domain, so they get a bound
 # in place of a budget.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
 # The bound above covers assertion, and the release is timed at the synchronizers, so the reset pins have no
 # hold check.
 set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]

@@ -1,39 +1,36 @@
 #!/usr/bin/env bash
-# Whole sign-off of both levels
+# Whole sign-off of both levels in each grade
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 MAKE=${MAKE:-make}
-BUILD=${BUILD:-build}
+GRADES=${GRADES:-137.5 150}
 LEAVE_OUT=${LEAVE_OUT:-}
-log_dir=$BUILD/signoff/steps
-mkdir -p "$log_dir"
 
 results=()
 failed=0
-layout_failed=0
 
-# Run one step, keep its log and record its result. A step left out for a
-# trial run counts as failed, so that such a run never reads as signed off,
-# but it stops no later step.
+# Run one step of a grade, keep its log and record its result. A step left
+# out for a trial run counts as failed, so that such a run never reads as
+# signed off, but it stops no later step.
 step() {
   local name="$1"
   shift
   local start=$SECONDS
-  if [[ " $LEAVE_OUT " == *" $name "* ]]; then
+  if [[ " $LEAVE_OUT " == *" $name "* || " $LEAVE_OUT " == *" $grade:$name "* ]]; then
     failed=$((failed + 1))
-    results+=("$name: FAIL (left out)")
+    results+=("$grade $name: FAIL (left out)")
     echo "signoff step ${results[-1]}"
     return 0
   fi
-  echo "signoff step $name: running, log in $log_dir/$name.log"
+  echo "signoff step $grade $name: running, log in $log_dir/$name.log"
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    results+=("$name: PASS ($((SECONDS - start)) s)")
+    results+=("$grade $name: PASS ($((SECONDS - start)) s)")
     echo "signoff step ${results[-1]}"
   else
     failed=$((failed + 1))
-    results+=("$name: FAIL ($((SECONDS - start)) s)")
+    results+=("$grade $name: FAIL ($((SECONDS - start)) s)")
     tail -n 20 "$log_dir/$name.log" | sed 's/^/  | /'
     echo "signoff step ${results[-1]}"
     return 1
@@ -43,61 +40,86 @@ step() {
 # Skip a step that needs a layout which failed to build
 skip() {
   failed=$((failed + 1))
-  results+=("$1: FAIL (not run, a layout failed)")
+  results+=("$grade $1: FAIL (not run, a layout failed)")
   echo "signoff step ${results[-1]}"
 }
 
-# Read the verdict of a level's last sign-off run
+# Read the verdict of a configuration's last sign-off run
 verdict() {
   python3 -c 'import json, sys; print("SIGNOFF " + json.load(open(sys.argv[1]))["verdict"])' \
-    "$BUILD/signoff/$1/report.json" 2>/dev/null || echo "no verdict"
+    "$build/signoff/$1/report.json" 2>/dev/null || echo "no verdict"
 }
 
-# Run a whole sign-off of one level; SIGNOFF OPEN and FAIL are not signed off
+# Run a whole sign-off of one configuration; SIGNOFF OPEN and FAIL are not signed off
 signoff_level() {
-  local level=$1
-  signoff run "signoff/$level.toml" --out "$BUILD/signoff/$level"
+  local config=$1
+  signoff run "signoff/$config.toml" --out "$build/signoff/$config"
   local code=$?
-  echo "$level: $(verdict "$level") (exit $code)"
-  [ "$code" -eq 0 ] && [ "$(verdict "$level")" = "SIGNOFF PASS" ]
+  echo "$config: $(verdict "$config") (exit $code)"
+  [ "$code" -eq 0 ] && [ "$(verdict "$config")" = "SIGNOFF PASS" ]
 }
 
-# Build both levels to GDS, the top on the engine's final views
-step layout_engine "$MAKE" BUILD="$BUILD" finish-engine || layout_failed=1
-step views_engine "$MAKE" BUILD="$BUILD" views-engine ENGINE_VIEW_STAGE=6_final || layout_failed=1
-step layout_tracker "$MAKE" BUILD="$BUILD" finish-tracker ENGINE_VIEW_STAGE=6_final || layout_failed=1
+# Build, sign off and check one grade in its own build folder
+run_grade() {
+  grade=$1
+  name=${grade/137.5/}
+  build=build${name:+/grade$name}
+  log_dir=$build/signoff/steps
+  mkdir -p "$log_dir"
+  local make=("$MAKE" GRADE="$grade")
+  local layout_failed=0
 
-# Sign off each level, the engine first, since the top's run reads its verdict
-if [ "$layout_failed" -eq 0 ]; then
-  step signoff_engine signoff_level engine
-  step signoff_tracker signoff_level tracker
-else
-  skip signoff_engine
-  skip signoff_tracker
-fi
+  # Build both levels to GDS, the top on the engine's final views
+  step layout_engine "${make[@]}" finish-engine || layout_failed=1
+  step views_engine "${make[@]}" views-engine ENGINE_VIEW_STAGE=6_final || layout_failed=1
+  step layout_tracker "${make[@]}" finish-tracker ENGINE_VIEW_STAGE=6_final || layout_failed=1
 
-# Run the project's own checks
-if [ "$layout_failed" -eq 0 ]; then
-  step floorplan_engine "$MAKE" BUILD="$BUILD" check-floorplan-engine
-  step floorplan_tracker "$MAKE" BUILD="$BUILD" check-floorplan-tracker
-  step scan_engine "$MAKE" BUILD="$BUILD" scan-engine
-  step scan_tracker "$MAKE" BUILD="$BUILD" scan-tracker
-else
-  skip floorplan_engine
-  skip floorplan_tracker
-  skip scan_engine
-  skip scan_tracker
-fi
-step floorplan_fails "$MAKE" BUILD="$BUILD" check-floorplan-fails
-step xstate "$MAKE" BUILD="$BUILD" xstate
-step gates_sky130 env GATES_BUILD="$BUILD/gates/sky130" bash tests/gates/sky130/run.sh
-if [ "$layout_failed" -eq 0 ]; then
-  step flat_timing "$MAKE" BUILD="$BUILD" flat-timing
-else
-  skip flat_timing
-fi
-step ir_budget python3 scripts/ir_budget.py --engine "$BUILD/signoff/engine/report.json" \
-  --tracker "$BUILD/signoff/tracker/report.json"
+  # Sign off each level, the engine first, since the top's run reads its verdict
+  if [ "$layout_failed" -eq 0 ]; then
+    step signoff_engine signoff_level "engine$name"
+    step signoff_tracker signoff_level "tracker$name"
+  else
+    skip signoff_engine
+    skip signoff_tracker
+  fi
+
+  # Run the project's own checks on the grade's layout
+  if [ "$layout_failed" -eq 0 ]; then
+    step floorplan_engine "${make[@]}" check-floorplan-engine
+    step floorplan_tracker "${make[@]}" check-floorplan-tracker
+    step scan_engine "${make[@]}" scan-engine
+    step scan_tracker "${make[@]}" scan-tracker
+    step flat_timing "${make[@]}" flat-timing
+  else
+    skip floorplan_engine
+    skip floorplan_tracker
+    skip scan_engine
+    skip scan_tracker
+    skip flat_timing
+  fi
+  step floorplan_fails "${make[@]}" check-floorplan-fails
+  step ir_budget python3 scripts/ir_budget.py --engine "$build/signoff/engine$name/report.json" \
+    --tracker "$build/signoff/tracker$name/report.json"
+
+  # Checks of the RTL and of the sky130 netlist, which are the same for every grade
+  if [ "$grade" = 137.5 ]; then
+    step xstate "${make[@]}" xstate
+    step gates_sky130 env GATES_BUILD="$build/gates/sky130" bash tests/gates/sky130/run.sh
+  fi
+
+  for level in engine tracker; do
+    if [ "$(verdict "$level$name")" = "SIGNOFF PASS" ]; then
+      verdicts+=("$grade MHz $level$name: SIGNOFF PASS")
+    else
+      verdicts+=("$grade MHz $level$name: $(verdict "$level$name"), so it is not signed off")
+    fi
+  done
+}
+
+verdicts=()
+for grade in $GRADES; do
+  run_grade "$grade"
+done
 
 # Print the summary
 echo
@@ -105,12 +127,8 @@ echo "Sign-off summary"
 for line in "${results[@]}"; do
   echo "  $line"
 done
-for level in engine tracker; do
-  if [ "$(verdict "$level")" = "SIGNOFF PASS" ]; then
-    echo "  $level: SIGNOFF PASS"
-  else
-    echo "  $level: $(verdict "$level"), so $level is not signed off"
-  fi
+for line in "${verdicts[@]}"; do
+  echo "  $line"
 done
 if [ "$failed" -eq 0 ]; then
   echo "SIGNED OFF: every step passed"

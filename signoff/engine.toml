@@ -10,6 +10,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/engine_func.sdc"]
+vars = { CORE_GRADE = "137.5" }
 
 [[mode]]
 name = "shift"

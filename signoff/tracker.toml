@@ -17,6 +17,7 @@ lib = { slow = "build/flow/engine/views/engine_slow.lib", typical = "build/flow/
 [[mode]]
 name = "func"
 sdc = ["constraints/tracker_func.sdc"]
+vars = { CORE_GRADE = "137.5" }
 
 [[mode]]
 name = "shift"

@@ -56,6 +56,12 @@ check floorplan_check_fails make check-floorplan-fails
 check early_engine make early-engine
 check early_tracker make early-tracker
 
+# the 150 MHz grade: configurations, and early sign-off of both levels on its own placement and synthesis
+check signoff_engine150_design signoff_partial build/grade150/signoff/ci-engine150 signoff/engine150.toml --only lock,design
+check signoff_tracker150_design signoff_partial build/grade150/signoff/ci-tracker150 signoff/tracker150.toml --only lock,design
+check early_engine150 make GRADE=150 early-engine
+check early_tracker150 make GRADE=150 early-tracker
+
 echo "checks failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
