@@ -367,6 +367,45 @@ if {$level eq "tracker"} {
   }
   expect {[llength $astray] == 0} "ports on their edges ([llength $astray] astray: [lrange $astray 0 4])"
   expect {$passed == 16} "$passed engine chains joined to the top's scan ports, against 16"
+
+  # Compare the die and every pin with the first release's, which each grade
+  # must keep to drop into the chip's floorplan
+  set positions [open [file join [file dirname $::env(CONFIG)] [file tail [setting TOP_PIN_POSITIONS]]]]
+  set placed [dict create]
+  foreach port [signal_ports $block] {
+    lassign [pin_box $port] x0 y0 x1 y1
+    if {$x0 ne ""} {
+      dict set placed [$port getName] [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    }
+  }
+  set moved {}
+  set listed 0
+  foreach line [split [read $positions] \n] {
+    if {[regexp {^# Die 0 0 ([0-9.]+) ([0-9.]+) um} $line -> width height]} {
+      expect {[near $die_right $width] && [near $die_top $height]} \
+        "die [format %.2f $die_right] x [format %.2f $die_top] um, as the first release's $width x $height um"
+    } elseif {[regexp {^place_pin -pin_name \{(\S+)\} .*-location \{([0-9.]+) ([0-9.]+)\}} $line -> name x y]} {
+      incr listed
+      if {![dict exists $placed $name]} {
+        lappend moved $name
+        continue
+      }
+      lassign [dict get $placed $name] px py
+      if {abs($px - $x) > 0.001 || abs($py - $y) > 0.001} {
+        lappend moved $name
+      }
+    }
+  }
+  close $positions
+  expect {$listed == [llength [signal_ports $block]] && [llength $moved] == 0} \
+    "$listed pins at the first release's positions, of [llength [signal_ports $block]] ([llength $moved] moved: [lrange $moved 0 4])"
+}
+
+# Engine: the first release's outline
+if {$level eq "engine"} {
+  set height [setting OUTLINE_CORE_HEIGHT]
+  expect {[near [expr {$core_top - $core_bottom}] $height]} \
+    "core height [format %.2f [expr {$core_top - $core_bottom}]] um, as the first release's $height um"
 }
 
 if {$failures > 0} {

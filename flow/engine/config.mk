@@ -27,6 +27,7 @@ export CORNERS = slow fast
 export LAYER_PARASITICS_FILE = $(HOOKS)/layer_rc.tcl
 export PRE_FLOORPLAN_TCL = $(HOOKS)/engine_outline.tcl
 export OUTLINE_UTILIZATION = 0.52
+export OUTLINE_CORE_HEIGHT = 1179.36
 export OUTLINE_MARGIN = 10
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
 export SCAN_TIMING_TCL = $(HOOKS)/engine_scan_timing.tcl
@@ -73,6 +74,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/routing_layers.tcl
 # capacitance, 12% either side of the nominal extraction on this kit
 export POST_DETAIL_ROUTE_TCL = $(HOOKS)/route_repair.tcl
 export ROUTE_RC_SCALES = slow 1.12 fast 0.88
+export ROUTE_SETUP_MARGIN = 0.05
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Finishing

@@ -49,10 +49,16 @@ set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set core_width [expr {2 * $bank_width + 2 * $halo}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 
-# Size the height for the utilization, macros counted
+# Size the height for the utilization, macros counted, unless the height is
+# given. Every grade keeps the outline of the first release, which was sized
+# so from the first synthesis after the scan swap.
 set utilization $::env(OUTLINE_UTILIZATION)
-set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+if {$::env(OUTLINE_CORE_HEIGHT) ne ""} {
+  set core_height $::env(OUTLINE_CORE_HEIGHT)
+} else {
+  set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
+}
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set band [expr {$core_height - 2 * $bank_height - 2 * $halo}]
 if {$band < 100.0} {
   utl::error FLW 902 "The band between the bank rows is only [format %.1f $band] um."

@@ -215,6 +215,7 @@ proc ::scan_may_end {inst} {
   return 1
 }
 
+set output_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set chain 0
 foreach group $groups {
   lassign $group key located
@@ -233,10 +234,20 @@ foreach group $groups {
     $pin connect $previous
     set previous [[$inst findITerm Q] getNet]
   }
+  # Drive the scan output through a buffer of its own, as the last
+  # register's output also feeds logic, and a port must not meet logic bare
   set port [lindex $scan_outputs $chain]
   set tied [$port getNet]
   $port disconnect
-  $port connect $previous
+  set last_inst [lindex $tour end]
+  set buffer [odb::dbInst_create $block $output_buffer_master "scan_out_buffer_$chain"]
+  set outer [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $outer
+  $port connect $outer
+  set box [$last_inst getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
   ::scan_remove_dead $tied
 
   puts "Scan chain $chain: [llength $tour] registers on $key,\

@@ -66,6 +66,15 @@ proc ::clear_of_memories {block span side} {
   }
   return [list $low $high]
 }
+# Put every pin where the first release has it, when its positions are given
+# Each grade must drop into the chip's floorplan of that release. Without the
+# file the pins are placed afresh by the rules below.
+if {$::env(TOP_PIN_POSITIONS) ne ""} {
+  source $::env(TOP_PIN_POSITIONS)
+  puts "Pins: [llength [concat $west $east $south]] placed from $::env(TOP_PIN_POSITIONS)"
+  return
+}
+
 lassign [::clear_of_memories $block [::region_span $block west_strip $height] west] west_low west_high
 lassign [::clear_of_memories $block [::region_span $block east_strip $height] east] east_low east_high
 set_io_pin_constraint -pin_names $west -region left:[format %.2f $west_low]-[format %.2f $west_high]

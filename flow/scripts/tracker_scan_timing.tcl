@@ -28,3 +28,13 @@ set_input_delay {*}$link_hold -min -0.5 -add_delay [get_ports scan_in*]
 # 0.22 ns. Sign-off checks its hold with the port's own budget.
 set core_hold [at_mean_arrival clk_core]
 set_input_delay {*}$core_hold -min 0.2 [get_ports track_ready]
+
+# Time the core reset's release at its synchronizers as shift does
+# In shift the tester drives rst_core_n against the scan clock, and sign-off
+# checks removal at both synchronizer stages from the pin. Func has no such
+# check, so the flow repaired nothing there, and sign-off found +0.040 ns at
+# the fast corner in run U6. The link reset's synchronizers are clocked by
+# clk_link here and keep their exception. The bound stays for assertion.
+unset_path_exceptions -hold -from [get_ports {rst_core_n rst_link_n}]
+set_false_path -hold -from [get_ports rst_link_n]
+set_input_delay {*}$core_hold -min 0.0 [get_ports rst_core_n]

@@ -58,6 +58,7 @@ export POST_PDN_TCL = $(HOOKS)/floorplan_report.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(HOOKS)/tracker_pins.tcl
+export TOP_PIN_POSITIONS = $(PROJECT_DIR)/flow/tracker/pins.tcl
 # tracker_global_place.tcl runs scan_chains.tcl, then buffers the engines' inputs
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/tracker_global_place.tcl
 export ENGINE_MASTER = engine
@@ -78,14 +79,20 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/cts_repair.tcl
 export FLOW_SDC = $(SDC_FILE)
-# Routing and extraction take about 0.2 ns of hold at the input ports from
-# what repair leaves
-export HOLD_SLACK_MARGIN = 0.25
+# Routing takes some hold from what this repair leaves, and the repair on
+# the routed extraction below restores it, so the margin is the engine's
+export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/tracker_route_prep.tcl
 export ROUTING_LAYERS_TCL = $(HOOKS)/routing_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/antenna_margin.tcl
+# Sign-off times the slow corner at maximum and the fast corner at minimum
+# capacitance, 12% either side of the nominal extraction on this kit
+export POST_DETAIL_ROUTE_TCL = $(HOOKS)/route_repair.tcl
+export ROUTE_RC_SCALES = slow 1.12 fast 0.88
+export ROUTE_SETUP_MARGIN = 0.05
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
