@@ -168,7 +168,8 @@ tests/cases/tracker_seed_buffer_turned.def: $(call layout_stamps,tracker)/place.
 	  /^(NETS|SPECIALNETS) / {drop = 1} /^END (NETS|SPECIALNETS)/ {drop = 0; next} \
 	  !skip && !drop' $(call layout_results,tracker)/3_place.def >> $@
 
-# See the check fail on the turned bank
+# See the check fail on the turned bank, the turned seed buffer, a moved pin
+# and an engine outline one row short of the given height
 .PHONY: check-floorplan-fails
 check-floorplan-fails: $(LAYOUT_VIEWS)/engine.lef
 	@if LEVEL=engine CONFIG=flow/engine/config.mk FLOORPLAN_DEF=tests/cases/engine_bank_turned.def \
@@ -184,6 +185,22 @@ check-floorplan-fails: $(LAYOUT_VIEWS)/engine.lef
 	  echo "check-floorplan-fails: the check passed a turned seed buffer"; exit 1; fi
 	@grep 'check: FAIL  seed buffer' $(LAYOUT_BUILD)/check_bad_tracker.log
 	@echo "check-floorplan-fails: the check rejects the turned seed buffer"
+	awk '/^ *- clk_core / {found = 1} found && /PLACED \( 360 1271340 \)/ {sub(/1271340/, "1281340"); found = 0} 1' \
+	  tests/cases/tracker_seed_buffer_turned.def > $(LAYOUT_BUILD)/tracker_pin_moved.def
+	@if LEVEL=tracker CONFIG=flow/tracker/config.mk PLACED_DEF=$(LAYOUT_BUILD)/tracker_pin_moved.def \
+	  LEFS="$(LAYOUT_LEFS.tracker)" \
+	  $(LAYOUT_VIEWER) -exit -no_splash scripts/check_floorplan.tcl > $(LAYOUT_BUILD)/check_bad_pin.log 2>&1; then \
+	  echo "check-floorplan-fails: the check passed a moved pin"; exit 1; fi
+	@grep 'check: FAIL  .* pins at the first release.s positions.*moved: clk_core' $(LAYOUT_BUILD)/check_bad_pin.log
+	@echo "check-floorplan-fails: the check rejects clk_core moved by 10 um"
+	sed 's/^export OUTLINE_CORE_HEIGHT = .*/export OUTLINE_CORE_HEIGHT = 1183.14/' flow/engine/config.mk \
+	  > $(LAYOUT_BUILD)/engine_taller.mk
+	@if LEVEL=engine CONFIG=$(LAYOUT_BUILD)/engine_taller.mk FLOORPLAN_DEF=tests/cases/engine_bank_turned.def \
+	  PLACED_DEF=tests/cases/engine_bank_turned.def LEFS="$(LAYOUT_LEFS.engine)" \
+	  $(LAYOUT_VIEWER) -exit -no_splash scripts/check_floorplan.tcl > $(LAYOUT_BUILD)/check_bad_height.log 2>&1; then \
+	  echo "check-floorplan-fails: the check passed an engine one row short of its outline"; exit 1; fi
+	@grep 'check: FAIL  core height' $(LAYOUT_BUILD)/check_bad_height.log
+	@echo "check-floorplan-fails: the check rejects an engine one row short of its outline"
 
 # Picture of the placed engine
 runs/engine_placed.png: $(call layout_stamps,engine)/place.done
