@@ -383,7 +383,7 @@ if {$level eq "tracker"} {
   foreach line [split [read $positions] \n] {
     if {[regexp {^# Die 0 0 ([0-9.]+) ([0-9.]+) um} $line -> width height]} {
       expect {[near $die_right $width] && [near $die_top $height]} \
-        "die [format %.2f $die_right] x [format %.2f $die_top] um, as the first release's $width x $height um"
+        "die [format %.2f $die_right] x [format %.2f $die_top] um, against the first release's $width x $height um"
     } elseif {[regexp {^place_pin -pin_name \{(\S+)\} .*-location \{([0-9.]+) ([0-9.]+)\}} $line -> name x y]} {
       incr listed
       if {![dict exists $placed $name]} {
@@ -405,7 +405,7 @@ if {$level eq "tracker"} {
 if {$level eq "engine"} {
   set height [setting OUTLINE_CORE_HEIGHT]
   expect {[near [expr {$core_top - $core_bottom}] $height]} \
-    "core height [format %.2f [expr {$core_top - $core_bottom}]] um, as the first release's $height um"
+    "core height [format %.2f [expr {$core_top - $core_bottom}]] um, against the first release's $height um"
 }
 
 if {$failures > 0} {
