@@ -91,7 +91,9 @@ export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/antenna_margin.tcl
 # capacitance, 12% either side of the nominal extraction on this kit
 export POST_DETAIL_ROUTE_TCL = $(HOOKS)/route_repair.tcl
 export ROUTE_RC_SCALES = slow 1.12 fast 0.88
-export ROUTE_SETUP_MARGIN = 0.05
+# The flow's extraction read long top-level wires up to 0.08 ns better than
+# sign-off's (150 MHz run V5), so the top keeps more setup in hand
+export ROUTE_SETUP_MARGIN = 0.15
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Finishing
