@@ -95,7 +95,7 @@ views-tables: $(VIEWS_BUILD)/tracker.lef \
     $(foreach level,$(VIEW_LEVELS),$(foreach corner,slow typ fast,$(VIEWS_BUILD)/work/$(level)_func_$(corner).latency))
 	python3 scripts/pin_table.py $(VIEWS_BUILD)/tracker.lef --source "the top's routed abstract, tracker.lef" \
 	  > doc/tracker_pins.rst.new && mv doc/tracker_pins.rst.new doc/tracker_pins.rst
-	python3 scripts/latency_table.py --source "the views' functional timing runs at each corner" \
+	python3 scripts/latency_table.py --source "the views' functional timing runs of the $(GRADE) MHz grade at each corner" \
 	  --top $(foreach corner,slow typ fast,$(VIEWS_BUILD)/work/tracker_func_$(corner).latency) \
 	  --engine $(foreach corner,slow typ fast,$(VIEWS_BUILD)/work/engine_func_$(corner).latency) \
 	  > doc/tracker_clocks$(GRADE_NAME).rst.new && mv doc/tracker_clocks$(GRADE_NAME).rst.new doc/tracker_clocks$(GRADE_NAME).rst
