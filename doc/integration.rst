@@ -6,12 +6,20 @@ holds four copies of the hardened engine. You place it as a block of the
 trigger processor chip, with its stream ports on the west edge, its track
 port on the east edge and its test ports on the south edge.
 
+The block comes in two grades, with ``clk_core`` at 137.5 MHz or at 150 MHz.
+Both have the same die, the same pin positions and the same engine outline,
+so either drops into the same place in your floorplan. They differ only in
+their layouts and timing views. Take the views of the grade that you build
+and do not mix the two grades' files.
+
 Views
 -----
 
-``make views`` builds the hand-off views of both levels into
-``build/views/``, where LEVEL is ``tracker`` or ``engine``, MODE is
-``func`` or ``shift`` and CORNER is ``slow``, ``typ`` or ``fast``. Run it
+``make views`` builds the hand-off views of both levels of the 137.5 MHz
+grade into ``build/views/``, and ``make GRADE=150 views`` those of the
+150 MHz grade into ``build/grade150/views/``, where LEVEL is ``tracker`` or
+``engine``, MODE is ``func`` or ``shift`` and CORNER is ``slow``, ``typ``
+or ``fast``. Run it
 after both levels have been signed off, because the SPEF files are
 sign-off's extraction. It stops where a SPEF is older than its layout.
 
@@ -40,7 +48,11 @@ Constraints
 
 The committed constraints by mode live in ``constraints/`` (``tracker_func.sdc``
 and ``tracker_shift.sdc`` for the block, ``engine_func.sdc`` and
-``engine_shift.sdc`` for the partition). They place every port budget at the
+``engine_shift.sdc`` for the partition). Both grades use the same files. The
+functional ones read the core period and the bounds derived from it from
+``constraints/core_clock.tcl``, which picks the grade by the variable
+``CORE_GRADE`` (``137.5`` or ``150``) and stops without it. The hand-off
+files carry the grade's numbers, so they need no variable. They place every port budget at the
 mean arrival of the clock tree, through a helper on the build machine, so
 you should take the hand-off SDC files instead. ``scripts/plain_sdc.tcl``
 writes them from the routed DEF, sign-off's extraction and the committed
@@ -117,8 +129,8 @@ drop up to the straps comes on top of it.
 Clocks and resets
 -----------------
 
-Drive ``clk_core`` at 137.5 MHz and ``clk_link`` at 62.5 MHz from
-independent sources. The two clocks are asynchronous to each other. Both
+Drive ``clk_core`` at the grade's frequency, 137.5 MHz or 150 MHz, and
+``clk_link`` at 62.5 MHz from independent sources. The two clocks are asynchronous to each other. Both
 resets are active low and can be asserted at any time, without a clock, but
 must be held for at least 64 ns, which is 4 periods of ``clk_link`` and 9 of
 ``clk_core``. The block releases each reset through a synchronizer in every
@@ -131,10 +143,18 @@ arrival to the latest, with the mean in brackets. The arrivals include the
 plus the engine's own tree, from the engine's timing run at the same corner,
 so their earliest and latest are bounds. If you balance your tree against the
 block, use the mean at the top's registers, which is the arrival that the
-port budgets count from (2.742 ns for ``clk_core`` at the slow corner in
-run T21).
+port budgets count from. The first table is the 137.5 MHz grade's (top run
+T22), the second the 150 MHz grade's (run G6).
 
 .. include:: tracker_clocks.rst
+
+.. include:: tracker_clocks150.rst
+
+The port budgets are the same absolute delays in both grades: 7.2 ns on the
+link streams against ``clk_link``, 3.6 ns on the seed stream and 2.9 ns on
+the track stream against ``clk_core``, each counted from the mean arrival
+at the top's registers. At 150 MHz they leave the block's own paths 0.6 ns
+less than at 137.5 MHz.
 
 Hold ``scan_en`` and ``test_mode`` low in normal operation.
 

@@ -9,9 +9,12 @@ engine, and each engine steps its candidates layer by layer and emits a
 track record when a candidate passes the last layer. The records of the four
 engines are merged onto one output stream.
 
-The block is built for IHP SG13G2 at 137.5 MHz (``clk_core``, 7.27 ns). The
-same RTL is synthesized for sky130_fd_sc_hd as a reference netlist, which
-runs the same cycle counts at 80 MHz and must pass the same testbench.
+The block is built for IHP SG13G2 in two grades, at 137.5 MHz (``clk_core``,
+7.27 ns) and at 150 MHz (6.667 ns), from one RTL and one set of constraints.
+Both grades run the same cycle counts in the same outline with the same pin
+positions, so either drops into the chip's floorplan. The same RTL is
+synthesized for sky130_fd_sc_hd as a reference netlist, which runs the same
+cycle counts at 80 MHz and must pass the same testbench.
 
 The formats of every stream word, the ports and the outcome of every
 contention are given in the interface description. This
@@ -326,7 +329,7 @@ Step pipeline
 ~~~~~~~~~~~~~
 
 Every 16 x 16 multiply takes two pipeline stages, because one takes 6.8 ns at
-the slow corner against a 7.27 ns period.
+the slow corner against a period of 7.27 ns (6.667 ns at 150 MHz).
 
 Each multiply of up to 17 x 17 bits takes two cycles: partial products in
 registers, then their sum in the stage that uses the product. Because a
@@ -437,7 +440,7 @@ end-of-event word an event, which stays below 75% of its capacity at one
 record every 4 cycles.
 
 The two links together carry at most 0.91 hits a core cycle (2 x 62.5 MHz
-against 137.5 MHz), or 230 hits and the two end words in the 256 cycles that
+against 137.5 MHz, and 0.83 at 150 MHz), or 230 hits and the two end words in the 256 cycles that
 an event of 64 seeds takes at 4 cycles a candidate. The two hit map buffers
 limit the hits of an event far more than the links do. The hits of event
 n + 2 can be written only once event n is released, which is about 130
@@ -468,12 +471,17 @@ both links.
 Clocks and modes
 ----------------
 
-==============  =========  ===========  =========  ===================================
-Clock           Period     Setup unc.   Hold unc.  Drives
-==============  =========  ===========  =========  ===================================
-``clk_core``    7.27 ns    0.22 ns      0.05 ns    engines, ingest, seeds, tracks, FIFO read sides
-``clk_link``    16.0 ns    0.48 ns      0.05 ns    link receivers, FIFO write sides
-==============  =========  ===========  =========  ===================================
+==============  ===================  ===========  =========  ===================================
+Clock           Period               Setup unc.   Hold unc.  Drives
+==============  ===================  ===========  =========  ===================================
+``clk_core``    7.27 ns or 6.667 ns  0.22 ns      0.05 ns    engines, ingest, seeds, tracks, FIFO read sides
+``clk_link``    16.0 ns              0.48 ns      0.05 ns    link receivers, FIFO write sides
+==============  ===================  ===========  =========  ===================================
+
+The period of ``clk_core`` is that of the grade, 7.27 ns at 137.5 MHz and
+6.667 ns at 150 MHz. Nothing else differs between the grades: the link
+clock, the uncertainties, the port budgets of the top in nanoseconds, scan
+shift at 25 MHz and every cycle count stay as they are.
 
 In ``func``, ``scan_en`` and ``test_mode`` are 0 and the two clocks are
 asynchronous. In ``shift``, both are 1 and ``clk_core`` runs at 40 ns. The
@@ -481,7 +489,35 @@ link domain is clocked through a clock mux that selects ``clk_core`` while
 ``test_mode`` is 1, so one scan clock shifts every chain.
 
 Each crossing is a Gray-coded FIFO pointer or a two-stage synchronizer, and
-is bounded by ``set_max_delay`` of 7.0 ns.
+is bounded by ``set_max_delay`` below one core period (section
+Constraints).
+
+Constraints
+-----------
+
+One SDC file for each level and mode serves both grades. The functional
+files read the grade's core period from ``constraints/core_clock.tcl``,
+which picks it by the variable ``CORE_GRADE`` (137.5 or 150) and derives
+every bound that follows the period. The variable has no default, so a run
+without it stops. ``make`` sets it from ``GRADE``, and the sign-off
+configurations of each grade set it for the functional mode.
+
+==================================================  ==========  ==========
+Bound (derivation)                                  137.5 MHz   150 MHz
+==================================================  ==========  ==========
+Core period                                         7.27 ns     6.667 ns
+Crossings and asynchronous resets, ``set_max_delay``
+(period less 0.22 ns, rounded down to 0.1 ns)       7.0 ns      6.4 ns
+Engine port delay outside the engine
+(period less 0.22 ns and 3.0 ns, rounded down)      4.0 ns      3.4 ns
+Seed ports (top)                                    3.6 ns      3.6 ns
+Track ports (top)                                   2.9 ns      2.9 ns
+Link ports (top, ``clk_link``)                      7.2 ns      7.2 ns
+==================================================  ==========  ==========
+
+The hand-off SDC (``make views``, and ``make GRADE=150 views``) writes the
+same constraints with plain numbers, one file for each level, mode, corner
+and grade.
 
 Resets
 ------
@@ -663,18 +699,49 @@ east to west once the memories stand upright, so Metal5 cannot cross them.
 TopMetal1 straps at a pitch of 15.12 um cross each memory instead, with via
 stacks down to the bars. Signals use Metal2 to Metal5.
 
+Engine port budgets
+~~~~~~~~~~~~~~~~~~~
+
+Every engine port is a register at the pin on both sides of the boundary,
+so the period less the setup uncertainty is shared between the top's wires
+and the engine's own paths from a pin to its register. The engine keeps
+3.0 ns of it in both grades. Its port paths use at most 1.2 ns of that at
+the slow corner (inputs; 0.8 ns at the outputs, 150 MHz run V4), so the
+share has room and stays as it is. The top's wires get the rest, rounded
+down to 0.1 ns:
+
+==========  ============  ==============  ================  ==============
+Grade       Period        Less 0.22 ns    Engine's share    Top's share
+==========  ============  ==============  ================  ==============
+137.5 MHz   7.27 ns       7.05 ns         3.0 ns            4.0 ns
+150 MHz     6.667 ns      6.447 ns        3.0 ns            3.4 ns
+==========  ============  ==============  ================  ==============
+
+The top's longest paths to the engines are the write bus across a band,
+from the west strip's boundary registers through a buffer beside each
+engine pin. At 150 MHz the worst of them, into ``u_engine2``, keeps
++0.145 ns at sign-off (run V6), and at 137.5 MHz every such path has more
+than +0.37 ns (run U7).
+
 Clocks and static drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``clk_core`` enters at the west edge. The engine's tree reaches its
-registers 1.44 ns after its clock pin at the slow corner, with 0.13 ns of
-skew (sign-off run S7 in ``runs/signoff_engine.rst``). The top's tree is
+registers 1.43 ns after its clock pin at the slow corner at 137.5 MHz and
+1.40 ns at 150 MHz, with 0.15 and 0.14 ns of skew (sign-off runs S8 and V4,
+``runs/signoff_engine.rst`` and ``runs/grade150.rst``). The top's tree is
 balanced against that latency from the engine's timing views, which must
 therefore be written from the routed engine. The top's registers are
-reached 2.74 ns after ``clk_core`` at the slow corner (run U6). The static
-drop limit of 2.5% a rail is shared as 1.0% at the top and 1.5% in the
-engine. The engine drops 0.066% at 30.9 mW on the workload (run S7) and the
-top 0.098% at 162.2 mW (run U6).
+reached 2.83 ns after ``clk_core`` at the slow corner (run U7) and 2.80 ns
+in the 150 MHz grade (run V6). The static drop limit of 2.5% a rail is
+shared as 1.0% at the top and 1.5% in the engine.
+
+==========  ======================  ======================
+Grade       Engine                  Top
+==========  ======================  ======================
+137.5 MHz   0.065% at 31.0 mW (S8)  0.122% at 162.6 mW (U7)
+150 MHz     0.087% at 33.6 mW (V4)  0.120% at 175.0 mW (V6)
+==========  ======================  ======================
 
 Test
 ----
