@@ -59,6 +59,20 @@ U6     tracker  T21                        sign-off PASS   +0.492    0         +
 S7     engine   S6 layout                  sign-off PASS   +0.585    0         +0.130    n/a       0      1,738,440
 R1     engine   S6 layout                  release PASS    +0.585    0         +0.130    n/a       0      1,738,440
 R2     tracker  T21                        release PASS    +0.492    0         +0.040    n/a       0      10,744,354
+S8     engine   adfc11f (flow fdd200d)     sign-off PASS   +0.541    0         +0.123    0         0      1,738,438
+T22    tracker  adfc11f (flow 50c52bd)     GDS             +0.42     0         +0.14     0         0      n/a
+U7     tracker  T22                        sign-off PASS   +0.376    0         +0.090    n/a       0      10,744,354
+G1     engine   adfc11f, 150 MHz           GDS             +0.28     0         +0.13     0         0      n/a
+G2     tracker  adfc11f, 150 MHz           GDS             +0.30     0         n/a       0         0      n/a
+V1     engine   G1                         sign-off        +0.309    0         +0.130    n/a       0      1,743,900
+G3     engine   150 MHz (flow fdd200d)     GDS             +0.23     0         +0.12     0         0      n/a
+V2     engine   G3                         sign-off PASS   +0.305    0         +0.130    n/a       0      1,738,438
+G4     tracker  150 MHz (flow draft)       GDS             -0.356    n/a       +0.14     0         0      n/a
+G5     tracker  150 MHz (flow fdd200d)     GDS             +0.068    0         +0.135    0         0      n/a
+V4     engine   G3                         sign-off PASS   +0.305    0         +0.130    n/a       0      1,738,438
+V5     tracker  G5                         sign-off        -0.015    -0.015    +0.066    n/a       0      10,744,354
+G6     tracker  150 MHz (flow 50c52bd)     GDS             +0.157    0         +0.135    0         0      n/a
+V6     tracker  G6                         sign-off PASS   +0.115    0         +0.066    n/a       0      10,744,354
 =====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,
@@ -120,3 +134,12 @@ the release bars (``--release``), and ``make signoff`` then ran once from a
 clean clone of the release commit ``v1.0`` and signed off in 45 minutes
 (``runs/release.rst``).
 
+S8, T22 and U7 rebuild the 137.5 MHz grade with the flow of release 1.1:
+the engine's scan outputs get buffers of their own, the top keeps release
+1.0's pin positions and repairs hold and setup on its routed extraction
+(``runs/tracker_hold.rst``). The G and V runs build and sign off the 150 MHz
+grade (``runs/grade150.rst``). For G and T runs the WNS and hold columns
+give the flow's timing on the routed extraction at sign-off's RC corners,
+after the repair after routing (before it for G4). V3, a slack run on G4,
+is in ``runs/grade150.rst``. The release runs of 1.1 are in
+``runs/release.rst``.

@@ -171,3 +171,29 @@ Flat timing of the engine under the top ran on the top's layout (see the
 top's runs). The banks are clocked with the other registers; the plan allows
 them to run up to 0.4 ns ahead of their read capture registers, which was
 not needed.
+
+Eighth run
+----------
+
+S8 signs off the engine of release 1.1 at 137.5 MHz. The flow of commit
+fdd200d drives each scan chain's output port through a buffer of its own,
+because the 150 MHz engine's first sign-off (V1 in ``runs/grade150.rst``)
+found two scan outputs that met their last register's logic bare, and it
+gives the core height of release 1.0 (1,179.36 um) in place of sizing it
+from synthesis, so that both grades keep one outline. The new buffers moved
+the placement a little. S8 ended **SIGNOFF PASS** with 29 checks passed; an
+earlier run on the same DEF, before the route stage wrote its GDS again,
+gave the same figures.
+
+==================  ==============  ==============
+Figure              S6              S8
+==================  ==============  ==============
+setup slack         +0.585 ns       +0.541 ns
+hold slack          +0.130 ns       +0.123 ns
+clock latency       1.443 ns        1.426 ns
+clock skew          0.127 ns        0.149 ns
+power               30.9 mW         31.0 mW
+static drop         0.066%          0.065%
+die area            1,738,440 um2   1,738,438 um2
+checks failed       0               0
+==================  ==============  ==============

@@ -264,3 +264,33 @@ Not run
 The scan shift of the engine ran on its placed netlist of S6 (4 chains and
 the flush, passed); its routed netlist differs only by hold buffers after
 routing.
+
+Seventh run
+-----------
+
+U7 signs off the top of release 1.1 at 137.5 MHz (run T22), built by the
+flow of commit 50c52bd on the engine of S8. The pins stand at release 1.0's
+positions (``flow/tracker/pins.tcl``), and the flow repairs hold with the
+engine's margin of 0.1 ns and again on the routed extraction, times the
+core reset's removal as shift does, and repairs setup on the routed
+extraction where a path misses by 0.15 ns (``runs/tracker_hold.rst``).
+U7 ended **SIGNOFF PASS** with 30 checks passed. A first run on this layout
+had stopped in LVS, because the engine's GDS had been written again since
+the engine's sign-off (``runs/grade150.rst``).
+
+=====================  ===============  ===============
+Figure                 U6               U7
+=====================  ===============  ===============
+Setup slack            +0.492 ns        +0.376 ns
+Hold slack             +0.040 ns        +0.090 ns
+Hold cells             4,102            603
+Port skew              0.146 ns         0.149 ns
+Clock latency          2.742 ns         2.832 ns
+Static drop            0.098%           0.122%
+Power                  162.2 mW         162.6 mW
+Wire length            3,390,460 um     3,150,077 um
+=====================  ===============  ===============
+
+The worst setup path now runs from a track output of ``u_engine0`` across the
+north band to the merge's input buffer in the east strip. The worst hold is
+in func at the fast corner; shift has +0.093 ns.
