@@ -21,10 +21,13 @@ declare -A corner_name=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1
 declare -A sram_corner=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m55C)
 
 # Pick a level's SPEF for a corner: sign-off's extraction when it is newer
-# than the routed netlist, else the flow's own
+# than the routed netlist, else the flow's own. The 150 MHz grade's
+# sign-off folders carry the grade in their names.
+grade=${CORE_GRADE:?set CORE_GRADE to the grade, 137.5 or 150}
+config_suffix=${grade/137.5/}
 spef() {
   local level=$1 corner=$2
-  local signoff=$BUILD/signoff/$level/parasitics/${corner_name[$corner]}.spef
+  local signoff=$BUILD/signoff/$level$config_suffix/parasitics/${corner_name[$corner]}.spef
   local netlist=$(results "$level")/6_final.v
   if [ -f "$signoff" ] && [ "$signoff" -nt "$netlist" ]; then
     echo "$signoff"
