@@ -75,27 +75,28 @@ functional mode).
 hand-off file and with the committed constraints, and stops if the worst
 setup or hold slack, or the worst slack through any port, differs by more
 than 1 ps. ``make views-sdc-fails`` sets one input budget of the engine
-50 ps late and sees that comparison fail. On the current layout (top run
-T21, signed off in run U6, and engine run S6) every run agreed with the
-committed constraints to within 0.1 ps, and the worst slacks were the ones
-that sign-off reported:
+50 ps late and sees that comparison fail. On the release layouts (137.5 MHz:
+top run T22, engine run S8; 150 MHz: top run G6, engine run G3, each signed
+off in the release runs R3 to R6) every run agreed with the committed
+constraints to within 1 ps, and the worst slacks were the ones that
+sign-off reported:
 
-=======  =====  ======  ==============  =============
-Level    Mode   Corner  Setup (ns)      Hold (ns)
-=======  =====  ======  ==============  =============
-tracker  func   slow    +0.492          +0.451
-tracker  func   fast    +2.693          +0.133
-tracker  shift  slow    +14.059         +0.236
-tracker  shift  fast    +19.873         +0.040
-engine   func   slow    +0.585          +0.373
-engine   func   fast    +2.532          +0.130
-engine   shift  slow    +19.964         +0.373
-engine   shift  fast    +22.291         +0.130
-=======  =====  ======  ==============  =============
+=======  =====  ======  ==============  ==============  ==============  ==============
+Level    Mode   Corner  Setup 137.5     Hold 137.5      Setup 150       Hold 150
+=======  =====  ======  ==============  ==============  ==============  ==============
+tracker  func   slow    +0.376          +0.328          +0.115          +0.333
+tracker  func   fast    +2.768          +0.090          +1.945          +0.069
+tracker  shift  slow    +16.248         +0.332          +14.428         +0.197
+tracker  shift  fast    +20.718         +0.093          +20.038         +0.066
+engine   func   slow    +0.541          +0.376          +0.305          +0.361
+engine   func   fast    +2.550          +0.123          +2.544          +0.130
+engine   shift  slow    +20.455         +0.376          +20.872         +0.361
+engine   shift  fast    +22.484         +0.123          +22.659         +0.130
+=======  =====  ======  ==============  ==============  ==============  ==============
 
-The typical corner agreed as well. These figures, the pins, the supply straps
-and the clock arrivals below come from the current layout and will change
-when it is redone. ``make views-tables`` writes the pin, supply and clock
+All slacks are in ns. The typical corner agreed as well. These figures,
+the pins, the supply straps and the clock arrivals below come from the
+release layouts and will change when they are redone. ``make views-tables`` writes the pin, supply and clock
 tables again from the views (``scripts/pin_table.py`` and
 ``scripts/latency_table.py``).
 

@@ -1,11 +1,25 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 takes the layouts of engine run S6 and top run T21, which the
-sign-off runs S7 and U6 passed. These are the release runs.
+Each release is named by its commit, and tagged as well. A clone may not
+carry the tags, so the commit is the name to use.
+
+============  ===============  =======  =====================================
+Release       Commit           Tag      Grades signed off
+============  ===============  =======  =====================================
+1.0           a2e4e48          v1.0     137.5 MHz
+1.1           tagged v1.1      v1.1     137.5 MHz and 150 MHz
+============  ===============  =======  =====================================
+
+Release 1.0
+-----------
+
+Release 1.0 (commit a2e4e48, tag ``v1.0``) takes the layouts of engine run
+S6 and top run T21, which the sign-off runs S7 and U6 passed. These are the
+release runs.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/NAME.toml --release`` holds a level to the release
 bars, in which nothing may be open. Both levels ran on the kept build,
@@ -35,7 +49,7 @@ has nothing to judge, and no committed view is listed under
 ``[[rebuilt]]``, because the views are built, not committed.
 
 Whole sign-off from a clean clone
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran once from a clean clone of the release commit
 (a2e4e48, tagged ``v1.0``), with an empty build folder, an empty home folder
@@ -68,3 +82,40 @@ ir_budget           0 s         PASS, 0.164% on VDD
 The same commit passed the checks of every landing (``make test``) from
 another clean clone: 15 of 15 in 14 minutes.
 
+
+Release 1.1
+-----------
+
+Release 1.1 (the commit tagged ``v1.1``) adds the 150 MHz grade
+and rebuilds the 137.5 MHz grade with the same flow. Its layouts are those
+of engine runs S8 (137.5 MHz) and G3 (150 MHz) and top runs T22 and G6,
+built by the flow of commit 50c52bd from the RTL frozen at adfc11f.
+
+Release bars
+~~~~~~~~~~~~
+
+All four configurations ran ``signoff run signoff/NAME.toml --release`` on
+the kept build after the last change to the RTL, the constraints and the
+layout flow (commit 50c52bd). The two engines ran side by side, then the two
+tops. The check ``record`` compared each with ``runs/signoff.csv``.
+
+=====  ============  ============  ==========  =======  ============================
+Run    Config        Layout        Time        Checks   Verdict
+=====  ============  ============  ==========  =======  ============================
+R3     engine        S8            8 minutes   30       SIGNOFF PASS
+R4     engine150     G3            7 minutes   30       SIGNOFF PASS
+R5     tracker       T22           11 minutes  31       SIGNOFF PASS
+R6     tracker150    G6            11 minutes  31       SIGNOFF PASS
+=====  ============  ============  ==========  =======  ============================
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS engine150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tracker: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS tracker150: 31 passed; not applicable: frozen, rebuilt, faults
+
+The drop budget on the same reports (``scripts/ir_budget.py``) passes for
+both grades: 0.154% on VDD and 0.187% on VSS together at 137.5 MHz, 0.176%
+and 0.187% at 150 MHz, against 2.5%.

@@ -4,69 +4,88 @@ The track follower is the core of a fiber-tracker trigger processor. It takes
 the hits of one detector sector from two 32-bit link streams, bins them into
 the hit maps of four identical engines, and follows seeded track segments
 through eight detector layers with a linearized Kalman filter. Track records
-leave on one 32-bit stream. The block is built for IHP SG13G2 at 137.5 MHz,
-with about 107,000 cells before the clock tree and 18 two-port SRAMs, and the
-same RTL is synthesized for sky130 as a reference.
+leave on one 32-bit stream. The block is built for IHP SG13G2 in two grades,
+`clk_core` at 137.5 MHz and at 150 MHz, from one RTL and one set of
+constraints, in the same outline with the same pin positions. It has about
+107,000 cells before the clock tree and 18 two-port SRAMs, and the same RTL
+is synthesized for sky130 as a reference.
 
-![Routed top (run T21): engine and memory outlines, top-level routing and the TopMetal2 supply straps (make picture-tracker)](runs/tracker_routed.png)
+![Routed top of the 137.5 MHz grade (run T22): engine and memory outlines, top-level routing and the TopMetal2 supply straps (make picture-tracker)](runs/tracker_routed.png)
 
-Both levels are signed off. The engine passes its whole sign-off (SIGNOFF
-PASS, runs S6 and S7) and the top passes its own (SIGNOFF PASS, run U6) on
-the second outline, which meets the die area goal. The project's own checks
-pass on that layout: scan shift through every chain, the four-state run,
-flat timing across the levels, the floorplan check with its two bad cases,
-the static drop budget and the sky130 netlist on the testbench. The pending
-list in `signoff/pending` is empty. The RTL is frozen at commit adfc11f
-(see the specification, section RTL freeze), and the layouts behind the
-figures below were built by the flow scripts of commit 016eb0b.
+Both grades are signed off at both levels. The 137.5 MHz grade passes its
+whole sign-off at the engine (SIGNOFF PASS, run S8) and the top (run U7),
+and the 150 MHz grade at the engine (run V4) and the top (run V6). The
+project's own checks pass on both grades' layouts: scan shift through every
+chain, flat timing across the levels, the floorplan check with its bad
+cases, which also holds each grade to release 1.0's engine outline, die and
+pin positions, and the static drop budget, besides the four-state run and
+the sky130 netlist on the testbench. The pending list in `signoff/pending`
+is empty. The RTL is frozen at commit adfc11f (see the specification,
+section RTL freeze) and did not change for the second grade.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from the engine's
-sign-off runs S6 and S7 and the top's run U6, on layouts built by the flow
-scripts of commit 016eb0b from the RTL frozen at adfc11f. Both levels also
-pass `signoff run signoff/NAME.toml --release` (runs R1 for the engine and
-R2 for the top), and `make signoff` was run whole from a clean clone of the
-release commit, where it rebuilt both levels to GDS in 45 minutes and
-ended with every step passed and both levels at SIGNOFF PASS.
-`runs/release.rst` records those runs, their times and verdicts.
+Releases are named by commit. The tags are given too, but a clone does not
+always carry them.
+
+| Release | Commit | Tag | Grades | Record |
+|---|---|---|---|---|
+| 1.0 | a2e4e48 | `v1.0` | 137.5 MHz | `runs/release.rst` |
+| 1.1 | given in `runs/release.rst` | `v1.1` | 137.5 MHz and 150 MHz | `runs/release.rst` |
+
+Release 1.1 adds the 150 MHz grade, which drops into the chip's floorplan of
+1.0, and rebuilds the 137.5 MHz grade with the same flow: the top now
+repairs hold and setup on its routed extraction, and its hold cells fell
+from 4,102 to 603 (`runs/tracker_hold.rst`). Every configuration of both
+grades passes `signoff run signoff/NAME.toml --release`, and `make signoff`
+ran whole from a clean clone of the release commit (`runs/release.rst`).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock `clk_core`, engine | 7.27 ns | setup +0.585 ns, hold +0.130 ns at sign-off | S6, S7 |
-| Clock `clk_core`, top | 7.27 ns | setup +0.492 ns, hold +0.040 ns at sign-off | U6 |
-| Flat timing | both levels flat, both modes, slow and fast | setup +0.492 ns, hold +0.070 ns | `make flat-timing` on T21 |
-| Block throughput | at most 4.0 cycles a candidate | 4.000 | bench `test=workload` |
-| Per-layer step | at most 16 cycles | 16 | every bench run |
-| Seed to track | at most 140 cycles | 137 | bench `test=latency` |
-| Hit budget (no target) | | about 72 hits for 64 seeds at 4.000; 5.1 to 5.2 cycles a candidate with both links full | `make bench-noise` |
-| Engine size | about 16,500 cells (first plan) | 22,338 cells at `CONTEXTS` = 10 | S7 |
-| Top's own size | about 12,000 cells (first plan) | 17,864 cells | U6 |
-| Engine outline | 52% at the floorplan, at most 1,740,000 um2 | 51.94%, 1,738,440 um2 | S7, floorplan check |
-| Top outline | 1.5:1, channels at most 25 um, at most 11,000,000 um2 | 1.500, channels 20.16 um, 10,744,354 um2 | U6, T21 |
-| Layers | Metal1 to Metal5 signals; TopMetal1 engine grid, TopMetal2 top grid | as specified | S7, U6 |
-| Static IR drop | 2.5% a rail: 1.5% engine, 1.0% top | 0.066% engine, 0.098% top, 0.164% together | S7, U6, drop budget |
-| sky130 netlist | passes the same testbench | 12 of 12 runs, same figures | `tests/gates/sky130` |
-| Sign-off | SIGNOFF PASS at both levels | engine PASS, top PASS | S7, U6 |
+Each figure names its run (`runs/README.rst`) and the commit whose flow
+built the layout. The RTL is that of adfc11f in every run.
 
-Runs are listed in `runs/README.rst`, with a record of each in `runs/`.
+| Target | Specification | 137.5 MHz grade | 150 MHz grade |
+|---|---|---|---|
+| Clock `clk_core` | 7.27 ns or 6.667 ns | 7.27 ns | 6.667 ns |
+| Engine timing at sign-off | setup and hold met | setup +0.541 ns, hold +0.123 ns (S8, fdd200d) | setup +0.305 ns, hold +0.130 ns (V4, fdd200d) |
+| Top timing at sign-off | setup and hold met | setup +0.376 ns, hold +0.090 ns (U7, 50c52bd) | setup +0.115 ns, hold +0.066 ns (V6, 50c52bd) |
+| Flat timing | both levels flat, both modes, slow and fast | setup +0.323 ns, hold +0.121 ns (`make flat-timing` on T22) | setup +0.115 ns, hold +0.092 ns (`make GRADE=150 flat-timing` on G6) |
+| Crossing and reset bound | below one core period | 7.0 ns, met (U7) | 6.4 ns, met (V6) |
+| Block throughput | at most 4.0 cycles a candidate | 4.000 (bench `test=workload`, RTL) | same RTL and cycle counts |
+| Per-layer step | at most 16 cycles | 16 (every bench run) | same |
+| Seed to track | at most 140 cycles | 137 (bench `test=latency`) | same |
+| Hit budget (no target) | | about 72 hits for 64 seeds at 4.000 (`make bench-noise`) | same in cycles |
+| Engine size | about 16,500 cells (first plan) | 22,338 cells (S8) | 22,668 cells (V4) |
+| Top's own size | about 12,000 cells (first plan) | 17,864 cells (U7) | 17,918 cells (V6) |
+| Engine outline | 52% at the floorplan, at most 1,740,000 um2 | 51.9%, 1,738,438 um2 (S8) | 52.1%, 1,738,438 um2, same outline (V4) |
+| Top outline | 1.5:1, channels at most 25 um, at most 11,000,000 um2 | 1.500, 20.16 um, 10,744,354 um2 (U7) | the same die and pins (V6, floorplan check) |
+| Layers | Metal1 to Metal5 signals; TopMetal1 engine grid, TopMetal2 top grid | as specified (S8, U7) | as specified (V4, V6) |
+| Static IR drop | 2.5% a rail: 1.5% engine, 1.0% top | 0.065% engine, 0.122% top (S8, U7) | 0.087% engine, 0.120% top (V4, V6) |
+| Power on the workload | | 31.0 mW engine, 162.6 mW top (S8, U7) | 33.6 mW engine, 175.0 mW top (V4, V6) |
+| Top hold cells | | 603, was 4,102 in 1.0 (T22) | 626 (G6) |
+| sky130 netlist | passes the same testbench | 12 of 12 runs, same figures (`tests/gates/sky130`) | one RTL for both grades |
+| Sign-off | SIGNOFF PASS at both levels | engine PASS, top PASS (S8, U7) | engine PASS, top PASS (V4, V6) |
+
+The sign-off runs are recorded in `runs/signoff_engine.rst`,
+`runs/signoff_tracker.rst` and `runs/grade150.rst`, the top's hold in
+`runs/tracker_hold.rst`.
 
 What is closed and what is open:
 
-* Closed: both levels sign off with the outline goals; the engine's hold
-  margin (the flow's 0.1 ns now reaches sign-off, `runs/signoff_engine.rst`);
-  the top's drop figure, explained in `runs/ir_drop.rst` (the fall from
-  0.793% to 0.094% came from clock buffers lined up at the strip regions'
-  edges in the earlier layout, not from the grid or the analysis); the hit
-  budget, measured and stated in the specification and integration notes.
+* Closed: the 150 MHz grade at both levels in release 1.0's outline and pin
+  positions, with no RTL change; the top's hold, where nine in ten hold
+  cells of 1.0 sat on scan chain links because the top's hold margin of
+  0.25 ns applied everywhere, and the worst hold (core reset removal in
+  shift) was never timed by the flow; the top's repair after routing in
+  both grades.
 * Open: events with more than about 72 hits for 64 seeds slow the block
   below one candidate every 4 cycles (review row R24, no change in this
   version). The mutant survivors that remain are listed with their reasons
-  in `runs/signoff_tracker.rst`. The smallest margin is the top's hold in
-  shift at the fast corner (+0.040 ns). Engine synthesis lists every RTL
-  file as an input, so any RTL change synthesizes it again.
+  in `runs/signoff_tracker.rst`. The smallest margin of the 150 MHz grade
+  is the top's path from `done_q_valid` across the die to `event_buffer`
+  (+0.115 ns). Engine synthesis lists every RTL file as an input, so any
+  RTL change synthesizes it again.
 
 ## Kit port
 
@@ -96,14 +115,17 @@ gate functions it gives 104,217, within 3% of the IHP levels
 
 ## Hand-off views
 
-`make views` builds every view of both levels into `build/views/` from the
-signed-off layouts: GDS, LEF, Liberty for the slow, typical and fast corners,
-the routed netlist, DEF and database, sign-off's SPEF, and plain SDC for each
-mode and corner. It also times each level with the plain SDC and with the
-committed constraints and fails where their slacks differ by more than 1 ps.
+`make views` builds every view of both levels of the 137.5 MHz grade into
+`build/views/`, and `make GRADE=150 views` those of the 150 MHz grade into
+`build/grade150/views/`, from the signed-off layouts: GDS, LEF, Liberty for
+the slow, typical and fast corners, the routed netlist, DEF and database,
+sign-off's SPEF, and plain SDC for each mode and corner with the grade's
+numbers. It also times each level with the plain SDC and with the committed
+constraints and fails where their slacks differ by more than 1 ps.
 `make views-tables` writes the pin and clock tables of the integration
-notes, and `make picture-tracker` draws the picture above. The integration
-notes (`doc/integration.rst`) list each file and how to use it.
+notes (`make GRADE=150 views-tables` the 150 MHz clock table), and
+`make picture-tracker` draws the picture above. The integration notes
+(`doc/integration.rst`) list each file and how to use it.
 
 ## Using the repository
 
@@ -123,12 +145,19 @@ their versions and the step that each one runs.
     make views           # hand-off views of both levels in build/views/
     make bench-noise     # the hit budget runs (also bench-contexts)
     make synth-counts    # cell counts of each level for both kits
-    make signoff         # both levels from RTL to sign-off, with every check
+    make signoff         # both levels of both grades from RTL to sign-off, with every check
+
+Every layout target builds the 137.5 MHz grade in `build/`. Add
+`GRADE=150` for the 150 MHz grade, which builds in `build/grade150/` and is
+signed off by `signoff/engine150.toml` and `signoff/tracker150.toml`. The
+grade sets the variable `CORE_GRADE`, from which the constraints take the
+core period and the bounds derived from it (`constraints/core_clock.tcl`).
 
 `make test` runs the unit benches, the sign-off command's function checks
 with coverage and mutants at both levels, the engine through global
-placement with its equivalence check and floorplan check, and the early
-sign-off of both levels. It ends with a line `N passed, M failed`. Every
+placement with its equivalence check and floorplan check, the early
+sign-off of both levels, and the configuration checks and early sign-off of
+both levels of the 150 MHz grade. It ends with a line `N passed, M failed`. Every
 result goes into `build/`.
 
 `bash tests/gates/sky130/run.sh` runs the testbench on the sky130 netlist
@@ -141,7 +170,7 @@ and compares its figures with the RTL's.
 | `rtl/` | SystemVerilog RTL: `engine/`, `top/`, and the kit layer `kit/ihp/` and `kit/sky130/` |
 | `tb/` | the reference model and the self-checking top-level testbench |
 | `tests/` | unit benches, simulation models of kit cells, test cases and the check scripts |
-| `constraints/` | IHP constraints of both levels, by mode |
+| `constraints/` | IHP constraints of both levels, by mode, and each grade's core clock |
 | `flow/` | layout settings by level and the flow's hook scripts |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
