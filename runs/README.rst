@@ -73,6 +73,10 @@ V4     engine   G3                         sign-off PASS   +0.305    0         +
 V5     tracker  G5                         sign-off        -0.015    -0.015    +0.066    n/a       0      10,744,354
 G6     tracker  150 MHz (flow 50c52bd)     GDS             +0.157    0         +0.135    0         0      n/a
 V6     tracker  G6                         sign-off PASS   +0.115    0         +0.066    n/a       0      10,744,354
+R3     engine   S8 layout                  release PASS    +0.541    0         +0.123    n/a       0      1,738,438
+R4     engine   G3, 150 MHz                release PASS    +0.305    0         +0.130    n/a       0      1,738,438
+R5     tracker  T22                        release PASS    +0.376    0         +0.090    n/a       0      10,744,354
+R6     tracker  G6, 150 MHz                release PASS    +0.115    0         +0.066    n/a       0      10,744,354
 =====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,
@@ -141,5 +145,7 @@ the engine's scan outputs get buffers of their own, the top keeps release
 grade (``runs/grade150.rst``). For G and T runs the WNS and hold columns
 give the flow's timing on the routed extraction at sign-off's RC corners,
 after the repair after routing (before it for G4). V3, a slack run on G4,
-is in ``runs/grade150.rst``. The release runs of 1.1 are in
-``runs/release.rst``.
+is in ``runs/grade150.rst``. R3 to R6 run all four configurations against
+the release bars of 1.1, and ``make signoff`` then ran once from a clean
+clone of the release commit c196da1 and signed off both grades in 47
+minutes (``runs/release.rst``).

@@ -8,7 +8,7 @@ carry the tags, so the commit is the name to use.
 Release       Commit           Tag      Grades signed off
 ============  ===============  =======  =====================================
 1.0           a2e4e48          v1.0     137.5 MHz
-1.1           tagged v1.1      v1.1     137.5 MHz and 150 MHz
+1.1           c196da1          v1.1     137.5 MHz and 150 MHz
 ============  ===============  =======  =====================================
 
 Release 1.0
@@ -86,7 +86,7 @@ another clean clone: 15 of 15 in 14 minutes.
 Release 1.1
 -----------
 
-Release 1.1 (the commit tagged ``v1.1``) adds the 150 MHz grade
+Release 1.1 (commit c196da1, tag ``v1.1``) adds the 150 MHz grade
 and rebuilds the 137.5 MHz grade with the same flow. Its layouts are those
 of engine runs S8 (137.5 MHz) and G3 (150 MHz) and top runs T22 and G6,
 built by the flow of commit 50c52bd from the RTL frozen at adfc11f.
@@ -119,3 +119,50 @@ R6     tracker150    G6            11 minutes  31       SIGNOFF PASS
 The drop budget on the same reports (``scripts/ir_budget.py``) passes for
 both grades: 0.154% on VDD and 0.187% on VSS together at 137.5 MHz, 0.176%
 and 0.187% at 150 MHz, against 2.5%.
+
+Whole sign-off from a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran once from a clean clone of the release commit
+(c196da1, tagged ``v1.1``), with an empty build folder, an empty home folder
+and the machine's tools only. It rebuilt both levels of both grades from the
+RTL to GDS, signed off all four configurations and ran every own check on
+each grade's layout, in 47 minutes on 15 cores, and ended ``SIGNED OFF:
+every step passed``. All four runs gave the figures of R3 to R6 to the last
+digit (setup, hold, power, drop and die area compared), and the check
+``record`` passed in each.
+
+::
+
+    137.5 MHz engine: SIGNOFF PASS
+    137.5 MHz tracker: SIGNOFF PASS
+    150 MHz engine150: SIGNOFF PASS
+    150 MHz tracker150: SIGNOFF PASS
+    SIGNED OFF: every step passed
+
+==================  ===================  ===================  ==============================
+Step                137.5 MHz            150 MHz              Result
+==================  ===================  ===================  ==============================
+layout_engine       73 s                 71 s                 PASS
+views_engine        8 s                  6 s                  PASS
+layout_tracker      93 s                 90 s                 PASS
+signoff_engine      306 s                309 s                SIGNOFF PASS, 29 checks
+signoff_tracker     618 s                512 s                SIGNOFF PASS, 30 checks
+floorplan_engine    57 s                 50 s                 PASS
+floorplan_tracker   30 s                 25 s                 PASS
+scan_engine         3 s                  2 s                  PASS, 5 of 5
+scan_tracker        8 s                  7 s                  PASS, 21 of 21
+flat_timing         138 s                129 s                PASS
+floorplan_fails     2 s                  1 s                  PASS, four bad cases rejected
+ir_budget           0 s                  0 s                  PASS
+xstate              0 s                  not run              PASS, 6 of 6 (RTL, one grade)
+gates_sky130        268 s                not run              PASS (one RTL for both grades)
+==================  ===================  ===================  ==============================
+
+Flat timing gave setup +0.323 ns and hold +0.121 ns at 137.5 MHz, and setup
++0.115 ns and hold +0.092 ns at 150 MHz. The check ``lock`` has nothing to
+compare in a clone without the lock and reads not applicable there, so the
+clean-clone runs count one check fewer than R3 to R6.
+
+The same commit passed the checks of every landing (``make test``) from
+another clean clone: 19 of 19 in 10 minutes.

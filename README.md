@@ -31,14 +31,16 @@ always carry them.
 | Release | Commit | Tag | Grades | Record |
 |---|---|---|---|---|
 | 1.0 | a2e4e48 | `v1.0` | 137.5 MHz | `runs/release.rst` |
-| 1.1 | given in `runs/release.rst` | `v1.1` | 137.5 MHz and 150 MHz | `runs/release.rst` |
+| 1.1 | c196da1 | `v1.1` | 137.5 MHz and 150 MHz | `runs/release.rst` |
 
 Release 1.1 adds the 150 MHz grade, which drops into the chip's floorplan of
 1.0, and rebuilds the 137.5 MHz grade with the same flow: the top now
 repairs hold and setup on its routed extraction, and its hold cells fell
 from 4,102 to 603 (`runs/tracker_hold.rst`). Every configuration of both
-grades passes `signoff run signoff/NAME.toml --release`, and `make signoff`
-ran whole from a clean clone of the release commit (`runs/release.rst`).
+grades passes `signoff run signoff/NAME.toml --release` (runs R3 to R6), and
+`make signoff` ran whole from a clean clone of c196da1 in 47 minutes,
+rebuilt both grades to GDS and ended with every step passed and all four
+configurations at SIGNOFF PASS (`runs/release.rst`).
 
 ## Targets and results
 
