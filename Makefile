@@ -20,6 +20,10 @@ help:
 	@echo "make synth-engine synth-tracker synth-sky130"
 	@echo "make place-engine place-tracker"
 	@echo "make early-engine early-tracker"
+	@echo "make eco-sources           the RTL and testbench of ECO 1 (dead layers), patched in build/eco1/src"
+
+# Patched sources of ECO 1, shared by both grades
+ECO_SOURCES := build/eco1/src
 
 include $(wildcard tools/*.mk)
 
@@ -34,3 +38,20 @@ early-engine: place-engine
 
 early-tracker: synth-tracker views-engine
 	signoff run signoff/tracker$(GRADE_NAME).toml --early $(TRACKER_SYNTH) --out $(BUILD)/signoff/early-tracker
+
+# ECO 1, dead layers: the frozen RTL, testbench and constraints, copied and
+# patched. The copy is made again only when the content of its inputs changes.
+ECO_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/tb.patch)
+eco_inputs = find rtl tb constraints tests/models $(ECO_PATCHES) -type f | LC_ALL=C sort | xargs sha256sum
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/inputs.sha256
+
+$(ECO_SOURCES)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@$(eco_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  echo "eco-sources: patching a copy of the RTL and testbench in $(@D)"; \
+	  rm -rf $(@D)/rtl $(@D)/tb $(@D)/constraints $(@D)/tests; \
+	  mkdir -p $(@D)/tests && cp -r rtl tb constraints $(@D)/ && cp -r tests/models $(@D)/tests/ && \
+	  for patch in $(ECO_PATCHES); do patch -s -d $(@D) -p1 < $$patch || exit 1; done && mv $@.new $@; fi
