@@ -13,7 +13,8 @@ JOBS=${JOBS:-2}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 
-results() { echo "$BUILD/flow/$1/results/ihp-sg13g2/$1/base"; }
+VARIANT=${VARIANT:-base}
+results() { echo "$BUILD/flow/$1/results/ihp-sg13g2/$1/$VARIANT"; }
 TOP_NETLIST=${TOP_NETLIST:-$(results tracker)/6_final.v}
 ENGINE_NETLIST=${ENGINE_NETLIST:-$(results engine)/6_final.v}
 
@@ -22,9 +23,10 @@ declare -A sram_corner=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1
 
 # Pick a level's SPEF for a corner: sign-off's extraction when it is newer
 # than the routed netlist, else the flow's own. The 150 MHz grade's
-# sign-off folders carry the grade in their names.
+# sign-off folders carry the grade in their names, and an ECO's its name.
 grade=${CORE_GRADE:?set CORE_GRADE to the grade, 137.5 or 150}
-config_suffix=${grade/137.5/}
+eco=${VARIANT/base/}
+config_suffix=${grade/137.5/}${eco:+_$eco}
 spef() {
   local level=$1 corner=$2
   local signoff=$BUILD/signoff/$level$config_suffix/parasitics/${corner_name[$corner]}.spef
