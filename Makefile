@@ -41,17 +41,44 @@ early-tracker: synth-tracker views-engine
 
 # ECO 1, dead layers: the frozen RTL, testbench and constraints, copied and
 # patched. The copy is made again only when the content of its inputs changes.
-ECO_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/tb.patch)
-eco_inputs = find rtl tb constraints tests/models $(ECO_PATCHES) -type f | LC_ALL=C sort | xargs sha256sum
+ECO_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/tb.patch eco/eco1/unit.patch)
+eco_inputs = find rtl tb constraints tests/models tests/unit $(ECO_PATCHES) -type f | LC_ALL=C sort | xargs sha256sum
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SOURCES)/inputs.sha256
 
 $(ECO_SOURCES)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@$(eco_inputs) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else \
+	@$(eco_inputs) > $(@D).sha256.new
+	@if cmp -s $(@D).sha256.new $@; then rm $(@D).sha256.new; else \
 	  echo "eco-sources: patching a copy of the RTL and testbench in $(@D)"; \
-	  rm -rf $(@D)/rtl $(@D)/tb $(@D)/constraints $(@D)/tests; \
-	  mkdir -p $(@D)/tests && cp -r rtl tb constraints $(@D)/ && cp -r tests/models $(@D)/tests/ && \
-	  for patch in $(ECO_PATCHES); do patch -s -d $(@D) -p1 < $$patch || exit 1; done && mv $@.new $@; fi
+	  rm -rf $(@D).new && mkdir -p $(@D).new/tests && cp -r rtl tb constraints $(@D).new/ && \
+	  cp -r tests/models tests/unit $(@D).new/tests/ && \
+	  for patch in $(ECO_PATCHES); do patch -s -d $(@D).new -p1 < $$patch || exit 1; done && \
+	  mv $(@D).sha256.new $(@D).new/inputs.sha256 && rm -rf $(@D).old && mv $(@D) $(@D).old && \
+	  mv $(@D).new $(@D) && rm -rf $(@D).old; fi
+
+# The step pipeline's unit bench, patched, on the patched RTL
+.PHONY: unit-eco1
+unit-eco1: eco-sources
+	bash $(ECO_SOURCES)/tests/unit/step_pipeline/run.sh
+
+# The top after ECO 1 against release 1.1's, in place of sign-off's frozen
+# check, which stops when the two are equal; and the same check on a copy
+# with one cell moved, which must fail
+.PHONY: check-eco1-top check-eco1-top-fails
+eco1_top_files = $(eco_tracker_base)/6_final.def $(eco_tracker_results)/6_final.def \
+  $(eco_tracker_base)/6_final.v $(eco_tracker_results)/6_final.v
+
+check-eco1-top: eco1-tracker
+	scripts/top_unchanged.sh $(eco1_top_files)
+
+check-eco1-top-fails: eco1-tracker
+	@mkdir -p $(ECO_BUILD)/checks
+	awk '!done && /^    - .* \+ PLACED \( [0-9]+ [0-9]+ \)/ {sub(/PLACED \( [0-9]+/, "&0"); done = 1} 1' \
+	  $(eco_tracker_results)/6_final.def > $(ECO_BUILD)/checks/tracker_moved.def
+	@if scripts/top_unchanged.sh $(eco_tracker_base)/6_final.def $(ECO_BUILD)/checks/tracker_moved.def \
+	    $(eco_tracker_base)/6_final.v $(eco_tracker_results)/6_final.v > $(ECO_BUILD)/checks/top_moved.log; then \
+	  cat $(ECO_BUILD)/checks/top_moved.log; echo "check-eco1-top-fails: the check passed a moved cell"; exit 1; fi
+	@cat $(ECO_BUILD)/checks/top_moved.log
+	@echo "check-eco1-top-fails: the check rejects the moved cell"

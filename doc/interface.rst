@@ -96,18 +96,36 @@ The block has no register interface. Its only programmable state is the
 table of layer constants, 8 layers of 5 constants, loaded by configuration
 words on either link.
 
-======  ========  =======  =======================================
-Index   Constant  Width    Reset value
-======  ========  =======  =======================================
-0       ``d``     16       not valid until committed
-1       ``q``     16       not valid until committed
-2       ``r``     16       not valid until committed
-3       ``w``     16       not valid until committed
-4       ``cut``   16       not valid until committed
-======  ========  =======  =======================================
+======  ========  =======  ==========================  =================================================
+Index   Constant  Width    Reset value                 Meaning
+======  ========  =======  ==========================  =================================================
+0       ``d``     16       not valid until committed   plane spacing from the previous plane
+1       ``q``     16       not valid until committed   scattering noise
+2       ``r``     16       not valid until committed   hit resolution
+3       ``w``     16       not valid until committed   window; 0 marks the layer dead (release 1.2 on)
+4       ``cut``   16       not valid until committed   chi-square cut, in 1/256
+======  ========  =======  ==========================  =================================================
 
 The table is not readable. Until each of the 40 constants has been committed
 after a core reset, every event is emitted as its end word alone.
+
+Dead layers
+-----------
+
+From release 1.2 (ECO 1) a layer whose window ``w`` is 0 is dead. A candidate
+crossing a dead layer is predicted as usual, takes no hit there, not even one
+at a residual of 0, and keeps its chi-square. The layer counts no miss and
+its mask bit stays clear, and the layer's cut still applies. Up to release
+1.1 a window of 0 accepted only a hit at a residual of exactly 0 and counted
+a miss otherwise. That meaning ends with release 1.2, so a configuration
+that used ``w`` = 0 for a live layer must now give it a window of 1 or more.
+
+To mark a plane as failed, send a configuration run that writes 0 to its
+``w`` and a commit word. To bring it back, write its window again. Both
+follow the commit rules above: the change applies to the events after the
+last end word before it on its link. A track record can therefore carry a
+mask with fewer set bits than live layers crossed, and with every layer dead
+its mask and chi-square are 0. Cycle counts do not change.
 
 Where requests meet
 -------------------

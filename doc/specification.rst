@@ -102,7 +102,7 @@ Index  Name       Use
 0      ``d``      plane spacing from the previous plane to layer L
 1      ``q``      scattering noise, added to ``c11``
 2      ``r``      hit resolution (variance), in units squared
-3      ``w``      window: largest accepted distance of a hit
+3      ``w``      window: largest accepted distance of a hit; 0 marks a dead layer
 4      ``cut``    chi-square cut, in 1/256
 =====  =========  ====================================================
 
@@ -134,6 +134,11 @@ candidate's tag. Its residual is ``res = m - xp``, with ``m`` the hit
 position. The hit is accepted when ``|res| <= w``. Of the accepted hits the
 one with the smallest ``|res|`` is taken. When two accepted hits have the
 same ``|res|``, the one in the lower bin is taken.
+
+A layer whose window ``w`` is 0 is dead and accepts no hit, not even one at
+a residual of 0. This rule holds from release 1.2 (ECO 1, in the section of
+that name). Up to release 1.1, ``w`` = 0 accepted a hit at a residual of
+exactly 0.
 
 Update with a hit
 ~~~~~~~~~~~~~~~~~
@@ -167,19 +172,23 @@ update are:
 
 Without an accepted hit the predicted state is kept: ``x' = xp``, ``t' = t``,
 ``c00' = c00p``, ``c01' = c01p``, ``c11' = c11p``, ``chi2' = chi2``, and
-``misses`` counts up by one.
+``misses`` counts up by one. On a dead layer the state is kept in the same
+way, but ``misses`` stays as it was and bit L of ``mask`` stays clear.
 
 Prune and finish
 ~~~~~~~~~~~~~~~~
 
 A candidate is pruned when ``chi2' > cut`` of layer L (a chi-square equal to
-the cut passes), or when ``misses`` reaches 3. A pruned candidate emits
+the cut passes), or when ``misses`` reaches 3. The cut of a dead layer
+applies as well. A pruned candidate emits
 nothing. A candidate that is not pruned at layer 7 is finished and becomes a
 track record with ``x'``, ``t'``, ``chi2'``, ``mask'``, its seed index and
 the longest interval between two of its predictions.
 
 The reference model in ``tb/kft_model_pkg.sv`` computes exactly these steps
-and serves as the testbench's scoreboard.
+and serves as the testbench's scoreboard. Release 1.1's model has no dead
+layers. The model of release 1.2 is that file with the testbench patch of
+ECO 1 applied.
 
 Hit maps
 --------
@@ -775,3 +784,101 @@ that calls for an RTL change, and coverage stands at 100% of lines and 99.4%
 of branches. From this point on, an RTL change needs a reason from a report,
 a review or a failing test, and its commit must state that reason. Changes
 to the layout scripts, constraints and documents are not affected.
+
+ECO 1: dead layers
+------------------
+
+Release 1.2 adds dead layers as a functional ECO on the signed-off
+databases of release 1.1, in both grades. A fiber plane can fail in
+operation. Up to release 1.1 a candidate crossing a failed plane spent one of
+its two allowed misses there, so a track that also missed a hit elsewhere
+was lost. From release 1.2 a layer whose window ``w`` is 0 is dead. The step
+predicts to it as to any layer, accepts no hit there, keeps the predicted
+state and ``chi2``, counts no miss and leaves the mask bit clear, and still
+applies the layer's cut. The rules are given in the sections on the window,
+the update and the prune above. Cycle counts, ports, the configuration word
+format and the top's RTL do not change.
+
+The frozen RTL, testbench and layout scripts stay as they are, so that
+``make`` rebuilds release 1.1's databases exactly. The change is made as
+follows:
+
+============================  ==========================================================
+Part                          Where
+============================  ==========================================================
+RTL patch                     ``eco/eco1/rtl.patch``, the step pipeline only
+Testbench patch               ``eco/eco1/tb.patch`` (model, ``+dead`` masks, ``test=dead``)
+Unit bench patch              ``eco/eco1/unit.patch`` (the step pipeline's own model)
+Patched copy                  ``make eco-sources``, in ``build/eco1/src``
+Engine ECO stage              ``flow/scripts/eco1_dead_layers.tcl``, settings in
+                              ``flow/engine/eco1.mk``
+Sign-off configurations       ``engine_eco1``, ``tracker_eco1``, ``engine150_eco1``,
+                              ``tracker150_eco1``
+============================  ==========================================================
+
+In the RTL, the stage 8 register gets a flag ``dead``, set when the stage 7
+window is 0. It clears the stage 8 hit and travels beside the hit through
+stages 10, 12 and 14. The miss count takes ``hit or dead`` where it took
+``hit``. The prune and finish flags follow from the miss count. The other
+state needs no change, because a hit is then never taken and a window of 0
+gives a residual of 0 to every accepted bin, so the chi-square increment is
+0.
+
+The engine's ECO stage reads release 1.1's routed database and makes the
+same change in its netlist. It finds every object by name or by tracing
+from the registers that synthesis of the patched RTL names:
+
+* a zero detector on the 16 window bits of the stage 7 register (four
+  ``nor4`` and one ``and4``), and a gate in front of the stage 8 hit
+  register
+* the four flag registers, each on the gated clock leaf of the hit register
+  beside it (or the nearest leaf of the same clock gate with room under the
+  fanout limit of 8), and linked into that register's scan chain right after
+  it
+* an ``or2`` of hit and dead, and copies of the gates between the stage 14
+  hit register and the miss count, prune and finish registers with that
+  input, after which the originals that drive nothing are removed
+* a delay cell on a new scan link that falls short of the flow's hold
+  margin of 0.1 ns
+
+Every start cell is locked while the new cells are placed, the fillers that
+a new cell overlaps give way, and the nets whose pins changed are routed
+again incrementally, with antenna repair. The stage writes the database,
+GDS and views that the top reads. The top keeps release 1.1's routed
+database and takes the new engine's views and GDS.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO must move no start cell at either level (``cells_moved`` 0), and the
+top adds no cell unless a report shows a path that the new engine views
+break. The engine's bounds follow from the patch:
+
+===============================================  ======  ===================================
+Item                                             Cells   Source
+===============================================  ======  ===================================
+flag registers                                   4       one per stage register 8 to 14
+zero detector                                    5       16 bits in four groups
+hit gate and ``hit or dead``                     2
+copied gates to the miss count, prune, finish    12      7 and 8 in the two grades' netlists
+delay cells on new scan links                    4       at most one per link
+``cells_added`` bound                            27
+===============================================  ======  ===================================
+
+The nets routed again are those whose pins change, about 64 (16 window
+bits, the detector, the hit, four flag links, the scan links, clock leaves,
+scan enable and reset ties, and the copied cone), and the router also
+reroutes some neighbours. ``nets_rerouted`` is bounded at 100.
+
+Chains after ECO 1
+~~~~~~~~~~~~~~~~~~
+
+Each flag register joins its neighbour's chain, so the engine's chains
+grow by four registers in all:
+
+==========  ===========================  ===========================
+Grade       Release 1.1                  Release 1.2 (ECO 1)
+==========  ===========================  ===========================
+137.5 MHz   1091, 1091, 1091, 1088       1093, 1093, 1091, 1088
+150 MHz     1091, 1091, 1091, 1088       1091, 1092, 1092, 1090
+==========  ===========================  ===========================

@@ -87,3 +87,16 @@ reason = "the dispatcher sends only seed words to an engine, and bit 31 of a see
 # DRC: the main rules, as at a release of a block of over 10,000 cells
 [decks]
 extra_rules = false
+
+# ECO targets, derived in the specification (section ECO 1: dead layers)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 27
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100

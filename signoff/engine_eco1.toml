@@ -110,3 +110,16 @@ fails = "bench:run/test=dead,seed=1"
 name = "frozen_pipeline_dead_2"
 build = "cp rtl/engine/step_pipeline.sv build/eco1/src/rtl/engine/step_pipeline.sv"
 fails = "bench:run/test=dead,seed=2"
+
+# ECO targets, derived in the specification (section ECO 1: dead layers)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 27
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100

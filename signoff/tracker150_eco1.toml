@@ -98,3 +98,13 @@ reason = "the link domain's scan chain ends at a scan output, which carries data
 what = "unread_input"
 names = ["link0_data[22]", "link0_data[23]", "link0_data[24]", "link0_data[25]", "link0_data[26]", "link1_data[22]", "link1_data[23]", "link1_data[24]", "link1_data[25]", "link1_data[26]"]
 reason = "bits 26 to 22 of a link word are reserved in every word kind and the block ignores them"
+
+# ECO targets, derived in the specification (section ECO 1: dead layers):
+# the top takes no repair, so it adds and moves no cell
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 0

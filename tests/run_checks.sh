@@ -62,6 +62,15 @@ check signoff_tracker150_design signoff_partial build/grade150/signoff/ci-tracke
 check early_engine150 make GRADE=150 early-engine
 check early_tracker150 make GRADE=150 early-tracker
 
+# ECO 1: the patched copy, its step pipeline unit bench, the bench of both
+# ECO levels on it, and the configurations of the 150 MHz ECO levels
+check eco1_sources make eco-sources
+check eco1_unit_step_pipeline make unit-eco1
+check signoff_engine_eco1_function signoff_partial build/signoff/ci-engine_eco1 signoff/engine_eco1.toml --only lock,design,bench
+check signoff_tracker_eco1_function signoff_partial build/signoff/ci-tracker_eco1 signoff/tracker_eco1.toml --only lock,design,bench
+check signoff_engine150_eco1_design signoff_partial build/grade150/signoff/ci-engine150_eco1 signoff/engine150_eco1.toml --only lock,design
+check signoff_tracker150_eco1_design signoff_partial build/grade150/signoff/ci-tracker150_eco1 signoff/tracker150_eco1.toml --only lock,design
+
 echo "checks failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -164,6 +164,51 @@ proc ::eco_scan_link {net} {
   error "ECO: no scan input after [$net getName]"
 }
 
+# Clock leaf for a new register: its neighbour's, unless that leaf already
+# drives the most sinks that the fanout limit allows. Then the nearest leaf
+# of the same gated clock with room is taken, since the tree builder names
+# every leaf of one clock after that clock's net.
+proc ::eco_clock_leaf {sibling} {
+  set net [[$sibling findITerm CLK] getNet]
+  set limit $::env(ECO_MAX_FANOUT)
+  if {[llength [$net getITerms]] - 1 < $limit} {
+    return $net
+  }
+  if {![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> root]} {
+    error "ECO: [$net getName] is full and is not a leaf of the clock tree"
+  }
+  lassign [$sibling getLocation] x y
+  set best NULL
+  set best_distance 0
+  foreach candidate [$::block getNets] {
+    if {![string match "clknet_leaf_*_$root" [$candidate getName]]
+        || [llength [$candidate getITerms]] - 1 >= $limit} {
+      continue
+    }
+    set driver [::scan_driver_of $candidate]
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "ECO: every leaf of $root drives $limit sinks"
+  }
+  puts "ECO: [$net getName] is full, so [$sibling getName]'s new neighbour takes [$best getName]"
+  return $best
+}
+
+proc ::scan_driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  error "ECO: [$net getName] has no driver"
+}
+
 # Registers: the stage's own instance names, as synthesis gives them
 set stage7 u_step_pipeline.u_stage7
 set hit8 {u_step_pipeline.u_stage8.q[49]$_DFF_P_}
@@ -175,7 +220,7 @@ set dead_registers [list \
   {u_step_pipeline.u_stage14.q[65]$_DFF_P_}]
 set dead_siblings [list $hit8 \
   {u_step_pipeline.u_stage10.q[49]$_DFF_P_} \
-  {u_step_pipeline.u_stage12.q[84]$_DFF_P_} \
+  {u_step_pipeline.u_stage12.q[32]$_DFF_P_} \
   $hit14]
 set miss_registers [list \
   {u_step_pipeline.u_stage15.q[12]$_DFF_P_} \
@@ -222,19 +267,21 @@ set live_hit [::eco_net eco1_live_hit]
 # neighbour's gated clock, scan enable and reset tie, and linked into the
 # scan chain right after that neighbour
 set flag $dead_net
+set new_links {}
 foreach register $dead_registers sibling $dead_siblings {
   set sibling_inst [::eco_inst $sibling]
   set sibling_q [[$sibling_inst findITerm Q] getNet]
   set link [::eco_scan_link $sibling_q]
   set flag_q [::eco_net "eco1_[string map {u_step_pipeline. {} {$_DFF_P_} {} . _ \[ _ \] {}} $register]"]
   ::eco_cell [[$sibling_inst getMaster] getName] $register [list \
-    CLK [[$sibling_inst findITerm CLK] getNet] \
+    CLK [::eco_clock_leaf $sibling_inst] \
     RESET_B [[$sibling_inst findITerm RESET_B] getNet] \
     SCE [[$sibling_inst findITerm SCE] getNet] \
     SCD [$link getNet] \
     D $flag \
     Q $flag_q] $sibling_inst
   ::eco_connect $link $flag_q
+  lappend new_links $link
   set flag $flag_q
 }
 
@@ -392,84 +439,139 @@ while {$changed} {
 set removed [llength $removed_cells]
 puts "ECO: [llength $eco_cells] cells added, $removed removed"
 
-# Take out the fillers, noting each one so that those clear of the new
-# cells can be put back as they were
-set fillers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[string match {sg13g2_fill_*} [$master getName]]} {
-    lappend fillers [list [$inst getName] $master [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-    odb::dbInst_destroy $inst
-  }
-}
-puts "ECO: [llength $fillers] fillers taken out"
-
-# Place the new cells, with every start cell locked
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $eco_cells $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_status $name]} {
-    $inst setPlacementStatus [dict get $start_status $name]
-  }
-}
-foreach inst $eco_cells {
-  lassign [$inst getLocation] x y
-  puts "ECO: [$inst getName] placed at [format {%.2f %.2f} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] um"
-}
-
-# Put back every filler that no new cell overlaps, then fill the rest
-set boxes [lmap inst $eco_cells {$inst getBBox}]
+# Place new cells beside the start cells, which stay locked, and route the
+# nets whose pins changed. The fillers are taken out first, and those clear
+# of the new cells go back as they were.
 set removed_fillers {}
-foreach filler $fillers {
-  lassign $filler name master location orient status
-  lassign $location x y
-  set x1 [expr {$x + [$master getWidth]}]
-  set y1 [expr {$y + [$master getHeight]}]
-  set clear 1
-  foreach box $boxes {
-    if {$x1 > [$box xMin] && $x < [$box xMax] && $y1 > [$box yMin] && $y < [$box yMax]} {
-      set clear 0
-      break
-    }
-  }
-  if {$clear} {
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus $status
-  } else {
-    lappend removed_fillers $name
-  }
-}
-puts "ECO: [llength $removed_fillers] fillers give way to the new cells"
-filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Route the nets whose pins changed, as the router does after a repair
-foreach net $touched_nets {
-  if {[$block findNet [$net getName]] ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO: [llength $touched_nets] nets to route again"
-global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-
-# Repair antennas on the new wires, and route again, until none is left
-for {set round 0} {$round < 3} {incr round} {
-  if {[check_antennas] == 0} {
-    break
+proc ::eco_place_and_route {cells} {
+  set block $::block
+  set fillers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match {sg13g2_fill_*} [$master getName]]} {
+      lappend fillers [list [$inst getName] $master [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+      odb::dbInst_destroy $inst
+    }
   }
-  repair_antennas
-  detailed_route {*}$route_args
+  puts "ECO: [llength $fillers] fillers taken out"
+
+  # Place the new cells, with every other cell locked
+  set status {}
+  foreach inst [$block getInsts] {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    if {[lsearch -exact $cells $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    $inst setPlacementStatus [dict get $status [$inst getName]]
+  }
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    puts "ECO: [$inst getName] placed at [format {%.2f %.2f} [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] um"
+  }
+
+  # Put back every filler that no new cell overlaps, then fill the rest
+  set boxes [lmap inst $cells {$inst getBBox}]
+  foreach filler $fillers {
+    lassign $filler name master location orient filler_status
+    lassign $location x y
+    set x1 [expr {$x + [$master getWidth]}]
+    set y1 [expr {$y + [$master getHeight]}]
+    set clear 1
+    foreach box $boxes {
+      if {$x1 > [$box xMin] && $x < [$box xMax] && $y1 > [$box yMin] && $y < [$box yMax]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus $filler_status
+    } else {
+      lappend ::removed_fillers $name
+    }
+  }
+  puts "ECO: [llength $::removed_fillers] fillers give way to the new cells"
+  filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  # Route the nets whose pins changed
+  foreach net $::touched_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: [llength $::touched_nets] nets to route again"
+  global_route -end_incremental
+  detailed_route {*}$::route_args
+
+  # Repair antennas on the new wires, and route again, until none is left
+  for {set round 0} {$round < 3} {incr round} {
+    if {[check_antennas] == 0} {
+      break
+    }
+    repair_antennas
+    detailed_route {*}$::route_args
+  }
+}
+
+::eco_place_and_route $eco_cells
+
+# Time the routed ECO at sign-off's RC scales
+proc ::eco_time {tag} {
+  set nominal $::env(RESULTS_DIR)/5_eco1_$tag.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $nominal
+  foreach {corner scale} $::env(ROUTE_RC_SCALES) {
+    set spef [file rootname $nominal]_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $nominal > $spef
+    read_spef -corner $corner $spef
+  }
+  puts "ECO: routed timing $tag: setup [format %.3f [worst_slack -max]] ns,\
+    hold [format %.3f [worst_slack -min]] ns"
+  report_checks -path_delay max -group_path_count 3 -format end
+  report_checks -path_delay min -group_path_count 3 -format end
+}
+::eco_time routed
+
+# Delay the new scan links that fall short of the flow's hold margin. A new
+# flag register can sit on a clock leaf later than the next register of its
+# chain, so its link may need a delay cell that the sibling's did not.
+set short_links {}
+foreach link $new_links {
+  set pin_name "[[$link getInst] getName]/[[$link getMTerm] getName]"
+  set slack [get_property [get_pins $pin_name] slack_min]
+  puts "ECO: hold at $pin_name [format %.3f $slack] ns"
+  if {$slack < $::env(ROUTE_HOLD_MARGIN)} {
+    lappend short_links $link
+  }
+}
+set routed_nets $touched_nets
+set delay_cells {}
+if {[llength $short_links] > 0} {
+  set touched_nets {}
+  global_route -start_incremental
+  foreach link $short_links {
+    set source [$link getNet]
+    set index [llength $delay_cells]
+    set delayed [::eco_net eco1_scan_delay_$index]
+    ::eco_connect $link $delayed
+    lappend delay_cells [::eco_cell $::env(ECO_HOLD_CELL) eco1_scan_delay_$index [list A $source X $delayed]]
+  }
+  ::eco_place_and_route $delay_cells
+  ::eco_time delayed
+  foreach net $touched_nets {
+    if {[lsearch -exact $routed_nets $net] < 0} {
+      lappend routed_nets $net
+    }
+  }
 }
 
 # Report the netlist's change for the record
@@ -477,8 +579,7 @@ set report [open $::env(REPORTS_DIR)/eco1.txt w]
 puts $report "cells added [llength $eco_cells]: [lmap inst $eco_cells {$inst getName}]"
 puts $report "cells removed [llength $removed_cells]: $removed_cells"
 puts $report "fillers removed [llength $removed_fillers]: $removed_fillers"
-puts $report "nets routed again [llength $touched_nets]: [lmap net $touched_nets {$net getName}]"
+puts $report "nets routed again [llength $routed_nets]: [lmap net $routed_nets {$net getName}]"
 close $report
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

@@ -11,6 +11,10 @@ period=12.5
 build=${GATES_BUILD:-build/gates/sky130}
 mkdir -p "$build"
 
+# Sources: the project's own, or a patched copy of rtl/ and tb/ with its design file
+source_root=${SOURCE_ROOT:-.}
+design_file=${DESIGN_FILE:-design.json}
+
 # Synthesize, unless a netlist is given
 if [ -z "${NETLIST:-}" ]; then
   echo "gates: synthesizing the sky130 netlist"
@@ -26,13 +30,13 @@ sed -e 's/^\( *sky130_sram_1kbyte_1rw1r_32x256_8\) /\1 #(.VERBOSE(0)) /' "$NETLI
 echo "gates: $(grep -c 'VERBOSE(0)' "$build/tracker.v") memories"
 
 # Read the bench from design.json
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-mapfile -t run_args < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_file")
+mapfile -t run_args < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design_file")
 
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-rtl_files=$(sed -e 's/#.*//' -e '/^[[:space:]]*$/d' rtl/sky130.f)
+rtl_files=$(sed -e 's/#.*//' -e '/^[[:space:]]*$/d' -e "s#^#$source_root/#" "$source_root/rtl/sky130.f")
 verilator_options=(--binary --timing --assert -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
-  --x-assign unique --x-initial unique -Itb --top-module tracker_tb -o tracker_tb)
+  --x-assign unique --x-initial unique -I"$source_root/tb" --top-module tracker_tb -o tracker_tb)
 
 # Build one bench, again only when its inputs change
 build_bench() {
@@ -63,7 +67,7 @@ build_bench() {
 build_bench rtl tests/models/sky130/*.v $rtl_files $bench_files || exit 1
 build_bench netlist -DFUNCTIONAL -DUNIT_DELAY= -Wno-MODDUP \
   $here/flop_primitives.v "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram_model" \
-  "$build/tracker.v" rtl/kft_pkg.sv $bench_files || exit 1
+  "$build/tracker.v" "$source_root/rtl/kft_pkg.sv" $bench_files || exit 1
 
 # Run one bench with one set of plusargs
 run_bench() {
