@@ -11,7 +11,7 @@ eco_tracker_results := $(LAYOUT_BUILD)/tracker/results/ihp-sg13g2/tracker/eco1
 eco_stamps := $(call layout_stamps,engine)
 ECO_VIEWS := $(LAYOUT_BUILD)/engine/views_eco1
 
-.PHONY: synth-eco1 synth-eco1-sky130 eco1-engine eco1-tracker views-eco1 eco1
+.PHONY: synth-eco1 synth-eco1-sky130 eco1-engine eco1-tracker views-engine-eco1 eco1
 
 # Synthesize the patched copy with the frozen synthesis script
 define eco_synth
@@ -64,7 +64,7 @@ $(ECO_VIEWS)/engine_%.lib: $(eco_stamps)/eco1.done flow/scripts/engine_views.tcl
 
 $(ECO_VIEWS)/engine.lef: $(ECO_VIEWS)/engine_slow.lib $(ECO_VIEWS)/engine_fast.lib $(ECO_VIEWS)/engine_typ.lib
 
-views-eco1: $(ECO_VIEWS)/engine.lef
+views-engine-eco1: $(ECO_VIEWS)/engine.lef
 
 # The top keeps release 1.1's routed database and takes the new engine's GDS
 $(call layout_stamps,tracker)/eco1.done: $(call layout_stamps,tracker)/finish.done $(ECO_VIEWS)/engine.lef
@@ -115,3 +115,18 @@ hold-census-eco1: $(call layout_stamps,tracker)/eco1.done
 	  | grep 'hold census'
 	set -o pipefail; DB=$(eco_tracker_results)/6_final.odb $(LAYOUT_TOOL) -exit scripts/hold_census.tcl 2>&1 \
 	  | grep 'hold census'
+
+# The patched RTL's sky130 netlist against the patched testbench, and the
+# four-state reset run of the patched RTL
+.PHONY: gates-eco1-sky130 xstate-eco1
+gates-eco1-sky130: $(ECO_SKY130)
+	SOURCE_ROOT=$(ECO_SOURCES) DESIGN_FILE=designs/tracker_eco1.json NETLIST=$(ECO_SKY130) \
+	  GATES_BUILD=$(ECO_BUILD)/gates/sky130 bash tests/gates/sky130/run.sh
+
+xstate-eco1: eco-sources
+	@mkdir -p $(ECO_BUILD)/xstate
+	@echo "xstate: running on the patched RTL, log in $(ECO_BUILD)/xstate/xstate.log"
+	@cd $(ECO_SOURCES) && $(CHECK_SIMULATOR) sim -f rtl/ihp.f $(wildcard tests/models/ihp/*.v) \
+	  $(abspath tests/xstate/xstate_tb.sv) --top xstate_tb --seed 1 --threads $(CHECK_THREADS) \
+	  > $(abspath $(ECO_BUILD))/xstate/xstate.log 2>&1; status=$$?; \
+	  grep 'xstate:' $(abspath $(ECO_BUILD))/xstate/xstate.log; grep -m 5 -A 1 '^ERROR' $(abspath $(ECO_BUILD))/xstate/xstate.log; exit $$status

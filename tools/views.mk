@@ -20,9 +20,16 @@ VIEW_FILES := $(foreach level,$(VIEW_LEVELS),$(level).gds $(level).lef $(level).
   $(foreach scene,$(VIEW_SCENES),$(level)_$(scene).sdc))
 VIEW_CHECKS := $(foreach level,$(VIEW_LEVELS),$(foreach scene,$(VIEW_SCENES),work/$(level)_$(scene).match))
 
-.PHONY: views
-views: $(addprefix $(VIEWS_BUILD)/,$(VIEW_FILES) $(VIEW_CHECKS))
+# The views of release 1.1's layouts, then those of ECO 1 in a folder of their own
+.PHONY: views views-base views-eco1
+views: views-base views-eco1
+
+views-base: $(addprefix $(VIEWS_BUILD)/,$(VIEW_FILES) $(VIEW_CHECKS))
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_BUILD), and the hand-off SDC gives the committed slacks in $(words $(VIEW_CHECKS)) runs"
+
+views-eco1: views-engine-eco1 eco1-tracker
+	$(MAKE) --no-print-directory views-base VIEWS_BUILD=$(VIEWS_BUILD)_eco1 VIEWS_SUFFIX=_eco1 \
+	  VIEWS_ENGINE=$(ECO_VIEWS) VIEWS_FROM.engine=$(eco_engine_results) VIEWS_FROM.tracker=$(eco_tracker_results)
 
 # Copy a level's layout, netlist, DEF, database and sign-off's extraction. A SPEF
 # older than the layout belongs to an earlier one, so it stops the copy.
@@ -44,7 +51,7 @@ $(VIEWS_BUILD)/$(1).odb: $(call view_results,$(1))/6_final.odb
 	cp $$< $$@
 
 $(foreach corner,$(VIEW_CORNERS),
-$(VIEWS_BUILD)/$(1)_$(corner).spef: $(SIGNOFF_BUILD)/$(1)$(GRADE_NAME)/parasitics/$(view_corner.$(corner)).spef \
+$(VIEWS_BUILD)/$(1)_$(corner).spef: $(SIGNOFF_BUILD)/$(1)$(GRADE_NAME)$(VIEWS_SUFFIX)/parasitics/$(view_corner.$(corner)).spef \
     $(call view_results,$(1))/6_final.v
 	@mkdir -p $$(@D)
 	@if [ $$< -ot $$(word 2,$$^) ]; then echo "views: $$< is older than the layout; run sign-off of $(1) first"; exit 1; fi
