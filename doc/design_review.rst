@@ -13,7 +13,14 @@ and changed the reset and event paths; they were worked through the same
 way. Rows R27 to R33 come from a review of the top level's second outline,
 which sizes the bands from the nets that cross them and stands the buffer
 memories upright in the strips, read against the requirements alone by a
-reviewer who had no part in it.
+reviewer who had no part in it. Rows R34 to R38 come from a review of ECO 1
+(dead layers), in which a reviewer who had no part in the patch worked the
+function's cases through the RTL patch, the ECO stage's netlist edit and the
+testbench patch. It found no fault in the function itself: a dead layer in
+the middle, at layer 0 and at layer 7, three dead layers with two and three
+real misses, a hit at a residual of 0, all layers dead, a cut crossed at a
+dead layer, a layer made dead and live again between events, back-to-back
+issues, scan shift and reset all behave as specified.
 
 Bench runs are named by their plusargs (``test=workload`` and so on) and are
 listed in ``design.json``.
@@ -293,3 +300,47 @@ listed in ``design.json``.
      - Longest route and its delay stated. It stays within the top's
        4.0 ns.
      - Top run T20 and sign-off run U6 (setup).
+   * - R34
+     - medium
+     - The step pipeline's unit bench keeps its own model, which gives
+       ``w`` = 0 its old meaning. On the patched RTL it fails 10 of 40,000
+       candidates at seed 1 (candidate 0, window 0: misses 3 and pruned
+       expected, misses 2 and kept seen).
+     - The unit bench patch of ECO 1 gives its model the dead-layer rule,
+       and CI runs the patched unit bench on the patched copy.
+     - ``make unit-eco1`` (CI check ``eco1_unit_step_pipeline``); fails on
+       the frozen step pipeline.
+   * - R35
+     - medium
+     - The engine's chains grow by the four flag registers, and differently
+       in each grade (137.5 MHz 1093, 1093, 1091, 1088; 150 MHz 1091, 1093,
+       1091, 1090 in the final layouts), while the integration notes gave
+       1091, 1091, 1091 and 1088.
+     - Chain lengths of both releases and both grades in the specification
+       (section ECO 1) and the integration notes.
+     - ``make scan-eco1-engine`` and ``make scan-eco1-tracker`` in each
+       grade.
+   * - R36
+     - medium
+     - The specification and the interface still said that ``w`` = 0 accepts
+       a hit at a residual of exactly 0 and that every step without a hit
+       counts a miss.
+     - Dead-layer rules in the sections on the window, the update and the
+       prune, the ECO 1 section, and the interface's configuration table.
+     - Bench runs ``test=dead`` (both seeds).
+   * - R37
+     - low
+     - The round of ``test=dead`` with windows of 2**8 to 2**15 expected no
+       record, since its drawn cuts pruned every candidate, so a compare of
+       ``window[7:0]`` alone passed seed 2.
+     - Every cut of that round set to 65535, so that its records come out.
+     - Bench runs ``test=dead`` (both seeds); the ``window[7:0]`` mutant
+       fails both.
+   * - R38
+     - note
+     - ``chi2' = chi2`` on a dead layer rests on a window of 0 accepting only
+       a residual of 0: the chi-square increment is not gated by the hit.
+     - No change, since dead means a window of 0 and nothing else. A wider
+       meaning of dead would have to gate the increment.
+     - Bench run ``test=dead``: with every layer dead the record's
+       ``chi2`` is 0.

@@ -207,14 +207,24 @@ sample ``scan_out`` against ``clk_core``, with the 16 ns budgets of the
 =======================  ===========================  =======================  ======================
 Chains                   Registers                    Clock in shift           Length (registers)
 =======================  ===========================  =======================  ======================
-``scan_in[4e+i]`` to     chain i of engine e          ``clk_core``             1091, 1091, 1091 and
-``scan_out[4e+i]``       (``u_engine0`` to                                     1088 for i = 0 to 3
-                         ``u_engine3``)
+``scan_in[4e+i]`` to     chain i of engine e          ``clk_core``             release 1.1: 1091, 1091,
+``scan_out[4e+i]``       (``u_engine0`` to                                     1091, 1088 for i = 0 to 3;
+                         ``u_engine3``)                                        release 1.2: see below
 ``scan_in[18:16]`` to    the top's ``clk_core``       ``clk_core``             1202, 1202, 1201
 ``scan_out[18:16]``      registers
 ``scan_in[19]`` to       the top's ``clk_link``       ``clk_core``, through    530
 ``scan_out[19]``         registers                    the clock mux
 =======================  ===========================  =======================  ======================
+
+From release 1.2 the engine's chains hold the four registers that ECO 1
+adds, and their lengths differ between the grades:
+
+==========  ===========================
+Grade       Engine chains 0 to 3
+==========  ===========================
+137.5 MHz   1093, 1093, 1091, 1088
+150 MHz     1091, 1093, 1091, 1090
+==========  ===========================
 
 The top's own chains pass no register of an engine. The lengths are those that the stitching step
 printed in the layout logs of runs T21 and S6. The scan shift check of the

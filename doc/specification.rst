@@ -880,5 +880,5 @@ grow by four registers in all:
 Grade       Release 1.1                  Release 1.2 (ECO 1)
 ==========  ===========================  ===========================
 137.5 MHz   1091, 1091, 1091, 1088       1093, 1093, 1091, 1088
-150 MHz     1091, 1091, 1091, 1088       1091, 1092, 1092, 1090
+150 MHz     1091, 1091, 1091, 1088       1091, 1093, 1091, 1090
 ==========  ===========================  ===========================

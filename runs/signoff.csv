@@ -31,6 +31,38 @@ engine150,setup_slack_ns,0.305098
 engine150,synth_cells,22668
 engine150,timed_endpoints,18477
 engine150,wire_length_um,1.36745e+06
+engine150_eco1,bench_candidate_interval_cycles,4
+engine150_eco1,bench_seed_to_track_cycles,137
+engine150_eco1,bench_step_cycles,16
+engine150_eco1,cell_area_um2,506002
+engine150_eco1,core_area_um2,1.2614e+06
+engine150_eco1,die_area_um2,1.73844e+06
+engine150_eco1,excepted_endpoints,6
+engine150_eco1,exceptions,6
+engine150_eco1,hold_slack_ns,0.130156
+engine150_eco1,max_delays_ns,6.4
+engine150_eco1,period_ns,6.667
+engine150_eco1,power_mw,33.6499
+engine150_eco1,setup_slack_ns,0.305818
+engine150_eco1,synth_cells,22725
+engine150_eco1,timed_endpoints,18493
+engine150_eco1,wire_length_um,1.37173e+06
+engine_eco1,bench_candidate_interval_cycles,4
+engine_eco1,bench_seed_to_track_cycles,137
+engine_eco1,bench_step_cycles,16
+engine_eco1,cell_area_um2,506704
+engine_eco1,core_area_um2,1.2614e+06
+engine_eco1,die_area_um2,1.73844e+06
+engine_eco1,excepted_endpoints,6
+engine_eco1,exceptions,6
+engine_eco1,hold_slack_ns,0.122572
+engine_eco1,max_delays_ns,7
+engine_eco1,period_ns,7.27
+engine_eco1,power_mw,30.9849
+engine_eco1,setup_slack_ns,0.541139
+engine_eco1,synth_cells,22349
+engine_eco1,timed_endpoints,18493
+engine_eco1,wire_length_um,1.37286e+06
 tracker,bench_candidate_interval_cycles,4
 tracker,bench_seed_to_track_cycles,137
 tracker,bench_step_cycles,16

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Whole sign-off of both levels in each grade
+# Whole sign-off of both levels in each grade, release 1.1's and ECO 1's
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -107,11 +107,50 @@ run_grade() {
     step gates_sky130 env GATES_BUILD="$build/gates/sky130" bash tests/gates/sky130/run.sh
   fi
 
-  for level in engine tracker; do
-    if [ "$(verdict "$level$name")" = "SIGNOFF PASS" ]; then
-      verdicts+=("$grade MHz $level$name: SIGNOFF PASS")
+  # ECO 1 on the grade's routed engine, and the top with the new engine
+  local eco_failed=$layout_failed
+  if [ "$layout_failed" -eq 0 ]; then
+    step layout_engine_eco1 "${make[@]}" eco1-engine || eco_failed=1
+    step layout_tracker_eco1 "${make[@]}" eco1-tracker || eco_failed=1
+  else
+    skip layout_engine_eco1
+    skip layout_tracker_eco1
+  fi
+  if [ "$eco_failed" -eq 0 ]; then
+    step signoff_engine_eco1 signoff_level "engine${name}_eco1"
+    step signoff_tracker_eco1 signoff_level "tracker${name}_eco1"
+    step top_unchanged_eco1 "${make[@]}" check-eco1-top
+    step top_unchanged_fails_eco1 "${make[@]}" check-eco1-top-fails
+    step floorplan_eco1 "${make[@]}" check-floorplan-eco1
+    step scan_engine_eco1 "${make[@]}" scan-eco1-engine
+    step scan_tracker_eco1 "${make[@]}" scan-eco1-tracker
+    step flat_timing_eco1 "${make[@]}" flat-timing-eco1
+    step hold_census_eco1 "${make[@]}" hold-census-eco1
+  else
+    for item in signoff_engine_eco1 signoff_tracker_eco1 top_unchanged_eco1 top_unchanged_fails_eco1 floorplan_eco1 \
+        scan_engine_eco1 scan_tracker_eco1 flat_timing_eco1 hold_census_eco1; do
+      skip $item
+    done
+  fi
+  step ir_budget_eco1 "${make[@]}" ir-budget-eco1
+
+  # The patched RTL's own checks, the same for every grade
+  if [ "$grade" = 137.5 ]; then
+    step unit_eco1 "${make[@]}" unit-eco1
+    step xstate_eco1 "${make[@]}" xstate-eco1
+    step gates_sky130_eco1 "${make[@]}" gates-eco1-sky130
+  fi
+
+  for level in engine tracker engine${name}_eco1 tracker${name}_eco1; do
+    local config=$level
+    [[ $level != *_eco1 ]] && config=$level$name
+    if [ "$(verdict "$config")" = "SIGNOFF PASS" ]; then
+      verdicts+=("$grade MHz $config: SIGNOFF PASS")
     else
-      verdicts+=("$grade MHz $level$name: $(verdict "$level$name"), so it is not signed off")
+      verdicts+=("$grade MHz $config: $(verdict "$config"), so it is not signed off")
+      while read -r row; do
+        verdicts+=("    pending: $row")
+      done < <(grep -E "^$config:" signoff/pending | cut -c1-160)
     fi
   done
 }

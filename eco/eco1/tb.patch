@@ -134,7 +134,7 @@
    end
 --- a/tb/tracker_tb_tests.svh
 +++ b/tb/tracker_tb_tests.svh
-@@ -743,6 +743,216 @@
+@@ -743,6 +743,235 @@
      finish_run(60, 200);
    endtask
  
@@ -272,7 +272,13 @@
 +    for (int round = 0; round < 2; round++) begin
 +      $display("[%0t] dead: live windows of 2**%0d to 2**%0d", $realtime, round * 8, round * 8 + 7);
 +      dead_table = constants.copy();
-+      for (layer = 0; layer < LAYERS; layer++) dead_table.write(layer, CONST_WINDOW, 16'h0001 << (round * 8 + layer));
++
++      // Open every cut fully so that each seed finishes. Drawn cuts prune most
++      // of these candidates, which would leave the window compare unchecked.
++      for (layer = 0; layer < LAYERS; layer++) begin
++        dead_table.write(layer, CONST_WINDOW, 16'h0001 << (round * 8 + layer));
++        dead_table.write(layer, CONST_CUT, 16'hffff);
++      end
 +      load_table(dead_table);
 +      source.start_event();
 +      for (int index = 0; index < 8; index++) begin
@@ -287,6 +293,9 @@
 +        source.seed_words.push_back(seed);
 +      end
 +      source.finish_event();
++      foreach (source.seed_words[index]) begin
++        if (!source.seed_words[index][31]) check_full_record(source.seed_words[index]);
++      end
 +      push_event();
 +      wait_drained();
 +    end
@@ -345,6 +354,16 @@
 +    end else if ((record.word1[29:22] & dead) != 0 || (empty && record.word0[15:0] != 0)) begin
 +      ledger.error($sformatf("model: seed %08h finishes with mask %08b and chi-square %0d across dead layers %08b",
 +                             seed, record.word1[29:22], record.word0[15:0], dead));
++    end
++  endfunction
++
++  // Check the model on a seed of the event built so far: it finishes with a hit on every layer
++  function automatic void check_full_record(logic [31:0] seed);
++    track_record_t record;
++    if (!follow(seed, 0, source.map, source.constants, record)) begin
++      ledger.error($sformatf("model: seed %08h does not finish under live windows", seed));
++    end else if (record.word1[29:22] != 8'hff) begin
++      ledger.error($sformatf("model: seed %08h finishes with mask %08b under live windows", seed, record.word1[29:22]));
 +    end
 +  endfunction
 +
