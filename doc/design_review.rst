@@ -23,7 +23,7 @@ dead layer, a layer made dead and live again between events, back-to-back
 issues, scan shift and reset all behave as specified.
 
 Bench runs are named by their plusargs (``test=workload`` and so on) and are
-listed in ``design.json``.
+listed in ``design.json``, and those of ECO 1 in ``designs/tracker_eco1.json``.
 
 .. list-table::
    :header-rows: 1

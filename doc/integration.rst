@@ -38,6 +38,34 @@ SPEF                   ``LEVEL_CORNER.spef``, extracted parasitics
 SDC                    ``LEVEL_MODE_CORNER.sdc``, plain constraints
 =====================  ==============================================
 
+``make views`` also builds the views of release 1.2 (ECO 1, dead layers)
+into ``build/views_eco1/`` and ``build/grade150/views_eco1/``, after the
+four ECO configurations have been run. Between release 1.1 and 1.2 these
+change:
+
+==================  ==============================================================
+View                Change in release 1.2
+==================  ==============================================================
+``engine.lef``      none: the file is equal to release 1.1's in both grades
+``engine_*.lib``    same tables and arcs; values differ by at most 0.37 ps at
+                    137.5 MHz and 3.37 ps at 150 MHz
+``engine.gds``,     the ECO's 20 cells and their wiring in the step pipeline
+``.v``, ``.def``,
+``.spef``
+``tracker.def``,    none: equal to release 1.1's line for line
+``tracker.v``
+``tracker.gds``     the new engine inside each of the four instances
+``tracker.lef``     none: equal to release 1.1's
+``tracker_*.lib``   written again from the same top with the new engine views
+SDC                 the constraints did not change; the engine's plain SDC
+                    moves its port delays with its clock latency, by 0.1 ps
+                    at 137.5 MHz and 1.5 ps at 150 MHz
+==================  ==============================================================
+
+The functional change that you see at the ports is the meaning of a window
+of 0, described in the interface's section on dead layers, and the engine
+scan chain lengths in the section on scan below.
+
 The engine's views are the ones that the top was built and signed off
 with. The ``.odb`` files are written by the router, and OpenROAD of the
 version on the build machine cannot read them, so read the DEF with the

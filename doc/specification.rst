@@ -785,6 +785,11 @@ of branches. From this point on, an RTL change needs a reason from a report,
 a review or a failing test, and its commit must state that reason. Changes
 to the layout scripts, constraints and documents are not affected.
 
+From release 1.2 the RTL and the testbench of release 1.1 are locked as they
+stand. A functional change is then made as an ECO: a patch of the RTL and
+the testbench that ``make`` applies to a copy, and a flow stage on the
+routed databases, as ECO 1 below is.
+
 ECO 1: dead layers
 ------------------
 

@@ -77,6 +77,10 @@ R3     engine   S8 layout                  release PASS    +0.541    0         +
 R4     engine   G3, 150 MHz                release PASS    +0.305    0         +0.130    n/a       0      1,738,438
 R5     tracker  T22                        release PASS    +0.376    0         +0.090    n/a       0      10,744,354
 R6     tracker  G6, 150 MHz                release PASS    +0.115    0         +0.066    n/a       0      10,744,354
+E1     engine   S8, ECO 0d3ffd4            sign-off PASS   +0.541    0         +0.123    n/a       0      1,738,438
+E2     tracker  U7 with E1                 sign-off OPEN   +0.376    0         +0.090    n/a       0      10,744,354
+E3     engine   V4, ECO 0d3ffd4, 150 MHz   sign-off PASS   +0.306    0         +0.130    n/a       0      1,738,438
+E4     tracker  V6 with E3, 150 MHz        sign-off OPEN   +0.115    0         +0.066    n/a       0      10,744,354
 =====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,
@@ -149,3 +153,10 @@ is in ``runs/grade150.rst``. R3 to R6 run all four configurations against
 the release bars of 1.1, and ``make signoff`` then ran once from a clean
 clone of the release commit c196da1 and signed off both grades in 47
 minutes (``runs/release.rst``).
+
+E1 to E4 sign off ECO 1, dead layers, on the routed databases of release 1.1
+in both grades (``runs/eco1.rst``), with ``--record``. The engines pass.
+The tops are SIGNOFF OPEN only on the rows of ``signoff/pending``: the
+frozen check stops because each top's DEF equals its start, release 1.1's,
+and the goals ``cells_moved`` and ``cells_added`` that it measures have no
+figure.

@@ -70,19 +70,21 @@ miss count bits, hold                0.210 / 0.279          0.224 / 0.317
 Before and after
 ----------------
 
-=======================  ==========================  ==========================
-Figure                   137.5 MHz, S8 and U7 / E    150 MHz, V4 and V6 / E
-=======================  ==========================  ==========================
-Engine setup             +0.541 / +0.541 ns (E1)     +0.305 / +0.306 ns (E3)
-Engine hold              +0.123 / +0.123 ns (E1)     +0.130 / +0.130 ns (E3)
-Engine power             31.0 / 31.0 mW              33.6 / 33.6 mW
-Engine drop              0.065% / 0.065%             0.087% / 0.087%
-Top setup                +0.376 / TOPSETUP137        +0.115 / TOPSETUP150
-Top hold                 +0.090 / TOPHOLD137         +0.066 / TOPHOLD150
-Engine hold cells        740 / 740                   905 / 905 and one ECO delay cell
-Engine chains            1091, 1091, 1091, 1088 /    1091, 1091, 1091, 1088 /
-                         1093, 1093, 1091, 1088      1091, 1093, 1091, 1090
-=======================  ==========================  ==========================
+=======================  =============================  =============================
+Figure                   137.5 MHz, S8 and U7 / E       150 MHz, V4 and V6 / E
+=======================  =============================  =============================
+Engine setup             +0.541 / +0.541 ns (E1)        +0.305 / +0.306 ns (E3)
+Engine hold              +0.123 / +0.123 ns (E1)        +0.130 / +0.130 ns (E3)
+Engine power             31.0 / 31.0 mW                 33.6 / 33.6 mW
+Engine drop              0.065% / 0.065%                0.087% / 0.087%
+Top setup                +0.376 / +0.376 ns (E2)        +0.115 / +0.115 ns (E4)
+Top hold                 +0.090 / +0.090 ns (E2)        +0.066 / +0.066 ns (E4)
+Top power                162.6 / 162.6 mW               175.0 / 175.0 mW
+Top drop                 0.122% / 0.122%                0.120% / 0.120%
+Engine hold cells        740 / 740                      905 / 905, and one delay cell
+Engine chains            1091, 1091, 1091, 1088 /       1091, 1091, 1091, 1088 /
+                         1093, 1093, 1091, 1088         1091, 1093, 1091, 1090
+=======================  =============================  =============================
 
 The engine's LEF is the same file as release 1.1's in both grades
 (``cmp``). Its Liberty views have the same tables, whose values differ by at

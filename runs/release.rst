@@ -9,6 +9,7 @@ Release       Commit           Tag      Grades signed off
 ============  ===============  =======  =====================================
 1.0           a2e4e48          v1.0     137.5 MHz
 1.1           c196da1          v1.1     137.5 MHz and 150 MHz
+1.2           see below        v1.2     both grades; ECO 1 engines only
 ============  ===============  =======  =====================================
 
 Release 1.0
@@ -166,3 +167,52 @@ clean-clone runs count one check fewer than R3 to R6.
 
 The same commit passed the checks of every landing (``make test``) from
 another clean clone: 19 of 19 in 10 minutes.
+
+Release 1.2
+-----------
+
+Release 1.2 (tag ``v1.2``) adds ECO 1, dead layers, to release 1.1's
+layouts in both grades (``runs/eco1.rst``). The frozen RTL, testbench and
+flow rebuild release 1.1's databases. The ECO stage edits the routed engines,
+and the tops take the new engines' views and GDS.
+
+Release bars
+~~~~~~~~~~~~
+
+The four ECO configurations ran ``signoff run signoff/NAME.toml --release``
+on the kept build after the last change to the ECO stage (commit 0d3ffd4),
+the engines and the 137.5 MHz top side by side, then the 150 MHz top, each
+in a folder of its own. The check ``record`` compared each with
+``runs/signoff.csv``. The four base configurations are those of release
+1.1, whose layouts the ECO does not touch.
+
+=====  ================  ===========  ==========  =======  ==================================
+Run    Config            Layout       Time        Checks   Verdict
+=====  ================  ===========  ==========  =======  ==================================
+R7     engine_eco1       E1           12 minutes  32       SIGNOFF PASS
+R8     engine150_eco1    E3           11 minutes  31       SIGNOFF PASS
+R9     tracker_eco1      E2           15 minutes  30       SIGNOFF FAIL on frozen and goals
+R10    tracker150_eco1   E4           9 minutes   30       SIGNOFF FAIL on frozen and goals
+=====  ================  ===========  ==========  =======  ==================================
+
+::
+
+    SIGNOFF PASS engine_eco1: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS engine150_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL tracker_eco1 (not signed off): 30 passed; failed: frozen, goals; not applicable: rebuilt, faults
+    SIGNOFF FAIL tracker150_eco1 (not signed off): 30 passed; failed: frozen, goals; not applicable: rebuilt, faults
+
+At the release bars nothing may be open, so the tops' pending rows count
+as failures there: the frozen check stops with "frozen.start is the final
+layout itself" because each top's DEF equals release 1.1's, and the goals
+``cells_moved`` and ``cells_added`` have no figure without it. Both rows
+start with ``tool:`` in ``signoff/pending``, and ``make check-eco1-top``
+stands in (the DEF and the netlist are equal line for line). Every other
+check of the tops passes, ``record`` included. The engine runs took longer
+than release 1.1's because the four faults of ``engine_eco1`` run the bench
+again, and because a check of every landing ran on the machine at the same
+time.
+
+The drop budget on the ECO reports passes for both grades with the figures
+of release 1.1: 0.154% on VDD and 0.187% on VSS at 137.5 MHz, and 0.176%
+and 0.187% at 150 MHz, against 2.5%.

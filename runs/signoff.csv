@@ -95,3 +95,35 @@ tracker150,setup_slack_ns,0.114964
 tracker150,synth_cells,17918
 tracker150,timed_endpoints,18554
 tracker150,wire_length_um,2.99406e+06
+tracker150_eco1,bench_candidate_interval_cycles,4
+tracker150_eco1,bench_seed_to_track_cycles,137
+tracker150_eco1,bench_step_cycles,16
+tracker150_eco1,cell_area_um2,448942
+tracker150_eco1,core_area_um2,1.04562e+07
+tracker150_eco1,die_area_um2,1.07444e+07
+tracker150_eco1,excepted_endpoints,248
+tracker150_eco1,exceptions,10
+tracker150_eco1,hold_slack_ns,0.065706
+tracker150_eco1,max_delays_ns,6.4
+tracker150_eco1,period_ns,6.667
+tracker150_eco1,power_mw,175.049
+tracker150_eco1,setup_slack_ns,0.114964
+tracker150_eco1,synth_cells,17918
+tracker150_eco1,timed_endpoints,18554
+tracker150_eco1,wire_length_um,2.99406e+06
+tracker_eco1,bench_candidate_interval_cycles,4
+tracker_eco1,bench_seed_to_track_cycles,137
+tracker_eco1,bench_step_cycles,16
+tracker_eco1,cell_area_um2,449501
+tracker_eco1,core_area_um2,1.04562e+07
+tracker_eco1,die_area_um2,1.07444e+07
+tracker_eco1,excepted_endpoints,248
+tracker_eco1,exceptions,10
+tracker_eco1,hold_slack_ns,0.090373
+tracker_eco1,max_delays_ns,7
+tracker_eco1,period_ns,7.27
+tracker_eco1,power_mw,162.648
+tracker_eco1,setup_slack_ns,0.37616
+tracker_eco1,synth_cells,17864
+tracker_eco1,timed_endpoints,18554
+tracker_eco1,wire_length_um,3.15008e+06

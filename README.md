@@ -8,11 +8,14 @@ leave on one 32-bit stream. The block is built for IHP SG13G2 in two grades,
 `clk_core` at 137.5 MHz and at 150 MHz, from one RTL and one set of
 constraints, in the same outline with the same pin positions. It has about
 107,000 cells before the clock tree and 18 two-port SRAMs, and the same RTL
-is synthesized for sky130 as a reference.
+is synthesized for sky130 as a reference. From release 1.2 a layer whose
+window constant is 0 is dead (ECO 1): candidates cross it without taking a
+hit or counting a miss, so a failed fiber plane no longer costs a track one
+of its two allowed misses.
 
 ![Routed top of the 137.5 MHz grade (run T22): engine and memory outlines, top-level routing and the TopMetal2 supply straps (make picture-tracker)](runs/tracker_routed.png)
 
-Both grades are signed off at both levels. The 137.5 MHz grade passes its
+Release 1.1 is signed off in both grades at both levels. The 137.5 MHz grade passes its
 whole sign-off at the engine (SIGNOFF PASS, run S8) and the top (run U7),
 and the 150 MHz grade at the engine (run V4) and the top (run V6). The
 project's own checks pass on both grades' layouts: scan shift through every
@@ -20,8 +23,18 @@ chain, flat timing across the levels, the floorplan check with its bad
 cases, which also holds each grade to release 1.0's engine outline, die and
 pin positions, and the static drop budget, besides the four-state run and
 the sky130 netlist on the testbench. The pending list in `signoff/pending`
-is empty. The RTL is frozen at commit adfc11f (see the specification,
-section RTL freeze) and did not change for the second grade.
+was empty at release 1.1. The RTL is frozen at commit adfc11f (see the
+specification, section RTL freeze) and did not change for the second grade.
+
+Release 1.2 makes ECO 1 on release 1.1's routed databases in both grades.
+Both ECO'd engines give SIGNOFF PASS (runs E1, E3). Both tops give SIGNOFF
+OPEN (runs E2, E4), open only on rows of `signoff/pending` that start with
+`tool:`: sign-off's frozen check stops with "frozen.start is the final
+layout itself" because the top's DEF is release 1.1's unchanged, which is
+what the ECO asks of the top, and the two goals that this check measures
+have no figure. `make check-eco1-top` stands in and shows the top's DEF and
+netlist equal to release 1.1's line for line. So release 1.2's tops are not
+signed off by the command, and every other check of theirs passes.
 
 ## Releases
 
@@ -32,6 +45,7 @@ always carry them.
 |---|---|---|---|---|
 | 1.0 | a2e4e48 | `v1.0` | 137.5 MHz | `runs/release.rst` |
 | 1.1 | c196da1 | `v1.1` | 137.5 MHz and 150 MHz | `runs/release.rst` |
+| 1.2 | see `runs/release.rst` | `v1.2` | 137.5 MHz and 150 MHz, with ECO 1 | `runs/release.rst`, `runs/eco1.rst` |
 
 Release 1.1 adds the 150 MHz grade, which drops into the chip's floorplan of
 1.0, and rebuilds the 137.5 MHz grade with the same flow: the top now
@@ -41,6 +55,21 @@ grades passes `signoff run signoff/NAME.toml --release` (runs R3 to R6), and
 `make signoff` ran whole from a clean clone of c196da1 in 47 minutes,
 rebuilt both grades to GDS and ended with every step passed and all four
 configurations at SIGNOFF PASS (`runs/release.rst`).
+
+Release 1.2 adds dead layers as a functional ECO (specification, section
+ECO 1: dead layers). A layer with `w` = 0 takes no hit, not even at a
+residual of 0, keeps the predicted state and `chi2`, counts no miss and
+leaves its mask bit clear, while its cut still applies. Up to release 1.1,
+`w` = 0 accepted a hit at a residual of exactly 0: a configuration that
+relied on that must now give the layer a window of 1 or more. Cycle counts,
+ports, the configuration word format and the top's RTL are unchanged. The
+RTL, testbench and layout scripts of release 1.1 stay frozen, so `make`
+rebuilds its databases exactly. The change is a patch in `eco/eco1/` that
+`make eco-sources` applies to a copy, and a flow stage
+(`flow/scripts/eco1_dead_layers.tcl`) that edits the routed engine: 20
+cells added, 8 (7 at 150 MHz) removed, no start cell moved. The engine's
+LEF is unchanged, and the top keeps release 1.1's netlist, placement,
+clock tree, pins and wiring, taking only the new engine's views and GDS.
 
 ## Targets and results
 
@@ -68,6 +97,11 @@ built the layout. The RTL is that of adfc11f in every run.
 | Top hold cells | | 603, was 4,102 in 1.0 (T22) | 626 (G6) |
 | sky130 netlist | passes the same testbench | 12 of 12 runs, same figures (`tests/gates/sky130`) | one RTL for both grades |
 | Sign-off | SIGNOFF PASS at both levels | engine PASS, top PASS (S8, U7) | engine PASS, top PASS (V4, V6) |
+| ECO 1, engine timing | setup and hold met | setup +0.541 ns, hold +0.123 ns (E1, 0d3ffd4) | setup +0.306 ns, hold +0.130 ns (E3, 0d3ffd4) |
+| ECO 1, top timing | setup and hold met | setup +0.376 ns, hold +0.090 ns (E2) | setup +0.115 ns, hold +0.066 ns (E4) |
+| ECO 1, cells | none moved; engine at most 27 added and 100 nets rerouted; top none added | 20 added, 8 removed, 0 moved, 79 nets (E1); top unchanged (`make check-eco1-top`) | 20 added, 7 removed, 0 moved, 71 nets (E3); top unchanged |
+| ECO 1, cycle counts | 4.0, 16 and 140 cycles | 4.000, 16, 137, also with a dead layer (bench, patched RTL) | same RTL |
+| ECO 1, sign-off | SIGNOFF PASS at both levels | engine PASS (E1), top OPEN on `tool:` rows (E2) | engine PASS (E3), top OPEN on `tool:` rows (E4) |
 
 The sign-off runs are recorded in `runs/signoff_engine.rst`,
 `runs/signoff_tracker.rst` and `runs/grade150.rst`, the top's hold in
@@ -81,6 +115,18 @@ What is closed and what is open:
   0.25 ns applied everywhere, and the worst hold (core reset removal in
   shift) was never timed by the flow; the top's repair after routing in
   both grades.
+* Closed in 1.2: ECO 1, dead layers, in both grades, with the dead-layer
+  runs seen to fail on the frozen RTL (faults of `engine_eco1`), the
+  patched sky130 netlist at 12 of 12 runs with the same figures, the
+  four-state run on the patched RTL, scan shift of every chain and flat
+  timing on the ECO layouts.
+* Open in 1.2: the tops' frozen check and its two goals (`tool:` rows in
+  `signoff/pending`). The ECO configurations run 12 bench runs, the most
+  that sign-off takes, so four seeds of the base bench (`resets` 3,
+  `config` 2, `stalls` 2, `events` 2) run only in the base configurations.
+  With another mutant draw (`--seed 2`) the bench catches 25 of 30 mutants
+  in release 1.1 and 1.2 alike, below the bar of 26; the survivors are in
+  the top's and the engine's control logic.
 * Open: events with more than about 72 hits for 64 seeds slow the block
   below one candidate every 4 cycles (review row R24, no change in this
   version). The mutant survivors that remain are listed with their reasons
@@ -123,7 +169,10 @@ gate functions it gives 104,217, within 3% of the IHP levels
 the slow, typical and fast corners, the routed netlist, DEF and database,
 sign-off's SPEF, and plain SDC for each mode and corner with the grade's
 numbers. It also times each level with the plain SDC and with the committed
-constraints and fails where their slacks differ by more than 1 ps.
+constraints and fails where their slacks differ by more than 1 ps. The
+same targets then build the views of release 1.2 (ECO 1) into
+`build/views_eco1/` and `build/grade150/views_eco1/`; the integration notes
+say which of them change between 1.1 and 1.2.
 `make views-tables` writes the pin and clock tables of the integration
 notes (`make GRADE=150 views-tables` the 150 MHz clock table), and
 `make picture-tracker` draws the picture above. The integration notes
@@ -147,7 +196,9 @@ their versions and the step that each one runs.
     make views           # hand-off views of both levels in build/views/
     make bench-noise     # the hit budget runs (also bench-contexts)
     make synth-counts    # cell counts of each level for both kits
-    make signoff         # both levels of both grades from RTL to sign-off, with every check
+    make eco-sources     # the RTL and testbench of ECO 1, patched in build/eco1/src
+    make eco1-tracker    # ECO 1 on the routed engine, and the top with its GDS
+    make signoff         # both levels of both grades, and their ECO 1, from RTL to sign-off, with every check
 
 Every layout target builds the 137.5 MHz grade in `build/`. Add
 `GRADE=150` for the 150 MHz grade, which builds in `build/grade150/` and is
@@ -159,7 +210,9 @@ core period and the bounds derived from it (`constraints/core_clock.tcl`).
 with coverage and mutants at both levels, the engine through global
 placement with its equivalence check and floorplan check, the early
 sign-off of both levels, and the configuration checks and early sign-off of
-both levels of the 150 MHz grade. It ends with a line `N passed, M failed`. Every
+both levels of the 150 MHz grade, and for ECO 1 the patched copy, its
+unit bench, the bench of both ECO levels and the configuration checks of
+the 150 MHz ECO levels. It ends with a line `N passed, M failed`. Every
 result goes into `build/`.
 
 `bash tests/gates/sky130/run.sh` runs the testbench on the sky130 netlist
