@@ -511,18 +511,18 @@ every bound that follows the period. The variable has no default, so a run
 without it stops. ``make`` sets it from ``GRADE``, and the sign-off
 configurations of each grade set it for the functional mode.
 
-==================================================  ==========  ==========
-Bound (derivation)                                  137.5 MHz   150 MHz
-==================================================  ==========  ==========
-Core period                                         7.27 ns     6.667 ns
-Crossings and asynchronous resets, ``set_max_delay``
-(period less 0.22 ns, rounded down to 0.1 ns)       7.0 ns      6.4 ns
-Engine port delay outside the engine
-(period less 0.22 ns and 3.0 ns, rounded down)      4.0 ns      3.4 ns
-Seed ports (top)                                    3.6 ns      3.6 ns
-Track ports (top)                                   2.9 ns      2.9 ns
-Link ports (top, ``clk_link``)                      7.2 ns      7.2 ns
-==================================================  ==========  ==========
+====================  ================================  ==========  ==========
+Bound                 Derivation                        137.5 MHz   150 MHz
+====================  ================================  ==========  ==========
+Core period                                             7.27 ns     6.667 ns
+Crossings and resets  ``set_max_delay``: period less    7.0 ns      6.4 ns
+                      0.22 ns, rounded down to 0.1 ns
+Engine port delay     outside the engine: period less   4.0 ns      3.4 ns
+                      0.22 ns and 3.0 ns, rounded down
+Seed ports (top)                                        3.6 ns      3.6 ns
+Track ports (top)                                       2.9 ns      2.9 ns
+Link ports (top)      ``clk_link``                      7.2 ns      7.2 ns
+====================  ================================  ==========  ==========
 
 The hand-off SDC (``make views``, and ``make GRADE=150 views``) writes the
 same constraints with plain numbers, one file for each level, mode, corner

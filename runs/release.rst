@@ -9,7 +9,7 @@ Release       Commit           Tag      Grades signed off
 ============  ===============  =======  =====================================
 1.0           a2e4e48          v1.0     137.5 MHz
 1.1           c196da1          v1.1     137.5 MHz and 150 MHz
-1.2           see below        v1.2     both grades; ECO 1 engines only
+1.2           e2f9651          v1.2     both grades; ECO 1 engines only
 ============  ===============  =======  =====================================
 
 Release 1.0
@@ -171,7 +171,7 @@ another clean clone: 19 of 19 in 10 minutes.
 Release 1.2
 -----------
 
-Release 1.2 (tag ``v1.2``) adds ECO 1, dead layers, to release 1.1's
+Release 1.2 (commit e2f9651, tag ``v1.2``) adds ECO 1, dead layers, to release 1.1's
 layouts in both grades (``runs/eco1.rst``). The frozen RTL, testbench and
 flow rebuild release 1.1's databases. The ECO stage edits the routed engines,
 and the tops take the new engines' views and GDS.

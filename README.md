@@ -45,7 +45,7 @@ always carry them.
 |---|---|---|---|---|
 | 1.0 | a2e4e48 | `v1.0` | 137.5 MHz | `runs/release.rst` |
 | 1.1 | c196da1 | `v1.1` | 137.5 MHz and 150 MHz | `runs/release.rst` |
-| 1.2 | see `runs/release.rst` | `v1.2` | 137.5 MHz and 150 MHz, with ECO 1 | `runs/release.rst`, `runs/eco1.rst` |
+| 1.2 | e2f9651 | `v1.2` | 137.5 MHz and 150 MHz, with ECO 1 | `runs/release.rst`, `runs/eco1.rst` |
 
 Release 1.1 adds the 150 MHz grade, which drops into the chip's floorplan of
 1.0, and rebuilds the 137.5 MHz grade with the same flow: the top now
