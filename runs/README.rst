@@ -159,4 +159,7 @@ in both grades (``runs/eco1.rst``), with ``--record``. The engines pass.
 The tops are SIGNOFF OPEN only on the rows of ``signoff/pending``: the
 frozen check stops because each top's DEF equals its start, release 1.1's,
 and the goals ``cells_moved`` and ``cells_added`` that it measures have no
-figure.
+figure. R7 to R10 run the four ECO configurations
+against the release bars of 1.2, and ``make signoff`` then ran once from a
+clean clone of the release commit e2f9651 in 128 minutes
+(``runs/release.rst``).

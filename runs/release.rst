@@ -216,3 +216,83 @@ time.
 The drop budget on the ECO reports passes for both grades with the figures
 of release 1.1: 0.154% on VDD and 0.187% on VSS at 137.5 MHz, and 0.176%
 and 0.187% at 150 MHz, against 2.5%.
+
+Whole sign-off from a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran once from a clean clone of the release commit
+(e2f9651, tagged ``v1.2``), with an empty build folder, an empty home folder
+and the machine's tools only. It rebuilt both levels of both grades from the
+RTL to GDS, made ECO 1 on both grades' routed engines, signed off all eight
+configurations and ran every own check on each layout, in 128 minutes on 15
+cores. It ended ``NOT SIGNED OFF: 2 of 53 steps failed``: the two failed
+steps are the sign-off of ``tracker_eco1`` and ``tracker150_eco1``, each
+SIGNOFF OPEN on exactly its rows of ``signoff/pending``, and every other
+step passed.
+
+::
+
+    137.5 MHz engine: SIGNOFF PASS
+    137.5 MHz tracker: SIGNOFF PASS
+    137.5 MHz engine_eco1: SIGNOFF PASS
+    137.5 MHz tracker_eco1: SIGNOFF OPEN, so it is not signed off
+        pending: tracker_eco1:frozen  tool: the check stops with "frozen.start is the final layout itself" ...
+        pending: tracker_eco1:goals:cells_moved  tool: the figure comes from the frozen check ...
+        pending: tracker_eco1:goals:cells_added  tool: the figure comes from the frozen check ...
+    150 MHz engine150: SIGNOFF PASS
+    150 MHz tracker150: SIGNOFF PASS
+    150 MHz engine150_eco1: SIGNOFF PASS
+    150 MHz tracker150_eco1: SIGNOFF OPEN, so it is not signed off
+        pending: tracker150_eco1:frozen  tool: ...
+        pending: tracker150_eco1:goals:cells_moved  tool: ...
+        pending: tracker150_eco1:goals:cells_added  tool: ...
+    NOT SIGNED OFF: 2 of 53 steps failed
+
+The clean build's routed DEFs of release 1.1 are those of the clean build of
+c196da1 in both grades and at both levels (``make check-release11-layouts``),
+and its ECO DEFs are those of the kept build, so ECO 1 starts from release
+1.1's databases and repeats exactly. All eight sign-off runs gave the
+figures of E1 to E4 and of release 1.1's runs (setup, hold, power and drop
+compared), and the check ``record`` passed in each.
+
+==========================  ==========  ==========  ==================================
+Step                        137.5 MHz   150 MHz     Result
+==========================  ==========  ==========  ==================================
+layout_engine               67 s        78 s        PASS
+views_engine                7 s         8 s         PASS
+layout_tracker              80 s        92 s        PASS
+signoff_engine              310 s       343 s       PASS
+signoff_tracker             558 s       626 s       PASS
+floorplan_engine            68 s        65 s        PASS
+floorplan_tracker           39 s        41 s        PASS
+scan_engine                 3 s         3 s         PASS
+scan_tracker                8 s         9 s         PASS
+flat_timing                 131 s       168 s       PASS
+floorplan_fails             1 s         1 s         PASS
+ir_budget                   0 s         0 s         PASS
+xstate                      0 s         not run     PASS
+gates_sky130                272 s       not run     PASS
+layout_engine_eco1          38 s        48 s        PASS
+layout_tracker_eco1         15 s        20 s        PASS
+signoff_engine_eco1         385 s       342 s       PASS
+signoff_tracker_eco1        623 s       616 s       FAIL: SIGNOFF OPEN on tool rows
+top_unchanged_eco1          1 s         1 s         PASS
+top_unchanged_fails_eco1    1 s         1 s         PASS
+floorplan_eco1              958 s       888 s       PASS
+scan_engine_eco1            4 s         3 s         PASS
+scan_tracker_eco1           24 s        21 s        PASS
+flat_timing_eco1            169 s       137 s       PASS
+hold_census_eco1            1 s         1 s         PASS
+ir_budget_eco1              0 s         0 s         PASS
+unit_eco1                   6 s         not run     PASS
+xstate_eco1                 1 s         not run     PASS
+gates_sky130_eco1           393 s       not run     PASS
+==========================  ==========  ==========  ==================================
+
+The floorplan check reads the final DEFs of the ECO layouts, whose chains it
+traces register by register through the routed netlist, and takes about 15
+minutes for each grade against under two minutes on the placed DEFs. The
+check ``lock`` reads not applicable in a clone without the lock.
+
+The commit after the release commit (d21b6c4) passed the checks of every
+landing (``make test``) from another clean clone: 25 of 25 in 12 minutes.

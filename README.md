@@ -70,6 +70,11 @@ rebuilds its databases exactly. The change is a patch in `eco/eco1/` that
 cells added, 8 (7 at 150 MHz) removed, no start cell moved. The engine's
 LEF is unchanged, and the top keeps release 1.1's netlist, placement,
 clock tree, pins and wiring, taking only the new engine's views and GDS.
+`make signoff` ran whole from a clean clone of e2f9651 in 128 minutes: it
+rebuilt release 1.1's layouts to the same DEFs as the clean build of
+c196da1, made ECO 1 in both grades, and passed 51 of its 53 steps; the two
+others are the tops of ECO 1 at SIGNOFF OPEN on exactly their pending rows
+(`runs/release.rst`).
 
 ## Targets and results
 
