@@ -52,3 +52,6 @@ foreach region [$block getRegions] {
   puts "Strips: region [$region getName] released"
   odb::dbRegion_destroy $region
 }
+
+# Add the spare groups once the strips are released
+source $::env(SPARE_CELLS_TCL)

@@ -28,21 +28,45 @@ foreach inst [$block getInsts] {
 puts "Antenna diodes at the memories' inputs: $count"
 global_connect
 
-# Take the buffers off the reset pins' nets
+# Take the buffers off the reset pins' nets and the engines' boundary resets
 # Each round of repair added buffers to the nets from the two reset pins to
 # the synchronizers across the die. rst_core_n reached the east strip's
 # synchronizer through 53 of them, in clumps of up to 11 small buffers at
-# one place, and missed its bound of 7.0 ns. The repair below then buffers
-# each of these nets once, from its pin.
-set reset_buffers {}
+# one place, and missed its bound of 7.0 ns. An engine's boundary reset,
+# placed in the south band with its registers in the north band, reached
+# them through 40 buffers 60 um apart and missed recovery by 0.49 ns at
+# 150 MHz. The repair below then buffers each of these nets once, from its
+# driver.
+set reset_nets {}
 foreach port [get_ports {rst_core_n rst_link_n}] {
-  set nets [list [[$block findBTerm [get_full_name $port]] getNet]]
+  lappend reset_nets [[$block findBTerm [get_full_name $port]] getNet]
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^g_engine.*\.u_boundary_reset\.} [$inst getName]]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {![$pin isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![regexp {\.u_boundary_reset\.} [[$load getInst] getName]]} {
+        lappend reset_nets $net
+        break
+      }
+    }
+  }
+}
+set reset_buffers {}
+foreach net $reset_nets {
+  set nets [list $net]
   while {[llength $nets] > 0} {
     set further {}
     foreach net $nets {
       foreach pin [$net getITerms] {
         set inst [$pin getInst]
-        if {[$pin isInputSignal] && [regexp {_buf_\d+$} [[$inst getMaster] getName]]} {
+        if {[$pin isInputSignal] && [regexp {_buf_\d+$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
           lappend reset_buffers [$inst getName]
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal]} {
@@ -55,7 +79,7 @@ foreach port [get_ports {rst_core_n rst_link_n}] {
     set nets $further
   }
 }
-puts "Buffers taken off the reset pins' nets: [llength $reset_buffers]"
+puts "Buffers taken off [llength $reset_nets] reset nets: [llength $reset_buffers]"
 if {[llength $reset_buffers] > 0} {
   remove_buffers {*}$reset_buffers
 }

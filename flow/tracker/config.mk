@@ -59,14 +59,25 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(HOOKS)/tracker_pins.tcl
 export TOP_PIN_POSITIONS = $(PROJECT_DIR)/flow/tracker/pins.tcl
-# tracker_global_place.tcl runs scan_chains.tcl, then buffers the engines' inputs
+# tracker_global_place.tcl runs scan_chains.tcl, buffers the engines' inputs,
+# releases the strips and adds the spare groups (spare_cells.tcl)
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/tracker_global_place.tcl
 export ENGINE_MASTER = engine
 export ENGINE_INPUT_BUFFER = sg13g2_buf_4
 export SCAN_STITCH_TCL = $(HOOKS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export FANOUT_TREES_TCL = $(HOOKS)/tracker_trees.tcl
-export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
+# tracker_detail_place.tcl moves the engines' boundary resets, then runs
+# place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS)/tracker_detail_place.tcl
+
+# Spare groups: every logic cell within SPARE_REACH um of a group, with
+# SPARE_MARGIN um kept for the cells that later stages add
+export SPARE_CELLS_TCL = $(HOOKS)/spare_cells.tcl
+export SPARE_REACH = 150
+export SPARE_MARGIN = 10
+export SPARE_PITCH = 135
+export SPARE_CLEARANCE = 20
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
@@ -77,6 +88,8 @@ export CTS_MAX_SKEW = 0.15
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -max_skew $(CTS_MAX_SKEW) -no_timing
 export SKIP_CTS_REPAIR_TIMING = 1
+# cts_repair.tcl runs spare_cells.tcl again, which adds a group beside any
+# cell that the tree and its repair put out of reach
 export POST_CTS_TCL = $(HOOKS)/cts_repair.tcl
 export FLOW_SDC = $(SDC_FILE)
 # Routing takes some hold from what this repair leaves, and the repair on
