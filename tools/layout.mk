@@ -92,6 +92,16 @@ check-floorplan-$(1): $(call layout_stamps,$(1))/place.done
 	  LEFS="$$(LAYOUT_LEFS.$(1))" \
 	  $(LAYOUT_VIEWER) -exit -no_splash scripts/check_floorplan.tcl
 
+# The same check on the routed level, which holds the spare cells to the
+# built clock tree and the cells that later stages added
+.PHONY: check-floorplan-final-$(1)
+check-floorplan-final-$(1): $(call layout_stamps,$(1))/finish.done
+	LEVEL=$(1) CONFIG=flow/$(1)/config.mk \
+	  FLOORPLAN_DEF=$(call layout_results,$(1))/2_floorplan.def \
+	  PLACED_DEF=$(call layout_results,$(1))/6_final.def \
+	  LEFS="$$(LAYOUT_LEFS.$(1))" \
+	  $(LAYOUT_VIEWER) -exit -no_splash scripts/check_floorplan.tcl
+
 .PHONY: clean-layout-$(1)
 clean-layout-$(1):
 	rm -rf $(LAYOUT_BUILD)/$(1)

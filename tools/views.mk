@@ -10,49 +10,52 @@ VIEW_MODES := func shift
 view_corner.slow := slow_1p08V_125C
 view_corner.typ := typ_1p20V_25C
 view_corner.fast := fast_1p32V_m40C
-view_results = $(or $(VIEWS_FROM.$(1)),$(call layout_results,$(1)))
 
 VIEWS_TIMER ?= openroad
 VIEW_SCENES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 
 VIEW_FILES := $(foreach level,$(VIEW_LEVELS),$(level).gds $(level).lef $(level).v $(level).def $(level).odb \
   $(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
-  $(foreach scene,$(VIEW_SCENES),$(level)_$(scene).sdc))
+  $(foreach scene,$(VIEW_SCENES),$(level)_$(scene).sdc) spares_$(level).csv)
 VIEW_CHECKS := $(foreach level,$(VIEW_LEVELS),$(foreach scene,$(VIEW_SCENES),work/$(level)_$(scene).match))
 
-# The views of release 1.1's layouts, then those of ECO 1 in a folder of their own
-.PHONY: views views-base views-eco1
-views: views-base views-eco1
-
-views-base: $(addprefix $(VIEWS_BUILD)/,$(VIEW_FILES) $(VIEW_CHECKS))
+# Every view of both levels
+.PHONY: views
+views: $(addprefix $(VIEWS_BUILD)/,$(VIEW_FILES) $(VIEW_CHECKS))
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_BUILD), and the hand-off SDC gives the committed slacks in $(words $(VIEW_CHECKS)) runs"
 
-views-eco1: views-engine-eco1 eco1-tracker
-	$(MAKE) --no-print-directory views-base VIEWS_BUILD=$(VIEWS_BUILD)_eco1 VIEWS_SUFFIX=_eco1 \
-	  VIEWS_ENGINE=$(ECO_VIEWS) VIEWS_FROM.engine=$(eco_engine_results) VIEWS_FROM.tracker=$(eco_tracker_results)
-
-# Copy a level's layout, netlist, DEF, database and sign-off's extraction. A SPEF
-# older than the layout belongs to an earlier one, so it stops the copy.
+# Copy a level's layout, netlist, DEF, database and sign-off's extraction, and
+# list its spare cells for the integrator. A SPEF older than the layout belongs
+# to an earlier one, so it stops the copy.
+views_target := make$(if $(GRADE_NAME), GRADE=$(GRADE)) views
 define view_level
-$(VIEWS_BUILD)/$(1).gds: $(call view_results,$(1))/6_final.gds
+$(VIEWS_BUILD)/$(1).gds: $(call layout_results,$(1))/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_BUILD)/$(1).v: $(call view_results,$(1))/6_final.v
+$(VIEWS_BUILD)/$(1).v: $(call layout_results,$(1))/6_final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_BUILD)/$(1).def: $(call view_results,$(1))/6_final.def
+$(VIEWS_BUILD)/$(1).def: $(call layout_results,$(1))/6_final.def
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_BUILD)/$(1).odb: $(call view_results,$(1))/6_final.odb
+$(VIEWS_BUILD)/$(1).odb: $(call layout_results,$(1))/6_final.odb
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+$(VIEWS_BUILD)/spares_$(1).csv: $(call layout_results,$(1))/6_final.odb scripts/spare_list.tcl
+	@mkdir -p $(VIEWS_BUILD)/work
+	@rm -f $$@
+	DB=$$< SPARES=$$@ TARGET="$(views_target)" SOURCE=$$(patsubst $(CURDIR)/%,%,$$<) \
+	  $(LAYOUT_TOOL) -threads 1 -exit scripts/spare_list.tcl > $(VIEWS_BUILD)/work/spares_$(1).log 2>&1 \
+	  || { tail $(VIEWS_BUILD)/work/spares_$(1).log; exit 1; }
+	@grep '^spare list:' $(VIEWS_BUILD)/work/spares_$(1).log
 
 $(foreach corner,$(VIEW_CORNERS),
-$(VIEWS_BUILD)/$(1)_$(corner).spef: $(SIGNOFF_BUILD)/$(1)$(GRADE_NAME)$(VIEWS_SUFFIX)/parasitics/$(view_corner.$(corner)).spef \
-    $(call view_results,$(1))/6_final.v
+$(VIEWS_BUILD)/$(1)_$(corner).spef: $(SIGNOFF_BUILD)/$(1)$(GRADE_NAME)/parasitics/$(view_corner.$(corner)).spef \
+    $(call layout_results,$(1))/6_final.v
 	@mkdir -p $$(@D)
 	@if [ $$< -ot $$(word 2,$$^) ]; then echo "views: $$< is older than the layout; run sign-off of $(1) first"; exit 1; fi
 	cp $$< $$@
@@ -66,7 +69,7 @@ $(foreach level,$(VIEW_LEVELS),$(eval $(call view_level,$(level))))
 # further settings)
 view_timing = LEFS="$(LAYOUT_LEFS.engine) $(if $(filter tracker,$(1)),$(VIEWS_BUILD)/engine.lef)" \
   LIBS="$(layout_view_libs.$(2)) $(if $(filter tracker,$(1)),$(VIEWS_BUILD)/engine_$(2).lib)" \
-  DEF=$(call view_results,$(1))/6_final.def SPEF=$(VIEWS_BUILD)/$(1)_$(2).spef LEVEL=$(1) CORNER=$(2) \
+  DEF=$(call layout_results,$(1))/6_final.def SPEF=$(VIEWS_BUILD)/$(1)_$(2).spef LEVEL=$(1) CORNER=$(2) \
   SDC=$(3) SLACKS=$(4) $(5) $(VIEWS_TIMER) -no_splash -threads 1 -exit scripts/plain_sdc.tcl \
   > $(4).log 2>&1 || { tail $(4).log; exit 1; }
 
@@ -75,7 +78,7 @@ view_timing = LEFS="$(LAYOUT_LEFS.engine) $(if $(filter tracker,$(1)),$(VIEWS_BU
 define view_sdc
 $(VIEWS_BUILD)/$(1)_$(2)_$(3).sdc $(VIEWS_BUILD)/work/$(1)_$(2)_$(3).committed \
     $(if $(filter func,$(2)),$(VIEWS_BUILD)/work/$(1)_$(2)_$(3).latency) &: constraints/$(1)_$(2).sdc \
-    scripts/plain_sdc.tcl $(call view_results,$(1))/6_final.def $(VIEWS_BUILD)/$(1)_$(3).spef \
+    scripts/plain_sdc.tcl $(call layout_results,$(1))/6_final.def $(VIEWS_BUILD)/$(1)_$(3).spef \
     $(if $(filter tracker,$(1)),$(VIEWS_BUILD)/engine.lef $(VIEWS_BUILD)/engine_$(3).lib)
 	@mkdir -p $(VIEWS_BUILD)/work
 	$(call view_timing,$(1),$(3),constraints/$(1)_$(2).sdc,$(VIEWS_BUILD)/work/$(1)_$(2)_$(3).committed,PLAIN=$(VIEWS_BUILD)/$(1)_$(2)_$(3).sdc \
@@ -148,14 +151,14 @@ $(VIEWS_BUILD)/work/tracker_view.sdc: constraints/tracker_func.sdc
 	@mkdir -p $(@D)
 	sed '/^ *set_driving_cell /d' $< > $@
 
-$(VIEWS_BUILD)/tracker_%.lib: $(call view_results,tracker)/6_final.odb $(VIEWS_BUILD)/tracker_%.spef \
+$(VIEWS_BUILD)/tracker_%.lib: $(call layout_results,tracker)/6_final.odb $(VIEWS_BUILD)/tracker_%.spef \
     $(VIEWS_BUILD)/engine_%.lib $(VIEWS_BUILD)/work/tracker_view.sdc
 	VIEW_LIBS="$(layout_view_libs.$*) $(VIEWS_BUILD)/engine_$*.lib" VIEW_DB=$< \
 	  VIEW_SPEF=$(VIEWS_BUILD)/tracker_$*.spef VIEW_SDC=$(VIEWS_BUILD)/work/tracker_view.sdc VIEW_LIB=$@ \
 	  $(LAYOUT_TOOL) -threads 1 -exit flow/scripts/tracker_views.tcl > $(VIEWS_BUILD)/work/tracker_$*.log 2>&1 \
 	  || { tail $(VIEWS_BUILD)/work/tracker_$*.log; exit 1; }
 
-$(VIEWS_BUILD)/tracker.lef: $(call view_results,tracker)/6_final.odb
+$(VIEWS_BUILD)/tracker.lef: $(call layout_results,tracker)/6_final.odb
 	@mkdir -p $(VIEWS_BUILD)/work
 	VIEW_DB=$< VIEW_LEF=$@ $(LAYOUT_TOOL) -threads 1 -exit flow/scripts/tracker_views.tcl \
 	  > $(VIEWS_BUILD)/work/tracker_lef.log 2>&1 || { tail $(VIEWS_BUILD)/work/tracker_lef.log; exit 1; }
