@@ -105,11 +105,14 @@ expect {[setting MAX_ROUTING_LAYER] eq "Metal5"} "signals route up to Metal5 (MA
 expect {[setting MIN_ROUTING_LAYER] in $layers} "signals route from [setting MIN_ROUTING_LAYER]"
 expect {[setting CTS_CLUSTER_SIZE] <= 8} "clock tree leaves within the fanout limit of 8 (CTS_CLUSTER_SIZE [setting CTS_CLUSTER_SIZE])"
 
-# Floorplan utilization of the engine, after the scan swap
+# Floorplan utilization of the engine, after the scan swap and without spare cells
 if {$level eq "engine"} {
   set block [load_layout $::env(FLOORPLAN_DEF)]
   set area 0.0
   foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
@@ -208,6 +211,7 @@ proc first_stage {inst} {
 }
 
 set on_chain [dict create]
+set instance_count [llength [$block getInsts]]
 set own 0
 set passed 0
 set bad_end 0
@@ -220,7 +224,7 @@ foreach port [$block getBTerms] {
   set length 0
   set through {}
   set step [expr {$net eq "NULL" ? {} : [chain_next $net]}]
-  while {[llength $step] > 0 && [lindex $step 0] ne "port" && $length <= [llength [$block getInsts]]} {
+  while {[llength $step] > 0 && [lindex $step 0] ne "port" && $length <= $instance_count} {
     lassign $step kind inst bit
     if {$kind eq "register"} {
       dict set on_chain [$inst getName] 1
@@ -249,15 +253,539 @@ foreach port [$block getBTerms] {
     incr bad_end
   }
 }
+
+# The spare flip-flops belong to no chain, and are checked with their groups
 set scan_registers 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr scan_registers
   }
 }
+set chained [llength [lsearch -all -not [dict keys $on_chain] spare_*]]
 expect {$own == [setting SCAN_CHAINS]} "$own chains of the level's own against [setting SCAN_CHAINS]"
-expect {[dict size $on_chain] == $scan_registers} "[dict size $on_chain] of $scan_registers scan registers on a chain"
+expect {$chained == $scan_registers} "$chained of $scan_registers scan registers on a chain"
 expect {$bad_end == 0} "no chain ends on a possible synchronizer first stage ($bad_end found)"
+
+# Spare groups
+set spare_start [clock milliseconds]
+
+# Count a list of faults and name the first few
+proc counted {items label {plural ""}} {
+  set count [llength $items]
+  if {$count != 1 && $plural ne ""} {
+    set label $plural
+  }
+  if {$count == 0} {
+    return "0 $label"
+  }
+  set text "$count $label: [join [lrange $items 0 3] ", "]"
+  return [expr {$count > 4 ? "$text, ..." : $text}]
+}
+
+# Cells of a group by role
+set spare_roles {
+  flop_0 sg13g2_sdfrbpq_1 flop_1 sg13g2_sdfrbpq_1 inv_0 sg13g2_inv_2 inv_1 sg13g2_inv_2
+  nand_0 sg13g2_nand2_2 nand_1 sg13g2_nand2_2 nor_0 sg13g2_nor2_2 nor_1 sg13g2_nor2_2
+  aoi sg13g2_a21oi_2 oai sg13g2_o21ai_1 xor sg13g2_xor2_1 mux sg13g2_mux2_2 buf sg13g2_buf_2
+  tie sg13g2_tielo
+}
+
+# Clock pins of registers, clock gates, memories and engines, by master
+set clock_terms [dict create]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    foreach term [$master getMTerms] {
+      if {[$term getIoType] eq "INPUT" && [regexp {^(CLK|[AB]_CLK|clk_\w+)$} [$term getName]]} {
+        dict lappend clock_terms [$master getName] [$term getName]
+      }
+    }
+  }
+}
+
+# Sort the standard cells into spare groups and logic cells, and collect the
+# nets on the clock pins of everything else. Centres are kept doubled, in
+# database units, so that the distances below stay exact integers.
+set groups [dict create]
+set stray {}
+set spare_count 0
+set logic {}
+set pending {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  set name [$inst getName]
+  if {[dict exists $clock_terms $master_name] && ![string match spare_* $name]} {
+    foreach term [dict get $clock_terms $master_name] {
+      set net [[$inst findITerm $term] getNet]
+      if {$net ne "NULL"} {
+        lappend pending $net
+      }
+    }
+  }
+  if {[$master isBlock] || ![string match CORE* [$master getType]]} {
+    continue
+  }
+  if {[string match spare_* $name]} {
+    incr spare_count
+    if {[regexp {^(spare_g\d{3})_(\w+)$} $name -> group role] && [dict exists $spare_roles $role]} {
+      dict set groups $group $role $inst
+    } else {
+      lappend stray $name
+    }
+    continue
+  }
+  if {[regexp {^sg13g2_(fill|decap|antenna)} $master_name]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend logic [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}] $inst
+}
+set logic_count [expr {[llength $logic] / 3}]
+
+# Clock network: from the clock pins back through buffers, inverters, clock
+# gates and the clock mux to the clock ports. A buffer or inverter on it
+# shows that the clock tree is built.
+proc net_driver {net} {
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "INPUT"} {
+      return [list port $port]
+    }
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [list cell [$pin getInst]]
+    }
+  }
+  return {}
+}
+
+set clock_nets [dict create]
+set tree_built 0
+while {[llength $pending] > 0} {
+  set net [lindex $pending end]
+  set pending [lreplace $pending end end]
+  if {[dict exists $clock_nets [$net getName]]} {
+    continue
+  }
+  dict set clock_nets [$net getName] 1
+  lassign [net_driver $net] kind driver
+  if {$kind ne "cell"} {
+    continue
+  }
+  set master_name [[$driver getMaster] getName]
+  if {[regexp {^sg13g2_(buf|inv)_\d+$} $master_name]} {
+    set inputs A
+    if {![string match spare_* [$driver getName]]} {
+      set tree_built 1
+    }
+  } elseif {[string match *lgcp* $master_name]} {
+    set inputs CLK
+  } elseif {[string match sg13g2_mux2_* $master_name]} {
+    set inputs {A0 A1}
+  } else {
+    set inputs {}
+  }
+  foreach term $inputs {
+    set net [[$driver findITerm $term] getNet]
+    if {$net ne "NULL"} {
+      lappend pending $net
+    }
+  }
+}
+
+# Read the committed list of the level and grade
+set grade [expr {[info exists ::env(CORE_GRADE)] ? $::env(CORE_GRADE) : "137.5"}]
+if {[info exists ::env(SPARE_GROUPS)]} {
+  set group_file $::env(SPARE_GROUPS)
+} else {
+  set project [file dirname [file dirname [file normalize [info script]]]]
+  set group_file [file join $project flow $level spare_groups[expr {$grade eq "137.5" ? "" : "_$grade"}].txt]
+}
+set listed [dict create]
+set expected [dict create]
+if {[catch {open $group_file} channel]} {
+  puts "Spare groups: cannot read $group_file"
+} else {
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(spare_g\d{3})\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(place|cts)\s*$} $line -> name x y stage]} {
+      dict set listed $name [list $x $y]
+      if {$stage eq "place" || $tree_built} {
+        dict set expected $name $stage
+      }
+    }
+  }
+  close $channel
+}
+puts "Spare groups: [dict size $groups] groups and $spare_count spare cells among $logic_count logic cells,\
+  [dict size $listed] groups listed in $group_file, clock tree [expr {$tree_built ? "built" : "not built"}]"
+
+# Count against the list: the groups of placement, and once the clock tree
+# is built, those that its stage added
+set missing [lsort [lmap name [dict keys $expected] {expr {[dict exists $groups $name] ? [continue] : $name}}]]
+set unlisted [lsort [lmap name [dict keys $groups] {expr {[dict exists $expected $name] ? [continue] : $name}}]]
+set late [llength [lsearch -all [dict values $expected] cts]]
+expect {[dict size $expected] > 0 && [dict size $groups] == [dict size $expected] && [llength $missing] == 0} \
+  "spare groups: [dict size $groups] placed against [dict size $expected] listed, $late of them from the clock\
+  tree stage ([counted $missing missing], [counted $unlisted unlisted])"
+
+# Place of each group, its lower left corner, against the list
+set moved {}
+set loose {}
+dict for {group cells} $groups {
+  set left Inf
+  set bottom Inf
+  foreach inst [dict values $cells] {
+    set box [$inst getBBox]
+    set left [expr {min($left, [$box xMin])}]
+    set bottom [expr {min($bottom, [$box yMin])}]
+    if {![$inst isFixed]} {
+      lappend loose [$inst getName]
+    }
+  }
+  if {[dict exists $listed $group]} {
+    lassign [dict get $listed $group] x y
+    if {abs(double($left) / $dbu - $x) > 0.0005 || abs(double($bottom) / $dbu - $y) > 0.0005} {
+      lappend moved "$group at ([format %.3f [expr {double($left) / $dbu}]], [format %.3f [expr {double($bottom) / $dbu}]])"
+    }
+  }
+}
+expect {[dict size $groups] > 0 && [llength $moved] == 0 && [llength $loose] == 0} \
+  "spare groups at their listed places and fixed ([counted $moved moved],\
+  [counted $loose {cell not fixed} {cells not fixed}])"
+
+# Mix: the 14 roles with their cells in every group
+set wrong {}
+dict for {group cells} $groups {
+  foreach {role master_name} $spare_roles {
+    if {![dict exists $cells $role] || [[[dict get $cells $role] getMaster] getName] ne $master_name} {
+      lappend wrong ${group}_$role
+    }
+  }
+}
+expect {[dict size $groups] > 0 && [llength $wrong] == 0 && [llength $stray] == 0} \
+  "every spare group holds its 14 cells ([counted $wrong {missing or of another cell}],\
+  [counted $stray {stray spare cell} {stray spare cells}])"
+
+# Reach: bucket the spare cells by the reach, then search the buckets around
+# each logic cell ring by ring until no nearer spare can lie further out
+proc nearest_spare {x y size extent} {
+  global spare_bucket
+  set column [expr {$x / $size}]
+  set row [expr {$y / $size}]
+  set best Inf
+  for {set ring 0} {$ring <= $extent} {incr ring} {
+    for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+      set step [expr {abs($i - $column) == $ring ? 1 : 2 * $ring}]
+      for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j $step} {
+        if {![info exists spare_bucket($i,$j)]} {
+          continue
+        }
+        foreach {a b} $spare_bucket($i,$j) {
+          set distance [expr {abs($a - $x) + abs($b - $y)}]
+          if {$distance < $best} {
+            set best $distance
+          }
+        }
+      }
+    }
+    if {$best <= $ring * $size} {
+      break
+    }
+  }
+  return $best
+}
+# Leave the clock tree's buffers and inverters out of the logic cells, since
+# a change in metal never touches the tree
+set all_logic_count $logic_count
+set tree_cells 0
+set kept {}
+foreach {x y inst} $logic {
+  if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+    set on_tree 0
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [dict exists $clock_nets [[$pin getNet] getName]]} {
+        set on_tree 1
+      }
+    }
+    if {$on_tree} {
+      incr tree_cells
+      continue
+    }
+  }
+  lappend kept $x $y $inst
+}
+set logic $kept
+set logic_count [expr {[llength $logic] / 3}]
+puts "Spare groups: $tree_cells clock tree cells left out of the $logic_count logic cells"
+
+set reach [setting SPARE_REACH]
+if {![string is double -strict $reach] || $reach * $dbu < 1} {
+  fail "every logic cell within reach of a spare cell, which SPARE_REACH '$reach' does not give"
+} else {
+  set size [expr {2 * round($reach * $dbu)}]
+  array unset spare_bucket
+  foreach cells [dict values $groups] {
+    foreach inst [dict values $cells] {
+      set box [$inst getBBox]
+      set x [expr {[$box xMin] + [$box xMax]}]
+      set y [expr {[$box yMin] + [$box yMax]}]
+      lappend spare_bucket([expr {$x / $size}],[expr {$y / $size}]) $x $y
+    }
+  }
+  set extent [expr {2 * round(max($die_right - $die_left, $die_top - $die_bottom) * $dbu) / $size + 2}]
+  if {[array size spare_bucket] == 0} {
+    set extent 0
+  }
+  set worst -1
+  set worst_cell NULL
+  set beyond 0
+  foreach {x y inst} $logic {
+    set distance [nearest_spare $x $y $size $extent]
+    if {$distance > $size} {
+      incr beyond
+    }
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_cell $inst
+    }
+  }
+  if {$worst_cell eq "NULL"} {
+    set worst_text "no logic cell"
+  } elseif {$worst eq "Inf"} {
+    set worst_text "no spare cell"
+  } else {
+    lassign [box_of $worst_cell] x0 y0 x1 y1
+    set worst_text "worst [format %.2f [expr {$worst / 2.0 / $dbu}]] um at [$worst_cell getName]\
+      ([format %.2f [expr {($x0 + $x1) / 2}]], [format %.2f [expr {($y0 + $y1) / 2}]])"
+  }
+  expect {[array size spare_bucket] > 0 && $logic_count > 0 && $beyond == 0} \
+    "every logic cell within $reach um of a spare cell ($worst_text, $beyond beyond)"
+}
+
+# Inputs on the group's tie net, which its own tie cell drives alone
+set untied {}
+dict for {group cells} $groups {
+  set tie_net [$block findNet ${group}_low]
+  set drivers {}
+  if {$tie_net ne "NULL"} {
+    foreach pin [$tie_net getITerms] {
+      if {[$pin isOutputSignal]} {
+        lappend drivers "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+      }
+    }
+    foreach port [$tie_net getBTerms] {
+      lappend drivers [$port getName]
+    }
+  }
+  if {$drivers ne [list ${group}_tie/L_LO]} {
+    lappend untied "${group}_low driven by '[join $drivers]'"
+  }
+  dict for {role inst} $cells {
+    foreach pin [$inst getITerms] {
+      set term [[$pin getMTerm] getName]
+      if {![$pin isInputSignal] || ([string match flop_* $role] && $term eq "CLK")} {
+        continue
+      }
+      set net [$pin getNet]
+      if {$net eq "NULL"} {
+        lappend untied "[$inst getName]/$term open"
+      } elseif {[$net getName] ne "${group}_low"} {
+        lappend untied "[$inst getName]/$term on [$net getName]"
+      }
+    }
+  }
+}
+expect {[dict size $groups] > 0 && [llength $untied] == 0} \
+  "every spare input but the flip-flops' CLK on its group's tie net, driven by its tie cell\
+  ([counted $untied fault faults])"
+
+# Outputs left open
+set loaded {}
+dict for {group cells} $groups {
+  dict for {role inst} $cells {
+    if {$role eq "tie"} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {[$pin isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend loaded "[$inst getName]/[[$pin getMTerm] getName] on [$net getName]"
+      }
+    }
+  }
+}
+expect {[dict size $groups] > 0 && [llength $loaded] == 0} \
+  "every spare output open ([counted $loaded {on a net with other pins}])"
+
+# Spare flip-flops: up from CLK through buffers and inverters, with no clock
+# gate on the way, to a clock port or the clock mux, from a leaf of the tree
+# once it is built
+proc clock_root {net} {
+  set path {}
+  while {[llength $path] < 64} {
+    if {$net eq "NULL"} {
+      return [list "CLK open" $path]
+    }
+    lappend path [$net getName]
+    lassign [net_driver $net] kind driver
+    if {$kind eq "port"} {
+      if {[dict exists $::clock_nets [$net getName]]} {
+        return [list {} $path [$driver getName]]
+      }
+      return [list "on port [$driver getName], which clocks no register" $path]
+    }
+    if {$kind eq ""} {
+      return [list "on undriven [$net getName]" $path]
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match *lgcp* $master_name]} {
+      return [list "gated by [$driver getName]" $path]
+    }
+    if {[string match sg13g2_mux2_* $master_name] && [dict exists $::clock_nets [$net getName]]} {
+      return [list {} $path [$driver getName]]
+    }
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} $master_name]} {
+      return [list "driven by [$driver getName] ($master_name)" $path]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list "more than 64 stages from a root" $path]
+}
+
+set roots [dict create]
+set gated {}
+set chained_spares {}
+set flops 0
+dict for {group cells} $groups {
+  foreach role {flop_0 flop_1} {
+    if {![dict exists $cells $role]} {
+      continue
+    }
+    set flop [dict get $cells $role]
+    incr flops
+    lassign [clock_root [[$flop findITerm CLK] getNet]] fault path root
+    if {$fault eq "" && $tree_built && [llength $path] == 1} {
+      set fault "on the root net [lindex $path 0] beside the tree"
+    }
+    if {$fault ne ""} {
+      lappend gated "[$flop getName] $fault"
+    } else {
+      dict incr roots $root
+      foreach name $path {
+        dict set clock_nets $name 1
+      }
+    }
+    if {[dict exists $on_chain [$flop getName]]} {
+      lappend chained_spares "[$flop getName] on a chain"
+    }
+    set net [[$flop findITerm Q] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend chained_spares "[$flop getName]/Q read on [$net getName]"
+    }
+    foreach term {SCD SCE} {
+      set net [[$flop findITerm $term] getNet]
+      if {$net eq "NULL" || [$net getName] ne "${group}_low"} {
+        lappend chained_spares "[$flop getName]/$term not tied"
+      }
+    }
+  }
+}
+set root_counts [lmap {root count} $roots {expr {"$count from $root, "}}]
+expect {$flops > 0 && [llength $gated] == 0} \
+  "$flops spare flip-flops on ungated clock leaves ([join $root_counts {}][counted $gated fault faults])"
+expect {$flops > 0 && [llength $chained_spares] == 0} \
+  "spare flip-flops in no scan chain, Q unread, SCD and SCE tied ([counted $chained_spares fault faults])"
+
+# Every register within reach of a spare flip-flop on its own clock: up from
+# CLK through the tree and clock gates to the clock port or the clock mux
+proc ungated_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    lassign [net_driver $net] kind driver
+    if {$kind eq "port"} {
+      return [$driver getName]
+    }
+    if {$kind eq ""} {
+      return {}
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match *lgcp* $master_name]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} $master_name]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return [$driver getName]
+    }
+  }
+  return {}
+}
+
+set spare_flops [dict create]
+dict for {group cells} $groups {
+  foreach role {flop_0 flop_1} {
+    if {[dict exists $cells $role]} {
+      set inst [dict get $cells $role]
+      set root [ungated_root [[$inst findITerm CLK] getNet]]
+      lassign [box_of $inst] x0 y0 x1 y1
+      dict lappend spare_flops $root [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    }
+  }
+}
+set far_registers {}
+set worst_register {}
+set register_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr register_count
+  set root [ungated_root [[$inst findITerm CLK] getNet]]
+  lassign [box_of $inst] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set nearest Inf
+  if {[dict exists $spare_flops $root]} {
+    foreach {a b} [dict get $spare_flops $root] {
+      set nearest [expr {min($nearest, abs($a - $x) + abs($b - $y))}]
+    }
+  }
+  if {$nearest > $reach} {
+    lappend far_registers "[$inst getName] ([format %.1f $nearest] um from a spare on $root)"
+  }
+  if {$worst_register eq {} || $nearest > [lindex $worst_register 0]} {
+    set worst_register [list $nearest [$inst getName] $root]
+  }
+}
+expect {$register_count > 0 && [llength $far_registers] == 0} \
+  "every register within $reach um of a spare flip-flop on its own clock (worst\
+  [format %.1f [lindex $worst_register 0]] um at [lindex $worst_register 1] on [lindex $worst_register 2],\
+  [counted $far_registers register registers] beyond)"
+
+# No spare pin but the flip-flops' CLK on a clock net
+set on_clock {}
+dict for {group cells} $groups {
+  dict for {role inst} $cells {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || ([string match flop_* $role] && [[$pin getMTerm] getName] eq "CLK")} {
+        continue
+      }
+      if {[dict exists $clock_nets [$net getName]]} {
+        lappend on_clock "[$inst getName]/[[$pin getMTerm] getName] on [$net getName]"
+      }
+    }
+  }
+}
+expect {[dict size $clock_nets] > 0 && [dict size $groups] > 0 && [llength $on_clock] == 0} \
+  "spare gates off the clock network of [dict size $clock_nets] nets ([counted $on_clock {pin on it} {pins on it}])"
+
+# Share of the placed cells
+set placed_count [expr {$all_logic_count + $spare_count}]
+set share [expr {$placed_count > 0 ? 100.0 * $spare_count / $placed_count : 0.0}]
+set logic_share [expr {$all_logic_count > 0 ? 100.0 * $spare_count / $all_logic_count : 0.0}]
+expect {$share >= 1.5 && $share <= 4.0} \
+  "spare share [format %.2f $share]% of $placed_count placed cells, [format %.2f $logic_share]% of\
+  $all_logic_count logic cells, against 1.5% to 4% of the placed cells"
+puts "Spare groups: checked in [format %.1f [expr {([clock milliseconds] - $spare_start) / 1000.0}]] s"
 
 # Engine: banks, pins
 if {$level eq "engine"} {

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Whole sign-off of both levels in each grade, release 1.1's and ECO 1's
+# Whole sign-off of both levels in each grade
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -53,6 +53,7 @@ verdict() {
 # Run a whole sign-off of one configuration; SIGNOFF OPEN and FAIL are not signed off
 signoff_level() {
   local config=$1
+  signed_this_run+=" $config "
   signoff run "signoff/$config.toml" --out "$build/signoff/$config"
   local code=$?
   echo "$config: $(verdict "$config") (exit $code)"
@@ -87,17 +88,21 @@ run_grade() {
   if [ "$layout_failed" -eq 0 ]; then
     step floorplan_engine "${make[@]}" check-floorplan-engine
     step floorplan_tracker "${make[@]}" check-floorplan-tracker
+    step floorplan_final_engine "${make[@]}" check-floorplan-final-engine
+    step floorplan_final_tracker "${make[@]}" check-floorplan-final-tracker
     step scan_engine "${make[@]}" scan-engine
     step scan_tracker "${make[@]}" scan-tracker
     step flat_timing "${make[@]}" flat-timing
+    step hold_census_engine "${make[@]}" hold-census-engine
+    step hold_census_tracker "${make[@]}" hold-census-tracker
   else
-    skip floorplan_engine
-    skip floorplan_tracker
-    skip scan_engine
-    skip scan_tracker
-    skip flat_timing
+    for item in floorplan_engine floorplan_tracker floorplan_final_engine floorplan_final_tracker scan_engine \
+        scan_tracker flat_timing hold_census_engine hold_census_tracker; do
+      skip $item
+    done
   fi
   step floorplan_fails "${make[@]}" check-floorplan-fails
+  step spares_fails "${make[@]}" check-spares-fails
   step ir_budget python3 scripts/ir_budget.py --engine "$build/signoff/engine$name/report.json" \
     --tracker "$build/signoff/tracker$name/report.json"
 
@@ -107,44 +112,12 @@ run_grade() {
     step gates_sky130 env GATES_BUILD="$build/gates/sky130" bash tests/gates/sky130/run.sh
   fi
 
-  # ECO 1 on the grade's routed engine, and the top with the new engine
-  local eco_failed=$layout_failed
-  if [ "$layout_failed" -eq 0 ]; then
-    step layout_engine_eco1 "${make[@]}" eco1-engine || eco_failed=1
-    step layout_tracker_eco1 "${make[@]}" eco1-tracker || eco_failed=1
-  else
-    skip layout_engine_eco1
-    skip layout_tracker_eco1
-  fi
-  if [ "$eco_failed" -eq 0 ]; then
-    step signoff_engine_eco1 signoff_level "engine${name}_eco1"
-    step signoff_tracker_eco1 signoff_level "tracker${name}_eco1"
-    step top_unchanged_eco1 "${make[@]}" check-eco1-top
-    step top_unchanged_fails_eco1 "${make[@]}" check-eco1-top-fails
-    step floorplan_eco1 "${make[@]}" check-floorplan-eco1
-    step scan_engine_eco1 "${make[@]}" scan-eco1-engine
-    step scan_tracker_eco1 "${make[@]}" scan-eco1-tracker
-    step flat_timing_eco1 "${make[@]}" flat-timing-eco1
-    step hold_census_eco1 "${make[@]}" hold-census-eco1
-  else
-    for item in signoff_engine_eco1 signoff_tracker_eco1 top_unchanged_eco1 top_unchanged_fails_eco1 floorplan_eco1 \
-        scan_engine_eco1 scan_tracker_eco1 flat_timing_eco1 hold_census_eco1; do
-      skip $item
-    done
-  fi
-  step ir_budget_eco1 "${make[@]}" ir-budget-eco1
-
-  # The patched RTL's own checks, the same for every grade
-  if [ "$grade" = 137.5 ]; then
-    step unit_eco1 "${make[@]}" unit-eco1
-    step xstate_eco1 "${make[@]}" xstate-eco1
-    step gates_sky130_eco1 "${make[@]}" gates-eco1-sky130
-  fi
-
-  for level in engine tracker engine${name}_eco1 tracker${name}_eco1; do
-    local config=$level
-    [[ $level != *_eco1 ]] && config=$level$name
-    if [ "$(verdict "$config")" = "SIGNOFF PASS" ]; then
+  # Read each verdict, where a report left from an earlier run counts as none
+  for level in engine tracker; do
+    local config=$level$name
+    if [[ $signed_this_run != *" $config "* ]]; then
+      verdicts+=("$grade MHz $config: not signed off, its sign-off did not run")
+    elif [ "$(verdict "$config")" = "SIGNOFF PASS" ]; then
       verdicts+=("$grade MHz $config: SIGNOFF PASS")
     else
       verdicts+=("$grade MHz $config: $(verdict "$config"), so it is not signed off")
@@ -156,6 +129,7 @@ run_grade() {
 }
 
 verdicts=()
+signed_this_run=" "
 for grade in $GRADES; do
   run_grade "$grade"
 done

@@ -4,27 +4,40 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
 log_dir=build/checks
 mkdir -p "$log_dir"
+names=()
 
-# run one check and keep its log
-check() {
+# Run one check, keep its log and leave its result for the count
+run_check() {
   local name="$1"
   shift
   local start=$SECONDS
-  echo "check $name: running"
   if "$@" >"$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass > "$log_dir/$name.result"
     echo "check $name: PASS ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "check $name: FAIL ($((SECONDS - start)) s)"
-    tail -n 30 "$log_dir/$name.log" | sed 's/^/  | /'
+    echo fail > "$log_dir/$name.result"
+    printf '%s\n%s\n' "check $name: FAIL ($((SECONDS - start)) s)" \
+      "$(tail -n 30 "$log_dir/$name.log" | sed 's/^/  | /')"
   fi
+}
+
+# Run a check now
+check() {
+  names+=("$1")
+  rm -f "$log_dir/$1.result"
+  echo "check $1: running"
+  run_check "$@"
+}
+
+# Start a check beside the others. Only checks that share no build folder
+# may run side by side, since two makes of one target would race.
+check_beside() {
+  names+=("$1")
+  rm -f "$log_dir/$1.result"
+  echo "check $1: running beside the others, log in $log_dir/$1.log"
+  run_check "$@" &
 }
 
 # verdict of a partial sign-off run: PARTIAL or OPEN passes, anything else fails
@@ -37,40 +50,48 @@ signoff_partial() {
   [ "$code" -eq 0 ] && tail -n 1 "$out.log" | grep -Eq 'SIGNOFF (PARTIAL|OPEN)'
 }
 
+# function of both levels in both grades, each in its own folder
+only=lock,design,bench,coverage,mutants
+check_beside signoff_engine_function signoff_partial build/signoff/ci-engine signoff/engine.toml --only $only
+check_beside signoff_tracker_function signoff_partial build/signoff/ci-tracker signoff/tracker.toml --only $only
+check_beside signoff_engine150_function signoff_partial build/grade150/signoff/ci-engine150 signoff/engine150.toml \
+  --only $only
+check_beside signoff_tracker150_function signoff_partial build/grade150/signoff/ci-tracker150 signoff/tracker150.toml \
+  --only $only
+
 # unit benches
 for script in tests/unit/*/run.sh; do
   check "unit_$(basename "$(dirname "$script")")" bash "$script"
 done
-
-# function at both levels
-check signoff_tracker_function signoff_partial build/signoff/ci-tracker signoff/tracker.toml --only lock,design,bench,coverage,mutants
-check signoff_engine_function signoff_partial build/signoff/ci-engine signoff/engine.toml --only lock,design,bench,coverage,mutants
 
 # engine through global placement, its equivalence and the floorplan targets
 check place_engine make place-engine
 check equiv_engine make equiv-engine
 check floorplan_engine make check-floorplan-engine
 check floorplan_check_fails make check-floorplan-fails
+check spares_check_fails make check-spares-fails
 
-# early sign-off of every level
+# early sign-off of both levels in both grades, each grade on its own placement and synthesis
 check early_engine make early-engine
 check early_tracker make early-tracker
-
-# the 150 MHz grade: configurations, and early sign-off of both levels on its own placement and synthesis
-check signoff_engine150_design signoff_partial build/grade150/signoff/ci-engine150 signoff/engine150.toml --only lock,design
-check signoff_tracker150_design signoff_partial build/grade150/signoff/ci-tracker150 signoff/tracker150.toml --only lock,design
 check early_engine150 make GRADE=150 early-engine
 check early_tracker150 make GRADE=150 early-tracker
 
-# ECO 1: the patched copy, its step pipeline unit bench, the bench of both
-# ECO levels on it, and the configurations of the 150 MHz ECO levels
-check eco1_sources make eco-sources
-check eco1_unit_step_pipeline make unit-eco1
-check signoff_engine_eco1_function signoff_partial build/signoff/ci-engine_eco1 signoff/engine_eco1.toml --only lock,design,bench
-check signoff_tracker_eco1_function signoff_partial build/signoff/ci-tracker_eco1 signoff/tracker_eco1.toml --only lock,design,bench
-check signoff_engine150_eco1_design signoff_partial build/grade150/signoff/ci-engine150_eco1 signoff/engine150_eco1.toml --only lock,design
-check signoff_tracker150_eco1_design signoff_partial build/grade150/signoff/ci-tracker150_eco1 signoff/tracker150_eco1.toml --only lock,design
-
+# Count every check, where one that left no result failed
+wait
+passed=0
+failed=0
+failures=()
+for name in "${names[@]}"; do
+  result=$(cat "$log_dir/$name.result" 2>/dev/null)
+  if [ "$result" = pass ]; then
+    passed=$((passed + 1))
+  else
+    [ "$result" = fail ] || echo "check $name: FAIL (ended with no result)"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
 echo "checks failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

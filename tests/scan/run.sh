@@ -56,13 +56,14 @@ for ((chain = 0; chain < chains; chain++)); do
   fi
 done
 
-# Count the registers that no chain reaches or that have no scan
-if [ "$chains" -eq 0 ] || grep -q -E "on no chain|without scan" "$build/trace.log"; then
+# Count the registers that no chain reaches or that have no scan, and the
+# spare flip-flops that a chain reaches
+if [ "$chains" -eq 0 ] || grep -q -E "on no chain|without scan|spare flip-flops on a chain" "$build/trace.log"; then
   failed=$((failed + 1))
   echo "scan $level: registers FAILED"
 else
   passed=$((passed + 1))
-  echo "scan $level: every register on a chain"
+  echo "scan $level: every register on a chain, and no spare flip-flop"
 fi
 
 echo "$passed passed, $failed failed"

@@ -16,6 +16,8 @@ PASS_CELLS = [
 SCAN_CELL = re.compile(r"sg13g2_sdf\w+$")
 PLAIN_CELL = re.compile(r"sg13g2_(df\w+|dl[hl]\w+)$")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "Z", "GCLK", "L_HI", "L_LO"}
+# Spare flip-flops stay off the chains
+SPARE_FLOP = re.compile(r"spare_g\d+_flop_\d+$")
 
 
 class Module:
@@ -214,8 +216,10 @@ class Level:
             chains.append((registers, sense, problem))
         scan = [name for name, (cell, _) in self.module.instances.items() if SCAN_CELL.match(cell)]
         plain = [name for name, (cell, _) in self.module.instances.items() if PLAIN_CELL.match(cell)]
-        missing = [name for name in scan if name not in visited]
-        return chains, scan, plain, missing
+        missing = [name for name in scan if name not in visited and not SPARE_FLOP.match(name)]
+        spares = [name for name in scan if SPARE_FLOP.match(name)]
+        chained_spares = [name for name in spares if name in visited]
+        return chains, scan, plain, missing, spares, chained_spares
 
 
 def main():
@@ -236,7 +240,7 @@ def main():
         for cell, _ in module.instances.values():
             if cell in modules and cell not in traced:
                 trace(cell)
-        chains, scan, plain, missing = Level(module, modules, traced).trace()
+        chains, scan, plain, missing, spares, chained_spares = Level(module, modules, traced).trace()
         traced[name] = chains
         print(f"trace {name}: {len(scan)} scan registers, {len(plain)} plain registers or latches")
         for bit, (length, inverted, problem) in enumerate(chains):
@@ -249,6 +253,10 @@ def main():
             failed += 1
         if plain:
             print(f"trace {name}: registers left without scan, such as {plain[0]}")
+            failed += 1
+        print(f"trace {name}: {len(spares)} spare flip-flops, {len(chained_spares)} of them on a chain")
+        if chained_spares:
+            print(f"trace {name}: spare flip-flops on a chain, such as {chained_spares[0]}")
             failed += 1
 
     trace(arguments.top)
