@@ -75,3 +75,37 @@ check-spares-fails: $(call layout_results,engine)/3_place.def
 	@grep 'check: FAIL  every spare input .*$(spare_floating_pin) open' \
 	  $(spare_cases)/input_floating.log
 	@echo "check-spares-fails: the check rejects the floating input $(spare_floating_pin)"
+
+# Delay that a spare gate adds at the reach, from the kit's slow Liberty and
+# the flow's layer values (the tables of the specification's section on
+# spare cells)
+SPARE_DELAY_BUILD := $(or $(BUILD),build)/spare_delay
+
+.PHONY: spare-delay
+spare-delay:
+	@mkdir -p $(SPARE_DELAY_BUILD)
+	cd $(SPARE_DELAY_BUILD) && FLOW_HOME=$(FLOW_HOME) python3 $(CURDIR)/scripts/spare_delay.py
+	cd $(SPARE_DELAY_BUILD) && FLOW_HOME=$(FLOW_HOME) python3 $(CURDIR)/scripts/spare_delay.py --drivers o21ai_1 \
+	  --spares nand2_2,inv_2,buf_2,nor2_2,a21oi_2,a21oi_2.B1,o21ai_1,o21ai_1.B1,xor2_1,xor2_1.B,xor2_1.inverting,mux2_2,mux2_2.A1,mux2_2.S
+
+# Spare timing run: a spare NAND2 put into a path of a copy of the routed
+# engine. The build's database and extraction are only read, and the layout
+# flow is not started.
+SPARE_TIMING_BUILD := $(or $(BUILD),build)/spare_timing
+spare_timing_results := $(call layout_results,engine)
+engine_setting = $(shell sed -n 's/^export $(1) = //p' flow/engine/config.mk)
+
+.PHONY: spare-timing
+spare-timing:
+	@test -f $(spare_timing_results)/6_final.odb -a -f $(spare_timing_results)/5_2_route_after_slow.spef || \
+	  { echo "spare-timing: no routed engine in $(spare_timing_results)"; exit 1; }
+	mkdir -p $(SPARE_TIMING_BUILD)
+	cp $(spare_timing_results)/6_final.odb $(SPARE_TIMING_BUILD)/engine.odb
+	cp $(spare_timing_results)/5_2_route_after_slow.spef $(SPARE_TIMING_BUILD)/engine_slow.spef
+	set -o pipefail; SPARE_TIMING_DB=$(SPARE_TIMING_BUILD)/engine.odb \
+	  SPARE_TIMING_SPEF=$(SPARE_TIMING_BUILD)/engine_slow.spef SPARE_TIMING_OUT=$(SPARE_TIMING_BUILD) \
+	  ROUTE_RC_SCALES="$(call engine_setting,ROUTE_RC_SCALES)" \
+	  ROUTING_ADJUSTMENTS="$(call engine_setting,ROUTING_ADJUSTMENTS)" \
+	  MIN_ROUTING_LAYER=$(call engine_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call engine_setting,MAX_ROUTING_LAYER) \
+	  FLOW_HOME=$(FLOW_HOME) $(LAYOUT_TOOL) -threads 2 -exit scripts/spare_timing.tcl 2>&1 \
+	  | tee $(SPARE_TIMING_BUILD)/spare_timing.log | grep '^spare timing'
