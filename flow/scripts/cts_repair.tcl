@@ -9,9 +9,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper
-
-# Add spare groups beside the cells that the tree and repair put out of reach
-source $::env(SPARE_CELLS_TCL)
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,9 @@
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
+# Add spare groups beside the cells that legalization put out of reach
+source $::env(SPARE_CELLS_TCL)
+
 # Repair setup once the cells have their places, since the placement stage
 # only mends slew and load, and weak drivers on long nets lead the worst
 # paths until the clock tree stage

@@ -71,8 +71,8 @@ foreach inst [$block getInsts] {
 }
 
 # Leave out cells that global placement left over a macro or its halo
-# Legalization moves them to the macro's edge, among cells that the grid
-# covers.
+# Legalization moves them to an edge that the grid may not cover, so the pass
+# after detailed placement finds them where they land.
 set outside {}
 foreach cell $logic {
   lassign $cell x y
@@ -92,8 +92,8 @@ puts "Spare groups: [expr {[llength $logic] - [llength $outside]}] logic cells o
 set logic $outside
 
 # Groups of the first pass
-# Run again after the clock tree, the script only adds groups beside the
-# cells that the tree and its repair put out of reach.
+# Run again after detailed placement, the script only adds groups beside the
+# cells that legalization and repair put out of reach.
 set existing [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_g(\d+)_} [$inst getName] -> index]} {
@@ -101,6 +101,24 @@ foreach inst [$block getInsts] {
   }
 }
 set top_up [expr {[dict size $existing] > 0}]
+
+# Cover every row as well as the logic cells
+# The tree, the repair and the hold cells that come after placement can land
+# on rows far from any cell that placement put there. A repair buffer of the
+# 150 MHz top stood 224 um from the nearest group in the west strip's empty
+# south end, so the grid covers points every 20 um along every fifth row.
+set area $logic
+set sample [expr {round(20 * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site_height [[$row getSite] getHeight]
+  if {([$box yMin] / $site_height) % 5 != 0} {
+    continue
+  }
+  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $sample} {
+    lappend area [list $x [$box yMin]]
+  }
+}
 
 # Pick the phase of the staggered grid that needs the fewest groups
 # In u = x + y and v = x - y the grid is square with a pitch of twice the
@@ -112,7 +130,7 @@ foreach phase_u [expr {$top_up ? {} : {0 1 2 3 4 5}}] {
     set offset_u [expr {$phase_u * $step / 3}]
     set offset_v [expr {$phase_v * $step / 3}]
     set sites [dict create]
-    foreach cell $logic {
+    foreach cell $area {
       lassign $cell x y
       set index_u [expr {round(double($x + $y - $offset_u) / (2 * $step))}]
       set index_v [expr {round(double($x - $y - $offset_v) / (2 * $step))}]
@@ -135,7 +153,7 @@ set sites [lsort -integer -index 0 [lsort -integer -index 1 $sites]]
 if {$top_up} {
   puts "Spare groups: [dict size $existing] in place, [llength $logic] logic cells"
 } else {
-  puts "Spare groups: $count grid sites over [llength $logic] logic cells, row step $pitch um"
+  puts "Spare groups: $count grid sites over [llength $logic] logic cells and the rows, row step $pitch um"
 }
 
 # Pairs of rows, one above the other, by the lower row's edge
@@ -314,8 +332,10 @@ foreach cell [lsort -integer -index 0 [lsort -integer -index 1 $logic]] {
 puts "Spare groups: [expr {$count - $first}] placed, $added of them for logic cells that the grid left out"
 
 # Tie every input low, leave outputs open, and clock each flip-flop from the
-# ungated clock of the register nearest to it, or once the tree is built,
-# from the nearest ungated leaf with room under the fanout limit of 8
+# ungated clock of the registers around it, before the tree is built
+# Where registers of two clocks lie within reach of a group, the nearest of
+# each clock gives one flip-flop its clock, so that a change in either
+# domain finds a spare on its own clock.
 set registers {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
@@ -345,50 +365,7 @@ proc ::spare_root_clock {net} {
   return $net
 }
 
-proc ::spare_ungated_leaf {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    set driver {}
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {$driver eq {}} {
-      return 0
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match *lgcp* $master]} {
-      return 0
-    }
-    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
-      return 1
-    }
-    set net {}
-    foreach pin [$driver getITerms] {
-      if {[$pin isInputSignal]} {
-        set net [$pin getNet]
-      }
-    }
-    if {$net eq {} || $net eq "NULL"} {
-      return 0
-    }
-  }
-  return 0
-}
-
-proc ::spare_sinks {net} {
-  set sinks 0
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal]} {
-      incr sinks
-    }
-  }
-  return $sinks
-}
-
+set reach_dbu [expr {round($reach * $dbu)}]
 set clocks [dict create]
 for {set index $first} {$index < $count} {incr index} {
   set prefix [format spare_g%03d $index]
@@ -404,33 +381,31 @@ for {set index $first} {$index < $count} {incr index} {
     }
     if {![string match flop_* $role]} {
       $inst setDoNotTouch 1
-      continue
     }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set clock {}
-    foreach register [lsort -integer -index 3 [lmap register $registers {
-      linsert $register end [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}]
-    }]] {
-      set leaf [[[lindex $register 2] findITerm CLK] getNet]
-      if {!$top_up} {
-        set clock [::spare_root_clock $leaf]
-        break
-      }
-      if {[::spare_sinks $leaf] < 8 && [::spare_ungated_leaf $leaf]} {
-        set clock $leaf
-        break
-      }
-    }
-    if {$clock eq {}} {
-      utl::error FLW 933 "No ungated clock leaf with room for [$inst getName]."
-    }
-    [$inst findITerm CLK] connect $clock
-    dict incr clocks [$clock getName]
   }
   $tie setDoNotTouch 1
   $tie_net setDoNotTouch 1
+
+  # Find the clocks of the registers by distance from the group's first flip-flop
+  set box [[$block findInst ${prefix}_flop_0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set group_clocks {}
+  foreach register [lsort -integer -index 3 [lmap register $registers {
+    linsert $register end [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}]
+  }]] {
+    set clock [::spare_root_clock [[[lindex $register 2] findITerm CLK] getNet]]
+    if {[llength $group_clocks] == 0 || ([lindex $register 3] <= $reach_dbu && [lsearch -exact $group_clocks $clock] < 0)} {
+      lappend group_clocks $clock
+    }
+    if {[lindex $register 3] > $reach_dbu || [llength $group_clocks] == 2} {
+      break
+    }
+  }
+  foreach role {flop_0 flop_1} clock [list [lindex $group_clocks 0] [lindex $group_clocks end]] {
+    [[$block findInst ${prefix}_$role] findITerm CLK] connect $clock
+    dict incr clocks [$clock getName]
+  }
 }
 dict for {clock flops} $clocks {
   puts "Spare groups: $flops flip-flops on $clock"

@@ -28,50 +28,48 @@ foreach inst [$block getInsts] {
 puts "Antenna diodes at the memories' inputs: $count"
 global_connect
 
-# Take the buffers off the reset pins' nets and the engines' boundary resets
+# Take the repair's buffers off the reset nets
 # Each round of repair added buffers to the nets from the two reset pins to
 # the synchronizers across the die. rst_core_n reached the east strip's
 # synchronizer through 53 of them, in clumps of up to 11 small buffers at
-# one place, and missed its bound of 7.0 ns. An engine's boundary reset,
-# placed in the south band with its registers in the north band, reached
-# them through 40 buffers 60 um apart and missed recovery by 0.49 ns at
-# 150 MHz. The repair below then buffers each of these nets once, from its
-# driver.
+# one place, and missed its bound of 7.0 ns. From the synchronizers on, the
+# rounds left pairs of sg13g2_buf_16 every 68 um along the north band, 0.1 ns
+# each, and the core reset reached event_close 0.06 ns inside its recovery
+# check at 150 MHz, with an engine's boundary reset 0.78 ns outside it. The
+# repair below buffers each of these nets once, from its driver. The reset
+# trees' own buffers stay.
 set reset_nets {}
 foreach port [get_ports {rst_core_n rst_link_n}] {
   lappend reset_nets [[$block findBTerm [get_full_name $port]] getNet]
 }
 foreach inst [$block getInsts] {
-  if {![regexp {^g_engine.*\.u_boundary_reset\.} [$inst getName]]} {
-    continue
-  }
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {![$pin isOutputSignal] || $net eq "NULL"} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && ![regexp {\.u_boundary_reset\.} [[$load getInst] getName]]} {
-        lappend reset_nets $net
-        break
-      }
-    }
+  if {[string match *.u_release.u_second [$inst getName]]} {
+    lappend reset_nets [[$inst findITerm Q] getNet]
   }
 }
 set reset_buffers {}
+# Follow each net through buffers, and through the first mux after a
+# synchronizer, which bypasses it in test mode
 foreach net $reset_nets {
-  set nets [list $net]
+  set nets [list $net 0]
   while {[llength $nets] > 0} {
     set further {}
-    foreach net $nets {
+    foreach {net muxed} $nets {
       foreach pin [$net getITerms] {
         set inst [$pin getInst]
-        if {[$pin isInputSignal] && [regexp {_buf_\d+$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        set master_name [[$inst getMaster] getName]
+        if {![$pin isInputSignal] || ![regexp {_(buf|mux2)_\d+$} $master_name all kind] || [$inst isDoNotTouch]} {
+          continue
+        }
+        if {$kind eq "mux2" && $muxed} {
+          continue
+        }
+        if {$kind eq "buf" && ![string match reset_tree* [$inst getName]]} {
           lappend reset_buffers [$inst getName]
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal]} {
-              lappend further [$output getNet]
-            }
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend further [$output getNet] [expr {$muxed || $kind eq "mux2"}]
           }
         }
       }
