@@ -68,3 +68,35 @@ reason = "the dispatcher sends only seed words to an engine, and bit 31 of a see
 # DRC: the main rules, as at a release of a block of over 10,000 cells
 [decks]
 extra_rules = false
+
+# Release 1.1's step pipeline counts a dead layer as a miss, so every run that
+# holds a dead layer fails on it
+[[fault]]
+name = "release11_pipeline_workload"
+patch = "tests/cases/release11_step_pipeline.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "release11_pipeline_latency"
+patch = "tests/cases/release11_step_pipeline.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+name = "release11_pipeline_config_1"
+patch = "tests/cases/release11_step_pipeline.patch"
+fails = "bench:run/test=config,seed=1"
+
+[[fault]]
+name = "release11_pipeline_config_2"
+patch = "tests/cases/release11_step_pipeline.patch"
+fails = "bench:run/test=config,seed=2"
+
+[[fault]]
+name = "release11_pipeline_events_1"
+patch = "tests/cases/release11_step_pipeline.patch"
+fails = "bench:run/test=events,seed=1"
+
+[[fault]]
+name = "release11_pipeline_events_2"
+patch = "tests/cases/release11_step_pipeline.patch"
+fails = "bench:run/test=events,seed=2"

@@ -19,6 +19,7 @@ class event_source;
   logic [31:0]   seed_words [$];
   track_t        tracks [$];
   track_t        recent_tracks [$];
+  logic [7:0]    dead_layers = '0;
 
   function new(logic [15:0] first_number);
     constants = new();
@@ -48,6 +49,7 @@ class event_source;
       target.write(layer, CONST_WINDOW, 16'(random_range(300, 500)));
       target.write(layer, CONST_CUT, 16'(tight ? random_range(40 + 30 * layer, 120 + 50 * layer) : random_range(2500, 4000)));
     end
+    make_dead(target, dead_layers);
   endfunction
 
   // Draw a table of long spacings, large noise and resolution, for products of every size
@@ -59,6 +61,7 @@ class event_source;
       target.write(layer, CONST_WINDOW, 16'(random_range(1500, 6000)));
       target.write(layer, CONST_CUT, 16'(random_range(20000, 65535)));
     end
+    make_dead(target, dead_layers);
   endfunction
 
   // Draw a table that changes every result, for runs that must never apply
@@ -82,6 +85,39 @@ class event_source;
       target.write(layer, CONST_WINDOW, 16'(random_range(16384, 65535)));
       target.write(layer, CONST_CUT, 16'(random_range(49152, 65535)));
     end
+    make_dead(target, dead_layers);
+  endfunction
+
+  // Close the windows of the given layers
+  function void make_dead(constant_table target, logic [7:0] dead);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (dead[layer]) target.write(layer, CONST_WINDOW, 16'd0);
+    end
+  endfunction
+
+  // Layers of a table whose window is 0
+  function logic [7:0] dead_in(constant_table target);
+    logic [7:0] dead;
+    for (int layer = 0; layer < LAYERS; layer++) dead[layer] = (target.value[layer][CONST_WINDOW] == 16'd0);
+    return dead;
+  endfunction
+
+  // Up to count live layers of a table outside keep, drawn at random
+  function logic [7:0] live_layers(constant_table target, int count, logic [7:0] keep = 8'h00);
+    logic [7:0] chosen, dead;
+    int live [$];
+    int pick;
+    chosen = '0;
+    dead = dead_in(target);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (!dead[layer] && !keep[layer]) live.push_back(layer);
+    end
+    for (int index = 0; index < count && live.size() != 0; index++) begin
+      pick = int'($urandom_range(0, live.size() - 1));
+      chosen[live[pick]] = 1'b1;
+      live.delete(pick);
+    end
+    return chosen;
   endfunction
 
   // A 16-bit value, often at or near the ends of its range
@@ -200,7 +236,9 @@ class event_source;
       t = random_range(-span, span);
       x = 1200 + index * lane + random_range(lane / 4, lane / 2);
       track = make_track(x, t);
-      add_track(track, 6);
+
+      // with dead layers in the run, every other track also misses two live layers
+      add_track(track, 6, (dead_layers != 0 && index % 2 == 0) ? live_layers(constants, 2) : 8'h00);
     end
     add_noise(noise);
     foreach (tracks[index]) begin

@@ -218,11 +218,14 @@ package kft_model_pkg;
     reciprocal_t inverse;
     longint residual, k0, k1, s_sum, chi2, increment, t;
     int layer, bin;
-    bit pruned;
+    bit dead, pruned;
 
+    // A window of 0 marks a dead layer, which takes no hit, not even one at
+    // a residual of 0, and counts no miss.
     layer = int'(candidate.layer);
+    dead = (constants.window == 16'd0);
     prediction = predict(candidate, constants);
-    bin = nearest_bin(map, layer, prediction.xp, longint'(constants.window));
+    bin = dead ? -1 : nearest_bin(map, layer, prediction.xp, longint'(constants.window));
     chi2 = candidate.chi2;
     t = candidate.t;
 
@@ -246,7 +249,7 @@ package kft_model_pkg;
       candidate.c00 = 16'(prediction.c00p);
       candidate.c01 = 16'(prediction.c01p);
       candidate.c11 = 16'(prediction.c11p);
-      candidate.misses = candidate.misses + 2'd1;
+      if (!dead) candidate.misses = candidate.misses + 2'd1;
     end
 
     // prune or finish

@@ -14,7 +14,8 @@ module tracker_tb;
   typedef enum int {
     READY_HIGH,
     READY_TOGGLE,
-    READY_BURSTS
+    READY_BURSTS,
+    READY_LOW
   } ready_mode_e;
 
   // run settings
@@ -218,10 +219,12 @@ module tracker_tb;
         end
         ready_burst--;
       end
+      READY_LOW: track_ready <= 1'b0;
     endcase
   end
 
-  // Latency of one seed, by its index within the event
+  // Latency of one seed, by its index within the event. Both buffers are bypassed in an idle
+  // block, so the first track word moves at edge 137 of the latency table at the latest.
   function automatic void take_latency(int index);
     int latency;
     if (index >= seed_cycles.size()) return;
@@ -229,6 +232,7 @@ module tracker_tb;
     if (latency > longest_latency) longest_latency = latency;
     latency_samples++;
     $display("[%0t] seed %0d: first track word %0d cycles after the seed", $realtime, index, latency);
+    if (latency > 137) ledger.error($sformatf("seed %0d: first track word after %0d cycles", index, latency));
   endfunction
 
   // Watchdogs: a hung run ends with a verdict
@@ -444,6 +448,9 @@ module tracker_tb;
              $realtime, ledger.output_events, ledger.checked_events, ledger.checked_records, ledger.tolerated_events,
              ledger.dropped_maps, ledger.dropped_groups);
     $display("FIGURE step_cycles %0d", ledger.longest_interval);
+    if (ledger.longest_interval > STEP_CYCLES) begin
+      ledger.error($sformatf("a step interval of %0d cycles, above %0d", ledger.longest_interval, STEP_CYCLES));
+    end
     if (ledger.checked_events < minimum_events || ledger.checked_records < minimum_records) begin
       ledger.error($sformatf("only %0d events and %0d records were checked, %0d and %0d wanted",
                              ledger.checked_events, ledger.checked_records, minimum_events, minimum_records));
@@ -458,6 +465,7 @@ module tracker_tb;
   // Run
   initial begin
     constant_table constants;
+    logic [7:0] dead_layers;
     clk_core = 1'b0;
     clk_link = 1'b0;
     rst_core_n = 1'b0;
@@ -487,6 +495,10 @@ module tracker_tb;
     ledger = new();
     ledger.verbose = $test$plusargs("verbose");
     source = new(16'($urandom_range(0, 65535)));
+    if ($value$plusargs("dead=%b", dead_layers)) begin
+      source.dead_layers = dead_layers;
+      $display("dead layers %08b", dead_layers);
+    end
     constants = new();
     source.draw_table(constants);
     case (test_name)
@@ -498,6 +510,7 @@ module tracker_tb;
       "stalls": test_stalls(constants);
       "edges": test_edges(constants);
       "events": test_events(constants);
+      "dead": test_dead(constants);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end

@@ -4,23 +4,42 @@
   int         edge_positions [4] = '{100, 700, 32000, 32600};
   logic [7:0] missed_layers [8] = '{8'h03, 8'h81, 8'h24, 8'hc0, 8'h07, 8'h49, 8'h92, 8'he0};
 
-  // Sustained load: every seed a good track, every engine at eight or more candidates
+  // Sustained load: every seed a good track, every engine at eight or more candidates. The load
+  // runs twice, the second time with layer 4 dead, and the figure is the worse of the two.
   task automatic test_workload(constant_table constants);
-    int events, seeds, first, last, window, count;
-    longint start;
-    real interval;
+    constant_table dead_table;
+    real interval, worst;
+    int events, seeds;
     events = 40;
     seeds = 64;
     start_run(constants);
+    sustained_load(events, seeds, worst);
+
+    $display("[%0t] workload: layer 4 dead", $realtime);
+    source.dead_layers = source.dead_layers | 8'b0001_0000;
+    dead_table = constants.copy();
+    source.make_dead(dead_table, source.dead_layers);
+    load_table(dead_table);
+    sustained_load(events, seeds, interval);
+    if (interval > worst) worst = interval;
+    $display("FIGURE candidate_interval_cycles %0.3f", worst);
+    if (worst > 4.0) ledger.error($sformatf("%0.3f cycles a candidate, above 4", worst));
+    finish_run(2 * events, 2 * events * seeds);
+  endtask
+
+  // Lane events back to back, measured in whole 16-cycle turns between the second and the last
+  // event of the load
+  task automatic sustained_load(int events, int seeds, output real interval);
+    int first, last, window, count;
+    longint start;
+    first = record_cycles.size() + seeds;
+    last = first + (events - 2) * seeds;
     for (int index = 0; index < events; index++) begin
       source.lane_event(seeds / 8, 8, 6, 1.0, 0);
       push_event();
     end
     wait_drained();
 
-    // count whole 16-cycle turns between the second and the last event
-    first = seeds;
-    last = (events - 1) * seeds;
     if (record_cycles.size() < last + 1) fail($sformatf("only %0d records came out", record_cycles.size()));
     start = record_cycles[first];
     window = int'((record_cycles[last] - start) / STEP_CYCLES) * STEP_CYCLES;
@@ -29,9 +48,7 @@
       if (record_cycles[index] >= start && record_cycles[index] < start + window) count++;
     end
     interval = real'(window) / real'(count);
-    $display("[%0t] %0d records in %0d cycles", $realtime, count, window);
-    $display("FIGURE candidate_interval_cycles %0.3f", interval);
-    finish_run(events, events * seeds);
+    $display("[%0t] %0d records in %0d cycles, %0.3f cycles a candidate", $realtime, count, window, interval);
   endtask
 
   // Sustained load with noise hits, by default as many as the links carry at 4 cycles a candidate
@@ -97,12 +114,30 @@
     source.finish_event();
   endtask
 
-  // No contention: a complete map, then single seeds that reach each engine
+  // No contention: a complete map, then single seeds that reach each engine. The rounds run
+  // again with layer 7 dead.
   task automatic test_latency(constant_table constants);
+    constant_table dead_table;
     int rounds, seeds;
     rounds = 4;
     seeds = 4;
     start_run(constants);
+    latency_rounds(rounds, seeds);
+
+    $display("[%0t] latency: layer 7 dead", $realtime);
+    source.dead_layers = source.dead_layers | 8'b1000_0000;
+    dead_table = constants.copy();
+    source.make_dead(dead_table, source.dead_layers);
+    load_table(dead_table);
+    latency_rounds(rounds, seeds);
+    if (latency_samples != 2 * rounds * seeds) begin
+      ledger.error($sformatf("%0d latencies measured, %0d expected", latency_samples, 2 * rounds * seeds));
+    end
+    $display("FIGURE seed_to_track_cycles %0d", longest_latency);
+    finish_run(2 * (rounds + 1), 2 * rounds * seeds);
+  endtask
+
+  task automatic latency_rounds(int rounds, int seeds);
     push_empty_events(1);
     wait_drained();
     measure_latency = 1'b1;
@@ -123,11 +158,6 @@
       wait_drained();
     end
     measure_latency = 1'b0;
-    if (latency_samples != rounds * seeds) begin
-      ledger.error($sformatf("%0d latencies measured, %0d expected", latency_samples, rounds * seeds));
-    end
-    $display("FIGURE seed_to_track_cycles %0d", longest_latency);
-    finish_run(rounds + 1, rounds * seeds);
   endtask
 
   // Stream small events while something else happens
@@ -233,7 +263,8 @@
     finish_run(30, 20);
   endtask
 
-  // Configuration runs against events in flight, resets and both links
+  // Configuration runs against events in flight, resets and both links, with a dead layer in each
+  // drawn table, then the dead-layer cases
   task automatic test_config(constant_table constants);
     constant_table second, third, fourth, mixed;
     int link, first;
@@ -246,6 +277,7 @@
     $display("[%0t] config: a run between an event and its seeds", $realtime);
     second = new();
     source.draw_table(second, $urandom_range(0, 1));
+    source.make_dead(second, 8'h01 << $urandom_range(0, LAYERS - 1));
     link = int'($urandom_range(0, 1));
     source.lane_event(6, 2, 6, 1.0, 4);
     push_event(1'b1);
@@ -286,6 +318,7 @@
     $display("[%0t] config: both links staging", $realtime);
     fourth = new();
     source.draw_table(fourth, $urandom_range(0, 1));
+    source.make_dead(fourth, 8'h01 << $urandom_range(0, LAYERS - 1));
     first = int'($urandom_range(0, 1));
     push_table(first, fourth, 0, 3, 1'b0);
     push_table(1 - first, fourth, 4, LAYERS - 1, 1'b0);
@@ -316,7 +349,9 @@
     source.constants = constants.copy();
     stream_lanes(3);
     wait_drained();
-    finish_run(16, 20);
+
+    dead_cases(constants);
+    finish_run(46, 220);
   endtask
 
   // Back-pressure at the track port and gaps on every input
@@ -339,15 +374,34 @@
       push_event();
     end
     wait_drained();
-    finish_run(30, 300);
+
+    // The track port held low until the track buffer is full and the engines hold their records.
+    // One event is sent, because an engine that then loads the next event's seeds breaks its
+    // assertion one_open_event.
+    $display("[%0t] stalls: the track port held low", $realtime);
+    ready_mode = READY_LOW;
+    link_gap_limit = '{0, 0};
+    seed_gap_limit = 0;
+    source.lane_event(24, 4, 6, 1.0, 0);
+    push_event();
+    wait_core(3000);
+    ready_mode = READY_HIGH;
+    wait_drained();
+    finish_run(31, 400);
   endtask
 
-  // Event numbers against resets, jumps and uneven engines
+  // Event numbers against resets, jumps and uneven engines, with a dead layer
   task automatic test_events(constant_table constants);
     logic [15:0] base;
     event_source::track_t track;
     event_source::track_t old_tracks [$];
-    int good;
+
+    // one layer dead throughout, unless the run names its own
+    if (source.dead_layers == 8'h00) begin
+      source.dead_layers = 8'h01 << $urandom_range(0, LAYERS - 1);
+      source.make_dead(constants, source.dead_layers);
+      $display("dead layers %08b", source.dead_layers);
+    end
     start_run(constants);
     stream_events(2);
     wait_drained();
@@ -435,29 +489,52 @@
     join
     wait_drained();
 
-    // uneven engines: the next event's tracks are ready before the current event's last one
-    $display("[%0t] events: uneven engines", $realtime);
-    source.start_event();
-    good = 0;
-    for (int index = 0; index < 10; index++) begin
-      track = source.make_track(1500 + index * 3000, int'($urandom_range(0, 40)) - 20);
-      source.add_track(track, 4);
-    end
-    for (int index = 0; index < 40; index++) begin
-      if (index % 4 == 0) begin
-        source.add_seeds_near(source.tracks[index / 4], 1, 1'b1);
-        good++;
-      end else begin
-        source.add_seed(1500 + (index % 10) * 3000 + 1400, 0);
+    // uneven engines, each in turn: the next event's tracks are ready before the current event's
+    // last one
+    for (int engine = 0; engine < 4; engine++) begin
+      $display("[%0t] events: uneven engines, engine %0d", $realtime, engine);
+      source.start_event();
+      for (int index = 0; index < 10; index++) begin
+        track = source.make_track(1500 + index * 3000, int'($urandom_range(0, 40)) - 20);
+        source.add_track(track, 4);
       end
+      for (int index = 0; index < 40; index++) begin
+        if (index % 4 == engine) source.add_seeds_near(source.tracks[index / 4], 1, 1'b1);
+        else source.add_seed(1500 + (index % 10) * 3000 + 1400, 0);
+      end
+      source.finish_event();
+      push_event();
+      source.lane_event(8, 1, 4, 1.0, 0);
+      push_event();
+      stream_events(2);
+      wait_drained();
     end
-    source.finish_event();
-    push_event();
-    source.lane_event(8, 1, 4, 1.0, 0);
-    push_event();
-    stream_events(2);
-    wait_drained();
-    finish_run(14, 30);
+
+    // A burst into each engine in turn. Seeds reach the engines in turn, and those of the chosen
+    // engine are pruned after three layers while the others run on. The next event's seeds then
+    // arrive together, and that engine takes them faster than its slots issue, so several wait
+    // at once.
+    for (int engine = 0; engine < 4; engine++) begin
+      $display("[%0t] events: a burst of seeds into engine %0d", $realtime, engine);
+      source.start_event();
+      for (int index = 0; index < 10; index++) begin
+        track = source.make_track(1500 + index * 3000, int'($urandom_range(0, 40)) - 20);
+        source.add_track(track, 4);
+      end
+      for (int index = 0; index < 40; index++) begin
+        if (index % 4 == engine) source.add_seed(1500 + (index / 4) * 3000 + 1400, 0);
+        else source.add_seeds_near(source.tracks[index / 4], 1, 1'b1);
+      end
+      source.finish_event();
+      push_event();
+      source.lane_event(12, 1, 4, 1.0, 0);
+      push_event(1'b1);
+      wait_seeds_sent();
+      wait_core(60);
+      release_seeds();
+      wait_drained();
+    end
+    finish_run(33, 120);
   endtask
 
   // Window edges, empty and crowded events, bin rules, ties, misses and cuts
@@ -466,7 +543,7 @@
     constant_table cut_table;
     constant_table wide_table;
     int slope;
-    int xp, boundary, distance, difference, hit_layer, tie_layer, bank, beyond, near_case, cut_layer;
+    int xp, boundary, distance, difference, hit_layer, tie_layer, bank, beyond, near_case, cut_layer, variance, sum, reach;
     int chi2 [$], x_seeds [$], t_seeds [$], pair_first, pair_second;
     logic [31:0] seed;
     track_record_t record;
@@ -507,6 +584,14 @@
     source.start_event();
     source.add_noise(30);
     source.finish_event();
+    push_event();
+
+    // seed words of the kind that is dropped (bit 31 set, bit 30 clear) around every seed
+    $display("[%0t] edges: dropped seed words", $realtime);
+    source.lane_event(6, 2, 6, 1.0, 4);
+    for (int index = source.seed_words.size() - 1; index >= 0; index--) begin
+      source.seed_words.insert(index, {2'b10, 30'($urandom())});
+    end
     push_event();
 
     // more seeds than the contexts of all engines
@@ -709,6 +794,107 @@
     end
     wait_drained();
 
+    // Tiny spacings and resolutions, so that s_sum falls to each power of two below 64 after the
+    // first hit. The scatter of the hits is kept small, or the chi-square saturates.
+    for (int round = 0; round < 3; round++) begin
+      $display("[%0t] edges: small variances, round %0d", $realtime, round);
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        wide_table.write(layer, CONST_SPACING, 16'(source.random_range(0, 15)));
+        wide_table.write(layer, CONST_NOISE, 16'(source.random_range(0, 2)));
+        wide_table.write(layer, CONST_RESOLUTION, 16'(source.random_range(round * round * 2, 1 + round * 11)));
+        wide_table.write(layer, CONST_WINDOW, 16'hffff);
+        wide_table.write(layer, CONST_CUT, 16'hffff);
+      end
+      load_table(wide_table);
+      source.start_event();
+      for (int index = 0; index < 10; index++) begin
+        track = source.make_track(1500 + index * 3000, int'($urandom_range(0, 400)) - 200);
+        source.add_track(track, 1 << round);
+        source.add_seeds_near(track, 2, 1'b0, 8, 100);
+      end
+      source.finish_event();
+      push_event();
+    end
+    wait_drained();
+
+    // A spacing of 4096 or more at layer 1, whose square saturates. A hit at layer 0 across a
+    // spacing of 500 to 900 leaves c11 between 129 and about 210. Only then does the saturated
+    // square change c00p without c00p saturating as well.
+    for (int round = 0; round < 3; round++) begin
+      $display("[%0t] edges: saturated square of the spacing, round %0d", $realtime, round);
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        case (layer)
+          0: begin
+            wide_table.write(layer, CONST_SPACING, 16'(source.random_range(500, 900)));
+            wide_table.write(layer, CONST_RESOLUTION, 16'(source.random_range(40, 100)));
+          end
+          1: begin
+            wide_table.write(layer, CONST_SPACING, 16'(source.random_range(4096, 6000)));
+            wide_table.write(layer, CONST_RESOLUTION, 16'(source.random_range(2000, 8000)));
+          end
+          default: begin
+            wide_table.write(layer, CONST_SPACING, 16'(source.random_range(240, 300)));
+            wide_table.write(layer, CONST_RESOLUTION, 16'(source.random_range(80, 120)));
+          end
+        endcase
+        wide_table.write(layer, CONST_NOISE, 16'(source.random_range(0, 2)));
+        wide_table.write(layer, CONST_WINDOW, 16'hffff);
+        wide_table.write(layer, CONST_CUT, 16'hffff);
+      end
+      load_table(wide_table);
+      source.start_event();
+      for (int index = 0; index < 20; index++) begin
+        track = source.make_track(800 + index * 1550, int'($urandom_range(0, 20)) - 10);
+        source.add_track(track, 6, 8'h02);
+        source.add_hit(int'($urandom_range(0, 1)), 1, track.position[1]
+                       + (($urandom_range(0, 1) == 0) ? -1 : 1) * source.random_range(200, 600));
+        source.add_seeds_near(track, 2, 1'b1);
+      end
+      source.finish_event();
+      push_event();
+      wait_drained();
+    end
+
+    // s_sum at layer 1 in each of the 64 bands of the reciprocal table, from 1024 to 2047. With
+    // spacings of 0 at layers 0 and 1, every seed that hits layer 0 reaches layer 1 with the
+    // same c00p, so the resolution of layer 1 sets s_sum. The hit at layer 1 lies far enough
+    // from the prediction that the increment reaches about a third of its clamp, and a change of
+    // y1 shows in the chi-square. The large resolutions of the later layers keep the sum below
+    // its own clamp.
+    $display("[%0t] edges: every band of the reciprocal table", $realtime);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      wide_table.write(layer, CONST_SPACING, 16'(source.random_range(240, 300)));
+      wide_table.write(layer, CONST_NOISE, 16'(source.random_range(0, 2)));
+      wide_table.write(layer, CONST_RESOLUTION, 16'(source.random_range(20000, 30000)));
+      wide_table.write(layer, CONST_WINDOW, 16'hffff);
+      wide_table.write(layer, CONST_CUT, 16'hffff);
+    end
+    for (int layer = 0; layer < 2; layer++) begin
+      wide_table.write(layer, CONST_SPACING, 16'd0);
+      wide_table.write(layer, CONST_NOISE, 16'd0);
+      wide_table.write(layer, CONST_RESOLUTION, 16'd60);
+    end
+    load_table(wide_table);
+    variance = layer1_variance(wide_table);
+    for (int band = 0; band < 64; band++) begin
+      sum = 1024 + band * 16 + source.random_range(0, 15);
+      reach = int'(9.6 * $sqrt(real'(sum)));
+      push_link_word(band % 2, source.config_word(1, CONST_RESOLUTION, 16'(sum - variance - 1)));
+      push_link_word(band % 2, source.commit_word());
+      source.constants.write(1, CONST_RESOLUTION, 16'(sum - variance - 1));
+      source.start_event();
+      for (int index = 0; index < 8; index++) begin
+        track = source.make_track(1500 + index * 3700 + source.random_range(0, 400), int'($urandom_range(0, 20)) - 10);
+        source.add_track(track, 6, 8'h02);
+        source.add_hit(int'($urandom_range(0, 1)), 1, track.position[1]
+                       + (($urandom_range(0, 1) == 0) ? -1 : 1) * source.random_range(reach - 20, reach));
+        source.add_seeds_near(track, 1, 1'b1);
+      end
+      source.finish_event();
+      push_event();
+    end
+    wait_drained();
+
     // a tight cut at one layer in turn, so that candidates pruned there would finish otherwise
     for (int round = 0; round < LAYERS; round++) begin
       $display("[%0t] edges: tight cut at layer %0d", $realtime, round);
@@ -729,19 +915,254 @@
     end
     load_table(constants);
 
-    // a bin left empty for 40 events after a hit reads as empty
+    // a bin of each map buffer left empty for 40 events after a hit reads as empty in every engine
     $display("[%0t] edges: a bin left empty for 40 events", $realtime);
     track = source.make_track(9000, 20);
-    for (int index = 0; index <= 40; index++) begin
+    for (int index = 0; index <= 41; index++) begin
       source.start_event();
-      source.add_track(track, 0, (index == 0) ? 8'h00 : 8'h08);
-      source.add_seeds_near(track, 1, 1'b1);
+      source.add_track(track, 0, (index < 2) ? 8'h00 : 8'h08);
+      source.add_seeds_near(track, 4, 1'b1);
       source.finish_event();
       push_event();
     end
     wait_drained();
     finish_run(60, 200);
   endtask
+
+  // Dead layers alone
+  task automatic test_dead(constant_table constants);
+    start_run(constants);
+    stream_events(1);
+    wait_drained();
+    dead_cases(constants);
+    finish_run(30, 200);
+  endtask
+
+  // Dead layers: a window of 0 takes no hit and counts no miss, and the layer's cut still applies
+  task automatic dead_cases(constant_table constants);
+    constant_table dead_table;
+    event_source::track_t track;
+    int layer, xp, window, reach, cut_layer, pair_first, pair_second;
+    int chi2 [$], x_seeds [$], t_seeds [$];
+    int dead_order [3];
+    logic [15:0] kept_window;
+    logic [31:0] seed;
+
+    // one dead layer in the middle of the stack, then the first and the last layer
+    dead_order = '{source.random_range(1, LAYERS - 2), 0, LAYERS - 1};
+    foreach (dead_order[round]) begin
+      $display("[%0t] dead: layer %0d dead", $realtime, dead_order[round]);
+      dead_table = constants.copy();
+      dead_table.write(dead_order[round], CONST_WINDOW, 16'd0);
+      load_table(dead_table);
+      repeat (2) dead_event(8);
+      wait_drained();
+    end
+
+    // three dead layers: two more missed layers are kept, a third prunes
+    dead_table = constants.copy();
+    source.make_dead(dead_table, source.live_layers(constants, 3));
+    $display("[%0t] dead: layers %08b dead", $realtime, source.dead_in(dead_table));
+    load_table(dead_table);
+    repeat (3) dead_event(8);
+    wait_drained();
+
+    // a hit at a residual of 0 on a dead layer is not taken
+    layer = source.random_range(0, LAYERS - 1);
+    $display("[%0t] dead: hits at a residual of 0 on dead layer %0d", $realtime, layer);
+    dead_table = constants.copy();
+    dead_table.write(layer, CONST_WINDOW, 16'd0);
+    load_table(dead_table);
+    for (int round = 0; round < 2; round++) begin
+      source.start_event();
+      for (int index = 0; index < 8; index++) begin
+        track = source.make_track(1500 + index * 3700 + source.random_range(0, 400), source.random_range(-60, 60));
+        source.add_track(track, 4, (8'h01 << layer) | ((index % 2) ? source.live_layers(dead_table, 2) : 8'h00));
+        source.add_seeds_near(track, 1, 1'b1);
+        seed = source.seed_words.pop_back();
+        xp = predicted_position(seed, layer);
+        source.add_hit(int'($urandom_range(0, 1)), layer, xp);
+        source.seed_words.push_back(seed);
+        check_dead_record(seed, 8'h01 << layer, 1'b0);
+      end
+      source.finish_event();
+      push_event();
+    end
+    wait_drained();
+
+    // every layer dead: each seed finishes with mask 0 and chi-square 0
+    $display("[%0t] dead: all layers dead", $realtime);
+    dead_table = constants.copy();
+    source.make_dead(dead_table, 8'hff);
+    load_table(dead_table);
+    for (int round = 0; round < 2; round++) begin
+      source.start_event();
+      for (int index = 0; index < 8; index++) begin
+        track = source.make_track(1500 + index * 3700 + source.random_range(0, 400), source.random_range(-60, 60));
+        source.add_track(track, 6);
+        source.add_seeds_near(track, 2, 1'b0, 60, 8);
+        seed = source.seed_word(track.x, track.t);
+        for (layer = 0; layer < LAYERS; layer++) begin
+          source.add_hit(int'($urandom_range(0, 1)), layer, predicted_position(seed, layer));
+        end
+        source.seed_words.push_back(seed);
+      end
+      source.add_noise(40);
+      source.finish_event();
+      foreach (source.seed_words[index]) begin
+        if (!source.seed_words[index][31]) check_dead_record(source.seed_words[index], 8'hff, 1'b1);
+      end
+      push_event();
+    end
+    wait_drained();
+
+    // the cut of a dead layer applies to the chi-square carried through it
+    cut_layer = source.random_range(1, LAYERS - 2);
+    $display("[%0t] dead: chi-square at the cut of dead layer %0d", $realtime, cut_layer);
+    dead_table = constants.copy();
+    dead_table.write(cut_layer, CONST_WINDOW, 16'd0);
+    dead_table.write(cut_layer, CONST_CUT, 16'hffff);
+    source.constants = dead_table.copy();
+    source.start_event();
+    track = source.make_track(12000, 10);
+    source.add_track(track, 8);
+    pair_first = -1;
+    for (int attempt = 0; attempt < 400 && pair_first < 0; attempt++) begin
+      x_seeds.push_back(track.x + int'($urandom_range(0, 240)) - 120);
+      t_seeds.push_back(track.t + int'($urandom_range(0, 24)) - 12);
+      chi2.push_back(chi2_at_layer(source.seed_word(x_seeds[attempt], t_seeds[attempt]), cut_layer, dead_table));
+      foreach (chi2[other]) begin
+        if (other < attempt && chi2[other] >= 0 && chi2[attempt] == chi2[other] + 1) begin
+          pair_first = other;
+          pair_second = attempt;
+        end
+      end
+    end
+    if (pair_first < 0) fail("no two seeds with adjacent chi-squares were found");
+    dead_table.write(cut_layer, CONST_CUT, 16'(chi2[pair_first]));
+    source.add_seed(x_seeds[pair_first], t_seeds[pair_first]);
+    source.add_seed(x_seeds[pair_second], t_seeds[pair_second]);
+    source.finish_event();
+    load_table(dead_table);
+    push_event();
+    wait_drained();
+
+    // a layer made dead and live again between events, by words on each link
+    load_table(constants);
+    for (int link = 0; link < 2; link++) begin
+      layer = source.random_range(0, LAYERS - 1);
+      kept_window = constants.value[layer][CONST_WINDOW];
+      $display("[%0t] dead: layer %0d dead and live again on link %0d", $realtime, layer, link);
+      toggle_event(layer);
+      push_link_word(link, source.config_word(layer, CONST_WINDOW, 16'd0));
+      push_link_word(link, source.commit_word());
+      source.constants.write(layer, CONST_WINDOW, 16'd0);
+      repeat (2) toggle_event(layer);
+      push_link_word(link, source.config_word(layer, CONST_WINDOW, kept_window));
+      push_link_word(link, source.commit_word());
+      source.constants.write(layer, CONST_WINDOW, kept_window);
+      repeat (2) toggle_event(layer);
+      wait_drained();
+    end
+
+    // live windows of 1 and of every power of two up to 32768
+    for (int round = 0; round < 2; round++) begin
+      $display("[%0t] dead: live windows of 2**%0d to 2**%0d", $realtime, round * 8, round * 8 + 7);
+      dead_table = constants.copy();
+
+      // Open every cut fully so that each seed finishes. Drawn cuts prune most
+      // of these candidates, which would leave the window compare unchecked.
+      for (layer = 0; layer < LAYERS; layer++) begin
+        dead_table.write(layer, CONST_WINDOW, 16'h0001 << (round * 8 + layer));
+        dead_table.write(layer, CONST_CUT, 16'hffff);
+      end
+      load_table(dead_table);
+      source.start_event();
+      for (int index = 0; index < 8; index++) begin
+        track = source.make_track(1500 + index * 3700 + source.random_range(0, 400), source.random_range(-60, 60));
+        seed = source.seed_word(track.x + source.random_range(-20, 20), track.t + source.random_range(-3, 3));
+        for (layer = 0; layer < LAYERS; layer++) begin
+          window = int'(dead_table.value[layer][CONST_WINDOW]);
+          reach = (window < 200) ? window : 200;
+          xp = predicted_position(seed, layer);
+          source.add_hit(int'($urandom_range(0, 1)), layer, xp + source.random_range(-reach, reach));
+        end
+        source.seed_words.push_back(seed);
+      end
+      source.finish_event();
+      foreach (source.seed_words[index]) begin
+        if (!source.seed_words[index][31]) check_full_record(source.seed_words[index]);
+      end
+      push_event();
+      wait_drained();
+    end
+    load_table(constants);
+    stream_lanes(2);
+    wait_drained();
+  endtask
+
+  // An event of lane tracks across the dead layers of the current table: whole tracks, tracks
+  // that miss two live layers and finish, and tracks that miss three and are pruned. Every other
+  // track leaves its dead layers without a hit.
+  task automatic dead_event(int track_count);
+    event_source::track_t track;
+    logic [7:0] skip;
+    int lane;
+    source.start_event();
+    lane = 30000 / track_count;
+    for (int index = 0; index < track_count; index++) begin
+      track = source.make_track(1200 + index * lane + source.random_range(lane / 4, lane / 2), source.random_range(-60, 60));
+      skip = source.live_layers(source.constants, (index % 4 == 0) ? 0 : (index % 4 == 3) ? 3 : 2);
+      if (index % 2 == 1) skip = skip | source.dead_in(source.constants);
+      source.add_track(track, 6, skip);
+      if (index % 4 == 3) source.add_seeds_near(track, 2, 1'b0, 40, 4);
+      else source.add_seeds_near(track, 2, 1'b1);
+    end
+    source.add_noise(10);
+    source.finish_event();
+    push_event();
+  endtask
+
+  // An event that shows whether one layer is dead: tracks that miss two other layers keep their hit
+  // there, and tracks that also miss it finish only while it is dead
+  task automatic toggle_event(int layer);
+    event_source::track_t track;
+    logic [7:0] skip;
+    source.start_event();
+    for (int index = 0; index < 9; index++) begin
+      track = source.make_track(1200 + index * 3300 + source.random_range(0, 800), source.random_range(-60, 60));
+      case (index % 3)
+        0: skip = 8'h00;
+        1: skip = source.live_layers(source.constants, 2, 8'h01 << layer);
+        default: skip = source.live_layers(source.constants, 2, 8'h01 << layer) | (8'h01 << layer);
+      endcase
+      source.add_track(track, 6, skip);
+      source.add_seeds_near(track, 1, 1'b1);
+    end
+    source.finish_event();
+    push_event();
+  endtask
+
+  // Check the model on a seed of the event built so far: no hit of a dead layer enters its record
+  function automatic void check_dead_record(logic [31:0] seed, logic [7:0] dead, bit empty);
+    track_record_t record;
+    if (!follow(seed, 0, source.map, source.constants, record)) begin
+      ledger.error($sformatf("model: seed %08h does not finish across dead layers %08b", seed, dead));
+    end else if ((record.word1[29:22] & dead) != 0 || (empty && record.word0[15:0] != 0)) begin
+      ledger.error($sformatf("model: seed %08h finishes with mask %08b and chi-square %0d across dead layers %08b",
+                             seed, record.word1[29:22], record.word0[15:0], dead));
+    end
+  endfunction
+
+  // Check the model on a seed of the event built so far: it finishes with a hit on every layer
+  function automatic void check_full_record(logic [31:0] seed);
+    track_record_t record;
+    if (!follow(seed, 0, source.map, source.constants, record)) begin
+      ledger.error($sformatf("model: seed %08h does not finish under live windows", seed));
+    end else if (record.word1[29:22] != 8'hff) begin
+      ledger.error($sformatf("model: seed %08h finishes with mask %08b under live windows", seed, record.word1[29:22]));
+    end
+  endfunction
 
   // A track that reaches a position at layer 7
   function automatic event_source::track_t layer7_track(int x, int target);
@@ -766,6 +1187,17 @@
       if (step(candidate, constants.constants(step_layer), source.map) == STEP_PRUNED) return -1;
     end
     return int'(candidate.chi2);
+  endfunction
+
+  // c00p at layer 1 after a hit at layer 0, which for spacings of 0 is the same for every seed
+  function automatic int layer1_variance(constant_table constants);
+    candidate_t candidate;
+    hit_map map;
+    map = new();
+    void'(map.add_hit(0, {LINK_HIT, 3'd0, 11'd0, 16'd16000}));
+    candidate = seed_candidate(source.seed_word(16000, 0));
+    void'(step(candidate, constants.constants(0), map));
+    return int'(predict(candidate, constants.constants(1)).c00p);
   endfunction
 
   // A position in the same bin, away from the given one
