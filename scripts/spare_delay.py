@@ -93,12 +93,12 @@ def run(driver, load, out_to, back, slew, both, tag, spare="nand2_2"):
         body.append(f"  {cell} sp ({', '.join(conns)});")
         body.append(pins("ld", load, "s", "y", ports))
         sinks = ["sp:A", "sp:B"] if both and spare == "nand2_2" else [f"sp:{pin_in}"]
-        nets = [wire("n", out_to, f"drv:{CELLS[driver][2]}", sinks), wire("s", back, "sp:Y", [f"ld:{ld_pin}"])]
+        nets = [wire("n", out_to, f"drv:{CELLS[driver][2]}", sinks), wire("s", back, f"sp:{SPARES[spare][3]}", [f"ld:{ld_pin}"])]
     ports = sorted(ports)
     header = ", ".join(["a", "y"] + ports)
     verilog = (f"module stage ({header});\n  input a{''.join(', ' + p for p in ports)};\n  output y;\n"
                "  wire n, s;\n" + "\n".join(body) + "\nendmodule\n")
-    spef = ('*SPEF "IEEE 1481-1998"\n*DESIGN "stage"\n*DATE "0"\n*VENDOR "none"\n*PROGRAM "derive.py"\n'
+    spef = ('*SPEF "IEEE 1481-1998"\n*DESIGN "stage"\n*DATE "0"\n*VENDOR "none"\n*PROGRAM "spare_delay.py"\n'
             '*VERSION "1"\n*DESIGN_FLOW "NETLIST_TYPE_VERILOG"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER [ ]\n'
             '*T_UNIT 1 NS\n*C_UNIT 1 FF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n\n' + "\n".join(nets))
     open(f"{tag}.v", "w").write(verilog)
@@ -109,11 +109,15 @@ def run(driver, load, out_to, back, slew, both, tag, spare="nand2_2"):
            f"set_input_transition {slew} [get_ports a]\n{cases}"
            "set_output_delay 0 -clock virtual [get_ports y]\nset_load 0.006 [get_ports y]\n"
            "set_timing_derate -late 1.05 -cell_delay\nset_timing_derate -late 1.05 -net_delay\n"
+           "report_parasitic_annotation -report_unannotated\n"
            "report_checks -rise_to [get_ports y] -fields {slew cap input_pin} -digits 4\n"
            "report_checks -fall_to [get_ports y] -fields {slew cap input_pin} -digits 4\n")
     open(f"{tag}.tcl", "w").write(tcl)
     out = subprocess.run(["sta", "-no_splash", "-exit", f"{tag}.tcl"], capture_output=True, text=True)
     open(f"{tag}.rpt", "w").write(out.stdout + out.stderr)
+    # Stop where a wire of the stage has no parasitics
+    if re.search(r"\b(drv|sp)/\w+", out.stdout.split("Startpoint")[0]):
+        sys.exit(f"{tag}: a wire of the stage has no parasitics\n{out.stdout}")
     times = [float(t) for t in re.findall(r"^\s+([0-9.]+)\s+data arrival time", out.stdout, re.M)]
     if len(times) != 2:
         sys.exit(f"{tag}: no arrivals\n{out.stdout}\n{out.stderr}")

@@ -103,8 +103,9 @@ export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/antenna_margin.tcl
 export POST_DETAIL_ROUTE_TCL = $(HOOKS)/route_repair.tcl
 export ROUTE_RC_SCALES = slow 1.12 fast 0.88
 # The flow's extraction read long top-level wires up to 0.08 ns better than
-# sign-off's (150 MHz run V5), so the top keeps more setup in hand
-export ROUTE_SETUP_MARGIN = 0.15
+# sign-off's (150 MHz run V5), and a track path of engine 1 0.095 ns better
+# (run K7), so the top keeps more setup in hand
+export ROUTE_SETUP_MARGIN = 0.3
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Finishing

@@ -86,11 +86,14 @@ if {[catch {
   foreach engine $engines { read_spef -path $engine $engine_spef }
   progress "parasitics read"
 
-  # Count the drivers of each level, the top's inputs among them
+  # Count the drivers of each level that drive a net, the top's inputs among
+  # them. Outputs left open, such as Q_N and the spare cells' outputs, have no
+  # wire to extract.
   foreach level [concat top $engines] { set drivers($level) 0; set missing($level) 0 }
   set drivers(top) [llength [all_inputs]]
   foreach pin [get_pins -hierarchical * -filter "direction == output"] {
     if {[get_property $pin is_hierarchical]} continue
+    if {[get_nets -quiet -of_objects $pin] in {{} NULL}} continue
     if {![regexp {^(u_engine\d)/} [get_full_name $pin] -> level]} { set level top }
     incr drivers($level)
   }
@@ -105,12 +108,14 @@ if {[catch {
   # Count each of them once, by level, the loads listed under one aside
   foreach line [split $text \n] {
     if {![regexp {^ (\S+)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [get_nets -quiet -of_objects $pin] in {{} NULL}} continue
     if {![regexp {^(u_engine\d)/} $name -> level]} { set level top }
     incr missing($level)
   }
 
   # Fail a level over 2%. The routed levels leave 0.4 to 0.7% of their drivers
-  # without parasitics, all of them outputs that drive nothing, while a SPEF of
+  # without parasitics, all of them nets that drive nothing, while a SPEF of
   # the wrong level leaves most of them.
   set annotation [open $out/annotation.txt w]
   foreach level [concat top $engines] {
