@@ -20,10 +20,21 @@ testbench patch. It found no fault in the function itself: a dead layer in
 the middle, at layer 0 and at layer 7, three dead layers with two and three
 real misses, a hit at a residual of 0, all layers dead, a cut crossed at a
 dead layer, a layer made dead and live again between events, back-to-back
-issues, scan shift and reset all behave as specified.
+issues, scan shift and reset all behave as specified. Rows S1 to S4 come from
+a review of the release 2.0 plan by reading. Rows S5 to S9 come from a review
+of the spare cells by a reviewer who had no part in them, who worked later
+metal-only changes through the specification, the spare cell hook and the
+routed layouts of both levels and grades: a register on a gated clock, a
+register among the link receivers, a spare at the reach on a path with little
+slack, the second pass after the clock tree, the tie nets, scan, reset and
+the share of spare cells. In the engine every register lies within 134 um of
+a spare flip-flop on the ungated ``clk_core`` that the tree balanced, every
+spare input is on its group's tie net, every spare output is open, and no
+group comes within 30 um of a macro.
 
-Bench runs are named by their plusargs (``test=workload`` and so on) and are
-listed in ``design.json``, and those of ECO 1 in ``designs/tracker_eco1.json``.
+Bench runs are named by their plusargs (``test=workload`` and so on). They
+are listed in ``design.json`` and described in the testbench notes (*Track
+follower testbench*).
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +355,143 @@ listed in ``design.json``, and those of ECO 1 in ``designs/tracker_eco1.json``.
        meaning of dead would have to gate the increment.
      - Bench run ``test=dead``: with every layer dead the record's
        ``chi2`` is 0.
+   * - S1
+     - serious
+     - A later change needs a new register. A spare flip-flop with a tied
+       clock would need a clock leaf, but the leaves hold 8 sinks against a
+       fanout limit of 8, and no clock buffer can be added in metal only.
+       Hung higher in the tree, it is skewed against a hold margin of
+       0.1 ns.
+     - The spare flip-flops are joined to the ungated clock of the logic
+       around them before the clock tree is built, so the tree balances
+       them like any other sink. A gated register uses the group's mux as a
+       hold mux.
+     - ``make check-floorplan-engine`` and ``make check-floorplan-tracker``
+       (every spare flip-flop on an ungated leaf and on no chain), and the
+       sign-off of all four configurations (fanout and clock checks).
+   * - S2
+     - serious
+     - A spare NAND2 at 200 um adds 0.50 to 0.68 ns at the slow corner, more
+       than the +0.305 ns of the 150 MHz engine. At the top's 300 um it adds
+       0.65 to 0.9 ns against +0.115 ns.
+     - A reach of 150 um at both levels and gates of drive 2. The
+       specification derives the delay at that reach, the slack that a
+       metal-only change needs and the paths that cannot take one.
+     - The specification's derivation (section Spare cells) and the run
+       record *Spare timing*.
+   * - S3
+     - medium
+     - The top's write-bus bands are about 126 um tall and 2,900 um long. A
+       repeater in the middle of a band is about 1,450 um from either strip,
+       and with groups kept out of the bands it had no spare.
+     - Groups may stand in the bands. Only the channels between engines and
+       the macros' halos and pin rows stay clear.
+     - ``make check-floorplan-tracker`` (reach of every logic cell of the
+       top).
+   * - S4
+     - medium
+     - The starting utilization of 52%, taken from the synthesized netlist
+       with plain flip-flops, is about 48.4%.
+     - The 52% stays as measured after the scan swap, with the macros and
+       before any spare.
+     - The floorplan check in CI (``make check-floorplan-engine``), with its
+       definition unchanged.
+   * - S5
+     - serious
+     - A change needs a new register among the link receivers' ``clk_link``
+       registers. Each spare flip-flop takes the clock of the one register
+       nearest to it, so a group at the edge of the link receivers gives
+       both its flip-flops to the same clock. In the 137.5 MHz top 17 spare
+       flip-flops are on the link clock, and 56 of its 530 registers lie
+       more than 150 um from the nearest of them (up to 353 um in
+       ``u_link_write_reset`` and 329 um in ``u_link1``). At 150 MHz 20 are
+       on it and 23 registers lie beyond 150 um (up to 207 um). The core
+       clock loses in the same groups. 39 and 111 ``clk_core`` registers lie
+       more than 150 um from a spare flip-flop on ``clk_core``, up to 271
+       and 301 um, in ``u_seed_path``, ``u_dispatcher``, ``u_ingest`` and
+       the read side of ``u_link1``.
+     - Where a group has registers of both clocks within 150 um, its second
+       flip-flop goes on the other clock (``flow/scripts/spare_cells.tcl``).
+     - The floorplan check measures the reach for each clock, from every
+       register to the nearest spare flip-flop on its own ungated clock. On
+       the routed layouts of release 2.0 the worst is 137.1 um (137.5 MHz
+       top) and 135.6 um (150 MHz top, on the link clock), with no register
+       beyond 150 um (``make check-floorplan-final-tracker``).
+   * - S6
+     - serious
+     - The second pass after the clock tree adds groups for the cells that
+       the tree and repair put out of reach, and joins their flip-flops to
+       the nearest ungated leaf with room, after the tree. That is the hang
+       that row S1 removes. The layouts hold 32 such flip-flops, 2 in the
+       150 MHz engine (``spare_g044``), 20 in the 137.5 MHz top
+       (``spare_g129`` to ``spare_g138``) and 10 in the 150 MHz top
+       (``spare_g127`` to ``spare_g131``), on leaves whose drivers lie 96 to
+       448 um away. At the slow corner on the flow's final extraction, 16 of
+       the 20 in the 137.5 MHz top are clocked more than 0.1 ns after the
+       earliest of their ten nearest registers, up to 0.32 ns
+       (``spare_g131_flop_0``, whose leaf an ``sg13g2_buf_1`` drives from
+       444 um away with a slew of 0.34 ns). Of the 258 flip-flops that the
+       tree balanced there, 12 exceed 0.1 ns, by up to 0.16 ns, with slews
+       below 0.11 ns. The floorplan check of row S1 passes all of them. In
+       the 137.5 MHz top most of these groups serve the buffer memories'
+       130 tie cells. The first pass leaves them out because global
+       placement put them over the memories, and legalization then put
+       them at the memories' edges, beyond 140 um of every group.
+     - The second pass runs after detailed placement, before the tree, so
+       every spare flip-flop is a sink that the tree balances, and the grid
+       covers every row as well as the placed cells, so that the cells of
+       later stages land within reach. Counting a cell over a macro at the
+       halo's edge, as proposed, put points in the channels between the
+       engines and gave the tops 182 and 209 groups, so it was not kept.
+     - The placed DEF now holds every group, and the floorplan check on the
+       routed DEF compares the groups with the list taken from placement
+       (no group added later) and finds every logic cell within reach.
+       Sign-off's clock slew check had failed the late flip-flop
+       ``spare_g131_flop_1`` at 215.78 ps (run K3), and passes on the
+       release layouts (runs R11 to R14).
+   * - S7
+     - serious
+     - The slack that a metal-only change needs (0.8 ns in the engine and
+       0.9 ns at the top) is derived for a spare NAND2 of drive 2, the
+       fastest gate of the group. The specification's method, which gives
+       its own table within 0.03 ns, puts the group's other gates at the
+       reach behind an ``sg13g2_o21ai_1`` driver as follows: inverter
+       0.66 ns, buffer 0.69, NOR2 0.70, NAND2 0.75, AOI21 0.78, mux 0.86,
+       OAI21 0.91 and XOR2 1.08 ns. A 150 MHz engine path with +0.9 ns
+       meets the specification's rule and ends at -0.18 ns with the group's
+       XOR2 at the reach.
+     - The specification gives the added delay and the slack needed for
+       each spare gate, from ``make spare-delay``: 0.7 to 1.2 ns in the
+       engine and 0.8 to 1.3 ns at the top, the XOR2 the highest. The script
+       had read the buffer, mux and XOR2 without their wire back (their
+       output pin is ``X``), which this row's own figures showed; it now
+       stops on any unannotated wire of the stage.
+     - The specification's derivation (section Spare cells). The spare
+       timing run puts a NAND2 alone at the reach; a spare XOR2 there was
+       not run.
+   * - S8
+     - medium
+     - Spare cells make 7.33% of the 137.5 MHz top's 26,548 cells (139
+       groups) and 7.00% of the 150 MHz top's 26,388 (132 groups), against
+       the bound of 4%. The grid placed 129 and 127 groups and the second
+       pass 10 and 5 more. The specification still gives 114 and 127 groups
+       and 6.2% and 6.7%. The engines hold 2.17% and 2.16% (45 groups
+       each).
+     - None in the hook. Three attempts (grid over the cells, grid over
+       every row, groups dropped where others reach their cells) gave 7.0%
+       to 8.1% and 6.4% at best. The share stands in ``signoff/pending`` as
+       an open item with its figure.
+     - The floorplan check's share of spare cells: 8.0% and 8.1% of the
+       release tops' placed cells, 2.3% of the engines'.
+   * - S9
+     - low
+     - The specification's recipe for a gated register (``Q`` to one input
+       of the hold mux, the data to the other and the enable on the select)
+       leaves ``RESET_B`` tied low, as the group has it, so the new register
+       holds 0.
+     - The specification's recipe now moves ``RESET_B`` to the reset net of
+       the registers around it, or to a spare inverter whose input stays on
+       the tie net, which gives a constant 1, and leaves ``SCD`` and ``SCE``
+       low.
+     - The equivalence check of the changed netlist against its RTL
+       (sign-off's rtl check).

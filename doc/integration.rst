@@ -36,40 +36,61 @@ DEF                    ``LEVEL.def``, the routed layouts
 Database               ``LEVEL.odb``, the router's own databases
 SPEF                   ``LEVEL_CORNER.spef``, extracted parasitics
 SDC                    ``LEVEL_MODE_CORNER.sdc``, plain constraints
+Spare cells            ``spares_LEVEL.csv``, every spare cell and its
+                       place
 =====================  ==============================================
-
-``make views`` also builds the views of release 1.2 (ECO 1, dead layers)
-into ``build/views_eco1/`` and ``build/grade150/views_eco1/``, after the
-four ECO configurations have been run. Between release 1.1 and 1.2 these
-change:
-
-==================  ==============================================================
-View                Change in release 1.2
-==================  ==============================================================
-``engine.lef``      none: the file is equal to release 1.1's in both grades
-``engine_*.lib``    same tables and arcs; values differ by at most 0.37 ps at
-                    137.5 MHz and 3.37 ps at 150 MHz
-``engine.gds``,     the ECO's 20 cells and their wiring in the step pipeline
-``.v``, ``.def``,
-``.spef``
-``tracker.def``,    none: equal to release 1.1's line for line
-``tracker.v``
-``tracker.gds``     the new engine inside each of the four instances
-``tracker.lef``     none: equal to release 1.1's
-``tracker_*.lib``   written again from the same top with the new engine views
-SDC                 the constraints did not change; the engine's plain SDC
-                    moves its port delays with its clock latency, by 0.1 ps
-                    at 137.5 MHz and 1.5 ps at 150 MHz
-==================  ==============================================================
-
-The functional change that you see at the ports is the meaning of a window
-of 0, described in the interface's section on dead layers, and the engine
-scan chain lengths in the section on scan below.
 
 The engine's views are the ones that the top was built and signed off
 with. The ``.odb`` files are written by the router, and OpenROAD of the
 version on the build machine cannot read them, so read the DEF with the
 LEF files there.
+
+Release 2.0 lays out both levels of both grades again, from release 1.1's
+RTL with the dead layers of release 1.2 and with groups of spare cells for
+later changes in metal only. Release 1.2's views are built from its tag
+``v1.2`` (commit e2f9651). Between release 1.2 and 2.0 these change:
+
+=======================  ==============================================================
+View                     Change in release 2.0
+=======================  ==============================================================
+``engine.lef``,          the outline, die and pin positions are release 1.0's, so the
+``tracker.lef``          abstracts should keep their size and pins; they have not yet
+                         been compared with release 1.2's
+``LEVEL_*.lib``          written again from the new layouts, with the same pins; the
+                         values change
+``LEVEL.gds``, ``.v``,   new layouts of both levels, with the spare groups, and with
+``.def``, ``.odb``,      the dead-layer logic synthesized among the rest instead of
+``.spef``                release 1.2's ECO cells
+``spares_LEVEL.csv``     new: the spare cells of each level
+SDC                      the constraints did not change; the hand-off files carry the
+                         new trees' arrivals
+Scan chains              stitched again, so the lengths change (section Scan)
+=======================  ==============================================================
+
+The function at the ports is release 1.2's, with the meaning of a window of
+0 described in the interface's section on dead layers.
+
+Spare cells
+~~~~~~~~~~~
+
+``make views`` writes ``spares_engine.csv`` and ``spares_tracker.csv`` from
+each level's routed database. After a first comment line that names its
+source, each file has the columns ``instance``, ``cell``, ``x_um``, ``y_um``
+and ``orientation``, one line a spare cell. The place is the cell's lower
+left corner and its orientation as the DEF gives them, in the level's own
+coordinates. The top's list holds only its own spares, so find an engine's
+spares in the die through the placement of that engine instance
+(``u_engine0`` and ``u_engine1`` in ``N``, ``u_engine2`` and ``u_engine3``
+in ``FN``).
+
+Each group of 14 cells is named ``spare_gNNN_ROLE``, and the
+specification's section Spare cells lists the roles and how each cell is
+connected. For a change in metal only, take the inputs that you use off the
+group's tie net, wire the cells and keep every cell where it is. The gates,
+tie cells and tie nets are dont_touch, and the layout database refuses to
+rewire a dont_touch cell or net, so take those marks off the cells and nets
+that you rewire. The same section gives the setup slack that such a change
+needs and names the paths that have less.
 
 Constraints
 -----------
@@ -103,7 +124,7 @@ functional mode).
 hand-off file and with the committed constraints, and stops if the worst
 setup or hold slack, or the worst slack through any port, differs by more
 than 1 ps. ``make views-sdc-fails`` sets one input budget of the engine
-50 ps late and sees that comparison fail. On the release layouts (137.5 MHz:
+50 ps late and sees that comparison fail. On the layouts of release 1.1 (137.5 MHz:
 top run T22, engine run S8; 150 MHz: top run G6, engine run G3, each signed
 off in the release runs R3 to R6) every run agreed with the committed
 constraints to within 1 ps, and the worst slacks were the ones that
@@ -122,10 +143,14 @@ engine   shift  slow    +20.455         +0.376          +20.872         +0.361
 engine   shift  fast    +22.484         +0.123          +22.659         +0.130
 =======  =====  ======  ==============  ==============  ==============  ==============
 
-All slacks are in ns. The typical corner agreed as well. These figures,
-the pins, the supply straps and the clock arrivals below come from the
-release layouts and will change when they are redone. ``make views-tables`` writes the pin, supply and clock
-tables again from the views (``scripts/pin_table.py`` and
+All slacks are in ns. The typical corner agreed as well. The worst setup
+slacks of release 2.0's layouts at the slow corner in ``func`` are +0.531 ns
+(engine) and +0.386 ns (top) at 137.5 MHz, and +0.297 ns and +0.310 ns at
+150 MHz (release runs R11 to R14).
+The figures above, the supply straps and the clock arrivals below come from
+release 1.1's layouts and change with each layout, while the pin positions
+stay those of release 1.0. ``make views-tables`` writes the pin, supply and
+clock tables again from the views (``scripts/pin_table.py`` and
 ``scripts/latency_table.py``).
 
 Pins
@@ -225,40 +250,30 @@ Events of other sizes were not run.
 Scan
 ----
 
-Every register is a scan register on one of 20 chains. For shift, hold
+Every register is a scan register on one of 20 chains, and the spare
+flip-flops are on none. For shift, hold
 ``scan_en`` and ``test_mode`` high and both resets high, and clock
 ``clk_core`` at 25 MHz or slower. The link domain then takes ``clk_core``
 through its clock mux, so ``clk_link`` is not used. Drive ``scan_in`` and
 sample ``scan_out`` against ``clk_core``, with the 16 ns budgets of the
 ``shift`` constraints.
 
-=======================  ===========================  =======================  ======================
-Chains                   Registers                    Clock in shift           Length (registers)
-=======================  ===========================  =======================  ======================
-``scan_in[4e+i]`` to     chain i of engine e          ``clk_core``             release 1.1: 1091, 1091,
-``scan_out[4e+i]``       (``u_engine0`` to                                     1091, 1088 for i = 0 to 3;
-                         ``u_engine3``)                                        release 1.2: see below
-``scan_in[18:16]`` to    the top's ``clk_core``       ``clk_core``             1202, 1202, 1201
+=======================  ===========================  =======================
+Chains                   Registers                    Clock in shift
+=======================  ===========================  =======================
+``scan_in[4e+i]`` to     chain i of engine e          ``clk_core``
+``scan_out[4e+i]``       (``u_engine0`` to
+                         ``u_engine3``)
+``scan_in[18:16]`` to    the top's ``clk_core``       ``clk_core``
 ``scan_out[18:16]``      registers
-``scan_in[19]`` to       the top's ``clk_link``       ``clk_core``, through    530
+``scan_in[19]`` to       the top's ``clk_link``       ``clk_core``, through
 ``scan_out[19]``         registers                    the clock mux
-=======================  ===========================  =======================  ======================
+=======================  ===========================  =======================
 
-From release 1.2 the engine's chains hold the four registers that ECO 1
-adds, and their lengths differ between the grades:
-
-==========  ===========================
-Grade       Engine chains 0 to 3
-==========  ===========================
-137.5 MHz   1093, 1093, 1091, 1088
-150 MHz     1091, 1093, 1091, 1090
-==========  ===========================
-
-The top's own chains pass no register of an engine. The lengths are those that the stitching step
-printed in the layout logs of runs T21 and S6. The scan shift check of the
-test folder traced and shifted every chain of an earlier placement of both
-levels, and has not been run on these layouts. Capture with ``scan_en`` low
-and ``test_mode`` high is not checked.
+The top's own chains pass no register of an engine. The chains are stitched
+by place, so their lengths come with each layout, and the lengths of release
+2.0 in both grades are given in the specification's section Test. Capture
+with ``scan_en`` low and ``test_mode`` high is not checked.
 
 Port of the kit layer
 ---------------------

@@ -19,7 +19,7 @@ cycle counts at 80 MHz and must pass the same testbench.
 The formats of every stream word, the ports and the outcome of every
 contention are given in the interface description. This
 document gives the function, the arithmetic, the timing of the step
-pipeline, the resets, and the floorplan and clocking.
+pipeline, the resets, the floorplan and clocking, and the spare cells.
 
 Levels and units
 ----------------
@@ -136,9 +136,9 @@ one with the smallest ``|res|`` is taken. When two accepted hits have the
 same ``|res|``, the one in the lower bin is taken.
 
 A layer whose window ``w`` is 0 is dead and accepts no hit, not even one at
-a residual of 0. This rule holds from release 1.2 (ECO 1, in the section of
-that name). Up to release 1.1, ``w`` = 0 accepted a hit at a residual of
-exactly 0.
+a residual of 0. A failed fiber plane is configured so, and candidates then
+cross it without spending one of their allowed misses (section Update with
+a hit).
 
 Update with a hit
 ~~~~~~~~~~~~~~~~~
@@ -185,10 +185,8 @@ nothing. A candidate that is not pruned at layer 7 is finished and becomes a
 track record with ``x'``, ``t'``, ``chi2'``, ``mask'``, its seed index and
 the longest interval between two of its predictions.
 
-The reference model in ``tb/kft_model_pkg.sv`` computes exactly these steps
-and serves as the testbench's scoreboard. Release 1.1's model has no dead
-layers. The model of release 1.2 is that file with the testbench patch of
-ECO 1 applied.
+The reference model in ``tb/kft_model_pkg.sv`` computes exactly these steps,
+dead layers included, and serves as the testbench's scoreboard.
 
 Hit maps
 --------
@@ -755,11 +753,273 @@ Grade       Engine                  Top
 Test
 ----
 
-Every register is a scan register. The scan registers are swapped in after
-the floorplan and stitched after a first global placement. Each engine has
-four chains and the top four of its own, with the link domain on its own
-chain, so ``scan_in`` and ``scan_out`` are 20 bits wide. No chain ends on a
-synchronizer's first stage.
+Every register of the design is a scan register. The scan registers are
+swapped in after the floorplan and stitched after a first global placement.
+Each engine has four chains and the top four of its own, with the link
+domain on its own chain, so ``scan_in`` and ``scan_out`` are 20 bits wide.
+No chain ends on a synchronizer's first stage, and no spare flip-flop is on
+a chain. The stitching step prints the lengths:
+
+==========  ===========================  ===========================
+Grade       Engine chains 0 to 3         Top chains 16 to 19
+==========  ===========================  ===========================
+137.5 MHz   1092, 1092, 1092, 1089       1202, 1202, 1201, 530
+150 MHz     1092, 1092, 1092, 1089       1202, 1202, 1201, 530
+==========  ===========================  ===========================
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later change can be made
+in metal only. Such a change connects spare cells by wires, and every cell
+keeps its place. Every logic cell of either level has a group within 150 um,
+measured as the Manhattan distance to the group's nearest cell.
+
+Group
+~~~~~
+
+A group stands on two rows and is 36.48 um wide. Its cells are named
+``spare_gNNN_ROLE`` with the group's number, and its tie net
+``spare_gNNN_low``:
+
+====================  =====  ====================  ======================================
+Cell                  Count  Roles                 Connection
+====================  =====  ====================  ======================================
+``sg13g2_inv_2``      2      ``inv_0``, ``inv_1``  inputs tied low, output open
+``sg13g2_nand2_2``    2      ``nand_0``,           inputs tied low, output open
+                             ``nand_1``
+``sg13g2_nor2_2``     2      ``nor_0``, ``nor_1``  inputs tied low, output open
+``sg13g2_a21oi_2``    1      ``aoi``               inputs tied low, output open
+``sg13g2_o21ai_1``    1      ``oai``               inputs tied low, output open
+``sg13g2_xor2_1``     1      ``xor``               inputs tied low, output open
+``sg13g2_mux2_2``     1      ``mux``               inputs tied low, output open
+``sg13g2_buf_2``      1      ``buf``               input tied low, output open
+``sg13g2_sdfrbpq_1``  2      ``flop_0``,           D, SCD, SCE and RESET_B tied low,
+                             ``flop_1``            CLK on the ungated clock
+``sg13g2_tielo``      1      ``tie``               drives the tie net
+Total                 14
+====================  =====  ====================  ======================================
+
+The gates have drive 2 where the kit offers it, and the kit has no OAI21 or
+XOR2 of drive 2. The gates, the tie cell and the tie net are dont_touch, so
+that repair neither sizes nor removes them, and they stay off the clock
+tree.
+
+The flip-flops are of the design's scan register type. Each one's clock pin
+is connected before clock tree synthesis to the ungated clock of the
+registers around it, found from their clock pins back through their clock
+gates: ``clk_core``, or at the top the link clock from the clock mux, which
+drives the link receivers' write side. Where registers of both clocks lie
+within 150 um of a group, one flip-flop takes each clock, so that a change
+in either domain finds a spare on its own clock. The tree builder then
+balances the spares like any other sink. A spare whose clock was joined
+after the tree would hang on a leaf with a skew that no metal-only change
+can mend. The flip-flops are on no scan chain and are not dont_touch, so
+the tree builder treats them as it treats every sink.
+
+A change that needs a gated register builds the enable with the group's
+mux as a hold mux: ``Q`` back to one input, the new data on the other and
+the enable on the select, because a clock gate cannot be added in metal.
+The spare's ``RESET_B`` is tied low, which holds it at 0, so the change
+also moves ``RESET_B`` to the reset net of the registers around it, or to a
+spare inverter whose input stays on the tie net, which gives a constant 1.
+
+Placement
+~~~~~~~~~
+
+The groups are added after global placement: in the engine once the scan
+chains are stitched, and in the top once the strips' regions are released.
+They lie on a staggered grid over the area that the logic occupies and over
+every row of the core, the top's write-bus bands included, because the
+clock tree, the repair and the hold cells of later stages can put cells
+wherever a row is free. They keep clear of each macro's halo by a further
+20 um, which holds the banks' pin rows and the channels between engines.
+Each group takes the free pair of rows nearest its grid site and is fixed
+there (``FIRM``), so that legalization and repair move no spare. The hook
+tries 36 phases of the grid and keeps the one with the fewest sites. It then
+adds a group beside any logic cell that is still more than 140 um from
+every group. After detailed placement, before the clock tree, it runs again
+and adds a group beside any cell that legalization and repair have put out
+of that reach. Cells that global placement leaves over a macro are counted
+only then, where legalization puts them.
+
+====================  ======  =================================================
+Setting               Value   Use
+====================  ======  =================================================
+``SPARE_REACH``       150 um  largest distance from a logic cell to its group
+``SPARE_MARGIN``      10 um   kept below the reach for cells added later
+``SPARE_PITCH``       135 um  row step ``s`` of the grid
+``SPARE_CLEARANCE``   20 um   beyond each macro's halo
+====================  ======  =================================================
+
+Spare cells must make between 1.5% and 4% of each level's cells. They count
+in the cell ceilings (33,000 an engine and 24,000 at the top) and in the
+final utilization. The engine's outline keeps the 52% of section Floorplan
+and clocking, which is measured from the cell area after the scan swap plus
+the banks, before any spare.
+
+Number of groups
+~~~~~~~~~~~~~~~~
+
+In Manhattan distance the points within ``s`` of a site form a diamond of
+area ``2 s^2``. The grid's rows are ``s`` apart, with a site every ``2 s``
+along each row and alternate rows shifted by ``s``, so these diamonds tile
+the plane and no point lies farther than ``s`` from a site. With ``s`` =
+135 um each group covers 36,450 um2. The 15 um left of the reach are 10 um
+for the cells that the clock tree and repair add after placement and about
+5 um for the group's own extent, because a group stands on the free rows
+nearest its site.
+
+Two logic cells more than 300 um apart can share a group only where the
+group itself spans the rest of the gap, so a set of cells that lie pairwise
+more than 300 um apart needs about one group each. A sweep over release
+1.1's routed DEFs of the 137.5 MHz grade, from west to east, that keeps
+every cell farther than 300 um from all cells kept before it finds 28 such
+cells in the engine and 71 in the top (29 and 74 when swept from east to
+west). With 344 um, which adds the group's whole extent of 36.48 plus
+7.56 um, the same sweep still finds 25 and 57, a strict lower bound.
+
+==============================================  ==============  ==============
+Figure                                          Engine          Top
+==============================================  ==============  ==============
+Area that the logic occupies                    1.23 mm2        2.8 mm2
+Groups by area, 36,450 um2 each                 34              77
+Lower bound, cells pairwise over 300 um apart   28              71
+Groups placed, 137.5 and 150 MHz                48 and 48       153 and 152
+==============================================  ==============  ==============
+
+The engine's logic fills the core less the four banks and their halos.
+Diamonds that the outline and the bank rows cut are only partly used, so
+the first layouts of release 2.0 placed 44 and 45 groups in the engine,
+about 2.1% of its 28,800 to 29,200 cells.
+
+The top's logic lies in the two strips, about 530 um and 450 um wide and
+2.1 mm tall, and in the two bands, under 130 um tall and about 2.9 mm long.
+A strip is narrower than two diamonds, and a band is far thinner than one,
+so most of each diamond along them covers no logic. Along a band the grid
+puts a group every 135 um, alternately from the site rows on either side,
+which gives about 43 groups for the two bands where their area would need
+21, for about 1,100 cells. In the first layouts of release 2.0 the bands
+took 40 and 42 groups and the top 114 and 127 in all, 1,596 and 1,778
+spare cells, or 6.2% and 6.7% of the top's cells. The top's share above 4%
+stands as an open item.
+
+Delay of a spare gate
+~~~~~~~~~~~~~~~~~~~~~
+
+A spare gate put into a path adds its own delay and that of the wires to it
+and back. At the reach, the old driver drives 150 um of wire and the
+spare's input in place of a load beside it, and the spare drives 150 um of
+wire back to that load.
+
+The delays below were computed with OpenSTA on a netlist of one stage with
+explicit parasitics, at the slow corner
+(``sg13g2_stdcell_slow_1p08V_125C.lib``). The stage is the driver, a spare
+``sg13g2_nand2_2`` with its other input held high, and an
+``sg13g2_nand2_1`` as the load with 6 fF behind it. The driver's input slew
+is 0.1 ns, and the constraints' 5% late derate applies. Each wire runs half
+on Metal2 and half on Metal3 with the project's layer values (2.54 and
+1.54 ohm/um, 0.169 and 0.183 fF/um), 12% more capacitance as sign-off takes
+at the slow corner, and 20 ohm for each of five via cuts. So 150 um of wire
+is about 410 ohm and 30 fF. The added delay is the worst arrival at the
+load's output less the one with the driver and the load 5 um apart:
+
+==================  ==============  ========  ========
+Driver              Beside (5 um)   75 um     150 um
+==================  ==============  ========  ========
+``sg13g2_buf_2``    0.05 ns         0.18 ns   0.33 ns
+``sg13g2_inv_1``    0.06 ns         0.25 ns   0.45 ns
+``sg13g2_nand2_1``  0.10 ns         0.31 ns   0.55 ns
+``sg13g2_nor2_1``   0.07 ns         0.36 ns   0.67 ns
+``sg13g2_a21oi_1``  0.07 ns         0.36 ns   0.67 ns
+``sg13g2_o21ai_1``  0.08 ns         0.39 ns   0.74 ns
+==================  ==============  ========  ========
+
+The wire's own delay is about 10 ps each way. The rest is load: at 150 um
+the driver sees 35 fF in place of 4 fF, and the spare drives 32 fF from a
+slow input edge. Drive-1 gates with two transistors in series in their
+pull-up (NOR2, AOI and OAI gates) rise slowly into that load. They make up
+45% of the engine's logic cells and 40% of the top's in release 1.1's
+layouts, so they set the delay that a change must allow. A NAND2 used as an inverter, with both
+inputs on the net, loads the driver twice and adds 0.03 to 0.11 ns more,
+so an inversion should take the group's inverter.
+
+The run record *Spare timing* puts a spare NAND2, as such an inverter, into
+a routed path of each grade's engine, with an ``sg13g2_o21ai_1`` driver and
+the spare about 140 um away. On placement estimates with the same layer
+values the spare adds 0.80 and 0.75 ns, where this method gives 0.85 and
+0.84 ns for the same cells, distances and connection. Routed and extracted,
+it adds 0.52 and 0.49 ns, because the router took Metal4 and Metal5 for most
+of both wires. The table therefore holds for a change routed on Metal2 and
+Metal3 and leaves room for one routed higher.
+
+Slack for a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table above puts a NAND2 into the path. The other spare gates load the
+driver and drive the wire back differently, so each has its own delay. The
+figures below are for the same stage with the slowest driver of the table,
+an ``sg13g2_o21ai_1``, and each spare 150 um away, taken over the spare's
+inputs (``make spare-delay`` prints them). A stage can take a spare at the
+reach when every path through it keeps that delay plus the flow's setup
+margin after routing (``ROUTE_SETUP_MARGIN``: 0.05 ns in the engine and
+0.15 ns at the top). Rounded up to 0.1 ns, a metal-only change needs this
+setup slack at the slow corner:
+
+==========================  ==========  ==============  ==============
+Spare gate                  Added       Engine needs    Top needs
+==========================  ==========  ==============  ==============
+``sg13g2_inv_2``            0.65 ns     0.7 ns          0.8 ns
+``sg13g2_buf_2``            0.69 ns     0.8 ns          0.9 ns
+``sg13g2_nor2_2``           0.70 ns     0.8 ns          0.9 ns
+``sg13g2_nand2_2``          0.74 ns     0.8 ns          0.9 ns
+``sg13g2_a21oi_2``          0.77 ns     0.9 ns          1.0 ns
+``sg13g2_mux2_2``           0.80 ns     0.9 ns          1.0 ns
+``sg13g2_o21ai_1``          0.90 ns     1.0 ns          1.1 ns
+``sg13g2_xor2_1``           1.07 ns     1.2 ns          1.3 ns
+==========================  ==========  ==============  ==============
+
+The NAND2's row, 0.8 ns in the engine and 0.9 ns at the top, is the figure
+used below. A change that needs the AOI21, the mux, the OAI21 or the XOR2
+at the reach needs 0.1 to 0.4 ns more, and the XOR2 is best kept for paths
+with that slack or taken from a nearer group.
+
+A change with a nearer spare or a stronger driver needs less, as the table
+of delays gives. Paths with less slack cannot take a spare at the reach, and
+a change on them needs a new layout. Release 1.1's sign-offs show which
+paths these are. Release 2.0 is built from nearly the same logic, so the
+same kinds of path are expected to stay critical. The worst setup slack of
+each level in release 2.0 is far below the slack needed:
+
+=====================================================  =====  ===============
+Path                                                   Grade  Release 1.1
+=====================================================  =====  ===============
+Engine, step recursion: stage 1 to the covariance      150    +0.306 ns (V4)
+multiplier, and the other two-cycle products
+Engine: bank 2's read data into its register           150    +0.305 ns (V4)
+Engine, step recursion: spacing multiplier to stage 3  137.5  +0.541 ns (S8)
+Top: ``done_q_valid`` across the die to                150    +0.115 ns (V6)
+``event_buffer``
+Top: seeds into ``u_engine3``                          150    +0.138 ns (V6)
+Top: write bus into ``u_engine2``                      150    +0.145 ns (V6)
+Top: tracks of ``u_engine0`` into the merge            150    +0.214 ns (V6)
+Top: tracks of ``u_engine0`` into the merge            137.5  +0.376 ns (U7)
+=====================================================  =====  ===============
+
+=========  =====================  =====================
+Level      137.5 MHz, 2.0         150 MHz, 2.0
+=========  =====================  =====================
+engine     +0.531 ns (R11)        +0.297 ns (R12)
+top        +0.386 ns (R13)        +0.310 ns (R14)
+=========  =====================  =====================
+
+Below the slack needed lie 266 of the 9,022 setup endpoints of the 150 MHz
+engine (V4): 182 in the step pipeline, every multiplier and the stages that
+take its products among them, and the read data of all four banks. The
+137.5 MHz engine has 57 (S8). At the top, 206 of 8,835 lie below it at
+150 MHz (V6), among them the seeds, write bus and tracks between the strips
+and the engines, the merge's input buffers and the read data of both buffer
+memories, and 68 at 137.5 MHz (U7).
 
 Verification figures
 --------------------
@@ -778,112 +1038,55 @@ Figure                              Measured                                    
 RTL freeze
 ----------
 
-The RTL and the testbench are frozen at commit adfc11f. Both levels sign off
-on that RTL (engine run S5, top run U5), the review table has no open item
-that calls for an RTL change, and coverage stands at 100% of lines and 99.4%
-of branches. From this point on, an RTL change needs a reason from a report,
-a review or a failing test, and its commit must state that reason. Changes
-to the layout scripts, constraints and documents are not affected.
+The RTL of release 2.0 is release 1.1's with the dead-layer change of
+release 1.2 applied, and it is locked for the release. Its testbench is
+release 1.1's with the dead-layer tests and the cases that the mutant draws
+called for (the testbench notes). Both grades and both levels are built
+from them. A later change of function is made in metal only, through the
+spare cells, where the slack allows it.
 
-From release 1.2 the RTL and the testbench of release 1.1 are locked as they
-stand. A functional change is then made as an ECO: a patch of the RTL and
-the testbench that ``make`` applies to a copy, and a flow stage on the
-routed databases, as ECO 1 below is.
+Releases 1.0 and 1.1 were built from the RTL and testbench frozen at commit
+adfc11f, on which both levels signed off (engine run S5, top run U5) with
+100% of lines and 99.4% of branches covered. Since that freeze, an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit must state that reason. Changes to the layout scripts, constraints
+and documents are not affected.
 
-ECO 1: dead layers
-------------------
+Release 1.2: dead layers by ECO
+-------------------------------
 
-Release 1.2 adds dead layers as a functional ECO on the signed-off
-databases of release 1.1, in both grades. A fiber plane can fail in
-operation. Up to release 1.1 a candidate crossing a failed plane spent one of
-its two allowed misses there, so a track that also missed a hit elsewhere
-was lost. From release 1.2 a layer whose window ``w`` is 0 is dead. The step
-predicts to it as to any layer, accepts no hit there, keeps the predicted
-state and ``chi2``, counts no miss and leaves the mask bit clear, and still
-applies the layer's cut. The rules are given in the sections on the window,
-the update and the prune above. Cycle counts, ports, the configuration word
-format and the top's RTL do not change.
+Release 1.2 brought the dead layers to the signed-off layouts of release 1.1
+as a functional ECO, in both grades, while the RTL, testbench and layout
+scripts of release 1.1 stayed frozen. Up to release 1.1, a window of 0
+accepted a hit at a residual of exactly 0, and a candidate crossing a failed
+plane spent one of its two allowed misses there.
 
-The frozen RTL, testbench and layout scripts stay as they are, so that
-``make`` rebuilds release 1.1's databases exactly. The change is made as
-follows:
+The change was a patch of the step pipeline, its unit bench and the
+testbench, which ``make eco-sources`` applied to a copy of the sources. In
+the RTL the stage 8 register took a flag ``dead``, set when the stage 7
+window is 0, which cleared the stage 8 hit and travelled beside it to stage
+14, where the miss count took ``hit or dead`` in place of ``hit``. A flow
+stage made the same change on release 1.1's routed engine: a zero detector
+on the window, a hit gate, the four flag registers on their neighbours'
+gated clocks and scan links, and copies of the gates from the stage 14 hit
+to the miss count, with every start cell locked and the touched nets routed
+again. The top kept release 1.1's layout and took the new engine's views
+and GDS. The patch, the flow stage and the four ECO configurations stay
+with release 1.2, and its tag ``v1.2`` (commit e2f9651) still builds it.
 
-============================  ==========================================================
-Part                          Where
-============================  ==========================================================
-RTL patch                     ``eco/eco1/rtl.patch``, the step pipeline only
-Testbench patch               ``eco/eco1/tb.patch`` (model, ``+dead`` masks, ``test=dead``)
-Unit bench patch              ``eco/eco1/unit.patch`` (the step pipeline's own model)
-Patched copy                  ``make eco-sources``, in ``build/eco1/src``
-Engine ECO stage              ``flow/scripts/eco1_dead_layers.tcl``, settings in
-                              ``flow/engine/eco1.mk``
-Sign-off configurations       ``engine_eco1``, ``tracker_eco1``, ``engine150_eco1``,
-                              ``tracker150_eco1``
-============================  ==========================================================
+The ECO was bounded at 27 cells added, 100 nets routed again and no cell
+moved. Both ECO engines signed off (runs E1 and E3), and the two tops were
+open only on sign-off's frozen check, which cannot measure a top that equals
+its start (E2 and E4). Its figures:
 
-In the RTL, the stage 8 register gets a flag ``dead``, set when the stage 7
-window is 0. It clears the stage 8 hit and travels beside the hit through
-stages 10, 12 and 14. The miss count takes ``hit or dead`` where it took
-``hit``. The prune and finish flags follow from the miss count. The other
-state needs no change, because a hit is then never taken and a window of 0
-gives a residual of 0 to every accepted bin, so the chi-square increment is
-0.
-
-The engine's ECO stage reads release 1.1's routed database and makes the
-same change in its netlist. It finds every object by name or by tracing
-from the registers that synthesis of the patched RTL names:
-
-* a zero detector on the 16 window bits of the stage 7 register (four
-  ``nor4`` and one ``and4``), and a gate in front of the stage 8 hit
-  register
-* the four flag registers, each on the gated clock leaf of the hit register
-  beside it (or the nearest leaf of the same clock gate with room under the
-  fanout limit of 8), and linked into that register's scan chain right after
-  it
-* an ``or2`` of hit and dead, and copies of the gates between the stage 14
-  hit register and the miss count, prune and finish registers with that
-  input, after which the originals that drive nothing are removed
-* a delay cell on a new scan link that falls short of the flow's hold
-  margin of 0.1 ns
-
-Every start cell is locked while the new cells are placed, the fillers that
-a new cell overlaps give way, and the nets whose pins changed are routed
-again incrementally, with antenna repair. The stage writes the database,
-GDS and views that the top reads. The top keeps release 1.1's routed
-database and takes the new engine's views and GDS.
-
-ECO targets
-~~~~~~~~~~~
-
-The ECO must move no start cell at either level (``cells_moved`` 0), and the
-top adds no cell unless a report shows a path that the new engine views
-break. The engine's bounds follow from the patch:
-
-===============================================  ======  ===================================
-Item                                             Cells   Source
-===============================================  ======  ===================================
-flag registers                                   4       one per stage register 8 to 14
-zero detector                                    5       16 bits in four groups
-hit gate and ``hit or dead``                     2
-copied gates to the miss count, prune, finish    12      7 and 8 in the two grades' netlists
-delay cells on new scan links                    4       at most one per link
-``cells_added`` bound                            27
-===============================================  ======  ===================================
-
-The nets routed again are those whose pins change, about 64 (16 window
-bits, the detector, the hit, four flag links, the scan links, clock leaves,
-scan enable and reset ties, and the copied cone), and the router also
-reroutes some neighbours. ``nets_rerouted`` is bounded at 100.
-
-Chains after ECO 1
-~~~~~~~~~~~~~~~~~~
-
-Each flag register joins its neighbour's chain, so the engine's chains
-grow by four registers in all:
-
-==========  ===========================  ===========================
-Grade       Release 1.1                  Release 1.2 (ECO 1)
-==========  ===========================  ===========================
-137.5 MHz   1091, 1091, 1091, 1088       1093, 1093, 1091, 1088
-150 MHz     1091, 1091, 1091, 1088       1091, 1093, 1091, 1090
-==========  ===========================  ===========================
+=============================  ======================  ======================
+Figure                         137.5 MHz               150 MHz
+=============================  ======================  ======================
+Cells added                    20                      20
+Cells removed                  8                       7
+Cells moved                    0                       0
+Nets routed again              79                      71
+Delay cells on new scan links  0                       1
+Engine chains, release 1.1     1091, 1091, 1091, 1088  1091, 1091, 1091, 1088
+Engine chains, release 1.2     1093, 1093, 1091, 1088  1091, 1093, 1091, 1090
+=============================  ======================  ======================

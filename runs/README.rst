@@ -4,8 +4,9 @@ Runs
 Each layout run that decided something has a row here. The records beside
 this file give the failing paths, the cause and the fix:
 ``engine_placement.rst`` (P runs), ``tracker_placement.rst`` (T runs),
-``signoff_engine.rst`` (S runs, the engine's whole sign-off) and
-``signoff_tracker.rst`` (U runs, the top's). Timing is at the
+``signoff_engine.rst`` (S runs, the engine's whole sign-off),
+``signoff_tracker.rst`` (U runs, the top's) and ``release20.rst`` (N and K
+runs, release 2.0's layouts and their sign-off). Timing is at the
 slow corner with 5% derates and the clock uncertainty, with ideal clocks up
 to placement and the built tree after it. Hold is the worst hold slack at the
 stage reached. Overflow is that of global routing, DRC the router's count
@@ -81,6 +82,35 @@ E1     engine   S8, ECO 0d3ffd4            sign-off PASS   +0.541    0         +
 E2     tracker  U7 with E1                 sign-off OPEN   +0.376    0         +0.090    n/a       0      10,744,354
 E3     engine   V4, ECO 0d3ffd4, 150 MHz   sign-off PASS   +0.306    0         +0.130    n/a       0      1,738,438
 E4     tracker  V6 with E3, 150 MHz        sign-off OPEN   +0.115    0         +0.066    n/a       0      10,744,354
+N1     engine   2.0 RTL, first spare pass     GDS             +0.56     0         +0.13     0         0      n/a
+N2     tracker  2.0 RTL, first spare pass     GDS             +0.43     0         +0.13     0         0      n/a
+N3     engine   2.0 RTL, 150 MHz               GDS             +0.31     0         +0.13     0         0      n/a
+N4     tracker  2.0 RTL, 150 MHz               GDS             +0.17     0         +0.14     0         0      n/a
+K1     engine   N1                         sign-off layout +0.631    0         +0.128    n/a       0      1,738,440
+K2     engine   N3, 150 MHz                sign-off layout +0.321    0         +0.129    n/a       0      1,738,440
+N12    tracker  pins counted, 150 MHz      GDS             -0.493    n/a       +0.13     0         0      n/a
+N17    tracker  boundary reset moved       GDS             +0.533    0         +0.15     0         0      n/a
+N18    tracker  boundary reset moved, 150  GDS             +0.150    0         +0.14     0         0      n/a
+K3     tracker  N17                        sign-off layout n/a       n/a       n/a       n/a       n/a    10,744,354
+N26    tracker  second pass before tree    GDS             +0.039    0         +0.12     0         0      n/a
+N28    tracker  reset nets rebuffered      GDS             +0.224    0         +0.14     0         0      n/a
+N32    tracker  grid over every row, 150   GDS             -0.518    n/a       +0.12     0         0      n/a
+N29    engine   grid over every row        GDS             +0.45     0         +0.13     0         0      1,738,440
+N31    engine   grid over every row, 150   GDS             +0.29     0         +0.13     0         0      1,738,440
+N33    tracker  boundary registers at pins GDS             +0.169    0         +0.14     0         0      n/a
+N34    tracker  same, 150 MHz              GDS             +0.311    0         +0.13     0         0      n/a
+K5     engine   N29                        sign-off layout +0.531    0         +0.128    n/a       0      1,738,440
+K6     engine   N31, 150 MHz               sign-off layout +0.297    0         +0.125    n/a       0      1,738,440
+K7     tracker  N33                        sign-off layout +0.075    0         +0.119    n/a       0      10,744,354
+K8     tracker  N34, 150 MHz               sign-off layout +0.310    0         +0.112    n/a       0      10,744,354
+N35    tracker  route setup margin 0.3 ns  GDS             +0.462    0         +0.14     0         0      n/a
+K9     tracker  N35                        sign-off slack  +0.386    0         +0.119    n/a       n/a    10,744,354
+N36    tracker  same, 150 MHz              GDS             +0.311    0         +0.13     0         0      n/a
+K10    tracker  N36                        sign-off slack  +0.310    0         +0.112    n/a       n/a    10,744,354
+R11    engine   N29                        release PASS    REL_E137
+R12    engine   N31, 150 MHz               release PASS    REL_E150
+R13    tracker  N35                        release PASS    REL_T137
+R14    tracker  N36, 150 MHz               release PASS    REL_T150
 =====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,

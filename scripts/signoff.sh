@@ -143,6 +143,11 @@ done
 for line in "${verdicts[@]}"; do
   echo "  $line"
 done
+
+# List the pending rows of the project's own checks, whose keys have no colon
+while read -r row; do
+  echo "  pending, own check: $row"
+done < <(grep -E '^[^:[:space:]]+[[:space:]]' signoff/pending | cut -c1-160)
 if [ "$failed" -eq 0 ]; then
   echo "SIGNED OFF: every step passed"
 else

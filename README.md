@@ -8,33 +8,25 @@ leave on one 32-bit stream. The block is built for IHP SG13G2 in two grades,
 `clk_core` at 137.5 MHz and at 150 MHz, from one RTL and one set of
 constraints, in the same outline with the same pin positions. It has about
 107,000 cells before the clock tree and 18 two-port SRAMs, and the same RTL
-is synthesized for sky130 as a reference. From release 1.2 a layer whose
-window constant is 0 is dead (ECO 1): candidates cross it without taking a
-hit or counting a miss, so a failed fiber plane no longer costs a track one
-of its two allowed misses.
+is synthesized for sky130 as a reference. A layer whose window constant is
+0 is dead: candidates cross it without taking a hit or counting a miss, so a
+failed fiber plane does not cost a track one of its two allowed misses.
+Both levels carry groups of spare cells, so that a later change of function
+can be made in metal only.
 
-![Routed top of the 137.5 MHz grade (run T22): engine and memory outlines, top-level routing and the TopMetal2 supply straps (make picture-tracker)](runs/tracker_routed.png)
+![Routed top of the 137.5 MHz grade (run N33): engine and memory outlines, top-level routing and the TopMetal2 supply straps (make picture-tracker)](runs/tracker_routed.png)
 
-Release 1.1 is signed off in both grades at both levels. The 137.5 MHz grade passes its
-whole sign-off at the engine (SIGNOFF PASS, run S8) and the top (run U7),
-and the 150 MHz grade at the engine (run V4) and the top (run V6). The
-project's own checks pass on both grades' layouts: scan shift through every
-chain, flat timing across the levels, the floorplan check with its bad
-cases, which also holds each grade to release 1.0's engine outline, die and
-pin positions, and the static drop budget, besides the four-state run and
-the sky130 netlist on the testbench. The pending list in `signoff/pending`
-was empty at release 1.1. The RTL is frozen at commit adfc11f (see the
-specification, section RTL freeze) and did not change for the second grade.
-
-Release 1.2 makes ECO 1 on release 1.1's routed databases in both grades.
-Both ECO'd engines give SIGNOFF PASS (runs E1, E3). Both tops give SIGNOFF
-OPEN (runs E2, E4), open only on rows of `signoff/pending` that start with
-`tool:`: sign-off's frozen check stops with "frozen.start is the final
-layout itself" because the top's DEF is release 1.1's unchanged, which is
-what the ECO asks of the top, and the two goals that this check measures
-have no figure. `make check-eco1-top` stands in and shows the top's DEF and
-netlist equal to release 1.1's line for line. So release 1.2's tops are not
-signed off by the command, and every other check of theirs passes.
+Release 2.0 is built anew in both grades at both levels from release 1.1's
+RTL with the dead-layer change, in release 1.0's outline, die, pin
+positions and macro places, with spare cell groups after global placement.
+All four configurations (`engine`, `tracker`, `engine150`, `tracker150`)
+give SIGNOFF PASS and pass the release bars (runs R11 to R14,
+`runs/release.rst`). The project's own checks pass on every layout, except
+the spare share at the top: the top's groups make 8.0% and 8.1% of its
+placed cells against the plan's 4%, because its logic lies in narrow strips
+and bands that a 150 um reach covers poorly (`signoff/pending`, and
+`runs/release20.rst`). So release 2.0 is signed off by the command at both
+levels in both grades, and one target of the plan stays open.
 
 ## Releases
 
@@ -46,99 +38,113 @@ always carry them.
 | 1.0 | a2e4e48 | `v1.0` | 137.5 MHz | `runs/release.rst` |
 | 1.1 | c196da1 | `v1.1` | 137.5 MHz and 150 MHz | `runs/release.rst` |
 | 1.2 | e2f9651 | `v1.2` | 137.5 MHz and 150 MHz, with ECO 1 | `runs/release.rst`, `runs/eco1.rst` |
+| 2.0 | RELEASE20_COMMIT | `v2.0` | 137.5 MHz and 150 MHz, spare cells | `runs/release.rst`, `runs/release20.rst` |
 
-Release 1.1 adds the 150 MHz grade, which drops into the chip's floorplan of
-1.0, and rebuilds the 137.5 MHz grade with the same flow: the top now
-repairs hold and setup on its routed extraction, and its hold cells fell
-from 4,102 to 603 (`runs/tracker_hold.rst`). Every configuration of both
-grades passes `signoff run signoff/NAME.toml --release` (runs R3 to R6), and
-`make signoff` ran whole from a clean clone of c196da1 in 47 minutes,
-rebuilt both grades to GDS and ended with every step passed and all four
-configurations at SIGNOFF PASS (`runs/release.rst`).
+What changed from 1.2 to 2.0:
 
-Release 1.2 adds dead layers as a functional ECO (specification, section
-ECO 1: dead layers). A layer with `w` = 0 takes no hit, not even at a
-residual of 0, keeps the predicted state and `chi2`, counts no miss and
-leaves its mask bit clear, while its cut still applies. Up to release 1.1,
-`w` = 0 accepted a hit at a residual of exactly 0: a configuration that
-relied on that must now give the layer a window of 1 or more. Cycle counts,
-ports, the configuration word format and the top's RTL are unchanged. The
-RTL, testbench and layout scripts of release 1.1 stay frozen, so `make`
-rebuilds its databases exactly. The change is a patch in `eco/eco1/` that
-`make eco-sources` applies to a copy, and a flow stage
-(`flow/scripts/eco1_dead_layers.tcl`) that edits the routed engine: 20
-cells added, 8 (7 at 150 MHz) removed, no start cell moved. The engine's
-LEF is unchanged, and the top keeps release 1.1's netlist, placement,
-clock tree, pins and wiring, taking only the new engine's views and GDS.
-`make signoff` ran whole from a clean clone of e2f9651 in 128 minutes: it
-rebuilt release 1.1's layouts to the same DEFs as the clean build of
-c196da1, made ECO 1 in both grades, and passed 51 of its 53 steps; the two
-others are the tops of ECO 1 at SIGNOFF OPEN on exactly their pending rows
-(`runs/release.rst`).
+* The dead-layer change of ECO 1 is in the RTL (`rtl/` equals the locked
+  RTL of 2.0), and the dead layers are part of the function in the
+  specification. ECO 1's patch, flow stage, four configurations and the hash
+  check of release 1.1's DEFs left main; release 1.2's tag still builds
+  them (below).
+* The testbench runs every case of release 1.1 and every dead-layer case of
+  ECO 1 within sign-off's 12 runs (`tb/README.rst`), and the dead-layer runs
+  are faults of each engine configuration, seen to fail on release 1.1's
+  step pipeline. Mutant draws 1, 2 and 3 meet both bars at both levels
+  (`runs/bench20.rst`).
+* Spare groups of 14 cells (two inverters, two NAND2, two NOR2, AOI21,
+  OAI21, XOR2, mux, buffer, two scan flip-flops, a tie cell) stand on a
+  staggered grid over the logic and every row, fixed, inputs tied, outputs
+  open, flip-flops on the ungated clock before the tree (specification,
+  section Spare cells). Every logic cell and every register has a group, or
+  a spare flip-flop on its own clock, within 150 um. `make views` writes the
+  spare cell list of each level.
+* The top's boundary registers stand at their engine pins with their reset
+  among them, every reset net is buffered once before routing, and the
+  top keeps 0.3 ns of setup in its route repair (`runs/release20.rst`).
+* The views that change are listed in the integration notes (LEF pins
+  unchanged, Liberty, chain lengths, spare lists).
+
+### Building earlier releases
+
+Build an earlier release in a clone of its own, checked out at its commit,
+and run its own `make signoff`:
+
+    git clone REPOSITORY kft-1.2
+    cd kft-1.2
+    git checkout --detach e2f9651
+    make signoff
+
+Release 1.0 has the 137.5 MHz grade alone; from 1.1 on, `GRADE=150` builds
+the second grade in `build/grade150/`. At release 1.2, `make eco1-engine
+eco1-tracker` (and the same with `GRADE=150`) makes ECO 1 on the layouts of
+release 1.1, which `make finish-engine`, `make views-engine
+ENGINE_VIEW_STAGE=6_final` and `make finish-tracker
+ENGINE_VIEW_STAGE=6_final` build first, and `signoff/engine_eco1.toml` and
+the three other ECO configurations sign it off. Sign-off's `lock` check
+compares a clone with the lock folder beside it, which holds release 2.0's
+RTL, so build an earlier release in a folder that has no lock beside it.
 
 ## Targets and results
 
-Each figure names its run (`runs/README.rst`) and the commit whose flow
-built the layout. The RTL is that of adfc11f in every run.
+Each figure names its run (`runs/README.rst`). The RTL is that of release
+2.0 in every 2.0 run, and that of adfc11f (with the ECO patch in 1.2) in
+the earlier ones.
 
 | Target | Specification | 137.5 MHz grade | 150 MHz grade |
 |---|---|---|---|
 | Clock `clk_core` | 7.27 ns or 6.667 ns | 7.27 ns | 6.667 ns |
-| Engine timing at sign-off | setup and hold met | setup +0.541 ns, hold +0.123 ns (S8, fdd200d) | setup +0.305 ns, hold +0.130 ns (V4, fdd200d) |
-| Top timing at sign-off | setup and hold met | setup +0.376 ns, hold +0.090 ns (U7, 50c52bd) | setup +0.115 ns, hold +0.066 ns (V6, 50c52bd) |
-| Flat timing | both levels flat, both modes, slow and fast | setup +0.323 ns, hold +0.121 ns (`make flat-timing` on T22) | setup +0.115 ns, hold +0.092 ns (`make GRADE=150 flat-timing` on G6) |
-| Crossing and reset bound | below one core period | 7.0 ns, met (U7) | 6.4 ns, met (V6) |
-| Block throughput | at most 4.0 cycles a candidate | 4.000 (bench `test=workload`, RTL) | same RTL and cycle counts |
+| Engine timing at sign-off | setup and hold met | setup +0.531 ns, hold +0.128 ns (R11) | setup +0.297 ns, hold +0.125 ns (R12) |
+| Top timing at sign-off | setup and hold met | setup +0.386 ns, hold +0.119 ns (R13) | setup +0.310 ns, hold +0.112 ns (R14) |
+| Flat timing | both levels flat, both modes, slow and fast | FLAT137 (`make flat-timing`) | setup +0.290 ns, hold +0.112 ns (`make GRADE=150 flat-timing`) |
+| Crossing and reset bound | below one core period | 7.0 ns, met (R13) | 6.4 ns, met (R14) |
+| Block throughput | at most 4.0 cycles a candidate | 4.000, also with a dead layer (bench `test=workload`, RTL) | same RTL and cycle counts |
 | Per-layer step | at most 16 cycles | 16 (every bench run) | same |
-| Seed to track | at most 140 cycles | 137 (bench `test=latency`) | same |
-| Hit budget (no target) | | about 72 hits for 64 seeds at 4.000 (`make bench-noise`) | same in cycles |
-| Engine size | about 16,500 cells (first plan) | 22,338 cells (S8) | 22,668 cells (V4) |
-| Top's own size | about 12,000 cells (first plan) | 17,864 cells (U7) | 17,918 cells (V6) |
-| Engine outline | 52% at the floorplan, at most 1,740,000 um2 | 51.9%, 1,738,438 um2 (S8) | 52.1%, 1,738,438 um2, same outline (V4) |
-| Top outline | 1.5:1, channels at most 25 um, at most 11,000,000 um2 | 1.500, 20.16 um, 10,744,354 um2 (U7) | the same die and pins (V6, floorplan check) |
-| Layers | Metal1 to Metal5 signals; TopMetal1 engine grid, TopMetal2 top grid | as specified (S8, U7) | as specified (V4, V6) |
-| Static IR drop | 2.5% a rail: 1.5% engine, 1.0% top | 0.065% engine, 0.122% top (S8, U7) | 0.087% engine, 0.120% top (V4, V6) |
-| Power on the workload | | 31.0 mW engine, 162.6 mW top (S8, U7) | 33.6 mW engine, 175.0 mW top (V4, V6) |
-| Top hold cells | | 603, was 4,102 in 1.0 (T22) | 626 (G6) |
-| sky130 netlist | passes the same testbench | 12 of 12 runs, same figures (`tests/gates/sky130`) | one RTL for both grades |
-| Sign-off | SIGNOFF PASS at both levels | engine PASS, top PASS (S8, U7) | engine PASS, top PASS (V4, V6) |
-| ECO 1, engine timing | setup and hold met | setup +0.541 ns, hold +0.123 ns (E1, 0d3ffd4) | setup +0.306 ns, hold +0.130 ns (E3, 0d3ffd4) |
-| ECO 1, top timing | setup and hold met | setup +0.376 ns, hold +0.090 ns (E2) | setup +0.115 ns, hold +0.066 ns (E4) |
-| ECO 1, cells | none moved; engine at most 27 added and 100 nets rerouted; top none added | 20 added, 8 removed, 0 moved, 79 nets (E1); top unchanged (`make check-eco1-top`) | 20 added, 7 removed, 0 moved, 71 nets (E3); top unchanged |
-| ECO 1, cycle counts | 4.0, 16 and 140 cycles | 4.000, 16, 137, also with a dead layer (bench, patched RTL) | same RTL |
-| ECO 1, sign-off | SIGNOFF PASS at both levels | engine PASS (E1), top OPEN on `tool:` rows (E2) | engine PASS (E3), top OPEN on `tool:` rows (E4) |
+| Seed to track | at most 140 cycles | 137, also with a dead layer (bench `test=latency`) | same |
+| Hit budget (no target) | | about 72 hits for 64 seeds at 4.000 (`make bench-noise`, release 1.1) | same in cycles |
+| Engine size | about 16,500 cells (first plan) | 22,349 cells synthesized, 672 spare of 29,227 placed (R11) | 22,725, 672 spare of 29,134 placed (R12) |
+| Top's own size | about 12,000 cells (first plan) | 17,864 cells synthesized (R13) | 17,918 (R14) |
+| Spare groups | every logic cell within 150 um of one | 48 engine (2.3%), 153 top (8.0%), worst reach 127.3 and 136.3 um (floorplan check) | 48 engine (2.3%), 152 top (8.1%), worst 127.0 and 139.4 um |
+| Spare share | 1.5% to 4% of each level's cells | engine met; top 8.0%, open | engine met; top 8.1%, open |
+| Engine outline | 52% at the floorplan, at most 1,740,000 um2 | 51.9% before spares, 1,738,438 um2 (floorplan check, R11) | same outline (R12) |
+| Top outline | 1.5:1, channels at most 25 um, at most 11,000,000 um2 | 1.500, 20.16 um, 10,744,354 um2 (R13) | the same die and pins (R14, floorplan check) |
+| Layers | Metal1 to Metal5 signals; TopMetal1 engine grid, TopMetal2 top grid | as specified (R11, R13) | as specified (R12, R14) |
+| Static IR drop | 2.5% a rail: 1.5% engine, 1.0% top | 0.077% engine, 0.089% top (R11, R13) | 0.063% engine, 0.114% top (R12, R14) |
+| Power on the workload | | 32.6 mW engine, 172.1 mW top with its engines (R11, R13) | 35.5 mW engine, 186.0 mW top (R12, R14) |
+| sky130 netlist | passes the same testbench | 12 of 12 runs, same figures, 75,545 cells (`tests/gates/sky130`) | one RTL for both grades |
+| Sign-off | SIGNOFF PASS at both levels | engine PASS, top PASS, both at the release bars (R11, R13) | engine PASS, top PASS, both at the release bars (R12, R14) |
 
-The sign-off runs are recorded in `runs/signoff_engine.rst`,
-`runs/signoff_tracker.rst` and `runs/grade150.rst`, the top's hold in
-`runs/tracker_hold.rst`.
+The comparison of each level and grade with release 1.2 (timing, cells,
+utilization, power, drop, hold cells, wire length and routing) is in
+`runs/release20.rst`.
 
 What is closed and what is open:
 
-* Closed: the 150 MHz grade at both levels in release 1.0's outline and pin
-  positions, with no RTL change; the top's hold, where nine in ten hold
-  cells of 1.0 sat on scan chain links because the top's hold margin of
-  0.25 ns applied everywhere, and the worst hold (core reset removal in
-  shift) was never timed by the flow; the top's repair after routing in
-  both grades.
-* Closed in 1.2: ECO 1, dead layers, in both grades, with the dead-layer
-  runs seen to fail on the frozen RTL (faults of `engine_eco1`), the
-  patched sky130 netlist at 12 of 12 runs with the same figures, the
-  four-state run on the patched RTL, scan shift of every chain and flat
-  timing on the ECO layouts.
-* Open in 1.2: the tops' frozen check and its two goals (`tool:` rows in
-  `signoff/pending`). The ECO configurations run 12 bench runs, the most
-  that sign-off takes, so four seeds of the base bench (`resets` 3,
-  `config` 2, `stalls` 2, `events` 2) run only in the base configurations.
-  With another mutant draw (`--seed 2`) the bench catches 25 of 30 mutants
-  in release 1.1 and 1.2 alike, below the bar of 26; the survivors are in
-  the top's and the engine's control logic.
-* Open: events with more than about 72 hits for 64 seeds slow the block
-  below one candidate every 4 cycles (review row R24, no change in this
-  version). The mutant survivors that remain are listed with their reasons
-  in `runs/signoff_tracker.rst`. The smallest margin of the 150 MHz grade
-  is the top's path from `done_q_valid` across the die to `event_buffer`
-  (+0.115 ns). Engine synthesis lists every RTL file as an input, so any
-  RTL change synthesizes it again.
+* Closed in 2.0: the dead layers in the RTL of both grades; every bench
+  case of 1.1 and ECO 1 within 12 runs; mutant draws 1 to 3 at both levels;
+  spare groups at both levels and grades with the reach, mix, ties, clocks
+  and chains held by the floorplan check (seen to fail on a removed group
+  and on a floating input); the 150 MHz top's smallest margin, +0.115 ns in
+  1.2, is now +0.310 ns.
+* Open in 2.0: the top's spare share (8.0% and 8.1% against 4%, rows of
+  `signoff/pending`, three attempts in `runs/release20.rst`). The track
+  builder's assertion `one_open_event` fails when the track port is held
+  low for 300 cycles or more with two events of 48 seeds queued in an
+  engine. Release 1.1's RTL fails the same way, the RTL is locked for the
+  release, and the bench's stall case sends one event (`runs/bench20.rst`).
+  Two mutant survivors of the top have no test yet, and a bound of five
+  waiting contexts is argued, not proved (`runs/bench20.rst`). A spare gate
+  at the reach needs 0.7 to 1.3 ns of slack, so paths below that, the
+  150 MHz engine's step recursion and the top's paths across the die among
+  them, cannot take a spare (specification, section Spare cells). The
+  spares add about 5% of power, because their flip-flops are clocked every
+  cycle.
+* Carried over: events with more than about 72 hits for 64 seeds slow the
+  block below one candidate every 4 cycles (review row R24). Engine
+  equivalence leaves 404 of 14,363 points to random cycles. Engine
+  synthesis lists every RTL file as an input. The frozen check's `tool:`
+  rows of release 1.2 left with ECO 1; sign-off 1.6d still stops the same
+  way on them (tried again on release 1.2's build).
 
 ## Kit port
 
@@ -153,11 +159,11 @@ The wrappers in `rtl/kit/` are the only files that differ between the kits.
 
 | Netlist | Cells |
 |---|---|
-| sky130, whole block synthesized flat | 74,823 (21,575 registers) |
-| sky130, each level synthesized alone, summed | 74,467 |
-| IHP, engine (each of four) | 22,338 |
+| sky130, whole block synthesized flat | 75,545 (release 2.0; 74,823 in 1.1) |
+| sky130, each level synthesized alone, summed | 74,467 (release 1.1) |
+| IHP, engine (each of four) | 22,349 |
 | IHP, top's own | 17,864 |
-| IHP, both levels summed | 107,234 |
+| IHP, both levels summed | 107,260 |
 
 The sky130 netlist has fewer cells because sky130_fd_sc_hd has full and half
 adders, majority gates, enable flip-flops and many compound gates that IHP
@@ -172,16 +178,15 @@ gate functions it gives 104,217, within 3% of the IHP levels
 `build/views/`, and `make GRADE=150 views` those of the 150 MHz grade into
 `build/grade150/views/`, from the signed-off layouts: GDS, LEF, Liberty for
 the slow, typical and fast corners, the routed netlist, DEF and database,
-sign-off's SPEF, and plain SDC for each mode and corner with the grade's
-numbers. It also times each level with the plain SDC and with the committed
-constraints and fails where their slacks differ by more than 1 ps. The
-same targets then build the views of release 1.2 (ECO 1) into
-`build/views_eco1/` and `build/grade150/views_eco1/`; the integration notes
-say which of them change between 1.1 and 1.2.
-`make views-tables` writes the pin and clock tables of the integration
-notes (`make GRADE=150 views-tables` the 150 MHz clock table), and
-`make picture-tracker` draws the picture above. The integration notes
-(`doc/integration.rst`) list each file and how to use it.
+sign-off's SPEF, plain SDC for each mode and corner with the grade's
+numbers, and the spare cell list of each level (`spares_engine.csv`,
+`spares_tracker.csv`: instance, cell and place). It also times each level
+with the plain SDC and with the committed constraints and fails where their
+slacks differ by more than 1 ps. `make views-tables` writes the pin and
+clock tables of the integration notes (`make GRADE=150 views-tables` the
+150 MHz clock table), and `make picture-tracker` draws the picture above.
+The integration notes (`doc/integration.rst`) list each file, how to use
+it, and which views change between 1.2 and 2.0.
 
 ## Using the repository
 
@@ -201,9 +206,11 @@ their versions and the step that each one runs.
     make views           # hand-off views of both levels in build/views/
     make bench-noise     # the hit budget runs (also bench-contexts)
     make synth-counts    # cell counts of each level for both kits
-    make eco-sources     # the RTL and testbench of ECO 1, patched in build/eco1/src
-    make eco1-tracker    # ECO 1 on the routed engine, and the top with its GDS
-    make signoff         # both levels of both grades, and their ECO 1, from RTL to sign-off, with every check
+    make spare-groups    # the committed list of spare groups, from the placed levels
+    make check-spares-fails  # the floorplan check on a removed group and a floating spare input
+    make spare-delay     # the delay tables of a spare gate at the reach
+    make spare-timing    # a spare NAND2 put into a path of a copy of the routed engine
+    make signoff         # both levels of both grades from RTL to sign-off, with every check
 
 Every layout target builds the 137.5 MHz grade in `build/`. Add
 `GRADE=150` for the 150 MHz grade, which builds in `build/grade150/` and is
@@ -212,13 +219,11 @@ grade sets the variable `CORE_GRADE`, from which the constraints take the
 core period and the bounds derived from it (`constraints/core_clock.tcl`).
 
 `make test` runs the unit benches, the sign-off command's function checks
-with coverage and mutants at both levels, the engine through global
-placement with its equivalence check and floorplan check, the early
-sign-off of both levels, and the configuration checks and early sign-off of
-both levels of the 150 MHz grade, and for ECO 1 the patched copy, its
-unit bench, the bench of both ECO levels and the configuration checks of
-the 150 MHz ECO levels. It ends with a line `N passed, M failed`. Every
-result goes into `build/`.
+with coverage and mutants for both levels of both grades, the engine
+through global placement with its spare groups, its equivalence check, the
+floorplan check and its bad cases (also those of the spare groups), and the
+early sign-off of both levels of both grades. It ends with a line
+`N passed, M failed`. Every result goes into `build/`.
 
 `bash tests/gates/sky130/run.sh` runs the testbench on the sky130 netlist
 and compares its figures with the RTL's.
