@@ -755,9 +755,14 @@ foreach inst [$block getInsts] {
     set worst_register [list $nearest [$inst getName] $root]
   }
 }
+if {$worst_register eq {}} {
+  set worst_text "no register"
+} else {
+  set worst_text "worst [format %.1f [lindex $worst_register 0]] um at [lindex $worst_register 1] on\
+    [lindex $worst_register 2]"
+}
 expect {$register_count > 0 && [llength $far_registers] == 0} \
-  "every register within $reach um of a spare flip-flop on its own clock (worst\
-  [format %.1f [lindex $worst_register 0]] um at [lindex $worst_register 1] on [lindex $worst_register 2],\
+  "every register within $reach um of a spare flip-flop on its own clock ($worst_text,\
   [counted $far_registers register registers] beyond)"
 
 # No spare pin but the flip-flops' CLK on a clock net
