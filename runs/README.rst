@@ -107,10 +107,10 @@ N35    tracker  route setup margin 0.3 ns  GDS             +0.462    0         +
 K9     tracker  N35                        sign-off slack  +0.386    0         +0.119    n/a       n/a    10,744,354
 N36    tracker  same, 150 MHz              GDS             +0.311    0         +0.13     0         0      n/a
 K10    tracker  N36                        sign-off slack  +0.310    0         +0.112    n/a       n/a    10,744,354
-R11    engine   N29                        release PASS    REL_E137
-R12    engine   N31, 150 MHz               release PASS    REL_E150
-R13    tracker  N35                        release PASS    REL_T137
-R14    tracker  N36, 150 MHz               release PASS    REL_T150
+R11    engine   N29                        release PASS    +0.531    0         +0.128    n/a       0      1,738,440
+R12    engine   N31, 150 MHz               release PASS    +0.297    0         +0.125    n/a       0      1,738,440
+R13    tracker  N35                        release PASS    +0.386    0         +0.119    n/a       0      10,744,354
+R14    tracker  N36, 150 MHz               release PASS    +0.310    0         +0.112    n/a       0      10,744,354
 =====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,

@@ -10,6 +10,7 @@ Release       Commit           Tag      Grades signed off
 1.0           a2e4e48          v1.0     137.5 MHz
 1.1           c196da1          v1.1     137.5 MHz and 150 MHz
 1.2           e2f9651          v1.2     both grades; ECO 1 engines only
+2.0           12db621          v2.0     both grades, both levels
 ============  ===============  =======  =====================================
 
 Release 1.0
@@ -296,3 +297,70 @@ check ``lock`` reads not applicable in a clone without the lock.
 
 The commit after the release commit (d21b6c4) passed the checks of every
 landing (``make test``) from another clean clone: 25 of 25 in 12 minutes.
+
+Release 2.0
+-----------
+
+Release 2.0 (commit 12db621, tag ``v2.0``) builds both levels of both
+grades anew from the RTL with the dead-layer change, with spare cell groups
+at both levels (``runs/release20.rst``).
+
+Release bars
+~~~~~~~~~~~~
+
+The four configurations first ran with ``--record`` on the kept build after
+the last change to the RTL, the testbench, the constraints and the layout
+flow (commit 76458e6), the engines side by side and then the tops: SIGNOFF
+PASS at all four. They then ran ``signoff run signoff/NAME.toml --release``
+on the same build, each in a folder of its own. Later commits change
+documents, run records and the sign-off script's summary, none of which the
+layouts read.
+
+=====  ==========  ======  =======  ==================================
+Run    Config      Layout  Checks   Verdict
+=====  ==========  ======  =======  ==================================
+R11    engine      N29     31       SIGNOFF PASS
+R12    engine150   N31     31       SIGNOFF PASS
+R13    tracker     N35     31       SIGNOFF PASS
+R14    tracker150  N36     31       SIGNOFF PASS
+=====  ==========  ======  =======  ==================================
+
+::
+
+    SIGNOFF PASS engine: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS engine150: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS tracker: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS tracker150: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's spare share (8.0% and 8.1% against 4%) is a target of the
+project's own floorplan check, listed in ``signoff/pending`` under a key
+without a colon, and sign-off does not judge it.
+
+Whole sign-off from a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran once from a clean clone of the release commit
+(12db621, tagged ``v2.0``), with an empty build folder and an empty home
+folder, in 61 minutes on 15 cores. It rebuilt both levels of both grades
+from the RTL to GDS, signed off all four configurations at SIGNOFF PASS and
+ran every own check, and ended ``NOT SIGNED OFF: 6 of 36 steps failed``:
+
+* ``floorplan_tracker`` and ``floorplan_final_tracker`` of each grade fail
+  only on the spare share (8.0% to 8.6% against 4%), which is listed in
+  ``signoff/pending``, and pass every other line.
+* ``floorplan_fails`` of each grade failed because the check stopped on
+  the bad case's DEF, which holds no register, in the per-clock reach of
+  the spare flip-flops. Commit 3660fb2 mends that, and the bad cases then
+  fail on their own lines as they must; the clean clone was not run again
+  with it.
+
+::
+
+    137.5 MHz engine: SIGNOFF PASS
+    137.5 MHz tracker: SIGNOFF PASS
+    150 MHz engine150: SIGNOFF PASS
+    150 MHz tracker150: SIGNOFF PASS
+    pending, own check: spare_share_tracker  8.0% of the 137.5 MHz top's placed cells are spare cells ...
+    pending, own check: spare_share_tracker150  8.1% of the 150 MHz top's placed cells are spare cells ...
+    NOT SIGNED OFF: 6 of 36 steps failed
+

@@ -26,7 +26,11 @@ the spare share at the top: the top's groups make 8.0% and 8.1% of its
 placed cells against the plan's 4%, because its logic lies in narrow strips
 and bands that a 150 um reach covers poorly (`signoff/pending`, and
 `runs/release20.rst`). So release 2.0 is signed off by the command at both
-levels in both grades, and one target of the plan stays open.
+levels in both grades, and one target of the plan stays open. `make
+signoff` from a clean clone of 12db621 took 61 minutes and gave SIGNOFF
+PASS at all four configurations; of its 36 steps, the four floorplan steps
+of the tops failed on the spare share alone, and the two bad-case steps on
+a fault of the check that commit 3660fb2 mends (`runs/release.rst`).
 
 ## Releases
 
@@ -38,7 +42,7 @@ always carry them.
 | 1.0 | a2e4e48 | `v1.0` | 137.5 MHz | `runs/release.rst` |
 | 1.1 | c196da1 | `v1.1` | 137.5 MHz and 150 MHz | `runs/release.rst` |
 | 1.2 | e2f9651 | `v1.2` | 137.5 MHz and 150 MHz, with ECO 1 | `runs/release.rst`, `runs/eco1.rst` |
-| 2.0 | RELEASE20_COMMIT | `v2.0` | 137.5 MHz and 150 MHz, spare cells | `runs/release.rst`, `runs/release20.rst` |
+| 2.0 | 12db621 | `v2.0` | 137.5 MHz and 150 MHz, spare cells | `runs/release.rst`, `runs/release20.rst` |
 
 What changed from 1.2 to 2.0:
 
@@ -96,7 +100,7 @@ the earlier ones.
 | Clock `clk_core` | 7.27 ns or 6.667 ns | 7.27 ns | 6.667 ns |
 | Engine timing at sign-off | setup and hold met | setup +0.531 ns, hold +0.128 ns (R11) | setup +0.297 ns, hold +0.125 ns (R12) |
 | Top timing at sign-off | setup and hold met | setup +0.386 ns, hold +0.119 ns (R13) | setup +0.310 ns, hold +0.112 ns (R14) |
-| Flat timing | both levels flat, both modes, slow and fast | FLAT137 (`make flat-timing`) | setup +0.290 ns, hold +0.112 ns (`make GRADE=150 flat-timing`) |
+| Flat timing | both levels flat, both modes, slow and fast | setup +0.305 ns, hold +0.119 ns (`make flat-timing`) | setup +0.290 ns, hold +0.112 ns (`make GRADE=150 flat-timing`) |
 | Crossing and reset bound | below one core period | 7.0 ns, met (R13) | 6.4 ns, met (R14) |
 | Block throughput | at most 4.0 cycles a candidate | 4.000, also with a dead layer (bench `test=workload`, RTL) | same RTL and cycle counts |
 | Per-layer step | at most 16 cycles | 16 (every bench run) | same |
