@@ -147,8 +147,13 @@ module track_builder
   close_once : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !close_valid || !close_pending[close_buffer]);
 
-  // Two events never run open at once
+  // Records enter in event order
+  // The close of an event reaches this builder one cycle after the first
+  // seed of the next event can load, so in that cycle both buffers are busy
+  // and only close_valid names the older one. A record must belong to the
+  // oldest event whose end word is not yet sent.
   one_open_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(offer_accept && close_pending == 2'b00 && buffer_busy[!offer_buffer]));
+    !(offer_accept && (close_pending != 2'b00 ? offer_buffer != close_first
+                       : close_valid ? offer_buffer != close_buffer : buffer_busy[!offer_buffer])));
 
 endmodule
