@@ -55,7 +55,8 @@ layout_section = awk -v from='$(layout_heading.$(2))' -v to='$(layout_next.$(2))
   'to != "" && $$0 == "\# " to {exit} from == "" || $$0 == "\# " from {on = 1} on' flow/$(1)/config.mk
 layout_inputs = $(call layout_section,$(1),$(2)); \
   for hook in $$($(call layout_section,$(1),$(2)) | grep -o '[a-z_]*\.tcl' | sort -u); do \
-    cat flow/scripts/$$hook; done
+    if [ -f flow/scripts/$$hook ]; then cat flow/scripts/$$hook; elif [ -f flow/$(1)/$$hook ]; then cat flow/$(1)/$$hook; \
+    else echo "Layout: $(1) $(2) names $$hook, which is in neither flow/scripts nor flow/$(1)" >&2; exit 1; fi; done
 
 define layout_level
 $(call layout_stamps,$(1))/%.hash: FORCE
