@@ -112,6 +112,9 @@ run_grade() {
     step gates_sky130 env GATES_BUILD="$build/gates/sky130" bash tests/gates/sky130/run.sh
   fi
 
+  # Compare the grade's netlists and routed DEFs with release 2.0's
+  step release20_build "${make[@]}" check-release20-build
+
   # Read each verdict, where a report left from an earlier run counts as none
   for level in engine tracker; do
     local config=$level$name
