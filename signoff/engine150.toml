@@ -100,3 +100,10 @@ fails = "bench:run/test=events,seed=1"
 name = "release11_pipeline_events_2"
 patch = "tests/cases/release11_step_pipeline.patch"
 fails = "bench:run/test=events,seed=2"
+
+# A track builder that takes a later event's record before the earlier event's end
+# marker sends it under that event once the track buffer is full
+[[fault]]
+name = "early_record_stalls_1"
+patch = "tests/cases/early_record.patch"
+fails = "bench:run/test=stalls,seed=1"

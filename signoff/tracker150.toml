@@ -92,3 +92,10 @@ reason = "the link domain's scan chain ends at a scan output, which carries data
 what = "unread_input"
 names = ["link0_data[22]", "link0_data[23]", "link0_data[24]", "link0_data[25]", "link0_data[26]", "link1_data[22]", "link1_data[23]", "link1_data[24]", "link1_data[25]", "link1_data[26]"]
 reason = "bits 26 to 22 of a link word are reserved in every word kind and the block ignores them"
+
+# A track builder that takes a later event's record before the earlier event's end
+# marker sends it under that event once the track buffer is full
+[[fault]]
+name = "early_record_stalls_1"
+patch = "tests/cases/early_record.patch"
+fails = "bench:run/test=stalls,seed=1"

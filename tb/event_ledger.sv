@@ -25,6 +25,7 @@ class event_ledger;
     logic [15:0] boundary;
     entry_t      entries [$];
     bit          settled;
+    bit          started;
   } commit_t;
 
   // a complete hit map waiting for its seeds
@@ -154,7 +155,7 @@ class event_ledger;
     foreach (maps[index]) maps[index].whole = 1'b0;
     foreach (expected[index]) expected[index].checked = 1'b0;
     foreach (commits[index]) begin
-      if (judging && !commits[index].settled) begin
+      if (judging && !commits[index].settled && !commits[index].started) begin
         error($sformatf("link reset with the commit for event %0d in flight", commits[index].boundary));
       end
     end
@@ -288,6 +289,7 @@ class event_ledger;
     commit_t entry;
     entry.boundary = map_number;
     entry.settled = 1'b0;
+    entry.started = 1'b0;
     foreach (staged_owner[layer, index]) begin
       if (staged_owner[layer][index] == link) begin
         entry.entries.push_back('{layer, index, staged_value[layer][index]});
@@ -296,6 +298,11 @@ class event_ledger;
     end
     note($sformatf("link %0d commits %0d constants from event %0d", link, entry.entries.size(), map_number));
     commits.push_back(entry);
+  endfunction
+
+  // Mark the last commit as under way in the block, so that a link reset leaves it whole
+  function void commit_started();
+    if (commits.size() != 0) commits[commits.size() - 1].started = 1'b1;
   endfunction
 
   // Table in force for an event
@@ -378,6 +385,31 @@ class event_ledger;
     int count = 0;
     foreach (expected[index]) count += expected[index].checked;
     return count;
+  endfunction
+
+  // Words and seeds of the events that must still come out
+  function int owed_words();
+    int words = 0;
+    foreach (expected[index]) begin
+      if (expected[index].checked) words += 3 * expected[index].records.size() + 1;
+    end
+    if (expected.size() != 0 && expected[0].checked) words -= 3 * seen.size() + frame;
+    return words;
+  endfunction
+
+  function int owed_seeds();
+    int seeds = 0;
+    foreach (expected[index]) begin
+      if (expected[index].checked) seeds += expected[index].seeds;
+    end
+    return seeds;
+  endfunction
+
+  function int head_seeds();
+    foreach (expected[index]) begin
+      if (expected[index].checked) return expected[index].seeds;
+    end
+    return 0;
   endfunction
 
   function int pending_events();

@@ -15,6 +15,7 @@ module tracker_tb;
     READY_HIGH,
     READY_TOGGLE,
     READY_BURSTS,
+    READY_STRETCHES,
     READY_LOW
   } ready_mode_e;
 
@@ -86,6 +87,8 @@ module tracker_tb;
   bit          link_stopped [2] = '{0, 0};
   int          link_accepted_words [2] = '{0, 0};
   realtime     link_end_time [2] = '{0.0, 0.0};
+  realtime     link_commit_time [2] = '{0.0, 0.0};
+  int          link_refused [2] = '{0, 0};
   bit          seed_presenting = 1'b0;
   int          seed_gap = 0;
   int          seed_gap_limit = 0;
@@ -100,6 +103,19 @@ module tracker_tb;
   longint      core_cycle = 0;
   longint      link_edges = 0;
   longint      last_output_cycle = 0;
+  int          low_cycles = 0;
+  bit          draining = 1'b0;
+  longint      drain_start = 0;
+  int          drain_limit = 0;
+  int          drain_target = 0;
+  int          drain_words = 0;
+  int          drain_seeds = 0;
+  int          drain_events = 0;
+  int          drain_gap = 0;
+  int          drain_gap_max = 0;
+  int          longest_drain = 0;
+  int          drain_count = 0;
+  int          longest_gap = 0;
   longint      record_cycles [$];
   longint      seed_cycles [$];
   bit          measure_latency = 1'b0;
@@ -140,6 +156,7 @@ module tracker_tb;
           ledger.error($sformatf("link %0d ready is %b during a reset", link, ready));
         end
       end
+      link_refused[link] = (link_presenting[link] && ready !== 1'b1) ? link_refused[link] + 1 : 0;
       if (link_presenting[link] && ready === 1'b1) begin
         item.word = (link == 0) ? link0_data : link1_data;
         link_presenting[link] = 1'b0;
@@ -148,6 +165,7 @@ module tracker_tb;
           link_done_event[link] = link_presented_event[link];
           link_end_time[link] = $realtime;
         end
+        if (item.word[31:30] == LINK_COMMIT) link_commit_time[link] = $realtime;
         ledger.link_accepted(link, item.word);
         link_gap[link] = (link_gap_limit[link] > 0) ? int'($urandom_range(0, link_gap_limit[link])) : 0;
       end
@@ -209,6 +227,7 @@ module tracker_tb;
         ledger.track_accepted(word);
       end
     end
+    watch_drain();
     case (ready_mode)
       READY_HIGH: track_ready <= 1'b1;
       READY_TOGGLE: track_ready <= 1'($urandom_range(0, 1));
@@ -219,9 +238,74 @@ module tracker_tb;
         end
         ready_burst--;
       end
+      READY_STRETCHES: begin
+        if (ready_burst == 0) begin
+          ready_burst = ($urandom_range(0, 3) == 0) ? int'($urandom_range(150, 1200)) : int'($urandom_range(1, 16));
+          track_ready <= ~track_ready;
+        end
+        ready_burst--;
+      end
       READY_LOW: track_ready <= 1'b0;
     endcase
   end
+
+  // Drain after a stall
+  task automatic watch_drain();
+    int elapsed;
+    if (track_ready !== 1'b1) begin
+      draining = 1'b0;
+      low_cycles++;
+      return;
+    end
+
+    // take the outstanding events when ready rises after a stall
+    if (low_cycles >= STALL_CYCLES && checking && ledger.outstanding() != 0) begin
+      draining = 1'b1;
+      drain_start = core_cycle;
+      drain_target = ledger.checked_events + ledger.outstanding();
+      drain_events = ledger.outstanding();
+      drain_words = ledger.owed_words();
+      drain_seeds = ledger.owed_seeds();
+      drain_limit = drain_bound(drain_words, drain_seeds, drain_events);
+      drain_gap = 0;
+      drain_gap_max = 0;
+    end
+    low_cycles = 0;
+    if (!draining) return;
+
+    // end the drain, or fail it on either bound
+    elapsed = int'(core_cycle - drain_start);
+    drain_gap = (track_valid === 1'b1) ? 0 : drain_gap + 1;
+    if (drain_gap > drain_gap_max) drain_gap_max = drain_gap;
+    if (drain_gap > longest_gap) longest_gap = drain_gap;
+    if (ledger.checked_events >= drain_target) begin
+      draining = 1'b0;
+      drain_count++;
+      if (elapsed > longest_drain) longest_drain = elapsed;
+      $display("[%0t] drain: %0d events, %0d words and %0d seeds out in %0d cycles, bound %0d, longest gap %0d",
+               $realtime, drain_events, drain_words, drain_seeds, elapsed, drain_limit, drain_gap_max);
+    end else if (elapsed > drain_limit) begin
+      fail($sformatf("drain: %0d of %0d events still out after %0d cycles, bound %0d for %0d words and %0d seeds",
+                     drain_target - ledger.checked_events, drain_events, elapsed, drain_limit, drain_words,
+                     drain_seeds));
+    end else if (ledger.outstanding() != 0 && drain_gap > drain_bound(0, ledger.head_seeds(), 1)) begin
+      fail($sformatf("drain: no track word for %0d cycles with %0d events outstanding, bound %0d", drain_gap,
+                     ledger.outstanding(), drain_bound(0, ledger.head_seeds(), 1)));
+    end
+  endtask
+
+  // Drain bounds, in clk_core cycles
+  // A word takes a cycle at the port and a candidate 4 cycles of the block. An event boundary
+  // costs up to 50 cycles: 16 between releases, 16 of held hits after a release and 18 words of
+  // its map left in the link FIFOs. The last candidate takes up to 140 cycles from seed to track.
+  localparam int STALL_CYCLES = 100;
+  localparam int CANDIDATE_CYCLES = 4;
+  localparam int BOUNDARY_CYCLES = 50;
+  localparam int LATENCY_CYCLES = 140;
+
+  function automatic int drain_bound(int words, int seeds, int events);
+    return words + CANDIDATE_CYCLES * seeds + BOUNDARY_CYCLES * events + LATENCY_CYCLES;
+  endfunction
 
   // Latency of one seed, by its index within the event. Both buffers are bypassed in an idle
   // block, so the first track word moves at edge 137 of the latency table at the latest.
@@ -276,6 +360,16 @@ module tracker_tb;
         fail($sformatf("%0d events still outstanding after %0d cycles, %0d link and %0d seed words queued",
                        ledger.outstanding(), limit, link_queue[0].size() + link_queue[1].size(), seed_queue.size()));
       end
+    end
+  endtask
+
+  // Wait until both links have refused a word for the given number of link cycles
+  task automatic wait_links_stalled(int edges);
+    longint start;
+    start = core_cycle;
+    while (link_refused[0] < edges || link_refused[1] < edges) begin
+      @(posedge clk_core);
+      if (core_cycle - start > 20000) fail("the links never stalled");
     end
   endtask
 
@@ -370,6 +464,7 @@ module tracker_tb;
     #(real'($urandom_range(5, 95)) / 100.0);
     $display("[%0t] core reset for %0.1f ns", $realtime, length);
     rst_core_n = 1'b0;
+    draining = 1'b0;
     ledger.core_reset();
     checking = 1'b1;
     #(length);
@@ -380,6 +475,7 @@ module tracker_tb;
     #(real'($urandom_range(5, 95)) / 100.0);
     $display("[%0t] link reset for %0.1f ns", $realtime, length);
     rst_link_n = 1'b0;
+    draining = 1'b0;
     ledger.link_reset();
     #(length);
     rst_link_n = 1'b1;
@@ -447,6 +543,10 @@ module tracker_tb;
     $display("[%0t] %0d events out, %0d checked with %0d records, %0d not checked; %0d maps and %0d seed groups dropped",
              $realtime, ledger.output_events, ledger.checked_events, ledger.checked_records, ledger.tolerated_events,
              ledger.dropped_maps, ledger.dropped_groups);
+    if (drain_count != 0) begin
+      $display("[%0t] drains after a stall: %0d, the longest %0d cycles, the longest gap %0d cycles", $realtime,
+               drain_count, longest_drain, longest_gap);
+    end
     $display("FIGURE step_cycles %0d", ledger.longest_interval);
     if (ledger.longest_interval > STEP_CYCLES) begin
       ledger.error($sformatf("a step interval of %0d cycles, above %0d", ledger.longest_interval, STEP_CYCLES));

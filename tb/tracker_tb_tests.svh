@@ -248,6 +248,25 @@
       wait_drained();
     end
 
+    // A core reset while the track port is held low behind a full track buffer. Words wait on
+    // every port and ready is high when the reset ends.
+    $display("[%0t] resets: a core reset during a stall", $realtime);
+    ready_mode = READY_LOW;
+    source.lane_event(12, 8, 6, 1.0, 0);
+    push_event();
+    stream_events(2);
+    wait_core(int'($urandom_range(600, 1500)));
+    fork
+      core_reset(64.0);
+      begin
+        #32.0;
+        ready_mode = READY_HIGH;
+        reload_after_core_reset(constants);
+        stream_events(2);
+      end
+    join
+    wait_drained();
+
     // events without hits right after a core reset, which complete before the hit maps are clear
     $display("[%0t] resets: empty events after a core reset", $realtime);
     fork
@@ -266,8 +285,9 @@
   // Configuration runs against events in flight, resets and both links, with a dead layer in each
   // drawn table, then the dead-layer cases
   task automatic test_config(constant_table constants);
-    constant_table second, third, fourth, mixed;
+    constant_table second, third, fourth, fifth, mixed;
     int link, first;
+    real delay;
     int cut_link [LAYERS][5];
     start_run(constants);
     stream_lanes(2);
@@ -350,12 +370,46 @@
     stream_lanes(3);
     wait_drained();
 
+    // A link reset early in a commit's walk over the table. Writes that have started finish, so
+    // every constant of the run applies, also those that the walk reaches after the reset.
+    // The walk starts about 3.5 core cycles after the link cycle in which the commit word moves,
+    // and the reset falls 3 to 4.5 cycles into the walk, before it reaches layer 2.
+    for (int round = 0; round < 4; round++) begin
+      link = round % 2;
+      delay = link_period + (6.5 + 0.5 * round) * core_period;
+      wait_drained();
+      wait_core(60);
+
+      // change every live constant
+      fifth = new();
+      source.draw_table(fifth);
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        for (int index = 0; index < 5; index++) begin
+          if (fifth.value[layer][index] != 16'd0
+              && fifth.value[layer][index] == source.constants.value[layer][index]) begin
+            fifth.write(layer, index, fifth.value[layer][index] + 16'd1);
+          end
+        end
+      end
+      $display("[%0t] config: a link reset %0.1f ns after a commit on link %0d", $realtime, delay, link);
+      push_table(link, fifth, 0, LAYERS - 1);
+      @(link_commit_time[link]);
+      #(delay);
+      ledger.commit_started();
+      link_reset(64.0);
+      source.constants = fifth.copy();
+      push_realign_events(2);
+      stream_lanes(3);
+      wait_drained();
+    end
+
     dead_cases(constants);
     finish_run(46, 220);
   endtask
 
   // Back-pressure at the track port and gaps on every input
   task automatic test_stalls(constant_table constants);
+    int stall_lengths [2] = '{300, 3000};
     start_run(constants);
     link_gap_limit = '{3, 6};
     seed_gap_limit = 5;
@@ -375,24 +429,79 @@
     end
     wait_drained();
 
-    // The track port held low until the track buffer is full and the engines hold their records.
-    // One event is sent, because an engine that then loads the next event's seeds breaks its
-    // assertion one_open_event.
-    $display("[%0t] stalls: the track port held low", $realtime);
-    ready_mode = READY_LOW;
+    // Two events of 48 seeds behind the track port held low, so that the track buffer fills while
+    // the engines hold records of both events
     link_gap_limit = '{0, 0};
     seed_gap_limit = 0;
-    source.lane_event(24, 4, 6, 1.0, 0);
+    foreach (stall_lengths[index]) begin
+      $display("[%0t] stalls: the track port held low for %0d cycles over two events", $realtime,
+               stall_lengths[index]);
+      ready_mode = READY_LOW;
+      repeat (2) begin
+        source.lane_event(12, 4, 6, 1.0, 0);
+        push_event();
+      end
+      wait_core(stall_lengths[index]);
+      ready_mode = READY_HIGH;
+      wait_drained();
+    end
+
+    // Small events queued behind an event that fills the track buffer. An engine that takes a
+    // later event's record before the end marker of the full one sends it under the wrong event.
+    for (int round = 0; round < 12; round++) begin
+      $display("[%0t] stalls: small events behind a full track buffer, round %0d", $realtime, round);
+      ready_mode = READY_LOW;
+      source.lane_event(12, 8, 6, 1.0, 0);
+      push_event();
+      repeat (2) begin
+        source.lane_event(1 + 2 * int'($urandom_range(0, 2)), 4, 6, 1.0, 0);
+        push_event();
+      end
+      source.lane_event(4, 4, 6, 1.0, 0);
+      push_event();
+      wait_core(1500 + 200 * round);
+      ready_mode = READY_HIGH;
+      wait_drained();
+    end
+
+    // The track port held low until both map buffers are in use and the links stall
+    $display("[%0t] stalls: the track port held low until the links stall", $realtime);
+    ready_mode = READY_LOW;
+    source.lane_event(12, 8, 6, 1.0, 0);
     push_event();
-    wait_core(3000);
+    repeat (4) begin
+      source.lane_event(6, 2, 6, 1.0, 4);
+      push_event();
+    end
+    wait_links_stalled(64);
     ready_mode = READY_HIGH;
     wait_drained();
+
+    // Long and short stretches of ready over events of no seed to 64 seeds, some with fewer seeds
+    // than engines
+    $display("[%0t] stalls: random stretches of ready over events of 0 to 64 seeds", $realtime);
+    ready_mode = READY_STRETCHES;
+    for (int index = 0; index < 40; index++) begin
+      case ($urandom_range(0, 4))
+        0: source.lane_event(0, 0, 6, 1.0, int'($urandom_range(0, 10)));
+        1: source.lane_event(int'($urandom_range(1, 3)), 1, 6, 1.0, 2);
+        2: source.lane_event(int'($urandom_range(2, 8)), 2, 6, 0.8, 4);
+        3: source.lane_event(int'($urandom_range(8, 16)), 4, 6, 0.9, 0);
+        default: begin
+          source.random_event(int'($urandom_range(1, 8)), int'($urandom_range(0, 40)), int'($urandom_range(0, 10)));
+        end
+      endcase
+      push_event();
+    end
+    wait_drained();
+    ready_mode = READY_HIGH;
     finish_run(31, 400);
   endtask
 
   // Event numbers against resets, jumps and uneven engines, with a dead layer
   task automatic test_events(constant_table constants);
     logic [15:0] base;
+    int dropped;
     event_source::track_t track;
     event_source::track_t old_tracks [$];
 
@@ -439,6 +548,29 @@
     stream_events(2);
     wait_drained();
     if (ledger.dropped_maps < 2) ledger.error($sformatf("only %0d maps dropped", ledger.dropped_maps));
+
+    // Maps dropped while the track port is held low behind an event that fills the track buffer.
+    // The merge meets the dropped maps behind that event's end word.
+    $display("[%0t] events: maps dropped during a stall", $realtime);
+    dropped = ledger.dropped_maps;
+    ready_mode = READY_LOW;
+    base = source.number;
+    source.lane_event(12, 8, 6, 1.0, 0);
+    source.seed_words[source.seed_words.size() - 1][15:0] = base + 16'd2;
+    push_event();
+    for (int index = 1; index < 3; index++) begin
+      source.lane_event(3, 1, 6, 1.0, 0);
+      source.seed_words.delete();
+      push_event();
+    end
+    source.lane_event(4, 4, 6, 1.0, 0);
+    push_event();
+    wait_core(1500);
+    ready_mode = READY_HIGH;
+    wait_drained();
+    if (ledger.dropped_maps < dropped + 2) begin
+      ledger.error($sformatf("only %0d maps dropped during the stall", ledger.dropped_maps - dropped));
+    end
 
     // links that resume on different events after a core reset
     $display("[%0t] events: links a whole event apart at a core reset", $realtime);
@@ -507,6 +639,27 @@
       source.lane_event(8, 1, 4, 1.0, 0);
       push_event();
       stream_events(2);
+      wait_drained();
+    end
+
+    // An event with no seed in one engine and full contexts in the others. The first event's
+    // seeds reach the engines in turn, and only those of the chosen engine run all eight layers.
+    // The next event's 30 seeds then find free contexts in the other engines alone.
+    for (int engine = 0; engine < 4; engine++) begin
+      $display("[%0t] events: no seed in engine %0d beside full engines", $realtime, engine);
+      source.start_event();
+      for (int index = 0; index < 10; index++) begin
+        track = source.make_track(1500 + index * 3000, int'($urandom_range(0, 40)) - 20);
+        source.add_track(track, 4);
+      end
+      for (int index = 0; index < 40; index++) begin
+        if (index % 4 == engine) source.add_seeds_near(source.tracks[index / 4], 1, 1'b1);
+        else source.add_seed(1500 + (index % 10) * 3000 + 1400, 0);
+      end
+      source.finish_event();
+      push_event();
+      source.lane_event(5, 6, 4, 1.0, 0);
+      push_event();
       wait_drained();
     end
 
