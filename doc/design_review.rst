@@ -30,7 +30,11 @@ slack, the second pass after the clock tree, the tie nets, scan, reset and
 the share of spare cells. In the engine every register lies within 134 um of
 a spare flip-flop on the ungated ``clk_core`` that the tree balanced, every
 spare input is on its group's tie net, every spare output is open, and no
-group comes within 30 um of a macro.
+group comes within 30 um of a macro. Rows T1 to T5 come from a review of the
+plan that answered a suspected fault in the track order under long stalls
+after release 2.0. The runs showed the order kept and the assertion wrong, so
+release 2.0.1 corrects the assertion, and rows T2 to T5, which concern a
+metal-only change of the logic, did not apply.
 
 Bench runs are named by their plusargs (``test=workload`` and so on). They
 are listed in ``design.json`` and described in the testbench notes (*Track
@@ -495,3 +499,49 @@ follower testbench*).
        low.
      - The equivalence check of the changed netlist against its RTL
        (sign-off's rtl check).
+   * - T1
+     - serious
+     - In the cycle after event n+1's first seed loads and before event n's
+       close reaches the track builder, an accepted record of event n fails
+       ``one_open_event`` with the order kept, so a metal change could mend
+       nothing.
+     - The failing case ran first with the assertion reporting and the
+       order checked at the port and in each engine. The order held, and the
+       close was in the engine's pin register in every flagged cycle. The
+       assertion now names the oldest event by ``close_first``, or by
+       ``close_valid`` in that cycle, and a record of any other event fails.
+     - Run record *Track order under long stalls*. ``test=stalls``, seeds 1
+       and 2: two events of 48 seeds behind the port held low for 300 and
+       3000 cycles, and small events behind a full track buffer, with the
+       fault ``early_record_stalls_1`` in all four sign-off configurations
+       (run record *Bench of release 2.0.1*).
+   * - T2
+     - serious
+     - With the fix in one level, the other level's routed database equals
+       its start, and the sign-off command stops a frozen check whose final
+       layout equals its start, so that level could never pass.
+     - Not applied: release 2.0.1 changes no layout.
+     - ``make check-release20-build`` holds every netlist and routed DEF of
+       both levels and grades to release 2.0's.
+   * - T3
+     - serious
+     - The floorplan check fails on the first used spare (tied inputs, open
+       outputs). A used spare flip-flop left off the chains breaks full scan,
+       and a new scan link needs hold margin without a delay cell.
+     - Not applied: no spare cell is used.
+     - The floorplan check still holds every spare group to the tie and
+       open-output rules.
+   * - T4
+     - minor
+     - A kind that a group holds once can lie about 40 um beyond the 150 um
+       reach measured to the group's nearest cell, outside the delay table.
+     - Not applied: no spare cell is used. The reach is still measured to
+       the group's nearest cell, and the specification's section Spare cells
+       says so.
+     - None.
+   * - T5
+     - minor
+     - A new wire that taps an existing driver slows every path through it
+       by up to about 0.4 ns, which a check of the spare's own branch misses.
+     - Not applied: no wire is added.
+     - None.

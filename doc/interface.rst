@@ -148,6 +148,13 @@ Seeds against free contexts in four engines         the engine with the most fre
 Four engines against the merge                      records move whole; the order of records within an event
                                                     is free; an event's records all precede its end word, and
                                                     that end word precedes every record of a later event
+An event's close against the next event's first      the seed can load one cycle before the close reaches
+seed in one engine                                  the track builder; the records keep their event order
+The track port held low against events behind it    records and end words wait in the engines, the merge
+                                                    and the track buffer in that order; once ready is high
+                                                    again, every outstanding event ends within the drain
+                                                    bound of the *Track follower specification*, section
+                                                    Verification figures
 Seeds and hit map of different event numbers        the older is dropped; a dropped map gives no output
 Window read against the write bus on one address    cannot occur: a buffer is written only after it is
                                                     released; the bank wrapper asserts it

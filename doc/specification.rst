@@ -393,8 +393,8 @@ package, over eight seeds in each of two simulators (run record *Hit
 budget*, section Context count):
 
 ==========  ==================================  ===============  ============================
-Contexts    ``candidate_interval_cycles``       ``step_cycles``  Runs with ``one_open_event``
-                                                                 failed
+Contexts    ``candidate_interval_cycles``       ``step_cycles``  Runs in which release 2.0's
+                                                                 ``one_open_event`` failed
 ==========  ==================================  ===============  ============================
 8           4.388 to 4.436                      16               16 of 16
 9           4.000 to 4.193 (4.000 in 1 of 16)   16               13 of 16
@@ -403,9 +403,13 @@ Contexts    ``candidate_interval_cycles``       ``step_cycles``  Runs with ``one
 
 ``CONTEXTS`` is set to 10, the smallest count at which the sustained workload
 held 4 cycles a candidate in every run, and which costs a turn of one slot
-only after a burst of prunes. Below 10 the track builder also takes records
-while the engine holds candidates of both map buffers and no close is
-pending, which its assertion ``one_open_event`` forbids.
+only after a burst of prunes. Release 2.0's form of the track builder's
+assertion ``one_open_event`` also failed below 10 contexts. Each failure was
+a record of the older event accepted in the cycle in which that event's close
+is still in the engine's pin register and the next event's first seed has
+already loaded, with the order at the port kept (run record *Track order
+under long stalls*). The corrected assertion's condition, evaluated in
+those runs, held in every cycle.
 
 Seed to track latency
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1035,6 +1039,29 @@ Figure                              Measured                                    
 ``seed_to_track_cycles``            latency run only, seed in to first track word        140
 ==================================  ===================================================  =======
 
+After the track port has been held low for 100 cycles or more, the events
+outstanding when ready rises (map and seeds in, end word not yet out) must all
+end within
+
+.. math::
+
+   D = W + 4S + 50E + 140
+
+cycles while ready stays high, where W is the words that they still owe (3 a
+record and 1 end word an event), S their seeds and E their number. A word
+takes one cycle at the port, and a candidate 4 cycles of the block (section
+Throughput). The last candidate takes at most 140 cycles from seed to track
+word. Each event can wait up to 50 cycles at its start: 16 between two
+releases, 16 after a release in which no hit is written (section Clearing),
+and 18 for the words of its map still in the two link FIFOs, which hold 8
+words behind a pin register each. Meanwhile the port must not idle for
+longer than 4S + 190 cycles, with S the seeds of the oldest outstanding
+event. The block holds at most 416 words when the port opens: 256 in the
+track buffer, 8 in each of the four merge buffers and 32 in each engine (a
+record of 3 words in each of its 10 contexts and 2 in the builder). After a
+long stall they leave at one word a cycle, so the bound is loose, and it is
+argued from these figures, not proved.
+
 RTL freeze
 ----------
 
@@ -1044,6 +1071,16 @@ release 1.1's with the dead-layer tests and the cases that the mutant draws
 called for (the testbench notes). Both grades and both levels are built
 from them. A later change of function is made in metal only, through the
 spare cells, where the slack allows it.
+
+Release 2.0.1 changes the track builder's assertion ``one_open_event`` and
+nothing else in the RTL. Release 2.0's form failed under long stalls in the
+one cycle in which an event's close is still in the engine's pin register,
+while the order of records at the port was kept (run record *Track order
+under long stalls*). Assertions are not synthesized, so every netlist of both
+levels and grades, the sky130 netlist and every routed DEF equal release
+2.0's, which ``make check-release20-build`` checks against the hashes of a
+clean build of release 2.0. The layouts and their sign-off stand, and the
+testbench gains the stall cases of the testbench notes.
 
 Releases 1.0 and 1.1 were built from the RTL and testbench frozen at commit
 adfc11f, on which both levels signed off (engine run S5, top run U5) with
