@@ -698,6 +698,7 @@
     int slope;
     int xp, boundary, distance, difference, hit_layer, tie_layer, bank, beyond, near_case, cut_layer, variance, sum, reach;
     int chi2 [$], x_seeds [$], t_seeds [$], pair_first, pair_second;
+    int low_sums [10] = '{1, 2, 3, 4, 5, 6, 7, 64, 96, 127};
     logic [31:0] seed;
     track_record_t record;
     start_run(constants);
@@ -1041,6 +1042,32 @@
         source.add_track(track, 6, 8'h02);
         source.add_hit(int'($urandom_range(0, 1)), 1, track.position[1]
                        + (($urandom_range(0, 1) == 0) ? -1 : 1) * source.random_range(reach - 20, reach));
+        source.add_seeds_near(track, 1, 1'b1);
+      end
+      source.finish_event();
+      push_event();
+    end
+    wait_drained();
+
+    // s_sum at layer 1 in the leading-one positions that the rest of the bench leaves out: 1 to 7
+    // and 64 to 127. A resolution of 0 at layer 0 leaves c00p at layer 1 near 0, so the resolution
+    // of layer 1 alone sets s_sum.
+    $display("[%0t] edges: s_sum from 1 to 127 at layer 1", $realtime);
+    wide_table.write(0, CONST_RESOLUTION, 16'd0);
+    load_table(wide_table);
+    variance = layer1_variance(wide_table);
+    foreach (low_sums[index]) begin
+      sum = (low_sums[index] > variance) ? low_sums[index] : variance + 1;
+      reach = int'(9.6 * $sqrt(real'(sum))) + 1;
+      push_link_word(index % 2, source.config_word(1, CONST_RESOLUTION, 16'(sum - variance - 1)));
+      push_link_word(index % 2, source.commit_word());
+      source.constants.write(1, CONST_RESOLUTION, 16'(sum - variance - 1));
+      source.start_event();
+      for (int lane = 0; lane < 8; lane++) begin
+        track = source.make_track(1500 + lane * 3700 + source.random_range(0, 400), int'($urandom_range(0, 20)) - 10);
+        source.add_track(track, 1, 8'h02);
+        source.add_hit(int'($urandom_range(0, 1)), 1, track.position[1]
+                       + (($urandom_range(0, 1) == 0) ? -1 : 1) * source.random_range(reach / 2, reach));
         source.add_seeds_near(track, 1, 1'b1);
       end
       source.finish_event();
