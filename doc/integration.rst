@@ -70,6 +70,13 @@ Scan chains              stitched again, so the lengths change (section Scan)
 The function at the ports is release 1.2's, with the meaning of a window of
 0 described in the interface's section on dead layers.
 
+Release 2.0.1 changes only an assertion of the RTL and the testbench, so
+every view is release 2.0's: the netlists and routed DEFs of both levels and
+grades equal release 2.0's (``make check-release20-build``). The interface
+now states the order of a close against the next event's first seed and the
+drain after the track port has been held low, which release 2.0's logic
+already had.
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -210,16 +210,45 @@ caught ``early_record_stalls_1`` on the assertion:
    caught by bench:run/test=stalls,seed=1: %Error: track_builder.sv:154: Assertion failed in
    tracker_tb.dut.u_engine2.u_track_builder.one_open_event: 'assert' failed.
 
+Mutant draws
+------------
+
+Each draw ran at both levels with ``--only
+lock,design,bench,coverage,mutants --seed N``. The first engine draws ran on
+the bench above. Engine draw 2 then missed the bar of 26 of 30 with 25, on a
+new survivor: mutant 6 inverts a constant bit of the leading-one encoder of
+``reciprocal_seed`` (``if (variance_sum[position])``). A scratch copy of the
+encoder that flipped bit 0 of ``leading_one`` or of ``shift`` at one position
+at a time showed that no run reached s_sum from 4 to 7 or from 64 to 127,
+while every other position from 1 to 16 was caught. The flip at position 0
+(an s_sum of 0 or 1, the encoder's default) survives every run, also the new
+one; whether any run reaches an s_sum of 1 was not checked. The edges run gained s_sum from 1 to 127 at layer 1 (commit 754b513),
+on which the mutant bench that sign-off left fails with mutant 6
+(``BENCH FAIL: 4 errors``) and passes without a mutant. All six draws then
+ran on the committed bench:
+
+===========  ====================  ====================  ====================
+Draw         Release 2.0           First run, 2.0.1      Final bench, 2.0.1
+===========  ====================  ====================  ====================
+engine, 1    30 of 30, 17 of 20    30 of 30, 17 of 20    30 of 30, 17 of 20
+engine, 2    26 of 30, 19 of 20    25 of 30, 19 of 20    26 of 30, 19 of 20
+engine, 3    29 of 30, 19 of 20    29 of 30, 19 of 20    29 of 30, 19 of 20
+top, 1       29 of 30, 16 of 20    29 of 30, 16 of 20    29 of 30, 16 of 20
+top, 2       27 of 30, 17 of 20    28 of 30, 18 of 20    28 of 30, 18 of 20
+top, 3       28 of 30, 17 of 20    29 of 30, 17 of 20    29 of 30, 17 of 20
+===========  ====================  ====================  ====================
+
+The bars are 26 of 30 and 14 of 20. Coverage stayed at 100% of lines at both
+levels, and at 99.34% (engine) and 99.44% (top) of branches. The first top
+draws ran on the bench before the s_sum case. The survivors left are those
+of release 2.0's record (*Bench of release 2.0*, section Survivors), less
+the two that this bench kills.
+
 Not run or not checked
 ----------------------
 
-* No mutant draw was run again, so the bars of 26 of 30 and 14 of 20 were not
-  measured on this bench. The two survivors were checked by hand only, as
-  above, and coverage was not run.
 * The faults of ``signoff/engine150.toml`` and ``signoff/tracker150.toml``
-  were not run. Their new entry names the same run as the two configurations
-  whose faults were run.
-* Gate-level simulation, the sky130 gate run and the rest of sign-off were not
-  run.
+  ran only in their release runs.
 * The drain bound is argued from the figures of the specification and was
-  not proved. The specification does not yet state it.
+  not proved.
+* The sky130 gate run and the four-state run ran in ``make signoff`` only.
