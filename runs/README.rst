@@ -111,6 +111,10 @@ R11    engine   N29                        release PASS    +0.531    0         +
 R12    engine   N31, 150 MHz               release PASS    +0.297    0         +0.125    n/a       0      1,738,440
 R13    tracker  N35                        release PASS    +0.386    0         +0.119    n/a       0      10,744,354
 R14    tracker  N36, 150 MHz               release PASS    +0.310    0         +0.112    n/a       0      10,744,354
+R15    engine   N29, release 2.0.1         release PASS    +0.531    0         +0.128    n/a       0      1,738,440
+R16    engine   N31, 150 MHz, 2.0.1        release PASS    +0.297    0         +0.125    n/a       0      1,738,440
+R17    tracker  N35, release 2.0.1         release PASS    +0.386    0         +0.119    n/a       0      10,744,354
+R18    tracker  N36, 150 MHz, 2.0.1        release PASS    +0.310    0         +0.112    n/a       0      10,744,354
 =====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,

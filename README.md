@@ -32,6 +32,15 @@ PASS at all four configurations; of its 36 steps, the four floorplan steps
 of the tops failed on the spare share alone, and the two bad-case steps on
 a fault of the check that commit 3660fb2 mends (`runs/release.rst`).
 
+Release 2.0.1 corrects the track builder's assertion `one_open_event`,
+which failed under long stalls of the track port although the order of
+records at the port was kept (`runs/track_order.rst`), and extends the
+testbench with the stall cases of release 2.0's open item. Only the
+assertion changed in the RTL, so every netlist and routed DEF of both
+levels and grades equals release 2.0's (`make check-release20-build`), and
+release 2.0's layouts and figures stand. The four configurations pass the
+release bars again on them (runs R15 to R18).
+
 ## Releases
 
 Releases are named by commit. The tags are given too, but a clone does not
@@ -43,6 +52,7 @@ always carry them.
 | 1.1 | c196da1 | `v1.1` | 137.5 MHz and 150 MHz | `runs/release.rst` |
 | 1.2 | e2f9651 | `v1.2` | 137.5 MHz and 150 MHz, with ECO 1 | `runs/release.rst`, `runs/eco1.rst` |
 | 2.0 | 12db621 | `v2.0` | 137.5 MHz and 150 MHz, spare cells | `runs/release.rst`, `runs/release20.rst` |
+| 2.0.1 | the tagged commit | `v2.0.1` | 137.5 MHz and 150 MHz, the same layouts as 2.0 | `runs/release.rst`, `runs/track_order.rst`, `runs/bench201.rst` |
 
 What changed from 1.2 to 2.0:
 
@@ -69,6 +79,25 @@ What changed from 1.2 to 2.0:
 * The views that change are listed in the integration notes (LEF pins
   unchanged, Liberty, chain lengths, spare lists).
 
+What changed from 2.0 to 2.0.1:
+
+* A trace of the failing stall case showed that an event's close reaches
+  an engine's track builder one cycle after the next event's first seed
+  loads. In that cycle both map buffers are busy and no close is pending,
+  and the old assertion failed on a record of the older event, which is in
+  order. The assertion now states the order itself, and the sweep of 8 and
+  9 contexts showed the same cycle in every one of its flags.
+* The stalls runs hold the port low for 300 and 3000 cycles over two events
+  of 48 seeds again, and the bench adds small events behind a full track
+  buffer, the links stalled behind a held port, random ready stretches over
+  events of 0 to 64 seeds, a core reset during a stall, a link reset inside
+  a commit, maps dropped during a stall, an idle engine beside full ones,
+  s_sum from 1 to 127, and a drain bound after every stall (specification,
+  section Verification figures). A builder that takes a later event's
+  record early is a fault of all four configurations (`runs/bench201.rst`).
+* `make check-release20-build` compares the netlists and routed DEFs with
+  hashes of a clean build of 12db621, and `make signoff` runs it.
+
 ### Building earlier releases
 
 Build an earlier release in a clone of its own, checked out at its commit,
@@ -86,14 +115,17 @@ release 1.1, which `make finish-engine`, `make views-engine
 ENGINE_VIEW_STAGE=6_final` and `make finish-tracker
 ENGINE_VIEW_STAGE=6_final` build first, and `signoff/engine_eco1.toml` and
 the three other ECO configurations sign it off. Sign-off's `lock` check
-compares a clone with the lock folder beside it, which holds release 2.0's
-RTL, so build an earlier release in a folder that has no lock beside it.
+compares a clone with the lock folder beside it, which holds only the
+current limits, while the locks of releases 1.0 to 2.0 held their RTL too,
+so build an earlier release in a folder that has no lock beside it.
 
 ## Targets and results
 
 Each figure names its run (`runs/README.rst`). The RTL is that of release
 2.0 in every 2.0 run, and that of adfc11f (with the ECO patch in 1.2) in
-the earlier ones.
+the earlier ones. The layouts of release 2.0.1 are release 2.0's, and its
+release runs R15 to R18 gave the same timing and drop figures as R11 to
+R14, and power within 0.1%.
 
 | Target | Specification | 137.5 MHz grade | 150 MHz grade |
 |---|---|---|---|
@@ -116,7 +148,7 @@ the earlier ones.
 | Static IR drop | 2.5% a rail: 1.5% engine, 1.0% top | 0.077% engine, 0.089% top (R11, R13) | 0.063% engine, 0.114% top (R12, R14) |
 | Power on the workload | | 32.6 mW engine, 172.1 mW top with its engines (R11, R13) | 35.5 mW engine, 186.0 mW top (R12, R14) |
 | sky130 netlist | passes the same testbench | 12 of 12 runs, same figures, 75,545 cells (`tests/gates/sky130`) | one RTL for both grades |
-| Sign-off | SIGNOFF PASS at both levels | engine PASS, top PASS, both at the release bars (R11, R13) | engine PASS, top PASS, both at the release bars (R12, R14) |
+| Sign-off | SIGNOFF PASS at both levels | engine PASS, top PASS, both at the release bars (R11, R13; 2.0.1: R15, R17) | engine PASS, top PASS, both at the release bars (R12, R14; 2.0.1: R16, R18) |
 
 The comparison of each level and grade with release 1.2 (timing, cells,
 utilization, power, drop, hold cells, wire length and routing) is in
@@ -130,15 +162,17 @@ What is closed and what is open:
   and chains held by the floorplan check (seen to fail on a removed group
   and on a floating input); the 150 MHz top's smallest margin, +0.115 ns in
   1.2, is now +0.310 ns.
-* Open in 2.0: the top's spare share (8.0% and 8.1% against 4%, rows of
-  `signoff/pending`, three attempts in `runs/release20.rst`). The track
-  builder's assertion `one_open_event` fails when the track port is held
-  low for 300 cycles or more with two events of 48 seeds queued in an
-  engine. Release 1.1's RTL fails the same way, the RTL is locked for the
-  release, and the bench's stall case sends one event (`runs/bench20.rst`).
-  Two mutant survivors of the top have no test yet, and a bound of five
-  waiting contexts is argued, not proved (`runs/bench20.rst`). A spare gate
-  at the reach needs 0.7 to 1.3 ns of slack, so paths below that, the
+* Closed in 2.0.1: the failing assertion under long stalls, which was the
+  assertion's fault and not the logic's (`runs/track_order.rst`); the
+  stall runs with two events queued; tests for the two top mutant
+  survivors that release 2.0 left (top draw 2, 106, and top draw 3, 0) and
+  for a new survivor of engine draw 2 (`runs/bench201.rst`).
+* Open: the top's spare share (8.0% and 8.1% against 4%, rows of
+  `signoff/pending`, three attempts in `runs/release20.rst`). A bound of
+  five waiting contexts is argued, not proved (`runs/bench20.rst`), and so
+  is the drain bound after a stall, which lies about 2.5 times above the
+  longest drain measured. A spare gate at the reach needs 0.7 to 1.3 ns of
+  slack, so paths below that, the
   150 MHz engine's step recursion and the top's paths across the die among
   them, cannot take a spare (specification, section Spare cells). The
   spares add about 5% of power, because their flip-flops are clocked every
@@ -214,6 +248,7 @@ their versions and the step that each one runs.
     make check-spares-fails  # the floorplan check on a removed group and a floating spare input
     make spare-delay     # the delay tables of a spare gate at the reach
     make spare-timing    # a spare NAND2 put into a path of a copy of the routed engine
+    make check-release20-build  # netlists and routed DEFs against release 2.0's (also GRADE=150)
     make signoff         # both levels of both grades from RTL to sign-off, with every check
 
 Every layout target builds the 137.5 MHz grade in `build/`. Add
