@@ -34,21 +34,24 @@ missing and extra, and a record that leaves twice is extra.
 Results
 -------
 
-=====================================  ========  =====  ========  ==========  ============  ===========
-Run                                    Records   End    Flagged   Misordered  Drained after  Verdict
-                                                 words  by the    at the      the port went
-                                                        assertion engine      high (cycles)
-=====================================  ========  =====  ========  ==========  ============  ===========
-stalls, seed 1, 300 cycles             764       140    1         0           342           BENCH PASS
-stalls, seed 1, 3000 cycles            764       140    1         0           291           BENCH PASS
-stalls, seed 2, 300 cycles             803       140    1         0           354           BENCH PASS
-stalls, seed 2, 3000 cycles            803       140    1         0           291           BENCH PASS
-stalls at 6.667 ns, seeds 1 and 2,     787, 811  140    1 each    0           291 to 366    BENCH PASS
-300 and 3000 cycles
-two events, spread and into each       963       92     0         0           291 to 780    BENCH PASS
-engine, seed 1
-the same, seed 2                       961       92     1         0           291 to 769    BENCH PASS
-=====================================  ========  =====  ========  ==========  ============  ===========
+=================================  ========  =====  =========  ==========  =============  ==========
+Run                                Records   End    Flagged    Misordered  Drain after    Verdict
+                                             words  by the     in an       the port went
+                                                    assertion  engine      high (cycles)
+=================================  ========  =====  =========  ==========  =============  ==========
+stalls, seed 1, 300 cycles         764       140    1          0           342            BENCH PASS
+stalls, seed 1, 3000 cycles        764       140    1          0           291            BENCH PASS
+stalls, seed 2, 300 cycles         803       140    1          0           354            BENCH PASS
+stalls, seed 2, 3000 cycles        803       140    1          0           291            BENCH PASS
+stalls at 6.667 ns, seed 1, both   787       140    1 each     0           291, 352       BENCH PASS
+stalls at 6.667 ns, seed 2, both   811       140    1 each     0           291, 366       BENCH PASS
+two events, seed 1                 963       92     0          0           291 to 780     BENCH PASS
+two events, seed 2                 961       92     1          0           291 to 769     BENCH PASS
+=================================  ========  =====  =========  ==========  =============  ==========
+
+The two-event runs hold the port low for 300 and 3000 cycles, once with
+the seeds spread over all engines and once with 48 good seeds into each
+engine in turn.
 
 Every record came out once, under its own event, and every event closed
 with its end word. The longest drains, 746 to 780 cycles, follow two events
