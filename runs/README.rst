@@ -12,110 +12,110 @@ to placement and the built tree after it. Hold is the worst hold slack at the
 stage reached. Overflow is that of global routing, DRC the router's count
 after detailed routing. Area is the flow's design area, macros included.
 
-=====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
-Run    Level    Netlist                    Stage reached   WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)
-=====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
-P1     engine   trial A                    placement       -0.750    -2,221    n/a       n/a       n/a    n/a
-P2     engine   trial A                    placement       -0.109    -0.155    n/a       n/a       n/a    n/a
-P3     engine   trial A                    route           +0.575    0         +0.100    0         0      n/a
-P4     engine   trial B (313314d)          placement       +0.165    0         n/a       n/a       n/a    n/a
-P5     engine   11f15b4                    placement       -0.527    -6.373    n/a       n/a       n/a    n/a
-P6     engine   11f15b4                    placement       +0.493    0         n/a       n/a       n/a    861,210
-P7     engine   11f15b4                    route           +0.532    0         +0.100    0         0      n/a
-P8     engine   11f15b4                    placement       +0.556    0         n/a       n/a       n/a    n/a
-P9     engine   cf18fe7                    GDS             +0.64     0         +0.04     1         0      884,774
-P10    engine   cf18fe7 (flow f927bac)     GDS             +0.64     0         +0.05     0         0      n/a
-S1     engine   P9                         sign-off        +0.581    0         +0.008    n/a       0      n/a
-S2     engine   P10                        sign-off        +0.596    0         +0.012    n/a       0      n/a
-S3     engine   P10                        sign-off PASS   +0.596    0         +0.012    n/a       0      n/a
-S5     engine   P10                        sign-off PASS   +0.596    0         +0.012    n/a       0      n/a
-T1     tracker  trial (313314d)            placement       -12.649   -3,695    n/a       n/a       n/a    n/a
-T2     tracker  trial (313314d)            placement       -16.047   -7,273    n/a       n/a       n/a    n/a
-T3     tracker  trial (313314d)            placement       -8.617    -3,198    n/a       n/a       n/a    n/a
-T4     tracker  11f15b4                    placement       -1.934    -350.6    n/a       n/a       n/a    n/a
-T5     tracker  11f15b4                    placement       +0.243    0         n/a       n/a       n/a    n/a
-T6     tracker  11f15b4                    clock tree      +0.060    n/a       n/a       2.6%      n/a    n/a
-T7     tracker  11f15b4                    clock tree      -0.936    n/a       n/a       5.1%      n/a    n/a
-T8     tracker  11f15b4                    route           -2.144    n/a       n/a       0         0      n/a
-T9     tracker  55bbdf5                    placement       +0.336    0         -0.191    n/a       n/a    7,578,571
-T10    tracker  55bbdf5                    clock tree      -0.005    -0.005    +0.100    n/a       n/a    n/a
-T11    tracker  55bbdf5                    route           +0.41     0         -0.10     0         0      n/a
-T12    tracker  55bbdf5                    GDS             +0.12     0         +0.11     0         0      7,649,588
-U1     tracker  T12                        sign-off        -0.041    -0.555    -0.180    n/a       0      n/a
-T13    tracker  adfc11f                    GDS             +0.33     0         +0.14     1         0      7,645,978
-U2     tracker  T13                        sign-off        n/a       n/a       -0.429    n/a       n/a    n/a
-T14    tracker  adfc11f (flow 68a1beb)     GDS             +0.36     0         +0.09     4         0      7,658,724
-U3     tracker  T14                        sign-off        +0.238    0         -0.151    n/a       0      n/a
-T15    tracker  adfc11f (flow 8abbf00)     GDS             +0.63     0         +0.15     2         0      7,656,545
-U4     tracker  T15                        sign-off        +0.559    0         -0.188    n/a       0      n/a
-T16    tracker  adfc11f (flow draft)       GDS             -0.22     -6.85     n/a       n/a       n/a    7,665,239
-T17    tracker  adfc11f (flow draft)       GDS             +0.07     0         n/a       n/a       n/a    n/a
-T18    tracker  adfc11f (flow draft)       GDS             +0.74     0         n/a       n/a       n/a    n/a
-T19    tracker  adfc11f (flow 0eff52a)     GDS             +0.59     0         +0.10     0         0      7,645,176
-U5     tracker  T19                        sign-off PASS   +0.282    0         +0.122    n/a       0      n/a
-S6     engine   adfc11f (flow 09783a2)     sign-off PASS   +0.585    0         +0.130    0         0      1,738,440
-T20    tracker  adfc11f (flow 22a1310)     GDS             +0.61     0         +0.09     0         0      n/a      
-T21    tracker  adfc11f (flow 016eb0b)     GDS             +0.71     0         +0.01     0         0      7,641,386
-U6     tracker  T21                        sign-off PASS   +0.492    0         +0.040    n/a       0      10,744,354
-S7     engine   S6 layout                  sign-off PASS   +0.585    0         +0.130    n/a       0      1,738,440
-R1     engine   S6 layout                  release PASS    +0.585    0         +0.130    n/a       0      1,738,440
-R2     tracker  T21                        release PASS    +0.492    0         +0.040    n/a       0      10,744,354
-S8     engine   adfc11f (flow fdd200d)     sign-off PASS   +0.541    0         +0.123    0         0      1,738,438
-T22    tracker  adfc11f (flow 50c52bd)     GDS             +0.42     0         +0.14     0         0      n/a
-U7     tracker  T22                        sign-off PASS   +0.376    0         +0.090    n/a       0      10,744,354
-G1     engine   adfc11f, 150 MHz           GDS             +0.28     0         +0.13     0         0      n/a
-G2     tracker  adfc11f, 150 MHz           GDS             +0.30     0         n/a       0         0      n/a
-V1     engine   G1                         sign-off        +0.309    0         +0.130    n/a       0      1,743,900
-G3     engine   150 MHz (flow fdd200d)     GDS             +0.23     0         +0.12     0         0      n/a
-V2     engine   G3                         sign-off PASS   +0.305    0         +0.130    n/a       0      1,738,438
-G4     tracker  150 MHz (flow draft)       GDS             -0.356    n/a       +0.14     0         0      n/a
-G5     tracker  150 MHz (flow fdd200d)     GDS             +0.068    0         +0.135    0         0      n/a
-V4     engine   G3                         sign-off PASS   +0.305    0         +0.130    n/a       0      1,738,438
-V5     tracker  G5                         sign-off        -0.015    -0.015    +0.066    n/a       0      10,744,354
-G6     tracker  150 MHz (flow 50c52bd)     GDS             +0.157    0         +0.135    0         0      n/a
-V6     tracker  G6                         sign-off PASS   +0.115    0         +0.066    n/a       0      10,744,354
-R3     engine   S8 layout                  release PASS    +0.541    0         +0.123    n/a       0      1,738,438
-R4     engine   G3, 150 MHz                release PASS    +0.305    0         +0.130    n/a       0      1,738,438
-R5     tracker  T22                        release PASS    +0.376    0         +0.090    n/a       0      10,744,354
-R6     tracker  G6, 150 MHz                release PASS    +0.115    0         +0.066    n/a       0      10,744,354
-E1     engine   S8, ECO 0d3ffd4            sign-off PASS   +0.541    0         +0.123    n/a       0      1,738,438
-E2     tracker  U7 with E1                 sign-off OPEN   +0.376    0         +0.090    n/a       0      10,744,354
-E3     engine   V4, ECO 0d3ffd4, 150 MHz   sign-off PASS   +0.306    0         +0.130    n/a       0      1,738,438
-E4     tracker  V6 with E3, 150 MHz        sign-off OPEN   +0.115    0         +0.066    n/a       0      10,744,354
-N1     engine   2.0 RTL, first spare pass     GDS             +0.56     0         +0.13     0         0      n/a
-N2     tracker  2.0 RTL, first spare pass     GDS             +0.43     0         +0.13     0         0      n/a
-N3     engine   2.0 RTL, 150 MHz               GDS             +0.31     0         +0.13     0         0      n/a
-N4     tracker  2.0 RTL, 150 MHz               GDS             +0.17     0         +0.14     0         0      n/a
-K1     engine   N1                         sign-off layout +0.631    0         +0.128    n/a       0      1,738,440
-K2     engine   N3, 150 MHz                sign-off layout +0.321    0         +0.129    n/a       0      1,738,440
-N12    tracker  pins counted, 150 MHz      GDS             -0.493    n/a       +0.13     0         0      n/a
-N17    tracker  boundary reset moved       GDS             +0.533    0         +0.15     0         0      n/a
-N18    tracker  boundary reset moved, 150  GDS             +0.150    0         +0.14     0         0      n/a
-K3     tracker  N17                        sign-off layout n/a       n/a       n/a       n/a       n/a    10,744,354
-N26    tracker  second pass before tree    GDS             +0.039    0         +0.12     0         0      n/a
-N28    tracker  reset nets rebuffered      GDS             +0.224    0         +0.14     0         0      n/a
-N32    tracker  grid over every row, 150   GDS             -0.518    n/a       +0.12     0         0      n/a
-N29    engine   grid over every row        GDS             +0.45     0         +0.13     0         0      1,738,440
-N31    engine   grid over every row, 150   GDS             +0.29     0         +0.13     0         0      1,738,440
-N33    tracker  boundary registers at pins GDS             +0.169    0         +0.14     0         0      n/a
-N34    tracker  same, 150 MHz              GDS             +0.311    0         +0.13     0         0      n/a
-K5     engine   N29                        sign-off layout +0.531    0         +0.128    n/a       0      1,738,440
-K6     engine   N31, 150 MHz               sign-off layout +0.297    0         +0.125    n/a       0      1,738,440
-K7     tracker  N33                        sign-off layout +0.075    0         +0.119    n/a       0      10,744,354
-K8     tracker  N34, 150 MHz               sign-off layout +0.310    0         +0.112    n/a       0      10,744,354
-N35    tracker  route setup margin 0.3 ns  GDS             +0.462    0         +0.14     0         0      n/a
-K9     tracker  N35                        sign-off slack  +0.386    0         +0.119    n/a       n/a    10,744,354
-N36    tracker  same, 150 MHz              GDS             +0.311    0         +0.13     0         0      n/a
-K10    tracker  N36                        sign-off slack  +0.310    0         +0.112    n/a       n/a    10,744,354
-R11    engine   N29                        release PASS    +0.531    0         +0.128    n/a       0      1,738,440
-R12    engine   N31, 150 MHz               release PASS    +0.297    0         +0.125    n/a       0      1,738,440
-R13    tracker  N35                        release PASS    +0.386    0         +0.119    n/a       0      10,744,354
-R14    tracker  N36, 150 MHz               release PASS    +0.310    0         +0.112    n/a       0      10,744,354
-R15    engine   N29, release 2.0.1         release PASS    +0.531    0         +0.128    n/a       0      1,738,440
-R16    engine   N31, 150 MHz, 2.0.1        release PASS    +0.297    0         +0.125    n/a       0      1,738,440
-R17    tracker  N35, release 2.0.1         release PASS    +0.386    0         +0.119    n/a       0      10,744,354
-R18    tracker  N36, 150 MHz, 2.0.1        release PASS    +0.310    0         +0.112    n/a       0      10,744,354
-=====  =======  =========================  ==============  ========  ========  ========  ========  =====  ============
+=====  =======  ==========================  ===============  ========  ========  ========  ========  =====  ============
+Run    Level    Netlist                     Stage reached    WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)
+=====  =======  ==========================  ===============  ========  ========  ========  ========  =====  ============
+P1     engine   trial A                     placement        -0.750    -2,221    n/a       n/a       n/a    n/a
+P2     engine   trial A                     placement        -0.109    -0.155    n/a       n/a       n/a    n/a
+P3     engine   trial A                     route            +0.575    0         +0.100    0         0      n/a
+P4     engine   trial B (313314d)           placement        +0.165    0         n/a       n/a       n/a    n/a
+P5     engine   11f15b4                     placement        -0.527    -6.373    n/a       n/a       n/a    n/a
+P6     engine   11f15b4                     placement        +0.493    0         n/a       n/a       n/a    861,210
+P7     engine   11f15b4                     route            +0.532    0         +0.100    0         0      n/a
+P8     engine   11f15b4                     placement        +0.556    0         n/a       n/a       n/a    n/a
+P9     engine   cf18fe7                     GDS              +0.64     0         +0.04     1         0      884,774
+P10    engine   cf18fe7 (flow f927bac)      GDS              +0.64     0         +0.05     0         0      n/a
+S1     engine   P9                          sign-off         +0.581    0         +0.008    n/a       0      n/a
+S2     engine   P10                         sign-off         +0.596    0         +0.012    n/a       0      n/a
+S3     engine   P10                         sign-off PASS    +0.596    0         +0.012    n/a       0      n/a
+S5     engine   P10                         sign-off PASS    +0.596    0         +0.012    n/a       0      n/a
+T1     tracker  trial (313314d)             placement        -12.649   -3,695    n/a       n/a       n/a    n/a
+T2     tracker  trial (313314d)             placement        -16.047   -7,273    n/a       n/a       n/a    n/a
+T3     tracker  trial (313314d)             placement        -8.617    -3,198    n/a       n/a       n/a    n/a
+T4     tracker  11f15b4                     placement        -1.934    -350.6    n/a       n/a       n/a    n/a
+T5     tracker  11f15b4                     placement        +0.243    0         n/a       n/a       n/a    n/a
+T6     tracker  11f15b4                     clock tree       +0.060    n/a       n/a       2.6%      n/a    n/a
+T7     tracker  11f15b4                     clock tree       -0.936    n/a       n/a       5.1%      n/a    n/a
+T8     tracker  11f15b4                     route            -2.144    n/a       n/a       0         0      n/a
+T9     tracker  55bbdf5                     placement        +0.336    0         -0.191    n/a       n/a    7,578,571
+T10    tracker  55bbdf5                     clock tree       -0.005    -0.005    +0.100    n/a       n/a    n/a
+T11    tracker  55bbdf5                     route            +0.41     0         -0.10     0         0      n/a
+T12    tracker  55bbdf5                     GDS              +0.12     0         +0.11     0         0      7,649,588
+U1     tracker  T12                         sign-off         -0.041    -0.555    -0.180    n/a       0      n/a
+T13    tracker  adfc11f                     GDS              +0.33     0         +0.14     1         0      7,645,978
+U2     tracker  T13                         sign-off         n/a       n/a       -0.429    n/a       n/a    n/a
+T14    tracker  adfc11f (flow 68a1beb)      GDS              +0.36     0         +0.09     4         0      7,658,724
+U3     tracker  T14                         sign-off         +0.238    0         -0.151    n/a       0      n/a
+T15    tracker  adfc11f (flow 8abbf00)      GDS              +0.63     0         +0.15     2         0      7,656,545
+U4     tracker  T15                         sign-off         +0.559    0         -0.188    n/a       0      n/a
+T16    tracker  adfc11f (flow draft)        GDS              -0.22     -6.85     n/a       n/a       n/a    7,665,239
+T17    tracker  adfc11f (flow draft)        GDS              +0.07     0         n/a       n/a       n/a    n/a
+T18    tracker  adfc11f (flow draft)        GDS              +0.74     0         n/a       n/a       n/a    n/a
+T19    tracker  adfc11f (flow 0eff52a)      GDS              +0.59     0         +0.10     0         0      7,645,176
+U5     tracker  T19                         sign-off PASS    +0.282    0         +0.122    n/a       0      n/a
+S6     engine   adfc11f (flow 09783a2)      sign-off PASS    +0.585    0         +0.130    0         0      1,738,440
+T20    tracker  adfc11f (flow 22a1310)      GDS              +0.61     0         +0.09     0         0      n/a
+T21    tracker  adfc11f (flow 016eb0b)      GDS              +0.71     0         +0.01     0         0      7,641,386
+U6     tracker  T21                         sign-off PASS    +0.492    0         +0.040    n/a       0      10,744,354
+S7     engine   S6 layout                   sign-off PASS    +0.585    0         +0.130    n/a       0      1,738,440
+R1     engine   S6 layout                   release PASS     +0.585    0         +0.130    n/a       0      1,738,440
+R2     tracker  T21                         release PASS     +0.492    0         +0.040    n/a       0      10,744,354
+S8     engine   adfc11f (flow fdd200d)      sign-off PASS    +0.541    0         +0.123    0         0      1,738,438
+T22    tracker  adfc11f (flow 50c52bd)      GDS              +0.42     0         +0.14     0         0      n/a
+U7     tracker  T22                         sign-off PASS    +0.376    0         +0.090    n/a       0      10,744,354
+G1     engine   adfc11f, 150 MHz            GDS              +0.28     0         +0.13     0         0      n/a
+G2     tracker  adfc11f, 150 MHz            GDS              +0.30     0         n/a       0         0      n/a
+V1     engine   G1                          sign-off         +0.309    0         +0.130    n/a       0      1,743,900
+G3     engine   150 MHz (flow fdd200d)      GDS              +0.23     0         +0.12     0         0      n/a
+V2     engine   G3                          sign-off PASS    +0.305    0         +0.130    n/a       0      1,738,438
+G4     tracker  150 MHz (flow draft)        GDS              -0.356    n/a       +0.14     0         0      n/a
+G5     tracker  150 MHz (flow fdd200d)      GDS              +0.068    0         +0.135    0         0      n/a
+V4     engine   G3                          sign-off PASS    +0.305    0         +0.130    n/a       0      1,738,438
+V5     tracker  G5                          sign-off         -0.015    -0.015    +0.066    n/a       0      10,744,354
+G6     tracker  150 MHz (flow 50c52bd)      GDS              +0.157    0         +0.135    0         0      n/a
+V6     tracker  G6                          sign-off PASS    +0.115    0         +0.066    n/a       0      10,744,354
+R3     engine   S8 layout                   release PASS     +0.541    0         +0.123    n/a       0      1,738,438
+R4     engine   G3, 150 MHz                 release PASS     +0.305    0         +0.130    n/a       0      1,738,438
+R5     tracker  T22                         release PASS     +0.376    0         +0.090    n/a       0      10,744,354
+R6     tracker  G6, 150 MHz                 release PASS     +0.115    0         +0.066    n/a       0      10,744,354
+E1     engine   S8, ECO 0d3ffd4             sign-off PASS    +0.541    0         +0.123    n/a       0      1,738,438
+E2     tracker  U7 with E1                  sign-off OPEN    +0.376    0         +0.090    n/a       0      10,744,354
+E3     engine   V4, ECO 0d3ffd4, 150 MHz    sign-off PASS    +0.306    0         +0.130    n/a       0      1,738,438
+E4     tracker  V6 with E3, 150 MHz         sign-off OPEN    +0.115    0         +0.066    n/a       0      10,744,354
+N1     engine   2.0 RTL, first spare pass   GDS              +0.56     0         +0.13     0         0      n/a
+N2     tracker  2.0 RTL, first spare pass   GDS              +0.43     0         +0.13     0         0      n/a
+N3     engine   2.0 RTL, 150 MHz            GDS              +0.31     0         +0.13     0         0      n/a
+N4     tracker  2.0 RTL, 150 MHz            GDS              +0.17     0         +0.14     0         0      n/a
+K1     engine   N1                          sign-off layout  +0.631    0         +0.128    n/a       0      1,738,440
+K2     engine   N3, 150 MHz                 sign-off layout  +0.321    0         +0.129    n/a       0      1,738,440
+N12    tracker  pins counted, 150 MHz       GDS              -0.493    n/a       +0.13     0         0      n/a
+N17    tracker  boundary reset moved        GDS              +0.533    0         +0.15     0         0      n/a
+N18    tracker  boundary reset moved, 150   GDS              +0.150    0         +0.14     0         0      n/a
+K3     tracker  N17                         sign-off layout  n/a       n/a       n/a       n/a       n/a    10,744,354
+N26    tracker  second pass before tree     GDS              +0.039    0         +0.12     0         0      n/a
+N28    tracker  reset nets rebuffered       GDS              +0.224    0         +0.14     0         0      n/a
+N32    tracker  grid over every row, 150    GDS              -0.518    n/a       +0.12     0         0      n/a
+N29    engine   grid over every row         GDS              +0.45     0         +0.13     0         0      1,738,440
+N31    engine   grid over every row, 150    GDS              +0.29     0         +0.13     0         0      1,738,440
+N33    tracker  boundary registers at pins  GDS              +0.169    0         +0.14     0         0      n/a
+N34    tracker  same, 150 MHz               GDS              +0.311    0         +0.13     0         0      n/a
+K5     engine   N29                         sign-off layout  +0.531    0         +0.128    n/a       0      1,738,440
+K6     engine   N31, 150 MHz                sign-off layout  +0.297    0         +0.125    n/a       0      1,738,440
+K7     tracker  N33                         sign-off layout  +0.075    0         +0.119    n/a       0      10,744,354
+K8     tracker  N34, 150 MHz                sign-off layout  +0.310    0         +0.112    n/a       0      10,744,354
+N35    tracker  route setup margin 0.3 ns   GDS              +0.462    0         +0.14     0         0      n/a
+K9     tracker  N35                         sign-off slack   +0.386    0         +0.119    n/a       n/a    10,744,354
+N36    tracker  same, 150 MHz               GDS              +0.311    0         +0.13     0         0      n/a
+K10    tracker  N36                         sign-off slack   +0.310    0         +0.112    n/a       n/a    10,744,354
+R11    engine   N29                         release PASS     +0.531    0         +0.128    n/a       0      1,738,440
+R12    engine   N31, 150 MHz                release PASS     +0.297    0         +0.125    n/a       0      1,738,440
+R13    tracker  N35                         release PASS     +0.386    0         +0.119    n/a       0      10,744,354
+R14    tracker  N36, 150 MHz                release PASS     +0.310    0         +0.112    n/a       0      10,744,354
+R15    engine   N29, release 2.0.1          release PASS     +0.531    0         +0.128    n/a       0      1,738,440
+R16    engine   N31, 150 MHz, 2.0.1         release PASS     +0.297    0         +0.125    n/a       0      1,738,440
+R17    tracker  N35, release 2.0.1          release PASS     +0.386    0         +0.119    n/a       0      10,744,354
+R18    tracker  N36, 150 MHz, 2.0.1         release PASS     +0.310    0         +0.112    n/a       0      10,744,354
+=====  =======  ==========================  ===============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,
 taken to GDS with the figures of the flow's final report. T9 is the top of

@@ -421,3 +421,30 @@ by under 0.1% (172.04 against 172.15 mW at the 137.5 MHz top), because the
 workload run that gives the activity ran in a different bench build. The
 four-state run passed 6 of 6 and the sky130 netlist 12 of 12 runs with the
 RTL's figures, on the same commit.
+
+Whole sign-off from a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran once from a clean clone of the release commit (091ec8a,
+tagged ``v2.0.1``), with an empty build folder and an empty home folder, in
+59 minutes on 15 cores. It rebuilt both levels of both grades from the RTL
+to GDS, signed off all four configurations at SIGNOFF PASS, found every
+netlist and routed DEF equal to release 2.0's (step ``release20_build`` of
+each grade), and ended ``NOT SIGNED OFF: 4 of 38 steps failed``. The four
+failed steps are ``floorplan_tracker`` and ``floorplan_final_tracker`` of
+each grade, which fail only on the spare share that ``signoff/pending``
+lists (8.1% to 8.6% of the tops' placed cells against 4%). The bad-case
+steps mended after release 2.0 now pass.
+
+::
+
+    137.5 MHz engine: SIGNOFF PASS
+    137.5 MHz tracker: SIGNOFF PASS
+    150 MHz engine150: SIGNOFF PASS
+    150 MHz tracker150: SIGNOFF PASS
+    pending, own check: spare_share_tracker  8.0% of the 137.5 MHz top's placed cells are spare cells ...
+    pending, own check: spare_share_tracker150  8.1% of the 150 MHz top's placed cells are spare cells ...
+    NOT SIGNED OFF: 4 of 38 steps failed
+
+The checks of every landing (``.ci/run``) passed 20 of 20 in 10 minutes on
+another clean clone of the same commit.

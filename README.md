@@ -39,7 +39,11 @@ testbench with the stall cases of release 2.0's open item. Only the
 assertion changed in the RTL, so every netlist and routed DEF of both
 levels and grades equals release 2.0's (`make check-release20-build`), and
 release 2.0's layouts and figures stand. The four configurations pass the
-release bars again on them (runs R15 to R18).
+release bars again on them (runs R15 to R18). `make signoff` from a clean
+clone of 091ec8a took 59 minutes, gave SIGNOFF PASS at all four
+configurations and the same netlists and DEFs as release 2.0; of its 38
+steps, only the four floorplan steps of the tops failed, on the pending
+spare share alone (`runs/release.rst`).
 
 ## Releases
 
@@ -52,7 +56,7 @@ always carry them.
 | 1.1 | c196da1 | `v1.1` | 137.5 MHz and 150 MHz | `runs/release.rst` |
 | 1.2 | e2f9651 | `v1.2` | 137.5 MHz and 150 MHz, with ECO 1 | `runs/release.rst`, `runs/eco1.rst` |
 | 2.0 | 12db621 | `v2.0` | 137.5 MHz and 150 MHz, spare cells | `runs/release.rst`, `runs/release20.rst` |
-| 2.0.1 | the tagged commit | `v2.0.1` | 137.5 MHz and 150 MHz, the same layouts as 2.0 | `runs/release.rst`, `runs/track_order.rst`, `runs/bench201.rst` |
+| 2.0.1 | 091ec8a | `v2.0.1` | 137.5 MHz and 150 MHz, the same layouts as 2.0 | `runs/release.rst`, `runs/track_order.rst`, `runs/bench201.rst` |
 
 What changed from 1.2 to 2.0:
 
