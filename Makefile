@@ -22,8 +22,14 @@ help:
 	@echo "make early-engine early-tracker"
 	@echo "make finish-engine finish-tracker"
 	@echo "make views                 hand-off views and spare cell lists of both levels in build/views/"
-	@echo "make signoff               both levels of both grades from RTL to sign-off, with every check"
+	@echo "make signoff               both levels of both grades from RTL to sign-off, with every check,"
+	@echo "                           and ECO 2 (record count) on both grades' routed tops"
+	@echo "make eco-sources           the RTL and testbench of ECO 2, patched in build/eco2/src"
+	@echo "make eco2-tracker          ECO 2 in metal only on the grade's routed top"
 	@echo "Add GRADE=150 to any of these but test and signoff for the 150 MHz grade, built in build/grade150/."
+
+# Patched sources of ECO 2, shared by both grades
+ECO_SOURCES := build/eco2/src
 
 include $(wildcard tools/*.mk)
 
@@ -67,3 +73,22 @@ check-release20-build:
 	  if [ -n "$$want" ] && [ "$$want" = "$$have" ]; then echo "release 2.0 build: $(GRADE) MHz $$name equal"; \
 	  else echo "release 2.0 build: $(GRADE) MHz $$name FAILED ($${have:-missing} against $${want:-no hash})"; failed=1; fi; \
 	done; exit $$failed
+
+# ECO 2, record count: the frozen RTL, testbench and constraints, copied and
+# patched. The copy is made again only when the content of its inputs changes.
+ECO_PATCHES := eco/eco2/rtl.patch $(wildcard eco/eco2/tb.patch)
+eco_inputs = find rtl tb constraints tests/models $(ECO_PATCHES) -type f | LC_ALL=C sort | xargs sha256sum
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/inputs.sha256
+
+$(ECO_SOURCES)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@$(eco_inputs) > $(@D).sha256.new
+	@if cmp -s $(@D).sha256.new $@; then rm $(@D).sha256.new; else \
+	  echo "eco-sources: patching a copy of the RTL and testbench in $(@D)"; \
+	  rm -rf $(@D).new && mkdir -p $(@D).new/tests && cp -r rtl tb constraints $(@D).new/ && \
+	  cp -r tests/models $(@D).new/tests/ && \
+	  for patch in $(ECO_PATCHES); do patch -s -d $(@D).new -p1 < $$patch || exit 1; done && \
+	  mv $(@D).sha256.new $(@D).new/inputs.sha256 && rm -rf $(@D).old && { [ ! -d $(@D) ] || mv $(@D) $(@D).old; } && \
+	  mv $(@D).new $(@D) && rm -rf $(@D).old; fi

@@ -181,6 +181,30 @@ if {[catch {
   }
   progress "across the engines' edges: worst setup [ns $edge(setup)] ns, hold [ns $edge(hold)] ns"
 
+  # Report the worst paths through each listed pin, where a list is given
+  if {[info exists ::env(FLAT_THROUGH)] && $::env(FLAT_THROUGH) ne ""} {
+    set list [open $::env(FLAT_THROUGH)]
+    set through [open $out/through.txt w]
+    set count 0
+    foreach line [split [read $list] \n] {
+      if {[llength $line] != 2} continue
+      lassign $line label name
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        puts $through [format "%-28s %-7s %8s  %s" $label - none "no pin $name"]
+        continue
+      }
+      foreach side {max min} check {setup hold} {
+        lassign [worst_path $side $pin] slack start end
+        puts $through [format "%-28s %-7s %8s  %s -> %s" $label $check [ns $slack] $start $end]
+      }
+      incr count
+    }
+    close $list
+    close $through
+    progress "worst paths through $count listed pins in through.txt"
+  }
+
 } error]} {
   problem "stopped: [lindex [split $error \n] 0]"
 }

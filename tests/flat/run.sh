@@ -57,6 +57,7 @@ session() {
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_${sram_corner[$corner]}.lib" \
     FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_ENGINE_NETLIST=$ENGINE_NETLIST \
     FLAT_TOP_SPEF=$top_spef FLAT_ENGINE_SPEF=$engine_spef FLAT_SDC=constraints/tracker_$mode.sdc \
+    FLAT_THROUGH=${THROUGH:-} \
     $TIMER tests/flat/flat_timing.tcl 2>&1 | tee "$dir/session.log" | grep --line-buffered "^flat $corner $mode: "
   if ! grep -q "^flat timing $corner $mode: " "$dir/session.log"; then
     echo "flat timing $corner $mode: FAIL; the session ended without a verdict" | tee -a "$dir/session.log"
