@@ -69,7 +69,7 @@ def main():
     parser.add_argument("--grade", required=True)
     parser.add_argument("--connections", required=True)
     parser.add_argument("--spares", required=True)
-    parser.add_argument("--reach", type=float, default=150.0)
+    parser.add_argument("--avoid", help="spare cells not to use, one a line with the reason")
     args = parser.parse_args()
     facts = read_facts(args.facts)
     registers = facts["registers"]
@@ -99,12 +99,27 @@ def main():
         scan_sinks.append(scans)
 
     complete = {group: cells for group, cells in spares.items() if len(cells) == 14}
+    avoid = {}
+    if args.avoid:
+        for line in open(args.avoid):
+            fields = line.split(None, 1)
+            if fields and not fields[0].startswith("#"):
+                avoid[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    twins = {"flop_0": "flop_1", "inv_0": "inv_1", "nand_0": "nand_1", "nor_0": "nor_1",
+             "flop_1": "flop_0", "inv_1": "inv_0", "nand_1": "nand_0", "nor_1": "nor_0"}
+    taken = set()
     anchor = lambda group: complete[group]["flop_0"]["at"]
 
     # Bit groups: the eight nearest to the word bits' registers, since each
     # holds a select on a word bit's way to the track buffer
     word_centre = (sum(registers[n]["at"][0] for n in words) / BITS, sum(registers[n]["at"][1] for n in words) / BITS)
-    candidates = sorted(complete, key=lambda g: sum(distance(anchor(g), registers[n]["at"]) for n in words))[:BITS]
+    def fit_for_bit(group):
+        names = {role: cell["name"] for role, cell in complete[group].items()}
+        return (names["xor"] not in avoid and names["mux"] not in avoid
+                and (names["flop_0"] not in avoid or names["flop_1"] not in avoid))
+
+    candidates = sorted((g for g in complete if fit_for_bit(g)),
+                        key=lambda g: sum(distance(anchor(g), registers[n]["at"]) for n in words))[:BITS]
 
     # Decode group: the nearest other group to the valid register and bit 30,
     # which it reads through buffers beside them
@@ -135,7 +150,8 @@ def main():
     used_buffers = set()
 
     def buffer_near(point):
-        group = min((g for g in complete if g not in used_buffers), key=lambda g: distance(complete[g]["buf"]["at"], point))
+        group = min((g for g in complete if g not in used_buffers and complete[g]["buf"]["name"] not in avoid),
+                    key=lambda g: distance(complete[g]["buf"]["at"], point))
         used_buffers.add(group)
         return group
 
@@ -143,20 +159,27 @@ def main():
     bit30_buffer = buffer_near(registers[bit30]["at"])
     bit31_buffer = buffer_near(registers[bit31]["at"])
     flop_centre = (sum(anchor(g)[0] for g in counter) / BITS, sum(anchor(g)[1] for g in counter) / BITS)
-    reset_buffer = buffer_near(flop_centre)
-    scan_buffer = buffer_near(flop_centre)
 
     # Reset and scan enable: a net of each tree with room for one more load,
-    # nearest to its buffer, in the tree's own polarity
-    def tap(tree, group, label):
-        point = complete[group]["buf"]["at"]
+    # in the tree's own polarity, whose driver has a free spare buffer beside
+    # it, the pair nearest the counter first
+    def tap(tree, label):
         nets = [net for net in tree if net["polarity"] == 1 and net["driver"] and len(net["sinks"]) < 8]
         if not nets:
             fail(f"no {label} net with room for a load")
-        return min(nets, key=lambda net: min(distance(s["at"], point) for s in net["sinks"] + [net["driver"]]))
+        best = None
+        for net in nets:
+            free = [g for g in complete if g not in used_buffers and complete[g]["buf"]["name"] not in avoid]
+            group = min(free, key=lambda g: distance(complete[g]["buf"]["at"], net["driver"]["at"]))
+            cost = (distance(complete[group]["buf"]["at"], net["driver"]["at"]),
+                    distance(complete[group]["buf"]["at"], flop_centre))
+            if best is None or cost < best[0]:
+                best = (cost, net, group)
+        used_buffers.add(best[2])
+        return best[1], best[2]
 
-    reset_net = tap(facts["reset"], reset_buffer, "reset")
-    scan_net = tap(facts["scan_enable"], scan_buffer, "scan enable")
+    reset_net, reset_buffer = tap(facts["reset"], "reset")
+    scan_net, scan_buffer = tap(facts["scan_enable"], "scan enable")
 
     # Scan chain: the counter's flip-flops go in as one stretch ahead of the
     # chain register nearest the first of them
@@ -172,7 +195,12 @@ def main():
     roles = []
 
     def use(group, role, function, pins, joins):
+        if complete[group][role]["name"] in avoid or complete[group][role]["name"] in taken:
+            if role not in twins or complete[group][twins[role]]["name"] in set(avoid) | taken:
+                fail(f"{complete[group][role]['name']} is to be avoided and has no free twin")
+            role = twins[role]
         cell = complete[group][role]["name"]
+        taken.add(cell)
         for pin, net in pins:
             moves.append((cell, pin, net))
         roles.append((cell, complete[group][role]["master"], complete[group][role]["at"], function, joins))

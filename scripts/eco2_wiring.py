@@ -240,21 +240,44 @@ def prune(args):
                 fail(f"net {net}: wiring at a pin that left it lies on {sorted(layers)}: '{element}'")
         now = change["kept"] + change["joined"]
 
-        # Take off the dead ends that the cut leaves, down to a pin, a branch
-        # or a wire above Metal3
+        # Clear the low wiring around each pin that left, so that the router
+        # can reach the pin and the kept wiring from the side
         pin_shapes = [(layer, tuple(box)) for pin in now for layer, *box in pin["boxes"]]
         shapes = {element: element_shapes(element, widths, vias) for element in kept}
+        if not whole and args.clearance > 0:
+            zones = []
+            for pin in change["left"]:
+                for layer, *box in pin["boxes"]:
+                    zones.append((box[0] - args.clearance, box[1] - args.clearance,
+                                  box[2] + args.clearance, box[3] + args.clearance))
+            for element in list(kept):
+                if shape_layers(shapes[element]) <= set(LOW_LAYERS) and any(
+                        touch(rect, zone) for _, rect in shapes[element] for zone in zones):
+                    kept.remove(element)
+                    removed.append(element)
+
+        # Take off the dead ends that the cut leaves, down to a pin, a branch
+        # or a wire above Metal3: a wire that meets one other, or a via with
+        # nothing on one of its two metals
+        def meets(element, layer=None):
+            return [other for other in kept if other != element and any(
+                la == lb and (layer is None or la == layer) and touch(ra, rb)
+                for la, ra in shapes[element] for lb, rb in shapes[other])]
+
         pruned = True
         while removed and pruned and not whole:
             pruned = False
             for element in list(kept):
-                if not shape_layers(shapes[element]) <= set(LOW_LAYERS):
+                if not shape_layers(shapes[element]) <= set(LOW_LAYERS) or " RECT " in element:
                     continue
                 if any(la == lb and touch(ra, rb) for la, ra in shapes[element] for lb, rb in pin_shapes):
                     continue
-                neighbours = sum(1 for other in kept if other != element and any(
-                    la == lb and touch(ra, rb) for la, ra in shapes[element] for lb, rb in shapes[other]))
-                if neighbours <= 1:
+                metals = sorted({layer for layer, _ in shapes[element] if layer.startswith("Metal")})
+                if len(metals) == 2:
+                    dead = any(not meets(element, layer) for layer in metals)
+                else:
+                    dead = len(meets(element)) <= 1
+                if dead:
                     kept.remove(element)
                     removed.append(element)
                     pruned = True
@@ -267,7 +290,9 @@ def prune(args):
         for part in parts:
             part_pins = [now[index] for kind, index, _ in part if kind == "pin"]
             part_elements = [kept[index] for kind, index, _ in part if kind == "element"]
-            if not part_pins:
+            upper = any(not shape_layers(element_shapes(element, widths, vias)) <= set(LOW_LAYERS)
+                        for element in part_elements)
+            if not part_pins and not upper:
                 floating += part_elements
                 continue
             connected_parts += 1
@@ -275,22 +300,43 @@ def prune(args):
                 handles += [["pin", pin["inst"], pin["pin"]] for pin in part_pins]
                 continue
             # Join a part at the Metal2 or Metal3 wire nearest to the new pins
+            # a wire before a via's pad, and a pin of the part where it has no
+            # Metal2 or Metal3 at all
             wires = []
             for element in part_elements:
+                is_wire = element.count("(") == 2
                 for layer, rect in element_shapes(element, widths, vias):
-                    if layer in ("Metal2", "Metal3") and " ".join(element.split()[1:]).count("(") == 2:
+                    if layer in ("Metal2", "Metal3"):
                         x = min(max(aim[0], rect[0]), rect[2])
                         y = min(max(aim[1], rect[1]), rect[3])
-                        wires.append((abs(x - aim[0]) + abs(y - aim[1]), layer, rect))
-            if not wires:
-                fail(f"net {net}: a part of its kept wiring has no Metal2 or Metal3 wire to join")
-            _, layer, rect = min(wires)
-            handles.append(["box", layer] + [str(value) for value in rect])
+                        wires.append((0 if is_wire else 1, abs(x - aim[0]) + abs(y - aim[1]), layer, rect))
+            if wires:
+                _, _, layer, rect = min(wires)
+                handles.append(["box", layer] + [str(value) for value in rect])
+            elif part_pins:
+                handles.append(["pin", part_pins[0]["inst"], part_pins[0]["pin"]])
+            else:
+                fail(f"net {net}: a part of its kept wiring above Metal3 has nothing below to join")
         for element in floating:
             layers = shape_layers(element_shapes(element, widths, vias))
             if not layers <= set(LOW_LAYERS):
                 fail(f"net {net}: wiring cut off from every pin lies on {sorted(layers)}: '{element}'")
         kept = [element for element in kept if element not in floating]
+
+        # A via above Metal3 whose low pad the cut left alone is joined too,
+        # so that the pad gets the area of a wire
+        if removed and not whole:
+            for element in kept:
+                element_layers = shape_layers(shapes[element])
+                if element_layers <= set(LOW_LAYERS) or element.count("(") != 1 or " RECT " in element:
+                    continue
+                for layer, rect in shapes[element]:
+                    if layer not in ("Metal2", "Metal3"):
+                        continue
+                    alone = not any(lb == layer and touch(rect, rb) for other in kept if other != element
+                                    for lb, rb in shapes[other])
+                    if alone and not any(lb == layer and touch(rect, rb) for lb, rb in pin_shapes):
+                        handles.append(["box", layer] + [str(value) for value in rect])
         route = handles + [["pin", pin["inst"], pin["pin"]] for pin in change["joined"]
                            if ["pin", pin["inst"], pin["pin"]] not in handles]
         needs_route = len(route) > 1
@@ -403,6 +449,7 @@ def main():
     first.add_argument("--base", required=True)
     first.add_argument("--plan", required=True)
     first.add_argument("--route-list", required=True)
+    first.add_argument("--clearance", type=int, default=0, help="low wiring taken off around a pin that left, in DEF units")
     first.add_argument("--reroute", default="", help="nets, by a regular expression, whose wiring is routed again whole")
     second = commands.add_parser("splice")
     second.add_argument("--lef", required=True)
