@@ -9,11 +9,14 @@ ECO2_SKY130 := $(ECO2_BUILD)/synth/sky130/tracker.v
 ECO2_SUFFIX := $(if $(GRADE_NAME),_$(GRADE_NAME))
 ECO2_CONNECTIONS := eco/eco2/connections$(ECO2_SUFFIX).txt
 ECO2_SPARES := eco/eco2/spares$(ECO2_SUFFIX).txt
+ECO2_AVOID := eco/eco2/avoid$(ECO2_SUFFIX).txt
 ECO2_STAGE := $(ECO2_BUILD)/stage
 eco2_base := $(call layout_results,tracker)
 eco2_results := $(LAYOUT_BUILD)/tracker/results/ihp-sg13g2/tracker/eco2
 eco2_stamps := $(call layout_stamps,tracker)
-ECO2_ROUTE_ITERATIONS ?= 30
+ECO2_ROUTE_ITERATIONS ?= 40
+# Low wiring of a changed net taken off around each pin that left it, in DEF units
+ECO2_CLEARANCE ?= 3000
 
 .PHONY: synth-eco2 synth-eco2-sky130 eco2-mapping eco2-tracker
 
@@ -42,7 +45,8 @@ eco2-mapping: $(eco2_stamps)/finish.done
 	ECO_START_DB=$(eco2_base)/6_final.odb ECO_FACTS=$(ECO2_STAGE)/facts.txt ECO_EAST_FROM=3300000 \
 	  $(LAYOUT_TOOL) -exit scripts/eco2_layout.tcl > $(ECO2_STAGE)/facts.log 2>&1 || { tail $(ECO2_STAGE)/facts.log; exit 1; }
 	python3 scripts/eco2_mapping.py --facts $(ECO2_STAGE)/facts.txt --grade $(GRADE) \
-	  --connections $(ECO2_CONNECTIONS) --spares $(ECO2_SPARES)
+	  --connections $(ECO2_CONNECTIONS) --spares $(ECO2_SPARES) \
+	  $(if $(wildcard $(ECO2_AVOID)),--avoid $(ECO2_AVOID))
 
 eco2_lefs = $(LAYOUT_LEFS.tracker)
 eco2_tech_lef = $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef
@@ -68,7 +72,7 @@ $(eco2_stamps)/eco2.done: $(eco2_stamps)/eco2.hash $(eco2_stamps)/finish.done
 	grep '^ECO:' $(ECO2_STAGE)/route/connect.log | tail -3
 	set -o pipefail; python3 scripts/eco2_wiring.py prune --lef $(eco2_tech_lef) --edited $(ECO2_STAGE)/route/edited.def \
 	  --pins $(ECO2_STAGE)/route/pins.json --base $(ECO2_STAGE)/route/base.def --plan $(ECO2_STAGE)/route/plan.json \
-	  --route-list $(ECO2_STAGE)/route/route.txt --reroute 'spare_g[0-9]+_low' | tee $(ECO2_STAGE)/route/prune.log
+	  --route-list $(ECO2_STAGE)/route/route.txt --reroute 'spare_g[0-9]+_low' --clearance $(ECO2_CLEARANCE) | tee $(ECO2_STAGE)/route/prune.log
 	ECO_LEFS="$(eco2_lefs)" ECO_BASE_DEF=$(ECO2_STAGE)/route/base.def ECO_ROUTE_LIST=$(ECO2_STAGE)/route/route.txt \
 	  ECO_MIN_LAYER=Metal2 ECO_MAX_LAYER=Metal3 ECO_ROUTE_ITERATIONS=$(ECO2_ROUTE_ITERATIONS) \
 	  ECO_DRC_REPORT=$(ECO2_STAGE)/route/drc.rpt ECO_ROUTED_DEF=$(ECO2_STAGE)/route/routed.def \
