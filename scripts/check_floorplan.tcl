@@ -165,6 +165,25 @@ foreach port [signal_ports $block] {
 }
 expect {$high == 0} "every signal pin on Metal1 to Metal5 ($high elsewhere)"
 
+# Spare cells that a change in metal has put to use, one a line by
+# instance name
+set using [expr {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""}]
+set used [dict create]
+if {$using} {
+  set used_file $::env(SPARE_USED)
+  if {[catch {open $used_file} channel]} {
+    fail "used spare cells: cannot read $used_file"
+  } else {
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^\s*([^#\s]\S*)} $line -> name]} {
+        dict incr used $name
+      }
+    }
+    close $channel
+  }
+  puts "Spare cells used: [dict size $used] listed in $used_file"
+}
+
 # Scan chains: follow each scan input through buffers, inverters, scan
 # registers and hardened blocks to a scan output
 proc chain_next {net} {
@@ -211,6 +230,7 @@ proc first_stage {inst} {
 }
 
 set on_chain [dict create]
+set chain_length [dict create]
 set instance_count [llength [$block getInsts]]
 set own 0
 set passed 0
@@ -227,9 +247,9 @@ foreach port [$block getBTerms] {
   while {[llength $step] > 0 && [lindex $step 0] ne "port" && $length <= $instance_count} {
     lassign $step kind inst bit
     if {$kind eq "register"} {
-      dict set on_chain [$inst getName] 1
-      set last $inst
       incr length
+      dict set on_chain [$inst getName] [list [$port getName] $length]
+      set last $inst
       set net [[$inst findITerm Q] getNet]
     } else {
       lappend through [$inst getName]
@@ -237,6 +257,7 @@ foreach port [$block getBTerms] {
     }
     set step [expr {$net eq "NULL" ? {} : [chain_next $net]}]
   }
+  dict set chain_length [$port getName] $length
   if {[lindex $step 0] ne "port"} {
     fail "[$port getName] reaches no scan output"
     continue
@@ -254,14 +275,18 @@ foreach port [$block getBTerms] {
   }
 }
 
-# The spare flip-flops belong to no chain, and are checked with their groups
+# The spare flip-flops belong to no chain, and are checked with their groups.
+# Used ones count as scan registers.
+proc counts_as_register {name} {
+  expr {![string match spare_* $name] || [dict exists $::used $name]}
+}
 set scan_registers 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
+  if {[$inst findITerm SCD] ne "NULL" && [counts_as_register [$inst getName]]} {
     incr scan_registers
   }
 }
-set chained [llength [lsearch -all -not [dict keys $on_chain] spare_*]]
+set chained [llength [lmap name [dict keys $on_chain] {expr {[counts_as_register $name] ? $name : [continue]}}]]
 expect {$own == [setting SCAN_CHAINS]} "$own chains of the level's own against [setting SCAN_CHAINS]"
 expect {$chained == $scan_registers} "$chained of $scan_registers scan registers on a chain"
 expect {$bad_end == 0} "no chain ends on a possible synchronizer first stage ($bad_end found)"
@@ -466,10 +491,39 @@ expect {[dict size $groups] > 0 && [llength $wrong] == 0 && [llength $stray] == 
   "every spare group holds its 14 cells ([counted $wrong {missing or of another cell}],\
   [counted $stray {stray spare cell} {stray spare cells}])"
 
+# Used cells: each listed once, and each a gate or flip-flop of a group. The
+# tie cell is refused, since the group's unused cells stay on its net.
+set used_cells [dict create]
+if {$using} {
+  set unknown {}
+  dict for {name count} $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend unknown "$name missing"
+    } elseif {![regexp {^(spare_g\d{3})_(\w+)$} $name -> group role] || ![dict exists $groups $group $role]
+        || [dict get $groups $group $role] ne $inst} {
+      lappend unknown "$name not a spare cell"
+    } elseif {$role eq "tie"} {
+      lappend unknown "$name is its group's tie cell"
+    } else {
+      dict set used_cells $name [list $group $role $inst]
+    }
+    if {$count > 1} {
+      lappend unknown "$name listed $count times"
+    }
+  }
+  expect {[dict size $used] > 0 && [llength $unknown] == 0} \
+    "used spare cells: [dict size $used] listed, [dict size $used_cells] of them gates or flip-flops of a\
+    group ([counted $unknown fault faults])"
+}
+proc is_used {inst} {
+  dict exists $::used_cells [$inst getName]
+}
+
 # Reach: bucket the spare cells by the reach, then search the buckets around
 # each logic cell ring by ring until no nearer spare can lie further out
-proc nearest_spare {x y size extent} {
-  global spare_bucket
+proc nearest_spare {x y size extent {buckets spare_bucket}} {
+  upvar #0 $buckets spare_bucket
   set column [expr {$x / $size}]
   set row [expr {$y / $size}]
   set best Inf
@@ -524,12 +578,19 @@ if {![string is double -strict $reach] || $reach * $dbu < 1} {
 } else {
   set size [expr {2 * round($reach * $dbu)}]
   array unset spare_bucket
+  array unset unused_bucket
+  # A group's tie cell stays cover only while a gate or flip-flop of its group
+  # is unused
   foreach cells [dict values $groups] {
-    foreach inst [dict values $cells] {
+    set unused_count [llength [lmap inst [dict values $cells] {expr {[is_used $inst] ? [continue] : $inst}}]]
+    dict for {role inst} $cells {
       set box [$inst getBBox]
       set x [expr {[$box xMin] + [$box xMax]}]
       set y [expr {[$box yMin] + [$box yMax]}]
       lappend spare_bucket([expr {$x / $size}],[expr {$y / $size}]) $x $y
+      if {![is_used $inst] && ($role ne "tie" || $unused_count > 1)} {
+        lappend unused_bucket([expr {$x / $size}],[expr {$y / $size}]) $x $y
+      }
     }
   }
   set extent [expr {2 * round(max($die_right - $die_left, $die_top - $die_bottom) * $dbu) / $size + 2}]
@@ -539,9 +600,17 @@ if {![string is double -strict $reach] || $reach * $dbu < 1} {
   set worst -1
   set worst_cell NULL
   set beyond 0
+  set lost {}
   foreach {x y inst} $logic {
     set distance [nearest_spare $x $y $size $extent]
-    if {$distance > $size} {
+    if {$using} {
+      set before $distance
+      set distance [nearest_spare $x $y $size $extent unused_bucket]
+      if {$distance > $size && $before <= $size} {
+        lappend lost $inst $distance $before
+      }
+    }
+    if {$distance > $size && ($using == 0 || $before > $size)} {
       incr beyond
     }
     if {$distance > $worst} {
@@ -558,8 +627,25 @@ if {![string is double -strict $reach] || $reach * $dbu < 1} {
     set worst_text "worst [format %.2f [expr {$worst / 2.0 / $dbu}]] um at [$worst_cell getName]\
       ([format %.2f [expr {($x0 + $x1) / 2}]], [format %.2f [expr {($y0 + $y1) / 2}]])"
   }
-  expect {[array size spare_bucket] > 0 && $logic_count > 0 && $beyond == 0} \
-    "every logic cell within $reach um of a spare cell ($worst_text, $beyond beyond)"
+  if {!$using} {
+    expect {[array size spare_bucket] > 0 && $logic_count > 0 && $beyond == 0} \
+      "every logic cell within $reach um of a spare cell ($worst_text, $beyond beyond)"
+  } else {
+    # A change in metal cannot add a spare, so a cell that only a used spare
+    # covered is listed and counted, and does not fail the check
+    set lost_count [expr {[llength $lost] / 3}]
+    expect {[array size spare_bucket] > 0 && $logic_count > 0 && $beyond == 0} \
+      "every logic cell within $reach um of an unused spare cell, or of a used one before the change\
+      ($worst_text over the unused ones, $beyond beyond with no cover before, $lost_count lost cover)"
+    foreach {inst distance before} $lost {
+      lassign [box_of $inst] x0 y0 x1 y1
+      puts "spare reach lost cell: [$inst getName] [format %.2f [expr {$distance / 2.0 / $dbu}]] um now,\
+        [format %.2f [expr {$before / 2.0 / $dbu}]] um before, at ([format %.2f [expr {($x0 + $x1) / 2}]],\
+        [format %.2f [expr {($y0 + $y1) / 2}]])"
+    }
+    puts "spare reach lost count: $lost_count logic cells beyond $reach um of every unused spare cell, within it\
+      before the change (reported, not failed)"
+  }
 }
 
 # Inputs on the group's tie net, which its own tie cell drives alone
@@ -581,6 +667,9 @@ dict for {group cells} $groups {
     lappend untied "${group}_low driven by '[join $drivers]'"
   }
   dict for {role inst} $cells {
+    if {[is_used $inst]} {
+      continue
+    }
     foreach pin [$inst getITerms] {
       set term [[$pin getMTerm] getName]
       if {![$pin isInputSignal] || ([string match flop_* $role] && $term eq "CLK")} {
@@ -597,13 +686,13 @@ dict for {group cells} $groups {
 }
 expect {[dict size $groups] > 0 && [llength $untied] == 0} \
   "every spare input but the flip-flops' CLK on its group's tie net, driven by its tie cell\
-  ([counted $untied fault faults])"
+  ([counted $untied fault faults][expr {$using ? ", [dict size $used_cells] used cells exempt" : ""}])"
 
 # Outputs left open
 set loaded {}
 dict for {group cells} $groups {
   dict for {role inst} $cells {
-    if {$role eq "tie"} {
+    if {$role eq "tie" || [is_used $inst]} {
       continue
     }
     foreach pin [$inst getITerms] {
@@ -615,7 +704,39 @@ dict for {group cells} $groups {
   }
 }
 expect {[dict size $groups] > 0 && [llength $loaded] == 0} \
-  "every spare output open ([counted $loaded {on a net with other pins}])"
+  "every spare output open ([counted $loaded {on a net with other pins}][expr {$using ? ", used cells exempt" : ""}])"
+
+# Used cells: wired in, with no input but CLK left on the tie net or open,
+# and the output driving a load
+if {$using} {
+  set idle {}
+  dict for {name entry} $used_cells {
+    lassign $entry group role inst
+    set tied {}
+    set faults {}
+    foreach pin [$inst getITerms] {
+      set term [[$pin getMTerm] getName]
+      set net [$pin getNet]
+      if {[$pin isInputSignal] && !([string match flop_* $role] && $term eq "CLK")} {
+        if {$net eq "NULL"} {
+          lappend faults "input $term open"
+        } elseif {[$net getName] eq "${group}_low"} {
+          lappend tied $term
+        }
+      } elseif {[$pin isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
+        lappend faults "output $term open"
+      }
+    }
+    if {[llength $tied] > 0} {
+      set faults [linsert $faults 0 "left on its tie net ([join $tied {, }])"]
+    }
+    puts "Spare cells used: $name ([[$inst getMaster] getName]) [expr {[llength $faults] ? [join $faults {, }] : "wired in"}]"
+    lappend idle {*}[lmap fault $faults {expr {"$name $fault"}}]
+  }
+  expect {[dict size $used_cells] > 0 && [llength $idle] == 0} \
+    "[dict size $used_cells] used spare cells wired in, no input but CLK on the group's tie net or open, every\
+    output loaded ([counted $idle fault faults])"
+}
 
 # Spare flip-flops: up from CLK through buffers and inverters, with no clock
 # gate on the way, to a clock port or the clock mux, from a leaf of the tree
@@ -675,6 +796,9 @@ dict for {group cells} $groups {
         dict set clock_nets $name 1
       }
     }
+    if {[is_used $flop]} {
+      continue
+    }
     if {[dict exists $on_chain [$flop getName]]} {
       lappend chained_spares "[$flop getName] on a chain"
     }
@@ -694,7 +818,98 @@ set root_counts [lmap {root count} $roots {expr {"$count from $root, "}}]
 expect {$flops > 0 && [llength $gated] == 0} \
   "$flops spare flip-flops on ungated clock leaves ([join $root_counts {}][counted $gated fault faults])"
 expect {$flops > 0 && [llength $chained_spares] == 0} \
-  "spare flip-flops in no scan chain, Q unread, SCD and SCE tied ([counted $chained_spares fault faults])"
+  "spare flip-flops in no scan chain, Q unread, SCD and SCE tied ([counted $chained_spares fault faults][expr {
+  $using ? ", used ones exempt" : ""}])"
+
+# Used flip-flops: reset from the synchronizer of their own region, through
+# buffers or the synchronizer's test mux, shifted by the scan enable, and on
+# a chain
+proc signal_root {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    lassign [net_driver $net] kind driver
+    if {$kind ne "cell"} {
+      return [list $kind $driver $inverted]
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|dlygate\w+)_\d+$} $master_name -> type]} {
+      set inverted [expr {$inverted ^ ($type eq "inv")}]
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    return [list cell $driver $inverted]
+  }
+  return {}
+}
+
+proc reset_source {net synchronizer} {
+  lassign [signal_root $net] kind driver inverted
+  if {$kind ne "cell"} {
+    return [list "" [expr {$kind eq "port" ? "port [$driver getName]" : "nothing"}]]
+  }
+  set name [$driver getName]
+  if {[string match $synchronizer.* $name] && !$inverted} {
+    return [list $name $name]
+  }
+  if {[string match sg13g2_mux2_* [[$driver getMaster] getName]] && !$inverted} {
+    foreach term {A0 A1} {
+      lassign [signal_root [[$driver findITerm $term] getNet]] kind source flip
+      if {$kind eq "cell" && [string match $synchronizer.* [$source getName]] && !$flip} {
+        return [list [$source getName] "$name ([$source getName] on $term)"]
+      }
+    }
+  }
+  return [list "" "$name ([[$driver getMaster] getName][expr {$inverted ? ", inverted" : ""}])"]
+}
+
+if {$using} {
+  set synchronizer [expr {[info exists ::env(SPARE_RESET)] ? $::env(SPARE_RESET)
+    : $level eq "tracker" ? "u_east_reset" : "u_reset_sync"}]
+  set scan_enable [expr {[info exists ::env(SPARE_SCAN_ENABLE)] ? $::env(SPARE_SCAN_ENABLE) : "scan_en"}]
+  set used_flops 0
+  set flop_faults {}
+  set joined [dict create]
+  dict for {name entry} $used_cells {
+    lassign $entry group role inst
+    if {![string match flop_* $role]} {
+      continue
+    }
+    incr used_flops
+    set faults {}
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} {
+      lappend faults "$name/RESET_B open"
+      set reset_text "nothing"
+    } elseif {[$net getName] eq "${group}_low"} {
+      lappend faults "$name/RESET_B on its tie net"
+      set reset_text "its tie net"
+    } else {
+      lassign [reset_source $net $synchronizer] source reset_text
+      if {$source eq ""} {
+        lappend faults "$name/RESET_B from $reset_text, not $synchronizer"
+      }
+    }
+    lassign [signal_root [[$inst findITerm SCE] getNet]] kind driver inverted
+    set enable_text [expr {$kind eq "" ? "nothing" : "[$driver getName][expr {$inverted ? ", inverted" : ""}]"}]
+    if {$kind ne "port" || [$driver getName] ne $scan_enable || $inverted} {
+      lappend faults "$name/SCE from $enable_text, not $scan_enable"
+    }
+    if {[dict exists $on_chain $name]} {
+      lassign [dict get $on_chain $name] port position
+      set chain_text "on $port as register $position of [dict get $chain_length $port]"
+      dict incr joined $port
+    } else {
+      set chain_text "on no chain"
+      lappend faults "$name on no chain"
+    }
+    puts "Spare flip-flop used: $name $chain_text, RESET_B from $reset_text, SCE from $enable_text"
+    lappend flop_faults {*}$faults
+  }
+  set joined_text [join [lmap {port count} $joined {expr {"$count on $port"}}] ", "]
+  expect {[llength $flop_faults] == 0} \
+    "$used_flops used spare flip-flops reset from $synchronizer, shifted by $scan_enable and on a chain\
+    ([expr {$joined_text eq "" ? "" : "$joined_text, "}][counted $flop_faults fault faults])"
+}
 
 # Every register within reach of a spare flip-flop on its own clock: up from
 # CLK through the tree and clock gates to the clock port or the clock mux
@@ -726,11 +941,12 @@ dict for {group cells} $groups {
       set inst [dict get $cells $role]
       set root [ungated_root [[$inst findITerm CLK] getNet]]
       lassign [box_of $inst] x0 y0 x1 y1
-      dict lappend spare_flops $root [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      dict lappend spare_flops $root [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [is_used $inst]
     }
   }
 }
 set far_registers {}
+set lost_registers {}
 set worst_register {}
 set register_count 0
 foreach inst [$block getInsts] {
@@ -743,12 +959,19 @@ foreach inst [$block getInsts] {
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]
   set nearest Inf
+  set before Inf
   if {[dict exists $spare_flops $root]} {
-    foreach {a b} [dict get $spare_flops $root] {
-      set nearest [expr {min($nearest, abs($a - $x) + abs($b - $y))}]
+    foreach {a b taken} [dict get $spare_flops $root] {
+      set distance [expr {abs($a - $x) + abs($b - $y)}]
+      set before [expr {min($before, $distance)}]
+      if {!$taken} {
+        set nearest [expr {min($nearest, $distance)}]
+      }
     }
   }
-  if {$nearest > $reach} {
+  if {$nearest > $reach && $before <= $reach} {
+    lappend lost_registers [$inst getName] $nearest $before $root
+  } elseif {$nearest > $reach} {
     lappend far_registers "[$inst getName] ([format %.1f $nearest] um from a spare on $root)"
   }
   if {$worst_register eq {} || $nearest > [lindex $worst_register 0]} {
@@ -761,9 +984,23 @@ if {$worst_register eq {}} {
   set worst_text "worst [format %.1f [lindex $worst_register 0]] um at [lindex $worst_register 1] on\
     [lindex $worst_register 2]"
 }
-expect {$register_count > 0 && [llength $far_registers] == 0} \
-  "every register within $reach um of a spare flip-flop on its own clock ($worst_text,\
-  [counted $far_registers register registers] beyond)"
+if {!$using} {
+  expect {$register_count > 0 && [llength $far_registers] == 0} \
+    "every register within $reach um of a spare flip-flop on its own clock ($worst_text,\
+    [counted $far_registers register registers] beyond)"
+} else {
+  set lost_count [expr {[llength $lost_registers] / 4}]
+  expect {$register_count > 0 && [llength $far_registers] == 0} \
+    "every register within $reach um of an unused spare flip-flop on its own clock, or of a used one before the\
+    change ($worst_text over the unused ones, [counted $far_registers register registers] beyond with no cover\
+    before, $lost_count lost cover)"
+  foreach {name distance before root} $lost_registers {
+    puts "spare flip-flop reach lost register: $name [format %.1f $distance] um now, [format %.1f $before] um\
+      before, on $root"
+  }
+  puts "spare flip-flop reach lost count: $lost_count registers beyond $reach um of every unused spare\
+    flip-flop on their clock, within it before the change (reported, not failed)"
+}
 
 # No spare pin but the flip-flops' CLK on a clock net
 set on_clock {}
@@ -781,7 +1018,8 @@ dict for {group cells} $groups {
   }
 }
 expect {[dict size $clock_nets] > 0 && [dict size $groups] > 0 && [llength $on_clock] == 0} \
-  "spare gates off the clock network of [dict size $clock_nets] nets ([counted $on_clock {pin on it} {pins on it}])"
+  "spare gates off the clock network of [dict size $clock_nets] nets ([counted $on_clock {pin on it} {pins on it}][expr {
+  $using ? ", used cells included" : ""}])"
 
 # Share of the placed cells
 set placed_count [expr {$all_logic_count + $spare_count}]

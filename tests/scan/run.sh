@@ -19,9 +19,16 @@ build=${BUILD:-build/scan/$level}
 cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"
 
-# Trace each chain from its scan input to its scan output
+# Trace each chain from its scan input to its scan output, with the spare
+# flip-flops that a change in metal uses as ordinary registers
+used=()
+if [ -n "${SPARE_USED:-}" ]; then
+  [ -f "$SPARE_USED" ] || { echo "scan $level: no list of used spare cells at $SPARE_USED"; exit 1; }
+  used=(--used "$SPARE_USED")
+  echo "scan $level: used spare cells from $SPARE_USED"
+fi
 echo "scan $level: tracing ${netlists[*]}"
-python3 tests/scan/trace_chains.py --top "$level" --header "$build/chains.svh" "${netlists[@]}" \
+python3 tests/scan/trace_chains.py --top "$level" --header "$build/chains.svh" "${used[@]}" "${netlists[@]}" \
   > "$build/trace.log" 2>&1
 cat "$build/trace.log"
 
@@ -58,13 +65,20 @@ done
 
 # Count the registers that no chain reaches or that have no scan, and the
 # spare flip-flops that a chain reaches
-if [ "$chains" -eq 0 ] || grep -q -E "on no chain|without scan|spare flip-flops on a chain" "$build/trace.log"; then
+if [ "$chains" -eq 0 ] || grep -q -E "on no chain|without scan|spare flip-flops on a chain|missing from the netlist|no used spare" \
+    "$build/trace.log"; then
   failed=$((failed + 1))
   echo "scan $level: registers FAILED"
+elif [ -n "${SPARE_USED:-}" ]; then
+  passed=$((passed + 1))
+  echo "scan $level: every register on a chain, and no spare flip-flop but the used ones"
 else
   passed=$((passed + 1))
   echo "scan $level: every register on a chain, and no spare flip-flop"
 fi
+
+# Lengths of the chains, for comparison with another layout
+echo "scan $level: chain lengths $(sed -n 's/^localparam int CHAIN_LENGTH \[CHAINS\] = .{\(.*\)};$/\1/p' "$build/chains.svh" 2>/dev/null)"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -123,10 +123,11 @@ def read_module(tokens, position):
 
 
 class Level:
-    def __init__(self, module, modules, traced):
+    def __init__(self, module, modules, traced, used=()):
         self.module = module
         self.modules = modules
         self.traced = traced
+        self.used = set(used)
         self.loads = defaultdict(list)
         for name, (cell, pins) in module.instances.items():
             macro = modules.get(cell)
@@ -216,20 +217,33 @@ class Level:
             chains.append((registers, sense, problem))
         scan = [name for name, (cell, _) in self.module.instances.items() if SCAN_CELL.match(cell)]
         plain = [name for name, (cell, _) in self.module.instances.items() if PLAIN_CELL.match(cell)]
-        missing = [name for name in scan if name not in visited and not SPARE_FLOP.match(name)]
+        missing = [name for name in scan if name not in visited and (not SPARE_FLOP.match(name) or name in self.used)]
         spares = [name for name in scan if SPARE_FLOP.match(name)]
-        chained_spares = [name for name in spares if name in visited]
-        return chains, scan, plain, missing, spares, chained_spares
+        chained_spares = [name for name in spares if name in visited and name not in self.used]
+        return chains, scan, plain, missing, spares, chained_spares, visited
+
+
+# Instance names in the first column of a list of used spare cells
+def read_used(path):
+    names = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                names.append(words[0])
+    return names
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--header", required=True, help="bench parameters to write")
+    parser.add_argument("--used", help="spare cells that a change in metal uses at the top, one a line")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
     modules = read_netlists(arguments.netlists)
+    used = read_used(arguments.used) if arguments.used else []
     traced = {}
     failed = 0
 
@@ -240,21 +254,43 @@ def main():
         for cell, _ in module.instances.values():
             if cell in modules and cell not in traced:
                 trace(cell)
-        chains, scan, plain, missing, spares, chained_spares = Level(module, modules, traced).trace()
+        level_used = used if name == arguments.top else []
+        chains, scan, plain, missing, spares, chained_spares, visited = \
+            Level(module, modules, traced, level_used).trace()
         traced[name] = chains
         print(f"trace {name}: {len(scan)} scan registers, {len(plain)} plain registers or latches")
         for bit, (length, inverted, problem) in enumerate(chains):
             state = f"BROKEN, {problem}" if problem else "ok"
             sense = ", inverted" if inverted else ""
-            print(f"trace {name} chain {bit}: {length} registers{sense}, {state}")
+            joined = sum(1 for spare in level_used if visited.get(spare) == bit)
+            spare_text = f" ({joined} used spare flip-flops, {length - joined} without them)" if joined else ""
+            print(f"trace {name} chain {bit}: {length} registers{spare_text}{sense}, {state}")
             failed += bool(problem)
+        unchained = [register for register in missing if register in level_used]
+        missing = [register for register in missing if register not in level_used]
         if missing:
             print(f"trace {name}: {len(missing)} scan registers on no chain, such as {missing[0]}")
+            failed += 1
+        if unchained:
+            print(f"trace {name}: {len(unchained)} used spare flip-flops on no chain, such as {unchained[0]}")
             failed += 1
         if plain:
             print(f"trace {name}: registers left without scan, such as {plain[0]}")
             failed += 1
-        print(f"trace {name}: {len(spares)} spare flip-flops, {len(chained_spares)} of them on a chain")
+        if name == arguments.top and arguments.used:
+            flops = [spare for spare in used if SPARE_FLOP.match(spare)]
+            absent = [spare for spare in used if spare not in module.instances]
+            print(f"trace {name}: {len(used)} spare cells listed as used in {arguments.used}, {len(flops)} of them"
+                  f" flip-flops, {sum(spare in visited for spare in flops)} of those on a chain")
+            if absent:
+                print(f"trace {name}: {len(absent)} used spare cells missing from the netlist, such as {absent[0]}")
+                failed += 1
+            if not used:
+                print(f"trace {name}: no used spare cell listed in {arguments.used}")
+                failed += 1
+            print(f"trace {name}: {len(spares)} spare flip-flops, {len(chained_spares)} of the unused ones on a chain")
+        else:
+            print(f"trace {name}: {len(spares)} spare flip-flops, {len(chained_spares)} of them on a chain")
         if chained_spares:
             print(f"trace {name}: spare flip-flops on a chain, such as {chained_spares[0]}")
             failed += 1
