@@ -59,6 +59,34 @@ foreach name {u_merge.out_valid$_DFF_PP0_ u_merge.out_data\[31\]$_DFFE_PP_ u_mer
   }
   puts $out "register [$inst getName] [centre $inst] [[[$inst findITerm Q] getNet] getName]"
   puts $out [net_line [[$inst findITerm Q] getNet]]
+  # Loads of Q that lead back to the register's own D, within two gates: the
+  # hold path of a register with an enable
+  set own_d [[$inst findITerm D] getNet]
+  foreach term [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$term isOutputSignal] || [$term getInst] eq $inst} {
+      continue
+    }
+    set frontier [list [$term getInst]]
+    for {set level 0} {$level < 2 && [llength $frontier] > 0} {incr level} {
+      set next {}
+      foreach cell $frontier {
+        foreach pin [$cell getITerms] {
+          if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+            continue
+          }
+          if {[$pin getNet] eq $own_d} {
+            puts $out "holds [$inst getName] [[$term getInst] getName] [[$term getMTerm] getName]"
+          }
+          foreach load [[$pin getNet] getITerms] {
+            if {![$load isOutputSignal]} {
+              lappend next [$load getInst]
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
 }
 
 # Buffer trees of the east strip's reset and of scan enable, down from their

@@ -204,6 +204,124 @@ def centre(pin):
     return (sum(b[0] + b[2] for b in boxes) / (2 * len(boxes)), sum(b[1] + b[3] for b in boxes) / (2 * len(boxes)))
 
 
+# An element as its vertices: (layer, x, y) of each wire end and bend, of a
+# via's centre on both its metals and of a patch's anchor
+def element_vertices(element, vias):
+    tokens = element.split()
+    layer = tokens[0]
+    points = []
+    index = 1
+    via = None
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "(":
+            close = tokens.index(")", index)
+            values = tokens[index + 1:close]
+            x = points[-1][0] if values[0] == "*" else int(values[0])
+            y = points[-1][1] if values[1] == "*" else int(values[1])
+            points.append((x, y))
+            index = close + 1
+        elif token == "RECT":
+            index += 7
+        else:
+            via = token
+            index += 1
+    vertices = [(layer, x, y) for x, y in points]
+    if via:
+        x, y = points[-1]
+        vertices += [(via_layer, x, y) for via_layer, _ in vias[via] if via_layer.startswith("Metal")]
+    return vertices, points, layer, via
+
+
+# Join each new wire to the kept wiring at a shared vertex, so that tools
+# that follow the wiring's points, as extraction does, see one piece: a new
+# end that touches kept wiring without sharing a point gets a short wire to
+# the nearest kept via centre, wire end or point on a kept wire's centre
+# line, within a micron, and a kept wire is cut where a new point lies on it
+def share_vertices(kept, new, widths, vias):
+    kept_vertices = {vertex for element in kept for vertex in element_vertices(element, vias)[0]}
+    kept_shapes = [(element, element_shapes(element, widths, vias)) for element in kept if " RECT " not in element]
+    joins = []
+    for element in new:
+        if " RECT " in element:
+            continue
+        shapes = element_shapes(element, widths, vias)
+        for layer, x, y in element_vertices(element, vias)[0]:
+            if (layer, x, y) in kept_vertices:
+                continue
+            targets = []
+            for other, other_shapes in kept_shapes:
+                if not any(la == layer == lb and touch((ra[0] - 300, ra[1] - 300, ra[2] + 300, ra[3] + 300), rb)
+                           for la, ra in shapes for lb, rb in other_shapes):
+                    continue
+                vertices, points, other_layer, via = element_vertices(other, vias)
+                targets += [(vx, vy) for vl, vx, vy in vertices if vl == layer]
+                if not via and other_layer == layer and len(points) == 2:
+                    (x0, y0), (x1, y1) = points
+                    if y0 == y1 and min(x0, x1) <= x <= max(x0, x1):
+                        targets.append((x, y0))
+                    if x0 == x1 and min(y0, y1) <= y <= max(y0, y1):
+                        targets.append((x0, y))
+            if not targets:
+                continue
+            tx, ty = min(targets, key=lambda point: abs(point[0] - x) + abs(point[1] - y))
+            if abs(tx - x) + abs(ty - y) > 1000:
+                continue
+            if tx != x:
+                joins.append(f"{layer} ( {x} {y} ) ( {tx} * )")
+            if ty != y:
+                joins.append(f"{layer} ( {tx} {y} ) ( * {ty} )")
+    new = new + [join for index, join in enumerate(joins) if join not in joins[:index]]
+    cut = []
+    for element in kept:
+        vertices, points, layer, via = element_vertices(element, vias)
+        if via or len(points) != 2 or " RECT " in element:
+            cut.append(element)
+            continue
+        (x0, y0), (x1, y1) = points
+        inner = sorted({(x, y) for other in new for vl, x, y in element_vertices(other, vias)[0]
+                        if vl == layer and ((y0 == y1 == y and min(x0, x1) < x < max(x0, x1))
+                                            or (x0 == x1 == x and min(y0, y1) < y < max(y0, y1)))})
+        if not inner:
+            cut.append(element)
+            continue
+        chain = sorted([(x0, y0)] + inner + [(x1, y1)])
+        for (a, b), (c, d) in zip(chain, chain[1:]):
+            cut.append(f"{layer} ( {a} {b} ) ( {c} {d} )")
+    return cut, new
+
+
+# Parts of a net by shared vertices alone, with the pins that a via or wire
+# end inside them reaches
+def vertex_parts(elements, pins, widths, vias):
+    parent = list(range(len(elements) + len(pins)))
+
+    def find(item):
+        while parent[item] != item:
+            parent[item] = parent[parent[item]]
+            item = parent[item]
+        return item
+
+    owner = {}
+    for index, element in enumerate(elements):
+        if " RECT " in element:
+            parent[index] = -1
+            continue
+        for vertex in element_vertices(element, vias)[0]:
+            if vertex in owner:
+                parent[find(index)] = find(owner[vertex])
+            else:
+                owner[vertex] = index
+    for number, pin in enumerate(pins):
+        for index, element in enumerate(elements):
+            if parent[index] == -1:
+                continue
+            if any(layer == pin_layer and touch(rect, box) for layer, rect in element_shapes(element, widths, vias)
+                   for pin_layer, *box in pin["boxes"]):
+                parent[find(len(elements) + number)] = find(index)
+    return len({find(item) for item in range(len(elements) + len(pins)) if parent[item] != -1})
+
+
 # Take off the wiring at the pins that left each net and plan what the
 # router must join
 def prune(args):
@@ -387,13 +505,35 @@ def splice(args):
                 fail(f"net {net}: new wiring on {sorted(layers)}: '{element}'")
         begin, end = base_entries[net]
         head, old_elements = parse_entry(base[begin:end])
+        old_elements, new_elements = share_vertices(old_elements, new_elements, widths, vias)
         entry = head + "\n      + ROUTED " + "\n      NEW ".join(old_elements + new_elements)
         replacements.append((begin, end, entry + " ;\n"))
         report.append(f"eco wiring: {net}: {len(new_elements)} new elements on Metal1 to Metal3 beside {len(old_elements)} kept")
     for begin, end, entry in sorted(replacements, reverse=True):
         base = base[:begin] + entry + base[end:]
+
+    # Each changed net must be one piece that reaches every pin it keeps
+    pins = json.load(open(args.pins))
+    final_entries = net_entries(base)
+    opens = []
+    for net, change in pins.items():
+        begin, end = final_entries[net]
+        _, elements = parse_entry(base[begin:end])
+        now = change["kept"] + change["joined"]
+        parts = components(elements, now, widths, vias)
+        if len(parts) != 1:
+            sizes = [sum(1 for kind, _, _ in part if kind == "pin") for part in parts]
+            opens.append(f"{net} in {len(parts)} pieces, with {sizes} pins")
+        pieces = vertex_parts(elements, now, widths, vias)
+        if pieces != 1:
+            opens.append(f"{net} in {pieces} pieces by shared points")
     open(args.final, "w").write(base)
     print("\n".join(report))
+    print(f"eco wiring: {len(pins)} changed nets, {len(opens)} not in one piece")
+    for line in opens:
+        print(f"eco wiring: open {line}")
+    if opens:
+        fail(f"{len(opens)} changed nets are open")
 
 
 # Judge the router's violations: those between held wiring alone were there
@@ -457,6 +597,7 @@ def main():
     second.add_argument("--routed", required=True)
     second.add_argument("--plan", required=True)
     second.add_argument("--final", required=True)
+    second.add_argument("--pins", required=True)
     third = commands.add_parser("drc")
     third.add_argument("--plan", required=True)
     third.add_argument("--pins", required=True)

@@ -104,6 +104,14 @@ puts "ECO: $held nets held"
 # Route below Metal4
 set_routing_layers -signal $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER)
 global_route -verbose
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(ECO_MAX_LAYER) \
+# Antennas are cured with metal bridges alone, since no cell may be added
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(ECO_MAX_LAYER) -bridge_antennas -no_timing \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+# Cure the antenna violations left with metal bridges, then route again
+if {[check_antennas] > 0} {
+  repair_antennas -jumper_only
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(ECO_MAX_LAYER) -bridge_antennas -no_timing \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+}
+check_antennas -verbose
 write_def $::env(ECO_ROUTED_DEF)

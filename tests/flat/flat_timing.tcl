@@ -189,7 +189,11 @@ if {[catch {
     foreach line [split [read $list] \n] {
       if {[llength $line] != 2} continue
       lassign $line label name
-      set pin [get_pins -quiet $name]
+      if {[string match net:* $name]} {
+        set pin [get_nets -quiet [string range $name 4 end]]
+      } else {
+        set pin [get_pins -quiet $name]
+      }
       if {![llength $pin]} {
         puts $through [format "%-28s %-7s %8s  %s" $label - none "no pin $name"]
         continue
