@@ -10,6 +10,8 @@ ECO2_SUFFIX := $(if $(GRADE_NAME),_$(GRADE_NAME))
 ECO2_CONNECTIONS := eco/eco2/connections$(ECO2_SUFFIX).txt
 ECO2_SPARES := eco/eco2/spares$(ECO2_SUFFIX).txt
 ECO2_AVOID := eco/eco2/avoid$(ECO2_SUFFIX).txt
+ECO2_REGISTERS := eco/eco2/registers$(ECO2_SUFFIX).txt
+ECO2_EQUIV := $(ECO2_BUILD)/equiv
 ECO2_STAGE := $(ECO2_BUILD)/stage
 eco2_base := $(call layout_results,tracker)
 eco2_results := $(LAYOUT_BUILD)/tracker/results/ihp-sg13g2/tracker/eco2
@@ -45,7 +47,7 @@ eco2-mapping: $(eco2_stamps)/finish.done
 	ECO_START_DB=$(eco2_base)/6_final.odb ECO_FACTS=$(ECO2_STAGE)/facts.txt ECO_EAST_FROM=3300000 \
 	  $(LAYOUT_TOOL) -exit scripts/eco2_layout.tcl > $(ECO2_STAGE)/facts.log 2>&1 || { tail $(ECO2_STAGE)/facts.log; exit 1; }
 	python3 scripts/eco2_mapping.py --facts $(ECO2_STAGE)/facts.txt --grade $(GRADE) \
-	  --connections $(ECO2_CONNECTIONS) --spares $(ECO2_SPARES) \
+	  --connections $(ECO2_CONNECTIONS) --spares $(ECO2_SPARES) --registers $(ECO2_REGISTERS) \
 	  $(if $(wildcard $(ECO2_AVOID)),--avoid $(ECO2_AVOID))
 
 eco2_lefs = $(LAYOUT_LEFS.tracker)
@@ -82,7 +84,7 @@ $(eco2_stamps)/eco2.done: $(eco2_stamps)/eco2.hash $(eco2_stamps)/finish.done
 	  --report $(ECO2_STAGE)/route/drc.rpt | tee $(ECO2_STAGE)/route/drc.log
 	set -o pipefail; python3 scripts/eco2_wiring.py splice --lef $(eco2_tech_lef) --base $(ECO2_STAGE)/route/base.def \
 	  --routed $(ECO2_STAGE)/route/routed.def --plan $(ECO2_STAGE)/route/plan.json \
-	  --final $(ECO2_STAGE)/route/final.def | tee $(ECO2_STAGE)/route/splice.log
+	  --pins $(ECO2_STAGE)/route/pins.json --final $(ECO2_STAGE)/route/final.def | tee $(ECO2_STAGE)/route/splice.log
 	ECO_LEFS="$(eco2_lefs)" ECO_FINAL_DEF=$(ECO2_STAGE)/route/final.def ECO_FILL_DB=$(eco2_results)/6_1_fill.odb \
 	  $(LAYOUT_TOOL) -exit flow/scripts/eco2_load.tcl > $(ECO2_STAGE)/route/load.log 2>&1 \
 	  || { tail $(ECO2_STAGE)/route/load.log; exit 1; }
@@ -92,3 +94,71 @@ $(eco2_stamps)/eco2.done: $(eco2_stamps)/eco2.hash $(eco2_stamps)/finish.done
 	touch $@
 
 eco2-tracker: $(eco2_stamps)/eco2.done
+
+# Prove the ECO top equal to the patched RTL, the engines as boxes. The used
+# spare flip-flops keep their instance names, so a copy of the netlist takes
+# the register names of the committed map first.
+.PHONY: equiv-eco2
+equiv-eco2: $(eco2_stamps)/eco2.done $(ECO2_SYNTH)
+	rm -rf $(ECO2_EQUIV) && mkdir -p $(ECO2_EQUIV)/in
+	cp $(synth_ihp_libs) $(ECO2_EQUIV)/in/
+	cp -r $(ECO2_BUILD)/synth/tracker/stages $(ECO2_EQUIV)/in/stages
+	$(synth_run) cd $(ECO_SOURCES) && $(SYNTH_TOOL) ref --top tracker --blackbox engine \
+	  $(addprefix --lib ,$(synth_ihp_libs)) --remove-port scan_out --findings $(abspath $(ECO2_EQUIV))/in/ref.findings \
+	  -o $(abspath $(ECO2_EQUIV))/in/ref.v $$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' rtl/ihp.f) \
+	  2>&1 | tee $(abspath $(ECO2_EQUIV))/ref.log | tail -n 3
+	$(synth_run) LEFS="$(eco2_lefs)" DEF=$(eco2_results)/6_final.def NETLIST=$(ECO2_EQUIV)/netlist.v \
+	  $(NETLIST_WRITER) -exit tools/eqcheck/def_netlist.tcl > $(ECO2_EQUIV)/netlist.log 2>&1
+	python3 scripts/eco2_register_names.py $(ECO2_EQUIV)/netlist.v $(ECO2_REGISTERS) $(ECO2_EQUIV)/named.v
+	tclsh tools/eqcheck/remove_ports.tcl $(ECO2_EQUIV)/named.v $(ECO2_EQUIV)/in/net.v scan_out
+	cp tools/eqcheck/tracker_eco2.yaml $(ECO2_EQUIV)/job.yaml
+	@if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(ECO2_EQUIV)/in/ref.findings; then \
+	  echo "equiv: the RTL leaves values open (in/ref.findings), so an x of the RTL matches either value"; \
+	  echo "golden_x: dont_care" >> $(ECO2_EQUIV)/job.yaml; fi
+	$(synth_run) cd $$(realpath $(ECO2_EQUIV)) && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee eqcheck.out | tail -n 5
+	@echo "equiv-eco2: the ECO top equals the patched RTL"
+
+# The project's own checks on the ECO top: flat timing with the worst paths
+# through every used spare's output and every pin that a new wire taps, the
+# hold census and the drop budget
+ECO2_CHECKS := $(ECO2_BUILD)/checks
+eco2_signoff := $(or $(BUILD),build)/signoff/tracker$(GRADE_NAME)_eco2
+
+.PHONY: flat-timing-eco2 hold-census-eco2 ir-budget-eco2 xstate-eco2 gates-eco2-sky130 eco2-through
+eco2-through: $(ECO2_CONNECTIONS)
+	@mkdir -p $(ECO2_CHECKS)
+	python3 scripts/eco2_through.py --connections $(ECO2_CONNECTIONS) --spares $(ECO2_SPARES) > $(ECO2_CHECKS)/through.txt
+	@echo "eco2-through: $$(wc -l < $(ECO2_CHECKS)/through.txt) pins in $(ECO2_CHECKS)/through.txt"
+
+flat-timing-eco2: eco2-through $(eco2_stamps)/eco2.done
+	BUILD=$(or $(BUILD),build) VARIANT=eco2 OUT=$(ECO2_CHECKS)/flat THROUGH=$(abspath $(ECO2_CHECKS)/through.txt) \
+	  tests/flat/run.sh
+
+# The same paths on release 2.0.1's top, for the record's before and after
+flat-timing-eco2-before: eco2-through
+	BUILD=$(or $(BUILD),build) OUT=$(ECO2_CHECKS)/flat_before THROUGH=$(abspath $(ECO2_CHECKS)/through.txt) \
+	  MODES=func tests/flat/run.sh
+
+hold-census-eco2: $(eco2_stamps)/eco2.done
+	set -o pipefail; DB=$(eco2_results)/6_final.odb $(LAYOUT_TOOL) -exit scripts/hold_census.tcl 2>&1 \
+	  | grep 'hold census'
+
+ir-budget-eco2:
+	python3 scripts/ir_budget.py --engine $(or $(BUILD),build)/signoff/engine$(GRADE_NAME)/report.json \
+	  --tracker $(eco2_signoff)/report.json
+
+# Reset the patched RTL from all-X and watch the control outputs, the end
+# word's count among the track words
+xstate-eco2: eco-sources
+	@mkdir -p $(ECO2_CHECKS)/xstate
+	@echo "xstate: running on the patched RTL, log in $(ECO2_CHECKS)/xstate/xstate.log"
+	@cd $(ECO_SOURCES) && $(CHECK_SIMULATOR) sim -f rtl/ihp.f $(wildcard tests/models/ihp/*.v) \
+	  $(abspath tests/xstate/xstate_tb.sv) --top xstate_tb --seed 1 --threads $(CHECK_THREADS) \
+	  > $(abspath $(ECO2_CHECKS))/xstate/xstate.log 2>&1; status=$$?; \
+	  grep 'xstate:' $(abspath $(ECO2_CHECKS))/xstate/xstate.log | tail -n 5; \
+	  grep -m 5 -A 1 '^ERROR' $(abspath $(ECO2_CHECKS))/xstate/xstate.log; exit $$status
+
+# The patched RTL's sky130 netlist against the patched testbench
+gates-eco2-sky130: $(ECO2_SKY130)
+	SOURCE_ROOT=$(ECO_SOURCES) DESIGN_FILE=designs/tracker_eco2.json NETLIST=$(ECO2_SKY130) \
+	  GATES_BUILD=$(ECO2_BUILD)/gates/sky130 bash tests/gates/sky130/run.sh

@@ -12,6 +12,15 @@ view_corner.typ := typ_1p20V_25C
 view_corner.fast := fast_1p32V_m40C
 
 VIEWS_TIMER ?= openroad
+
+# The top's layout: release 2.0.1's (base), or a change made on it (eco2),
+# whose views go to a folder of their own
+VIEWS_VARIANT ?= base
+view_changed = $(and $(filter tracker,$(1)),$(filter-out base,$(VIEWS_VARIANT)))
+view_results = $(if $(call view_changed,$(1)),$(LAYOUT_BUILD)/tracker/results/ihp-sg13g2/tracker/$(VIEWS_VARIANT),$(call \
+  layout_results,$(1)))
+view_signoff = $(1)$(GRADE_NAME)$(if $(call view_changed,$(1)),_$(VIEWS_VARIANT))
+view_used = $(if $(call view_changed,$(1)),SPARE_USED=eco/$(VIEWS_VARIANT)/spares$(if $(GRADE_NAME),_$(GRADE_NAME)).txt)
 VIEW_SCENES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 
 VIEW_FILES := $(foreach level,$(VIEW_LEVELS),$(level).gds $(level).lef $(level).v $(level).def $(level).odb \
@@ -27,35 +36,35 @@ views: $(addprefix $(VIEWS_BUILD)/,$(VIEW_FILES) $(VIEW_CHECKS))
 # Copy a level's layout, netlist, DEF, database and sign-off's extraction, and
 # list its spare cells for the integrator. A SPEF older than the layout belongs
 # to an earlier one, so it stops the copy.
-views_target := make$(if $(GRADE_NAME), GRADE=$(GRADE)) views
+views_target := make$(if $(GRADE_NAME), GRADE=$(GRADE)) views$(if $(filter-out base,$(VIEWS_VARIANT)),-$(VIEWS_VARIANT))
 define view_level
-$(VIEWS_BUILD)/$(1).gds: $(call layout_results,$(1))/6_final.gds
+$(VIEWS_BUILD)/$(1).gds: $(call view_results,$(1))/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_BUILD)/$(1).v: $(call layout_results,$(1))/6_final.v
+$(VIEWS_BUILD)/$(1).v: $(call view_results,$(1))/6_final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_BUILD)/$(1).def: $(call layout_results,$(1))/6_final.def
+$(VIEWS_BUILD)/$(1).def: $(call view_results,$(1))/6_final.def
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_BUILD)/$(1).odb: $(call layout_results,$(1))/6_final.odb
+$(VIEWS_BUILD)/$(1).odb: $(call view_results,$(1))/6_final.odb
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_BUILD)/spares_$(1).csv: $(call layout_results,$(1))/6_final.odb scripts/spare_list.tcl
+$(VIEWS_BUILD)/spares_$(1).csv: $(call view_results,$(1))/6_final.odb scripts/spare_list.tcl
 	@mkdir -p $(VIEWS_BUILD)/work
 	@rm -f $$@
-	DB=$$< SPARES=$$@ TARGET="$(views_target)" SOURCE=$$(patsubst $(CURDIR)/%,%,$$<) \
+	DB=$$< SPARES=$$@ TARGET="$(views_target)" SOURCE=$$(patsubst $(CURDIR)/%,%,$$<) $(call view_used,$(1)) \
 	  $(LAYOUT_TOOL) -threads 1 -exit scripts/spare_list.tcl > $(VIEWS_BUILD)/work/spares_$(1).log 2>&1 \
 	  || { tail $(VIEWS_BUILD)/work/spares_$(1).log; exit 1; }
 	@grep '^spare list:' $(VIEWS_BUILD)/work/spares_$(1).log
 
 $(foreach corner,$(VIEW_CORNERS),
-$(VIEWS_BUILD)/$(1)_$(corner).spef: $(SIGNOFF_BUILD)/$(1)$(GRADE_NAME)/parasitics/$(view_corner.$(corner)).spef \
-    $(call layout_results,$(1))/6_final.v
+$(VIEWS_BUILD)/$(1)_$(corner).spef: $(SIGNOFF_BUILD)/$(call view_signoff,$(1))/parasitics/$(view_corner.$(corner)).spef \
+    $(call view_results,$(1))/6_final.v
 	@mkdir -p $$(@D)
 	@if [ $$< -ot $$(word 2,$$^) ]; then echo "views: $$< is older than the layout; run sign-off of $(1) first"; exit 1; fi
 	cp $$< $$@
@@ -69,7 +78,7 @@ $(foreach level,$(VIEW_LEVELS),$(eval $(call view_level,$(level))))
 # further settings)
 view_timing = LEFS="$(LAYOUT_LEFS.engine) $(if $(filter tracker,$(1)),$(VIEWS_BUILD)/engine.lef)" \
   LIBS="$(layout_view_libs.$(2)) $(if $(filter tracker,$(1)),$(VIEWS_BUILD)/engine_$(2).lib)" \
-  DEF=$(call layout_results,$(1))/6_final.def SPEF=$(VIEWS_BUILD)/$(1)_$(2).spef LEVEL=$(1) CORNER=$(2) \
+  DEF=$(call view_results,$(1))/6_final.def SPEF=$(VIEWS_BUILD)/$(1)_$(2).spef LEVEL=$(1) CORNER=$(2) \
   SDC=$(3) SLACKS=$(4) $(5) $(VIEWS_TIMER) -no_splash -threads 1 -exit scripts/plain_sdc.tcl \
   > $(4).log 2>&1 || { tail $(4).log; exit 1; }
 
@@ -78,7 +87,7 @@ view_timing = LEFS="$(LAYOUT_LEFS.engine) $(if $(filter tracker,$(1)),$(VIEWS_BU
 define view_sdc
 $(VIEWS_BUILD)/$(1)_$(2)_$(3).sdc $(VIEWS_BUILD)/work/$(1)_$(2)_$(3).committed \
     $(if $(filter func,$(2)),$(VIEWS_BUILD)/work/$(1)_$(2)_$(3).latency) &: constraints/$(1)_$(2).sdc \
-    scripts/plain_sdc.tcl $(call layout_results,$(1))/6_final.def $(VIEWS_BUILD)/$(1)_$(3).spef \
+    scripts/plain_sdc.tcl $(call view_results,$(1))/6_final.def $(VIEWS_BUILD)/$(1)_$(3).spef \
     $(if $(filter tracker,$(1)),$(VIEWS_BUILD)/engine.lef $(VIEWS_BUILD)/engine_$(3).lib)
 	@mkdir -p $(VIEWS_BUILD)/work
 	$(call view_timing,$(1),$(3),constraints/$(1)_$(2).sdc,$(VIEWS_BUILD)/work/$(1)_$(2)_$(3).committed,PLAIN=$(VIEWS_BUILD)/$(1)_$(2)_$(3).sdc \
@@ -151,17 +160,22 @@ $(VIEWS_BUILD)/work/tracker_view.sdc: constraints/tracker_func.sdc
 	@mkdir -p $(@D)
 	sed '/^ *set_driving_cell /d' $< > $@
 
-$(VIEWS_BUILD)/tracker_%.lib: $(call layout_results,tracker)/6_final.odb $(VIEWS_BUILD)/tracker_%.spef \
+$(VIEWS_BUILD)/tracker_%.lib: $(call view_results,tracker)/6_final.odb $(VIEWS_BUILD)/tracker_%.spef \
     $(VIEWS_BUILD)/engine_%.lib $(VIEWS_BUILD)/work/tracker_view.sdc
 	VIEW_LIBS="$(layout_view_libs.$*) $(VIEWS_BUILD)/engine_$*.lib" VIEW_DB=$< \
 	  VIEW_SPEF=$(VIEWS_BUILD)/tracker_$*.spef VIEW_SDC=$(VIEWS_BUILD)/work/tracker_view.sdc VIEW_LIB=$@ \
 	  $(LAYOUT_TOOL) -threads 1 -exit flow/scripts/tracker_views.tcl > $(VIEWS_BUILD)/work/tracker_$*.log 2>&1 \
 	  || { tail $(VIEWS_BUILD)/work/tracker_$*.log; exit 1; }
 
-$(VIEWS_BUILD)/tracker.lef: $(call layout_results,tracker)/6_final.odb
+$(VIEWS_BUILD)/tracker.lef: $(call view_results,tracker)/6_final.odb
 	@mkdir -p $(VIEWS_BUILD)/work
 	VIEW_DB=$< VIEW_LEF=$@ $(LAYOUT_TOOL) -threads 1 -exit flow/scripts/tracker_views.tcl \
 	  > $(VIEWS_BUILD)/work/tracker_lef.log 2>&1 || { tail $(VIEWS_BUILD)/work/tracker_lef.log; exit 1; }
+
+# The views of ECO 2's top beside release 2.0.1's engine views
+.PHONY: views-eco2
+views-eco2:
+	$(MAKE) --no-print-directory views VIEWS_VARIANT=eco2 VIEWS_BUILD=$(or $(BUILD),build)/views_eco2
 
 # Time both levels flat at the slow and fast corners, in both modes
 .PHONY: flat-timing flat-timing-fails
