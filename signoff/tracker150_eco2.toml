@@ -93,8 +93,18 @@ what = "unread_input"
 names = ["link0_data[22]", "link0_data[23]", "link0_data[24]", "link0_data[25]", "link0_data[26]", "link1_data[22]", "link1_data[23]", "link1_data[24]", "link1_data[25]", "link1_data[26]"]
 reason = "bits 26 to 22 of a link word are reserved in every word kind and the block ignores them"
 
-# A track builder that takes a later event's record before the earlier event's end
-# marker sends it under that event once the track buffer is full
+# The record count: a merge without it, and a count that misses a record in
+# the cycle after an end word
+[[fault]]
+name = "eco2_unpatched_merge"
+patch = "tests/cases/eco2_unpatched_merge.patch"
+fails = "bench:run/test=edges"
+
+[[fault]]
+name = "eco2_count_after_end"
+patch = "tests/cases/eco2_count_after_end.patch"
+fails = "bench:run/test=events,seed=1"
+
 
 # Release 2.0.1's routed top: the change is in Metal1 to Metal3, Via1 and Via2
 [frozen]
@@ -117,3 +127,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Every net that the change touches: the new nets, the existing nets that gain
+# a pin and the tie nets of the groups used (specification, section Release 2.1)
+[[goal]]
+figure = "nets_rerouted"
+max = 82
