@@ -60,8 +60,8 @@ eco2_flow = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW
 # The stage starts again when its scripts, its lists or the start change
 $(eco2_stamps)/eco2.hash: FORCE
 	@mkdir -p $(@D)
-	@cat flow/scripts/eco2_connect.tcl flow/scripts/eco2_route.tcl flow/scripts/eco2_load.tcl scripts/eco2_wiring.py \
-	  tools/layout_eco2.mk $(ECO2_CONNECTIONS) | sha256sum > $@.new
+	@{ cat flow/scripts/eco2_connect.tcl flow/scripts/eco2_route.tcl flow/scripts/eco2_load.tcl scripts/eco2_wiring.py \
+	  $(ECO2_CONNECTIONS); echo "$(ECO2_ROUTE_ITERATIONS) $(ECO2_CLEARANCE) $(LAYOUT_THREADS)"; } | sha256sum > $@.new
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "Layout: tracker ECO 2 inputs changed"; fi
 
 $(eco2_stamps)/eco2.done: $(eco2_stamps)/eco2.hash $(eco2_stamps)/finish.done
@@ -95,28 +95,27 @@ $(eco2_stamps)/eco2.done: $(eco2_stamps)/eco2.hash $(eco2_stamps)/finish.done
 
 eco2-tracker: $(eco2_stamps)/eco2.done
 
-# Prove the ECO top equal to the patched RTL, the engines as boxes. The used
-# spare flip-flops keep their instance names, so a copy of the netlist takes
-# the register names of the committed map first.
+# Prove the ECO top equal to the synthesized patched RTL, register by
+# register, the engines as boxes. The used spare flip-flops keep their
+# instance names, so a copy of the netlist takes the register names of the
+# committed map first. Sign-off's rtl check compares the same netlist with
+# the patched RTL itself.
 .PHONY: equiv-eco2
 equiv-eco2: $(eco2_stamps)/eco2.done $(ECO2_SYNTH)
 	rm -rf $(ECO2_EQUIV) && mkdir -p $(ECO2_EQUIV)/in
 	cp $(synth_ihp_libs) $(ECO2_EQUIV)/in/
 	cp -r $(ECO2_BUILD)/synth/tracker/stages $(ECO2_EQUIV)/in/stages
 	$(synth_run) cd $(ECO_SOURCES) && $(SYNTH_TOOL) ref --top tracker --blackbox engine \
-	  $(addprefix --lib ,$(synth_ihp_libs)) --remove-port scan_out --findings $(abspath $(ECO2_EQUIV))/in/ref.findings \
-	  -o $(abspath $(ECO2_EQUIV))/in/ref.v $$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' rtl/ihp.f) \
-	  2>&1 | tee $(abspath $(ECO2_EQUIV))/ref.log | tail -n 3
+	  $(addprefix --lib ,$(synth_ihp_libs)) --remove-port scan_out -o $(abspath $(ECO2_EQUIV))/in/ref.v \
+	  $$(sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' rtl/ihp.f) 2>&1 | tee $(abspath $(ECO2_EQUIV))/ref.log | tail -n 3
+	tclsh tools/eqcheck/remove_ports.tcl $(ECO2_SYNTH) $(ECO2_EQUIV)/in/golden.v scan_out
 	$(synth_run) LEFS="$(eco2_lefs)" DEF=$(eco2_results)/6_final.def NETLIST=$(ECO2_EQUIV)/netlist.v \
 	  $(NETLIST_WRITER) -exit tools/eqcheck/def_netlist.tcl > $(ECO2_EQUIV)/netlist.log 2>&1
 	python3 scripts/eco2_register_names.py $(ECO2_EQUIV)/netlist.v $(ECO2_REGISTERS) $(ECO2_EQUIV)/named.v
 	tclsh tools/eqcheck/remove_ports.tcl $(ECO2_EQUIV)/named.v $(ECO2_EQUIV)/in/net.v scan_out
 	cp tools/eqcheck/tracker_eco2.yaml $(ECO2_EQUIV)/job.yaml
-	@if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(ECO2_EQUIV)/in/ref.findings; then \
-	  echo "equiv: the RTL leaves values open (in/ref.findings), so an x of the RTL matches either value"; \
-	  echo "golden_x: dont_care" >> $(ECO2_EQUIV)/job.yaml; fi
-	$(synth_run) cd $$(realpath $(ECO2_EQUIV)) && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee eqcheck.out | tail -n 5
-	@echo "equiv-eco2: the ECO top equals the patched RTL"
+	$(synth_run) cd $$(realpath $(ECO2_EQUIV)) && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee eqcheck.out | grep 'Verdict'
+	@echo "equiv-eco2: the ECO top equals the synthesized patched RTL, register by register"
 
 # The project's own checks on the ECO top: flat timing with the worst paths
 # through every used spare's output and every pin that a new wire taps, the
@@ -131,13 +130,14 @@ eco2-through: $(ECO2_CONNECTIONS)
 	@echo "eco2-through: $$(wc -l < $(ECO2_CHECKS)/through.txt) pins in $(ECO2_CHECKS)/through.txt"
 
 flat-timing-eco2: eco2-through $(eco2_stamps)/eco2.done
-	BUILD=$(or $(BUILD),build) VARIANT=eco2 OUT=$(ECO2_CHECKS)/flat THROUGH=$(abspath $(ECO2_CHECKS)/through.txt) \
+	BUILD=$(or $(BUILD),build) VARIANT=eco2 ENGINE_VARIANT=base OUT=$(ECO2_CHECKS)/flat \
+	  THROUGH=$(abspath $(ECO2_CHECKS)/through.txt) \
 	  tests/flat/run.sh
 
 # The same paths on release 2.0.1's top, for the record's before and after
 flat-timing-eco2-before: eco2-through
 	BUILD=$(or $(BUILD),build) OUT=$(ECO2_CHECKS)/flat_before THROUGH=$(abspath $(ECO2_CHECKS)/through.txt) \
-	  MODES=func tests/flat/run.sh
+	  tests/flat/run.sh
 
 hold-census-eco2: $(eco2_stamps)/eco2.done
 	set -o pipefail; DB=$(eco2_results)/6_final.odb $(LAYOUT_TOOL) -exit scripts/hold_census.tcl 2>&1 \
