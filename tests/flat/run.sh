@@ -13,8 +13,11 @@ JOBS=${JOBS:-2}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 
+# The variant of each level's layout: ECO 2 changes the top alone
 VARIANT=${VARIANT:-base}
-results() { echo "$BUILD/flow/$1/results/ihp-sg13g2/$1/$VARIANT"; }
+ENGINE_VARIANT=${ENGINE_VARIANT:-$VARIANT}
+variant() { if [ "$1" = engine ]; then echo "$ENGINE_VARIANT"; else echo "$VARIANT"; fi; }
+results() { echo "$BUILD/flow/$1/results/ihp-sg13g2/$1/$(variant "$1")"; }
 TOP_NETLIST=${TOP_NETLIST:-$(results tracker)/6_final.v}
 ENGINE_NETLIST=${ENGINE_NETLIST:-$(results engine)/6_final.v}
 
@@ -25,11 +28,11 @@ declare -A sram_corner=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1
 # than the routed netlist, else the flow's own. The 150 MHz grade's
 # sign-off folders carry the grade in their names, and an ECO's its name.
 grade=${CORE_GRADE:?set CORE_GRADE to the grade, 137.5 or 150}
-eco=${VARIANT/base/}
-config_suffix=${grade/137.5/}${eco:+_$eco}
 spef() {
   local level=$1 corner=$2
-  local signoff=$BUILD/signoff/$level$config_suffix/parasitics/${corner_name[$corner]}.spef
+  local eco=$(variant "$level")
+  eco=${eco/base/}
+  local signoff=$BUILD/signoff/$level${grade/137.5/}${eco:+_$eco}/parasitics/${corner_name[$corner]}.spef
   local netlist=$(results "$level")/6_final.v
   if [ -f "$signoff" ] && [ "$signoff" -nt "$netlist" ]; then
     echo "$signoff"
