@@ -63,3 +63,35 @@ tracker150,setup_slack_ns,0.310101
 tracker150,synth_cells,17918
 tracker150,timed_endpoints,18554
 tracker150,wire_length_um,3.03758e+06
+tracker150_eco2,bench_candidate_interval_cycles,4
+tracker150_eco2,bench_seed_to_track_cycles,137
+tracker150_eco2,bench_step_cycles,16
+tracker150_eco2,cell_area_um2,487371
+tracker150_eco2,core_area_um2,1.04562e+07
+tracker150_eco2,die_area_um2,1.07444e+07
+tracker150_eco2,excepted_endpoints,248
+tracker150_eco2,exceptions,10
+tracker150_eco2,hold_slack_ns,0.112296
+tracker150_eco2,max_delays_ns,6.4
+tracker150_eco2,period_ns,6.667
+tracker150_eco2,power_mw,186.184
+tracker150_eco2,setup_slack_ns,0.312274
+tracker150_eco2,synth_cells,17870
+tracker150_eco2,timed_endpoints,18602
+tracker150_eco2,wire_length_um,3.05368e+06
+tracker_eco2,bench_candidate_interval_cycles,4
+tracker_eco2,bench_seed_to_track_cycles,137
+tracker_eco2,bench_step_cycles,16
+tracker_eco2,cell_area_um2,491367
+tracker_eco2,core_area_um2,1.04562e+07
+tracker_eco2,die_area_um2,1.07444e+07
+tracker_eco2,excepted_endpoints,248
+tracker_eco2,exceptions,10
+tracker_eco2,hold_slack_ns,0.119022
+tracker_eco2,max_delays_ns,7
+tracker_eco2,period_ns,7.27
+tracker_eco2,power_mw,172.1
+tracker_eco2,setup_slack_ns,0.38705
+tracker_eco2,synth_cells,17827
+tracker_eco2,timed_endpoints,18602
+tracker_eco2,wire_length_um,3.42516e+06
