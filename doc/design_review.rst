@@ -545,3 +545,72 @@ follower testbench*).
        by up to about 0.4 ns, which a check of the spare's own branch misses.
      - Not applied: no wire is added.
      - None.
+
+Record count (ECO 2)
+--------------------
+
+Rows U1 to U4 come from a review of the plan for ECO 2, which adds the
+record count of release 2.1 to release 2.0.1's routed tops of both grades in
+metal only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - U1
+     - serious
+     - A count built from ``word_go``, ``end_go`` and ``record_open`` loads
+       the pops of all four input buffers and the output register's hold
+       mux. At 150 MHz these paths lie below the 0.9 ns that a spare needed
+       at the top (1.1 ns after row U3), and an AND-OR after the hold mux
+       needs 1.0 ns more on ``out_data``. No cell can be resized in metal
+       only.
+     - The count takes its inputs from the merge's output register, one
+       cycle late, and enters the track buffer's write data after that
+       register, through a mux on each of bits 23:16 (specification, section
+       Record count).
+     - Sign-off timing of ``tracker_eco2`` and ``tracker150_eco2``, and
+       sign-off's equivalence of each changed top with the patched RTL (run
+       record *ECO 2: record count*).
+   * - U2
+     - serious
+     - The east strip's groups are 140 to 180 um apart. A driver that reaches
+       16 inputs over 467 um sees about 170 fF against the delay table's
+       35 fF, and a ripple carry puts about ten spares in series.
+     - A spare buffer on each tapped net (``out_valid``, bits 31 and 30 of
+       ``out_data``, the east strip's core reset tree and the scan enable
+       tree), so that
+       each old driver gains one input. Every new path is timed whole over
+       its real wires. The ripple carry fits the period in both grades, so
+       no register splits it.
+     - Sign-off timing of ``tracker_eco2`` and ``tracker150_eco2`` on their
+       extracted wiring, with the slack of each new path in the run record
+       *ECO 2: record count*.
+   * - U3
+     - minor
+     - The specification's slack table adds 0.15 ns of route margin at the
+       top, but the top's flow keeps 0.3 ns (``ROUTE_SETUP_MARGIN``), so the
+       top's figures are 0.1 to 0.2 ns low.
+     - The table uses 0.3 ns at the top, which gives 1.0 to 1.4 ns, and
+       1.1 ns for the NAND2.
+     - The specification's table (section Slack for a metal-only change)
+       against the added delays that ``make spare-delay`` prints and
+       ``ROUTE_SETUP_MARGIN`` in ``flow/tracker/config.mk``.
+   * - U4
+     - minor
+     - The floorplan check fails every used spare (chain, ties, open
+       outputs), and the used spares' cover is lost for the reach rule.
+     - Every used cell is listed in the ECO's mapping and exempt from every
+       spare rule. The reach is measured over the spares left, and each cell
+       that lost its cover is listed (specification, section Used spare
+       cells).
+     - ``make check-floorplan-eco2-tracker`` and ``make scan-eco2-tracker``
+       on both ECO tops. ``make check-spares-used-fails`` and
+       ``make scan-spares-used-fails`` see the checks fail on used cells left
+       on their tie nets or off the chains and on listed cells that are no
+       spare gates.

@@ -77,6 +77,37 @@ now states the order of a close against the next event's first seed and the
 drain after the track port has been held low, which release 2.0's logic
 already had.
 
+Release 2.1 puts the record count into bits 23:16 of the track end word
+(interface description, section Track words). It is a change in metal only
+on release 2.0.1's tops of both grades, made from spare cells, so only the
+top's views change:
+
+=======================  ==============================================================
+View                     Change in release 2.1
+=======================  ==============================================================
+``tracker.gds``          Metal1, Via1, Metal2, Via2 and Metal3 change. Via3 and every
+                         layer above are release 2.0.1's.
+``tracker.v``,           57 spare cells are wired in. No cell is added, removed, moved
+``tracker.def``,         or resized.
+``tracker.odb``
+``tracker_*.spef``       extracted again from the changed wiring
+``tracker_*.lib``        written again from the changed layout, with the same pins and
+                         new values
+``tracker.lef``          unchanged, since the outline and pins do not move
+``spares_tracker.csv``   the same cells, with a column ``used`` that marks the 57 cells
+Scan chains              chain 16 (``scan_in[16]`` to ``scan_out[16]``) holds the count's
+                         eight flip-flops and is 8 registers longer, 1210 in place of
+                         1202, in both grades
+Engine views             unchanged, release 2.0's
+=======================  ==============================================================
+
+``make views-eco2`` (and ``make GRADE=150 views-eco2``) writes these views
+into ``build/views_eco2/``, beside release 2.0.1's engine views, after the
+ECO configuration's sign-off. No port, pin position, clock, reset or cycle
+count changes. The
+specification's section Release 2.1: record count in metal describes the
+logic and the cells that it uses.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -257,8 +288,8 @@ Events of other sizes were not run.
 Scan
 ----
 
-Every register is a scan register on one of 20 chains, and the spare
-flip-flops are on none. For shift, hold
+Every register is a scan register on one of 20 chains, and the unused
+spare flip-flops are on none. For shift, hold
 ``scan_en`` and ``test_mode`` high and both resets high, and clock
 ``clk_core`` at 25 MHz or slower. The link domain then takes ``clk_core``
 through its clock mux, so ``clk_link`` is not used. Drive ``scan_in`` and

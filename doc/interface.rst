@@ -86,8 +86,26 @@ record 0  ``01``    29:24 zero, 23:16 seed index, 15:0 chi-square (1/256)
 record 1  ``10``    29:22 layer mask, 21:16 zero, 15:0 position ``x``
 record 2  ``11``    29:21 zero, 20:16 longest step interval (cycles,
                     saturating at 31), 15:0 slope ``t``
-end       ``00``    29:16 zero, 15:0 event number
+end       ``00``    29:24 zero, 23:16 record count, 15:0 event number
 ========  ========  =========================================================
+
+From release 2.1 the record count of an end word is the number of track
+records sent on the port since the previous end word, modulo 256 like the
+seed index. A record counts once, when its word 0 is sent. Because an
+event's records all lie between the previous end word and its own, the count
+is the number of records of that event, and you can check that every one
+of them arrived. An event with no records carries a count of 0, as does
+every event while the configuration table is incomplete. The first end word
+after a core reset counts the records sent since that reset. A count of 256
+reads 0 and one of 257 reads 1, so compare counts modulo 256. A link reset
+leaves the count as it is. Up to release 2.0.1 these bits are zero, and no
+other word, port or cycle count changes in release 2.1.
+
+An event whose hit map was dropped (section Where requests meet) sends
+neither records nor an end word, so it changes no count. The block drops a
+map only while the seeds that it holds belong to a newer event, and a map
+that has been paired with its seeds always ends with an end word. A dropped
+map therefore never had a seed, and its event has no records to count.
 
 Configuration table
 -------------------

@@ -312,6 +312,27 @@ the last core reset. While it is incomplete the dispatcher discards each
 event's seeds and the event's end-of-event word is still emitted, with no
 tracks. The link therefore always reaches the next configuration run.
 
+Record count
+~~~~~~~~~~~~
+
+From release 2.1 the merge writes the number of records that it has sent
+since the previous end-of-event word into bits 23:16 of each end-of-event
+word. The interface description gives the field and its cases in section
+Track words. The count is 8 bits wide, wraps at 256 and is cleared by the
+core reset.
+
+The count follows the merge's output register, one cycle behind it. It
+counts up after each cycle in which that register holds a valid word 0 and
+clears after each cycle in which it holds a valid end-of-event word. While
+the register holds an end-of-event word, the count takes the place of bits
+23:16 of the word that the track buffer takes. Those bits are zero in every
+end-of-event word, so a select on each of the eight bits changes no other
+word. Being a cycle late loses no record, because the three words of a
+record leave back to back. An end-of-event word therefore leaves at least
+three cycles after the last word 0 before it, and the next word 0 at least
+one cycle after it. Every cycle count of section Seed to track latency
+stays as it is.
+
 Engine
 ------
 
@@ -761,8 +782,8 @@ Every register of the design is a scan register. The scan registers are
 swapped in after the floorplan and stitched after a first global placement.
 Each engine has four chains and the top four of its own, with the link
 domain on its own chain, so ``scan_in`` and ``scan_out`` are 20 bits wide.
-No chain ends on a synchronizer's first stage, and no spare flip-flop is on
-a chain. The stitching step prints the lengths:
+No chain ends on a synchronizer's first stage, and no unused spare
+flip-flop is on a chain. The stitching step prints the lengths:
 
 ==========  ===========================  ===========================
 Grade       Engine chains 0 to 3         Top chains 16 to 19
@@ -770,6 +791,10 @@ Grade       Engine chains 0 to 3         Top chains 16 to 19
 137.5 MHz   1092, 1092, 1092, 1089       1202, 1202, 1201, 530
 150 MHz     1092, 1092, 1092, 1089       1202, 1202, 1201, 530
 ==========  ===========================  ===========================
+
+In release 2.1 the eight flip-flops of the record count lie on chain 16 of
+the top, which is 8 registers longer, 1210 in place of 1202 in both grades
+(section Release 2.1: record count in metal).
 
 Spare cells
 -----------
@@ -967,26 +992,34 @@ an ``sg13g2_o21ai_1``, and each spare 150 um away, taken over the spare's
 inputs (``make spare-delay`` prints them). A stage can take a spare at the
 reach when every path through it keeps that delay plus the flow's setup
 margin after routing (``ROUTE_SETUP_MARGIN``: 0.05 ns in the engine and
-0.15 ns at the top). Rounded up to 0.1 ns, a metal-only change needs this
-setup slack at the slow corner:
+0.3 ns at the top). Each figure needed is the added delay plus the level's
+margin, rounded up to 0.1 ns. For the NAND2 that is 0.744 + 0.05 =
+0.794 ns, so 0.8 ns, in the engine and 0.744 + 0.3 = 1.044 ns, so 1.1 ns,
+at the top. A metal-only change needs this setup slack at the slow corner:
 
 ==========================  ==========  ==============  ==============
 Spare gate                  Added       Engine needs    Top needs
 ==========================  ==========  ==============  ==============
-``sg13g2_inv_2``            0.65 ns     0.7 ns          0.8 ns
-``sg13g2_buf_2``            0.69 ns     0.8 ns          0.9 ns
-``sg13g2_nor2_2``           0.70 ns     0.8 ns          0.9 ns
-``sg13g2_nand2_2``          0.74 ns     0.8 ns          0.9 ns
-``sg13g2_a21oi_2``          0.77 ns     0.9 ns          1.0 ns
-``sg13g2_mux2_2``           0.80 ns     0.9 ns          1.0 ns
-``sg13g2_o21ai_1``          0.90 ns     1.0 ns          1.1 ns
-``sg13g2_xor2_1``           1.07 ns     1.2 ns          1.3 ns
+``sg13g2_inv_2``            0.648 ns    0.7 ns          1.0 ns
+``sg13g2_buf_2``            0.691 ns    0.8 ns          1.0 ns
+``sg13g2_nor2_2``           0.696 ns    0.8 ns          1.0 ns
+``sg13g2_nand2_2``          0.744 ns    0.8 ns          1.1 ns
+``sg13g2_a21oi_2``          0.770 ns    0.9 ns          1.1 ns
+``sg13g2_mux2_2``           0.804 ns    0.9 ns          1.2 ns
+``sg13g2_o21ai_1``          0.904 ns    1.0 ns          1.3 ns
+``sg13g2_xor2_1``           1.065 ns    1.2 ns          1.4 ns
 ==========================  ==========  ==============  ==============
 
-The NAND2's row, 0.8 ns in the engine and 0.9 ns at the top, is the figure
+Release 2.0 gave the top's column with a margin of 0.15 ns, half of what
+the top's flow keeps. The extra 0.15 ns raises every figure of that column
+by 0.1 or 0.2 ns after rounding. For the inverter, 0.648 + 0.15 = 0.798 ns
+had given 0.8 ns, where 0.648 + 0.3 = 0.948 ns gives 1.0 ns.
+
+The NAND2's row, 0.8 ns in the engine and 1.1 ns at the top, is the figure
 used below. A change that needs the AOI21, the mux, the OAI21 or the XOR2
-at the reach needs 0.1 to 0.4 ns more, and the XOR2 is best kept for paths
-with that slack or taken from a nearer group.
+at the reach needs up to 0.4 ns more in the engine and up to 0.3 ns more at
+the top, and the XOR2 is best kept for paths with that slack or taken from a
+nearer group.
 
 A change with a nearer spare or a stronger driver needs less, as the table
 of delays gives. Paths with less slack cannot take a spare at the reach, and
@@ -1023,7 +1056,29 @@ take its products among them, and the read data of all four banks. The
 137.5 MHz engine has 57 (S8). At the top, 206 of 8,835 lie below it at
 150 MHz (V6), among them the seeds, write bus and tracks between the strips
 and the engines, the merge's input buffers and the read data of both buffer
-memories, and 68 at 137.5 MHz (U7).
+memories, and 68 at 137.5 MHz (U7). The top's two counts were taken
+against release 2.0's figure of 0.9 ns and have not been taken again, so
+more of the top's endpoints lie below the 1.1 ns that it now needs.
+
+Used spare cells
+~~~~~~~~~~~~~~~~
+
+A spare cell that a change uses stays in its group, placed and fixed where
+it stood, and keeps its name. The change's mapping lists every cell that it
+uses, and the floorplan check reads that list and exempts each listed cell
+from every spare rule (inputs on the tie net, output open, flip-flop off the
+chains). It checks instead that a used cell has no input left on the tie
+net or open and that its output drives a load. A used flip-flop must be on a
+scan chain like any other register, with its reset from the core reset
+synchronizer (``u_east_reset`` at the top) and its scan enable from
+``scan_en``. The tie cell and the group's unused cells stay as they are.
+
+A used cell no longer counts as cover for the reach rules, which are then
+measured over the unused spares alone, and a used flip-flop no longer
+covers the registers of its clock. A metal-only change cannot add a spare,
+so a cell or register that only a used spare covered does not fail the
+check. The check lists each one with its distance to the nearest spare
+before and after the change, and the ECO's run record keeps that list.
 
 Verification figures
 --------------------
@@ -1088,6 +1143,184 @@ adfc11f, on which both levels signed off (engine run S5, top run U5) with
 change needs a reason from a report, a review or a failing test, and its
 commit must state that reason. Changes to the layout scripts, constraints
 and documents are not affected.
+
+Release 2.1 adds the record count in metal only and leaves ``rtl/`` as it
+is (section Release 2.1: record count in metal).
+
+Release 2.1: record count in metal
+----------------------------------
+
+Release 2.1 adds the record count of section Record count to release
+2.0.1's routed tops of both grades as a change in metal only (ECO 2). The
+engines keep release 2.0's layouts. The patch ``eco/eco2/rtl.patch`` adds
+the count to the merge and renames the merge's output port, and
+``make eco-sources`` applies it to a copy of the sources. Sign-off checks
+the changed top against that patched RTL.
+
+Logic
+~~~~~
+
+The count is built from spare cells of the east strip alone, in four parts:
+
+* A spare buffer on each net that the change taps: ``out_valid`` and bits
+  31 and 30 of the merge's output register, a net of the east strip's core
+  reset tree and a net of the scan enable tree. The buffers of the two trees
+  stand among the count's groups, and each taps the net of its tree nearest
+  to it that has room for another load.
+* A decode of the buffered register bits into the record start (a valid
+  word 0, which is also the carry into bit 0) and a valid end-of-event
+  word, which gives both the count's clear and the select of the write
+  data.
+* A ripple counter of eight spare flip-flops. Each bit adds its carry with
+  an XOR2 and is cleared by a NOR2 that takes the clear and the inverted
+  sum. The carry alternates in polarity, a NAND2 out of each even bit and a
+  NOR2 out of each odd bit, so an inverter gives the inverted sum on even
+  bits and the inverted count on odd bits. Bit 7 needs neither inverter nor
+  carry.
+* A mux on each of bits 16 to 23 between the merge's output register and the
+  track buffer. The mux drives the register's old net, and the register
+  drives a new net to the mux. The register's own hold path (the gate that
+  feeds its output back to its input while the merge loads nothing) and the
+  scan input behind it move with the register's output to the new net, so
+  the register holds its own value and not the select's.
+
+The flip-flops take no enable. In every cycle they load 0 after a clear and
+otherwise the count plus the record start, as the RTL's register does.
+
+==============================================  =================================
+Function                                        Cells
+==============================================  =================================
+Buffers on the tapped nets                      5 buffers
+Decode                                          2 NOR2, 2 NAND2, 2 inverters
+Count bits 0 to 6, each                         flip-flop, XOR2, NOR2, inverter,
+                                                NAND2 (even) or NOR2 (odd)
+Count bit 7                                     flip-flop, XOR2, NOR2
+Write data select                               8 muxes
+Total                                           57
+==============================================  =================================
+
+The table below sets the cells by kind against a group's mix. The
+mappings ``eco/eco2/spares.txt`` (137.5 MHz) and
+``eco/eco2/spares_150.txt`` (150 MHz) list each used cell with the
+existing cell that it joins and the distance to it, and both grades use the
+same cells by kind:
+
+======================  ========  ===========  ============================
+Cell                    A group   ECO 2 uses   Groups that the kind needs
+======================  ========  ===========  ============================
+``sg13g2_inv_2``        2         9            5
+``sg13g2_nand2_2``      2         6            3
+``sg13g2_nor2_2``       2         13           7
+``sg13g2_a21oi_2``      1         0            0
+``sg13g2_o21ai_1``      1         0            0
+``sg13g2_xor2_1``       1         8            8
+``sg13g2_mux2_2``       1         8            8
+``sg13g2_buf_2``        1         5            5
+``sg13g2_sdfrbpq_1``    2         8            4
+``sg13g2_tielo``        1         0            0
+Total                   14        57
+======================  ========  ===========  ============================
+
+The XOR2 and the mux, one of each in a group, set the least at eight
+groups, and every other kind would fit in eight. ECO 2 takes eleven groups
+in each grade. Each of eight holds one bit of the count, with the mux of one
+word bit, and these are the eight groups nearest to the registers of bits
+16 to 23. The decode takes a ninth, the other group nearest to those
+registers and to ``out_valid`` and bits 30 and 31, and uses exactly its two
+NOR2, two NAND2 and two inverters. A group has one buffer. Each tapped
+register takes the free buffer nearest to it, and the reset and scan enable
+buffers stand beside a driver of their tree near the count, so two more
+groups give a buffer alone (``spare_g115`` and ``spare_g126`` at 137.5 MHz,
+``spare_g105`` and ``spare_g127`` at 150 MHz).
+
+The groups lie 135 um apart or more, so eight selects in eight groups cannot
+all stand within the spare reach of 150 um of the register bits that they
+join. The mappings give each used cell's distance to the existing cell that
+it joins. The farthest are the selects (up to 886 um at 137.5 MHz, where
+the register of bit 21 and its hold gate stand 480 um apart, and 358 um at
+150 MHz) and the scan link into the count (up to 518 um). Every path through
+them is timed whole in sign-off and in the ECO record, and meets setup and
+hold at both corners.
+
+A few spare cells cannot be reached without moving the wiring of another
+net, which a metal-only change may not do: a held Metal2 wire crosses their
+pins, or their output is reached only on Metal1 beside the supply rail. The
+lists ``eco/eco2/avoid.txt`` and ``eco/eco2/avoid_150.txt`` name them with
+the router's fault that showed it, and the mapping takes the next cell.
+
+Scan
+~~~~
+
+The eight flip-flops join one of the top's ``clk_core`` chains as one
+stretch, just ahead of the chain register nearest to them. The first
+flip-flop's scan input joins that register's scan net, and the register's
+scan input moves to the last flip-flop's output. That chain, chain 16 in
+both grades, grows by 8 to 1210 registers, and no other chain changes. The
+new scan links meet hold without a delay cell. The scan input behind each of the registers of bits
+16 to 23 moves with the register's output to the new net, so each chain
+still shifts through the register and not through the mux. The comment
+lines of ``eco/eco2/connections.txt`` and ``eco/eco2/connections_150.txt``
+name the registers on either side of the stretch.
+
+Layout
+~~~~~~
+
+The flow stage moves the pins that the connection lists give. Of each net
+that loses a pin it takes off the wiring below Metal4 within 3 um of that
+pin, and then the dead ends that this leaves, down to a pin, a branch or a
+wire above Metal3. Each used group's tie net is routed again whole. Every
+other net keeps its wiring as fixed wiring, so the router changes nothing
+else. The router joins each part of a changed net's kept wiring, at its
+Metal2 or Metal3 wire nearest the new pins, and each via above Metal3 whose
+lower pad the cut left alone, to the net's new pins on Metal1 to Metal3
+only, and cures antennas with metal bridges alone. The new wiring is
+spliced into the routed DEF, where it meets the kept wiring at shared
+points, as extraction needs. The stage stops on any router fault on the new
+wiring and on any changed net that is not one piece. The flow's report and
+GDS stages follow. No cell is added, removed, moved or resized, and Via3
+and every layer above it stay as they are, so the change needs five masks
+(Metal1, Via1, Metal2, Via2 and Metal3).
+
+Nets routed again
+~~~~~~~~~~~~~~~~~
+
+Only a net that the change touches can be routed again. The bound on
+sign-off's ``nets_rerouted`` is therefore
+
+.. math::
+
+   N = N_{new} + N_{gain} + N_{tie} + N_{lose}
+
+where N_new is the new nets, N_gain the existing nets that gain a pin,
+N_tie the tie nets of the used groups, which lose the inputs that were
+moved, and N_lose every other existing net that only loses a pin.
+
+The 71 distinct nets that the connection lists of each grade name are the
+first two terms. There are 57 new nets (``eco2_*``): the outputs of the 49
+used cells other than the muxes and the eight nets from the registers of
+bits 16 to 23 to their muxes. The 14 existing nets are ``out_valid`` and
+bits 30 and 31, which each gain a buffer's input, bits 16 to 23, which the
+muxes now drive, one net of the reset tree and one of the scan enable tree,
+and the chain net that the first count flip-flop's scan input joins. The
+eleven used groups give eleven tie nets (``spare_gNNN_low``). N_lose is 0,
+because every register pin that moves leaves a net that already counts. The
+register outputs of bits 16 to 23, the scan inputs behind them and their hold
+gates leave the
+nets that the muxes now drive, and the chain register's scan input leaves
+the net that the first count flip-flop joins. The spares' outputs were open
+and leave no net.
+
+==========================================  ==========  ==========
+Nets                                        137.5 MHz   150 MHz
+==========================================  ==========  ==========
+New nets, N_new                             57          57
+Existing nets that gain a pin, N_gain       14          14
+Tie nets of the used groups, N_tie          11          11
+Other nets that only lose a pin, N_lose     0           0
+Bound on ``nets_rerouted``                  82          82
+==========================================  ==========  ==========
+
+Measured figures: see the ECO record.
 
 Release 1.2: dead layers by ECO
 -------------------------------
