@@ -162,3 +162,12 @@ xstate-eco2: eco-sources
 gates-eco2-sky130: $(ECO2_SKY130)
 	SOURCE_ROOT=$(ECO_SOURCES) DESIGN_FILE=designs/tracker_eco2.json NETLIST=$(ECO2_SKY130) \
 	  GATES_BUILD=$(ECO2_BUILD)/gates/sky130 bash tests/gates/sky130/run.sh
+
+# Picture of the new nets over the east strip's lower routing, from the ECO
+# top's final DEF
+ECO2_PICTURE := runs/tracker$(GRADE_NAME)_eco2.png
+ECO2_PICTURE_AREA ?= 3440 450 4000 1500
+.PHONY: picture-eco2
+picture-eco2: $(eco2_results)/6_final.def flow/scripts/eco2_picture.tcl
+	LEFS="$(eco2_lefs)" DEF=$< IMAGE=$(ECO2_PICTURE) WIDTH=900 AREA="$(ECO2_PICTURE_AREA)" \
+	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_splash flow/scripts/eco2_picture.tcl
