@@ -115,6 +115,18 @@ R15    engine   N29, release 2.0.1          release PASS     +0.531    0        
 R16    engine   N31, 150 MHz, 2.0.1         release PASS     +0.297    0         +0.125    n/a       0      1,738,440
 R17    tracker  N35, release 2.0.1          release PASS     +0.386    0         +0.119    n/a       0      10,744,354
 R18    tracker  N36, 150 MHz, 2.0.1         release PASS     +0.310    0         +0.112    n/a       0      10,744,354
+W1     tracker  ECO 2 on N35 and N36        ECO route        n/a       n/a       n/a       0         4/6    n/a
+W2     tracker  ECO 2 on N35 and N36        ECO route        n/a       n/a       n/a       0         10/8   n/a
+W3     tracker  ECO 2 on N35 and N36        ECO route        n/a       n/a       n/a       0         8/5    n/a
+W4     tracker  ECO 2 on N35 and N36        GDS              n/a       n/a       n/a       0         0/0    n/a
+Y1     tracker  W4                          sign-off FAIL    +0.386    0         +0.119    n/a       0      10,744,354
+Y2     tracker  W4, 150 MHz                 stopped          n/a       n/a       n/a       n/a       n/a    10,744,354
+W5     tracker  ECO 2 on N35 and N36        GDS              n/a       n/a       n/a       0         0/0    n/a
+W6     tracker  ECO 2 on N35 and N36        GDS              n/a       n/a       n/a       0         0/0    n/a
+Y3     tracker  W6                          sign-off PASS    +0.387    0         +0.119    n/a       0      10,744,354
+Y4     tracker  W6, 150 MHz                 sign-off PASS    +0.312    0         +0.112    n/a       0      10,744,354
+R19    tracker  W6, release 2.1             release PASS     +0.387    0         +0.119    n/a       0      10,744,354
+R20    tracker  W6, 150 MHz, 2.1            release PASS     +0.312    0         +0.112    n/a       0      10,744,354
 =====  =======  ==========================  ===============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,
@@ -197,3 +209,11 @@ figure. R7 to R10 run the four ECO configurations
 against the release bars of 1.2, and ``make signoff`` then ran once from a
 clean clone of the release commit e2f9651 in 128 minutes
 (``runs/release.rst``).
+
+W1 to W6 make ECO 2, the record count, in metal only on the routed tops of
+release 2.0.1 (N35 and N36) in both grades; their DRC column is the
+router's faults on the new wiring, 137.5 MHz first (``runs/eco2.rst``). Y1
+to Y4 sign off the ECO tops, Y3 and Y4 with ``--record``, and R19 and R20
+run them against the release bars of 2.1. Their timing is the level's
+worst, which the change did not move.
+

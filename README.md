@@ -12,7 +12,9 @@ is synthesized for sky130 as a reference. A layer whose window constant is
 0 is dead: candidates cross it without taking a hit or counting a miss, so a
 failed fiber plane does not cost a track one of its two allowed misses.
 Both levels carry groups of spare cells, so that a later change of function
-can be made in metal only.
+can be made in metal only. From release 2.1 each track end word carries the
+number of track records sent for its event, a change made in metal only on
+the routed tops.
 
 ![Routed top of the 137.5 MHz grade (run N33): engine and memory outlines, top-level routing and the TopMetal2 supply straps (make picture-tracker)](runs/tracker_routed.png)
 
@@ -45,6 +47,19 @@ configurations and the same netlists and DEFs as release 2.0; of its 38
 steps, only the four floorplan steps of the tops failed, on the pending
 spare share alone (`runs/release.rst`).
 
+Release 2.1 adds the record count to bits 23:16 of the track end word
+(ECO 2, `runs/eco2.rst`). It is made in metal only on release 2.0.1's
+routed tops of both grades from 57 spare cells in 11 groups of the east
+strip: no cell is added, removed, moved or resized, 82 nets are routed
+again, and Via3 and every layer above it are release 2.0.1's, so the
+change costs five masks. The RTL and testbench changes are patches in
+`eco/eco2/`, and the engines keep release 2.0's layouts. Both ECO
+configurations (`tracker_eco2`, `tracker150_eco2`) give SIGNOFF PASS and
+pass the release bars (R19, R20), as do the four configurations of
+release 2.0.1 on its layouts (R21 to R24). The selects and two scan links of
+the change lie beyond the plan's 150 um spare reach, with every path
+through them met (`signoff/pending`).
+
 ## Releases
 
 Releases are named by commit. The tags are given too, but a clone does not
@@ -57,6 +72,7 @@ always carry them.
 | 1.2 | e2f9651 | `v1.2` | 137.5 MHz and 150 MHz, with ECO 1 | `runs/release.rst`, `runs/eco1.rst` |
 | 2.0 | 12db621 | `v2.0` | 137.5 MHz and 150 MHz, spare cells | `runs/release.rst`, `runs/release20.rst` |
 | 2.0.1 | 091ec8a | `v2.0.1` | 137.5 MHz and 150 MHz, the same layouts as 2.0 | `runs/release.rst`, `runs/track_order.rst`, `runs/bench201.rst` |
+| 2.1 | f8e148a | `v2.1` | 137.5 MHz and 150 MHz, ECO 2 in metal on the tops of 2.0.1 | `runs/release.rst`, `runs/eco2.rst` |
 
 What changed from 1.2 to 2.0:
 
@@ -101,6 +117,32 @@ What changed from 2.0 to 2.0.1:
   record early is a fault of all four configurations (`runs/bench201.rst`).
 * `make check-release20-build` compares the netlists and routed DEFs with
   hashes of a clean build of 12db621, and `make signoff` runs it.
+
+What changed from 2.0.1 to 2.1:
+
+* The end word's bits 23:16 hold the count of records sent since the
+  previous end word, modulo 256, cleared by a core reset (interface
+  description, section Track words). Records, their order and every cycle
+  count are unchanged. `eco/eco2/rtl.patch` and `tb.patch` change a copy
+  made by `make eco-sources`; `rtl/` and `tb/` stay release 2.0.1's, so
+  `make check-release20-build` still holds.
+* `make eco2-tracker` makes the change on the grade's routed top:
+  `scripts/eco2_mapping.py` chose the spares (`eco/eco2/spares*.txt`,
+  `connections*.txt`), the stage takes off only the wiring at the pins that
+  left a net and routes the changed nets on Metal1 to Metal3 with every
+  other net held (specification, section Release 2.1: record count in
+  metal). The count's eight flip-flops lie on chain 16, now 1210 registers.
+* The testbench checks the count in every end word of every run, with
+  events of 0, 255, 256 and 257 records and core resets in mid-event; an
+  unpatched merge and a count that misses a record right after an end word
+  are faults of both ECO configurations. Mutant draws 1 to 3 meet both bars
+  (29/16, 28/18, 29/17).
+* The floorplan and scan checks take the used spares from the mapping
+  (every other spare still held to every rule, 0 cells lost cover);
+  `make equiv-eco2` proves each ECO top equal to the synthesized patched
+  RTL under the committed register names; `make views-eco2` writes the ECO
+  top's views; `make signoff` adds the ECO of both grades with its own
+  verdict; CI adds the ECO configurations' lock, design and bench.
 
 ### Building earlier releases
 
@@ -152,6 +194,7 @@ R14, and power within 0.1%.
 | Static IR drop | 2.5% a rail: 1.5% engine, 1.0% top | 0.077% engine, 0.089% top (R11, R13) | 0.063% engine, 0.114% top (R12, R14) |
 | Power on the workload | | 32.6 mW engine, 172.1 mW top with its engines (R11, R13) | 35.5 mW engine, 186.0 mW top (R12, R14) |
 | sky130 netlist | passes the same testbench | 12 of 12 runs, same figures, 75,545 cells (`tests/gates/sky130`) | one RTL for both grades |
+| Record count (2.1) | in metal only, no cell changed, Via3 and above unchanged | 57 spares, 82 nets rerouted, setup +0.387 ns, hold +0.119 ns, 0 cells added, removed, moved or resized (R19) | 57 spares, 82 nets, setup +0.312 ns, hold +0.112 ns (R20) |
 | Sign-off | SIGNOFF PASS at both levels | engine PASS, top PASS, both at the release bars (R11, R13; 2.0.1: R15, R17) | engine PASS, top PASS, both at the release bars (R12, R14; 2.0.1: R16, R18) |
 
 The comparison of each level and grade with release 1.2 (timing, cells,
@@ -171,7 +214,10 @@ What is closed and what is open:
   stall runs with two events queued; tests for the two top mutant
   survivors that release 2.0 left (top draw 2, 106, and top draw 3, 0) and
   for a new survivor of engine draw 2 (`runs/bench201.rst`).
-* Open: the top's spare share (8.0% and 8.1% against 4%, rows of
+* Closed in 2.1: the record count in the end word, made in metal only in
+  both grades and signed off at the release bars (R19, R20).
+* Open: the reach of ECO 2's selects and scan links (up to 886 um against
+  150 um, every path through them met; `signoff/pending`). The top's spare share (8.0% and 8.1% against 4%, rows of
   `signoff/pending`, three attempts in `runs/release20.rst`). A bound of
   five waiting contexts is argued, not proved (`runs/bench20.rst`), and so
   is the drain bound after a stall, which lies about 2.5 times above the
