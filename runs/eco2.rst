@@ -219,6 +219,39 @@ the same job ends ``Verdict: NOT-EQUIVALENT (exit 1)``. A first job in
 mode replace, against the RTL itself, was still searching after 25 minutes
 and was stopped.
 
+Testbench
+---------
+
+``eco/eco2/tb.patch`` gives the model the count and has the event ledger
+check bits 23:16 and 29:24 of every end word in every run: 1,217 end words
+over the 12 runs, two of them after 256 records or more. The runs add events
+of 255, 256 and 257 records and one of none (edges), a core reset in
+mid-event twice (resets, seeds 1 to 3), and a record whose word 0 leaves in
+the cycle after an end word, which the events runs require (145 times over
+all runs). The figures stay 4.000, 16 and 137 cycles at both periods.
+
+The faults ``eco2_unpatched_merge`` (the end word without the count) and
+``eco2_count_after_end`` (a count that misses such a record) fail ``edges``
+("counts 0 records, 3 came out") and ``events`` seed 1 ("counts 7 records,
+8 came out") in both configurations, and sign-off's ``faults`` check passes
+on both. Mutant draws of both configurations:
+
+====  ===========  ===============  ======================
+Draw  All (26/30)  Control (14/20)  Survivors
+====  ===========  ===============  ======================
+1     29           16               14, 92, 98, 101, 105
+2     28           18               20, 27, 104, 105
+3     29           17               9, 90, 98, 107
+====  ===========  ===============  ======================
+
+Coverage is 100% of lines and 99.45% of branches; the two branches left are
+the ``test_mode`` arms of the reset synchronizers. The survivors are of the
+kinds that the bench record of release 2.0 argues unobservable (resets that
+are never needed, the ``test_mode`` selects, the clear pointer, waiting
+queue entries beyond five), matched by description and not examined one by
+one again. One drawn mutant fell in the count (draw 2, 11), and the latency
+run killed it. The sky130 netlist and the four-state run are under Checks.
+
 Checks
 ------
 
