@@ -127,6 +127,10 @@ Y3     tracker  W6                          sign-off PASS    +0.387    0        
 Y4     tracker  W6, 150 MHz                 sign-off PASS    +0.312    0         +0.112    n/a       0      10,744,354
 R19    tracker  W6, release 2.1             release PASS     +0.387    0         +0.119    n/a       0      10,744,354
 R20    tracker  W6, 150 MHz, 2.1            release PASS     +0.312    0         +0.112    n/a       0      10,744,354
+R21    engine   N29, release 2.1            release PASS     +0.531    0         +0.128    n/a       0      1,738,440
+R22    engine   N31, 150 MHz, 2.1           release PASS     +0.297    0         +0.125    n/a       0      1,738,440
+R23    tracker  N35, release 2.1            release PASS     +0.386    0         +0.119    n/a       0      10,744,354
+R24    tracker  N36, 150 MHz, 2.1           release PASS     +0.310    0         +0.112    n/a       0      10,744,354
 =====  =======  ==========================  ===============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,
@@ -215,5 +219,7 @@ release 2.0.1 (N35 and N36) in both grades; their DRC column is the
 router's faults on the new wiring, 137.5 MHz first (``runs/eco2.rst``). Y1
 to Y4 sign off the ECO tops, Y3 and Y4 with ``--record``, and R19 and R20
 run them against the release bars of 2.1. Their timing is the level's
-worst, which the change did not move.
+worst, which the change did not move. R21 to R24 run release 2.0.1's four
+configurations on its layouts against the same bars, with the same figures
+as R15 to R18.
 
