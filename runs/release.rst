@@ -448,3 +448,59 @@ steps mended after release 2.0 now pass.
 
 The checks of every landing (``.ci/run``) passed 20 of 20 in 10 minutes on
 another clean clone of the same commit.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit f8e148a, tagged ``v2.1``. It adds ECO 2, the record
+count in the track end word, in metal only on release 2.0.1's routed tops of
+both grades (``runs/eco2.rst``). Later commits add only this record, the run
+record of the ECO, the runs table and a picture target.
+
+Release runs
+~~~~~~~~~~~~
+
+R19 to R24 run the six configurations with ``--release``, each into a
+folder of its own, on the layouts that ``make signoff`` builds again below:
+
+::
+
+    SIGNOFF PASS tracker_eco2: 33 passed; not applicable: rebuilt
+    SIGNOFF PASS tracker150_eco2: 33 passed; not applicable: rebuilt
+    SIGNOFF PASS engine: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS engine150: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS tracker: 32 passed; not applicable: frozen, rebuilt
+    SIGNOFF PASS tracker150: 32 passed; not applicable: frozen, rebuilt
+
+The four configurations of release 2.0.1 give the figures of R15 to R18 to
+the last digit of timing and drop. The ECO tops give setup +0.387 and
++0.312 ns and hold +0.119 and +0.112 ns, with 82 nets rerouted and no cell
+added, removed, moved or resized.
+
+Whole sign-off from a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran once from a clean clone of f8e148a, with an empty build
+folder and an empty home folder, in 122 minutes on 15 cores. It rebuilt both
+levels of both grades from the RTL to GDS, found every netlist and routed
+DEF of release 2.0.1 equal to release 2.0's (``release20_build``), made ECO 2
+on both tops, and signed off all six configurations. Each ECO top's DEF is
+byte for byte the one that Y3 and Y4 signed off. Of its 60 steps, the six
+floorplan steps of the tops failed, each only on the spare share that
+``signoff/pending`` lists; every ECO step passed (stage, synthesis,
+sign-off, scan, flat timing, hold census, equivalence, drop budget, the
+bad cases of used spares, the four-state run and the sky130 gates).
+
+::
+
+    137.5 MHz engine: SIGNOFF PASS
+    137.5 MHz tracker: SIGNOFF PASS
+    137.5 MHz tracker_eco2: SIGNOFF PASS
+    150 MHz engine150: SIGNOFF PASS
+    150 MHz tracker150: SIGNOFF PASS
+    150 MHz tracker150_eco2: SIGNOFF PASS
+    NOT SIGNED OFF: 6 of 60 steps failed
+
+The checks of every landing (``.ci/run``) passed 23 of 23 in 11 minutes on
+another clean clone (cc7c5ee, records only after f8e148a), the lock, design
+and bench checks of both ECO configurations among them.

@@ -56,9 +56,14 @@ change costs five masks. The RTL and testbench changes are patches in
 `eco/eco2/`, and the engines keep release 2.0's layouts. Both ECO
 configurations (`tracker_eco2`, `tracker150_eco2`) give SIGNOFF PASS and
 pass the release bars (R19, R20), as do the four configurations of
-release 2.0.1 on its layouts (R21 to R24). The selects and two scan links of
-the change lie beyond the plan's 150 um spare reach, with every path
-through them met (`signoff/pending`).
+release 2.0.1 on its layouts (R21 to R24). `make signoff` from a clean
+clone of f8e148a took 122 minutes, gave SIGNOFF PASS at all six
+configurations and the same ECO DEFs as the release runs; of its 60 steps,
+only the six floorplan steps of the tops failed, on the pending spare share
+alone, so the design is still not signed off by the project's own script
+(`runs/release.rst`). The selects and two scan links of the change lie
+beyond the plan's 150 um spare reach, with every path through them met
+(`signoff/pending`).
 
 ## Releases
 
@@ -195,7 +200,7 @@ R14, and power within 0.1%.
 | Power on the workload | | 32.6 mW engine, 172.1 mW top with its engines (R11, R13) | 35.5 mW engine, 186.0 mW top (R12, R14) |
 | sky130 netlist | passes the same testbench | 12 of 12 runs, same figures, 75,545 cells (`tests/gates/sky130`) | one RTL for both grades |
 | Record count (2.1) | in metal only, no cell changed, Via3 and above unchanged | 57 spares, 82 nets rerouted, setup +0.387 ns, hold +0.119 ns, 0 cells added, removed, moved or resized (R19) | 57 spares, 82 nets, setup +0.312 ns, hold +0.112 ns (R20) |
-| Sign-off | SIGNOFF PASS at both levels | engine PASS, top PASS, both at the release bars (R11, R13; 2.0.1: R15, R17) | engine PASS, top PASS, both at the release bars (R12, R14; 2.0.1: R16, R18) |
+| Sign-off | SIGNOFF PASS at both levels | engine PASS, top PASS, both at the release bars (R11, R13; 2.0.1: R15, R17; 2.1: R21, R23, ECO top R19) | engine PASS, top PASS, both at the release bars (R12, R14; 2.0.1: R16, R18; 2.1: R22, R24, ECO top R20) |
 
 The comparison of each level and grade with release 1.2 (timing, cells,
 utilization, power, drop, hold cells, wire length and routing) is in
