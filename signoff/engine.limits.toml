@@ -10,10 +10,10 @@ modes = ["func"]
 period_ns = 7.27
 uncertainty_ns = [0.05, 0.22]
 
-# Scan shift at 25 MHz
+# Scan shift and scan capture at 25 MHz
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
 
@@ -29,3 +29,9 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "die_area_um2"
 max = 1740000
+
+# Power on the workload, 2% below release 2.1's 32.65 mW: spare flip-flops
+# behind gated sub-trees, read data captured only after a read
+[[goal]]
+figure = "power_mw"
+max = 32.0

@@ -11,10 +11,10 @@ modes = ["func"]
 period_ns = 6.667
 uncertainty_ns = [0.05, 0.22]
 
-# Scan shift at 25 MHz
+# Scan shift and scan capture at 25 MHz
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
 
@@ -30,3 +30,9 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "die_area_um2"
 max = 1740000
+
+# Power on the workload, 2% below release 2.1's 35.47 mW, by the same means
+# as at 137.5 MHz
+[[goal]]
+figure = "power_mw"
+max = 34.75

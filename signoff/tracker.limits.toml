@@ -19,10 +19,10 @@ modes = ["func"]
 period_ns = 16.0
 uncertainty_ns = [0.05, 0.48]
 
-# Scan shift at 25 MHz
+# Scan shift and scan capture at 25 MHz
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
 
@@ -53,10 +53,10 @@ output_ns = [0.0, 2.9]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Every port in scan shift
+# Every port in scan shift and scan capture
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
@@ -90,3 +90,10 @@ max = 140
 [[goal]]
 figure = "die_area_um2"
 max = 11000000
+
+# Power on the workload with the four engines, from release 2.1's 172.15 mW:
+# engines at 32.0 mW, and clock gates on the top's enable registers and
+# spares take its own part from 41.6 to 35.0 mW
+[[goal]]
+figure = "power_mw"
+max = 163.0

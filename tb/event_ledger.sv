@@ -46,6 +46,7 @@ class event_ledger;
     logic [15:0]   number;
     bit            checked;
     bit            table_complete;
+    bit            after_drop;
     int            seeds;
     track_record_t records [$];
   } expected_event_t;
@@ -80,6 +81,11 @@ class event_ledger;
   logic [31:0]   frame_words [3];
   track_record_t seen [$];
 
+  // record count of the end word
+  int            port_records;
+  bit            drop_behind;
+  bit            reset_behind;
+
   // counts and figures
   int errors;
   int checked_events;
@@ -90,6 +96,12 @@ class event_ledger;
   int dropped_maps;
   int dropped_groups;
   int longest_interval;
+  int count_checks;
+  int empty_counts;
+  int wrapped_counts;
+  int counts_after_drop;
+  int counts_after_reset;
+  int record_sizes [int];
   int messages;
   bit verbose;
   bit judging;
@@ -106,6 +118,11 @@ class event_ledger;
     dropped_maps = 0;
     dropped_groups = 0;
     longest_interval = 0;
+    count_checks = 0;
+    empty_counts = 0;
+    wrapped_counts = 0;
+    counts_after_drop = 0;
+    counts_after_reset = 0;
     messages = 0;
     verbose = 0;
     judging = 0;
@@ -141,6 +158,9 @@ class event_ledger;
     clear_link_side();
     frame = 0;
     seen.delete();
+    port_records = 0;
+    reset_behind = 1'b1;
+    drop_behind = 1'b0;
   endfunction
 
   // Reset the links: the open map closes with what it holds. The ports run ahead of the core, so
@@ -362,6 +382,8 @@ class event_ledger;
         item.seeds = groups[0].seeds.size();
         constants = table_for(item.number);
         item.table_complete = constants.complete();
+        item.after_drop = drop_behind;
+        drop_behind = 1'b0;
         item.records = event_records(maps[0].map, groups[0].seeds, constants);
         note($sformatf("event %0d expects %0d records of %0d seeds, checked %0d", item.number,
                        item.records.size(), item.seeds, item.checked));
@@ -375,6 +397,7 @@ class event_ledger;
       end else begin
         note($sformatf("map of event %0d dropped", maps[0].number));
         dropped_maps++;
+        drop_behind = 1'b1;
         void'(maps.pop_front());
       end
     end
@@ -450,17 +473,30 @@ class event_ledger;
       TRACK_WORD0: begin
         frame_words[0] = word;
         frame = 1;
+        port_records++;
       end
       TRACK_END: begin
-        if (word[29:16] != 0) error($sformatf("end word %08h has reserved bits set", word));
-        end_of_event(word[15:0]);
+        if (word[29:24] != 0) error($sformatf("end word %08h has reserved bits set", word));
+        end_of_event(word);
       end
       default: error($sformatf("track word %08h outside a record", word));
     endcase
   endfunction
 
-  function void end_of_event(logic [15:0] number);
+  function void end_of_event(logic [31:0] word);
+    logic [15:0] number;
+    number = word[15:0];
     output_events++;
+
+    // the count covers every word 0 since the last end word or core reset, in every event
+    count_checks++;
+    if (reset_behind) counts_after_reset++;
+    if (word[23:16] != 8'(port_records)) begin
+      error($sformatf("end word %08h of event %0d counts %0d records, %0d came out since the last end word", word,
+                      number, word[23:16], port_records));
+    end
+    port_records = 0;
+    reset_behind = 1'b0;
     while (expected.size() != 0 && !expected[0].checked && expected[0].number != number) begin
       void'(expected.pop_front());
     end
@@ -469,7 +505,7 @@ class event_ledger;
     end
     if (expected.size() != 0 && expected[0].number == number) begin
       if (expected[0].checked) begin
-        compare(expected[0]);
+        compare(expected[0], word);
       end else begin
         tolerated_events++;
         note($sformatf("event %0d out with %0d records, not checked", number, seen.size()));
@@ -487,10 +523,21 @@ class event_ledger;
   endfunction
 
   // Compare the records of an event as a multiset
-  function void compare(expected_event_t item);
+  function void compare(expected_event_t item, logic [31:0] word);
     track_record_t missing [$];
     track_record_t extra [$];
     bit found;
+
+    // the end word against the model
+    if (word != end_word(item.number, item.records.size())) begin
+      error($sformatf("end word %08h of event %0d, %08h expected for %0d records", word, item.number,
+                      end_word(item.number, item.records.size()), item.records.size()));
+    end
+    if (record_sizes.exists(item.records.size())) record_sizes[item.records.size()]++;
+    else record_sizes[item.records.size()] = 1;
+    if (item.records.size() == 0) empty_counts++;
+    if (item.records.size() > 255) wrapped_counts++;
+    if (item.after_drop) counts_after_drop++;
     extra = seen;
     foreach (item.records[index]) begin
       found = 1'b0;

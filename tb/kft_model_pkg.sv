@@ -269,6 +269,11 @@ package kft_model_pkg;
     return record;
   endfunction
 
+  // End word of an event, with the records sent since the previous end word, modulo 256
+  function automatic logic [31:0] end_word(logic [15:0] number, int records);
+    return {TRACK_END, 6'd0, 8'(records), number};
+  endfunction
+
   // Record with the step interval field cleared, for comparison
   function automatic track_record_t record_key(track_record_t record);
     track_record_t key = record;

@@ -103,6 +103,9 @@ module tracker_tb;
   longint      core_cycle = 0;
   longint      link_edges = 0;
   longint      last_output_cycle = 0;
+  logic [1:0]  last_track_kind = TRACK_WORD2;
+  int          records_behind_end = 0;
+  int          ends_behind_record = 0;
   int          low_cycles = 0;
   bit          draining = 1'b0;
   longint      drain_start = 0;
@@ -218,14 +221,21 @@ module tracker_tb;
     // tracks
     if (track_valid === 1'b1 && track_ready === 1'b1) begin
       word = track_data;
-      last_output_cycle = core_cycle;
       if (checking) begin
         if (word[31:30] == TRACK_WORD0) begin
           record_cycles.push_back(core_cycle);
           if (measure_latency) take_latency(int'(word[23:16]));
         end
+
+        // count words that follow the previous one in the next cycle across an end word
+        if (last_output_cycle == core_cycle - 1) begin
+          if (word[31:30] == TRACK_WORD0 && last_track_kind == TRACK_END) records_behind_end++;
+          if (word[31:30] == TRACK_END && last_track_kind == TRACK_WORD2) ends_behind_record++;
+        end
         ledger.track_accepted(word);
       end
+      last_track_kind = word[31:30];
+      last_output_cycle = core_cycle;
     end
     watch_drain();
     case (ready_mode)
@@ -543,6 +553,12 @@ module tracker_tb;
     $display("[%0t] %0d events out, %0d checked with %0d records, %0d not checked; %0d maps and %0d seed groups dropped",
              $realtime, ledger.output_events, ledger.checked_events, ledger.checked_records, ledger.tolerated_events,
              ledger.dropped_maps, ledger.dropped_groups);
+    $display("[%0t] record counts: %0d end words, %0d checked events without a record and %0d of 256 or more",
+             $realtime, ledger.count_checks, ledger.empty_counts, ledger.wrapped_counts);
+    $display("[%0t] record counts: %0d checked events behind a dropped map, %0d end words first after a core reset",
+             $realtime, ledger.counts_after_drop, ledger.counts_after_reset);
+    $display("[%0t] %0d records in the cycle after an end word, %0d end words in the cycle after a record", $realtime,
+             records_behind_end, ends_behind_record);
     if (drain_count != 0) begin
       $display("[%0t] drains after a stall: %0d, the longest %0d cycles, the longest gap %0d cycles", $realtime,
                drain_count, longest_drain, longest_gap);

@@ -203,7 +203,7 @@
 
   // Each reset alone and together, in mid-traffic and at swept phases
   task automatic test_resets(constant_table constants);
-    int kind;
+    int kind, checked;
     real offset;
     first_reset_length = 64.0;
     start_run(constants);
@@ -279,7 +279,31 @@
       end
     join
     wait_drained();
+
+    // A core reset in mid-event, once some of the event's records have come out and more are on
+    // their way. The first end word after it counts only the records sent since the reset.
+    for (int round = 0; round < 2; round++) begin
+      $display("[%0t] resets: a core reset in mid-event, round %0d", $realtime, round);
+      source.lane_event(12, 6, 6, 1.0, 0);
+      push_event();
+      wait_records_out(int'($urandom_range(4, 40)));
+      checked = ledger.checked_records;
+      reset_kind(1, 64.0, constants);
+      stream_lanes(2);
+      wait_drained();
+      if (ledger.checked_records == checked) ledger.error("no record was checked after a core reset in mid-event");
+    end
     finish_run(30, 20);
+  endtask
+
+  // Wait until the given number of records of the oldest event have come out
+  task automatic wait_records_out(int count);
+    longint start;
+    start = core_cycle;
+    while (ledger.seen.size() < count) begin
+      @(posedge clk_core);
+      if (core_cycle - start > 20000) fail($sformatf("%0d records of an event never came out", count));
+    end
   endtask
 
   // Configuration runs against events in flight, resets and both links, with a dead layer in each
@@ -501,7 +525,7 @@
   // Event numbers against resets, jumps and uneven engines, with a dead layer
   task automatic test_events(constant_table constants);
     logic [15:0] base;
-    int dropped;
+    int dropped, adjacent;
     event_source::track_t track;
     event_source::track_t old_tracks [$];
 
@@ -687,6 +711,30 @@
       release_seeds();
       wait_drained();
     end
+
+    // Records of the next event that wait in the merge while one engine runs the last candidates
+    // of an event, so that they leave right behind its end word
+    adjacent = records_behind_end;
+    for (int engine = 0; engine < 4; engine++) begin
+      $display("[%0t] events: the next event's records behind an end word, last candidates in engine %0d", $realtime,
+               engine);
+      source.start_event();
+      for (int index = 0; index < 10; index++) begin
+        track = source.make_track(1500 + index * 3000, int'($urandom_range(0, 40)) - 20);
+        source.add_track(track, 4);
+      end
+      for (int index = 0; index < 40; index++) begin
+        if (index % 4 == engine) source.add_seeds_near(source.tracks[index / 4], 1, 1'b1);
+        else source.add_seed(1500 + (index % 10) * 3000 + 1400, 0);
+      end
+      source.finish_event();
+      push_event();
+      source.lane_event(6, 4, 4, 1.0, 0);
+      push_event();
+      wait_drained();
+    end
+    $display("[%0t] events: %0d records in the cycle after an end word", $realtime, records_behind_end - adjacent);
+    if (records_behind_end == adjacent) ledger.error("no record came out in the cycle after an end word");
     finish_run(33, 120);
   endtask
 
@@ -699,6 +747,7 @@
     int xp, boundary, distance, difference, hit_layer, tie_layer, bank, beyond, near_case, cut_layer, variance, sum, reach;
     int chi2 [$], x_seeds [$], t_seeds [$], pair_first, pair_second;
     int low_sums [10] = '{1, 2, 3, 4, 5, 6, 7, 64, 96, 127};
+    int count_sizes [4] = '{255, 256, 257, 0};
     logic [31:0] seed;
     track_record_t record;
     start_run(constants);
@@ -1106,7 +1155,55 @@
       push_event();
     end
     wait_drained();
+
+    // events of 255, 256 and 257 records, where the count in the end word wraps, then one whose
+    // seeds are all pruned
+    $display("[%0t] edges: events of 255, 256, 257 and no records", $realtime);
+    foreach (count_sizes[index]) begin
+      counted_event(count_sizes[index], 12);
+      push_event();
+    end
+    wait_drained();
+    foreach (count_sizes[index]) begin
+      if (!ledger.record_sizes.exists(count_sizes[index])) begin
+        ledger.error($sformatf("no event of %0d records was checked", count_sizes[index]));
+      end
+    end
     finish_run(60, 200);
+  endtask
+
+  // An event of exactly the given number of records, from seeds near lane tracks, with seeds
+  // that are pruned mixed in
+  task automatic counted_event(int records, int pruned);
+    event_source::track_t track;
+    int x, t, finished, attempts;
+    source.start_event();
+    for (int index = 0; index < 16; index++) begin
+      track = source.make_track(1200 + index * 1850 + source.random_range(0, 400), source.random_range(-60, 60));
+      source.add_track(track, 6);
+    end
+    finished = 0;
+    attempts = 0;
+    while (finished < records || pruned > 0) begin
+      attempts++;
+      if (attempts > 20 * (records + pruned) + 1000) fail($sformatf("no event of %0d records could be drawn", records));
+      if (pruned > 0 && (finished == records || $urandom_range(0, 7) == 0)) begin
+        x = source.random_range(0, 32767);
+        t = source.random_range(-400, 400);
+        if (source.finishes(x, t)) continue;
+        source.add_seed(x, t);
+        pruned--;
+      end else begin
+        track = source.tracks[$urandom_range(0, source.tracks.size() - 1)];
+        x = track.x + source.random_range(-40, 40);
+        t = track.t + source.random_range(-6, 6);
+        x = (x < 0) ? 0 : (x > 32767) ? 32767 : x;
+        if (!source.finishes(x, t)) continue;
+        source.add_seed(x, t);
+        finished++;
+      end
+    end
+    source.finish_event();
   endtask
 
   // Dead layers alone

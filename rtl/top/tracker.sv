@@ -179,6 +179,7 @@ module tracker
   // Buffer and dispatch the seeds
   seed_path u_seed_path (
     .clk         (clk_core),
+    .scan_en     (scan_en),
     .rst_n       (core_reset_n),
     .seed_valid  (seed_valid),
     .seed_data   (seed_data),
@@ -263,11 +264,12 @@ module tracker
     .release_grant   (release_grant),
     .out_space       (merge_space),
     .out_valid       (merge_valid),
-    .out_data        (merge_data)
+    .out_word        (merge_data)
   );
 
   track_path u_track_path (
     .clk         (clk_core),
+    .scan_en     (scan_en),
     .rst_n       (east_reset_n),
     .merge_valid (merge_valid),
     .merge_data  (merge_data),
