@@ -179,6 +179,7 @@ module engine
 
   hit_map u_hit_map (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .rst_n          (rst_n),
     .write_valid    (wbus_valid_q && wbus_op_q == WBUS_HIT),
     .write_bank     (wbus_bank_q),

@@ -2,6 +2,7 @@
 
 module hit_map (
   input  logic            clk,
+  input  logic            scan_en,
   input  logic            rst_n,
   input  logic            write_valid,
   input  logic [1:0]      write_bank,
@@ -62,6 +63,7 @@ module hit_map (
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_2port_256x32 u_bank (
       .clk           (clk),
+      .test_enable   (scan_en),
       .read_enable   (read_enable[bank]),
       .read_address  (read_row[bank]),
       .read_data     (read_data[bank]),

@@ -6,6 +6,7 @@ module ram_fifo #(
   parameter bit  COUNT_TAKE = 1'b1
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic [31:0] in_data,
@@ -37,6 +38,7 @@ module ram_fifo #(
   // memory's write port driven straight from the upstream registers.
   sram_2port_256x32 u_ram (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data),

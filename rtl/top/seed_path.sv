@@ -2,6 +2,7 @@
 
 module seed_path (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        seed_valid,
   input  logic [31:0] seed_data,
@@ -62,6 +63,7 @@ module seed_path (
     .COUNT_TAKE (1'b0)
   ) u_buffer (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .in_valid  (word_moved && word_known && aligned),
     .in_data   (pin_data),

@@ -2,6 +2,7 @@
 
 module track_path (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        merge_valid,
   input  logic [31:0] merge_data,
@@ -21,6 +22,7 @@ module track_path (
     .COUNT_TAKE (1'b1)
   ) u_buffer (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .in_valid  (merge_valid),
     .in_data   (merge_data),

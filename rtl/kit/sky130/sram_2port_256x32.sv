@@ -2,6 +2,7 @@
 
 module sram_2port_256x32 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [7:0]  read_address,
   output logic [31:0] read_data,
