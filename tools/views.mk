@@ -6,15 +6,15 @@ SIGNOFF_BUILD ?= $(or $(BUILD),build)/signoff
 VIEWS_ENGINE ?= $(LAYOUT_VIEWS)
 VIEW_LEVELS := engine tracker
 VIEW_CORNERS := slow typ fast
-VIEW_MODES := func shift
+VIEW_MODES := func shift capture
 view_corner.slow := slow_1p08V_125C
 view_corner.typ := typ_1p20V_25C
 view_corner.fast := fast_1p32V_m40C
 
 VIEWS_TIMER ?= openroad
 
-# The top's layout: release 2.0.1's (base), or a change made on it (eco2),
-# whose views go to a folder of their own
+# The top's layout: the base build, or a later change made on it in a flow
+# variant of its own, whose views go to a folder of their own
 VIEWS_VARIANT ?= base
 view_changed = $(and $(filter tracker,$(1)),$(filter-out base,$(VIEWS_VARIANT)))
 view_results = $(if $(call view_changed,$(1)),$(LAYOUT_BUILD)/tracker/results/ihp-sg13g2/tracker/$(VIEWS_VARIANT),$(call \
@@ -172,12 +172,7 @@ $(VIEWS_BUILD)/tracker.lef: $(call view_results,tracker)/6_final.odb
 	VIEW_DB=$< VIEW_LEF=$@ $(LAYOUT_TOOL) -threads 1 -exit flow/scripts/tracker_views.tcl \
 	  > $(VIEWS_BUILD)/work/tracker_lef.log 2>&1 || { tail $(VIEWS_BUILD)/work/tracker_lef.log; exit 1; }
 
-# The views of ECO 2's top beside release 2.0.1's engine views
-.PHONY: views-eco2
-views-eco2:
-	$(MAKE) --no-print-directory views VIEWS_VARIANT=eco2 VIEWS_BUILD=$(or $(BUILD),build)/views_eco2
-
-# Time both levels flat at the slow and fast corners, in both modes
+# Time both levels flat at the slow and fast corners, in every mode
 .PHONY: flat-timing flat-timing-fails
 flat-timing:
 	BUILD=$(or $(BUILD),build) OUT=$(FLAT_BUILD) tests/flat/run.sh
