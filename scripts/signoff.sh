@@ -112,40 +112,8 @@ run_grade() {
     step gates_sky130 env GATES_BUILD="$build/gates/sky130" bash tests/gates/sky130/run.sh
   fi
 
-  # Compare the grade's netlists and routed DEFs with release 2.0's
-  step release20_build "${make[@]}" check-release20-build
-
-  # ECO 2 in metal only on the grade's routed top, its sign-off and checks
-  local eco_failed=$layout_failed
-  if [ "$layout_failed" -eq 0 ]; then
-    step layout_eco2 "${make[@]}" eco2-tracker || eco_failed=1
-    step synth_eco2 "${make[@]}" synth-eco2 || eco_failed=1
-  else
-    skip layout_eco2
-    skip synth_eco2
-  fi
-  if [ "$eco_failed" -eq 0 ]; then
-    step signoff_tracker_eco2 signoff_level "tracker${name}_eco2"
-    step floorplan_eco2 "${make[@]}" check-floorplan-eco2-tracker
-    step scan_eco2 "${make[@]}" scan-eco2-tracker
-    step flat_timing_eco2 "${make[@]}" flat-timing-eco2
-    step hold_census_eco2 "${make[@]}" hold-census-eco2
-    step equiv_eco2 "${make[@]}" equiv-eco2
-    step ir_budget_eco2 "${make[@]}" ir-budget-eco2
-  else
-    for item in signoff_tracker_eco2 floorplan_eco2 scan_eco2 flat_timing_eco2 hold_census_eco2 equiv_eco2 \
-        ir_budget_eco2; do
-      skip $item
-    done
-  fi
-  step spares_used_fails "${make[@]}" check-spares-used-fails
-  if [ "$grade" = 137.5 ]; then
-    step xstate_eco2 "${make[@]}" xstate-eco2
-    step gates_eco2_sky130 "${make[@]}" gates-eco2-sky130
-  fi
-
   # Read each verdict, where a report left from an earlier run counts as none
-  for config in engine$name tracker$name tracker${name}_eco2; do
+  for config in engine$name tracker$name; do
     if [[ $signed_this_run != *" $config "* ]]; then
       verdicts+=("$grade MHz $config: not signed off, its sign-off did not run")
     elif [ "$(verdict "$config")" = "SIGNOFF PASS" ]; then

@@ -16,6 +16,10 @@ vars = { CORE_GRADE = "137.5" }
 name = "shift"
 sdc = ["constraints/engine_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/engine_capture.sdc"]
+
 # Layout results
 [files]
 synth = "build/synth/engine/engine.v"
@@ -40,7 +44,7 @@ load_ff = 20
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
@@ -50,8 +54,8 @@ load_ff = 20
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
-modes = ["shift"]
-reason = "while test_mode is 1 the pin's reset passes straight through, so that shifting cannot reset the registers"
+modes = ["shift", "capture"]
+reason = "while test_mode is 1 the pin's reset passes straight through, so that neither shift nor capture can reset the registers behind it"
 
 [[crossing]]
 scheme = "reset"

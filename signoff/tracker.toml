@@ -23,6 +23,10 @@ vars = { CORE_GRADE = "137.5" }
 name = "shift"
 sdc = ["constraints/tracker_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/tracker_capture.sdc"]
+
 # Layout results
 [files]
 synth = "build/synth/tracker/tracker.v"
@@ -50,8 +54,8 @@ load_ff = 20
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_link_n"]
-modes = ["shift"]
-reason = "while test_mode is 1 every reset synchronizer passes the pin's reset straight through"
+modes = ["shift", "capture"]
+reason = "while test_mode is 1 every reset synchronizer passes the pin's reset straight through, in shift and in capture"
 
 [[crossing]]
 scheme = "reset"

@@ -24,6 +24,10 @@ vars = { CORE_GRADE = "150" }
 name = "shift"
 sdc = ["constraints/tracker_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/tracker_capture.sdc"]
+
 # Layout results
 [files]
 synth = "build/grade150/synth/tracker/tracker.v"
@@ -51,8 +55,8 @@ load_ff = 20
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_link_n"]
-modes = ["shift"]
-reason = "while test_mode is 1 every reset synchronizer passes the pin's reset straight through"
+modes = ["shift", "capture"]
+reason = "while test_mode is 1 every reset synchronizer passes the pin's reset straight through, in shift and in capture"
 
 [[crossing]]
 scheme = "reset"

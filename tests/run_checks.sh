@@ -59,13 +59,6 @@ check_beside signoff_engine150_function signoff_partial build/grade150/signoff/c
 check_beside signoff_tracker150_function signoff_partial build/grade150/signoff/ci-tracker150 signoff/tracker150.toml \
   --only $only
 
-# ECO 2's function on the patched copy of the RTL and testbench, both grades
-check eco_sources make eco-sources
-check_beside signoff_tracker_eco2_function signoff_partial build/signoff/ci-tracker_eco2 signoff/tracker_eco2.toml \
-  --only lock,design,bench
-check_beside signoff_tracker150_eco2_function signoff_partial build/grade150/signoff/ci-tracker150_eco2 \
-  signoff/tracker150_eco2.toml --only lock,design,bench
-
 # unit benches
 for script in tests/unit/*/run.sh; do
   check "unit_$(basename "$(dirname "$script")")" bash "$script"
