@@ -181,6 +181,42 @@ if {[catch {
   }
   progress "across the engines' edges: worst setup [ns $edge(setup)] ns, hold [ns $edge(hold)] ns"
 
+  # Report the paths between the link and core domains in capture
+  # Only capture clocks both ends of these paths from one clock, through the
+  # link clock mux, so only here do they get a hold check on one clock.
+  if {$mode eq "capture"} {
+    set crossings [open $out/crossings.txt w]
+    puts $crossings [format "%-34s %-6s %8s  %s" paths check slack "worst path"]
+    foreach {label from to} {
+      "FIFO storage to the read side"    {u_link*.u_fifo.storage*}    {u_ingest.*}
+      "write pointers to synchronizers"  {u_link*.u_fifo.write_gray*} {u_link*.u_fifo.g_write_sync*}
+      "read pointers to synchronizers"   {u_link*.u_fifo.read_gray*}  {u_link*.u_fifo.g_read_sync*}
+    } {
+      set starts [get_pins -quiet -of_objects [get_cells -quiet $from] -filter "direction == output"]
+      set ends [expr {$to eq "" ? {} : [get_pins -quiet -of_objects [get_cells -quiet $to] -filter "direction == input"]}]
+      if {![llength $starts] || ($to ne "" && ![llength $ends])} {
+        problem "no register matches $from or $to"
+        continue
+      }
+      foreach side {max min} check {setup hold} {
+        set ends_arg [expr {[llength $ends] ? [list -to $ends] : {}}]
+        set paths [find_timing_paths -from $starts {*}$ends_arg -path_delay $side -group_path_count 1 -sort_by_slack]
+        if {![llength $paths]} {
+          problem "no $check path for $label"
+          continue
+        }
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        puts $crossings [format "%-34s %-6s %8s  %s -> %s" $label $check [ns $slack] \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        report_checks -from $starts {*}$ends_arg -path_delay $side -fields {input_pin slew cap} -digits 3 \
+          >> $out/crossings.rpt
+        progress "$label: worst $check [ns $slack] ns"
+      }
+    }
+    close $crossings
+  }
+
   # Report the worst paths through each listed pin, where a list is given
   if {[info exists ::env(FLAT_THROUGH)] && $::env(FLAT_THROUGH) ne ""} {
     set list [open $::env(FLAT_THROUGH)]
