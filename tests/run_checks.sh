@@ -64,6 +64,9 @@ for script in tests/unit/*/run.sh; do
   check "unit_$(basename "$(dirname "$script")")" bash "$script"
 done
 
+# the memory wrappers' bench seen to fail on a read data gate that opens a cycle early
+check unit_sram_wrapper_fails bash tests/unit/sram_wrapper/mutant.sh
+
 # engine through global placement, its equivalence and the floorplan targets
 check place_engine make place-engine
 check equiv_engine make equiv-engine

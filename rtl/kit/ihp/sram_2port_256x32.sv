@@ -12,6 +12,8 @@ module sram_2port_256x32 (
 );
 
   logic [31:0] macro_read_data;
+  logic        read_pending;
+  logic        read_data_clk;
 
   // Port A reads, port B writes. The delay inputs must be tied high and the
   // BIST inputs are unused.
@@ -52,8 +54,21 @@ module sram_2port_256x32 (
     .B_BIST_BM   (32'd0)
   );
 
-  // Capture read data beside the macro
+  // Mark the cycle after a read
   always_ff @(posedge clk) begin
+    read_pending <= read_enable;
+  end
+
+  // Clock the read data only after a read
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clk)
+  );
+
+  // Capture read data beside the macro
+  always_ff @(posedge read_data_clk) begin
     read_data <= macro_read_data;
   end
 

@@ -12,6 +12,8 @@ module sram_2port_256x32 (
 );
 
   logic [31:0] macro_read_data;
+  logic        read_pending;
+  logic        read_data_clk;
 
   // Port 1 reads, port 0 writes
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
@@ -28,10 +30,23 @@ module sram_2port_256x32 (
     .dout1  (macro_read_data)
   );
 
+  // Mark the cycle after a read
+  always_ff @(posedge clk) begin
+    read_pending <= read_enable;
+  end
+
+  // Clock the read data only after a read
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clk)
+  );
+
   // The macro drives read data after the falling edge and lets it go soon
   // after the next rising edge, so capture it at that rising edge. This gives
   // the same latency as the IHP wrapper.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_data_clk) begin
     read_data <= macro_read_data;
   end
 
