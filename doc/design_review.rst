@@ -551,7 +551,9 @@ Record count (ECO 2)
 
 Rows U1 to U4 come from a review of the plan for ECO 2, which adds the
 record count of release 2.1 to release 2.0.1's routed tops of both grades in
-metal only.
+metal only. The configurations and targets that their last column names
+belong to release 2.1 and are built from its tag ``v2.1`` (commit f8e148a).
+From release 3.0 the count is part of the merge's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -614,3 +616,95 @@ metal only.
        ``make scan-spares-used-fails`` see the checks fail on used cells left
        on their tie nets or off the chains and on listed cells that are no
        spare gates.
+
+Power recovery (release 3.0)
+----------------------------
+
+Rows V1 to V6 come from a review of the plan for release 3.0, which lowers
+the power of both levels on new base layers: spare clock gates over
+clusters of spare groups, clock gates on the top's register banks and on
+the memories' read data, and a scan capture mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - V1
+     - serious
+     - A scan flip-flop's clock side takes about 3.5 uW at 137.5 MHz, and a
+       clock gate's clock pin about as much. A gate for each spare group
+       over its two flip-flops saves only about 0.17 mW an engine, while
+       the tree still reaches every group.
+     - Spare clock gates head gated sub-trees over clusters of neighbouring
+       groups of one clock (specification, section Spare clock gates). The
+       power goals of 32.0, 34.75, 163.0 and 176.0 mW are derived from the
+       cost of a register's clock (section Power), and each measure's gain
+       is estimated from the power breakdown before it is built.
+     - The power breakdown by unit and measure (``runs/power.rst``), and
+       sign-off's power goals of all four configurations on the whole
+       workload run.
+   * - V2
+     - serious
+     - A gated bank's enable reaches its gate earlier than a hold mux's
+       select reaches the registers, by the tree delay below the gate. A
+       FIFO entry's enable with 0.9 ns at 150 MHz keeps about 0.55 ns once
+       gated, so a later metal-only change on it fails by up to 0.25 ns,
+       and nothing shows it.
+     - A bank is gated where its enable at 150 MHz keeps the tree delay
+       below the gate plus the top's 1.1 ns for a spare. Where it keeps the
+       tree delay alone it may be gated, and its enable joins the paths
+       that cannot take a spare. Otherwise the bank keeps its hold mux
+       (specification, sections Clock gating and Slack for a metal-only
+       change).
+     - The enable slack at 150 MHz of every candidate bank against the
+       rule, in the specification's bank table, and sign-off timing of both
+       tops in ``func``.
+   * - V3
+     - serious
+     - In scan capture the link domain runs on ``clk_core``. ``func`` treats
+       the domains as asynchronous and ``shift`` cuts the functional D
+       paths, so no mode times hold of the FIFO storage read or of the Gray
+       pointers into their synchronizers. With the link tree 0.3 ns early,
+       hold fails by about 0.2 ns on the tester.
+     - A ``capture`` mode at both levels: ``scan_en`` 0, ``test_mode`` 1,
+       ``clk_core`` at 40 ns on every register and every port at 16 ns,
+       with setup and hold at both corners (specification, section Clocks
+       and modes).
+     - Sign-off timing in ``capture`` of all four configurations, and
+       ``make flat-timing``, which writes the paths between the domains to
+       ``crossings.txt``. Sign-off's slack check on release 2.1's tops:
+       worst capture hold +0.119 ns (137.5 MHz) and +0.112 ns (150 MHz) at
+       the fast corner.
+   * - V4
+     - minor
+     - A gate for each group adds 153 cells at the top, and about 2,700
+       hold muxes leave it, so the spare share moves.
+     - Spare clock gates serve clusters of groups, and the share is counted
+       again on release 3.0's cells (specification, section Placement).
+     - The floorplan check's share of spare cells, the spare clock gates
+       included (``make check-floorplan-engine`` and
+       ``make check-floorplan-tracker``).
+   * - V5
+     - minor
+     - A shared spare clock gate could join ``clk_link`` groups with
+       ``clk_core`` ones, and a later change on one of its flip-flops would
+       make an unsynchronized crossing.
+     - One clock for each spare clock gate (specification, section Spare
+       clock gates).
+     - The floorplan check's rules of one clock a spare clock gate and of
+       every spare flip-flop on a gated leaf of its own clock
+       (``make check-floorplan-engine`` and
+       ``make check-floorplan-tracker``).
+   * - V6
+     - minor
+     - A gate left open on a bank that is read only while its valid bit is
+       set changes nothing at the ports, so no test or mutant can see it.
+     - Such survivors are listed with that reason, and the bars are still
+       met.
+     - The mutant draws of sign-off's function checks at both levels
+       (``make test``).

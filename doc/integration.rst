@@ -18,8 +18,8 @@ Views
 ``make views`` builds the hand-off views of both levels of the 137.5 MHz
 grade into ``build/views/``, and ``make GRADE=150 views`` those of the
 150 MHz grade into ``build/grade150/views/``, where LEVEL is ``tracker`` or
-``engine``, MODE is ``func`` or ``shift`` and CORNER is ``slow``, ``typ``
-or ``fast``. Run it
+``engine``, MODE is ``func``, ``shift`` or ``capture`` and CORNER is
+``slow``, ``typ`` or ``fast``. Run it
 after both levels have been signed off, because the SPEF files are
 sign-off's extraction. It stops where a SPEF is older than its layout.
 
@@ -72,41 +72,40 @@ The function at the ports is release 1.2's, with the meaning of a window of
 
 Release 2.0.1 changes only an assertion of the RTL and the testbench, so
 every view is release 2.0's: the netlists and routed DEFs of both levels and
-grades equal release 2.0's (``make check-release20-build``). The interface
-now states the order of a close against the next event's first seed and the
-drain after the track port has been held low, which release 2.0's logic
-already had.
+grades equal release 2.0's, which ``make check-release20-build`` checked at
+that release. The interface now states the order of a close against the
+next event's first seed and the drain after the track port has been held
+low, which release 2.0's logic already had.
 
-Release 2.1 puts the record count into bits 23:16 of the track end word
-(interface description, section Track words). It is a change in metal only
-on release 2.0.1's tops of both grades, made from spare cells, so only the
-top's views change:
+Release 2.1 put the record count into bits 23:16 of the track end word
+(interface description, section Track words) as a change in metal only on
+release 2.0.1's tops, so only the top's views changed, and chain 16 grew by
+8 registers to 1210. Its views are built from its tag ``v2.1`` (commit
+f8e148a).
+
+Release 3.0 lays out both levels of both grades again, for lower power.
+The record count is now part of the merge's RTL, the top's register banks
+that load in few cycles and the read data of every memory take clock gates,
+and the spare flip-flops are clocked through spare clock gates that stay
+shut. The function at the ports is release 2.1's, and no port, pin
+position, clock, reset or cycle count changes. Between release 2.1 and 3.0
+these views change:
 
 =======================  ==============================================================
-View                     Change in release 2.1
+View                     Change in release 3.0
 =======================  ==============================================================
-``tracker.gds``          Metal1, Via1, Metal2, Via2 and Metal3 change. Via3 and every
-                         layer above are release 2.0.1's.
-``tracker.v``,           57 spare cells are wired in. No cell is added, removed, moved
-``tracker.def``,         or resized.
-``tracker.odb``
-``tracker_*.spef``       extracted again from the changed wiring
-``tracker_*.lib``        written again from the changed layout, with the same pins and
-                         new values
-``tracker.lef``          unchanged, since the outline and pins do not move
-``spares_tracker.csv``   the same cells, with a column ``used`` that marks the 57 cells
-Scan chains              chain 16 (``scan_in[16]`` to ``scan_out[16]``) holds the count's
-                         eight flip-flops and is 8 registers longer, 1210 in place of
-                         1202, in both grades
-Engine views             unchanged, release 2.0's
+``engine.lef``,          the same outline and pins: the die and pin positions stay
+``tracker.lef``          release 1.0's
+``LEVEL_*.lib``          written again from the new layouts, with the same pins; the
+                         values change
+``LEVEL.gds``, ``.v``,   new layouts of both levels, with the clock gates, the record
+``.def``, ``.odb``,      count synthesized among the rest and the spare clock gates
+``.spef``
+``LEVEL_MODE_CORNER``    a third mode, ``capture``, for each level and corner; every
+``.sdc``                 file carries the new trees' arrivals
+``spares_LEVEL.csv``     the spare clock gates are listed beside the groups' cells
+Scan chains              stitched again, so the lengths change (section Scan)
 =======================  ==============================================================
-
-``make views-eco2`` (and ``make GRADE=150 views-eco2``) writes these views
-into ``build/views_eco2/``, beside release 2.0.1's engine views, after the
-ECO configuration's sign-off. No port, pin position, clock, reset or cycle
-count changes. The
-specification's section Release 2.1: record count in metal describes the
-logic and the cells that it uses.
 
 Spare cells
 ~~~~~~~~~~~
@@ -123,20 +122,30 @@ in ``FN``).
 
 Each group of 14 cells is named ``spare_gNNN_ROLE``, and the
 specification's section Spare cells lists the roles and how each cell is
-connected. For a change in metal only, take the inputs that you use off the
-group's tie net, wire the cells and keep every cell where it is. The gates,
-tie cells and tie nets are dont_touch, and the layout database refuses to
+connected. From release 3.0 the lists also hold the spare clock gates
+(``sg13g2_slgcp_1``), each of which clocks the spare flip-flops of a
+cluster of neighbouring groups. Their names are
+(release 3.0 figure to come).
+
+For a change in metal only, take the inputs that you use off the group's
+tie net, wire the cells and keep every cell where it is. The gates, tie
+cells and tie nets are dont_touch, and the layout database refuses to
 rewire a dont_touch cell or net, so take those marks off the cells and nets
-that you rewire. The same section gives the setup slack that such a change
-needs and names the paths that have less.
+that you rewire. A change that uses a spare flip-flop must also open its
+cluster's spare clock gate, by moving the gate's ``GATE`` pin to a spare
+inverter whose input stays on the tie net, and must move the flip-flop's
+``RESET_B`` off the tie net. The specification's section Spare cells gives
+these steps, the setup slack that a change needs and the paths that have
+less.
 
 Constraints
 -----------
 
-The committed constraints by mode live in ``constraints/`` (``tracker_func.sdc``
-and ``tracker_shift.sdc`` for the block, ``engine_func.sdc`` and
-``engine_shift.sdc`` for the partition). Both grades use the same files. The
-functional ones read the core period and the bounds derived from it from
+The committed constraints by mode live in ``constraints/``
+(``tracker_func.sdc``, ``tracker_shift.sdc`` and ``tracker_capture.sdc``
+for the block, ``engine_func.sdc``, ``engine_shift.sdc`` and
+``engine_capture.sdc`` for the partition). Both grades use the same files.
+The functional ones read the core period and the bounds derived from it from
 ``constraints/core_clock.tcl``, which picks the grade by the variable
 ``CORE_GRADE`` (``137.5`` or ``150``) and stops without it. The hand-off
 files carry the grade's numbers, so they need no variable. They place every port budget at the
@@ -158,10 +167,10 @@ budget, so where such a bound reaches an output, the file adds a bound on that
 output that is lowered by the same arrival (``scan_out[19]`` in the top's
 functional mode).
 
-``make views`` also times each level in each mode at every corner with the
-hand-off file and with the committed constraints, and stops if the worst
-setup or hold slack, or the worst slack through any port, differs by more
-than 1 ps. ``make views-sdc-fails`` sets one input budget of the engine
+``make views`` also times each level in each mode, ``capture`` included,
+at every corner with the hand-off file and with the committed constraints,
+and stops if the worst setup or hold slack, or the worst slack through any
+port, differs by more than 1 ps. ``make views-sdc-fails`` sets one input budget of the engine
 50 ps late and sees that comparison fail. On the layouts of release 1.1 (137.5 MHz:
 top run T22, engine run S8; 150 MHz: top run G6, engine run G3, each signed
 off in the release runs R3 to R6) every run agreed with the committed
@@ -184,7 +193,9 @@ engine   shift  fast    +22.484         +0.123          +22.659         +0.130
 All slacks are in ns. The typical corner agreed as well. The worst setup
 slacks of release 2.0's layouts at the slow corner in ``func`` are +0.531 ns
 (engine) and +0.386 ns (top) at 137.5 MHz, and +0.297 ns and +0.310 ns at
-150 MHz (release runs R11 to R14).
+150 MHz (release runs R11 to R14). Release 1.1 had no ``capture`` mode,
+and the comparison in ``capture`` on release 3.0's layouts is
+(release 3.0 figure to come).
 The figures above, the supply straps and the clock arrivals below come from
 release 1.1's layouts and change with each layout, while the pin positions
 stay those of release 1.0. ``make views-tables`` writes the pin, supply and
@@ -294,7 +305,10 @@ spare flip-flops are on none. For shift, hold
 ``clk_core`` at 25 MHz or slower. The link domain then takes ``clk_core``
 through its clock mux, so ``clk_link`` is not used. Drive ``scan_in`` and
 sample ``scan_out`` against ``clk_core``, with the 16 ns budgets of the
-``shift`` constraints.
+``shift`` constraints. Every clock gate takes ``scan_en`` as its test
+enable, so all of them are open while it is high. The spare clock gates are
+the exception: both their enables are tied low, and their flip-flops are on
+no chain.
 
 =======================  ===========================  =======================
 Chains                   Registers                    Clock in shift
@@ -309,9 +323,19 @@ Chains                   Registers                    Clock in shift
 =======================  ===========================  =======================
 
 The top's own chains pass no register of an engine. The chains are stitched
-by place, so their lengths come with each layout, and the lengths of release
-2.0 in both grades are given in the specification's section Test. Capture
-with ``scan_en`` low and ``test_mode`` high is not checked.
+by place, so their lengths come with each layout. The specification's
+section Test gives release 2.0's lengths, and those of release 3.0 are
+(release 3.0 figure to come).
+
+For the capture cycle, hold ``scan_en`` low and ``test_mode`` high and clock
+``clk_core`` at 25 MHz or slower. Every register then takes its functional
+data on ``clk_core``, the link domain again through the clock mux, and every
+clock gate follows its functional enable. Drive and sample every port
+against ``clk_core`` with the 16 ns budgets of the ``capture`` constraints,
+as in shift. Sign-off times capture for setup and hold at the slow and fast
+corners at both levels, including the paths between the two domains,
+which only this mode times on one clock (specification, section Clocks and
+modes).
 
 Port of the kit layer
 ---------------------
@@ -333,4 +357,9 @@ Wrapper                    sky130 reference                        IHP SG13G2 pr
 =========================  ======================================  ====================================
 
 Both memory wrappers give read data in a register two cycles after the
-address, so the RTL above them sees one latency on both kits.
+address, so the RTL above them sees one latency on both kits. From release
+3.0 that register is clocked only in the cycle after a read, through a
+``clock_gate`` inside the wrapper, and holds the last data read between
+reads. The wrapper's ``test_enable`` input, driven by ``scan_en``, opens the
+gate for scan shift. The read data are internal to the block and change
+nothing at its ports.

@@ -36,6 +36,9 @@ Port              Dir   Width  Clock         Edge      Budget in ``func``
 ``scan_out``      out   20     ``clk_core``  south     16 ns in ``shift``
 ================  ====  =====  ============  ========  =========================================
 
+In ``shift`` and ``capture`` the tester drives and samples every port
+against ``clk_core`` at 40 ns, with 16 ns budgets.
+
 Every data and valid input goes straight into a register at the pin.
 ``track_ready`` is the exception: it drives the hold enable of the output
 register through a gate, because a registered ready would lose or repeat a
@@ -89,17 +92,19 @@ record 2  ``11``    29:21 zero, 20:16 longest step interval (cycles,
 end       ``00``    29:24 zero, 23:16 record count, 15:0 event number
 ========  ========  =========================================================
 
-From release 2.1 the record count of an end word is the number of track
-records sent on the port since the previous end word, modulo 256 like the
-seed index. A record counts once, when its word 0 is sent. Because an
+The record count of an end word is the number of track records sent on the
+port since the previous end word, modulo 256 like the seed index. A record counts once, when its word 0 is sent. Because an
 event's records all lie between the previous end word and its own, the count
 is the number of records of that event, and you can check that every one
 of them arrived. An event with no records carries a count of 0, as does
 every event while the configuration table is incomplete. The first end word
 after a core reset counts the records sent since that reset. A count of 256
 reads 0 and one of 257 reads 1, so compare counts modulo 256. A link reset
-leaves the count as it is. Up to release 2.0.1 these bits are zero, and no
-other word, port or cycle count changes in release 2.1.
+leaves the count as it is.
+
+Up to release 2.0.1 these bits are zero. Release 2.1 added the count in
+metal only, and from release 3.0 it is built from the RTL, with the same
+field and cases. No other word, port or cycle count changed with it.
 
 An event whose hit map was dropped (section Where requests meet) sends
 neither records nor an end word, so it changes no count. The block drops a

@@ -19,7 +19,8 @@ cycle counts at 80 MHz and must pass the same testbench.
 The formats of every stream word, the ports and the outcome of every
 contention are given in the interface description. This
 document gives the function, the arithmetic, the timing of the step
-pipeline, the resets, the floorplan and clocking, and the spare cells.
+pipeline, the resets, the floorplan and clocking, the clock gating and
+power, and the spare cells.
 
 Levels and units
 ----------------
@@ -315,11 +316,11 @@ tracks. The link therefore always reaches the next configuration run.
 Record count
 ~~~~~~~~~~~~
 
-From release 2.1 the merge writes the number of records that it has sent
-since the previous end-of-event word into bits 23:16 of each end-of-event
-word. The interface description gives the field and its cases in section
-Track words. The count is 8 bits wide, wraps at 256 and is cleared by the
-core reset.
+The merge writes the number of records that it has sent since the
+previous end-of-event word into bits 23:16 of each end-of-event word. The
+interface description gives the field and its cases in section Track
+words. The count is 8 bits wide, wraps at 256 and is cleared by the core
+reset.
 
 The count follows the merge's output register, one cycle behind it. It
 counts up after each cycle in which that register holds a valid word 0 and
@@ -330,8 +331,8 @@ end-of-event word, so a select on each of the eight bits changes no other
 word. Being a cycle late loses no record, because the three words of a
 record leave back to back. An end-of-event word therefore leaves at least
 three cycles after the last word 0 before it, and the next word 0 at least
-one cycle after it. Every cycle count of section Seed to track latency
-stays as it is.
+one cycle after it. The count adds no cycle to the latency of section Seed
+to track latency.
 
 Engine
 ------
@@ -512,17 +513,51 @@ Clock           Period               Setup unc.   Hold unc.  Drives
 
 The period of ``clk_core`` is that of the grade, 7.27 ns at 137.5 MHz and
 6.667 ns at 150 MHz. Nothing else differs between the grades: the link
-clock, the uncertainties, the port budgets of the top in nanoseconds, scan
-shift at 25 MHz and every cycle count stay as they are.
+clock, the uncertainties, the port budgets of the top in nanoseconds, the
+scan modes at 25 MHz and every cycle count stay as they are.
 
-In ``func``, ``scan_en`` and ``test_mode`` are 0 and the two clocks are
-asynchronous. In ``shift``, both are 1 and ``clk_core`` runs at 40 ns. The
-link domain is clocked through a clock mux that selects ``clk_core`` while
-``test_mode`` is 1, so one scan clock shifts every chain.
+Both levels are timed in three modes:
+
+===========  ===========  =============  ======================  ==========================
+Mode         ``scan_en``  ``test_mode``  Clocks                  Ports
+===========  ===========  =============  ======================  ==========================
+``func``     0            0              ``clk_core`` at the     the budgets of section
+                                         grade, ``clk_link`` at  Constraints
+                                         16 ns, asynchronous
+``shift``    1            1              ``clk_core`` at 40 ns   every port 16 ns against
+                                         on every register       ``clk_core``
+``capture``  0            1              ``clk_core`` at 40 ns   every port 16 ns against
+                                         on every register       ``clk_core``
+===========  ===========  =============  ======================  ==========================
+
+The link domain is clocked through a clock mux that selects ``clk_core``
+while ``test_mode`` is 1, so one scan clock shifts every chain and clocks
+the capture cycle. While ``test_mode`` is 1 every reset synchronizer passes
+its pin through (section Resets), and the tester drives and samples every
+port, the resets included, against ``clk_core``.
 
 Each crossing is a Gray-coded FIFO pointer or a two-stage synchronizer, and
 is bounded by ``set_max_delay`` below one core period (section
 Constraints).
+
+In ``capture`` the functional D paths are live and every clock gate
+follows its functional enable, as in ``func``, but both domains run on
+``clk_core``. So this mode alone times the paths between the domains on one
+clock, for setup and for hold: the FIFO storage through its read mux into
+the read side, and the Gray pointers into the first stage of their
+synchronizers. ``func`` treats the two clocks as asynchronous, and
+``shift`` cuts the functional D paths. Sign-off times ``capture`` at the
+slow and fast corners at both levels, and ``make flat-timing`` times the
+block flat in it and writes the worst setup and hold of the three groups of
+paths between the domains (storage to the read side, write pointers and
+read pointers to their synchronizers) to ``crossings.txt``.
+
+Release 2.1's routed tops already meet capture timing. Sign-off's slack
+check on them gives a worst capture hold at the fast corner of +0.119 ns at
+137.5 MHz, from ``u_link0.u_fifo.write_gray[0]`` into the first stage of
+its synchronizer, and of +0.112 ns at 150 MHz, from
+``u_link1.u_fifo.read_running`` into the first stage of
+``u_read_release``.
 
 Constraints
 -----------
@@ -547,9 +582,15 @@ Track ports (top)                                       2.9 ns      2.9 ns
 Link ports (top)      ``clk_link``                      7.2 ns      7.2 ns
 ====================  ================================  ==========  ==========
 
+The scan modes have files of their own at both levels
+(``engine_shift.sdc`` and ``tracker_shift.sdc``, ``engine_capture.sdc`` and
+``tracker_capture.sdc``). They set the 40 ns clock and the 16 ns budgets of
+every port, hold ``scan_en`` and ``test_mode`` by case analysis, and need no
+grade.
+
 The hand-off SDC (``make views``, and ``make GRADE=150 views``) writes the
 same constraints with plain numbers, one file for each level, mode, corner
-and grade.
+and grade, capture included.
 
 Resets
 ------
@@ -775,6 +816,99 @@ Grade       Engine                  Top
 150 MHz     0.087% at 33.6 mW (V4)  0.120% at 175.0 mW (V6)
 ==========  ======================  ======================
 
+Clock gating
+------------
+
+Registers that load in few cycles are clocked through a clock gate, the
+``clock_gate`` wrapper of the kit layer (``sg13g2_slgcp_1`` in IHP SG13G2).
+Every gate takes ``scan_en`` as its test enable, so it is open in
+``shift`` and follows its functional enable in ``func`` and ``capture``. In
+the engines the context store, the configuration store, the issue schedule
+and the step pipeline's registers are gated. Release 3.0 adds gates to the
+top's register banks and to the read data of every memory.
+
+Register banks of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register bank of the top of 8 bits or more whose enable is asserted in
+under half of the cycles of the workload run is a candidate for a gate in
+place of its hold mux. The gate takes the enable earlier than the hold mux
+did, because the enable must reach the gate before the gate's clock edge,
+and that edge comes earlier than the registers' own edge by the delay of
+the tree below the gate. An enable therefore loses that tree delay from its
+setup slack once it is gated. A FIFO entry's enable with 0.9 ns at 150 MHz,
+for example, keeps about 0.55 ns.
+
+The choice is made on the enable's setup slack as a hold mux select, at the
+slow corner at 150 MHz, against the tree delay T below the gate and the
+top's slack for a metal-only change, 1.1 ns (section Slack for a metal-only
+change):
+
+=================================  ========================================
+Enable slack at 150 MHz            Bank
+=================================  ========================================
+T + 1.1 ns or more                 gated
+T or more, below T + 1.1 ns        may be gated, and its enable then joins
+                                   the paths that cannot take a spare
+below T                            keeps its hold mux
+=================================  ========================================
+
+The 150 MHz grade has the least slack, and both grades are built from one
+RTL, so both gate the same banks. Duty is the share of the workload run's
+cycles in which the enable is asserted. The banks that the rule considers:
+
+============================  =====  ============  =====  =======================
+Unit                          Width  Enable        Duty   Enable slack at 150 MHz
+============================  =====  ============  =====  =======================
+(release 3.0 figure to come)
+============================  =====  ============  =====  =======================
+
+Read data of the memories
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each memory wrapper of both kits clocks its read data register only in the
+cycle after a read. A register of the wrapper marks that cycle, and a clock
+gate inside the wrapper opens for it, with ``scan_en`` as its test enable.
+The read data still arrive in the register two cycles after the address, so
+the latency of both kits is unchanged, and between reads the register holds
+the last data read. This covers the 18 memories: the four banks of each
+engine and the top's seed and track buffers. The unit bench
+``tests/unit/sram_wrapper/`` runs both wrappers against a reference array
+and fails on a gate that opens a cycle early
+(``tests/cases/sram_wrapper_early_gate.patch``).
+
+Power
+~~~~~
+
+Power is taken over the whole length of the workload run. Release 3.0 is
+held to these goals at sign-off:
+
+=================================  ==========  ==============  ===========
+Configuration                      Grade       Release 2.1     Goal
+=================================  ==========  ==============  ===========
+engine                             137.5 MHz   32.65 mW        32.0 mW
+engine                             150 MHz     35.47 mW        34.75 mW
+top with its four engines          137.5 MHz   172.15 mW       163.0 mW
+top with its four engines          150 MHz     186.02 mW       176.0 mW
+=================================  ==========  ==============  ===========
+
+The engine's goals lie 2% below release 2.1's figures. The top's own part,
+the top less its four engines, was 41.6 mW at 137.5 MHz (172.15 less
+4 x 32.65) and 44.1 mW at 150 MHz, and its goals are 35.0 and 37.0 mW, so
+the top's goals are 4 x 32.0 + 35.0 = 163.0 mW and 4 x 34.75 + 37.0 =
+176.0 mW.
+
+A scan register's clock side takes about 3.5 uW at 137.5 MHz, and about
+3.8 uW at 150 MHz. Each engine's goal is therefore worth the clock of about
+190 registers in every cycle (0.65 mW), and the goal of the top's own part
+that of about 1,900 (6.6 mW), in both grades. The engine can stop its 96
+spare flip-flops (48 groups in release 2.0) and the 128 read data registers
+of its four banks, 224 in all, so its goal needs most of both measures. The top's spare
+flip-flops, two in each of about 150 groups, leave most of its part to the
+gated banks. The gain of each measure is estimated from a breakdown of
+release 2.1's power by unit before it is built. The estimates and the
+measured figures are (release 3.0 figure to come).
+
 Test
 ----
 
@@ -792,9 +926,15 @@ Grade       Engine chains 0 to 3         Top chains 16 to 19
 150 MHz     1092, 1092, 1092, 1089       1202, 1202, 1201, 530
 ==========  ===========================  ===========================
 
-In release 2.1 the eight flip-flops of the record count lie on chain 16 of
-the top, which is 8 registers longer, 1210 in place of 1202 in both grades
-(section Release 2.1: record count in metal).
+The table gives release 2.0's lengths. The record count's eight registers
+are now ordinary registers of the merge, stitched by place like the rest,
+and release 3.0's new layouts are stitched again. The chain lengths of
+release 3.0 in both grades are (release 3.0 figure to come).
+
+In ``shift`` every clock gate is open, because its test enable is
+``scan_en``, so every register on a chain shifts. The spare clock gates are
+the exception: both their enables are tied low, and their flip-flops are on
+no chain (section Spare cells).
 
 Spare cells
 -----------
@@ -803,6 +943,22 @@ Both levels carry groups of spare cells, so that a later change can be made
 in metal only. Such a change connects spare cells by wires, and every cell
 keeps its place. Every logic cell of either level has a group within 150 um,
 measured as the Manhattan distance to the group's nearest cell.
+
+From release 3.0 the spare flip-flops are clocked through spare clock gates
+that stay shut until a change uses one of their flip-flops. The floorplan
+check holds both levels to these rules:
+
+* Every logic cell lies within 150 um of a group, and every register within
+  150 um of a spare flip-flop on its own clock.
+* Every input of an unused cell of a group is on the group's tie net and
+  every output is open.
+* Every spare flip-flop is on a gated leaf of its own clock, below a spare
+  clock gate, and on no scan chain.
+* Every spare clock gate is on the clock tree with both enables on a tie
+  net, and clocks spare flip-flops of one clock alone.
+* The spare clock gates are spare cells, so they count with the groups'
+  cells in the number of spare cells and in the share of section
+  Placement.
 
 Group
 ~~~~~
@@ -824,7 +980,7 @@ Cell                  Count  Roles                 Connection
 ``sg13g2_mux2_2``     1      ``mux``               inputs tied low, output open
 ``sg13g2_buf_2``      1      ``buf``               input tied low, output open
 ``sg13g2_sdfrbpq_1``  2      ``flop_0``,           D, SCD, SCE and RESET_B tied low,
-                             ``flop_1``            CLK on the ungated clock
+                             ``flop_1``            CLK on the cluster's spare clock gate
 ``sg13g2_tielo``      1      ``tie``               drives the tie net
 Total                 14
 ====================  =====  ====================  ======================================
@@ -834,24 +990,71 @@ XOR2 of drive 2. The gates, the tie cell and the tie net are dont_touch, so
 that repair neither sizes nor removes them, and they stay off the clock
 tree.
 
-The flip-flops are of the design's scan register type. Each one's clock pin
-is connected before clock tree synthesis to the ungated clock of the
-registers around it, found from their clock pins back through their clock
-gates: ``clk_core``, or at the top the link clock from the clock mux, which
-drives the link receivers' write side. Where registers of both clocks lie
-within 150 um of a group, one flip-flop takes each clock, so that a change
-in either domain finds a spare on its own clock. The tree builder then
-balances the spares like any other sink. A spare whose clock was joined
-after the tree would hang on a leaf with a skew that no metal-only change
-can mend. The flip-flops are on no scan chain and are not dont_touch, so
-the tree builder treats them as it treats every sink.
+The flip-flops are of the design's scan register type. Each one takes the
+ungated clock of the registers around it, found from their clock pins back
+through their clock gates: ``clk_core``, or at the top the link clock from
+the clock mux, which drives the link receivers' write side. Where registers
+of both clocks lie within 150 um of a group, one flip-flop takes each
+clock, so that a change in either domain finds a spare on its own clock.
+The flip-flop's ``CLK`` pin is on the output of the spare clock gate of its
+cluster, and the gate's own clock pin is on that clock (section Spare clock
+gates). The flip-flops are on no scan chain and are not dont_touch, so the
+tree builder treats them as it treats every sink.
 
-A change that needs a gated register builds the enable with the group's
-mux as a hold mux: ``Q`` back to one input, the new data on the other and
-the enable on the select, because a clock gate cannot be added in metal.
-The spare's ``RESET_B`` is tied low, which holds it at 0, so the change
-also moves ``RESET_B`` to the reset net of the registers around it, or to a
+Spare clock gates
+~~~~~~~~~~~~~~~~~
+
+A scan flip-flop's clock side takes about 3.5 uW at 137.5 MHz, and a clock
+gate's clock pin about as much. A gate for each group's two flip-flops
+would therefore save only about 0.17 mW an engine, while the tree still
+reached every group. Instead, the spare flip-flops of neighbouring groups
+of one clock form a cluster, and one ``sg13g2_slgcp_1`` heads a gated
+sub-tree over it. A cluster of n groups then costs one clock pin where it
+cost 2n, and the tree ends at the gate. The size of a cluster, in groups,
+is (release 3.0 figure to come). The names of the gates and of their output
+nets are (release 3.0 figure to come).
+
+========  ===============================================================
+Pin       Connection
+========  ===============================================================
+``CLK``   the ungated clock of the cluster's flip-flops
+``GATE``  the tie net of a group of the cluster
+``SCE``   the tie net of a group of the cluster
+``GCLK``  the ``CLK`` pins of the cluster's spare flip-flops, and nothing
+          else
+========  ===============================================================
+
+With both enables low the gate's output stays low, so its flip-flops are
+not clocked in any mode (``func``, ``shift`` or ``capture``). Each gate
+stands on the free row nearest the centre of its cluster's flip-flops and
+is connected before clock tree synthesis, so that the tree builder balances
+it with the other sinks. A spare clock gate joined after the tree would
+hang on a leaf with a skew that no metal-only change can mend.
+
+A gate serves one clock only. A gate that joined ``clk_link`` groups with
+``clk_core`` ones would give a later change on one of its flip-flops the
+wrong clock, and so an unsynchronized crossing.
+
+Changes that use a spare flip-flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change that uses a spare flip-flop first opens its cluster's gate in
+metal. It moves the gate's ``GATE`` pin from the tie net to a spare
+inverter of a group whose input stays on the tie net, which gives a
+constant 1. ``SCE`` stays on the tie net. Every flip-flop of that cluster is
+then clocked again in every cycle, and the unused ones hold 0, because
+their ``D`` and ``RESET_B`` stay tied low. A spare clock gate that clocks no
+used flip-flop keeps both enables on the tie net.
+
+The used flip-flop's ``RESET_B`` is tied low, which holds it at 0, so the
+change also moves ``RESET_B`` to the reset net of the registers around it, or to a
 spare inverter whose input stays on the tie net, which gives a constant 1.
+
+A change that needs a gated register still builds the enable with the
+group's mux as a hold mux: ``Q`` back to one input, the new data on the
+other and the enable on the select, because a clock gate cannot be added
+in metal, and the spare clock gate, once open, clocks its flip-flops in
+every cycle.
 
 Placement
 ~~~~~~~~~
@@ -870,7 +1073,10 @@ adds a group beside any logic cell that is still more than 140 um from
 every group. After detailed placement, before the clock tree, it runs again
 and adds a group beside any cell that legalization and repair have put out
 of that reach. Cells that global placement leaves over a macro are counted
-only then, where legalization puts them.
+only then, where legalization puts them. Once every group is placed, still
+before the clock tree, the hook divides the spare flip-flops of each clock
+into clusters of neighbouring groups and places each cluster's spare clock
+gate.
 
 ====================  ======  =================================================
 Setting               Value   Use
@@ -881,11 +1087,14 @@ Setting               Value   Use
 ``SPARE_CLEARANCE``   20 um   beyond each macro's halo
 ====================  ======  =================================================
 
-Spare cells must make between 1.5% and 4% of each level's cells. They count
-in the cell ceilings (33,000 an engine and 24,000 at the top) and in the
-final utilization. The engine's outline keeps the 52% of section Floorplan
-and clocking, which is measured from the cell area after the scan swap plus
-the banks, before any spare.
+Spare cells must make between 1.5% and 4% of each level's cells, the spare
+clock gates included. They count in the cell ceilings (33,000 an engine and
+24,000 at the top) and in the final utilization. Release 3.0 adds the spare
+clock gates and takes the hold muxes of the gated banks out of the top
+(section Clock gating), so the share is counted again on release 3.0's
+cells: (release 3.0 figure to come). The engine's outline keeps the 52% of
+section Floorplan and clocking, which is measured from the cell area after
+the scan swap plus the banks, before any spare.
 
 Number of groups
 ~~~~~~~~~~~~~~~~
@@ -1060,6 +1269,12 @@ memories, and 68 at 137.5 MHz (U7). The top's two counts were taken
 against release 2.0's figure of 0.9 ns and have not been taken again, so
 more of the top's endpoints lie below the 1.1 ns that it now needs.
 
+From release 3.0 the enables of the top's gated register banks join these
+paths where gating left them only the tree delay below their gate and not
+the 1.1 ns as well (section Clock gating). A change on such an enable
+cannot take a spare at the reach either. Their list is
+(release 3.0 figure to come).
+
 Used spare cells
 ~~~~~~~~~~~~~~~~
 
@@ -1071,7 +1286,9 @@ chains). It checks instead that a used cell has no input left on the tie
 net or open and that its output drives a load. A used flip-flop must be on a
 scan chain like any other register, with its reset from the core reset
 synchronizer (``u_east_reset`` at the top) and its scan enable from
-``scan_en``. The tie cell and the group's unused cells stay as they are.
+``scan_en``. Its spare clock gate must have ``GATE`` held high by an
+inverter whose input is on a tie net, and ``SCE`` still on the tie net.
+The tie cell and the group's unused cells stay as they are.
 
 A used cell no longer counts as cover for the reach rules, which are then
 measured over the unused spares alone, and a used flip-flop no longer
@@ -1133,9 +1350,10 @@ one cycle in which an event's close is still in the engine's pin register,
 while the order of records at the port was kept (run record *Track order
 under long stalls*). Assertions are not synthesized, so every netlist of both
 levels and grades, the sky130 netlist and every routed DEF equal release
-2.0's, which ``make check-release20-build`` checks against the hashes of a
-clean build of release 2.0. The layouts and their sign-off stand, and the
-testbench gains the stall cases of the testbench notes.
+2.0's, which ``make check-release20-build`` checked at that release
+against the hashes of a clean build of release 2.0. The layouts and their
+sign-off stood, and the testbench gained the stall cases of the testbench
+notes.
 
 Releases 1.0 and 1.1 were built from the RTL and testbench frozen at commit
 adfc11f, on which both levels signed off (engine run S5, top run U5) with
@@ -1144,183 +1362,25 @@ change needs a reason from a report, a review or a failing test, and its
 commit must state that reason. Changes to the layout scripts, constraints
 and documents are not affected.
 
-Release 2.1 adds the record count in metal only and leaves ``rtl/`` as it
-is (section Release 2.1: record count in metal).
+Release 2.1 added the record count in metal only and left ``rtl/`` as it
+was (section Release 2.1: record count in metal). Release 3.0 is built on
+new base layers from a changed RTL, for the power goals of section Power:
+the record count is part of the merge, and the top's register banks and the
+memories' read data take clock gates (section Clock gating). A later change
+of function after release 3.0 is again made in metal only, where the slack
+allows it.
 
 Release 2.1: record count in metal
 ----------------------------------
 
-Release 2.1 adds the record count of section Record count to release
-2.0.1's routed tops of both grades as a change in metal only (ECO 2). The
-engines keep release 2.0's layouts. The patch ``eco/eco2/rtl.patch`` adds
-the count to the merge and renames the merge's output port, and
-``make eco-sources`` applies it to a copy of the sources. Sign-off checks
-the changed top against that patched RTL.
-
-Logic
-~~~~~
-
-The count is built from spare cells of the east strip alone, in four parts:
-
-* A spare buffer on each net that the change taps: ``out_valid`` and bits
-  31 and 30 of the merge's output register, a net of the east strip's core
-  reset tree and a net of the scan enable tree. The buffers of the two trees
-  stand among the count's groups, and each taps the net of its tree nearest
-  to it that has room for another load.
-* A decode of the buffered register bits into the record start (a valid
-  word 0, which is also the carry into bit 0) and a valid end-of-event
-  word, which gives both the count's clear and the select of the write
-  data.
-* A ripple counter of eight spare flip-flops. Each bit adds its carry with
-  an XOR2 and is cleared by a NOR2 that takes the clear and the inverted
-  sum. The carry alternates in polarity, a NAND2 out of each even bit and a
-  NOR2 out of each odd bit, so an inverter gives the inverted sum on even
-  bits and the inverted count on odd bits. Bit 7 needs neither inverter nor
-  carry.
-* A mux on each of bits 16 to 23 between the merge's output register and the
-  track buffer. The mux drives the register's old net, and the register
-  drives a new net to the mux. The register's own hold path (the gate that
-  feeds its output back to its input while the merge loads nothing) and the
-  scan input behind it move with the register's output to the new net, so
-  the register holds its own value and not the select's.
-
-The flip-flops take no enable. In every cycle they load 0 after a clear and
-otherwise the count plus the record start, as the RTL's register does.
-
-==============================================  =================================
-Function                                        Cells
-==============================================  =================================
-Buffers on the tapped nets                      5 buffers
-Decode                                          2 NOR2, 2 NAND2, 2 inverters
-Count bits 0 to 6, each                         flip-flop, XOR2, NOR2, inverter,
-                                                NAND2 (even) or NOR2 (odd)
-Count bit 7                                     flip-flop, XOR2, NOR2
-Write data select                               8 muxes
-Total                                           57
-==============================================  =================================
-
-The table below sets the cells by kind against a group's mix. The
-mappings ``eco/eco2/spares.txt`` (137.5 MHz) and
-``eco/eco2/spares_150.txt`` (150 MHz) list each used cell with the
-existing cell that it joins and the distance to it, and both grades use the
-same cells by kind:
-
-======================  ========  ===========  ============================
-Cell                    A group   ECO 2 uses   Groups that the kind needs
-======================  ========  ===========  ============================
-``sg13g2_inv_2``        2         9            5
-``sg13g2_nand2_2``      2         6            3
-``sg13g2_nor2_2``       2         13           7
-``sg13g2_a21oi_2``      1         0            0
-``sg13g2_o21ai_1``      1         0            0
-``sg13g2_xor2_1``       1         8            8
-``sg13g2_mux2_2``       1         8            8
-``sg13g2_buf_2``        1         5            5
-``sg13g2_sdfrbpq_1``    2         8            4
-``sg13g2_tielo``        1         0            0
-Total                   14        57
-======================  ========  ===========  ============================
-
-The XOR2 and the mux, one of each in a group, set the least at eight
-groups, and every other kind would fit in eight. ECO 2 takes eleven groups
-in each grade. Each of eight holds one bit of the count, with the mux of one
-word bit, and these are the eight groups nearest to the registers of bits
-16 to 23. The decode takes a ninth, the other group nearest to those
-registers and to ``out_valid`` and bits 30 and 31, and uses exactly its two
-NOR2, two NAND2 and two inverters. A group has one buffer. Each tapped
-register takes the free buffer nearest to it, and the reset and scan enable
-buffers stand beside a driver of their tree near the count, so two more
-groups give a buffer alone (``spare_g115`` and ``spare_g126`` at 137.5 MHz,
-``spare_g105`` and ``spare_g127`` at 150 MHz).
-
-The groups lie 135 um apart or more, so eight selects in eight groups cannot
-all stand within the spare reach of 150 um of the register bits that they
-join. The mappings give each used cell's distance to the existing cell that
-it joins. The farthest are the selects (up to 886 um at 137.5 MHz, where
-the register of bit 21 and its hold gate stand 480 um apart, and 358 um at
-150 MHz) and the scan link into the count (up to 518 um). Every path through
-them is timed whole in sign-off and in the ECO record, and meets setup and
-hold at both corners.
-
-A few spare cells cannot be reached without moving the wiring of another
-net, which a metal-only change may not do: a held Metal2 wire crosses their
-pins, or their output is reached only on Metal1 beside the supply rail. The
-lists ``eco/eco2/avoid.txt`` and ``eco/eco2/avoid_150.txt`` name them with
-the router's fault that showed it, and the mapping takes the next cell.
-
-Scan
-~~~~
-
-The eight flip-flops join one of the top's ``clk_core`` chains as one
-stretch, just ahead of the chain register nearest to them. The first
-flip-flop's scan input joins that register's scan net, and the register's
-scan input moves to the last flip-flop's output. That chain, chain 16 in
-both grades, grows by 8 to 1210 registers, and no other chain changes. The
-new scan links meet hold without a delay cell. The scan input behind each of the registers of bits
-16 to 23 moves with the register's output to the new net, so each chain
-still shifts through the register and not through the mux. The comment
-lines of ``eco/eco2/connections.txt`` and ``eco/eco2/connections_150.txt``
-name the registers on either side of the stretch.
-
-Layout
-~~~~~~
-
-The flow stage moves the pins that the connection lists give. Of each net
-that loses a pin it takes off the wiring below Metal4 within 3 um of that
-pin, and then the dead ends that this leaves, down to a pin, a branch or a
-wire above Metal3. Each used group's tie net is routed again whole. Every
-other net keeps its wiring as fixed wiring, so the router changes nothing
-else. The router joins each part of a changed net's kept wiring, at its
-Metal2 or Metal3 wire nearest the new pins, and each via above Metal3 whose
-lower pad the cut left alone, to the net's new pins on Metal1 to Metal3
-only, and cures antennas with metal bridges alone. The new wiring is
-spliced into the routed DEF, where it meets the kept wiring at shared
-points, as extraction needs. The stage stops on any router fault on the new
-wiring and on any changed net that is not one piece. The flow's report and
-GDS stages follow. No cell is added, removed, moved or resized, and Via3
-and every layer above it stay as they are, so the change needs five masks
-(Metal1, Via1, Metal2, Via2 and Metal3).
-
-Nets routed again
-~~~~~~~~~~~~~~~~~
-
-Only a net that the change touches can be routed again. The bound on
-sign-off's ``nets_rerouted`` is therefore
-
-.. math::
-
-   N = N_{new} + N_{gain} + N_{tie} + N_{lose}
-
-where N_new is the new nets, N_gain the existing nets that gain a pin,
-N_tie the tie nets of the used groups, which lose the inputs that were
-moved, and N_lose every other existing net that only loses a pin.
-
-The 71 distinct nets that the connection lists of each grade name are the
-first two terms. There are 57 new nets (``eco2_*``): the outputs of the 49
-used cells other than the muxes and the eight nets from the registers of
-bits 16 to 23 to their muxes. The 14 existing nets are ``out_valid`` and
-bits 30 and 31, which each gain a buffer's input, bits 16 to 23, which the
-muxes now drive, one net of the reset tree and one of the scan enable tree,
-and the chain net that the first count flip-flop's scan input joins. The
-eleven used groups give eleven tie nets (``spare_gNNN_low``). N_lose is 0,
-because every register pin that moves leaves a net that already counts. The
-register outputs of bits 16 to 23, the scan inputs behind them and their hold
-gates leave the
-nets that the muxes now drive, and the chain register's scan input leaves
-the net that the first count flip-flop joins. The spares' outputs were open
-and leave no net.
-
-==========================================  ==========  ==========
-Nets                                        137.5 MHz   150 MHz
-==========================================  ==========  ==========
-New nets, N_new                             57          57
-Existing nets that gain a pin, N_gain       14          14
-Tie nets of the used groups, N_tie          11          11
-Other nets that only lose a pin, N_lose     0           0
-Bound on ``nets_rerouted``                  82          82
-==========================================  ==========  ==========
-
-Measured figures: see the ECO record.
+Release 2.1 added the record count of section Record count to release
+2.0.1's routed tops of both grades in metal only (ECO 2), from 57 spare
+cells of the east strip, with 82 nets routed again and no cell added,
+removed, moved or resized. The engines kept release 2.0's layouts. Release
+3.0 builds the count from the RTL instead. The change's patches, spare
+mapping, flow stage and checks stay with release 2.1, and its tag ``v2.1``
+(commit f8e148a) still builds them. The run record *ECO 2: record count*
+gives its runs and figures.
 
 Release 1.2: dead layers by ECO
 -------------------------------
