@@ -46,14 +46,34 @@ spare_check = LEVEL=engine CONFIG=flow/engine/config.mk FLOORPLAN_DEF=$(call lay
   PLACED_DEF=$(1) LEFS="$(LAYOUT_LEFS.engine)" SPARE_GROUPS=flow/engine/spare_groups$(spare_suffix).txt \
   $(LAYOUT_VIEWER) -threads 1 -exit -no_splash scripts/check_floorplan.tcl > $(2) 2>&1
 
-# See the check fail on the placed engine with one group taken out, and with
-# one input of a spare gate left floating
+spare_check_tracker = LEVEL=tracker CONFIG=flow/tracker/config.mk PLACED_DEF=$(1) LEFS="$(LAYOUT_LEFS.tracker)" \
+  SPARE_GROUPS=flow/tracker/spare_groups$(spare_suffix).txt \
+  $(LAYOUT_VIEWER) -threads 1 -exit -no_splash scripts/check_floorplan.tcl > $(2) 2>&1
+
+# Move one pin of a placed DEF onto another net, or leave it open where no
+# net is given
+spare_move_pin = awk -v inst="$(1)" -v term="$(2)" -v net="$(3)" 'BEGIN {pin = "( " inst " " term " )"} \
+  /^NETS / {nets = 1} /^END NETS/ {nets = 0} \
+  nets && (at = index($$0, " " pin)) {$$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin) + 1); cut++} \
+  nets && net != "" && $$1 == "-" && $$2 == net {sub("^ *- " net " ", "&" pin " "); joined++} \
+  {print} END {if (cut != 1 || (net != "" && joined != 1)) exit 1}'
+
+# See the check fail on the placed engine with one group taken out, with one
+# input of a spare gate left floating, with a spare flip-flop on the root
+# clock beside its clock gate and with a spare clock gate's enable left open,
+# and on the placed top with a flip-flop of the east strip behind the first
+# clock gate of the link clock
 spare_removed := spare_g010
 spare_floating := spare_g003_nand_0 B
 spare_floating_pin := $(subst $() ,/,$(spare_floating))
+spare_ungated := spare_g003_flop_0
+spare_open_gate := spare_c000_gate
+spare_mixed_flop := spare_g121_flop_0
+spare_engine_def := $(call layout_results,engine)/3_place.def
+spare_tracker_def := $(call layout_results,tracker)/3_place.def
 
 .PHONY: check-spares-fails
-check-spares-fails: $(call layout_results,engine)/3_place.def
+check-spares-fails: $(call layout_stamps,engine)/place.done $(call layout_stamps,tracker)/place.done
 	@mkdir -p $(spare_cases)
 	awk -v group='$(spare_removed)' 'FNR == 1 {pass++} \
 	  pass == 1 && /^(COMPONENTS|NETS) / {section = $$1} pass == 1 && /^END / {section = ""} \
@@ -62,19 +82,42 @@ check-spares-fails: $(call layout_results,engine)/3_place.def
 	  $$0 ~ "^ *- " group "_" {drop = 1} \
 	  drop {if ($$0 ~ /;[ \t]*$$/) drop = 0; next} \
 	  {gsub("\\( " group "_[a-z0-9_]+ [A-Za-z0-9_]+ \\)", ""); print}' \
-	  $< $< > $(spare_cases)/engine_group_removed.def
+	  $(spare_engine_def) $(spare_engine_def) > $(spare_cases)/engine_group_removed.def
 	@if $(call spare_check,$(spare_cases)/engine_group_removed.def,$(spare_cases)/group_removed.log); then \
 	  echo "check-spares-fails: the check passed the engine without $(spare_removed)"; exit 1; fi
 	@grep 'check: FAIL  spare groups: .*(1 missing: $(spare_removed)[,)]' $(spare_cases)/group_removed.log
 	@echo "check-spares-fails: the check rejects the engine without $(spare_removed)"
 	awk '/^NETS / {nets = 1} /^END NETS/ {nets = 0} \
 	  nets && sub(/ ?\( $(spare_floating) \)/, "") {found++} \
-	  {print} END {if (found != 1) exit 1}' $< > $(spare_cases)/engine_input_floating.def
+	  {print} END {if (found != 1) exit 1}' $(spare_engine_def) > $(spare_cases)/engine_input_floating.def
 	@if $(call spare_check,$(spare_cases)/engine_input_floating.def,$(spare_cases)/input_floating.log); then \
 	  echo "check-spares-fails: the check passed a floating input, $(spare_floating_pin)"; exit 1; fi
 	@grep 'check: FAIL  every spare input .*$(spare_floating_pin) open' \
 	  $(spare_cases)/input_floating.log
 	@echo "check-spares-fails: the check rejects the floating input $(spare_floating_pin)"
+	$(call spare_move_pin,$(spare_ungated),CLK,clk_core) $(spare_engine_def) > $(spare_cases)/engine_flop_ungated.def
+	@if $(call spare_check,$(spare_cases)/engine_flop_ungated.def,$(spare_cases)/flop_ungated.log); then \
+	  echo "check-spares-fails: the check passed $(spare_ungated) on the ungated clk_core"; exit 1; fi
+	@grep 'check: FAIL  .* spare flip-flops on gated leaves .*$(spare_ungated) on an ungated leaf of port clk_core' \
+	  $(spare_cases)/flop_ungated.log
+	@echo "check-spares-fails: the check rejects $(spare_ungated) on an ungated leaf"
+	$(call spare_move_pin,$(spare_open_gate),GATE,) $(spare_engine_def) > $(spare_cases)/engine_gate_open.def
+	@if $(call spare_check,$(spare_cases)/engine_gate_open.def,$(spare_cases)/gate_open.log); then \
+	  echo "check-spares-fails: the check passed $(spare_open_gate) with GATE open"; exit 1; fi
+	@grep 'check: FAIL  .* spare clock gates on the tree, .*$(spare_open_gate)/GATE open' $(spare_cases)/gate_open.log
+	@echo "check-spares-fails: the check rejects $(spare_open_gate) with its enable open"
+	@gate=$$(awk '/^NETS / {nets = 1} /^END NETS/ {nets = 0} nets && $$1 == "-" {net = $$2} \
+	  nets && net != "clk_core" && match($$0, /\( spare_c[0-9]+_gate CLK \)/) {$$0 = substr($$0, RSTART, RLENGTH); \
+	  print $$2; exit}' $(spare_tracker_def)); \
+	test -n "$$gate" || { echo "check-spares-fails: no spare clock gate off clk_core in $(spare_tracker_def)"; exit 1; }; \
+	echo "check-spares-fails: moving $(spare_mixed_flop) behind $$gate, a gate of the link clock"; \
+	$(call spare_move_pin,$(spare_mixed_flop),CLK,$${gate%_gate}_clk) $(spare_tracker_def) \
+	  > $(spare_cases)/tracker_gate_mixed.def || exit 1; \
+	if $(call spare_check_tracker,$(spare_cases)/tracker_gate_mixed.def,$(spare_cases)/gate_mixed.log); then \
+	  echo "check-spares-fails: the check passed the top with $(spare_mixed_flop) behind $$gate"; exit 1; fi; \
+	grep "check: FAIL  .* spare clock gates each of one clock, .*$$gate on .* clocks $(spare_mixed_flop) among" \
+	  $(spare_cases)/gate_mixed.log || exit 1; \
+	echo "check-spares-fails: the check rejects $$gate clocking $(spare_mixed_flop) of clk_core"
 
 # Delay that a spare gate adds at the reach, from the kit's slow Liberty and
 # the flow's layer values (the tables of the specification's section on
