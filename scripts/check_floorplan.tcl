@@ -331,6 +331,7 @@ foreach library [[ord::get_db] getLibs] {
 # nets on the clock pins of everything else. Centres are kept doubled, in
 # database units, so that the distances below stay exact integers.
 set groups [dict create]
+set spare_gates [dict create]
 set stray {}
 set spare_count 0
 set logic {}
@@ -354,6 +355,8 @@ foreach inst [$block getInsts] {
     incr spare_count
     if {[regexp {^(spare_g\d{3})_(\w+)$} $name -> group role] && [dict exists $spare_roles $role]} {
       dict set groups $group $role $inst
+    } elseif {[regexp {^spare_c\d{3}_gate$} $name]} {
+      dict set spare_gates $name $inst
     } else {
       lappend stray $name
     }
@@ -441,7 +444,8 @@ if {[catch {open $group_file} channel]} {
   }
   close $channel
 }
-puts "Spare groups: [dict size $groups] groups and $spare_count spare cells among $logic_count logic cells,\
+puts "Spare groups: [dict size $groups] groups, [dict size $spare_gates] spare clock gates and $spare_count spare\
+  cells among $logic_count logic cells,\
   [dict size $listed] groups listed in $group_file, clock tree [expr {$tree_built ? "built" : "not built"}]"
 
 # Count against the list: the groups of placement, and once the clock tree
@@ -708,6 +712,27 @@ expect {[dict size $groups] > 0 && [llength $loaded] == 0} \
 
 # Used cells: wired in, with no input but CLK left on the tie net or open,
 # and the output driving a load
+# An inverter whose input stays on the tie net gives a constant 1, which is
+# how a change opens a spare clock gate, so an inverter that drives the GATE
+# pins of spare clock gates alone may keep its input there.
+proc enables_gates {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    if {![dict exists $::spare_gates [[$pin getInst] getName]] || [[$pin getMTerm] getName] ne "GATE"} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
 if {$using} {
   set idle {}
   dict for {name entry} $used_cells {
@@ -727,7 +752,7 @@ if {$using} {
         lappend faults "output $term open"
       }
     }
-    if {[llength $tied] > 0} {
+    if {[llength $tied] > 0 && !([string match inv_* $role] && [enables_gates $inst])} {
       set faults [linsert $faults 0 "left on its tie net ([join $tied {, }])"]
     }
     puts "Spare cells used: $name ([[$inst getMaster] getName]) [expr {[llength $faults] ? [join $faults {, }] : "wired in"}]"
@@ -738,9 +763,10 @@ if {$using} {
     output loaded ([counted $idle fault faults])"
 }
 
-# Spare flip-flops: up from CLK through buffers and inverters, with no clock
-# gate on the way, to a clock port or the clock mux, from a leaf of the tree
-# once it is built
+# Spare clock gates and flip-flops: from each flip-flop's CLK up through
+# buffers and inverters to a spare clock gate, and from the gate's CLK up to
+# a clock port or the clock mux with no other gate on the way, from a leaf of
+# the tree once it is built
 proc clock_root {net} {
   set path {}
   while {[llength $path] < 64} {
@@ -773,7 +799,40 @@ proc clock_root {net} {
   return [list "more than 64 stages from a root" $path]
 }
 
-set roots [dict create]
+proc gate_above {net} {
+  set path {}
+  while {[llength $path] < 64} {
+    if {$net eq "NULL"} {
+      return [list "CLK open" $path]
+    }
+    lappend path [$net getName]
+    lassign [net_driver $net] kind driver
+    if {$kind eq "port"} {
+      return [list "on an ungated leaf of port [$driver getName]" $path]
+    }
+    if {$kind eq ""} {
+      return [list "on undriven [$net getName]" $path]
+    }
+    set name [$driver getName]
+    set master_name [[$driver getMaster] getName]
+    if {[dict exists $::spare_gates $name]} {
+      return [list {} $path $driver]
+    }
+    if {[string match *lgcp* $master_name]} {
+      return [list "gated by $name, no spare clock gate" $path]
+    }
+    if {[string match sg13g2_mux2_* $master_name] && [dict exists $::clock_nets [$net getName]]} {
+      return [list "on an ungated leaf of the clock mux $name" $path]
+    }
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} $master_name]} {
+      return [list "driven by $name ($master_name)" $path]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list "more than 64 stages below a gate" $path]
+}
+
+set gate_flops [dict create]
 set gated {}
 set chained_spares {}
 set flops 0
@@ -784,14 +843,11 @@ dict for {group cells} $groups {
     }
     set flop [dict get $cells $role]
     incr flops
-    lassign [clock_root [[$flop findITerm CLK] getNet]] fault path root
-    if {$fault eq "" && $tree_built && [llength $path] == 1} {
-      set fault "on the root net [lindex $path 0] beside the tree"
-    }
+    lassign [gate_above [[$flop findITerm CLK] getNet]] fault path gate
     if {$fault ne ""} {
       lappend gated "[$flop getName] $fault"
     } else {
-      dict incr roots $root
+      dict lappend gate_flops [$gate getName] $flop
       foreach name $path {
         dict set clock_nets $name 1
       }
@@ -814,12 +870,111 @@ dict for {group cells} $groups {
     }
   }
 }
-set root_counts [lmap {root count} $roots {expr {"$count from $root, "}}]
+set sizes [lsort -integer -unique [lmap served [dict values $gate_flops] {llength $served}]]
+set size_text [expr {[llength $sizes] ? "[join $sizes { or }] flip-flops a gate" : "none gated"}]
 expect {$flops > 0 && [llength $gated] == 0} \
-  "$flops spare flip-flops on ungated clock leaves ([join $root_counts {}][counted $gated fault faults])"
+  "$flops spare flip-flops on gated leaves behind [dict size $gate_flops] spare clock gates, $size_text\
+  ([counted $gated fault faults])"
 expect {$flops > 0 && [llength $chained_spares] == 0} \
   "spare flip-flops in no scan chain, Q unread, SCD and SCE tied ([counted $chained_spares fault faults][expr {
   $using ? ", used ones exempt" : ""}])"
+
+# A group's tie net, driven by its own tie cell alone
+proc tie_low {net} {
+  if {$net eq "NULL" || ![regexp {^(spare_g\d{3})_low$} [$net getName] -> group] || ![dict exists $::groups $group]} {
+    return 0
+  }
+  set drivers [lmap pin [$net getITerms] {
+    expr {[$pin isOutputSignal] ? "[[$pin getInst] getName]/[[$pin getMTerm] getName]" : [continue]}}]
+  return [expr {$drivers eq [list ${group}_tie/L_LO] && [llength [$net getBTerms]] == 0}]
+}
+
+# Spare clock gates: the kit's gate with a test enable, on the tree of its
+# clock, both enables on a tie net, and spare flip-flops alone below it
+# within the kit's fanout limit of 8. A gate that clocks a used flip-flop has
+# GATE held high by an inverter whose input is on a tie net.
+set fanout_limit 8
+set gate_roots [dict create]
+set gate_faults {}
+dict for {name gate} $spare_gates {
+  set master_name [[$gate getMaster] getName]
+  if {$master_name ne "sg13g2_slgcp_1"} {
+    lappend gate_faults "$name is $master_name"
+    continue
+  }
+  lassign [clock_root [[$gate findITerm CLK] getNet]] fault path root
+  if {$fault eq "" && $tree_built && [llength $path] == 1} {
+    set fault "on the root net [lindex $path 0] beside the tree"
+  }
+  if {$fault ne ""} {
+    lappend gate_faults "$name/CLK $fault"
+  } else {
+    dict set gate_roots $name $root
+    foreach net_name $path {
+      dict set clock_nets $net_name 1
+    }
+  }
+
+  set opened 0
+  if {[dict exists $gate_flops $name]} {
+    foreach flop [dict get $gate_flops $name] {
+      if {[is_used $flop]} {
+        set opened 1
+      }
+    }
+  }
+  foreach term {GATE SCE} {
+    set net [[$gate findITerm $term] getNet]
+    if {$opened && $term eq "GATE"} {
+      lassign [net_driver $net] kind driver
+      if {$kind ne "cell" || ![regexp {^sg13g2_inv_\d+$} [[$driver getMaster] getName]]
+          || ![tie_low [[$driver findITerm A] getNet]]} {
+        lappend gate_faults "$name/GATE not held high for its used flip-flops"
+      }
+    } elseif {$net eq "NULL"} {
+      lappend gate_faults "$name/$term open"
+    } elseif {![tie_low $net]} {
+      lappend gate_faults "$name/$term on [$net getName], not a group's tie net"
+    }
+  }
+
+  # Walk the gated net and any tree below it
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  set reached 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    if {$net eq "NULL"} {
+      lappend gate_faults "$name/GCLK open"
+      continue
+    }
+    set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    if {[llength $loads] + [llength [$net getBTerms]] > $fanout_limit} {
+      lappend gate_faults "$name drives [llength $loads] pins on [$net getName]"
+    }
+    foreach pin $loads {
+      set inst [$pin getInst]
+      set term [[$pin getMTerm] getName]
+      if {[regexp {^spare_g\d{3}_flop_\d$} [$inst getName]] && $term eq "CLK"} {
+        incr reached
+      } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]] && $term eq "A"} {
+        lappend nets [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+      } else {
+        lappend gate_faults "$name clocks [$inst getName]/$term"
+      }
+    }
+    foreach port [$net getBTerms] {
+      lappend gate_faults "$name reaches port [$port getName]"
+    }
+  }
+  if {$reached == 0} {
+    lappend gate_faults "$name clocks no spare flip-flop"
+  }
+}
+expect {[dict size $spare_gates] > 0 && [llength $gate_faults] == 0} \
+  "[dict size $spare_gates] spare clock gates on the tree, GATE and SCE on a group's tie net[expr {
+  $using ? " or GATE held high for a used flip-flop" : ""}], clocking spare flip-flops alone, at most $fanout_limit\
+  pins a net ([counted $gate_faults fault faults])"
 
 # Used flip-flops: reset from the synchronizer of their own region, through
 # buffers or the synchronizer's test mux, shifted by the scan enable, and on
@@ -949,6 +1104,7 @@ set far_registers {}
 set lost_registers {}
 set worst_register {}
 set register_count 0
+set register_points {}
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
@@ -958,6 +1114,7 @@ foreach inst [$block getInsts] {
   lassign [box_of $inst] x0 y0 x1 y1
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]
+  lappend register_points $x $y $root
   set nearest Inf
   set before Inf
   if {[dict exists $spare_flops $root]} {
@@ -1002,6 +1159,49 @@ if {!$using} {
     flip-flop on their clock, within it before the change (reported, not failed)"
 }
 
+# One clock a spare clock gate: a register of the gate's clock within reach
+# of the group of every flip-flop that it clocks, or nearest to that group
+# The flow picks each flip-flop's clock from the registers around its group
+# after global placement, so the margin that it keeps for later moves is
+# allowed here too.
+set own_reach [expr {$reach + [setting SPARE_MARGIN]}]
+set mixed {}
+dict for {name flops} $gate_flops {
+  set gate_root [ungated_root [[[dict get $spare_gates $name] findITerm CLK] getNet]]
+  foreach flop $flops {
+    regexp {^(spare_g\d{3})_} [$flop getName] -> group
+    set points {}
+    foreach member [dict values [dict get $groups $group]] {
+      if {[string match *_flop_* [$member getName]]} {
+        lassign [box_of $member] x0 y0 x1 y1
+        lappend points [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      }
+    }
+    set own [dict create]
+    set nearest {}
+    foreach {a b root} $register_points {
+      foreach {x y} $points {
+        set distance [expr {abs($a - $x) + abs($b - $y)}]
+        if {$distance <= $own_reach} {
+          dict set own $root 1
+        }
+        if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $root]
+        }
+      }
+    }
+    if {$nearest ne {}} {
+      dict set own [lindex $nearest 1] 1
+    }
+    if {![dict exists $own $gate_root]} {
+      lappend mixed "$name on $gate_root clocks [$flop getName] among registers of [join [dict keys $own] {, }]"
+    }
+  }
+}
+expect {[dict size $gate_flops] > 0 && [llength $mixed] == 0} \
+  "[dict size $gate_flops] spare clock gates each of one clock, with a register of that clock within $own_reach um of\
+  the group of every flip-flop that it clocks, or nearest to it ([counted $mixed fault faults])"
+
 # No spare pin but the flip-flops' CLK on a clock net
 set on_clock {}
 dict for {group cells} $groups {
@@ -1018,7 +1218,7 @@ dict for {group cells} $groups {
   }
 }
 expect {[dict size $clock_nets] > 0 && [dict size $groups] > 0 && [llength $on_clock] == 0} \
-  "spare gates off the clock network of [dict size $clock_nets] nets ([counted $on_clock {pin on it} {pins on it}][expr {
+  "spare group cells off the clock network of [dict size $clock_nets] nets ([counted $on_clock {pin on it} {pins on it}][expr {
   $using ? ", used cells included" : ""}])"
 
 # Share of the placed cells

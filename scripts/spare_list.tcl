@@ -65,6 +65,7 @@ if {$using} {
 }
 set unplaced {}
 set groups [dict create]
+set gates 0
 foreach name [lsort [dict keys $spares]] {
   set inst [dict get $spares $name]
   if {![$inst isPlaced]} {
@@ -78,7 +79,11 @@ foreach name [lsort [dict keys $spares]] {
     append line [expr {[dict exists $used $name] ? ",yes" : ",no"}]
   }
   lappend lines $line
-  dict incr groups [lindex [split $name _] 1]
+  if {[regexp {^spare_(g\d+)_} $name -> group]} {
+    dict incr groups $group
+  } else {
+    incr gates
+  }
 }
 if {[llength $unplaced] > 0} {
   puts "spare list: FAIL, [llength $unplaced] of [dict size $spares] spare cells are not placed, first [lindex $unplaced 0]"
@@ -88,5 +93,6 @@ if {[llength $unplaced] > 0} {
 set out [open $::env(SPARES) w]
 puts $out [join $lines \n]
 close $out
-puts "spare list: [dict size $spares] spare cells in [dict size $groups] groups written to $::env(SPARES)[expr {
+puts "spare list: [dict size $spares] spare cells, in [dict size $groups] groups and $gates clock gates, written to\
+  $::env(SPARES)[expr {
   $using ? ", [dict size $used] of them marked used" : ""}]"

@@ -65,6 +65,9 @@ export SPARE_REACH = 150
 export SPARE_MARGIN = 10
 export SPARE_PITCH = 135
 export SPARE_CLEARANCE = 20
+# Spare flip-flops of up to SPARE_CLUSTER_GROUPS neighbouring groups of one
+# clock share a clock gate, whose enables are tied low
+export SPARE_CLUSTER_GROUPS = 4
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8

@@ -21,13 +21,22 @@ write_def $::env(RESULTS_DIR)/3_place.def
 # Stop on timing endpoints that no constraint reaches. An endpoint that only
 # a set_max_delay from an unclocked port times is listed too, so keep those
 # that still have a timed path.
+# The clock pin of a spare flip-flop is left out where it is held at a
+# constant, as its spare gate holds it with both enables tied low. Such a
+# flip-flop is clocked in no mode and its data pins are tied too, so it
+# starts and ends no path.
 with_output_to_variable listing {
   check_setup -verbose -unconstrained_endpoints -no_clock
 }
 set untimed {}
+set held 0
 foreach line [split $listing \n] {
   set pin [string trim $line]
   if {$pin eq "" || [string match Warning* $pin]} {
+    continue
+  }
+  if {[regexp {^spare_g\d+_flop_\d+/CLK$} $pin] && [sta::pin_sim_logic_value [get_pins $pin]] in {0 1}} {
+    incr held
     continue
   }
   with_output_to_variable paths {
@@ -37,6 +46,7 @@ foreach line [split $listing \n] {
     lappend untimed $pin
   }
 }
+puts "Spare flip-flops with their clock held by a spare gate: $held"
 if {[llength $untimed] > 0} {
   utl::error FLW 941 "Untimed after placement: [lrange $untimed 0 9] ([llength $untimed] in all)."
 }

@@ -411,5 +411,158 @@ dict for {clock flops} $clocks {
   puts "Spare groups: $flops flip-flops on $clock"
 }
 
+# Gate the spare flip-flops in clusters of neighbouring groups
+# Each clock gate takes over the clock that its flip-flops had, and both of
+# its enables go on the tie net of a group of its cluster. The flip-flops are
+# then clocked in no mode, and the tree builder ends the tree at the gate. A
+# change that uses a flip-flop drives its gate's GATE high in metal.
+set gate_master [$db findMaster sg13g2_slgcp_1]
+set cluster_size $::env(SPARE_CLUSTER_GROUPS)
+
+proc ::spare_gate_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [regexp {^spare_c\d+_gate$} [[$pin getInst] getName]]} {
+      return [$pin getInst]
+    }
+  }
+  return {}
+}
+
+# Split a list of {x y group flops} in two along its longer side, again and
+# again, until each part holds at most the cluster size
+proc ::spare_clusters {units size} {
+  set total [llength $units]
+  set parts [expr {($total + $size - 1) / $size}]
+  if {$parts <= 1} {
+    return [list $units]
+  }
+  set xs [lmap unit $units {lindex $unit 0}]
+  set ys [lmap unit $units {lindex $unit 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set units [lsort -integer -index $axis [lsort -integer -index [expr {1 - $axis}] [lsort -index 2 $units]]]
+  set first_parts [expr {$parts / 2}]
+  set first_count [expr {round(double($total) * $first_parts / $parts)}]
+  return [concat [::spare_clusters [lrange $units 0 [expr {$first_count - 1}]] $size] \
+    [::spare_clusters [lrange $units $first_count end] $size]]
+}
+
+# Collect the flip-flops that no spare gate clocks yet, by clock and group
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_c(\d+)_gate$} [$inst getName] -> index]} {
+    set gate_count [expr {max($gate_count, [scan $index %d] + 1)}]
+  }
+}
+set ungated [dict create]
+for {set index 0} {$index < $count} {incr index} {
+  set prefix [format spare_g%03d $index]
+  foreach role {flop_0 flop_1} {
+    set flop [$block findInst ${prefix}_$role]
+    set clock [[$flop findITerm CLK] getNet]
+    if {[::spare_gate_of $clock] eq {}} {
+      dict lappend ungated [$clock getName] $prefix $flop
+    }
+  }
+}
+
+# Find the spot in a row nearest to a point, which legalization then clears
+proc ::spare_gate_place {x y row_list row_height width} {
+  set best {}
+  foreach row $row_list {
+    lassign $row row_y x0 x1 orient site
+    if {$x1 - $x0 < $width} {
+      continue
+    }
+    set left [expr {$x0 + (($x - $width / 2 - $x0) / $site) * $site}]
+    set left [expr {min(max($left, $x0), $x1 - $width)}]
+    set distance [expr {abs($row_y + $row_height / 2 - $y) + abs($left + $width / 2 - $x)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $left $row_y $orient]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+set gate_width [$gate_master getWidth]
+set first_gate $gate_count
+dict for {clock_name entries} $ungated {
+  set clock [$block findNet $clock_name]
+
+  # Take each group's flip-flops on this clock as one unit at their centre
+  set units [dict create]
+  foreach {prefix flop} $entries {
+    dict lappend units $prefix $flop
+  }
+  set unit_list {}
+  dict for {prefix flops} $units {
+    set xs {}
+    set ys {}
+    foreach flop $flops {
+      set box [$flop getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend unit_list [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}] $prefix $flops]
+  }
+
+  foreach cluster [::spare_clusters $unit_list $cluster_size] {
+    # Stand the gate on the row nearest the centre of its flip-flops
+    set sum_x 0
+    set sum_y 0
+    set flops {}
+    foreach unit $cluster {
+      lassign $unit x y prefix unit_flops
+      set weight [llength $unit_flops]
+      incr sum_x [expr {$x * $weight}]
+      incr sum_y [expr {$y * $weight}]
+      lappend flops {*}$unit_flops
+    }
+    set centre_x [expr {round($sum_x / double([llength $flops]))}]
+    set centre_y [expr {round($sum_y / double([llength $flops]))}]
+    lassign [::spare_gate_place $centre_x $centre_y $row_list $row_height $gate_width] left bottom orient
+    set name [format spare_c%03d $gate_count]
+    set gate [odb::dbInst_create $block $gate_master ${name}_gate]
+    $gate setOrient $orient
+    $gate setLocation $left $bottom
+    $gate setPlacementStatus PLACED
+
+    # Move the flip-flops from the clock onto the gated net
+    set gated [odb::dbNet_create $block ${name}_clk]
+    $gated setSigType CLOCK
+    [$gate findITerm CLK] connect $clock
+    [$gate findITerm GCLK] connect $gated
+    foreach flop $flops {
+      set pin [$flop findITerm CLK]
+      $pin disconnect
+      $pin connect $gated
+    }
+
+    # Tie both enables to the nearest group's tie net
+    # The net and the gate are dont_touch, which bars new pins on them, so the
+    # net's mark is lifted for the join and the gate's is set after it.
+    set nearest {}
+    foreach unit $cluster {
+      lassign $unit x y prefix
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $prefix]
+      }
+    }
+    set tie_net [$block findNet [lindex $nearest 1]_low]
+    $tie_net setDoNotTouch 0
+    [$gate findITerm GATE] connect $tie_net
+    [$gate findITerm SCE] connect $tie_net
+    $tie_net setDoNotTouch 1
+    $gate setDoNotTouch 1
+
+    puts "Spare gates: ${name}_gate on $clock_name for [llength $flops] flip-flops of\
+      [join [lmap unit $cluster {lindex $unit 2}] {, }], enables on [$tie_net getName]"
+    incr gate_count
+  }
+}
+puts "Spare gates: [expr {$gate_count - $first_gate}] added, at most $cluster_size groups each"
+
 # Join the groups to the supplies
 global_connect
