@@ -4,6 +4,7 @@ module config_stage
   import kft_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic [1:0]  link_alive,
   input  logic        stage_valid,
@@ -33,10 +34,24 @@ module config_stage
   // Ignore constant indices 5 to 7
   assign stage_known = stage_valid && stage_constant < 3'(CONSTANTS);
 
-  // Store staged values
-  always_ff @(posedge clk) begin
-    if (stage_known) begin
-      value[stage_layer][stage_constant] <= stage_value;
+  // Store staged values, each entry on its own gated clock
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_value
+    for (genvar constant = 0; constant < CONSTANTS; constant++) begin : g_constant
+      logic        value_clk;
+      logic [15:0] entry;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stage_known && stage_layer == 3'(layer) && stage_constant == 3'(constant)),
+        .test_enable (scan_en),
+        .gated_clk   (value_clk)
+      );
+
+      always_ff @(posedge value_clk) begin
+        entry <= stage_value;
+      end
+
+      assign value[layer][constant] = entry;
     end
   end
 

@@ -4,6 +4,7 @@ module dispatcher
   import kft_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          scan_en,
   input  logic                          rst_n,
   // seed buffer head
   input  logic                          head_valid,
@@ -60,6 +61,14 @@ module dispatcher
   logic [1:0]                             choice;
   logic                                   credit_left;
   logic [1:0]                             outstanding;
+  logic                                   head_load;
+  logic                                   tail_load;
+  logic                                   head_clk;
+  logic                                   tail_clk;
+  logic                                   event_load;
+  logic                                   index_load;
+  logic                                   event_clk;
+  logic                                   index_clk;
 
   // Queue the complete maps, oldest first
   always_ff @(posedge clk or negedge rst_n) begin
@@ -74,21 +83,35 @@ module dispatcher
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queued_event[0] <= queued[1] ? queued_event[1] : map_event;
-      queued_buffer[0] <= queued[1] ? queued_buffer[1] : map_buffer;
-      queued_tag[0] <= queued[1] ? queued_tag[1] : map_tag;
-    end else if (map_valid && !queued[0]) begin
-      queued_event[0] <= map_event;
-      queued_buffer[0] <= map_buffer;
-      queued_tag[0] <= map_tag;
-    end
-    if (map_valid && (queue_pop ? queued[1] : queued[0])) begin
-      queued_event[1] <= map_event;
-      queued_buffer[1] <= map_buffer;
-      queued_tag[1] <= map_tag;
-    end
+  // Load the head on a pop or into an empty queue, and the second place
+  // behind a map that stays
+  assign head_load = queue_pop || (map_valid && !queued[0]);
+  assign tail_load = map_valid && (queue_pop ? queued[1] : queued[0]);
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    queued_event[0] <= queue_pop && queued[1] ? queued_event[1] : map_event;
+    queued_buffer[0] <= queue_pop && queued[1] ? queued_buffer[1] : map_buffer;
+    queued_tag[0] <= queue_pop && queued[1] ? queued_tag[1] : map_tag;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    queued_event[1] <= map_event;
+    queued_buffer[1] <= map_buffer;
+    queued_tag[1] <= map_tag;
   end
 
   // Compare the seeds' event with the oldest map. Equality is decided at
@@ -136,21 +159,52 @@ module dispatcher
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned <= 1'b0;
-      seed_event <= '0;
-      index <= '0;
     end else if (align_valid) begin
       aligned <= 1'b1;
-      seed_event <= align_event + 16'd1;
-    end else if (head_take && head_end) begin
-      seed_event <= head_data[15:0] + 16'd1;
+    end
+  end
+
+  assign event_load = align_valid || (head_take && head_end);
+  assign index_load = !align_valid && head_take;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_load),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (index_load),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_event <= '0;
+    end else begin
+      seed_event <= align_valid ? align_event + 16'd1 : head_data[15:0] + 16'd1;
+    end
+  end
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
       index <= '0;
-    end else if (head_take) begin
-      index <= index + 8'd1;
+    end else begin
+      index <= head_end ? 8'd0 : index + 8'd1;
     end
   end
 
   // Count the credits of each engine
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    logic        seed_clk;
+    logic [31:0] held_data;
+    logic [7:0]  held_index;
+    logic        held_buffer;
+    logic [3:0]  held_tag;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         credits[e] <= CREDIT_BITS'(CONTEXTS);
@@ -170,14 +224,24 @@ module dispatcher
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (dispatch && choice == 2'(e)) begin
-        seed_data[e] <= head_data;
-        seed_index[e] <= index;
-        seed_buffer[e] <= queued_buffer[0];
-        seed_tag[e] <= queued_tag[0];
-      end
+    clock_gate u_seed_gate (
+      .clk         (clk),
+      .enable      (dispatch && choice == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (seed_clk)
+    );
+
+    always_ff @(posedge seed_clk) begin
+      held_data <= head_data;
+      held_index <= index;
+      held_buffer <= queued_buffer[0];
+      held_tag <= queued_tag[0];
     end
+
+    assign seed_data[e] = held_data;
+    assign seed_index[e] = held_index;
+    assign seed_buffer[e] = held_buffer;
+    assign seed_tag[e] = held_tag;
 
     credits_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       credits[e] <= CREDIT_BITS'(CONTEXTS));

@@ -4,6 +4,7 @@ module ingest
   import kft_pkg::*;
 (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
   input  logic [1:0]       link_reset_n,
   input  logic [1:0]       fifo_valid,
@@ -41,6 +42,7 @@ module ingest
   logic             take_end;
   logic             stage_reset_n;
   logic             stage_valid;
+  logic             stage_clk;
   logic             stage_link;
   logic [26:0]      stage_word;
   logic [1:0]       stage_kind;
@@ -73,6 +75,8 @@ module ingest
     logic [15:0] distance;
     logic        same_event;
     logic        older_event;
+    logic        event_clk;
+    logic [15:0] event_number;
 
     assign link_state_reset_n[link] = rst_n && link_reset_n[link];
 
@@ -121,11 +125,18 @@ module ingest
 
     assign link_realigned[link] = realigned;
 
-    always_ff @(posedge clk) begin
-      if (fifo_read[link] && head_end[link]) begin
-        link_event[link] <= fifo_data[link][15:0] + 16'd1;
-      end
+    clock_gate u_event_gate (
+      .clk         (clk),
+      .enable      (fifo_read[link] && head_end[link]),
+      .test_enable (scan_en),
+      .gated_clk   (event_clk)
+    );
+
+    always_ff @(posedge event_clk) begin
+      event_number <= fifo_data[link][15:0] + 16'd1;
     end
+
+    assign link_event[link] = event_number;
   end
 
   // Hold commits until earlier events are released
@@ -158,11 +169,16 @@ module ingest
   end
 
   // Keep the kind, the hit layer and the low 22 bits
-  always_ff @(posedge clk) begin
-    if (take) begin
-      stage_word <= {fifo_data[chosen_link][31:27], fifo_data[chosen_link][21:0]};
-      stage_link <= chosen_link;
-    end
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_word <= {fifo_data[chosen_link][31:27], fifo_data[chosen_link][21:0]};
+    stage_link <= chosen_link;
   end
 
   // Decode the staged word
@@ -180,6 +196,7 @@ module ingest
 
   map_control u_map_control (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_n          (rst_n),
     .link_alive     (link_alive),
     .link_realigned (link_realigned),
@@ -219,6 +236,7 @@ module ingest
   // Stage and commit configuration
   config_stage u_config_stage (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_n          (rst_n),
     .link_alive     (link_alive),
     .stage_valid    (stage_config),

@@ -1,6 +1,7 @@
 // Link clock-crossing FIFO
 
 module link_fifo (
+  input  logic        scan_en,
   input  logic        write_clk,
   input  logic        write_reset_n,
   input  logic        write_enable,
@@ -27,22 +28,41 @@ module link_fifo (
   logic [3:0]  read_gray_synced;
   logic [3:0]  read_pointer_synced;
   logic        read_running;
+  logic        write_pointer_clk;
+  logic        read_pointer_clk;
 
-  // Store words on the write clock
-  always_ff @(posedge write_clk) begin
-    if (write_enable) begin
-      storage[write_pointer[2:0]] <= write_data;
+  // Store words on the write clock, each entry on its own gated clock
+  // The entries stay one array, because sign-off's crossing list names it.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (write_enable && write_pointer[2:0] == 3'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[entry] <= write_data;
     end
   end
 
   // Advance the write pointer
   assign write_pointer_next = write_pointer + 4'd1;
 
-  always_ff @(posedge write_clk or negedge write_reset_n) begin
+  clock_gate u_write_gate (
+    .clk         (write_clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_pointer_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk or negedge write_reset_n) begin
     if (!write_reset_n) begin
       write_pointer <= '0;
       write_gray <= '0;
-    end else if (write_enable) begin
+    end else begin
       write_pointer <= write_pointer_next;
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
     end
@@ -99,11 +119,18 @@ module link_fifo (
   // Advance the read pointer
   assign read_pointer_next = read_pointer + 4'd1;
 
-  always_ff @(posedge read_clk or negedge read_reset_n) begin
+  clock_gate u_read_gate (
+    .clk         (read_clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_pointer_clk)
+  );
+
+  always_ff @(posedge read_pointer_clk or negedge read_reset_n) begin
     if (!read_reset_n) begin
       read_pointer <= '0;
       read_gray <= '0;
-    end else if (read_enable) begin
+    end else begin
       read_pointer <= read_pointer_next;
       read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
     end

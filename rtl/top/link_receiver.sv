@@ -1,6 +1,7 @@
 // Link receiver
 
 module link_receiver (
+  input  logic        scan_en,
   input  logic        link_clk,
   input  logic        link_reset_n,
   input  logic        link_valid,
@@ -40,6 +41,7 @@ module link_receiver (
   assign word_arrived = pin_valid && pin_ready;
 
   link_fifo u_fifo (
+    .scan_en       (scan_en),
     .write_clk     (link_clk),
     .write_reset_n (link_reset_n),
     .write_enable  (word_arrived),

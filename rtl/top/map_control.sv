@@ -2,6 +2,7 @@
 
 module map_control (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
   input  logic [1:0]       link_alive,
   input  logic [1:0]       link_realigned,
@@ -27,6 +28,7 @@ module map_control (
   logic            start_next;
   logic            close_next;
   logic            next_buffer;
+  logic            event_clk;
 
   // Pick the newer of the two link events
   assign event_distance = link_event[1] - link_event[0];
@@ -73,10 +75,15 @@ module map_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (map_start) begin
-      map_event <= link1_newer ? link_event[1] : link_event[0];
-    end
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (map_start),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    map_event <= link1_newer ? link_event[1] : link_event[0];
   end
 
   // Mark buffers handed over until released

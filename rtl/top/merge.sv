@@ -4,6 +4,7 @@ module merge
   import kft_pkg::*;
 (
   input  logic                     clk,
+  input  logic                     scan_en,
   input  logic                     rst_n,
   // engine track pins
   input  logic [ENGINES-1:0]       track_valid,
@@ -51,11 +52,13 @@ module merge
   logic                     out_record;
   logic                     out_end;
   logic [7:0]               record_count;
+  logic                     count_clk;
 
   // Buffer each engine's words
   for (genvar e = 0; e < ENGINES; e++) begin : g_input
     merge_buffer u_buffer (
       .clk         (clk),
+      .scan_en     (scan_en),
       .rst_n       (rst_n),
       .track_valid (track_valid[e]),
       .track_data  (track_data[e]),
@@ -73,6 +76,7 @@ module merge
     .WIDTH (18)
   ) u_events (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .push       (done_valid),
     .push_data  ({done_dropped, done_buffer, done_event}),
@@ -153,6 +157,7 @@ module merge
     end
   end
 
+  // Keep the hold mux of the merged word, which loads in most cycles
   always_ff @(posedge clk) begin
     if (end_go) begin
       out_data <= {TRACK_END, 14'd0, event_number};
@@ -168,13 +173,18 @@ module merge
   assign out_record = out_valid && out_data[31:30] == TRACK_WORD0;
   assign out_end = out_valid && out_data[31:30] == TRACK_END;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (out_end || out_record),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_count <= 8'd0;
-    end else if (out_end) begin
-      record_count <= 8'd0;
-    end else if (out_record) begin
-      record_count <= record_count + 8'd1;
+    end else begin
+      record_count <= out_end ? 8'd0 : record_count + 8'd1;
     end
   end
 

@@ -4,6 +4,7 @@ module merge_buffer
   import kft_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        track_valid,
   input  logic [31:0] track_data,
@@ -21,6 +22,7 @@ module merge_buffer
   logic        queue_full;
   logic        pin_pop;
   logic        pin_push;
+  logic        pin_clk;
 
   // The pin register is the first of the credited places, so the queue behind
   // it holds one word less than the credits.
@@ -29,6 +31,7 @@ module merge_buffer
     .WIDTH (32)
   ) u_queue (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .push       (pin_push),
     .push_data  (pin_data),
@@ -57,10 +60,15 @@ module merge_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (track_valid) begin
-      pin_data <= {track_end ? TRACK_END : track_data[31:30], track_data[29:0]};
-    end
+  clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (track_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_data <= {track_end ? TRACK_END : track_data[31:30], track_data[29:0]};
   end
 
   // The engine sends only against credits, so a held pin word gets no successor

@@ -3,7 +3,8 @@
 module ram_fifo #(
   parameter int  AHEAD = 4,
   parameter int  LIMIT = 248,
-  parameter bit  COUNT_TAKE = 1'b1
+  parameter bit  COUNT_TAKE = 1'b1,
+  parameter bit  GATE_POINTERS = 1'b1
 ) (
   input  logic        clk,
   input  logic        scan_en,
@@ -33,6 +34,10 @@ module ram_fifo #(
   logic                  bypass_take;
   logic                  room;
   logic                  issue;
+  logic                  stored_up;
+  logic                  stored_down;
+  logic                  stored_clk;
+  logic                  address_clk;
 
   // Every incoming word is written, also one that is bypassed. This keeps the
   // memory's write port driven straight from the upstream registers.
@@ -53,6 +58,7 @@ module ram_fifo #(
     .WIDTH (32)
   ) u_ahead (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .push       (read_pending[2]),
     .push_data  (read_data),
@@ -81,28 +87,12 @@ module ram_fifo #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      stored <= '0;
       read_enable <= 1'b0;
       read_pending <= '0;
       reserved <= '0;
     end else begin
       read_enable <= issue;
       read_pending <= {read_pending[1], read_enable};
-      if (in_valid) begin
-        write_pointer <= write_pointer + 8'd1;
-      end
-      if (issue || bypass_take) begin
-        read_pointer <= read_pointer + 8'd1;
-      end
-
-      // Count with the late take as a select, not as an adder input
-      if (in_valid && !bypass_take && !issue) begin
-        stored <= stored + 8'd1;
-      end else if (issue && !(in_valid && !bypass_take)) begin
-        stored <= stored - 8'd1;
-      end
       if (issue && !ahead_pop) begin
         reserved <= reserved + AHEAD_BITS'(1);
       end else if (ahead_pop && !issue) begin
@@ -111,10 +101,85 @@ module ram_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      read_address <= read_pointer;
+  // Move the pointers
+  if (GATE_POINTERS) begin : g_gated_pointers
+    logic write_clk;
+    logic read_clk;
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (in_valid),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (issue || bypass_take),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer <= '0;
+      end else begin
+        write_pointer <= write_pointer + 8'd1;
+      end
     end
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_pointer <= '0;
+      end else begin
+        read_pointer <= read_pointer + 8'd1;
+      end
+    end
+  end else begin : g_held_pointers
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+      end else begin
+        if (in_valid) begin
+          write_pointer <= write_pointer + 8'd1;
+        end
+        if (issue || bypass_take) begin
+          read_pointer <= read_pointer + 8'd1;
+        end
+      end
+    end
+  end
+
+  // Count with the late take as a select, not as an adder input
+  assign stored_up = in_valid && !bypass_take && !issue;
+  assign stored_down = issue && !(in_valid && !bypass_take);
+
+  clock_gate u_stored_gate (
+    .clk         (clk),
+    .enable      (stored_up || stored_down),
+    .test_enable (scan_en),
+    .gated_clk   (stored_clk)
+  );
+
+  always_ff @(posedge stored_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored <= '0;
+    end else begin
+      stored <= stored_up ? stored + 8'd1 : stored - 8'd1;
+    end
+  end
+
+  // Hold the address of each read
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    read_address <= read_pointer;
   end
 
   // Offer space while well below the memory size

@@ -16,10 +16,14 @@ module track_path (
   logic [31:0] head_data;
   logic        output_load;
 
+  // Every track word is written to the buffer, and also passed on when the
+  // buffer is empty, so the pointers move in most cycles and keep their
+  // hold muxes.
   ram_fifo #(
-    .AHEAD      (4),
-    .LIMIT      (248),
-    .COUNT_TAKE (1'b1)
+    .AHEAD         (4),
+    .LIMIT         (248),
+    .COUNT_TAKE    (1'b1),
+    .GATE_POINTERS (1'b0)
   ) u_buffer (
     .clk       (clk),
     .scan_en   (scan_en),
@@ -34,6 +38,8 @@ module track_path (
 
   // Hold the output word until it moves. The ready pin drives the hold enable
   // through one gate, because a registered ready would lose or repeat a word.
+  // The word keeps its hold mux, because ready is high in nearly every cycle
+  // and a clock gate would take the pin's path earlier by its tree.
   assign output_load = !track_valid || track_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -127,6 +127,7 @@ module tracker
 
   // Receive both links
   link_receiver u_link0 (
+    .scan_en      (scan_en),
     .link_clk     (link_clock),
     .link_reset_n (link_write_reset_n),
     .link_valid   (link0_valid),
@@ -140,6 +141,7 @@ module tracker
   );
 
   link_receiver u_link1 (
+    .scan_en      (scan_en),
     .link_clk     (link_clock),
     .link_reset_n (link_write_reset_n),
     .link_valid   (link1_valid),
@@ -155,6 +157,7 @@ module tracker
   // Ingest hits and configuration
   ingest u_ingest (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .rst_n          (core_reset_n),
     .link_reset_n   ({2{link_read_reset_n}}),
     .fifo_valid     (fifo_valid),
@@ -193,6 +196,7 @@ module tracker
 
   dispatcher u_dispatcher (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .rst_n          (core_reset_n),
     .head_valid     (head_valid),
     .head_data      (head_data),
@@ -250,6 +254,7 @@ module tracker
   // Merge, buffer and send the tracks
   merge u_merge (
     .clk             (clk_core),
+    .scan_en         (scan_en),
     .rst_n           (east_reset_n),
     .track_valid     (engine_track_valid),
     .track_data      (engine_track_data),

@@ -5,6 +5,7 @@ module word_fifo #(
   parameter int WIDTH = 32
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -39,21 +40,29 @@ module word_fifo #(
     end
   end
 
+  // Clock each entry only when it loads
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             load;
+    logic [WIDTH-1:0] next;
+    logic             entry_clk;
+
     if (i == DEPTH - 1) begin : g_last
-      always_ff @(posedge clk) begin
-        if (write_here[i]) begin
-          data[i] <= push_data;
-        end
-      end
+      assign load = write_here[i];
+      assign next = push_data;
     end else begin : g_inner
-      always_ff @(posedge clk) begin
-        if (write_here[i]) begin
-          data[i] <= push_data;
-        end else if (pop) begin
-          data[i] <= data[i+1];
-        end
-      end
+      assign load = write_here[i] || pop;
+      assign next = write_here[i] ? push_data : data[i+1];
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data[i] <= next;
     end
   end
 

@@ -84,6 +84,7 @@ module ingest_tb;
 
   for (genvar l = 0; l < 2; l++) begin : g_receiver
     link_receiver u_receiver (
+      .scan_en      (1'b0),
       .link_clk     (clk_link),
       .link_reset_n (link_domain_reset_n),
       .link_valid   (link_valid[l]),
@@ -114,6 +115,7 @@ module ingest_tb;
 
   ingest u_ingest (
     .clk            (clk_core),
+    .scan_en        (1'b0),
     .rst_n          (core_reset_n),
     .link_reset_n   ({2{link_core_reset_n}}),
     .fifo_valid     (fifo_valid),

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/../../.."
 build=${BUILD:-build/unit/ingest}
 mkdir -p "$build"
 sources="rtl/kft_pkg.sv rtl/kit/ihp/synchronizer.sv tests/models/ihp/sg13g2_dfrbp_1.v
+  rtl/kit/ihp/clock_gate.sv tests/models/ihp/sg13g2_slgcp_1.v
   rtl/top/reset_synchronizer.sv rtl/top/link_fifo.sv rtl/top/link_receiver.sv
   rtl/top/map_control.sv rtl/top/hit_binning.sv rtl/top/config_stage.sv rtl/top/ingest.sv
   tests/unit/ingest/ingest_tb.sv"

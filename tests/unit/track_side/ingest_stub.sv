@@ -4,6 +4,7 @@ module ingest
   import kft_pkg::*;
 (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
   input  logic [1:0]       link_reset_n,
   input  logic [1:0]       fifo_valid,
