@@ -52,21 +52,46 @@ module config_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    square_load_layer <= write_address[5:3];
-    square_load_saturate <= |write_value[15:12];
-    square_input <= write_value[11:0];
-    square_multiply_layer <= square_load_layer;
-    square_multiply_saturate <= square_load_saturate;
-    square_high <= square_input[11:6] * square_input[11:6];
-    square_cross_high <= square_input[11:6] * square_input[5:3];
-    square_cross_low <= square_input[11:6] * square_input[2:0];
-    square_low <= 5'((12'(square_input[5:0]) * 12'(square_input[5:0])) >> 7);
-    square_layer <= square_multiply_layer;
-    square_saturate <= square_multiply_saturate;
-    square_upper <= {square_high, 4'd0} + {5'd0, square_cross_high, 2'd0};
-    square_lower <= 8'(square_cross_low[8:1]) + 8'(square_low[4:1]) + 8'(square_cross_low[0] && square_low[0]);
-  end
+  // Clock each stage only when a spacing passes it
+  // The stages see the write bus every cycle, and only a spacing write is
+  // squared, so their registers and products stay still between writes.
+  pipeline_register #(
+    .WIDTH (16)
+  ) u_square_load_stage (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (write_valid && write_address[2:0] == CONST_SPACING),
+    .d       ({write_address[5:3], |write_value[15:12], write_value[11:0]}),
+    .q       ({square_load_layer, square_load_saturate, square_input})
+  );
+
+  pipeline_register #(
+    .WIDTH (39)
+  ) u_square_multiply_stage (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (square_load),
+    .d       ({square_load_layer,
+               square_load_saturate,
+               12'(square_input[11:6]) * 12'(square_input[11:6]),
+               9'(square_input[11:6]) * 9'(square_input[5:3]),
+               9'(square_input[11:6]) * 9'(square_input[2:0]),
+               5'((12'(square_input[5:0]) * 12'(square_input[5:0])) >> 7)}),
+    .q       ({square_multiply_layer, square_multiply_saturate, square_high, square_cross_high, square_cross_low, square_low})
+  );
+
+  pipeline_register #(
+    .WIDTH (28)
+  ) u_square_sum_stage (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (square_multiply),
+    .d       ({square_multiply_layer,
+               square_multiply_saturate,
+               {square_high, 4'd0} + {5'd0, square_cross_high, 2'd0},
+               8'(square_cross_low[8:1]) + 8'(square_low[4:1]) + 8'(square_cross_low[0] && square_low[0])}),
+    .q       ({square_layer, square_saturate, square_upper, square_lower})
+  );
 
   // Sum the products from bit 8
   // Below bit 8 only the cross product's bit 0 (at bit 7) and the low
