@@ -102,3 +102,15 @@ reason = "bits 26 to 22 of a link word are reserved in every word kind and the b
 name = "early_record_stalls_1"
 patch = "tests/cases/early_record.patch"
 fails = "bench:run/test=stalls,seed=1"
+
+# The record count: a merge without it, and a count that misses a record in
+# the cycle after an end word
+[[fault]]
+name = "merge_no_record_count"
+patch = "tests/cases/merge_no_record_count.patch"
+fails = "bench:run/test=edges"
+
+[[fault]]
+name = "merge_count_after_end"
+patch = "tests/cases/merge_count_after_end.patch"
+fails = "bench:run/test=events,seed=1"
