@@ -22,6 +22,7 @@ help:
 	@echo "make early-engine early-tracker"
 	@echo "make finish-engine finish-tracker"
 	@echo "make views                 hand-off views and spare cell lists of both levels in build/views/"
+	@echo "make power-breakdown LEVEL=engine (then LEVEL=tracker)  power by group, unit and bank"
 	@echo "make signoff               both levels of both grades from RTL to sign-off, with every check"
 	@echo "Add GRADE=150 to any of these but test and signoff for the 150 MHz grade, built in build/grade150/."
 
@@ -38,3 +39,20 @@ early-engine: place-engine
 
 early-tracker: synth-tracker views-engine
 	signoff run signoff/tracker$(GRADE_NAME).toml --early $(TRACKER_SYNTH) --out $(BUILD)/signoff/early-tracker
+
+# Power breakdown of a level from its last sign-off run: by group, unit and
+# register bank, checked against sign-off's figure. Run the engine first,
+# since the top takes each engine's power and a gate's cost from it.
+LEVEL ?= engine
+POWER_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)$(GRADE_NAME)
+POWER_OUT ?= $(BUILD)/power/$(LEVEL)$(GRADE_NAME)
+POWER_ENGINE_SIGNOFF ?= $(BUILD)/signoff/engine$(GRADE_NAME)
+POWER_ENGINE_OUT ?= $(BUILD)/power/engine$(GRADE_NAME)
+power_top_args = --macro-mw engine=$(POWER_ENGINE_SIGNOFF)/report.json --gate-uw $(POWER_ENGINE_OUT)/breakdown.json
+
+.PHONY: power-breakdown
+power-breakdown:
+	POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_OUT=$(POWER_OUT) \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/power_breakdown.tcl
+	python3 scripts/power_breakdown.py $(POWER_OUT) --report $(POWER_SIGNOFF)/report.json \
+	  $(if $(filter engine,$(LEVEL)),,$(power_top_args))
