@@ -169,14 +169,14 @@ module dispatcher
 
   clock_gate u_event_gate (
     .clk         (clk),
-    .enable      (event_load),
+    .enable      (event_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (event_clk)
   );
 
   clock_gate u_index_gate (
     .clk         (clk),
-    .enable      (index_load),
+    .enable      (index_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (index_clk)
   );

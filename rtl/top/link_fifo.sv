@@ -53,7 +53,7 @@ module link_fifo (
 
   clock_gate u_write_gate (
     .clk         (write_clk),
-    .enable      (write_enable),
+    .enable      (write_enable || !write_reset_n),
     .test_enable (scan_en),
     .gated_clk   (write_pointer_clk)
   );
@@ -121,7 +121,7 @@ module link_fifo (
 
   clock_gate u_read_gate (
     .clk         (read_clk),
-    .enable      (read_enable),
+    .enable      (read_enable || !read_reset_n),
     .test_enable (scan_en),
     .gated_clk   (read_pointer_clk)
   );

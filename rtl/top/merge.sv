@@ -175,7 +175,7 @@ module merge
 
   clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (out_end || out_record),
+    .enable      (out_end || out_record || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );

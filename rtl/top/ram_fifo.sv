@@ -102,20 +102,23 @@ module ram_fifo #(
   end
 
   // Move the pointers
+  // Each gate also opens while reset is asserted, so that the registers
+  // behind it clear at a clock edge too, as in a simulation from a random
+  // start whose reset never falls.
   if (GATE_POINTERS) begin : g_gated_pointers
     logic write_clk;
     logic read_clk;
 
     clock_gate u_write_gate (
       .clk         (clk),
-      .enable      (in_valid),
+      .enable      (in_valid || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (write_clk)
     );
 
     clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (issue || bypass_take),
+      .enable      (issue || bypass_take || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (read_clk)
     );
@@ -157,7 +160,7 @@ module ram_fifo #(
 
   clock_gate u_stored_gate (
     .clk         (clk),
-    .enable      (stored_up || stored_down),
+    .enable      (stored_up || stored_down || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (stored_clk)
   );
