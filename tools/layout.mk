@@ -116,10 +116,12 @@ LAYOUT_LEFS.engine := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/
   $(LAYOUT_SRAM_DIR)/lef/$(LAYOUT_SRAM).lef
 LAYOUT_LEFS.tracker := $(LAYOUT_LEFS.engine) $(LAYOUT_VIEWS)/engine.lef
 
-# Both levels' constraints read the grade's core clock, and the top's
-# floorplan reads the engine's abstract and timing views
-LAYOUT_EXTRA.engine := constraints/core_clock.tcl
-LAYOUT_EXTRA.tracker := constraints/core_clock.tcl $(LAYOUT_VIEWS)/engine.lef $(LAYOUT_VIEWS)/engine_slow.lib \
+# Both levels' constraints read the grade's core clock, their placement the
+# grade's list of spare groups, and the top's floorplan the engine's abstract
+# and timing views
+LAYOUT_EXTRA.engine := constraints/core_clock.tcl flow/engine/spare_groups$(if $(GRADE_NAME),_$(GRADE_NAME)).txt
+LAYOUT_EXTRA.tracker := constraints/core_clock.tcl flow/tracker/spare_groups$(if $(GRADE_NAME),_$(GRADE_NAME)).txt \
+  $(LAYOUT_VIEWS)/engine.lef $(LAYOUT_VIEWS)/engine_slow.lib \
   $(LAYOUT_VIEWS)/engine_fast.lib
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
