@@ -21,12 +21,18 @@ proc ::time_routed {tag} {
 
 ::time_routed before
 
+# Repair the loads that the routed wires put over the kit's limits
+# Routed and extracted, two repeaters on the long track wires from u_engine0
+# to the merge drove 305 and 358 fF against the 300 fF limit, which the
+# placement estimates had kept under it.
+global_route -start_incremental
+repair_design -verbose
+
 # Repair setup where the routed wires miss the flow's margin
 # Sizing at global routing, which resizes every cell for slack and area,
 # left 1 mm nets of the top's south band on sg13g2_buf_1 and sg13g2_inv_1 by
 # the estimates; routed, one write bus path missed by 0.36 ns. Only the
 # failing paths' cells are changed here, and the clock tree is left alone.
-global_route -start_incremental
 if {[worst_slack -max] < $::env(ROUTE_SETUP_MARGIN)} {
   repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -few_cells -skip_last_gasp -verbose
 }

@@ -200,12 +200,26 @@ proc ::scan_snake {located} {
 }
 
 # A register whose output feeds only the data input of one other register may
-# be a synchronizer's first stage, and no chain may end on one
+# be a synchronizer's first stage, and no chain may end on one. Timing-driven
+# placement can put repair buffers or inverter pairs between the two stages
+# (an inverter pair on a boundary reset synchronizer ended chain 18 there), so
+# follow those.
 proc ::scan_may_end {inst} {
   set net [[$inst findITerm Q] getNet]
-  set loads [lmap pin [$net getITerms] {
-    expr {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "SCD" ? $pin : [continue]}
-  }]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set loads [lmap pin [$net getITerms] {
+      expr {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "SCD" ? $pin : [continue]}
+    }]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    set repeater [[lindex $loads 0] getInst]
+    set output [$repeater findITerm [expr {[string match *_inv_* [[$repeater getMaster] getName]] ? "Y" : "X"}]]
+    if {![regexp {_(buf|inv)_\d+$} [[$repeater getMaster] getName]] || $output eq "NULL"} {
+      break
+    }
+    set net [$output getNet]
+  }
   if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
     set load [lindex $loads 0]
     if {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SCD] ne "NULL"} {

@@ -270,6 +270,27 @@ proc ::spare_group {name_prefix x y row_list row_pairs row_height group_width zo
   return $centres
 }
 
+# Read the committed places of the groups, where a list is given
+# A rebuild keeps the groups of the release that first placed them, so that a
+# later change finds every spare where the integrator's list shows it.
+set listed {}
+if {!$top_up && [info exists ::env(SPARE_GROUP_LIST)] && $::env(SPARE_GROUP_LIST) ne ""} {
+  set list_file [open $::env(SPARE_GROUP_LIST)]
+  foreach line [split [read $list_file] \n] {
+    if {[regexp {^(spare_g\d{3})\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(place|cts)\s*$} $line -> name x y stage]} {
+      lappend listed [list $name [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    } elseif {[string trim $line] ne "" && ![string match #* $line]} {
+      utl::error FLW 933 "Spare group list $::env(SPARE_GROUP_LIST): cannot read '$line'."
+    }
+  }
+  close $list_file
+  if {[llength $listed] == 0} {
+    utl::error FLW 934 "Spare group list $::env(SPARE_GROUP_LIST) holds no group."
+  }
+  set sites {}
+  puts "Spare groups: [llength $listed] listed in $::env(SPARE_GROUP_LIST)"
+}
+
 # Place a group at every grid site, moved clear of the macros
 set groups {}
 set centres {}
@@ -290,6 +311,23 @@ dict for {index insts} $existing {
   set count [expr {max($count, $index + 1)}]
 }
 set first $count
+
+# Place each listed group with its lower left corner where the list has it
+foreach entry $listed {
+  lassign $entry name left bottom
+  set index [scan [string range $name 7 end] %d]
+  if {$index != $count} {
+    utl::error FLW 935 "Spare group list: $name out of order, $count expected."
+  }
+  lappend centres [::spare_group $name [expr {$left + $group_width / 2}] [expr {$bottom + $row_height}] \
+    $row_list $row_pairs $row_height $group_width $zones groups $group_rows]
+  lassign [lindex $groups end] placed_left placed_bottom
+  if {$placed_left != $left || $placed_bottom != $bottom} {
+    utl::error FLW 936 "Spare group $name landed at ([expr {double($placed_left) / $dbu}],\
+      [expr {double($placed_bottom) / $dbu}]), not at its listed place."
+  }
+  incr count
+}
 foreach site $sites {
   lassign $site x y
   lappend centres [::spare_group [format spare_g%03d $count] $x $y $row_list $row_pairs $row_height $group_width $zones \

@@ -74,6 +74,8 @@ export POST_DETAIL_PLACE_TCL = $(HOOKS)/tracker_detail_place.tcl
 # Spare groups: every logic cell within SPARE_REACH um of a group, with
 # SPARE_MARGIN um kept for the cells that later stages add
 export SPARE_CELLS_TCL = $(HOOKS)/spare_cells.tcl
+# Groups stand at the places of the grade's committed list (make spare-groups)
+export SPARE_GROUP_LIST = $(dir $(DESIGN_CONFIG))spare_groups$(if $(filter 150,$(CORE_GRADE)),_150).txt
 export SPARE_REACH = 150
 export SPARE_MARGIN = 10
 export SPARE_PITCH = 135

@@ -17,7 +17,7 @@ module link_fifo (
 
   localparam int DEPTH = 8;
 
-  logic [31:0] storage [DEPTH];
+  logic [DEPTH-1:0][31:0] storage;
   logic [3:0]  write_pointer;
   logic [3:0]  write_pointer_next;
   logic [3:0]  write_gray;
@@ -32,7 +32,8 @@ module link_fifo (
   logic        read_pointer_clk;
 
   // Store words on the write clock, each entry on its own gated clock
-  // The entries stay one array, because sign-off's crossing list names it.
+  // The entries stay one packed array, because sign-off's crossing list names
+  // it, and an unpacked one written from several processes reads as a memory.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic entry_clk;
 
