@@ -2,67 +2,67 @@ name,figure,value
 engine,bench_candidate_interval_cycles,4
 engine,bench_seed_to_track_cycles,137
 engine,bench_step_cycles,16
-engine,cell_area_um2,519027
+engine,cell_area_um2,522431
 engine,core_area_um2,1.2614e+06
 engine,die_area_um2,1.73844e+06
 engine,excepted_endpoints,6
-engine,exceptions,6
-engine,hold_slack_ns,0.128028
+engine,exceptions,8
+engine,hold_slack_ns,0.1193
 engine,max_delays_ns,7
 engine,period_ns,7.27
-engine,power_mw,32.648
-engine,setup_slack_ns,0.531286
-engine,synth_cells,22349
-engine,timed_endpoints,18493
-engine,wire_length_um,1.38285e+06
+engine,power_mw,31.1905
+engine,setup_slack_ns,0.688026
+engine,synth_cells,22559
+engine,timed_endpoints,27784
+engine,wire_length_um,1.40267e+06
 engine150,bench_candidate_interval_cycles,4
 engine150,bench_seed_to_track_cycles,137
 engine150,bench_step_cycles,16
-engine150,cell_area_um2,519597
+engine150,cell_area_um2,526022
 engine150,core_area_um2,1.2614e+06
 engine150,die_area_um2,1.73844e+06
 engine150,excepted_endpoints,6
-engine150,exceptions,6
-engine150,hold_slack_ns,0.125039
+engine150,exceptions,8
+engine150,hold_slack_ns,0.130659
 engine150,max_delays_ns,6.4
 engine150,period_ns,6.667
-engine150,power_mw,35.4747
-engine150,setup_slack_ns,0.29724
-engine150,synth_cells,22725
-engine150,timed_endpoints,18493
-engine150,wire_length_um,1.37577e+06
+engine150,power_mw,34.6728
+engine150,setup_slack_ns,0.291182
+engine150,synth_cells,22756
+engine150,timed_endpoints,27784
+engine150,wire_length_um,1.36322e+06
 tracker,bench_candidate_interval_cycles,4
 tracker,bench_seed_to_track_cycles,137
 tracker,bench_step_cycles,16
-tracker,cell_area_um2,491367
+tracker,cell_area_um2,463543
 tracker,core_area_um2,1.04562e+07
 tracker,die_area_um2,1.07444e+07
-tracker,excepted_endpoints,248
-tracker,exceptions,10
-tracker,hold_slack_ns,0.119022
+tracker,excepted_endpoints,232
+tracker,exceptions,12
+tracker,hold_slack_ns,0.095244
 tracker,max_delays_ns,7
 tracker,period_ns,7.27
-tracker,power_mw,172.15
-tracker,setup_slack_ns,0.386097
-tracker,synth_cells,17864
-tracker,timed_endpoints,18554
-tracker,wire_length_um,3.40734e+06
+tracker,power_mw,147.869
+tracker,setup_slack_ns,0.532985
+tracker,synth_cells,12385
+tracker,timed_endpoints,28283
+tracker,wire_length_um,3.23802e+06
 tracker150,bench_candidate_interval_cycles,4
 tracker150,bench_seed_to_track_cycles,137
 tracker150,bench_step_cycles,16
-tracker150,cell_area_um2,487371
+tracker150,cell_area_um2,463777
 tracker150,core_area_um2,1.04562e+07
 tracker150,die_area_um2,1.07444e+07
-tracker150,excepted_endpoints,248
-tracker150,exceptions,10
-tracker150,hold_slack_ns,0.112296
+tracker150,excepted_endpoints,230
+tracker150,exceptions,12
+tracker150,hold_slack_ns,0.084378
 tracker150,max_delays_ns,6.4
 tracker150,period_ns,6.667
-tracker150,power_mw,186.015
-tracker150,setup_slack_ns,0.310101
-tracker150,synth_cells,17918
-tracker150,timed_endpoints,18554
-tracker150,wire_length_um,3.03758e+06
+tracker150,power_mw,163.955
+tracker150,setup_slack_ns,0.174583
+tracker150,synth_cells,12396
+tracker150,timed_endpoints,28282
+tracker150,wire_length_um,3.19697e+06
 tracker150_eco2,bench_candidate_interval_cycles,4
 tracker150_eco2,bench_seed_to_track_cycles,137
 tracker150_eco2,bench_step_cycles,16
