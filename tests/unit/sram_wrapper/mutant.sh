@@ -25,7 +25,7 @@ for kit in ihp sky130; do
     echo "sram wrapper mutant: SURVIVED, the bench passed the patched $kit wrapper"
     survived=1
   else
-    grep -E "^(ERROR|BENCH|sram wrapper: $kit)" "$build/$kit.log" | head -6
+    grep -E "^(ERROR|BENCH|sram wrapper: $kit)" "$build/$kit.log" | head -6 || true
     echo "sram wrapper mutant: $kit killed"
   fi
 done

@@ -33,7 +33,7 @@ for kit in $kits; do
     status=0
     "$build/$kit/Vsram_wrapper_tb" +seed=$seed +verilator+seed+$seed +verilator+rand+reset+2 > "$log" 2>&1 \
       || status=$?
-    grep -E "^(sram wrapper|ERROR|BENCH)" "$log" | head -30
+    grep -E "^(sram wrapper|ERROR|BENCH)" "$log" | head -30 || true
     if [ $status -ne 0 ] || ! grep -q "^BENCH PASS" "$log" || grep -q -E "BENCH FAIL|Assertion failed" "$log"; then
       echo "sram wrapper: $kit seed $seed FAILED (exit $status), see $log"
       failed=1
