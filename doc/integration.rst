@@ -124,8 +124,11 @@ Each group of 14 cells is named ``spare_gNNN_ROLE``, and the
 specification's section Spare cells lists the roles and how each cell is
 connected. From release 3.0 the lists also hold the spare clock gates
 (``sg13g2_slgcp_1``), each of which clocks the spare flip-flops of a
-cluster of neighbouring groups. Their names are
-(release 3.0 figure to come).
+cluster of neighbouring groups. Their names are ``spare_cNNN_gate``,
+numbered from ``spare_c000_gate`` in each level, and each one drives the net
+``spare_cNNN_clk`` to the clock pins of its flip-flops. The engine has 12
+(``spare_c000_gate`` to ``spare_c011_gate``), and the top 44 at 137.5 MHz
+and 42 at 150 MHz.
 
 For a change in metal only, take the inputs that you use off the group's
 tie net, wire the cells and keep every cell where it is. The gates, tie
@@ -193,12 +196,27 @@ engine   shift  fast    +22.484         +0.123          +22.659         +0.130
 All slacks are in ns. The typical corner agreed as well. The worst setup
 slacks of release 2.0's layouts at the slow corner in ``func`` are +0.531 ns
 (engine) and +0.386 ns (top) at 137.5 MHz, and +0.297 ns and +0.310 ns at
-150 MHz (release runs R11 to R14). Release 1.1 had no ``capture`` mode,
-and the comparison in ``capture`` on release 3.0's layouts is
-(release 3.0 figure to come).
-The figures above, the supply straps and the clock arrivals below come from
-release 1.1's layouts and change with each layout, while the pin positions
-stay those of release 1.0. ``make views-tables`` writes the pin, supply and
+150 MHz (release runs R11 to R14). Release 1.1 had no ``capture`` mode.
+On release 3.0's layouts (sign-off runs Z9 to Z12, ``runs/release30.rst``)
+sign-off reported these worst slacks in ``capture``, where every register
+runs on ``clk_core`` at 40 ns:
+
+========  ======  ==============  ==============  ==============  ==============
+Level     Corner  Setup 137.5     Hold 137.5      Setup 150       Hold 150
+========  ======  ==============  ==============  ==============  ==============
+tracker   slow    +14.294         +0.330          +15.291         +0.280
+tracker   fast    +19.979         +0.095          +20.299         +0.084
+engine    slow    +20.641         +0.338          +20.352         +0.365
+engine    fast    +22.587         +0.119          +22.424         +0.131
+========  ======  ==============  ==============  ==============  ==============
+
+The setup column holds the recovery checks of the reset pins where those
+are the worst. The hand-off files of ``capture`` were not compared with
+these on release 3.0's layouts for this table.
+
+The first table's figures, the supply straps and the clock arrivals below
+come from release 1.1's layouts and change with each layout, while the pin
+positions stay those of release 1.0. ``make views-tables`` writes the pin, supply and
 clock tables again from the views (``scripts/pin_table.py`` and
 ``scripts/latency_table.py``).
 
@@ -324,8 +342,9 @@ Chains                   Registers                    Clock in shift
 
 The top's own chains pass no register of an engine. The chains are stitched
 by place, so their lengths come with each layout. The specification's
-section Test gives release 2.0's lengths, and those of release 3.0 are
-(release 3.0 figure to come).
+section Test gives release 2.0's lengths. Those of release 3.0 are the same
+in both grades: 1093, 1093, 1093 and 1090 for chains 0 to 3 of each engine,
+and 1205, 1205, 1205 and 530 for the top's chains 16 to 19.
 
 For the capture cycle, hold ``scan_en`` low and ``test_mode`` high and clock
 ``clk_core`` at 25 MHz or slower. Every register then takes its functional

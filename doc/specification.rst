@@ -855,13 +855,53 @@ below T                            keeps its hold mux
 
 The 150 MHz grade has the least slack, and both grades are built from one
 RTL, so both gate the same banks. Duty is the share of the workload run's
-cycles in which the enable is asserted. The banks that the rule considers:
+cycles in which the enable is asserted. The banks that the rule considers,
+with similar banks in one row and their count:
 
-============================  =====  ============  =====  =======================
-Unit                          Width  Enable        Duty   Enable slack at 150 MHz
-============================  =====  ============  =====  =======================
-(release 3.0 figure to come)
-============================  =====  ============  =====  =======================
+======================================================  =====  ===========================================  ==============  =======================
+Unit                                                    Width  Enable                                       Duty            Enable slack at 150 MHz
+======================================================  =====  ===========================================  ==============  =======================
+``u_dispatcher.index``                                  8      ``!align_valid && head_take``                0.237           +2.201 ns
+``u_dispatcher.queued_*`` x2                            21     ``map_valid``, ``queue_pop``, by entry       0.000 to 0.007  +0.966 to +1.976 ns
+``u_dispatcher.seed_*`` x4                              45     ``dispatch && choice == n``                  0.058           +1.183 to +1.323 ns
+``u_dispatcher.seed_event``                             16     ``align_valid || head_take && head_end``     0.047           +1.100 ns
+``u_ingest.link_event`` x2                              16     ``fifo_read[n] && head_end[n]``              0.004           +0.650 to +1.089 ns
+``u_ingest.stage_word``, ``link``                       28     ``take``                                     0.231           +0.849 ns
+``u_ingest.u_config_stage.value`` x40                   16     ``stage_known`` at its layer and constant    0.000           +2.088 to +3.303 ns
+``u_ingest.u_map_control.map_event``                    16     ``map_start``                                0.004           +1.847 ns
+``u_link*.u_fifo.read_pointer``, ``read_gray`` x2       8      ``read_enable``                              0.115 to 0.116  +0.690 to +0.754 ns
+``u_link*.u_fifo.storage`` x16                          32     ``write_enable && write_pointer[2:0] == n``  0.034 to 0.035  +11.011 to +12.117 ns
+``u_link*.u_fifo.write_pointer``, ``write_gray`` x2     8      ``write_enable``                             0.276 to 0.280  +11.572 to +12.058 ns
+``u_merge.g_input[*].u_buffer.pin_data`` x4             32     ``track_valid``                              0.179           +1.166 to +2.999 ns
+``u_merge.g_input[*].u_buffer.u_queue.data[0..5]`` x24  32     ``write_here[n] || pop``                     0.164 to 0.229  +0.550 to +1.395 ns
+``u_merge.g_input[*].u_buffer.u_queue.data[6]`` x4      32     ``write_here[6]``                            0.004           +0.954 to +1.417 ns
+``u_merge.out_data``                                    32     ``word_go || end_go``                        0.703           +1.152 ns
+``u_merge.record_count``                                8      ``out_end || out_record``                    0.237           +1.696 ns
+``u_merge.u_events.data`` x2                            18     ``write_here[n]``, ``|| pop`` for entry 0    0.000 to 0.007  +1.441 ns
+``u_seed_path.u_buffer.read_address``                   8      ``issue``                                    0.237           +3.657 ns
+``u_seed_path.u_buffer.read_pointer``                   8      ``issue || bypass_take``                     0.237           +1.649 ns
+``u_seed_path.u_buffer.stored``                         8      ``stored_up || stored_down``                 0.307           +1.205 ns
+``u_seed_path.u_buffer.u_ahead.data`` x4                32     ``write_here[n] || pop``, ``write_here[3]``  0.034 to 0.291  +1.310 to +1.679 ns
+``u_seed_path.u_buffer.write_pointer``                  8      ``in_valid``                                 0.239           +2.902 ns
+``u_track_path.track_data``                             32     ``output_load``                              1.000           +0.672 ns
+``u_track_path.u_buffer.read_address``                  8      ``issue``                                    0.000           +1.064 ns
+``u_track_path.u_buffer.read_pointer``                  8      ``issue || bypass_take``                     0.703           +0.393 ns
+``u_track_path.u_buffer.stored``                        8      ``stored_up || stored_down``                 0.000           +0.564 ns
+``u_track_path.u_buffer.u_ahead.data`` x4               32     ``write_here[n] || pop``, ``write_here[3]``  0.000           +0.550 to +0.890 ns
+``u_track_path.u_buffer.write_pointer``                 8      ``in_valid``                                 0.703           +3.307 ns
+======================================================  =====  ===========================================  ==============  =======================
+
+The duty and the slack come from release 2.1's 150 MHz netlist, where the
+choice was made, with the enable as the select of the hold mux
+(``scripts/enable_duty.py``). The choice took T as 0.35 ns, so the bound
+for a gated bank was 1.45 ns. Of the 125 banks, 121 are gated. 71 of them
+keep 1.45 ns or more, and the enables of the other 50 join the paths that
+cannot take a spare. Four banks keep their hold mux, because their enables
+are asserted in 70% of the cycles or more: ``u_merge.out_data``,
+``u_track_path.track_data`` and the track buffer's read and write pointers.
+Synthesis kept 27 of the 32 bits of each link FIFO entry. The slack that the
+gated enables keep in release 3.0 is given in section Slack for a
+metal-only change.
 
 Read data of the memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -907,7 +947,26 @@ of its four banks, 224 in all, so its goal needs most of both measures. The top'
 flip-flops, two in each of about 150 groups, leave most of its part to the
 gated banks. The gain of each measure is estimated from a breakdown of
 release 2.1's power by unit before it is built. The estimates and the
-measured figures are (release 3.0 figure to come).
+measured figures of release 3.0 (sign-off runs Z9 to Z12, ``runs/power.rst``,
+section After the rebuild) are these, in mW:
+
+=================================  ==========  ==============  ==============
+Configuration                      Grade       Estimate        Release 3.0
+=================================  ==========  ==============  ==============
+engine                             137.5 MHz   31.67           31.19
+engine                             150 MHz     34.43           34.67
+top with its four engines          137.5 MHz   152             147.87
+top with its four engines          150 MHz     165             163.95
+top's own part                     137.5 MHz   25.4            23.11
+top's own part                     150 MHz     27.4            25.26
+=================================  ==========  ==============  ==============
+
+The engine's estimates hold the read data and spare gates alone. The gating
+of the spacing square's stages, found on the first engine of release 3.0,
+gained 0.93 mW at 137.5 MHz. At the top the bank gates gained about
+16.3 mW where 13.7 and 14.1 mW were estimated, and the spare gates 2.4 and
+2.7 mW where 2.1 and 2.4 mW were estimated. Every configuration meets its
+goal.
 
 Test
 ----
@@ -929,7 +988,9 @@ Grade       Engine chains 0 to 3         Top chains 16 to 19
 The table gives release 2.0's lengths. The record count's eight registers
 are now ordinary registers of the merge, stitched by place like the rest,
 and release 3.0's new layouts are stitched again. The chain lengths of
-release 3.0 in both grades are (release 3.0 figure to come).
+release 3.0 are the same in both grades (layouts D1 to D4,
+``runs/release30.rst``): 1093, 1093, 1093 and 1090 in each engine, and
+1205, 1205, 1205 and 530 in the top's chains 16 to 19.
 
 In ``shift`` every clock gate is open, because its test enable is
 ``scan_en``, so every register on a chain shifts. The spare clock gates are
@@ -1010,9 +1071,13 @@ would therefore save only about 0.17 mW an engine, while the tree still
 reached every group. Instead, the spare flip-flops of neighbouring groups
 of one clock form a cluster, and one ``sg13g2_slgcp_1`` heads a gated
 sub-tree over it. A cluster of n groups then costs one clock pin where it
-cost 2n, and the tree ends at the gate. The size of a cluster, in groups,
-is (release 3.0 figure to come). The names of the gates and of their output
-nets are (release 3.0 figure to come).
+cost 2n, and the tree ends at the gate. A cluster holds up to four groups
+(``SPARE_CLUSTER_GROUPS``), so a gate clocks up to eight flip-flops, within
+the kit's fanout limit of 8 with no buffer behind it. Each engine has 12
+gates of eight flip-flops, and the top has 44 at 137.5 MHz and 42 at
+150 MHz, which clock 3 to 8 flip-flops each. The gates are named
+``spare_cNNN_gate`` and their output nets ``spare_cNNN_clk``, numbered from
+``spare_c000`` in each level.
 
 ========  ===============================================================
 Pin       Connection
@@ -1092,7 +1157,11 @@ clock gates included. They count in the cell ceilings (33,000 an engine and
 24,000 at the top) and in the final utilization. Release 3.0 adds the spare
 clock gates and takes the hold muxes of the gated banks out of the top
 (section Clock gating), so the share is counted again on release 3.0's
-cells: (release 3.0 figure to come). The engine's outline keeps the 52% of
+cells. The floorplan check gives 2.56% and 2.55% for the placed engines of
+137.5 and 150 MHz (684 spare cells of 26,676 and 26,862), and 9.67% and
+9.60% for the routed tops (2,186 of 22,597 and 2,170 of 22,606), against
+8.02% and 8.12% in release 2.1. The engines meet the bound and the tops do
+not, a row of ``signoff/pending``. The engine's outline keeps the 52% of
 section Floorplan and clocking, which is measured from the cell area after
 the scan swap plus the banks, before any spare.
 
@@ -1272,8 +1341,26 @@ more of the top's endpoints lie below the 1.1 ns that it now needs.
 From release 3.0 the enables of the top's gated register banks join these
 paths where gating left them only the tree delay below their gate and not
 the 1.1 ns as well (section Clock gating). A change on such an enable
-cannot take a spare at the reach either. Their list is
-(release 3.0 figure to come).
+cannot take a spare at the reach either. The choice listed 50 such
+enables from release 2.1's netlist (section Clock gating). In release 3.0's
+150 MHz top (layout D4) the setup slack at each gate's ``GATE`` pin, at the
+slow corner, leaves four enables below 1.1 ns
+(``scripts/gate_enable_slack.tcl``, ``runs/release30.rst``, section Gated
+enables at 150 MHz):
+
+=======================================  ===============================  =============
+Gate                                     Enable                           Slack at GATE
+=======================================  ===============================  =============
+``u_track_path.u_buffer.u_stored_gate``  ``stored_up || stored_down``     +0.925 ns
+``u_dispatcher.u_index_gate``            ``!align_valid && head_take``    +1.027 ns
+``u_link1.u_fifo.u_read_gate``           ``read_enable`` of link 1        +1.027 ns
+``u_ingest.g_link[1].u_event_gate``      ``fifo_read[1] && head_end[1]``  +1.047 ns
+=======================================  ===============================  =============
+
+Link 0's read pointer and ``link_event`` gates keep +1.104 and +1.106 ns,
+just above the bound. Every other gate keeps 1.1 ns or more, so 47 of the
+50 enables listed by the choice can take a spare in release 3.0, and the
+dispatcher's ``index``, which the choice gated on 2.20 ns, cannot.
 
 Used spare cells
 ~~~~~~~~~~~~~~~~

@@ -131,6 +131,22 @@ R21    engine   N29, release 2.1            release PASS     +0.531    0        
 R22    engine   N31, 150 MHz, 2.1           release PASS     +0.297    0         +0.125    n/a       0      1,738,440
 R23    tracker  N35, release 2.1            release PASS     +0.386    0         +0.119    n/a       0      10,744,354
 R24    tracker  N36, 150 MHz, 2.1           release PASS     +0.310    0         +0.112    n/a       0      10,744,354
+Z1     engine   first build (0c57ead)       sign-off         +0.787    0         +0.113    n/a       0      1,738,438
+Z2     engine   0c57ead, 150 MHz            sign-off         +0.302    0         +0.123    n/a       0      1,738,438
+Z3     engine   1b66346                     sign-off         +0.688    0         +0.119    n/a       0      1,738,438
+Z4     engine   1b66346, 150 MHz            sign-off         +0.291    0         +0.131    n/a       0      1,738,438
+Z5     engine   Z3 layout                   sign-off PASS    +0.688    0         +0.119    n/a       0      1,738,438
+Z6     engine   Z4 layout, 150 MHz          sign-off PASS    +0.291    0         +0.131    n/a       0      1,738,438
+Z7     tracker  076d096 (run c)             sign-off         +0.243    0         +0.080    n/a       0      10,744,354
+Z8     tracker  076d096, 150 MHz            sign-off         +0.156    0         +0.091    n/a       0      10,744,354
+D1     engine   4ce292d (run d)             GDS              +0.592    0         +0.129    1         0      907,498
+D2     tracker  4ce292d (run d)             GDS              +0.575    0         +0.137    2         0      7,609,829
+D3     engine   4ce292d, 150 MHz            GDS              +0.192    0         +0.127    1         0      911,088
+D4     tracker  4ce292d, 150 MHz            GDS              +0.175    0         +0.138    4         0      7,610,064
+Z9     engine   D1                          sign-off PASS    +0.688    0         +0.119    n/a       0      1,738,438
+Z10    engine   D3, 150 MHz                 sign-off PASS    +0.291    0         +0.131    n/a       0      1,738,438
+Z11    tracker  D2                          sign-off PASS    +0.533    0         +0.095    n/a       0      10,744,354
+Z12    tracker  D4, 150 MHz                 sign-off PASS    +0.175    0         +0.084    n/a       0      10,744,354
 =====  =======  ==========================  ===============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,
@@ -223,3 +239,19 @@ worst, which the change did not move. R21 to R24 run release 2.0.1's four
 configurations on its layouts against the same bars, with the same figures
 as R15 to R18.
 
+The Z and D runs build release 3.0, which lowers the power of both levels
+with clock gates on the top's register banks and on the memories' read data,
+spare clock gates and a gated spacing square in the engine, and adds the
+scan ``capture`` mode (``runs/release30.rst``). Z1 and Z2 are the first
+engines, which missed their power goals by 0.084 and 0.129 mW. Z3 and Z4
+gate the spacing square's stages and meet the goals, but the gate-level runs
+from a random start failed on the top's gated registers behind a closed gate
+in reset. Z5 and Z6 sign off the same layouts once those gates open in
+reset. Z7 and Z8 are the first tops. Sign-off read the link FIFO's storage
+as a memory at both grades, and at 137.5 MHz a scan chain ended on a
+synchronizer's first stage and two repeaters drove over 300 fF. D1 to D4
+are the final layouts, rebuilt from RTL with the fixes, and their WNS and
+hold columns give the flow's timing on the routed extraction after the
+repair after routing (``Routed timing after`` in ``5_2_route.log``). Z9 to
+Z12 sign them off with ``--record``, all four SIGNOFF PASS under their
+power goals (31.19, 34.673, 147.87 and 163.95 mW).
