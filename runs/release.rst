@@ -504,3 +504,62 @@ bad cases of used spares, the four-state run and the sky130 gates).
 The checks of every landing (``.ci/run``) passed 23 of 23 in 11 minutes on
 another clean clone (cc7c5ee, records only after f8e148a), the lock, design
 and bench checks of both ECO configurations among them.
+
+Release 3.0
+-----------
+
+Release 3.0 is commit 3b44d61, tagged ``v3.0``. It builds both levels of
+both grades again from the RTL with the power measures and the record count
+in it, and adds the scan capture mode (``runs/release30.rst``,
+``runs/power.rst``). The layouts are those of D1 to D4.
+
+Release runs
+~~~~~~~~~~~~
+
+R25 to R28 run the four configurations with ``--release``, each into a
+folder of its own, on the layouts D1 to D4, which the clean clone below
+built again byte for byte:
+
+::
+
+    SIGNOFF PASS engine: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS engine150: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS tracker: 32 passed; not applicable: frozen, rebuilt
+    SIGNOFF PASS tracker150: 32 passed; not applicable: frozen, rebuilt
+
+Their figures are those of Z9 to Z12: setup +0.688, +0.291, +0.533 and
++0.175 ns, hold +0.119, +0.131, +0.095 and +0.084 ns, and power 31.19,
+34.67, 147.87 and 163.95 mW against goals of 32.0, 34.75, 163.0 and
+176.0 mW.
+
+Whole sign-off from a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran from a clean clone of 4008bfc, with an empty build
+folder and an empty home folder, on 15 cores. The release commit 3b44d61
+differs from it only in records, documents, a script of the records and the
+memory wrapper bench's two scripts, none of which ``make signoff`` reads.
+The two grades ran side by side, as ``GRADES=137.5 make signoff`` and
+``GRADES=150 make signoff``, and both had ended 67 minutes after the start,
+while the release runs above and the checks of every landing ran beside
+them. They rebuilt both levels of both grades from the RTL to GDS, and every
+routed DEF equals D1 to D4 byte for byte, the writer's comment line left
+out. Of the 36 steps (19 and 17), the four floorplan steps of the tops
+failed, each only on the spare share that ``signoff/pending`` lists. The
+four-state run passed 6 of 6, and the sky130 netlist (74,690 cells) 12 of
+12 runs with the RTL's figures.
+
+::
+
+    137.5 MHz engine: SIGNOFF PASS
+    137.5 MHz tracker: SIGNOFF PASS
+    NOT SIGNED OFF: 2 of 19 steps failed
+    150 MHz engine150: SIGNOFF PASS
+    150 MHz tracker150: SIGNOFF PASS
+    NOT SIGNED OFF: 2 of 17 steps failed
+
+The checks of every landing (``.ci/run``) passed 22 of 22 in 11 minutes on
+another clean clone of 3b44d61. A first CI run on 4008bfc had failed one
+check, the memory wrapper bench's bad case, whose script ended early under
+``pipefail`` once it had printed the first errors of the killed wrapper;
+3b44d61 mends the script.
