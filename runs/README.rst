@@ -147,6 +147,10 @@ Z9     engine   D1                          sign-off PASS    +0.688    0        
 Z10    engine   D3, 150 MHz                 sign-off PASS    +0.291    0         +0.131    n/a       0      1,738,438
 Z11    tracker  D2                          sign-off PASS    +0.533    0         +0.095    n/a       0      10,744,354
 Z12    tracker  D4, 150 MHz                 sign-off PASS    +0.175    0         +0.084    n/a       0      10,744,354
+R25    engine   D1, release bars            sign-off PASS    +0.688    0         +0.119    n/a       0      1,738,438
+R26    engine   D3, 150 MHz, release bars   sign-off PASS    +0.291    0         +0.131    n/a       0      1,738,438
+R27    tracker  D2, release bars            sign-off PASS    +0.533    0         +0.095    n/a       0      10,744,354
+R28    tracker  D4, 150 MHz, release bars   sign-off PASS    +0.175    0         +0.084    n/a       0      10,744,354
 =====  =======  ==========================  ===============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,
@@ -254,4 +258,7 @@ are the final layouts, rebuilt from RTL with the fixes, and their WNS and
 hold columns give the flow's timing on the routed extraction after the
 repair after routing (``Routed timing after`` in ``5_2_route.log``). Z9 to
 Z12 sign them off with ``--record``, all four SIGNOFF PASS under their
-power goals (31.19, 34.673, 147.87 and 163.95 mW).
+power goals (31.19, 34.673, 147.87 and 163.95 mW). R25 to R28 run the four
+configurations on D1 to D4 against the release bars of 3.0, and ``make
+signoff`` then ran from a clean clone of 4008bfc in 67 minutes
+(``runs/release.rst``).
