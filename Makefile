@@ -24,11 +24,12 @@ help:
 	@echo "make views                 hand-off views and spare cell lists of both levels in build/views/"
 	@echo "make power-breakdown LEVEL=engine (then LEVEL=tracker)  power by group, unit and bank"
 	@echo "make signoff               both levels of both grades from RTL to sign-off, with every check"
+	@echo "make check-layout-hashes   netlists and DEFs of a grade against runs/layout_hashes.txt"
 	@echo "Add GRADE=150 to any of these but test and signoff for the 150 MHz grade, built in build/grade150/."
 
 include $(wildcard tools/*.mk)
 
-.PHONY: test early-engine early-tracker
+.PHONY: test early-engine early-tracker check-layout-hashes check-layout-hashes-fails
 
 test:
 	tests/run_checks.sh
@@ -56,3 +57,10 @@ power-breakdown:
 	  openroad -no_splash -no_init -threads 1 -exit scripts/power_breakdown.tcl
 	python3 scripts/power_breakdown.py $(POWER_OUT) --report $(POWER_SIGNOFF)/report.json \
 	  $(if $(filter engine,$(LEVEL)),,$(power_top_args))
+
+# Netlists and DEFs of both levels against the committed hashes of the release
+check-layout-hashes:
+	bash scripts/layout_hashes.sh check $(GRADE)
+
+check-layout-hashes-fails:
+	bash scripts/layout_hashes.sh fails

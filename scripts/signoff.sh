@@ -95,9 +95,10 @@ run_grade() {
     step flat_timing "${make[@]}" flat-timing
     step hold_census_engine "${make[@]}" hold-census-engine
     step hold_census_tracker "${make[@]}" hold-census-tracker
+    step layout_hashes bash scripts/layout_hashes.sh check "$grade"
   else
     for item in floorplan_engine floorplan_tracker floorplan_final_engine floorplan_final_tracker scan_engine \
-        scan_tracker flat_timing hold_census_engine hold_census_tracker; do
+        scan_tracker flat_timing hold_census_engine hold_census_tracker layout_hashes; do
       skip $item
     done
   fi
@@ -108,6 +109,7 @@ run_grade() {
 
   # Checks of the RTL and of the sky130 netlist, which are the same for every grade
   if [ "$grade" = 137.5 ]; then
+    step layout_hashes_fails bash scripts/layout_hashes.sh fails
     step xstate "${make[@]}" xstate
     step gates_sky130 env GATES_BUILD="$build/gates/sky130" bash tests/gates/sky130/run.sh
   fi
