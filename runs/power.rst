@@ -101,58 +101,32 @@ Running it
 ~~~~~~~~~~
 
 Run the engine first, because the top takes its clock gate's power from the
-engine's breakdown (the top has no clock gate of its own)::
+engine's breakdown (the top has no clock gate of its own). Release 2.1's
+tables were made from this checkout's scripts on the sign-off folders of a
+checkout of tag ``v2.1``, whose build folder is written ``$V21`` here::
 
-    POWER_SIGNOFF=/var/cache/kft-build21/signoff/release-engine \
-    POWER_OUT=/var/cache/kft-build21/power/engine \
-      openroad -no_splash -no_init -threads 1 -exit scripts/power_breakdown.tcl
-    python3 scripts/power_breakdown.py /var/cache/kft-build21/power/engine \
-      --report /var/cache/kft-build21/signoff/release-engine/report.json
-
-    POWER_SIGNOFF=/var/cache/kft-build21/signoff/release-tracker_eco2 \
-    POWER_OUT=/var/cache/kft-build21/power/tracker_eco2 \
-      openroad -no_splash -no_init -threads 1 -exit scripts/power_breakdown.tcl
-    python3 scripts/power_breakdown.py /var/cache/kft-build21/power/tracker_eco2 \
-      --report /var/cache/kft-build21/signoff/release-tracker_eco2/report.json \
-      --macro-mw engine=/var/cache/kft-build21/signoff/release-engine/report.json \
-      --gate-uw /var/cache/kft-build21/power/engine/breakdown.json
+    make power-breakdown LEVEL=engine POWER_SIGNOFF=$V21/signoff/release-engine \
+      POWER_OUT=$V21/power/engine
+    make power-breakdown LEVEL=tracker POWER_SIGNOFF=$V21/signoff/release-tracker_eco2 \
+      POWER_OUT=$V21/power/tracker_eco2 \
+      POWER_ENGINE_SIGNOFF=$V21/signoff/release-engine POWER_ENGINE_OUT=$V21/power/engine
 
 The Tcl step takes 20 s on the engine and 45 s on the top, in about 0.5 GB.
 The Python step takes 5 s on the engine and 90 s on the top, most of it in
-the data cones. A make target can run both steps from a sign-off folder::
-
-    # Power breakdown of a level from its sign-off output folder
-    LEVEL ?= engine
-    POWER_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)$(GRADE_NAME)
-    POWER_OUT ?= $(BUILD)/power/$(LEVEL)$(GRADE_NAME)
-    POWER_ENGINE_SIGNOFF ?= $(BUILD)/signoff/engine$(GRADE_NAME)
-    POWER_ENGINE_OUT ?= $(BUILD)/power/engine$(GRADE_NAME)
-    power_top_args = --macro-mw engine=$(POWER_ENGINE_SIGNOFF)/report.json \
-      --gate-uw $(POWER_ENGINE_OUT)/breakdown.json
-
-    .PHONY: power-breakdown
-    power-breakdown:
-    	POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_OUT=$(POWER_OUT) \
-    	  openroad -no_splash -no_init -threads 1 -exit scripts/power_breakdown.tcl
-    	python3 scripts/power_breakdown.py $(POWER_OUT) --report $(POWER_SIGNOFF)/report.json \
-    	  $(if $(filter engine,$(LEVEL)),,$(power_top_args))
-
-The recipe lines begin with a tab. With the target,
-``make power-breakdown LEVEL=engine`` and then
-``make power-breakdown LEVEL=tracker`` run both levels of a grade from the
-last sign-off runs (add ``GRADE=150`` for the other grade). For other runs,
-such as release 2.1's, set ``POWER_SIGNOFF``, ``POWER_OUT``,
-``POWER_ENGINE_SIGNOFF`` and ``POWER_ENGINE_OUT``.
+the data cones. ``make power-breakdown LEVEL=engine`` and then ``make
+power-breakdown LEVEL=tracker`` run both levels of a grade from its last
+sign-off runs in ``build/signoff`` (add ``GRADE=150`` for the other grade,
+built in ``build/grade150``), and write the tables to ``build/power``.
 
 Release 2.1
 -----------
 
 The four layouts are release 2.1's signed-off ones. Every figure below comes
-from the tables in ``/var/cache/kft-build21/power/``, made from these sign-off
-runs:
+from the tables in ``$V21/power/``, the build folder of a checkout of tag
+``v2.1``, made from these sign-off runs:
 
 ============  ===================  ==========================================================
-Layout        Tables               Sign-off run (under ``/var/cache/kft-build21``)
+Layout        Tables               Sign-off run (under ``$V21``)
 ============  ===================  ==========================================================
 Engine 137.5  ``engine``           ``signoff/release-engine``
 Engine 150    ``engine150``        ``grade150/signoff/release-engine150``

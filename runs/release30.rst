@@ -145,8 +145,8 @@ Release 3.0 against release 2.1
 -------------------------------
 
 Release 2.1's figures are those of its release runs (R21 and R22 for the
-engines, R19 and R20 for the ECO 2 tops), read from the sign-off folders in
-``/var/cache/kft-build21``. Release 3.0's are Z9 to Z12. Hold cells are
+engines, R19 and R20 for the ECO 2 tops), read from the sign-off folders of
+a checkout of tag ``v2.1`` (its ``build/signoff``). Release 3.0's are Z9 to Z12. Hold cells are
 those of the hold census, the spare share that of the floorplan check, on
 the placed engine and the routed top.
 
@@ -264,8 +264,10 @@ a hold check on one clock. ``make flat-timing`` and ``make GRADE=150
 flat-timing`` were run after Z11 and Z12, on sign-off's extraction of both
 levels (``build/flat/*_capture/crossings.txt`` and
 ``build/grade150/flat/*_capture/crossings.txt``). Release 2.1's figures
-come from flat timing in ``capture`` on its ECO 2 tops
-(``/var/cache/kft-keep/cap21``). All six sessions of each grade passed.
+come from sign-off's ``slack`` and ``constrained`` checks with this release's
+``capture`` mode, and from ``make flat-timing`` in ``capture``, on its
+engines and ECO 2 tops, in the build folder of a checkout of tag ``v2.1``
+(``signoff/cap-*`` and ``flat/``, and the same under ``grade150/``). All six sessions of each grade passed.
 
 =================================  ======  ========  ===============  ===============
 Paths                              Grade   Corner    Setup 2.1/3.0    Hold 2.1/3.0
