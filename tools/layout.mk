@@ -253,3 +253,29 @@ hold-census-$(1):
 	  | grep 'hold census'
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_census,$(level))))
+
+# Scan links of the routed top by the clock subtrees that they join, timed
+# on sign-off's fast parasitics in shift and func, with their hold cells
+SCAN_HOLD_SIGNOFF ?= $(or $(BUILD),build)/signoff/tracker$(GRADE_NAME)
+SCAN_HOLD_OUT ?= build/scanhold/tracker$(GRADE_NAME)
+
+.PHONY: scan-hold-trace-tracker
+scan-hold-trace-tracker:
+	mkdir -p $(SCAN_HOLD_OUT)
+	set -o pipefail; OUT=$(SCAN_HOLD_OUT) DEF=$(call layout_results,tracker)/6_final.def \
+	  LEFS="$(LAYOUT_LEFS.tracker)" LIBS="$(layout_view_libs.fast) $(LAYOUT_VIEWS)/engine_fast.lib" \
+	  SPEF=$(SCAN_HOLD_SIGNOFF)/parasitics/fast_1p32V_m40C.spef SIGNOFF=$(SCAN_HOLD_SIGNOFF) \
+	  $(LAYOUT_TOOL) -threads 4 -exit scripts/scan_hold_trace.tcl 2>&1 | tee $(SCAN_HOLD_OUT)/trace.log \
+	  | grep -E 'scan hold trace|Error'
+
+# The same trace on the state that the hold repair after routing started
+# from, the global routing database with the flow's fast extraction of its
+# routed wires, against the hold cells of the routed top's trace, which runs first
+.PHONY: scan-hold-before-route-tracker
+scan-hold-before-route-tracker:
+	mkdir -p $(SCAN_HOLD_OUT)/before_route
+	set -o pipefail; OUT=$(SCAN_HOLD_OUT)/before_route DB=$(call layout_results,tracker)/5_1_grt.odb \
+	  LIBS="$(layout_view_libs.fast) $(LAYOUT_VIEWS)/engine_fast.lib" \
+	  SPEF=$(call layout_results,tracker)/5_2_route_before_fast.spef ROUTED_LINKS=$(SCAN_HOLD_OUT)/links.tsv \
+	  $(LAYOUT_TOOL) -threads 4 -exit scripts/scan_hold_trace.tcl 2>&1 | tee $(SCAN_HOLD_OUT)/before_route/trace.log \
+	  | grep -E 'scan hold trace|Error'
