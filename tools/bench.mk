@@ -15,3 +15,9 @@ bench-noise:
 bench-contexts:
 	BENCH_SIMULATOR=$(BENCH_SIMULATOR) BENCH_THREADS=$(BENCH_THREADS) BENCH_SEEDS="$(BENCH_SEEDS)" \
 		BENCH_DIR=$(or $(BUILD),build)/h2/bench tools/bench_sweep.sh contexts
+
+.PHONY: bench-four-state
+
+# Every run of the design file in four states
+bench-four-state:
+	BENCH_THREADS=$(BENCH_THREADS) BENCH_DIR=$(or $(BUILD),build)/bench4 tools/bench_four_state.sh
