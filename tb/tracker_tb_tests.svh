@@ -427,8 +427,48 @@
       wait_drained();
     end
 
+    layer7_changes();
     dead_cases(constants);
     finish_run(46, 220);
+  endtask
+
+  // Each constant of layer 7 changed alone between events, on alternate links. Half the tracks
+  // have their layer 7 hit at three quarters of the window, which the narrower window drops, and
+  // the last change tightens the cut so that most candidates are pruned at layer 7. The noise of
+  // layer 7 changes only c11 after the last step, so it reaches no record.
+  task automatic layer7_changes();
+    logic [15:0] value [5];
+    logic [15:0] window;
+    event_source::track_t track;
+    int link;
+    wait_drained();
+    window = source.constants.value[LAYERS - 1][CONST_WINDOW];
+    if (window < 16'd8) window = 16'd8;
+    value[CONST_SPACING] = source.constants.value[LAYERS - 1][CONST_SPACING] + 16'd97;
+    value[CONST_NOISE] = source.constants.value[LAYERS - 1][CONST_NOISE] + 16'd3000;
+    value[CONST_RESOLUTION] = source.constants.value[LAYERS - 1][CONST_RESOLUTION] + 16'd1500;
+    value[CONST_WINDOW] = window / 16'd2;
+    value[CONST_CUT] = 16'd20;
+    link = int'($urandom_range(0, 1));
+    for (int index = -1; index < 5; index++) begin
+      if (index >= 0) begin
+        $display("[%0t] config: constant %0d of layer 7 changed alone on link %0d", $realtime, index, link);
+        push_link_word(link, source.config_word(LAYERS - 1, index, value[index]));
+        push_link_word(link, source.commit_word());
+        source.constants.write(LAYERS - 1, index, value[index]);
+        link = 1 - link;
+      end
+      source.start_event();
+      for (int lane = 0; lane < 8; lane++) begin
+        track = source.make_track(1500 + lane * 3700 + source.random_range(0, 400), source.random_range(-60, 60));
+        if (lane % 2 == 1) track.position[LAYERS - 1] += ((lane % 4 == 1) ? 3 : -3) * int'(window) / 4;
+        source.add_track(track, 4);
+        source.add_seeds_near(track, 4, 1'b0, 30, 3);
+      end
+      source.finish_event();
+      push_event();
+    end
+    wait_drained();
   endtask
 
   // Back-pressure at the track port and gaps on every input
@@ -525,6 +565,7 @@
   // Event numbers against resets, jumps and uneven engines, with a dead layer
   task automatic test_events(constant_table constants);
     logic [15:0] base;
+    logic [31:0] first_seeds [$];
     int dropped, adjacent;
     event_source::track_t track;
     event_source::track_t old_tracks [$];
@@ -712,6 +753,45 @@
       wait_drained();
     end
 
+    // A deeper burst into engine 0. Of its ten seeds, those of tracks 4, 5 and 9 run all eight
+    // layers and the other seven are pruned after three, while the other engines stay full. The
+    // next event's seeds then reach engine 0 back to back, and seven wait for the turns of its free
+    // slots. The wait before the burst is swept over a whole turn of the slots, because the phase
+    // at which the burst arrives decides whether the loads at depths 5 and 6 meet an issue.
+    for (int delay = 75; delay <= 90; delay++) begin
+      $display("[%0t] events: a burst of seven seeds into engine 0 beside three long candidates, %0d cycles on",
+               $realtime, delay);
+      source.start_event();
+      for (int index = 0; index < 10; index++) begin
+        track = source.make_track(1500 + index * 3000, int'($urandom_range(0, 40)) - 20);
+        source.add_track(track, 4);
+      end
+      for (int index = 0; index < 40; index++) begin
+        if (index % 4 != 0 || index / 4 inside {4, 5, 9}) source.add_seeds_near(source.tracks[index / 4], 1, 1'b1);
+        else source.add_seed(1500 + (index / 4) * 3000 + 1400, 0);
+      end
+      source.finish_event();
+      push_event(1'b1);
+      first_seeds = held_seeds;
+      held_seeds.delete();
+      source.lane_event(12, 1, 4, 1.0, 0);
+      push_event(1'b1);
+
+      // send the first event's seeds once both maps are complete, so that the burst keeps its
+      // distance from the slot turns of the long candidates
+      wait_links_sent();
+      wait_core(40);
+      foreach (first_seeds[index]) seed_queue.push_back(first_seeds[index]);
+      wait_seeds_sent();
+      wait_core(delay);
+      release_seeds();
+
+      // A context issued twice, or a loaded one never, leaves its event open. Hold both events to
+      // the drain bound, so that such a run fails here and not at the watchdog.
+      wait_seeds_sent();
+      wait_drained(drain_bound(ledger.owed_words(), ledger.owed_seeds(), ledger.outstanding()));
+    end
+
     // Records of the next event that wait in the merge while one engine runs the last candidates
     // of an event, so that they leave right behind its end word
     adjacent = records_behind_end;
@@ -875,6 +955,8 @@
       source.finish_event();
       push_event();
     end
+
+    tie_banks(constants);
 
     // two missed layers are kept, three are pruned
     $display("[%0t] edges: missed layers", $realtime);
@@ -1124,6 +1206,8 @@
     end
     wait_drained();
 
+    reciprocal_readout();
+
     // a tight cut at one layer in turn, so that candidates pruned there would finish otherwise
     for (int round = 0; round < LAYERS; round++) begin
       $display("[%0t] edges: tight cut at layer %0d", $realtime, round);
@@ -1155,6 +1239,7 @@
       push_event();
     end
     wait_drained();
+    stale_bins();
 
     // events of 255, 256 and 257 records, where the count in the end word wraps, then one whose
     // seeds are all pruned
@@ -1204,6 +1289,206 @@
       end
     end
     source.finish_event();
+  endtask
+
+  // Equal distances at layer 7 between two bins one, two and three apart, with the lower bin in
+  // every bank and bit 3 of the distance clear and set. The window of layer 7 is opened to 2047
+  // so that bins three apart still lie within it, and its cut to 65535 so that the saturated
+  // chi-square passes and the record shows which hit was taken.
+  task automatic tie_banks(constant_table constants);
+    constant_table tie_table;
+    event_source::track_t track;
+    logic [31:0] seed;
+    int tie, low_bank, gap, bit3, xp, start, low, distance, shift;
+    int choices [$];
+    $display("[%0t] edges: equal distances between every pair of banks", $realtime);
+    tie_table = constants.copy();
+    tie_table.write(LAYERS - 1, CONST_WINDOW, 16'd2047);
+    tie_table.write(LAYERS - 1, CONST_CUT, 16'hffff);
+    load_table(tie_table);
+    for (int round = 0; round < 3; round++) begin
+      source.start_event();
+      for (int index = 0; index < 8; index++) begin
+        tie = round * 8 + index;
+        low_bank = tie % 4;
+        gap = 1 + (tie / 4) % 3;
+        bit3 = tie / 12;
+
+        // move the track by whole bins until the window holds the pair
+        track = source.make_track(1500 + index * 3700 + source.random_range(0, 400), source.random_range(-60, 60));
+        seed = source.seed_word(track.x + source.random_range(-3, 3), track.t);
+        choices.delete();
+        for (shift = 0; shift < 4 && choices.size() == 0; shift++) begin
+          xp = track_prediction(track, seed, LAYERS - 1) + 512 * shift;
+          start = ((xp + 256) >>> 9) - 2;
+          for (low = start; low + gap <= start + 3; low++) begin
+            if (low % 4 != low_bank) continue;
+            for (distance = 1; distance < 2048; distance++) begin
+              if (((distance >> 3) & 1) != bit3 || xp - distance < 0 || xp + distance > 32767) continue;
+              if ((xp - distance) >>> 9 == low && (xp + distance) >>> 9 == low + gap) choices.push_back(distance);
+            end
+          end
+        end
+        if (choices.size() == 0) begin
+          fail($sformatf("no tie between banks %0d and %0d was found", low_bank, (low_bank + gap) % 4));
+        end
+        shift--;
+        track = source.make_track(track.x + 512 * shift, track.t);
+        seed = source.seed_word(int'(seed[30:16]) + 512 * shift, track.t);
+        distance = choices[$urandom_range(0, choices.size() - 1)];
+        for (int layer = 0; layer < LAYERS - 1; layer++) begin
+          source.add_hit(int'($urandom_range(0, 1)), layer, track.position[layer]);
+        end
+        if (tie % 2 == 0) begin
+          source.add_hit(int'($urandom_range(0, 1)), LAYERS - 1, xp - distance);
+          source.add_hit(int'($urandom_range(0, 1)), LAYERS - 1, xp + distance);
+        end else begin
+          source.add_hit(int'($urandom_range(0, 1)), LAYERS - 1, xp + distance);
+          source.add_hit(int'($urandom_range(0, 1)), LAYERS - 1, xp - distance);
+        end
+        source.seed_words.push_back(seed);
+      end
+      source.finish_event();
+      push_event();
+    end
+    wait_drained();
+    load_table(constants);
+  endtask
+
+  // Position that a seed predicts at a layer when the track has a hit at each layer before it
+  function automatic int track_prediction(event_source::track_t track, logic [31:0] seed, int layer);
+    candidate_t candidate;
+    hit_map map;
+    map = new();
+    for (int step_layer = 0; step_layer < layer; step_layer++) begin
+      void'(map.add_hit(0, {LINK_HIT, 3'(step_layer), 11'd0, 16'(track.position[step_layer])}));
+    end
+    candidate = seed_candidate(seed);
+    for (int step_layer = 0; step_layer < layer; step_layer++) begin
+      void'(step(candidate, source.constants.constants(step_layer), map));
+    end
+    return int'(predict(candidate, source.constants.constants(layer)).xp);
+  endfunction
+
+  // Every index of the reciprocal table read out in a chi-square. With every spacing 0 and a hit
+  // on every layer, each seed reaches layer L with the same c00p, so the resolution of layer L
+  // sets s_sum there. Round r puts s_sum of layer L in index 8 * (r % 8) + L at p = 12 + r / 8, so
+  // the first 32 rounds take each index at p = 12 to 15. Seed L of an event has its hit at layer L 512
+  // to 1279 units from the prediction and every other hit on it, so its chi-square is the
+  // increment of layer L alone. The distance is chosen so that the increment would change if y1
+  // were one higher (first event of the round) or one lower (second event). A last round takes
+  // the eight values of s_sum at p = 12 and 13 where the lowest bits of the correction for index
+  // 11 decide y1, as the reciprocal's unit bench finds them.
+  task automatic reciprocal_readout();
+    constant_table readout_table;
+    candidate_t candidate;
+    prediction_t prediction;
+    reciprocal_t inverse;
+    hit_map map;
+    logic [31:0] seed;
+    longint s_sum [LAYERS];
+    longint low, high;
+    int target, width, xp, offset, reach, residual, direction;
+    int sensitive_sums [LAYERS] = '{4819, 4835, 4851, 9629, 9638, 9661, 9670, 9702};
+    $display("[%0t] edges: every index of the reciprocal table read out", $realtime);
+    readout_table = new();
+    for (int round = 0; round < 33; round++) begin
+
+      // resolutions that put s_sum of each layer in its index
+      width = 1 << (6 + (round % 32) / 8);
+      map = new();
+      candidate = seed_candidate(source.seed_word(16000, 0));
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        readout_table.write(layer, CONST_SPACING, 16'd0);
+        readout_table.write(layer, CONST_NOISE, 16'd0);
+        readout_table.write(layer, CONST_WINDOW, 16'd4096);
+        readout_table.write(layer, CONST_CUT, 16'hffff);
+        prediction = predict(candidate, readout_table.constants(layer));
+        target = (round == 32) ? sensitive_sums[layer]
+          : 64 * width + width * (8 * (round % 8) + layer) + source.random_range(0, width - 1);
+        if (target <= prediction.c00p) target = int'(prediction.c00p) + 1;
+        readout_table.write(layer, CONST_RESOLUTION, 16'(target - prediction.c00p - 1));
+        s_sum[layer] = target;
+        void'(map.add_hit(0, {LINK_HIT, 3'(layer), 11'd0, 16'(prediction.xp)}));
+        void'(step(candidate, readout_table.constants(layer), map));
+      end
+      load_table(readout_table);
+
+      for (direction = 1; direction >= -1; direction -= 2) begin
+        source.start_event();
+        for (int layer = 0; layer < LAYERS; layer++) begin
+          seed = source.seed_word(1500 + layer * 3700 + source.random_range(0, 400), source.random_range(-60, 60));
+          for (int step_layer = 0; step_layer < LAYERS; step_layer++) begin
+            xp = predicted_position(seed, step_layer);
+            residual = 0;
+            if (step_layer == layer) begin
+
+              // the farthest distance inside the window at which y1 + direction moves the increment
+              offset = xp - 512 * (((xp + 256) >>> 9) - 2);
+              reach = (offset < 1024) ? 2047 - offset : offset;
+              inverse = reciprocal(s_sum[layer]);
+              for (int distance = reach; distance >= 512 && residual == 0; distance--) begin
+                low = (longint'(distance) * distance * inverse.y1) >>> (inverse.p + 8);
+                high = (longint'(distance) * distance * (inverse.y1 + direction)) >>> (inverse.p + 8);
+                if (high != low && low < 65535 && high < 65535) residual = (offset < 1024) ? distance : -distance;
+              end
+            end
+            source.add_hit(int'($urandom_range(0, 1)), step_layer, xp + residual);
+          end
+          source.seed_words.push_back(seed);
+        end
+        source.finish_event();
+        push_event();
+      end
+    end
+    wait_drained();
+  endtask
+
+  // Every bin of every layer is written in both buffers, then read again 16 uses of each buffer
+  // later, once the tag has come round. The rotating clear must have emptied every row by then.
+  // The 30 events in between carry no hit, and their seed end words are sent 48 and 49 cycles
+  // apart in turn, so that the releases of each buffer come an odd number of cycles apart. Track
+  // L of each check event leaves out layer L, and its four seeds reach the four engines in turn,
+  // so a row left uncleared in any engine, buffer or layer adds a hit to a record.
+  task automatic stale_bins();
+    event_source::track_t track;
+    logic [31:0] held [$];
+    $display("[%0t] edges: every bin written, then read with the same tag 32 events later", $realtime);
+    wait_drained();
+    repeat (2) begin
+      source.start_event();
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        for (int bin = 0; bin < BINS; bin++) source.add_hit(int'($urandom_range(0, 1)), layer, bin * 512 + 256);
+      end
+      source.finish_event();
+      push_event();
+    end
+    wait_drained();
+
+    // hold the seed end words, then send them 48 and 49 cycles apart
+    repeat (30) begin
+      source.start_event();
+      source.finish_event();
+      push_event(1'b1);
+    end
+    held = held_seeds;
+    held_seeds.delete();
+    foreach (held[index]) begin
+      seed_queue.push_back(held[index]);
+      wait_core(48 + index % 2);
+    end
+    for (int round = 0; round < 2; round++) begin
+      wait_drained();
+      source.start_event();
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        track = source.make_track(1500 + layer * 3700 + source.random_range(0, 400), source.random_range(-60, 60));
+        source.add_track(track, 4, 8'h01 << layer);
+        source.add_seeds_near(track, 4, 1'b1);
+      end
+      source.finish_event();
+      push_event();
+    end
+    wait_drained();
   endtask
 
   // Dead layers alone

@@ -64,7 +64,7 @@ case $kind in
     [ -f "$command_file" ] || { echo "compare: $command_file does not exist"; exit 1; }
     mkdir -p "$work"
     # Take the design's files and include folders from sign-off's own build command
-    mapfile -t design_files < <(tr ' ' '\n' < "$command_file" | grep -E '^(-I|.*\.s?v$)' | grep -v -E '/tb/|^-Itb')
+    mapfile -t design_files < <(tr ' ' '\n' < "$command_file" | grep -E '^(-I|.*\.s?v$)' | grep -v -E '/tb/|/tb$|^-Itb$')
     build_bench "$work/bench" "${design_files[@]}" || exit 1
     original_bench=("$work/bench/bench")
     mutant_bench=("$work/bench/bench" "+signoff_mutant=$number")
