@@ -25,6 +25,7 @@ module tracker_tb;
   real   core_period = 7.27;
   real   link_period = 16.0;
   real   link_phase = 0.0;
+  bit    link_on_core = 1'b0;
 
   // pins
   logic        clk_core;
@@ -134,12 +135,21 @@ module tracker_tb;
   endtask
 
   // Clocks, started once the run's periods are known
+  // In the capture mode clk_link takes each value of clk_core in the same process, so that the
+  // link drivers run on exactly the edges that clock the link side through the block's clock mux.
   task automatic run_clocks();
     fork
-      forever #(core_period / 2.0) clk_core = ~clk_core;
+      forever begin
+        #(core_period / 2.0);
+        clk_core = ~clk_core;
+        if (link_on_core) clk_link = clk_core;
+      end
       begin
         #(link_phase);
-        forever #(link_period / 2.0) clk_link = ~clk_link;
+        forever begin
+          #(link_period / 2.0);
+          if (!link_on_core) clk_link = ~clk_link;
+        end
       end
     join_none
   endtask

@@ -293,7 +293,59 @@
       wait_drained();
       if (ledger.checked_records == checked) ledger.error("no record was checked after a core reset in mid-event");
     end
+    capture_events(constants);
     finish_run(30, 20);
+  endtask
+
+  // Events in the capture mode, then one back in function
+  task automatic capture_events(constant_table constants);
+    int checked;
+    $display("[%0t] resets: capture mode", $realtime);
+    wait_drained();
+    wait_settled();
+    mode_resets(1'b1);
+    checked = ledger.checked_events;
+    reload_after_core_reset(constants);
+    stream_lanes(2);
+    stream_events(2);
+    wait_drained();
+    if (ledger.checked_events < checked + 4) begin
+      ledger.error($sformatf("only %0d events checked in the capture mode", ledger.checked_events - checked));
+    end
+
+    $display("[%0t] resets: back to function", $realtime);
+    wait_settled();
+    mode_resets(1'b0);
+    checked = ledger.checked_events;
+    reload_after_core_reset(constants);
+    stream_lanes(1);
+    wait_drained();
+    if (ledger.checked_events == checked) ledger.error("no event checked after the capture mode");
+  endtask
+
+  // Both resets for 16 core cycles, with test_mode and the link clock switched inside them
+  // While test_mode is 1 the reset pins reach the registers without a synchronizer, so both
+  // edges of the resets are placed a quarter period after a falling edge of clk_core.
+  task automatic mode_resets(bit mode);
+    @(negedge clk_core);
+    #(core_period / 4.0);
+    $display("[%0t] both resets for 16 core cycles, test_mode %0d", $realtime, mode);
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    draining = 1'b0;
+    ledger.core_reset();
+    ledger.link_reset();
+    checking = 1'b1;
+
+    wait_core(2);
+    test_mode = mode;
+    link_on_core = mode;
+    wait_core(14);
+
+    @(negedge clk_core);
+    #(core_period / 4.0);
+    rst_core_n = 1'b1;
+    rst_link_n = 1'b1;
   endtask
 
   // Wait until the given number of records of the oldest event have come out
