@@ -5,8 +5,9 @@
 # free during reset, a status pin whose D is free during reset, and the
 # release of the other buffer.
 set -uo pipefail
-cd "$(dirname "$0")"
-work=$(realpath -m "${WORK:-../../../build/mutants-proofs/reset_pins}")
+cd "$(dirname "$0")/../../.."
+work=$(realpath -m "${WORK:-build/mutants-proofs/reset_pins}")
+cd tests/mutants/proofs
 failed=0
 
 # Run one job: NAME JOB DEFINES EXPECTED
