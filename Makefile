@@ -25,6 +25,7 @@ help:
 	@echo "make power-breakdown LEVEL=engine (then LEVEL=tracker)  power by group, unit and bank"
 	@echo "make signoff               both levels of both grades from RTL to sign-off, with every check"
 	@echo "make check-layout-hashes   netlists and DEFs of a grade against runs/layout_hashes.txt"
+	@echo "make mutant-proofs         proofs of the mutant survivors that stay (tests/mutants/proofs)"
 	@echo "Add GRADE=150 to any of these but test and signoff for the 150 MHz grade, built in build/grade150/."
 
 include $(wildcard tools/*.mk)
@@ -64,3 +65,18 @@ check-layout-hashes:
 
 check-layout-hashes-fails:
 	bash scripts/layout_hashes.sh fails
+
+# Proofs of the mutant survivors that stay; each script also runs its bad
+# cases, and the waiting queue's killable entry 5 mutant must fail
+.PHONY: mutant-proofs
+mutant-proofs:
+	WORK=$(BUILD)/mutant-proofs/waiting tests/mutants/proofs/waiting_proof.sh entry9_load entry9_issue_bit0 entry7_bit2
+	if WORK=$(BUILD)/mutant-proofs/waiting_fails tests/mutants/proofs/waiting_proof.sh entry5_count4; then \
+	  echo "mutant proofs: the waiting queue proof passed a killable mutant"; exit 1; fi
+	WORK=$(BUILD)/mutant-proofs/reset_pins tests/mutants/proofs/run_reset_pins.sh
+	WORK=$(BUILD)/mutant-proofs/clear_age tests/mutants/proofs/run_clear_age.sh
+	WORK=$(BUILD)/mutant-proofs/config_store tests/mutants/proofs/run_config_store.sh square_multiply_unreset wbus_valid_unreset
+	tests/mutants/proofs/noise_cone.sh
+	if tests/mutants/proofs/noise_cone.sh resolution; then \
+	  echo "mutant proofs: the cone check passed the resolution field"; exit 1; fi
+	@echo "mutant proofs: every proof passed and every bad case failed"
