@@ -151,6 +151,10 @@ R25    engine   D1, release bars            sign-off PASS    +0.688    0        
 R26    engine   D3, 150 MHz, release bars   sign-off PASS    +0.291    0         +0.131    n/a       0      1,738,438
 R27    tracker  D2, release bars            sign-off PASS    +0.533    0         +0.095    n/a       0      10,744,354
 R28    tracker  D4, 150 MHz, release bars   sign-off PASS    +0.175    0         +0.084    n/a       0      10,744,354
+R29    engine   D1, 3.0.1 bench, release    sign-off PASS    +0.688    0         +0.119    n/a       0      1,738,438
+R30    engine   D3, 150 MHz, 3.0.1 bench    sign-off PASS    +0.291    0         +0.131    n/a       0      1,738,438
+R31    tracker  D2, 3.0.1 bench, release    sign-off PASS    +0.533    0         +0.095    n/a       0      10,744,354
+R32    tracker  D4, 150 MHz, 3.0.1 bench    sign-off PASS    +0.175    0         +0.084    n/a       0      10,744,354
 =====  =======  ==========================  ===============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,
@@ -261,4 +265,9 @@ Z12 sign them off with ``--record``, all four SIGNOFF PASS under their
 power goals (31.19, 34.673, 147.87 and 163.95 mW). R25 to R28 run the four
 configurations on D1 to D4 against the release bars of 3.0, and ``make
 signoff`` then ran from a clean clone of 4008bfc in 67 minutes
-(``runs/release.rst``).
+(``runs/release.rst``). R29 to R32 run the same layouts at the release bars with
+release 3.0.1's bench, which adds cases for the mutant survivors
+(``runs/release301.rst``), and ``make signoff`` from a clean clone of
+cdacfe8 rebuilt every netlist and DEF equal to the committed hashes in 58
+minutes (``runs/release.rst``). ``runs/scanhold30.rst`` traces the hold
+cells on the scan links of D2 and D4.

@@ -563,3 +563,51 @@ another clean clone of 3b44d61. A first CI run on 4008bfc had failed one
 check, the memory wrapper bench's bad case, whose script ended early under
 ``pipefail`` once it had printed the first errors of the killed wrapper;
 3b44d61 mends the script.
+
+Release 3.0.1
+-------------
+
+Release 3.0.1 adds bench cases for release 3.0's mutant survivors and the
+proofs of those that stay (``runs/release301.rst``). Its RTL, netlists and
+layouts are release 3.0's, byte for byte, so its layouts are D1 to D4.
+
+Release runs
+~~~~~~~~~~~~
+
+R29 to R32 run the four configurations with ``--release`` on the new
+bench, each into its default folder::
+
+    SIGNOFF PASS engine: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS engine150: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS tracker: 32 passed; not applicable: frozen, rebuilt
+    SIGNOFF PASS tracker150: 32 passed; not applicable: frozen, rebuilt
+
+Their figures are those of R25 to R28: setup +0.688, +0.291, +0.533 and
++0.175 ns, hold +0.119, +0.131, +0.095 and +0.084 ns, and power 31.19,
+34.67, 147.87 and 163.95 mW against goals of 32.0, 34.75, 163.0 and
+176.0 mW. The mutant draw of each run is draw 1 of the new bench.
+
+Whole sign-off from a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran from a clean clone of cdacfe8, with an empty build
+folder and an empty home folder, on 15 cores, as ``GRADES=137.5 make
+signoff`` and ``GRADES=150 make signoff`` side by side. The release commit
+differs from cdacfe8 only in records, documents and a make target of the
+proofs, none of which ``make signoff`` reads. Both grades had ended 58
+minutes after the start. They rebuilt both levels of both grades from the
+RTL to GDS, and the new step ``layout_hashes`` found every synthesized
+netlist and routed DEF equal to ``runs/layout_hashes.txt``, that is to
+release 3.0's. Of the 39 steps (21 and 18), the four floorplan steps of the
+tops failed, each only on the spare share that ``signoff/pending`` lists.
+The four-state run passed 6 of 6, and the sky130 netlist 12 of 12 runs with
+the RTL's figures.
+
+::
+
+    137.5 MHz engine: SIGNOFF PASS
+    137.5 MHz tracker: SIGNOFF PASS
+    NOT SIGNED OFF: 2 of 21 steps failed
+    150 MHz engine150: SIGNOFF PASS
+    150 MHz tracker150: SIGNOFF PASS
+    NOT SIGNED OFF: 2 of 18 steps failed

@@ -188,7 +188,8 @@ and 2:109) open a gate of a square stage in other cycles, or a cycle late.
 In the bench no stored square differed from the RTL's for more than one
 cycle, and no port differed. Their miter fails as it should when the quiet
 window is cut to 3 cycles, and at 5 cycles it did not decide within 40
-minutes, nor within the hour of a second run (``build/proofs301``).
+minutes, nor within an hour in a second run of each
+(``run_config_store.sh``, ``LIMIT=3600``, each ending with "no status").
 
 Scan-link hold cells
 --------------------
@@ -212,7 +213,37 @@ byte of the engine's DEF and expects the check to fail::
     layout hashes: build/flow/engine/results/ihp-sg13g2/engine/base/6_final.def differs from the list (a8d7cc97..., listed 29d4435e...)
     layout hashes fails: the check rejects the changed DEF
 
-``make signoff`` runs both as steps.
+``make signoff`` runs both as steps. In the clean clone of release 3.0.1
+(``runs/release.rst``) every file of both grades equals the list.
+
+Sign-off
+--------
+
+R29 to R32 run the four configurations with ``--release`` on release
+3.0's layouts and the new bench, each into its default folder, so that the
+top reads the engine's verdict from the same run. All four give SIGNOFF
+PASS, with the figures of release 3.0 (R25 to R28):
+
+==========  ======  ===========  ==========  ==========  =================================
+Run         Level   Grade (MHz)  Setup (ns)  Hold (ns)   Power (mW), goal
+==========  ======  ===========  ==========  ==========  =================================
+R29         engine  137.5        +0.688      +0.119      31.19, 32.0
+R30         engine  150          +0.291      +0.131      34.673, 34.75
+R31         top     137.5        +0.533      +0.095      147.87, 163.0
+R32         top     150          +0.175      +0.084      163.95, 176.0
+==========  ======  ===========  ==========  ==========  =================================
+
+::
+
+    SIGNOFF PASS engine: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS engine150: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS tracker: 32 passed; not applicable: frozen, rebuilt
+    SIGNOFF PASS tracker150: 32 passed; not applicable: frozen, rebuilt
+
+A first pair of engine runs failed the ``faults`` check, because the disk
+filled while sign-off copied the project for each fault (``No space left on
+device``). Scratch folders of the survivor traces were removed and both runs
+were repeated, with the results above.
 
 Other checks on the new bench
 -----------------------------
@@ -223,6 +254,8 @@ Other checks on the new bench
 * ``tests/gates/sky130/run.sh``: the sky130 netlist (74,672 cells and 18
   memories) passed 12 of 12 runs with the RTL's figures.
 * ``make xstate`` passed 6 of 6.
+* ``make mutant-proofs`` runs every proof that passes above with its bad
+  cases, and the killable entry 5 mutant, which must fail. It passed.
 
 What was not checked
 --------------------
