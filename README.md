@@ -42,6 +42,20 @@ four floorplan steps of the tops, on the pending spare share alone
 levels in both grades, and the project's own script still reads NOT SIGNED
 OFF on that one target of the plan.
 
+Release 3.0.1 (commit 1bd6c85, tag `v3.0.1`) keeps release 3.0's RTL,
+netlists and layouts byte for byte (`runs/layout_hashes.txt`, `make
+check-layout-hashes`) and answers each survivor of release 3.0's mutant
+draws. Five of six new bench cases kill eight of the 26 survivors, among them a capture-mode case and a burst that fills an
+engine's waiting queue to depth 7. The other 18 are listed with the proof or
+run that shows why no input of the specification changes a port through
+them, and five of those proofs did not decide (`runs/release301.rst`).
+All four configurations give SIGNOFF PASS at the release bars on the new
+bench (R29 to R32), and `make signoff` from a clean clone rebuilt every
+netlist and DEF equal to the committed hashes in 58 minutes, with the same
+verdicts as release 3.0: SIGNOFF PASS at all four configurations, and only
+the tops' floorplan steps failing, on the pending spare share
+(`runs/release.rst`).
+
 ## Releases
 
 Releases are named by commit. The tags are given too, but a clone does not
@@ -56,6 +70,26 @@ always carry them.
 | 2.0.1 | 091ec8a | `v2.0.1` | 137.5 MHz and 150 MHz, the same layouts as 2.0 | `runs/release.rst`, `runs/track_order.rst`, `runs/bench201.rst` |
 | 2.1 | f8e148a | `v2.1` | 137.5 MHz and 150 MHz, ECO 2 in metal on the tops of 2.0.1 | `runs/release.rst`, `runs/eco2.rst` |
 | 3.0 | 3b44d61 | `v3.0` | 137.5 MHz and 150 MHz, new base layers for power | `runs/release.rst`, `runs/release30.rst`, `runs/power.rst` |
+| 3.0.1 | 1bd6c85 | `v3.0.1` | 137.5 MHz and 150 MHz, release 3.0's layouts, bench cases for the mutant survivors | `runs/release.rst`, `runs/release301.rst`, `runs/scanhold30.rst` |
+
+What changed from 3.0 to 3.0.1:
+
+* The bench has cases for release 3.0's mutant survivors within its 12
+  runs: ties at layer 7 in every bank pair, every bin written and read
+  again 32 events later, every index of the reciprocal table, a deep burst
+  of seeds into engine 0 held to the drain bound, each constant of layer 7
+  changed alone, and a table and four events in the capture mode
+  (testbench notes, section Cases from the mutant draws). All 12 runs take
+  16.6 s in Verilator against 14.5 s.
+* `tests/mutants/compare.sh` traces every top output of the RTL and of one
+  mutant in every cycle, and `tests/mutants/proofs` holds the proofs of the
+  survivors that stay.
+* The testbench is no longer locked. The lock holds the four limits alone.
+* `runs/scanhold30.rst` traces the top's scan-link hold cells (`make
+  scan-hold-trace-tracker`), for the next layout release.
+* `make bench-four-state` runs every bench run in four states, and `make
+  signoff` checks both grades' netlists and DEFs against the committed
+  hashes.
 
 What changed from 2.1 to 3.0:
 
@@ -79,8 +113,8 @@ What changed from 2.1 to 3.0:
 * The engine's spacing square loads only when a spacing write passes it,
   which the power breakdown of the first build showed loading the write bus
   every cycle (`runs/release30.rst`).
-* The record count is in `rtl/` and its checks in `tb/`, which equals the
-  locked testbench. A merge without the count and a count that misses a
+* The record count is in `rtl/` and its checks in `tb/`, which equalled the
+  locked testbench at that release. A merge without the count and a count that misses a
   record after an end word are faults of both top configurations.
 * Mode `capture` (`test_mode` 1, `scan_en` 0, 25 MHz) has its own SDC at
   both levels and is signed off at every corner. `make flat-timing` reports
@@ -126,7 +160,9 @@ beside it.
 
 Each figure names its run (`runs/README.rst`). Every figure below is
 release 3.0's, from its final layouts (D1 to D4), signed off with
-`--record` in Z9 to Z12 and at the release bars in R25 to R28.
+`--record` in Z9 to Z12 and at the release bars in R25 to R28. Release
+3.0.1 has the same layouts, and R29 to R32 give the same figures on its
+bench.
 Release 2.1's figures are given where a target is new or moved.
 
 | Target | Specification | 137.5 MHz grade | 150 MHz grade |
@@ -163,18 +199,33 @@ What is closed and what is open:
 
 * Closed in 3.0: the power that the spares added, with every level under
   its goal; the top's clock gates; the record count in the RTL; the
-  capture mode at both levels and grades. Mutant draws 1 to 3 meet both
-  bars at both levels (engine 27/18, 26/19, 29/17 and top 28/19, 28/17, 29/17 of 30/20, against 85% and 70%).
+  capture mode at both levels and grades.
+* Closed in 3.0.1: every survivor of release 3.0's draws is answered.
+  Draws 1 to 3 on the new bench give engine 29/18, 27/19, 30/18 and top
+  29/19, 28/18, 30/17 of 30/20, against bars of 26 and 14 (release 3.0:
+  engine 27/18, 26/19, 29/17, top 28/19, 28/17, 29/17).
 * Open: the top's spare share (9.67% and 9.60% against 4%, rows of
   `signoff/pending`, three attempts in `runs/release20.rst`); gated banks
-  took hold muxes out of the logic, so the share rose from 8.0%. A bound of
-  five waiting contexts is argued, not proved (`runs/bench20.rst`), and so
-  is the drain bound after a stall. A spare gate at the reach needs 0.7 to
+  took hold muxes out of the logic, so the share rose from 8.0%. The bound
+  of five waiting contexts that release 2.0 argued (`runs/bench20.rst`) is
+  wrong: the new burst fills an engine's queue to 7, which a model of the
+  credits and slot turns gives as the most, and the queue holds 10. The
+  drain bound after a stall is argued, not proved. A spare gate at the reach needs 0.7 to
   1.3 ns of slack, so paths below that cannot take a spare; release 3.0's
   gated enables that keep less than the tree's delay plus 1.1 ns join that
   list (specification, sections Clock gating and Spare cells).
-  Mutant survivors that only hold a gate open on a bank read only while
-  valid are listed with that reason (`runs/release30.rst`).
+  The 18 mutant survivors that stay are listed in `runs/release301.rst`
+  with their runs: queue entries 7 and 9, which no run reaches (proved from
+  reset, two under the credits and a depth bound of 7 that comes from a
+  model); layer 7's noise, which reaches no record; bank 3's read clock on
+  the falling edge, which a zero-delay run cannot show and the memory
+  wrapper's bench fails on; six registers without their reset, each proved
+  equal behind it; a clear pointer select that still clears every
+  row within 8 uses (proved); and five gates of the spacing square, whose
+  proofs did not decide.
+* Traced for the next release: most of the top's new hold cells sit on scan
+  links between clock gates that already met the margin
+  (`runs/scanhold30.rst`).
 * Carried over: events with more than about 72 hits for 64 seeds slow the
   block below one candidate every 4 cycles (review row R24). Engine
   equivalence leaves 413 of 14,375 points to random cycles. Engine
