@@ -611,3 +611,7 @@ the RTL's figures.
     150 MHz engine150: SIGNOFF PASS
     150 MHz tracker150: SIGNOFF PASS
     NOT SIGNED OFF: 2 of 18 steps failed
+
+The checks of every landing (``.ci/run``) passed 22 of 22 in 13 minutes on
+a clean clone of ef6b3f6, whose build inputs and bench equal the release
+commit's.
