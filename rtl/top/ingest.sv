@@ -72,6 +72,7 @@ module ingest
   for (genvar link = 0; link < 2; link++) begin : g_link
     logic        running;
     logic        realigned;
+    logic        ended;
     logic [15:0] distance;
     logic        same_event;
     logic        older_event;
@@ -98,13 +99,15 @@ module ingest
       .q       (link_alive[link])
     );
 
-    // Place the link against the open map
+    // Place the link against the open map. An end word taken at the map passes
+    // it whatever number the word carries, because numbers may repeat or go back.
+    // Numbers exactly 32768 apart make link 1 the older.
     assign distance = link_event[link] - map_event;
     assign same_event = distance == 16'd0;
-    assign older_event = distance[15] && distance[14:0] != 15'd0;
-    assign link_passed[link] = realigned && !same_event && !older_event;
-    assign link_at_map[link] = map_open && realigned && same_event;
-    assign link_behind[link] = map_open && realigned && older_event;
+    assign older_event = distance[15] && (distance[14:0] != 15'd0 || link == 1);
+    assign link_passed[link] = realigned && (ended || (!same_event && !older_event));
+    assign link_at_map[link] = map_open && realigned && !ended && same_event;
+    assign link_behind[link] = map_open && realigned && !ended && older_event;
 
     // Decide whether the head word can go
     assign head_end[link] = fifo_data[link][31:30] == LINK_END;
@@ -124,6 +127,17 @@ module ingest
     end
 
     assign link_realigned[link] = realigned;
+
+    // Mark the end of the map on this link until the next map starts
+    always_ff @(posedge clk or negedge link_state_reset_n[link]) begin
+      if (!link_state_reset_n[link]) begin
+        ended <= 1'b0;
+      end else if (map_start) begin
+        ended <= 1'b0;
+      end else if (fifo_read[link] && head_end[link] && link_at_map[link]) begin
+        ended <= 1'b1;
+      end
+    end
 
     clock_gate u_event_gate (
       .clk         (clk),

@@ -291,7 +291,7 @@ module tracker
   // written before the hold can reach an engine during its clear. A release
   // also waits for the engines' clear after reset, because a map can be
   // dropped before the engines are ready.
-  // Releases are spaced by at least 16 cycles, because each one starts a
+  // Releases are spaced by at least 17 cycles, because each one starts a
   // 16-row clear in the engines that a second release would cut short.
   assign close_valid = done_q_valid && !done_q_dropped;
   assign release_grant = release_pending && !close_valid && engines_ready && release_spacing == 5'd0;

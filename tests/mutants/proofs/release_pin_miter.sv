@@ -59,7 +59,7 @@ module release_pin_miter (
   end
 
   // Release as the top does
-  // Releases wait for the engines' clear after reset, come at least 16 cycles
+  // Releases wait for the engines' clear after reset, come at least 17 cycles
   // apart, and no hit is written during a clear.
   logic [4:0] since_release;
 
