@@ -23,6 +23,7 @@ class event_ledger;
   // a commit and the first event that it applies to
   typedef struct {
     logic [15:0] boundary;
+    int          order;
     entry_t      entries [$];
     bit          settled;
     bit          started;
@@ -31,6 +32,7 @@ class event_ledger;
   // a complete hit map waiting for its seeds
   typedef struct {
     logic [15:0] number;
+    int          order;
     hit_map      map;
     bit          whole;
   } map_entry_t;
@@ -57,6 +59,7 @@ class event_ledger;
   logic [31:0] link_pending [2][$];
   bit          map_open;
   logic [15:0] map_number;
+  int          map_order;
   hit_map      map;
   bit          map_whole;
   logic [15:0] staged_value [LAYERS][5];
@@ -73,6 +76,7 @@ class event_ledger;
 
   // expected output
   expected_event_t expected [$];
+  logic [31:0] checked_ends [$];
   bit          watermark_valid;
   logic [15:0] watermark;
 
@@ -108,6 +112,7 @@ class event_ledger;
 
   function new();
     map = new();
+    map_order = 0;
     core_reset();
     errors = 0;
     checked_events = 0;
@@ -133,6 +138,13 @@ class event_ledger;
     logic [15:0] difference;
     difference = b - a;
     return difference != 16'd0 && difference < 16'h8000;
+  endfunction
+
+  // Whether a link's number is older than the open map; link 1 is also older at exactly 32768
+  function bit link_older(int link, logic [15:0] number);
+    logic [15:0] difference;
+    difference = map_number - number;
+    return older(number, map_number) || (link == 1 && difference == 16'h8000);
   endfunction
 
   function void error(string text);
@@ -168,7 +180,7 @@ class event_ledger;
   // with the first event that both links deliver whole after the reset.
   function void link_reset();
     if (map_open) begin
-      maps.push_back('{map_number, map, 1'b0});
+      maps.push_back('{map_number, map_order, map, 1'b0});
       map = new();
       map_open = 1'b0;
     end
@@ -225,7 +237,7 @@ class event_ledger;
       // close the map once both links passed its end word
       if (map_open && link_mode[0] == LINK_DONE && link_mode[1] == LINK_DONE) begin
         note($sformatf("map %0d complete, %0d hits", map_number, map.hit_count()));
-        maps.push_back('{map_number, map, map_whole});
+        maps.push_back('{map_number, map_order, map, map_whole});
         map = new();
         map_open = 1'b0;
         link_mode[0] = LINK_WAIT;
@@ -234,9 +246,10 @@ class event_ledger;
         progress = 1'b1;
       end
 
-      // open the next map at the newer of the two numbers
+      // open the next map at the newer of the two numbers, link 0's when they are 32768 apart
       if (!map_open && link_mode[0] == LINK_WAIT && link_mode[1] == LINK_WAIT) begin
         map_number = older(link_number[0], link_number[1]) ? link_number[1] : link_number[0];
+        map_order++;
         map_open = 1'b1;
         map_whole = 1'b1;
         for (int link = 0; link < 2; link++) begin
@@ -268,19 +281,22 @@ class event_ledger;
         end
       end
 
+      // a link that passes the map without reaching it has passed the map, and its words wait
+      // for the next one
       LINK_DISCARD: begin
         if (kind == LINK_END) begin
           link_number[link] = word[15:0] + 16'd1;
-          if (!older(link_number[link], map_number)) begin
+          if (link_number[link] == map_number) begin
             link_mode[link] = LINK_FILL;
-            if (link_number[link] != map_number) begin
-              map_whole = 1'b0;
-              note($sformatf("link %0d passed event %0d while discarding", link, map_number));
-            end
+          end else if (!link_older(link, link_number[link])) begin
+            link_mode[link] = LINK_DONE;
+            note($sformatf("link %0d passed event %0d while discarding, at %0d", link, map_number,
+                           link_number[link]));
           end
         end
       end
 
+      // an end word taken at the map ends the link's part of it, whatever its number
       LINK_FILL: begin
         case (kind)
           LINK_HIT: void'(map.add_hit(link, word));
@@ -308,6 +324,7 @@ class event_ledger;
   function void commit(int link);
     commit_t entry;
     entry.boundary = map_number;
+    entry.order = map_order;
     entry.settled = 1'b0;
     entry.started = 1'b0;
     foreach (staged_owner[layer, index]) begin
@@ -325,11 +342,12 @@ class event_ledger;
     if (commits.size() != 0) commits[commits.size() - 1].started = 1'b1;
   endfunction
 
-  // Table in force for an event
-  function constant_table table_for(logic [15:0] number);
+  // Table in force for a map. A commit applies from the map that was open when it was taken, in
+  // the order of the maps, because numbers may repeat or go back.
+  function constant_table table_for(int order);
     constant_table constants = new();
     foreach (commits[index]) begin
-      if (older(number, commits[index].boundary)) continue;
+      if (commits[index].order > order) continue;
       foreach (commits[index].entries[entry]) begin
         constants.write(commits[index].entries[entry].layer, commits[index].entries[entry].index,
                         commits[index].entries[entry].value);
@@ -380,7 +398,7 @@ class event_ledger;
         item.number = maps[0].number;
         item.checked = maps[0].whole;
         item.seeds = groups[0].seeds.size();
-        constants = table_for(item.number);
+        constants = table_for(maps[0].order);
         item.table_complete = constants.complete();
         item.after_drop = drop_behind;
         drop_behind = 1'b0;
@@ -506,6 +524,7 @@ class event_ledger;
     if (expected.size() != 0 && expected[0].number == number) begin
       if (expected[0].checked) begin
         compare(expected[0], word);
+        checked_ends.push_back(word);
       end else begin
         tolerated_events++;
         note($sformatf("event %0d out with %0d records, not checked", number, seen.size()));

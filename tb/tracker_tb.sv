@@ -318,13 +318,17 @@ module tracker_tb;
   // A word takes a cycle at the port and a candidate 4 cycles of the block. An event boundary
   // costs up to 50 cycles: 16 between releases, 16 of held hits after a release and 18 words of
   // its map left in the link FIFOs. The last candidate takes up to 140 cycles from seed to track.
+  // Each event behind the two oldest can wait for the event two before it to end, so it adds
+  // that event's last candidate too.
   localparam int STALL_CYCLES = 100;
   localparam int CANDIDATE_CYCLES = 4;
   localparam int BOUNDARY_CYCLES = 50;
   localparam int LATENCY_CYCLES = 140;
 
   function automatic int drain_bound(int words, int seeds, int events);
-    return words + CANDIDATE_CYCLES * seeds + BOUNDARY_CYCLES * events + LATENCY_CYCLES;
+    int behind;
+    behind = (events > 2) ? events - 2 : 0;
+    return words + CANDIDATE_CYCLES * seeds + BOUNDARY_CYCLES * events + LATENCY_CYCLES * (behind + 1);
   endfunction
 
   // Latency of one seed, by its index within the event. Both buffers are bypassed in an idle

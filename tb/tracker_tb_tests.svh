@@ -4,6 +4,9 @@
   int         edge_positions [4] = '{100, 700, 32000, 32600};
   logic [7:0] missed_layers [8] = '{8'h03, 8'h81, 8'h24, 8'hc0, 8'h07, 8'h49, 8'h92, 8'he0};
 
+  // maps and seed groups dropped before a numbered case
+  int         numbered_drops;
+
   // Sustained load: every seed a good track, every engine at eight or more candidates. The load
   // runs twice, the second time with layer 4 dead, and the figure is the worse of the two.
   task automatic test_workload(constant_table constants);
@@ -611,7 +614,39 @@
     end
     wait_drained();
     ready_mode = READY_HIGH;
+    wait_core(20);
+    third_map_behind_stall();
     finish_run(31, 400);
+  endtask
+
+  // Events A, B and C behind a stall of 353 cycles, A and C of one good track and B empty. The
+  // maps of A and B fill both buffers, so C's map waits in the link FIFOs for A's buffer and
+  // ends after A's last candidate. The seeds come in the last 12 cycles of the stall.
+  task automatic third_map_behind_stall();
+    event_source::track_t track;
+    int drains;
+    $display("[%0t] stalls: three events behind a stall of 353 cycles, the third map in the link FIFOs", $realtime);
+    drains = drain_count;
+    ready_mode = READY_LOW;
+    for (int index = 0; index < 3; index++) begin
+      source.start_event();
+      if (index != 1) begin
+        track = source.make_track(int'($urandom_range(2000, 30000)), int'($urandom_range(0, 40)) - 20);
+        source.add_track(track, 4);
+        source.add_seeds_near(track, 1, 1'b1);
+      end
+      source.finish_event();
+      push_event(1'b1);
+    end
+    wait_core(341);
+    release_seeds();
+    wait_core(12);
+    ready_mode = READY_HIGH;
+    wait_drained();
+    if (drain_count != drains + 1 || drain_events != 3) begin
+      ledger.error($sformatf("the stall over three events gave %0d drains, the last of %0d events",
+                             drain_count - drains, drain_events));
+    end
   endtask
 
   // Event numbers against resets, jumps and uneven engines, with a dead layer
@@ -867,7 +902,146 @@
     end
     $display("[%0t] events: %0d records in the cycle after an end word", $realtime, records_behind_end - adjacent);
     if (records_behind_end == adjacent) ledger.error("no record came out in the cycle after an end word");
+
+    // end words that repeat or go back, and links 32768 apart
+    repeated_end();
+    ends_going_back();
+    link_going_back();
+    links_half_apart();
     finish_run(33, 120);
+  endtask
+
+  // Close the source's event with other end words on each link and the seed stream
+  function automatic void close_as(logic [15:0] link0_end, logic [15:0] link1_end, logic [15:0] seed_end);
+    source.link_words[0][source.link_words[0].size() - 1][15:0] = link0_end;
+    source.link_words[1][source.link_words[1].size() - 1][15:0] = link1_end;
+    source.seed_words[source.seed_words.size() - 1][15:0] = seed_end;
+    source.number = seed_end + 16'd1;
+  endfunction
+
+  // Start a case whose events must all come out in the order given
+  function automatic void start_numbered_case(string name);
+    $display("[%0t] events: %s", $realtime, name);
+    ledger.checked_ends.delete();
+    numbered_drops = ledger.dropped_maps + ledger.dropped_groups;
+  endfunction
+
+  // Check the end words of the checked events against the numbers expected, and that no map or
+  // seed group was dropped
+  task automatic check_numbered_case(string name, logic [15:0] numbers [$]);
+    string seen;
+    wait_drained();
+    seen = "";
+    foreach (ledger.checked_ends[index]) begin
+      seen = {seen, $sformatf(" %0d (%0d)", ledger.checked_ends[index][15:0], ledger.checked_ends[index][23:16])};
+    end
+    $display("[%0t] events: %s, end words%s", $realtime, name, seen);
+    if (ledger.checked_ends.size() != numbers.size()) begin
+      ledger.error($sformatf("%s: %0d events checked, %0d expected", name, ledger.checked_ends.size(),
+                             numbers.size()));
+    end
+    foreach (numbers[index]) begin
+      if (index < ledger.checked_ends.size() && ledger.checked_ends[index][15:0] != numbers[index]) begin
+        ledger.error($sformatf("%s: end word %0d is event %0d, %0d expected", name, index,
+                               ledger.checked_ends[index][15:0], numbers[index]));
+      end
+    end
+    if (ledger.dropped_maps + ledger.dropped_groups != numbered_drops) begin
+      ledger.error($sformatf("%s: %0d maps or seed groups dropped", name,
+                             ledger.dropped_maps + ledger.dropped_groups - numbered_drops));
+    end
+  endtask
+
+  // Event N, then end word N again on every stream, which closes an empty event N + 1. The next
+  // event, of two tracks with 8 hits on each link, is a second event N + 1.
+  task automatic repeated_end();
+    logic [15:0] base;
+    logic [15:0] numbers [$];
+    event_source::track_t track;
+    start_numbered_case("end word N repeated on every stream");
+    base = source.number;
+    source.lane_event(8, 1, 4, 1.0, 0);
+    push_event();
+    source.start_event();
+    source.finish_event_as(base);
+    push_event();
+    source.start_event();
+    for (int link = 0; link < 2; link++) begin
+      track = source.make_track(3000 + 15000 * link + int'($urandom_range(0, 6000)), int'($urandom_range(0, 40)) - 20);
+      source.add_track(track, 4, 8'h00, link);
+      source.add_seeds_near(track, 4, 1'b1);
+    end
+    source.finish_event();
+    push_event();
+    source.lane_event(6, 2, 4, 1.0, 0);
+    push_event();
+    numbers = '{base, base + 16'd1, base + 16'd1, base + 16'd2};
+    check_numbered_case("end word N repeated", numbers);
+  endtask
+
+  // Events N, N - 1 and N, closed by end words N - 2, N - 1 and N on every stream, then four more
+  task automatic ends_going_back();
+    logic [15:0] base;
+    logic [15:0] numbers [$];
+    start_numbered_case("end words that go back on every stream");
+    base = source.number;
+    for (int index = 0; index < 3; index++) begin
+      source.lane_event(8, 1, 4, 1.0, 0);
+      close_as(base - 16'd2 + 16'(index), base - 16'd2 + 16'(index), base - 16'd2 + 16'(index));
+      push_event();
+    end
+    stream_lanes(4);
+    numbers = '{base, base - 16'd1, base};
+    for (int index = 1; index <= 4; index++) numbers.push_back(base + 16'(index));
+    check_numbered_case("end words that go back", numbers);
+  endtask
+
+  // Link 0 closes event N with end word N - 3 and link 1 with N. Link 0 then sends three events of
+  // its own, closed by N - 2, N - 1 and N, the last with the hits of a track that one of event N's
+  // seeds aims at. Link 0 must discard them, so that seed finds none of those hits.
+  task automatic link_going_back();
+    logic [15:0] base;
+    logic [15:0] numbers [$];
+    event_source::track_t track;
+    event_source::track_t lone;
+    start_numbered_case("link 0 goes back by three events");
+    base = source.number;
+    source.start_event();
+    for (int index = 0; index < 7; index++) begin
+      track = source.make_track(1500 + index * 3750, int'($urandom_range(0, 40)) - 20);
+      source.add_track(track, 4);
+      source.add_seeds_near(track, 1, 1'b1);
+    end
+    lone = source.make_track(1500 + 7 * 3750, int'($urandom_range(0, 40)) - 20);
+    source.add_seed(lone.x, lone.t);
+    source.finish_event();
+    close_as(base - 16'd3, base, base);
+    push_event();
+    push_link_word(0, {LINK_END, 14'd0, base - 16'd2});
+    push_link_word(0, {LINK_END, 14'd0, base - 16'd1});
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      push_link_word(0, {LINK_HIT, 3'(layer), 11'd0, 16'(lone.position[layer])});
+    end
+    push_link_word(0, {LINK_END, 14'd0, base});
+    stream_lanes(2);
+    numbers = '{base, base + 16'd1, base + 16'd2};
+    check_numbered_case("link 0 goes back", numbers);
+  endtask
+
+  // Link 1 closes event N with end word N + 32768, then both links carry the same numbers again.
+  // Link 1 counts as older, discards its part of event N + 1 and meets link 0 at N + 2.
+  task automatic links_half_apart();
+    logic [15:0] base;
+    logic [15:0] numbers [$];
+    start_numbered_case("link 1 ends an event 32768 above link 0");
+    base = source.number;
+    source.lane_event(6, 2, 4, 1.0, 0);
+    close_as(base, base + 16'h8000, base);
+    push_event();
+    stream_lanes(4);
+    numbers = '{base};
+    for (int index = 1; index <= 4; index++) numbers.push_back(base + 16'(index));
+    check_numbered_case("link 1 32768 above link 0", numbers);
   endtask
 
   // Window edges, empty and crowded events, bin rules, ties, misses and cuts
