@@ -84,7 +84,10 @@ proc ::scan_remove_dead {net} {
 }
 
 # Carry each hardened block's chains to the scan outputs numbered like the
-# scan inputs that feed them
+# scan inputs that feed them, each through a buffer of its own beside the
+# block's pin, because a port must not meet a block's pin bare either. The
+# repair buffered most of these outputs for their load, but not all of them.
+set block_output_master [[ord::get_db] findMaster sg13g2_buf_2]
 set hardened [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 foreach inst $hardened {
   foreach pin [$inst getITerms] {
@@ -105,7 +108,14 @@ foreach inst $hardened {
       $output connect $net
     }
     $port disconnect
-    $port connect $net
+    set buffer [odb::dbInst_create $block $block_output_master "scan_out_buffer_port_$top_bit"]
+    set outer [odb::dbNet_create $block "scan_out_port_$top_bit"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $outer
+    $port connect $outer
+    set box [$output getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
     ::scan_remove_dead $tied
     puts "Scan chain of [$inst getName]: [$feed getName] to [$port getName]"
   }

@@ -37,7 +37,11 @@ global_connect
 # each, and the core reset reached event_close 0.06 ns inside its recovery
 # check at 150 MHz, with an engine's boundary reset 0.78 ns outside it. The
 # repair below buffers each of these nets once, from its driver. The reset
-# trees' own buffers stay.
+# trees' own buffers stay. Hold delay cells that the clock tree's repair put
+# on these nets go too, because the buffers behind one were left in place.
+# At 150 MHz one on rst_core_n kept a chain of the repair's buffers, and an
+# engine's boundary reset missed its bound by 1.09 ns at its bypass mux. The
+# repair after global routing restores the hold that they gave.
 set reset_nets {}
 foreach port [get_ports {rst_core_n rst_link_n}] {
   lappend reset_nets [[$block findBTerm [get_full_name $port]] getNet]
@@ -48,8 +52,8 @@ foreach inst [$block getInsts] {
   }
 }
 set reset_buffers {}
-# Follow each net through buffers, and through the first mux after a
-# synchronizer, which bypasses it in test mode
+# Follow each net through buffers and delay cells, and through the first mux
+# after a synchronizer, which bypasses it in test mode
 foreach net $reset_nets {
   set nets [list $net 0]
   while {[llength $nets] > 0} {
@@ -58,13 +62,13 @@ foreach net $reset_nets {
       foreach pin [$net getITerms] {
         set inst [$pin getInst]
         set master_name [[$inst getMaster] getName]
-        if {![$pin isInputSignal] || ![regexp {_(buf|mux2)_\d+$} $master_name all kind] || [$inst isDoNotTouch]} {
+        if {![$pin isInputSignal] || ![regexp {_(buf|dlygate\w+|mux2)_\d+$} $master_name all kind] || [$inst isDoNotTouch]} {
           continue
         }
         if {$kind eq "mux2" && $muxed} {
           continue
         }
-        if {$kind eq "buf" && ![string match reset_tree* [$inst getName]]} {
+        if {$kind ne "mux2" && ![string match reset_tree* [$inst getName]]} {
           lappend reset_buffers [$inst getName]
         }
         foreach output [$inst getITerms] {
