@@ -255,9 +255,10 @@ Clocks and resets
 Drive ``clk_core`` at the grade's frequency, 137.5 MHz or 150 MHz, and
 ``clk_link`` at 62.5 MHz from independent sources. The two clocks are asynchronous to each other. Both
 resets are active low and can be asserted at any time, without a clock, but
-must be held for at least 64 ns, which is 4 periods of ``clk_link`` and 9 of
-``clk_core``. The block releases each reset through a synchronizer in every
-domain that it clears, so you can release them at any time too.
+must be held for at least 64 ns, which is 4 periods of ``clk_link``, and
+8.8 periods of ``clk_core`` at 137.5 MHz or 9.6 at 150 MHz. The block
+releases each reset through a synchronizer in every domain that it clears,
+so you can release them at any time too.
 
 The table gives the insertion delay of each clock from its port, at the
 registers, memories and engine clock pins of the top, from the earliest
@@ -291,9 +292,10 @@ fall in the same cycle in which a word is taken. ``track_ready`` is the one
 input that is not registered at the pin, so it must meet its 2.9 ns budget.
 
 Without contention, the first track word of a seed moves at most 140 cycles
-of ``clk_core`` after the seed enters. A track record is three words, back
-to back, and the end word of an event follows its last record. The block
-follows one candidate every 4 cycles in the sustained workload.
+of ``clk_core`` after the seed enters. A track record is three words with
+no other word between them, and the end word of an event follows its last
+record. The block follows one candidate every 4 cycles in the sustained
+workload.
 
 After ``rst_core_n`` is released, the engines clear their hit maps for 256
 cycles of ``clk_core`` before the block takes hits, and the link ports stall
@@ -313,8 +315,11 @@ block follows one candidate every 4 cycles. With more hits the engines wait
 for their hit maps. At 96 hits an event the block loses up to 2.5%, and with
 hits at the full rate of both links (230 an event) it takes 5.1 to 5.2 cycles
 a candidate. These figures come from the noise run of the specification's
-throughput section, with the hits spread at random over the two links.
-Events of other sizes were not run.
+throughput section at 137.5 MHz, with the hits spread at random over the two
+links. Events of other sizes were not run, and no noise run was made at
+150 MHz, where a link brings fewer hits a core cycle. In that grade the
+block holds one candidate every 4 cycles with 64 hits an event when at most
+36 of them come on either link.
 
 Scan
 ----

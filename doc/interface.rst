@@ -79,8 +79,9 @@ A word with bit 31 set and bit 30 clear is dropped.
 Track words
 -----------
 
-A track record is three words, always in this order and back to back in the
-stream. After the last record of an event comes the event's end word.
+A track record is three words, always in this order. No other word comes
+between them, though ``track_valid`` can be low between them. After the last
+record of an event comes the event's end word.
 
 ========  ========  =========================================================
 Word      Bits      Fields
@@ -159,12 +160,15 @@ Case                                                Outcome
 Two hits of one event in one bin, one link          the later hit is kept
 Two hits of one event in one bin, both links        the link 1 hit is kept (the last of them)
 Both links present a word in the same cycle         both are taken in time; the order between the links
-                                                    is free and changes no result
+                                                    is free, and changes a result only for a configuration
+                                                    entry that both links stage
 A configuration against events in flight            it applies to the events after the last end word before
                                                     it on its link; that link is held until every earlier
                                                     event is released
 Configuration entries from both links               each commit applies only the entries that its own link
-                                                    staged
+                                                    staged; an entry staged by both links belongs to the one
+                                                    that staged it last, so the order between the links
+                                                    decides which commit applies it
 Equal distances in the nearest-hit select           the hit in the lower bin is taken
 Seeds against free contexts in four engines         the engine with the most free contexts, the lowest index
                                                     on a tie; a seed waits while no engine has a free context
@@ -172,12 +176,18 @@ Four engines against the merge                      records move whole; the orde
                                                     is free; an event's records all precede its end word, and
                                                     that end word precedes every record of a later event
 An event's close against the next event's first      the seed can load one cycle before the close reaches
-seed in one engine                                  the track builder; the records keep their event order
+seed in one engine                                  the track builder; the records and end markers keep
+                                                    their event order
 The track port held low against events behind it    records and end words wait in the engines, the merge
                                                     and the track buffer in that order; once ready is high
                                                     again, every outstanding event ends within the drain
-                                                    bound of the *Track follower specification*, section
-                                                    Verification figures
+                                                    bound, which allows for events that wait for a buffer
+                                                    (*Track follower specification*, section Verification
+                                                    figures)
+End words whose numbers repeat or go back           an end word taken at the open map closes its link's
+                                                    part of the map whatever its number, and the link's
+                                                    next event takes that number plus one (*Track
+                                                    follower specification*, section Ingest)
 Seeds and hit map of different event numbers        the older is dropped; a dropped map gives no output
 Window read against the write bus on one address    cannot occur: a buffer is written only after it is
                                                     released; the bank wrapper asserts it
@@ -205,7 +215,8 @@ Port                    Dir   Width  Meaning
 ``wbus_addr``           in    8      hit: row ``{buffer, layer, bin[5:2]}``;
                                      configuration: ``{00, layer, constant}``
 ``wbus_data``           in    32     hit: bin word; configuration: value in 15:0
-``evt_close``           in    1      pulse: the seeds of buffer ``evt_buffer`` are complete
+``evt_close``           in    1      pulse: the seeds of buffer ``evt_buffer`` are complete;
+                                     at least one cycle after the buffer's last seed
 ``evt_release``         in    1      pulse: buffer ``evt_buffer`` is released
 ``evt_buffer``          in    1      buffer named by ``evt_close`` and ``evt_release``
 ``evt_track_credit``    in    1      pulse: one word freed in the merge's input buffer
@@ -235,3 +246,6 @@ and gets one back for each ``evt_free`` pulse. The engine sends a track word
 only while it holds one of the 8 credits of its merge input buffer, and gets
 one back for each ``evt_track_credit`` pulse. Both credit counts start full
 after a core reset.
+
+A seed uses a configuration write only if it reaches the engine's pins 3
+cycles or more after that write.

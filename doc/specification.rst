@@ -204,7 +204,7 @@ port B the write bus. Both ports are clocked by ``clk_core``.
 A bin word holds a valid bit, a 4-bit tag and the hit position. The tag of a
 buffer is the count of that buffer's uses, modulo 16, counted up each time
 the ingest starts to fill it. Event numbers are not used as tags, because
-they can jump during a link reset while the buffer use count cannot.
+they can repeat or jump while the buffer use count only counts up.
 
 A bin keeps one hit of an event. A hit from link 1 replaces whatever the bin
 holds. A hit from link 0 is written only if the bin does not yet hold a link
@@ -222,7 +222,7 @@ four engines are ready.
 After each release of a buffer the engines clear the next 16 rows of that
 buffer in every bank, in rotation over its 128 rows, in the 16 cycles after
 ``evt_release``. The top writes no hit in the cycle of the
-release and the 16 after it, and spaces releases by at least 16 cycles so
+release and the 16 after it, and spaces releases by at least 17 cycles, so
 that no clear is cut short. After a core reset no buffer is released before
 every engine is ready. Each row of a
 buffer is so cleared at least once in 8 uses of that buffer, and a word left
@@ -240,13 +240,17 @@ Ingest
 
 Each link keeps the number of the event that its next words belong to. The
 ingest fills one hit map at a time, for event ``E``. When both links have
-passed the end-of-event word of the previous map, ``E`` is the newer of the
-two links' numbers. A link whose number is older than ``E`` discards whole
-events until it reaches ``E``. The map of ``E`` is complete when both links
-have passed an end-of-event word while at ``E``. The end-of-event word sets
-the link's number to its own number plus one. A link drops every word of an
-event that it discards, configuration words included. A link whose number
-passes ``E`` without being at ``E`` counts as having passed ``E``.
+passed the previous map, ``E`` is the newer of the two links' numbers.
+Numbers exactly 32768 apart make link 0's number ``E``, and link 1 then
+counts as older. A link is at the map while its number is ``E`` and it has
+taken no end-of-event word there. An end-of-event word taken at the map
+passes it, whatever number the word carries, and the link stays past the map
+until the next map opens. A link whose number is older than ``E`` discards
+whole events until its number is ``E``, and has passed ``E`` if its number
+becomes newer on the way. A link drops every word of an event that it
+discards, configuration words included. The map of ``E`` is complete when
+both links have passed it. Every end-of-event word sets the link's number to
+its own number plus one.
 
 Maps alternate between the two buffers. A map opens when both links are
 realigned and the next buffer is free, so the first map after a core reset
@@ -265,7 +269,8 @@ deliver whole after the reset.
 An event takes the number that follows the last end word before it on its
 link. The end word's own number then only sets the next one, so a jump in the
 numbers renames one event. After a reset the events before the first one
-that both links deliver whole may come out with any subset of their records.
+that both links deliver whole may be missing, or carry records computed from
+the hits that their map received.
 
 Seeds and pairing
 ~~~~~~~~~~~~~~~~~
@@ -328,11 +333,11 @@ clears after each cycle in which it holds a valid end-of-event word. While
 the register holds an end-of-event word, the count takes the place of bits
 23:16 of the word that the track buffer takes. Those bits are zero in every
 end-of-event word, so a select on each of the eight bits changes no other
-word. Being a cycle late loses no record, because the three words of a
-record leave back to back. An end-of-event word therefore leaves at least
-three cycles after the last word 0 before it, and the next word 0 at least
-one cycle after it. The count adds no cycle to the latency of section Seed
-to track latency.
+word. Being a cycle late loses no record, because no other word leaves
+between the three words of a record. An end-of-event word therefore leaves
+at least three cycles after the last word 0 before it, and the next word 0
+at least one cycle after it. The count adds no cycle to the latency of
+section Seed to track latency.
 
 Engine
 ------
@@ -480,10 +485,17 @@ n + 2 can be written only once event n is released, which is about 130
 cycles after its last seed was dispatched, so the map of n + 2 must be filled
 while the engines work on event n + 1.
 
+At 150 MHz a link brings 0.42 words a core cycle, so the split of an event's
+hits between the links matters. In that grade the workload holds 4.000
+cycles a candidate when at most 36 of an event's 64 hits come on either
+link. The workload run puts each hit on a random link, and at 150 MHz such a
+run can exceed 4.000 (4.0124 in 1 of 32 seeds).
+
 The noise run (``test=noise``, ``make bench-noise``) adds noise hits on
 random links, away from the tracks, to the 64 track hits of each event of
 the sustained workload, and prints ``noise_candidate_interval_cycles``. Over
-eight seeds in each of two simulators (run record *Hit budget*):
+eight seeds in each of two simulators at 137.5 MHz (run record *Hit
+budget*):
 
 =============  ==============  ======================================
 Hits an event  Runs at 4.000   ``noise_candidate_interval_cycles``
@@ -617,11 +629,11 @@ Reset              Clears
 =================  ===========================================================
 
 Both resets must be held for at least 4 periods of ``clk_link`` (64 ns),
-which is 9 periods of ``clk_core``. That covers two synchronizer stages in
-either domain with margin. No port takes a transfer while the logic behind
-it is in reset: ``link0_ready`` and ``link1_ready`` are low until both ends of
-their FIFO are out of reset, ``seed_ready`` and ``track_valid`` are low during
-the core reset.
+which is 8.8 periods of ``clk_core`` at 137.5 MHz and 9.6 at 150 MHz. That
+covers two synchronizer stages in either domain with margin. No port takes a
+transfer while the logic behind it is in reset: ``link0_ready`` and
+``link1_ready`` are low until both ends of their FIFO are out of reset,
+``seed_ready`` and ``track_valid`` are low during the core reset.
 
 Size
 ----
@@ -1398,28 +1410,36 @@ Figure                              Measured                                    
 ``seed_to_track_cycles``            latency run only, seed in to first track word        140
 ==================================  ===================================================  =======
 
-After the track port has been held low for 100 cycles or more, the events
-outstanding when ready rises (map and seeds in, end word not yet out) must all
-end within
+An event is outstanding when its map's words and its seed end word have
+moved at the ports and its end word has not come out. After the track port
+has been held low for 100 cycles or more, the events outstanding when ready
+rises must all end within
 
 .. math::
 
-   D = W + 4S + 50E + 140
+   D = W + 4S + 50E + 140(M + 1)
 
 cycles while ready stays high, where W is the words that they still owe (3 a
-record and 1 end word an event), S their seeds and E their number. A word
-takes one cycle at the port, and a candidate 4 cycles of the block (section
-Throughput). The last candidate takes at most 140 cycles from seed to track
-word. Each event can wait up to 50 cycles at its start: 16 between two
-releases, 16 after a release in which no hit is written (section Clearing),
-and 18 for the words of its map still in the two link FIFOs, which hold 8
-words behind a pin register each. Meanwhile the port must not idle for
-longer than 4S + 190 cycles, with S the seeds of the oldest outstanding
-event. The block holds at most 416 words when the port opens: 256 in the
-track buffer, 8 in each of the four merge buffers and 32 in each engine (a
-record of 3 words in each of its 10 contexts and 2 in the builder). After a
-long stall they leave at one word a cycle, so the bound is loose, and it is
-argued from these figures, not proved.
+record and 1 end word an event), S their seeds, E their number and M the
+outstanding events after the two oldest (0 when two or fewer are
+outstanding). A word takes one cycle at the port, and a candidate 4 cycles
+of the block (section Throughput). The last candidate takes at most 140
+cycles from seed to track word. Each event can wait up to 50 cycles at its
+start: 16 waiting on the spacing of releases, 16 after a release in which
+no hit is written (section Clearing), and 18 for the words of its map still
+in the two link FIFOs, which hold 8 words behind a pin register each. An
+event whose map cannot yet enter a buffer waits for the end of the event two
+before it, whose last candidate can take up to 140 cycles more. Such an
+event has two older outstanding events holding both buffers, so M counts at
+least every such event and can be read at the ports. Three events that owe
+9 words and 2 seeds, the third waiting for a buffer, give M = 1 and
+D = 447. Meanwhile the port must not idle for longer than 4S + 190 cycles,
+with S the seeds of the oldest outstanding event. The block holds at most
+416 words when the port opens: 256 in the track buffer, 8 in each of the
+four merge buffers and 32 in each engine (a record of 3 words in each of its
+10 contexts and 2 in the builder). After a long stall they leave at one word
+a cycle, so the bound is loose, and it is argued from these figures, not
+proved.
 
 RTL freeze
 ----------

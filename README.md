@@ -177,7 +177,7 @@ Release 2.1's figures are given where a target is new or moved.
 | Block throughput | at most 4.0 cycles a candidate | 4.000, also with a dead layer (bench `test=workload`, RTL) | same RTL and cycle counts |
 | Per-layer step | at most 16 cycles | 16 (every bench run) | same |
 | Seed to track | at most 140 cycles | 137, also with a dead layer (bench `test=latency`) | same |
-| Hit budget (no target) | | about 72 hits for 64 seeds at 4.000 (`make bench-noise`, release 1.1) | same in cycles |
+| Hit budget (no target) | | about 72 hits for 64 seeds at 4.000 (`make bench-noise`, release 1.1) | not run: no noise run was made at 150 MHz |
 | Engine size | about 16,500 cells (first plan) | 22,559 cells synthesized, 29,307 placed with 684 spare cells | 22,756, 29,629 placed |
 | Top's own size | about 12,000 cells (first plan) | 12,385 cells synthesized (17,864 in 2.1) | 12,396 |
 | Spare groups | every logic cell within 150 um of one | 48 engine, 153 top, worst reach 126.5 and 136.3 um (floorplan check) | 48 engine, 152 top, worst 126.9 and 137.2 um |
@@ -210,7 +210,8 @@ What is closed and what is open:
   of five waiting contexts that release 2.0 argued (`runs/bench20.rst`) is
   wrong: the new burst fills an engine's queue to 7, which a model of the
   credits and slot turns gives as the most, and the queue holds 10. The
-  drain bound after a stall is argued, not proved. A spare gate at the reach needs 0.7 to
+  drain bound after a stall (specification, section Verification figures)
+  is argued, not proved. A spare gate at the reach needs 0.7 to
   1.3 ns of slack, so paths below that cannot take a spare; release 3.0's
   gated enables that keep less than the tree's delay plus 1.1 ns join that
   list (specification, sections Clock gating and Spare cells).
