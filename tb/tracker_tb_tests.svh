@@ -908,6 +908,7 @@
     ends_going_back();
     link_going_back();
     links_half_apart();
+    link_ahead_going_back();
     finish_run(33, 120);
   endtask
 
@@ -1042,6 +1043,43 @@
     numbers = '{base};
     for (int index = 1; index <= 4; index++) numbers.push_back(base + 16'(index));
     check_numbered_case("link 1 32768 above link 0", numbers);
+  endtask
+
+  // Events N, N - 1 and N closed by N - 2, N - 1 and N on every stream, with one link held back
+  // until the other has sent its end word N - 2 and stalls behind it or has sent the next event
+  // too. The early link has ended map N and must keep the next event's words for map N - 1. Each
+  // link runs ahead in turn.
+  task automatic link_ahead_going_back();
+    logic [15:0] base;
+    logic [15:0] numbers [$];
+    int first, late, words, sent;
+    for (int ahead = 0; ahead < 2; ahead++) begin
+      late = 1 - ahead;
+      start_numbered_case($sformatf("link %0d goes back an event ahead of link %0d", ahead, late));
+      base = source.number;
+      first = event_count + 1;
+      words = 0;
+      sent = link_accepted_words[ahead];
+      link_slack = 1;
+      link_stopped[late] = 1'b1;
+      for (int index = 0; index < 3; index++) begin
+        source.lane_event(8, 1, 4, 1.0, 0);
+        close_as(base - 16'd2 + 16'(index), base - 16'd2 + 16'(index), base - 16'd2 + 16'(index));
+        if (index < 2) words += source.link_words[ahead].size();
+        push_event();
+      end
+
+      // release the late link once the early one has sent both events or stalls
+      while (link_done_event[ahead] < first + 1 && link_refused[ahead] < 16) @(posedge clk_core);
+      wait_core(100);
+      $display("[%0t] events: link %0d sent %0d of the %0d words of two events before link %0d started", $realtime,
+               ahead, link_accepted_words[ahead] - sent, words, late);
+      link_stopped[late] = 1'b0;
+      stream_lanes(2);
+      numbers = '{base, base - 16'd1, base, base + 16'd1, base + 16'd2};
+      check_numbered_case($sformatf("link %0d ahead goes back", ahead), numbers);
+      link_slack = 0;
+    end
   endtask
 
   // Window edges, empty and crowded events, bin rules, ties, misses and cuts
