@@ -34,35 +34,35 @@ engine150,wire_length_um,1.36322e+06
 tracker,bench_candidate_interval_cycles,4
 tracker,bench_seed_to_track_cycles,137
 tracker,bench_step_cycles,16
-tracker,cell_area_um2,463543
+tracker,cell_area_um2,465443
 tracker,core_area_um2,1.04562e+07
 tracker,die_area_um2,1.07444e+07
-tracker,excepted_endpoints,232
+tracker,excepted_endpoints,234
 tracker,exceptions,12
-tracker,hold_slack_ns,0.095244
+tracker,hold_slack_ns,0.091395
 tracker,max_delays_ns,7
 tracker,period_ns,7.27
-tracker,power_mw,147.869
-tracker,setup_slack_ns,0.532985
-tracker,synth_cells,12385
-tracker,timed_endpoints,28283
-tracker,wire_length_um,3.23802e+06
+tracker,power_mw,148.296
+tracker,setup_slack_ns,0.335678
+tracker,synth_cells,12396
+tracker,timed_endpoints,28300
+tracker,wire_length_um,3.23867e+06
 tracker150,bench_candidate_interval_cycles,4
 tracker150,bench_seed_to_track_cycles,137
 tracker150,bench_step_cycles,16
-tracker150,cell_area_um2,463777
+tracker150,cell_area_um2,469483
 tracker150,core_area_um2,1.04562e+07
 tracker150,die_area_um2,1.07444e+07
-tracker150,excepted_endpoints,230
+tracker150,excepted_endpoints,234
 tracker150,exceptions,12
-tracker150,hold_slack_ns,0.084378
+tracker150,hold_slack_ns,0.102928
 tracker150,max_delays_ns,6.4
 tracker150,period_ns,6.667
-tracker150,power_mw,163.955
-tracker150,setup_slack_ns,0.174583
-tracker150,synth_cells,12396
-tracker150,timed_endpoints,28282
-tracker150,wire_length_um,3.19697e+06
+tracker150,power_mw,164.845
+tracker150,setup_slack_ns,0.099694
+tracker150,synth_cells,12364
+tracker150,timed_endpoints,28300
+tracker150,wire_length_um,3.24707e+06
 tracker150_eco2,bench_candidate_interval_cycles,4
 tracker150_eco2,bench_seed_to_track_cycles,137
 tracker150_eco2,bench_step_cycles,16
