@@ -76,6 +76,7 @@ mutant-proofs:
 	WORK=$(BUILD)/mutant-proofs/reset_pins tests/mutants/proofs/run_reset_pins.sh
 	WORK=$(BUILD)/mutant-proofs/clear_age tests/mutants/proofs/run_clear_age.sh
 	WORK=$(BUILD)/mutant-proofs/config_store tests/mutants/proofs/run_config_store.sh square_multiply_unreset wbus_valid_unreset
+	WORK=$(BUILD)/mutant-proofs/ended tests/mutants/proofs/run_ended.sh
 	tests/mutants/proofs/noise_cone.sh
 	if tests/mutants/proofs/noise_cone.sh resolution; then \
 	  echo "mutant proofs: the cone check passed the resolution field"; exit 1; fi
