@@ -197,15 +197,15 @@ All slacks are in ns. The typical corner agreed as well. The worst setup
 slacks of release 2.0's layouts at the slow corner in ``func`` are +0.531 ns
 (engine) and +0.386 ns (top) at 137.5 MHz, and +0.297 ns and +0.310 ns at
 150 MHz (release runs R11 to R14). Release 1.1 had no ``capture`` mode.
-On release 3.0's layouts (sign-off runs Z9 to Z12, ``runs/release30.rst``)
+On release 3.1's layouts (sign-off runs R37 to R40, ``runs/release31.rst``)
 sign-off reported these worst slacks in ``capture``, where every register
 runs on ``clk_core`` at 40 ns:
 
 ========  ======  ==============  ==============  ==============  ==============
 Level     Corner  Setup 137.5     Hold 137.5      Setup 150       Hold 150
 ========  ======  ==============  ==============  ==============  ==============
-tracker   slow    +14.294         +0.330          +15.291         +0.280
-tracker   fast    +19.979         +0.095          +20.299         +0.084
+tracker   slow    +15.535         +0.317          +15.978         +0.302
+tracker   fast    +20.401         +0.091          +20.576         +0.103
 engine    slow    +20.641         +0.338          +20.352         +0.365
 engine    fast    +22.587         +0.119          +22.424         +0.131
 ========  ======  ==============  ==============  ==============  ==============
@@ -349,9 +349,9 @@ Chains                   Registers                    Clock in shift
 
 The top's own chains pass no register of an engine. The chains are stitched
 by place, so their lengths come with each layout. The specification's
-section Test gives release 2.0's lengths. Those of release 3.0 are the same
+section Test gives release 2.0's lengths. Those of release 3.1 are the same
 in both grades: 1093, 1093, 1093 and 1090 for chains 0 to 3 of each engine,
-and 1205, 1205, 1205 and 530 for the top's chains 16 to 19.
+and 1206, 1206, 1205 and 530 for the top's chains 16 to 19.
 
 For the capture cycle, hold ``scan_en`` low and ``test_mode`` high and clock
 ``clk_core`` at 25 MHz or slower. Every register then takes its functional

@@ -978,7 +978,8 @@ of the spacing square's stages, found on the first engine of release 3.0,
 gained 0.93 mW at 137.5 MHz. At the top the bank gates gained about
 16.3 mW where 13.7 and 14.1 mW were estimated, and the spare gates 2.4 and
 2.7 mW where 2.1 and 2.4 mW were estimated. Every configuration meets its
-goal.
+goal. Release 3.1's new tops draw 148.30 and 164.85 mW (sign-off runs
+R39 and R40), with release 3.0's engines.
 
 Test
 ----
@@ -999,10 +1000,10 @@ Grade       Engine chains 0 to 3         Top chains 16 to 19
 
 The table gives release 2.0's lengths. The record count's eight registers
 are now ordinary registers of the merge, stitched by place like the rest,
-and release 3.0's new layouts are stitched again. The chain lengths of
-release 3.0 are the same in both grades (layouts D1 to D4,
-``runs/release30.rst``): 1093, 1093, 1093 and 1090 in each engine, and
-1205, 1205, 1205 and 530 in the top's chains 16 to 19.
+and each new layout is stitched again. The chain lengths of release 3.1
+are the same in both grades: 1093, 1093, 1093 and 1090 in each engine
+(layouts D1 and D3, ``runs/release30.rst``), and 1206, 1206, 1205 and 530
+in the top's chains 16 to 19 (layouts F5 and F7, ``runs/release31.rst``).
 
 In ``shift`` every clock gate is open, because its test enable is
 ``scan_en``, so every register on a chain shifts. The spare clock gates are
@@ -1354,25 +1355,28 @@ From release 3.0 the enables of the top's gated register banks join these
 paths where gating left them only the tree delay below their gate and not
 the 1.1 ns as well (section Clock gating). A change on such an enable
 cannot take a spare at the reach either. The choice listed 50 such
-enables from release 2.1's netlist (section Clock gating). In release 3.0's
-150 MHz top (layout D4) the setup slack at each gate's ``GATE`` pin, at the
-slow corner, leaves four enables below 1.1 ns
-(``scripts/gate_enable_slack.tcl``, ``runs/release30.rst``, section Gated
+enables from release 2.1's netlist (section Clock gating). In release 3.1's
+150 MHz top (layout F7) the setup slack at each gate's ``GATE`` pin, at the
+slow corner, leaves five enables below 1.1 ns
+(``scripts/gate_enable_slack.tcl``, ``runs/release31.rst``, section Gated
 enables at 150 MHz):
 
-=======================================  ===============================  =============
-Gate                                     Enable                           Slack at GATE
-=======================================  ===============================  =============
-``u_track_path.u_buffer.u_stored_gate``  ``stored_up || stored_down``     +0.925 ns
-``u_dispatcher.u_index_gate``            ``!align_valid && head_take``    +1.027 ns
-``u_link1.u_fifo.u_read_gate``           ``read_enable`` of link 1        +1.027 ns
-``u_ingest.g_link[1].u_event_gate``      ``fifo_read[1] && head_end[1]``  +1.047 ns
-=======================================  ===============================  =============
+=========================================================  =================================  =============
+Gate                                                       Enable                             Slack at GATE
+=========================================================  =================================  =============
+``u_track_path.u_buffer.u_ahead.g_entry[2].u_gate``        track buffer read-ahead entry 2    +0.734 ns
+``u_track_path.u_buffer.u_ahead.g_entry[1].u_gate``        track buffer read-ahead entry 1    +0.868 ns
+``u_merge.g_input[2].u_buffer.u_queue.g_entry[3].u_gate``  merge input 2, entry 3             +0.957 ns
+``u_track_path.u_buffer.u_stored_gate``                    ``stored_up || stored_down``       +0.962 ns
+``u_seed_path.u_buffer.u_ahead.g_entry[1].u_gate``         seed buffer read-ahead entry 1     +1.003 ns
+=========================================================  =================================  =============
 
-Link 0's read pointer and ``link_event`` gates keep +1.104 and +1.106 ns,
-just above the bound. Every other gate keeps 1.1 ns or more, so 47 of the
-50 enables listed by the choice can take a spare in release 3.0, and the
-dispatcher's ``index``, which the choice gated on 2.20 ns, cannot.
+Merge input 1's entry 2 keeps +1.175 ns, the nearest above the bound, and
+every other gate keeps more. The first two and the fourth are led by
+``track_ready``, whose input budget leaves the east strip little time. The
+set differs from release 3.0's four (D4), because each layout places the
+strips' registers anew, so a metal-only change must take these figures from
+the layout that it changes.
 
 Used spare cells
 ~~~~~~~~~~~~~~~~
