@@ -107,6 +107,14 @@ View                     Change in release 3.0
 Scan chains              stitched again, so the lengths change (section Scan)
 =======================  ==============================================================
 
+Release 3.1 changes the ingest's handling of event numbers that repeat or
+go back (specification, section Ingest) and lays out the top of both grades
+again. The engines' views are release 3.0's. The top's LEF, pins, die,
+macro places and clocks are unchanged. Its GDS, netlist, DEF, SPEF, Liberty
+and SDC files are new, its chains are stitched again (section Scan), and
+the 150 MHz top has one spare group more, ``spare_g152``, which its
+``spares_tracker.csv`` lists.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -127,7 +135,7 @@ connected. From release 3.0 the lists also hold the spare clock gates
 cluster of neighbouring groups. Their names are ``spare_cNNN_gate``,
 numbered from ``spare_c000_gate`` in each level, and each one drives the net
 ``spare_cNNN_clk`` to the clock pins of its flip-flops. The engine has 12
-(``spare_c000_gate`` to ``spare_c011_gate``), and the top 44 at 137.5 MHz
+(``spare_c000_gate`` to ``spare_c011_gate``), and the top 43 at 137.5 MHz
 and 42 at 150 MHz.
 
 For a change in metal only, take the inputs that you use off the group's

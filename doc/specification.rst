@@ -1087,8 +1087,8 @@ sub-tree over it. A cluster of n groups then costs one clock pin where it
 cost 2n, and the tree ends at the gate. A cluster holds up to four groups
 (``SPARE_CLUSTER_GROUPS``), so a gate clocks up to eight flip-flops, within
 the kit's fanout limit of 8 with no buffer behind it. Each engine has 12
-gates of eight flip-flops, and the top has 44 at 137.5 MHz and 42 at
-150 MHz, which clock 3 to 8 flip-flops each. The gates are named
+gates of eight flip-flops, and the top has 43 at 137.5 MHz and 42 at
+150 MHz, which clock up to 8 flip-flops each. The gates are named
 ``spare_cNNN_gate`` and their output nets ``spare_cNNN_clk``, numbered from
 ``spare_c000`` in each level.
 
