@@ -155,6 +155,23 @@ R29    engine   D1, 3.0.1 bench, release    sign-off PASS    +0.688    0        
 R30    engine   D3, 150 MHz, 3.0.1 bench    sign-off PASS    +0.291    0         +0.131    n/a       0      1,738,438
 R31    tracker  D2, 3.0.1 bench, release    sign-off PASS    +0.533    0         +0.095    n/a       0      10,744,354
 R32    tracker  D4, 150 MHz, 3.0.1 bench    sign-off PASS    +0.175    0         +0.084    n/a       0      10,744,354
+F1     tracker  bb3898e                     GDS              +0.651    0         +0.138    n/a       n/a    7,612,119
+F2     tracker  bb3898e, 150 MHz            GDS              -1.162    n/a       +0.139    n/a       n/a    7,605,662
+F3     tracker  bb3898e, reset nets         GDS              +0.651    0         +0.138    n/a       n/a    n/a
+F4     tracker  same, 150 MHz               GDS              +0.290    0         +0.137    n/a       n/a    n/a
+F5     tracker  e302ac0                     GDS              +0.468    0         +0.133    2         0      7,611,729
+F6     tracker  e302ac0, 150 MHz            GDS              +0.158    0         +0.126    1         0      7,610,996
+F7     tracker  adbcc62, 150 MHz            GDS              +0.052    0         -0.059    1         0      7,615,770
+R33    engine   D1, 3.1 first bench         sign-off PASS    +0.688    0         +0.119    n/a       0      1,738,438
+R34    engine   D3, 150 MHz, first bench    sign-off PASS    +0.291    0         +0.131    n/a       0      1,738,438
+R35    tracker  F5, release bars            record failed    +0.336    0         +0.091    n/a       0      10,744,354
+R36    tracker  F6, 150 MHz, release        record failed    +0.158    0         +0.040    n/a       0      10,744,354
+R37    engine   D1, 3.1 bench, release      sign-off PASS    +0.688    0         +0.119    n/a       0      1,738,438
+R38    engine   D3, 150 MHz, 3.1 bench      sign-off PASS    +0.291    0         +0.131    n/a       0      1,738,438
+Z13    tracker  F5, --record                sign-off PASS    +0.336    0         +0.091    n/a       0      10,744,354
+Z14    tracker  F7, 150 MHz, --record       mutants failed   +0.100    0         +0.103    n/a       0      10,744,354
+R39    tracker  F5, 3.1 bench, release      sign-off PASS    +0.336    0         +0.091    n/a       0      10,744,354
+R40    tracker  F7, 150 MHz, 3.1 bench      sign-off PASS    +0.100    0         +0.103    n/a       0      10,744,354
 =====  =======  ==========================  ===============  ========  ========  ========  ========  =====  ============
 
 P9 is the engine of ``make finish-engine`` at the RTL of commit cf18fe7,
@@ -271,3 +288,12 @@ release 3.0.1's bench, which adds cases for the mutant survivors
 cdacfe8 rebuilt every netlist and DEF equal to the committed hashes in 58
 minutes (``runs/release.rst``). ``runs/scanhold30.rst`` traces the hold
 cells on the scan links of D2 and D4.
+
+F1 to F7 are release 3.1's tops, laid out again for the ingest's new
+numbering rule. F2 missed its reset bound, F4 left a scan output bare, and
+F6 got a spare group that its list lacked; F5 and F7 are the release's
+layouts, with release 3.0's engines D1 and D3 (``runs/release31.rst``).
+R33 to R40 and Z13 and Z14 sign them off, and Z14's mutant check could not
+start its bench (``Text file busy``). ``make signoff`` from a clean clone of
+a992cff rebuilt every netlist and DEF equal to the committed hashes in 57
+minutes (``runs/release.rst``).

@@ -615,3 +615,57 @@ the RTL's figures.
 The checks of every landing (``.ci/run``) passed 22 of 22 in 13 minutes on
 a clean clone of ef6b3f6, whose build inputs and bench equal the release
 commit's.
+
+Release 3.1
+-----------
+
+Release 3.1 mends the ingest's placement of a link against the open map,
+which went by the link's event number alone (``runs/release31.rst``). The
+engines' netlists and layouts are release 3.0's D1 and D3 byte for byte,
+and the tops are new layouts of both grades, F5 and F7. Their hashes are in
+``runs/layout_hashes.txt``.
+
+Release runs
+~~~~~~~~~~~~
+
+The engines ran ``--release`` on the final bench (R37 and R38), the tops
+``--record`` (Z13 and Z14) and then ``--release`` (R39 and R40), each top
+after its engine's run had ended::
+
+    SIGNOFF PASS engine: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS engine150: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS tracker: 32 passed; not applicable: frozen, rebuilt
+    SIGNOFF PASS tracker150: 32 passed; not applicable: frozen, rebuilt
+
+Setup +0.688, +0.291, +0.336 and +0.100 ns, hold +0.119, +0.131, +0.091
+and +0.103 ns, and power 31.19, 34.67, 148.30 and 164.85 mW against goals
+of 32.0, 34.75, 163.0 and 176.0 mW.
+
+Whole sign-off from a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran from a clean clone of a992cff, with an empty build
+folder and an empty home folder, on 15 cores, as ``GRADES=137.5 make
+signoff`` and ``GRADES=150 make signoff`` side by side. The release commit
+differs from a992cff only in records, documents, a proof script and its
+make target, none of which ``make signoff`` reads. The 150 MHz grade ended
+after 51 minutes and the 137.5 MHz grade after 57 minutes. Both levels
+of both grades were rebuilt from the RTL to GDS, and the step
+``layout_hashes`` found every synthesized netlist and routed DEF equal to
+``runs/layout_hashes.txt``. Of the 39 steps (21 and 18), the four floorplan
+steps of the tops failed, each only on the spare share that
+``signoff/pending`` lists. The four-state run passed 6 of 6, and the sky130
+netlist (75,131 cells) passed 12 of 12 runs with the RTL's figures.
+
+::
+
+    137.5 MHz engine: SIGNOFF PASS
+    137.5 MHz tracker: SIGNOFF PASS
+    NOT SIGNED OFF: 2 of 21 steps failed
+    150 MHz engine150: SIGNOFF PASS
+    150 MHz tracker150: SIGNOFF PASS
+    NOT SIGNED OFF: 2 of 18 steps failed
+
+The checks of every landing (``.ci/run``) passed 22 of 22 in 17 minutes on
+a clean clone of a992cff, whose build inputs and bench equal the release
+commit's.

@@ -15,46 +15,34 @@ Both levels carry groups of spare cells, so that a later change of function
 can be made in metal only. Each track end word carries the number of track
 records sent for its event.
 
-![Routed top of the 137.5 MHz grade, release 3.0 (run D2): engine and memory outlines, top-level routing and the TopMetal2 supply straps (make picture-tracker)](runs/tracker_routed.png)
+![Routed top of the 137.5 MHz grade, release 3.1 (run F5): engine and memory outlines, top-level routing and the TopMetal2 supply straps (make picture-tracker)](runs/tracker_routed.png)
 
-Release 3.0 takes back the power that release 2.0's spare cells added, with
-new base layers of both levels in both grades and the function unchanged.
-The top's register banks that load in under half of the workload's cycles
-are clock-gated in place of their hold muxes, each memory wrapper clocks its
-read data only after a read, the spare flip-flops stand behind spare clock
-gates whose enables are tied, and the engine's spacing square loads only on
-a spacing write. The record count that release 2.1 made in metal is in the
-RTL, and a scan capture mode (`capture`) is timed at both levels. All four
-configurations (`engine`, `tracker`, `engine150`, `tracker150`) give
-SIGNOFF PASS with the power goals and the capture mode in, also at the
-release bars (R25 to R28). The top with its four engines draws 147.9 mW at
-137.5 MHz and 164.0 mW at 150 MHz against goals of 163.0 and 176.0 mW
-(172.15 and 186.02 in release 2.1). The project's own checks pass on every
-layout except the top's spare share, which is pending as before and now
-reads 9.7% and 9.6% against the plan's 4%, because the gated banks took
-about 2,700 hold muxes out of the top's logic (`signoff/pending`,
-`runs/release30.rst`). `make signoff` from a clean clone of 4008bfc, whose
-build inputs equal the release commit's, ran as one process a grade side by
-side and took 67 minutes. It rebuilt all four layouts byte for byte, gave
-SIGNOFF PASS at all four configurations, and of its 36 steps failed only the
-four floorplan steps of the tops, on the pending spare share alone
-(`runs/release.rst`). So release 3.0 is signed off by the command at both
-levels in both grades, and the project's own script still reads NOT SIGNED
-OFF on that one target of the plan.
+Release 3.1 mends the ingest's handling of event numbers that repeat or go
+back, which could lose an event or write one event's hits into another's
+map. A link that takes an end word while at the open hit map has passed that
+map, whatever number the word carries, and numbers exactly 32768 apart make
+link 1 the older. The bench has five cases on these rules, each of which
+fails on the ingest of release 3.0.1 or on the mutant that survived the
+first draw, and the drain bound after a stall allows for an event whose map
+waits for a buffer (specification, section Verification figures). The engines are
+release 3.0's, byte for byte, and the top was laid out again in both
+grades, with two fixes to its flow and one more spare group in the 150 MHz
+top's list (`runs/release31.rst`). All four configurations give SIGNOFF
+PASS at the release bars (R37 to R40). The tops keep setup +0.336 and
++0.100 ns and draw 148.3 and 164.9 mW against goals of 163.0 and 176.0 mW.
+`make signoff` from a clean clone rebuilt every netlist and DEF equal to
+the committed hashes, gave SIGNOFF PASS at all four configurations, and
+failed only the tops' floorplan steps, on the pending spare share, now
+9.54% and 9.58% (`runs/release.rst`). So release 3.1 is signed off by the
+command at both levels in both grades, and the project's own script still
+reads NOT SIGNED OFF on that one target of the plan.
 
-Release 3.0.1 (commit 1bd6c85, tag `v3.0.1`) keeps release 3.0's RTL,
-netlists and layouts byte for byte (`runs/layout_hashes.txt`, `make
-check-layout-hashes`) and answers each survivor of release 3.0's mutant
-draws. Five of six new bench cases kill eight of the 26 survivors, among them a capture-mode case and a burst that fills an
-engine's waiting queue to depth 7. The other 18 are listed with the proof or
-run that shows why no input of the specification changes a port through
-them, and five of those proofs did not decide (`runs/release301.rst`).
-All four configurations give SIGNOFF PASS at the release bars on the new
-bench (R29 to R32), and `make signoff` from a clean clone rebuilt every
-netlist and DEF equal to the committed hashes in 58 minutes, with the same
-verdicts as release 3.0: SIGNOFF PASS at all four configurations, and only
-the tops' floorplan steps failing, on the pending spare share
-(`runs/release.rst`).
+Release 3.0 took back the power that release 2.0's spare cells added, with
+clock-gated register banks, memory read data clocked only after a read and
+spare flip-flops behind shut spare clock gates, and added the scan capture
+mode. Release 3.0.1 added bench cases and proofs for release 3.0's mutant
+survivors on the same layouts. Both are described below and in their
+records.
 
 ## Releases
 
@@ -71,6 +59,30 @@ always carry them.
 | 2.1 | f8e148a | `v2.1` | 137.5 MHz and 150 MHz, ECO 2 in metal on the tops of 2.0.1 | `runs/release.rst`, `runs/eco2.rst` |
 | 3.0 | 3b44d61 | `v3.0` | 137.5 MHz and 150 MHz, new base layers for power | `runs/release.rst`, `runs/release30.rst`, `runs/power.rst` |
 | 3.0.1 | 1bd6c85 | `v3.0.1` | 137.5 MHz and 150 MHz, release 3.0's layouts, bench cases for the mutant survivors | `runs/release.rst`, `runs/release301.rst`, `runs/scanhold30.rst` |
+
+What changed from 3.0.1 to 3.1:
+
+* `rtl/top/ingest.sv`: each link keeps a flag, set when it takes an end word
+  at the open map and cleared when the next map starts, that counts it as
+  past the map. Link 1 is the older when the numbers are 32768 apart.
+* The bench's events runs end with five numbering cases: a repeated number,
+  numbers that go back on every stream, on one link, and on one link while
+  the other is held, and numbers 32768 apart. The ledger follows the
+  specification's rules where it did not, and the drain bound is
+  D = W + 4S + 50E + 140(M + 1), which both stalls runs check on three
+  events behind a stall (testbench notes, sections Event numbers and Drain
+  after a stall).
+* The top's flow takes the clock tree's hold delay cells off the reset nets
+  with the repair's buffers before routing, and buffers each engine chain's
+  scan output at the engine's pin. The 150 MHz top's spare list holds one
+  group more, `spare_g152`, which the new placement needed for its reach.
+* `make mutant-proofs` also proves that link 1's end flag without its reset
+  changes nothing at the ingest's outputs (`tests/mutants/proofs/run_ended.sh`).
+* The specification, interface and integration notes state the numbering
+  rules, the drain bound, the release spacing of 17 cycles, the engine's
+  rules on configuration writes and `evt_close`, the 150 MHz grade's split
+  of hits between the links for 4.000 cycles a candidate, and the reset
+  length in core periods of both grades.
 
 What changed from 3.0 to 3.0.1:
 
@@ -159,34 +171,34 @@ beside it.
 ## Targets and results
 
 Each figure names its run (`runs/README.rst`). Every figure below is
-release 3.0's, from its final layouts (D1 to D4), signed off with
-`--record` in Z9 to Z12 and at the release bars in R25 to R28. Release
-3.0.1 has the same layouts, and R29 to R32 give the same figures on its
-bench.
-Release 2.1's figures are given where a target is new or moved.
+release 3.1's: the engines are release 3.0's D1 and D3, signed off at the
+release bars in R37 and R38, and the tops are F5 and F7, recorded in Z13
+and Z14 and signed off at the release bars in R39 and R40. Release 3.0's
+figures are given where they moved, and release 2.1's where a target is new
+or moved.
 
 | Target | Specification | 137.5 MHz grade | 150 MHz grade |
 |---|---|---|---|
 | Clock `clk_core` | 7.27 ns or 6.667 ns | 7.27 ns | 6.667 ns |
 | Engine timing at sign-off | setup and hold met in every mode | setup +0.688 ns, hold +0.119 ns | setup +0.291 ns, hold +0.131 ns |
-| Top timing at sign-off | setup and hold met in every mode | setup +0.533 ns, hold +0.095 ns | setup +0.175 ns, hold +0.084 ns |
-| Scan capture mode | setup and hold met at both corners, both levels | top hold +0.095 ns (Gray pointer into its synchronizer), engine +0.119 ns | top +0.084 ns, engine +0.131 ns |
-| Flat timing | both levels flat, every mode, slow and fast | setup +0.456 ns, hold +0.095 ns, capture between the domains +0.112 ns (`make flat-timing`) | setup +0.175 ns, hold +0.109 ns (`make GRADE=150 flat-timing`) |
+| Top timing at sign-off | setup and hold met in every mode | setup +0.336 ns, hold +0.091 ns (3.0: +0.533, +0.095) | setup +0.100 ns, hold +0.103 ns (3.0: +0.175, +0.084) |
+| Scan capture mode | setup and hold met at both corners, both levels | top hold +0.091 ns (a link FIFO's read release into its synchronizer), engine +0.119 ns | top +0.103 ns, engine +0.131 ns |
+| Flat timing | both levels flat, every mode, slow and fast | setup +0.299 ns, hold +0.091 ns, capture between the domains +0.106 ns (`make flat-timing`) | setup +0.136 ns, hold +0.103 ns (`make GRADE=150 flat-timing`) |
 | Crossing and reset bound | below one core period | 7.0 ns, met | 6.4 ns, met |
-| Power on the workload | engine 32.0 and 34.75 mW, top with engines 163.0 and 176.0 mW | engine 31.19 mW, top 147.87 mW (2.1: 32.65, 172.15) | engine 34.67 mW, top 163.95 mW (2.1: 35.47, 186.02) |
-| Block throughput | at most 4.0 cycles a candidate | 4.000, also with a dead layer (bench `test=workload`, RTL) | same RTL and cycle counts |
+| Power on the workload | engine 32.0 and 34.75 mW, top with engines 163.0 and 176.0 mW | engine 31.19 mW, top 148.30 mW (3.0: 147.87; 2.1: 32.65, 172.15) | engine 34.67 mW, top 164.85 mW (3.0: 163.95; 2.1: 35.47, 186.02) |
+| Block throughput | at most 4.0 cycles a candidate | 4.000, also with a dead layer (bench `test=workload`, RTL) | 4.000 in the same run at 6.667 ns; it holds with at most 36 of an event's 64 hits on either link (specification, section Throughput) |
 | Per-layer step | at most 16 cycles | 16 (every bench run) | same |
 | Seed to track | at most 140 cycles | 137, also with a dead layer (bench `test=latency`) | same |
 | Hit budget (no target) | | about 72 hits for 64 seeds at 4.000 (`make bench-noise`, release 1.1) | not run: no noise run was made at 150 MHz |
 | Engine size | about 16,500 cells (first plan) | 22,559 cells synthesized, 29,307 placed with 684 spare cells | 22,756, 29,629 placed |
-| Top's own size | about 12,000 cells (first plan) | 12,385 cells synthesized (17,864 in 2.1) | 12,396 |
-| Spare groups | every logic cell within 150 um of one | 48 engine, 153 top, worst reach 126.5 and 136.3 um (floorplan check) | 48 engine, 152 top, worst 126.9 and 137.2 um |
-| Spare share | 1.5% to 4% of each level's cells | engine 2.33%; top 9.67%, open | engine 2.31%; top 9.60%, open |
+| Top's own size | about 12,000 cells (first plan) | 12,396 cells synthesized (17,864 in 2.1) | 12,364 |
+| Spare groups | every logic cell within 150 um of one | 48 engine, 153 top, worst reach 126.5 and 137.5 um (floorplan check) | 48 engine, 153 top, worst 126.9 and 137.2 um |
+| Spare share | 1.5% to 4% of each level's cells | engine 2.33%; top 9.54%, open | engine 2.31%; top 9.58%, open |
 | Engine outline | 52% at the floorplan, at most 1,740,000 um2 | 1,738,438 um2, release 2.0's outline | same outline |
 | Top outline | 1.5:1, channels at most 25 um, at most 11,000,000 um2 | 10,744,354 um2, release 2.0's die, pins and macro places | the same die and pins |
 | Layers | Metal1 to Metal5 signals; TopMetal1 engine grid, TopMetal2 top grid | as specified | as specified |
-| Static IR drop | 2.5% a rail: 1.5% engine, 1.0% top | 0.067% engine, 0.100% top | 0.074% engine, 0.089% top |
-| sky130 netlist | passes the same testbench | 12 of 12 runs, same figures, 74,690 cells (`tests/gates/sky130`, clean clone of release 3.0) | one RTL for both grades |
+| Static IR drop | 2.5% a rail: 1.5% engine, 1.0% top | 0.067% engine, 0.099% top | 0.074% engine, 0.097% top |
+| sky130 netlist | passes the same testbench | 12 of 12 runs, same figures, 75,131 cells (`tests/gates/sky130`, clean clone of release 3.1) | one RTL for both grades |
 | Sign-off | SIGNOFF PASS at both levels | engine PASS, top PASS, both at the release bars | engine PASS, top PASS, both at the release bars |
 
 The comparison of each level and grade with release 2.1 (timing, power,
@@ -204,7 +216,17 @@ What is closed and what is open:
   Draws 1 to 3 on the new bench give engine 29/18, 27/19, 30/18 and top
   29/19, 28/18, 30/17 of 30/20, against bars of 26 and 14 (release 3.0:
   engine 27/18, 26/19, 29/17, top 28/19, 28/17, 29/17).
-* Open: the top's spare share (9.67% and 9.60% against 4%, rows of
+* Closed in 3.1: event numbers that repeat or go back, and numbers 32768
+  apart, at the ingest, with the bench's five cases; the drain bound for an
+  event whose map waits for a buffer. Draws 1 to 3 of the top on the new
+  RTL give 29/19, 28/19 and 30/16 of 30/20 (engine 29/18, 27/19, 30/18, as in 3.0.1).
+  Draw 1's survivor on the new flag of the ingest is killed by the fifth
+  case. Draw 3's survivor, that flag of link 1 without its reset,
+  changes nothing at the ingest's outputs, by a k-induction of depth 8 with
+  each reset held at least 8 cycles (`tests/mutants/proofs/run_ended.sh`, in
+  `make mutant-proofs`). The other survivors are of the kinds that
+  `runs/release301.rst` answers.
+* Open: the top's spare share (9.54% and 9.58% against 4%, rows of
   `signoff/pending`, three attempts in `runs/release20.rst`); gated banks
   took hold muxes out of the logic, so the share rose from 8.0%. The bound
   of five waiting contexts that release 2.0 argued (`runs/bench20.rst`) is
@@ -224,6 +246,16 @@ What is closed and what is open:
   equal behind it; a clear pointer select that still clears every
   row within 8 uses (proved); and five gates of the spacing square, whose
   proofs did not decide.
+* Open from 3.1: the tops' setup fell from +0.533 and +0.175 ns to +0.336
+  and +0.100 ns with the new placement, both traced and met
+  (`runs/release31.rst`); the 150 MHz top's flow leaves a hold miss of
+  -0.058 ns on the scan link from `scan_in[19]`, which its own constraints
+  time against `clk_core` and sign-off meets; the top's survivors of the
+  kinds that release 3.0.1 answered were matched by their change, not
+  traced again; the testbench's ledger still compares event numbers to
+  settle a commit and to pass over end words from before the links resumed,
+  which no case depends on; the gated enables' slack for a spare was taken
+  again only on the 150 MHz top.
 * Traced for the next release: most of the top's new hold cells sit on scan
   links between clock gates that already met the margin
   (`runs/scanhold30.rst`).
@@ -246,11 +278,11 @@ The wrappers in `rtl/kit/` are the only files that differ between the kits.
 
 | Netlist | Cells |
 |---|---|
-| sky130, whole block synthesized flat | 74,690 (release 3.0; 75,545 in 2.0) |
+| sky130, whole block synthesized flat | 75,131 (release 3.1; 74,690 in 3.0) |
 | sky130, each level synthesized alone, summed | 74,467 (release 1.1) |
 | IHP, engine (each of four) | 22,559 (release 3.0, 137.5 MHz) |
-| IHP, top's own | 12,385 |
-| IHP, both levels summed | 102,621 |
+| IHP, top's own | 12,396 (release 3.1, 137.5 MHz) |
+| IHP, both levels summed | 102,632 |
 
 The sky130 netlist has fewer cells because sky130_fd_sc_hd has full and half
 adders, majority gates, enable flip-flops and many compound gates that IHP
