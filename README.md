@@ -17,9 +17,9 @@ records sent for its event.
 
 ![Routed top of the 137.5 MHz grade, release 3.1 (run F5): engine and memory outlines, top-level routing and the TopMetal2 supply straps (make picture-tracker)](runs/tracker_routed.png)
 
-Release 3.1 mends the ingest's handling of event numbers that repeat or go
-back, which could lose an event or write one event's hits into another's
-map. A link that takes an end word while at the open hit map has passed that
+Release 3.1 (commit 0e6f7d8, tag `v3.1`) mends the ingest's handling of
+event numbers that repeat or go back, which could lose an event or write one
+event's hits into another's map. A link that takes an end word while at the open hit map has passed that
 map, whatever number the word carries, and numbers exactly 32768 apart make
 link 1 the older. The bench has five cases on these rules, each of which
 fails on the ingest of release 3.0.1 or on the mutant that survived the
@@ -59,6 +59,7 @@ always carry them.
 | 2.1 | f8e148a | `v2.1` | 137.5 MHz and 150 MHz, ECO 2 in metal on the tops of 2.0.1 | `runs/release.rst`, `runs/eco2.rst` |
 | 3.0 | 3b44d61 | `v3.0` | 137.5 MHz and 150 MHz, new base layers for power | `runs/release.rst`, `runs/release30.rst`, `runs/power.rst` |
 | 3.0.1 | 1bd6c85 | `v3.0.1` | 137.5 MHz and 150 MHz, release 3.0's layouts, bench cases for the mutant survivors | `runs/release.rst`, `runs/release301.rst`, `runs/scanhold30.rst` |
+| 3.1 | 0e6f7d8 | `v3.1` | 137.5 MHz and 150 MHz, release 3.0's engines, new tops with the ingest's numbering fixed | `runs/release.rst`, `runs/release31.rst` |
 
 What changed from 3.0.1 to 3.1:
 
