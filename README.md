@@ -19,23 +19,23 @@ records sent for its event.
 
 Release 3.1 (commit 0e6f7d8, tag `v3.1`) mends the ingest's handling of
 event numbers that repeat or go back, which could lose an event or write one
-event's hits into another's map. A link that takes an end word while at the open hit map has passed that
-map, whatever number the word carries, and numbers exactly 32768 apart make
-link 1 the older. The bench has five cases on these rules, each of which
-fails on the ingest of release 3.0.1 or on the mutant that survived the
-first draw, and the drain bound after a stall allows for an event whose map
-waits for a buffer (specification, section Verification figures). The engines are
-release 3.0's, byte for byte, and the top was laid out again in both
-grades, with two fixes to its flow and one more spare group in the 150 MHz
-top's list (`runs/release31.rst`). All four configurations give SIGNOFF
-PASS at the release bars (R37 to R40). The tops keep setup +0.336 and
-+0.100 ns and draw 148.3 and 164.9 mW against goals of 163.0 and 176.0 mW.
-`make signoff` from a clean clone rebuilt every netlist and DEF equal to
-the committed hashes, gave SIGNOFF PASS at all four configurations, and
-failed only the tops' floorplan steps, on the pending spare share, now
-9.54% and 9.58% (`runs/release.rst`). So release 3.1 is signed off by the
-command at both levels in both grades, and the project's own script still
-reads NOT SIGNED OFF on that one target of the plan.
+event's hits into another's map. A link that takes an end word while at the
+open hit map has passed that map, whatever number the word carries, and
+numbers exactly 32768 apart make link 1 the older. The bench has five cases
+on these rules, each of which fails on the ingest of release 3.0.1 or on the
+mutant that survived the first draw, and the drain bound after a stall
+allows for an event whose map waits for a buffer (specification, section
+Verification figures). The engines are release 3.0's, byte for byte, and the
+top was laid out again in both grades, with two fixes to its flow and one
+more spare group in the 150 MHz top's list (`runs/release31.rst`). All four
+configurations give SIGNOFF PASS at the release bars (R37 to R40). The tops
+keep setup +0.336 and +0.100 ns and draw 148.3 and 164.9 mW against goals of
+163.0 and 176.0 mW. `make signoff` from a clean clone rebuilt every netlist
+and DEF equal to the committed hashes, gave SIGNOFF PASS at all four
+configurations, and failed only the tops' floorplan steps, on the pending
+spare share, now 9.54% and 9.58% (`runs/release.rst`). So release 3.1 is
+signed off by the command at both levels in both grades, and the project's
+own script still reads NOT SIGNED OFF on that one target of the plan.
 
 Release 3.0 took back the power that release 2.0's spare cells added, with
 clock-gated register banks, memory read data clocked only after a read and
@@ -147,8 +147,11 @@ and release 2.1 made the record count in metal only on the routed tops
 
 ### Building earlier releases
 
-Build an earlier release in a clone of its own, checked out at its commit,
-and run its own `make signoff`:
+The scripts, patches and configurations of ECO 1 and ECO 2 are kept in
+`eco/` and `tools/eco/`, outside the build and CI, as they were at the
+commits that ran them (`eco/README.rst`). Build an earlier release in a
+clone of its own, checked out at its commit, and run its own `make
+signoff`:
 
     git clone REPOSITORY kft-1.2
     cd kft-1.2
