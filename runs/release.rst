@@ -669,3 +669,6 @@ netlist (75,131 cells) passed 12 of 12 runs with the RTL's figures.
 The checks of every landing (``.ci/run``) passed 22 of 22 in 17 minutes on
 a clean clone of a992cff, whose build inputs and bench equal the release
 commit's.
+They passed 22 of 22 again on clean clones of 1007e70 and 763cbc1, which
+adds the earlier ECOs' files in ``eco/`` and ``tools/eco/`` outside the
+build, in 18 minutes each, side by side.
