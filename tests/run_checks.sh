@@ -67,6 +67,9 @@ done
 # the memory wrappers' bench seen to fail on a read data gate that opens a cycle early
 check unit_sram_wrapper_fails bash tests/unit/sram_wrapper/mutant.sh
 
+# the engine bench seen to fail on output registers that miss the core reset
+check unit_engine_reset_fails bash tests/unit/engine/reset_mutant.sh
+
 # engine through global placement, its equivalence and the floorplan targets
 check place_engine make place-engine
 check equiv_engine make equiv-engine

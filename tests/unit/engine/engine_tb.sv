@@ -282,6 +282,99 @@ module engine_tb;
     end
   endtask
 
+  // Core resets
+  // The engine's control outputs are low in every clock cycle of a core
+  // reset: evt_ready means that the hit map clear after the reset is done, and
+  // no port passes a transfer while the logic behind it is in reset. The
+  // check starts at the second clock edge of the power-on reset, since before
+  // the first one the outputs hold the simulator's start values. track_data
+  // counts only with track_valid, so it is not checked here.
+  logic reset_acted = 1'b0;
+  int   reset_edges_checked = 0;
+  int   resets_mid_run = 0;
+
+  function automatic void check_outputs_low(input string when);
+    check(evt_ready == 1'b0, {"evt_ready low ", when});
+    check(evt_free == 1'b0, {"evt_free low ", when});
+    check(track_valid == 1'b0, {"track_valid low ", when});
+    check(track_end == 1'b0, {"track_end low ", when});
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      if (reset_acted) begin
+        check_outputs_low("at a clock edge in reset");
+        reset_edges_checked++;
+      end
+      reset_acted = 1'b1;
+    end
+  end
+
+  // Assert the core reset 1 ns after the first clock edge that sets the
+  // chosen outputs high, so that an output register that missed the reset
+  // would still hold 1
+  task automatic core_reset_when(input int kind, input string what);
+    logic seen;
+    int   waited;
+    seen = 1'b0;
+    waited = 0;
+    while (!seen && waited < 20000) begin
+      @(posedge clk_core);
+      #1;
+      waited++;
+      case (kind)
+        0: seen = evt_ready && track_valid && !track_end;
+        1: seen = evt_ready && evt_free;
+        default: seen = evt_ready && track_valid && track_end;
+      endcase
+    end
+    check(seen, {"a cycle with ", what});
+    $display("cycle %0d: core reset with %s: evt_ready %0b, evt_free %0b, track_valid %0b, track_end %0b",
+      cycle, what, evt_ready, evt_free, track_valid, track_end);
+    rst_core_n = 1'b0;
+    resets_mid_run++;
+    #0.5;
+    check_outputs_low({"as the core reset falls with ", what});
+  endtask
+
+  // Hold the core reset for 10 cycles and release it at a falling edge
+  // The bench's own counts start again with the engine's state; evt_ready
+  // must stay low until all 256 rows of every bank are cleared again.
+  task automatic release_core_reset();
+    int start;
+    wait_cycles(10);
+    @(negedge clk_core);
+    seeds_sent = '{0, 0};
+    records_expected = '{0, 0};
+    records_seen = '{0, 0};
+    markers_seen = '{0, 0};
+    close_sent = '{1'b0, 1'b0};
+    frees = 0;
+    sent_total = 0;
+    words_owed = 0;
+    words_in_flight = 0;
+    credit_hold = 0;
+    record_count = 0;
+    start = clear_writes;
+    rst_core_n = 1'b1;
+    while (!evt_ready) @(posedge clk_core);
+    check(clear_writes - start == 256, $sformatf("256 rows cleared after a core reset, %0d seen",
+      clear_writes - start));
+    check(last_clear_row == 8'd255, "clear after a core reset reached row 255");
+  endtask
+
+  // One event of straight tracks, sent until a core reset falls
+  task automatic run_event(input logic buffer, input logic [3:0] tag, input int count);
+    for (int seed = 0; seed < count && rst_core_n; seed++) begin
+      write_track(buffer, tag, 15'(2500 + 3000 * seed), 16'(seed * 41 - 160));
+    end
+    for (int seed = 0; seed < count && rst_core_n; seed++) begin
+      while (rst_core_n && sent_total - frees >= CONTEXTS) @(posedge clk_core);
+      if (rst_core_n) send_seed(buffer, tag, 15'(2500 + 3000 * seed), 16'(seed * 41 - 160), 1'b1);
+    end
+    if (rst_core_n) close_buffer(buffer);
+  endtask
+
   // Watchdog
   initial begin
     #200us;
@@ -424,6 +517,37 @@ module engine_tb;
     check(markers_seen[0] == 2 && markers_seen[1] == 1, "one marker for each close");
     check(records_seen[1] == 8, "records of buffer 1");
     check(scan_out == 4'd0, "scan outputs tied low");
+
+    // Core resets in mid-traffic: one as a record word leaves, one at a
+    // context's free pulse and one at an end marker, each with evt_ready high
+    $display("core resets in mid-traffic");
+    fork
+      run_event(1'b0, 4'd6, 8);
+      core_reset_when(0, "a record word");
+    join
+    release_core_reset();
+    fork
+      run_event(1'b0, 4'd7, 8);
+      core_reset_when(1, "a free pulse");
+    join
+    release_core_reset();
+    fork
+      run_event(1'b0, 4'd8, 4);
+      core_reset_when(2, "an end marker");
+    join
+    release_core_reset();
+
+    // A whole event after the last reset
+    $display("event after the core resets");
+    run_event(1'b0, 4'd9, 6);
+    while (markers_seen[0] == 0) @(posedge clk_core);
+    wait_cycles(20);
+    check(frees == sent_total, $sformatf("%0d contexts freed for %0d seeds after the resets", frees, sent_total));
+    check(records_seen[0] == 6, $sformatf("%0d records of 6 after the resets", records_seen[0]));
+    check(dut.u_track_builder.credits == TRACK_CREDITS, "track credits returned after the resets");
+    $display("%0d core resets in mid-traffic, outputs checked at %0d clock edges in reset", resets_mid_run,
+      reset_edges_checked);
+    check(resets_mid_run == 3, "three core resets in mid-traffic");
 
     // Every clock gate stopped while disabled and ran while enabled
     gate_monitor_pkg::report = 1'b1;

@@ -230,6 +230,13 @@ What is closed and what is open:
   each reset held at least 8 cycles (`tests/mutants/proofs/run_ended.sh`, in
   `make mutant-proofs`). The other survivors are of the kinds that
   `runs/release301.rst` answers.
+* Closed after 3.1: the engine's bench checks that `evt_ready`,
+  `evt_free`, `track_valid` and `track_end` are low in every cycle of a
+  core reset, with three resets in mid-traffic, and that the hit map is
+  cleared again after each. `make test` sees it fail on each of these
+  registers without its reset (testbench notes, section Engine unit bench).
+  At the top's pins, `evt_ready` held through the reset shows in none of
+  the 12 runs.
 * Open: the top's spare share (9.54% and 9.58% against 4%, rows of
   `signoff/pending`, three attempts in `runs/release20.rst`); gated banks
   took hold muxes out of the logic, so the share rose from 8.0%. The bound
@@ -347,7 +354,8 @@ with coverage and mutants for both levels of both grades, the engine
 through global placement with its spare groups, its equivalence check, the
 floorplan check and its bad cases (also those of the spare groups and
 their clock gates, on a placed engine and top), the memory wrappers' bench
-and its bad case, and the early sign-off of both levels of both grades. It ends with a line
+and its bad case, the engine bench's bad cases of output registers that
+miss the core reset, and the early sign-off of both levels of both grades. It ends with a line
 `N passed, M failed`. Every result goes into `build/`.
 
 `bash tests/gates/sky130/run.sh` runs the testbench on the sky130 netlist
